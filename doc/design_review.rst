@@ -1,0 +1,83 @@
+Design review
+=============
+
+The plan was reviewed once before design work, in three passes that each looked for one kind of
+failure across the whole design: ordinary operation; limits, errors and mode changes; budgets. Each
+finding gives its failing case and the fix that the plan now carries. The last column names the
+testbench run (``+test=NAME`` of ``tb/cabac_tb.sv``) or the flow run in ``runs/`` that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Thread 0 still decodes slice A when a 300-word slice B arrives; one slice-end mark loses one
+       of the two ends. A 5-bit window stops stalling once the last word has arrived at the input,
+       four cycles before it reaches the window, so a 6-bit renormalization shifts in missing bits.
+     - high
+     - Four slice-end records per thread; zero fill only once the head record's word is in the
+       window; the stall rule keys on that.
+     - ``multislice`` (short slices behind a long one, some with cabac_zero_words, a DMA gap before
+       a tlast word)
+   * - DR-2
+     - With one tready, a word for the full buffer of a slow skip-heavy thread blocks the stream and
+       the others run dry, about 525 bins per 1,000 cycles.
+     - high
+     - A registered room flag per thread on the west edge and a DMA burst rule.
+     - ``workload`` (unequal channels, both throughput figures), ``unequal`` (whole-slice feed
+       order)
+   * - DR-3
+     - The first bin of macroblock k+1 needs the top neighbour's flags one cycle after the read would
+       start, losing one slot per macroblock (7.8% in a slice of 90% skips).
+     - medium
+     - Top words of macroblock k+1 read during macroblock k; first-bin flags in word 0.
+     - ``skip_runs``; the sequencer's assertion that a decoding thread never requests nothing
+   * - DR-4
+     - Clock gates enabled by "slot equals thread" never clock the decode, select and refill writes,
+       which come two and three cycles later.
+     - medium
+     - Each register group is gated by the enable of the stage that writes it.
+     - ``workload`` with the clock-gate cell model; an assertion per gated group that its registers
+       never need to change on a disabled edge
+   * - DR-5
+     - A fabric reset while a table write waits leaves a live request in the core half; its late
+       acknowledge answers the next access with stale data. A short core reset during a start write
+       gives ERROR for a write that the core still executes.
+     - high
+     - Both halves reset by either reset; the core half acts only on a request edge after its own
+       release; ERROR until both halves are out of reset and idle.
+     - ``reset_fabric``, ``reset_pulse``
+   * - DR-6
+     - A slice cut after I_PCM decodes for ever on zero fill; a slice without tlast stalls for ever,
+       and only rst_n ends either.
+     - high
+     - Error stop on a bit beyond the last valid byte or a macroblock address past PicSizeInMbs; a
+       per-thread abort.
+     - ``errors``
+   * - DR-7
+     - A locked goal of 950 bins per 1,000 cycles cannot be met with three threads (750 at most);
+       five threads give 24 Mbin/s per thread.
+     - medium
+     - The goal counts bins per 1,000 slots of threads with a slice in progress; the rate at five
+       threads is stated as too low.
+     - ``workload`` prints both figures
+   * - DR-8
+     - Four tiers of macros need 1,357 um of height; the reduced outline is 83 um short, and shrinking
+       channels pushes bitstream buffer 0 into the keep-out or moves fixed west pins onto a macro.
+     - high
+     - Macros and west, east and south pins placed once for the reduced outline; line buffers 2 and
+       3 and the table in an east column; three tiers.
+     - floorplan check on both outlines; a global route of the reduced outline
+   * - DR-9
+     - The decode-cycle budget left out clock-to-Q, setup, uncertainty and derate (1.43 ns), and the
+       read cycle leaves 0.95 ns, not 1.2 ns, before skew.
+     - medium
+     - At most 6.9 ns of logic and wire in the decode cycle; capture registers within 150 um of the
+       read pins, with their skew counted.
+     - slow-corner timing of the placed and clock-tree design, context-store read path and
+       capture-to-thread-state path

@@ -1,0 +1,211 @@
+Interface
+=========
+
+The block decodes the CABAC slice data of four H.264 channels (High profile, 4:2:0, 8-bit samples,
+progressive frames without MBAFF). Each channel is a thread. Slice data enters on one AXI4-Stream
+port, every decoded syntax element leaves on one 64-bit valid/ready link, and firmware on the
+fabric side controls the threads over AHB-Lite. The number of threads is the parameter
+``NUM_THREADS`` (default 4).
+
+Ports
+-----
+
+=====================  ======  =====  =====  ============================================
+signal                 dir     clock  edge   function
+=====================  ======  =====  =====  ============================================
+clk                    in             south  core clock, 120 MHz
+rst_n                  in             south  core reset, active low, asynchronous assertion
+hclk                   in             south  fabric clock, 75 MHz, asynchronous to clk
+hresetn                in             south  fabric reset, active low, asynchronous assertion
+s_axis_tdata[31:0]     in      clk    west   slice data, first byte in bits 31:24
+s_axis_tkeep[3:0]      in      clk    west   valid bytes, bit 3 for bits 31:24
+s_axis_tid[2:0]        in      clk    west   thread of the word
+s_axis_tlast           in      clk    west   last word of a slice
+s_axis_tvalid          in      clk    west   word valid
+s_axis_tready          out     clk    west   word accepted when high with tvalid
+s_axis_room[3:0]       out     clk    west   thread buffer can take a burst of 16 words
+se_data[63:0]          out     clk    north  syntax element word
+se_valid               out     clk    north  word valid
+se_ready               in      clk    north  word taken when high with se_valid
+ahb_hsel               in      hclk   east   AHB-Lite slave select
+ahb_haddr[15:0]        in      hclk   east   byte address
+ahb_htrans[1:0]        in      hclk   east   transfer type
+ahb_hwrite             in      hclk   east   write
+ahb_hsize[2:0]         in      hclk   east   transfer size, only 2 (word) is legal
+ahb_hwdata[31:0]       in      hclk   east   write data
+ahb_hready             in      hclk   east   previous transfer done
+ahb_hrdata[31:0]       out     hclk   east   read data
+ahb_hreadyout          out     hclk   east   transfer done
+ahb_hresp              out     hclk   east   error response
+ahb_irq                out     hclk   east   interrupt, active high, level
+scan_en                in             south  scan shift enable
+test_mode              in             south  test mode, bypasses reset synchronizers
+scan_in[7:0]           in             south  scan chain inputs
+scan_out[7:0]          out            south  scan chain outputs (low until scan insertion)
+=====================  ======  =====  =====  ============================================
+
+Slice data stream
+-----------------
+
+Every word carries the thread in ``s_axis_tid``. Words of different threads may interleave freely.
+A slice is the slice data of one slice from the first byte after ``cabac_alignment_one_bit`` to
+its last byte, emulation prevention bytes already removed. ``s_axis_tkeep`` is 4'b1111 on every
+word except the last word of a slice (``s_axis_tlast`` high), where it is 4'b1000, 4'b1100,
+4'b1110 or 4'b1111. A slice may end in ``cabac_zero_words``. The stream of a thread is a sequence
+of slices, and slices of one thread may be sent before the earlier ones are decoded.
+
+A word whose ``s_axis_tid`` names no thread (4 or more) is accepted and dropped, and sets
+``BAD_TID`` in ``IRQ_STATUS``.
+
+Each thread has a buffer of 512 words and a queue of four slice-end records. The output
+``s_axis_room[t]`` is registered. It is high when the buffer of thread t can take 16 words beyond
+every word of t accepted so far. The DMA follows this rule:
+
+* a burst is 1 to 16 words of one thread;
+* a burst for thread t may start in a cycle in which ``s_axis_room[t]`` is high, and only if no
+  earlier burst of t is still in progress;
+* the burst is in progress until the cycle after its last word is accepted.
+
+Under this rule ``s_axis_tready`` never falls because of a full buffer. It falls only when a word
+breaks the rule and finds its buffer full, or when a ``tlast`` word finds the slice-end queue of
+its thread full (four slices ended and not yet decoded), and then only until that word can be
+taken. It stays low while the core is in reset. A word, once presented, is never withdrawn, so a
+word that waits blocks every thread.
+
+Syntax element link
+-------------------
+
+Every word that the block sends on ``se_data`` is one decoded syntax element of one thread.
+Within one thread the words appear in the order of the slice data syntax (H.264, clause 7.3.4 and
+7.3.5). Words of different threads interleave in decoding order. A word is transferred in every
+cycle in which ``se_valid`` and ``se_ready`` are both high, ``se_valid`` stays high and
+``se_data`` stable until the transfer, and ``se_ready`` may be held low for any time.
+
+==========  ============================================================
+bits        field
+==========  ============================================================
+63:61       thread
+60:56       element code, table below
+55:32       index, per element
+31:0        value, two's complement
+==========  ============================================================
+
+====  ==============================  ==========================================================
+code  element                         index
+====  ==============================  ==========================================================
+1     mb_skip_flag                    CurrMbAddr
+2     mb_type                         CurrMbAddr
+3     sub_mb_type                     mbPartIdx
+4     transform_size_8x8_flag         CurrMbAddr
+5     coded_block_pattern             CurrMbAddr
+6     mb_qp_delta                     CurrMbAddr
+7     prev_intra4x4_pred_mode_flag    luma4x4BlkIdx
+8     rem_intra4x4_pred_mode          luma4x4BlkIdx
+9     prev_intra8x8_pred_mode_flag    luma8x8BlkIdx
+10    rem_intra8x8_pred_mode          luma8x8BlkIdx
+11    intra_chroma_pred_mode          CurrMbAddr
+12    ref_idx_l0                      mbPartIdx
+13    ref_idx_l1                      mbPartIdx
+14    mvd_l0                          mbPartIdx * 8 + subMbPartIdx * 2 + compIdx
+15    mvd_l1                          mbPartIdx * 8 + subMbPartIdx * 2 + compIdx
+16    coded_block_flag                ctxBlockCat * 256 + block
+17    coefficient level               ctxBlockCat * 65536 + block * 256 + coefficient
+18    pcm_sample_luma                 sample number, 0 to 255
+19    pcm_sample_chroma               sample number, 0 to 127 (Cb first)
+20    end_of_slice_flag               CurrMbAddr
+30    error stop                      CurrMbAddr
+====  ==============================  ==========================================================
+
+Values are the syntax element values of the standard. ``mb_type`` is numbered as in the
+standard's table for the slice type (an intra macroblock in a P slice is 5 plus its I-slice value,
+in a B slice 23 plus it). ``coded_block_pattern`` is 0 to 47, ``mb_qp_delta`` and the ``mvd``
+values are signed. For the error stop the value is the error code.
+
+For residual blocks, ``block`` is 0 for the Intra16x16 DC block (ctxBlockCat 0),
+luma4x4BlkIdx for ctxBlockCat 1 and 2, iCbCr for chroma DC (3), iCbCr * 4 + chroma4x4BlkIdx for
+chroma AC (4) and luma8x8BlkIdx for 8x8 blocks (5). ``coded_block_flag`` is sent only where the
+slice data carries it, so never for ctxBlockCat 5. One coefficient word is sent for every
+non-zero coefficient, carrying its signed level (``coeff_abs_level_minus1`` plus 1, negated when
+``coeff_sign_flag`` is 1). ``coefficient`` is the position i in the block's coefficient list as
+in clause 7.3.5.3.3 (0 to 14 for AC blocks, 0 to 3 for chroma DC, 0 to 63 for 8x8 blocks).
+Coefficient words of one block follow the decoding order, from the last significant coefficient
+down to the first. Significance flags are not sent.
+
+Every decoded element is sent, and no inferred one. ``end_of_slice_flag`` is sent after every
+macroblock, skipped ones too. I_PCM sample words follow the ``mb_type`` word.
+
+Firmware interface
+------------------
+
+All accesses are 32-bit (``ahb_hsize`` = 2) and word aligned. Another size, or an address that
+is not listed, gets an ERROR response and changes nothing. ERROR is the standard two-cycle
+response. Fabric registers answer with no wait state. Core registers and the initialization
+table are reached through a request/acknowledge crossing into the core clock domain, and an
+access to them holds ``ahb_hreadyout`` low until the core has answered, usually 6 to 10 hclk
+cycles. While the core is in reset, or the crossing is not yet idle after either reset, every
+access to core registers or the table gets ERROR.
+
+Fabric registers
+~~~~~~~~~~~~~~~~
+
+=======  ============  ====  ===================================================
+address  name          type  content
+=======  ============  ====  ===================================================
+0x0000   ID            RO    0x43414201
+0x0004   FABRIC_STAT   RO    bit 0: core ready (core out of reset, crossing idle)
+0x0008   SCRATCH       RW    32 bits, cleared by hresetn only
+=======  ============  ====  ===================================================
+
+Core registers
+~~~~~~~~~~~~~~
+
+===============  ============  ====  ==================================================================
+address          name          type  content
+===============  ============  ====  ==================================================================
+0x0100           IRQ_STATUS    W1C   bit t: slice done on thread t; bit 8 + t: error stop on thread t;
+                                     bit 16: BAD_TID
+0x0104           IRQ_ENABLE    RW    same bits; ``ahb_irq`` is high while any enabled status bit is set
+0x0200 + 32 t    PARAM0        RW    1:0 slice_type (0 P, 1 B, 2 I); 3:2 cabac_init_idc;
+                                     9:4 SliceQPY (0 to 51); 14:10 num_ref_idx_l0_active_minus1;
+                                     19:15 num_ref_idx_l1_active_minus1; 20 transform_8x8_mode_flag;
+                                     21 direct_8x8_inference_flag
+0x0204 + 32 t    PARAM1        RW    13:0 first_mb_in_slice
+0x0208 + 32 t    PARAM2        RW    7:0 PicWidthInMbs (1 to 128); 29:16 PicSizeInMbs
+0x020C + 32 t    COMMAND       WO    1: start; 2: abort; reads return 0
+0x0210 + 32 t    STATUS        RO    2:0 state; 7:4 error code; 29:16 CurrMbAddr
+0x1000 to 0x1FFF TABLE         RW    initialization table, below
+===============  ============  ====  ==================================================================
+
+PARAM0 to PARAM2 may be written at any time. A start copies them into the thread, so the next
+slice's parameters can be written while a slice decodes.
+
+Thread states: 0 idle, 1 context initialization, 2 decoding, 3 skip to slice end, 4 abort,
+5 error stop.
+
+A start in state 0 begins a slice: the thread initializes its contexts (state 1), initializes the
+arithmetic decoder from the first nine bits of its buffered data and decodes (state 2). When
+``end_of_slice_flag`` is 1 the thread discards the rest of the slice up to its slice-end record
+(state 3), sets its slice-done bit and returns to idle. A start in any other state is ignored.
+
+An abort in states 1 to 3 or 5 discards the thread's buffered data up to and including the word
+of the next slice-end record (state 4, waiting for that record if it has not arrived) and returns
+to idle without setting a status bit. An abort in state 0 or 4 is ignored.
+
+Error codes: 1, a bit was consumed beyond the slice's last valid byte; 2, the macroblock address
+would pass PicSizeInMbs. On an error the thread sends one error-stop word, sets its error bit and
+stops in state 5 until an abort.
+
+Initialization table
+~~~~~~~~~~~~~~~~~~~~
+
+The table holds 512 words of 64 bits, word ctxIdx for context ctxIdx. Bits 16k+15 to 16k hold
+lane k: m in the upper byte and n in the lower byte, both signed. Lane 0 serves I slices, lanes
+1 to 3 serve cabac_init_idc 0 to 2. Byte address 0x1000 + 8 ctxIdx reaches bits 31:0 (lanes 0
+and 1), 0x1004 + 8 ctxIdx bits 63:32 (lanes 2 and 3). Context initialization has priority over
+firmware on the table's single port, so a table access waits while any thread initializes.
+Contexts 0 to 459 are initialized. The table must not be written while a thread initializes
+from it; the words read are then undefined.
+
+Context initialization follows clause 9.3.1.1: preCtxState = Clip3(1, 126, ((m * SliceQPY) >> 4)
++ n), then pStateIdx = 63 - preCtxState and valMPS = 0 for preCtxState up to 63, else
+pStateIdx = preCtxState - 64 and valMPS = 1.
