@@ -63,14 +63,14 @@ The bin count of a slice is the number of regular, bypass and terminate bins, pl
 I_PCM sample byte and one for every initialization of the engine after I_PCM. The initialization
 at the start of the slice is not counted.
 
-Several rules had to be settled where the syntax alone does not give the order of words or a
-context. The model follows these:
+Two context rules are easy to get wrong and are stated here with their clauses. For the
+``ref_idx`` contexts a neighbouring partition coded in direct mode (B_Skip, B_Direct_16x16 or a
+B_Direct_8x8 sub-macroblock) gives condTermFlagN = 0 (predModeEqualFlagN, clause 9.3.3.1.1.6),
+and its ``mvd`` counts as 0 (clause 9.3.3.1.1.7). Bin 2 of the B slice ``mb_type`` prefix uses
+ctxIdx 31 when bin 1 is 1 and ctxIdx 32 when bin 1 is 0 (clause 9.3.3.1.2).
 
-* For the ``ref_idx`` contexts (clause 9.3.3.1.1.6) a neighbouring partition coded in direct mode
-  (B_Skip, B_Direct_16x16 or a B_Direct_8x8 sub-macroblock) gives condTermFlagN = 0, as a
-  skipped or intra partition does. Its ``mvd`` counts as 0 for clause 9.3.3.1.1.7.
-* Bin 2 of the B slice ``mb_type`` prefix uses ctxIdx 31 when bin 1 is 1 and ctxIdx 32 when
-  bin 1 is 0.
+The rules below are the block's own, since the standard does not define them:
+
 * Error code 1 is raised by the first bin (or initialization, or I_PCM byte) that needs a bit
   beyond the slice's last valid byte. The element of that bin produces no word. The error-stop
   word follows the last complete element and carries the current ``CurrMbAddr``.

@@ -692,7 +692,7 @@ class SliceWalker:
 
     def _residual(self, mb):
         if mb.i16:
-            self._residual_block(mb, 0, 0, 16, self._cbf_luma_dc_increment(mb))
+            mb.cbf_dc = self._residual_block(mb, 0, 0, 16, self._cbf_luma_dc_increment(mb))
         for block8 in range(4):
             if not (mb.cbp_luma >> block8) & 1:
                 continue
