@@ -193,7 +193,9 @@ to idle without setting a status bit. An abort in state 0 or 4 is ignored.
 
 Error codes: 1, a bit was consumed beyond the slice's last valid byte; 2, the macroblock address
 would pass PicSizeInMbs. On an error the thread sends one error-stop word, sets its error bit and
-stops in state 5 until an abort.
+stops in state 5 until an abort. For code 1 the element whose bin needed the missing bit sends no
+word. For code 2 the error-stop word takes the place of the ``end_of_slice_flag`` word (value 0)
+of macroblock PicSizeInMbs - 1.
 
 Initialization table
 ~~~~~~~~~~~~~~~~~~~~

@@ -75,8 +75,8 @@ The rules below are the block's own, since the standard does not define them:
   beyond the slice's last valid byte. The element of that bin produces no word. The error-stop
   word follows the last complete element and carries the current ``CurrMbAddr``.
 * Error code 2 is raised when ``end_of_slice_flag`` is 0 on macroblock PicSizeInMbs - 1. The
-  ``end_of_slice_flag`` word is sent, and the error-stop word follows with index
-  PicSizeInMbs - 1.
+  error-stop word, with index PicSizeInMbs - 1, takes the place of that ``end_of_slice_flag``
+  word, so the bin still yields one word.
 * A slice sent without ``tlast`` never reaches zero fill. The model stops, without an error
   word, at the first request whose bits are not all buffered, counting 9 bits beyond the
   engine's offset for a bin or an initialization and 15 bits for an I_PCM byte (alignment and

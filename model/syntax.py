@@ -246,11 +246,12 @@ class SliceWalker:
             self.count_macroblocks += 1
             end = self._choose("end_of_slice")
             end = self.engine.terminate(end)
+            # past the last macroblock the error-stop word takes the place of this word
+            if not end and self.address + 1 >= params.pic_size:
+                raise SliceError(2)
             self.emit(CODE_END_OF_SLICE, self.address, end)
             if end:
                 return
-            if self.address + 1 >= params.pic_size:
-                raise SliceError(2)
             self.address += 1
 
     def _mb_skip_flag(self):
