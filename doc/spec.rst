@@ -1,0 +1,246 @@
+Specification
+=============
+
+The block decodes the CABAC slice data of ``NUM_THREADS`` H.264 channels (4 by default, 3 to 5
+allowed). Each thread owns a bitstream buffer, a context store, a line buffer and its slice state.
+All threads share one arithmetic decoder and one syntax sequencer, which serve them in a fixed
+rotation of slots. This document describes the units, the bin loop that they form, the memories
+and the clocking. The ports, registers and output words are specified in the interface document.
+
+Units
+-----
+
+=====================  ============  ==========================================================
+module                 instances     function
+=====================  ============  ==========================================================
+``cabac_top``          1             top level, resets, scan ports
+``cabac_core``         1             bin loop: rotation, decoder, thread state, context stores,
+                                     context initialization, initialization table
+``rotation``           1             slot counter, issue decision, pipeline valid bits and the
+                                     thread, request kind and context index of every stage
+``thread_state``       per thread    range, offset, bit window, buffer read pointer, slice
+                                     control state machine
+``arith_decoder``      1             thread multiplexers, regular, bypass and terminate bins,
+                                     PCM bytes, engine initialization, renormalization
+``context_store``      per thread    512 x 16 two-port SRAM, one context per word
+``context_init``       1             loads the contexts of one thread at a time from the table
+``init_table``         1             512 x 64 single-port SRAM shared by context initialization
+                                     and firmware
+``core_regs``          1             core registers, start and abort commands, interrupt status
+``stream_in``          1             AXI4-Stream input, buffer writes, slice-end queues, room flags
+``bitstream_buffer``   per thread    512 x 32 two-port SRAM, circular
+``syntax_sequencer``   1             binarization, context selection, output words
+``neighbour_store``    per thread    left macroblock registers and top-row line buffer
+``se_out``             1             eight-entry output FIFO toward the ``se_`` link
+``ahb_slave``          1             AHB-Lite slave and fabric registers (``hclk``)
+``cdc_handshake``      1             request and acknowledge crossing between ``hclk`` and ``clk``
+=====================  ============  ==========================================================
+
+The sequencer and the bin loop meet at the following signals. Vectors hold one field per
+thread, thread 0 in the lowest bits.
+
+===================  =====  ===============  =====================================================
+signal               dir    width            meaning
+===================  =====  ===============  =====================================================
+``req_kind``         in     3 per thread     requested bin kind, registered in the sequencer
+``req_ctx``          in     9 per thread     context index of a regular bin, registered
+``seq_start``        out    1 per thread     pulse, the thread's contexts and engine are ready
+``seq_abort``        out    1 per thread     pulse, the thread was aborted and its sequencer state
+                                             is cleared
+``dec_thread``       out    3                thread in the decode stage, one cycle before its
+                                             select
+``sel_valid``        out    1                a bin or byte is delivered to the select stage
+``sel_thread``       out    3                its thread
+``sel_kind``         out    3                its request kind
+``sel_bin``          out    1                decoded bin
+``sel_byte``         out    8                PCM byte
+``sel_error``        out    1                the bin consumed a bit beyond the slice's last valid
+                                             byte, so the error-stop word with value 1 is sent
+                                             in place of the element
+``seq_slice_end``    in     1 per thread     pulse in the select cycle of end_of_slice_flag = 1
+``seq_error``        in     1 per thread     pulse in the select cycle of an error stop with code 2
+===================  =====  ===============  =====================================================
+
+The stream input and each thread state meet at the following signals.
+
+=======================  =====  =====  ==========================================================
+signal                   dir    width  meaning
+=======================  =====  =====  ==========================================================
+``wr_count``             in     10     words written since reset, modulo 1024
+``rec_valid``            in     1      the slice-end queue holds a record
+``rec_addr``             in     9      buffer address of the head record's word
+``rec_last_bytes``       in     2      valid bytes in that word, less one
+``rec_pop``              out    1      pulse, the head record is consumed
+``rd_count``             out    10     words released since reset, modulo 1024
+=======================  =====  =====  ==========================================================
+
+A record must be visible no later than the edge at which ``wr_count`` counts its word, and the
+buffer write of a word takes place at that same edge.
+
+``core_regs`` serves one request of the crossing at a time. The crossing holds its request until
+the edge after the response, so only the first cycle of a request is acted on. A write to
+``COMMAND`` with bit 1 set is an abort, and with bit 0 set and bit 1 clear a start. Writes to
+read-only registers are ignored with an OKAY response.
+
+Bin loop
+--------
+
+A slot counter runs over ``max(4, NUM_THREADS)`` slots, and slot ``t`` belongs to thread ``t``. A
+thread issues in its slot when all of the following hold:
+
+* its state is decoding (2), and no abort arrives in that cycle
+* its request kind is not NONE (the engine initialization at slice start replaces the request)
+* its window holds at least the bits that the kind needs, or zero fill has begun
+* the output FIFO has at least four free entries, one for each slot in flight and this one
+
+A slot that does not issue changes no state. An issued slot passes four stages, and at four slots
+a thread's next issue follows the select stage of its previous one.
+
+=====  ========  ==========================================================================
+cycle  stage     work
+=====  ========  ==========================================================================
+n      issue     ``req_ctx`` of the thread drives the read port of its context store, with
+                 the read enable set only for a regular bin.
+n+1    read      SRAM access and capture beside the macro pins. The thread's range,
+                 offset and window front are multiplexed and registered, and the results
+                 of the bypass, terminate, PCM and initialization kinds are computed.
+n+2    decode    Context multiplexer, regular bin with rangeTabLPS, state transition and
+                 renormalization. Range, offset and window of the thread are written back.
+n+3    select    The sequencer consumes the bin and registers the next request. The new
+                 context of a regular bin is written through port A at the edge that ends
+                 the cycle.
+=====  ========  ==========================================================================
+
+The read stage may take the thread's registers because nothing but the thread's own decode writes
+its range and offset, and window loads only append bits behind those that the slot can use.
+
+=====  ============  ===========  ===================  ===============================
+kind   name          bits needed  bits consumed        result
+=====  ============  ===========  ===================  ===============================
+0      NONE          none         none                 slot idles
+1      REGULAR       9            0 to 6               bin, new context
+2      BYPASS        9            1                    bin
+3      TERMINATE     9            0 or 1 (none at 1)   bin
+4      PCM_BYTE      15           alignment and 8      byte
+5      INIT          9            9                    range 510, offset from 9 bits
+=====  ============  ===========  ===================  ===============================
+
+Bits are counted from the slice start, which is always the first byte of a buffer word. PCM_BYTE
+skips to the next multiple of eight and reads one byte. An abort clears the thread's stages in
+flight in the cycle in which it is accepted, so the sequencer never sees a bin of an aborted slice.
+
+Window
+~~~~~~
+
+The window of a thread is two 32-bit words with a bit position in the older one and a count of
+loaded words. The fill is 32 times the count less the position. A buffer read is issued when the
+thread is in state 1 or 2, the count is below two, no read is outstanding, the buffer holds a word
+that has not been read, and the head record's word has not been read yet. Read data stands in the
+capture registers from the second edge after the read and stays there until the next read, so it
+is loaded in the first later cycle in which the thread is not in its decode stage. One word in
+three cycles is more than the thread can use.
+
+When the word that is read has the head record's address, its bytes after the last valid one are
+cleared on loading, and zero fill begins with the load. From then on the stall rule for bits no
+longer applies, zero words are loaded in place of buffer words, and a counter holds the valid bits
+still ahead. A decode that consumes more bits than that counter holds is an error with code 1. When
+this happens to the engine initialization at slice start, the thread's first bin carries the error
+instead, because the sequencer has not started yet.
+
+Thread states
+~~~~~~~~~~~~~
+
+=====  ==================  ===================================  ==========
+state  name                event                                next state
+=====  ==================  ===================================  ==========
+0      idle                start                                1
+1      context init        all 460 contexts written             2
+1      context init        abort                                4
+2      decoding            end_of_slice_flag = 1                3
+2      decoding            error (code 1 or 2)                  5
+2      decoding            abort                                4
+3      skip to slice end   head record present (slice done)     0
+3      skip to slice end   abort                                4
+4      abort               head record present                  0
+5      error stop          abort                                4
+=====  ==================  ===================================  ==========
+
+A start clears the window and the error code. In state 2 the first issued slot is the engine
+initialization, and ``seq_start`` is given in its select cycle. States 3 and 4 release every
+buffer word up to and including the head record's word (``rd_count`` moves past it unless the word
+was already read), pop the record and clear the window. A slice therefore starts at the word after
+the previous slice's last word, and bits of a queued later slice are never taken.
+
+Context initialization
+~~~~~~~~~~~~~~~~~~~~~~
+
+``context_init`` serves the threads in state 1 in turn, starting after the thread it served last.
+It reads table words 0 to 459, one per cycle, picks lane 0 for I slices and lane
+``cabac_init_idc + 1`` otherwise, and writes the thread's contexts through port A of its context
+store three cycles after each read. A thread takes 463 cycles, and the next thread starts when the
+previous one has drained. A thread that leaves state 1 is dropped at once.
+
+Memories
+--------
+
+==================  ==================================  ==========  ==========================================
+use                 macro                               count       ports
+==================  ==================================  ==========  ==========================================
+bitstream buffer    RM_IHPSG13_2P_512x32_c2_bm_bist     per thread  A written by ``stream_in``, B read by the
+                                                                    window refill
+context store       RM_IHPSG13_2P_512x16_c2_bm_bist     per thread  A written at select or by context
+                                                                    initialization, B read at issue
+line buffer         RM_IHPSG13_1P_256x64_c2_bm_bist     per thread  single port, ``neighbour_store``
+initialization      RM_IHPSG13_1P_512x64_c2_bm_bist     1           single port, context initialization
+table                                                               first, then firmware
+==================  ==================================  ==========  ==========================================
+
+Every macro's read data is captured in registers beside its pins, clocked by a gate that opens in
+the cycle after a read. A context word holds ``{9'b0, valMPS, pStateIdx}`` at address ctxIdx.
+
+No port of a two-port macro may see a write and a read of one address on the same edge:
+
+* A context written at the edge that ends cycle n+3 is read again at the earliest at the edge
+  that ends cycle n+4, because the next issue of the thread is a full rotation after the last.
+* Context initialization writes only the store of a thread in state 1, which issues no reads.
+* A thread reads only buffer words below ``wr_count``, and ``stream_in`` writes the word at
+  ``wr_count``. The two addresses differ unless the buffer is full, and a full buffer is not
+  written.
+
+The table port goes to context initialization whenever a thread is in state 1 or its pipeline is
+draining, and a firmware access waits for it. A firmware write sets one 32-bit half through the
+write mask, and a firmware read answers with the half from the capture registers two edges after
+the read.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` clocks all decoding logic and the 13 SRAMs. ``hclk`` clocks the AHB-Lite slave and the
+fabric half of the crossing. ``rst_n`` and ``hresetn`` are each released through a ``reset_sync``
+in their own domain, and in test mode the synchronizer passes the pin straight through, so that
+scan controls the reset. The crossing resets both of its halves from either reset.
+
+Clock gates use ``clock_gate`` with ``scan_en`` as the test enable. Each register group is clocked
+by a gate that opens in the cycles in which the group's stage writes it.
+
+===================================  ========================  ============================================
+group                                module                    enable
+===================================  ========================  ============================================
+range, offset, window, fill, phase   ``thread_state``          decode stage of the thread, a window load,
+                                                               a start or a release
+buffer pointer and read flags        ``thread_state``          buffer read, data arrival, load or release
+decode operands                      ``arith_decoder``         read stage valid
+select results                       ``arith_decoder``         decode stage valid
+pipeline and data registers          ``context_init``          busy or a thread waiting
+firmware parameters                  ``core_regs``             write of PARAM0, PARAM1 or PARAM2
+active parameters                    ``core_regs``             accepted start
+SRAM capture registers               SRAM wrappers             cycle after a read
+===================================  ========================  ============================================
+
+Each group of the bin loop carries an assertion that its next value equals its present value in
+every cycle in which its enable is low. The slot counter, the pipeline valid bits, the thread
+state machines and the interrupt registers change in most cycles or are a few bits wide, and run
+on the free clock.
+
+Scan is inserted after the floorplan, so the RTL ties ``scan_out`` low and leaves ``scan_in``
+unconnected.
