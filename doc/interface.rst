@@ -59,7 +59,10 @@ A word whose ``s_axis_tid`` names no thread (4 or more) is accepted and dropped,
 
 Each thread has a buffer of 512 words and a queue of four slice-end records. The output
 ``s_axis_room[t]`` is registered. It is high when the buffer of thread t can take 16 words beyond
-every word of t accepted so far. The DMA follows this rule:
+every word of t accepted so far. It is computed from the state one clock edge earlier with one
+word of margin: it is high in a cycle when, at the edge before the one that began the cycle, at
+least 17 words were free beyond every word of t accepted until then. A buffer word is free again
+once the thread has read it. The DMA follows this rule:
 
 * a burst is 1 to 16 words of one thread;
 * a burst for thread t may start in a cycle in which ``s_axis_room[t]`` is high, and only if no
@@ -141,9 +144,10 @@ All accesses are 32-bit (``ahb_hsize`` = 2) and word aligned. Another size, or a
 is not listed, gets an ERROR response and changes nothing. ERROR is the standard two-cycle
 response. Fabric registers answer with no wait state. Core registers and the initialization
 table are reached through a request/acknowledge crossing into the core clock domain, and an
-access to them holds ``ahb_hreadyout`` low until the core has answered, usually 6 to 10 hclk
-cycles. While the core is in reset, or the crossing is not yet idle after either reset, every
-access to core registers or the table gets ERROR.
+access to them holds ``ahb_hreadyout`` low until the core has answered, usually 8 to 12 hclk
+cycles, and longer while a table access waits. An access that arrives while the crossing is still
+finishing the previous one waits for it. While the core is in reset, or the crossing is not yet
+idle after either reset, every access to core registers or the table gets ERROR.
 
 Fabric registers
 ~~~~~~~~~~~~~~~~
@@ -159,22 +163,22 @@ address  name          type  content
 Core registers
 ~~~~~~~~~~~~~~
 
-===============  ============  ====  ==================================================================
-address          name          type  content
-===============  ============  ====  ==================================================================
-0x0100           IRQ_STATUS    W1C   bit t: slice done on thread t; bit 8 + t: error stop on thread t;
-                                     bit 16: BAD_TID
-0x0104           IRQ_ENABLE    RW    same bits; ``ahb_irq`` is high while any enabled status bit is set
-0x0200 + 32 t    PARAM0        RW    1:0 slice_type (0 P, 1 B, 2 I); 3:2 cabac_init_idc;
-                                     9:4 SliceQPY (0 to 51); 14:10 num_ref_idx_l0_active_minus1;
-                                     19:15 num_ref_idx_l1_active_minus1; 20 transform_8x8_mode_flag;
-                                     21 direct_8x8_inference_flag
-0x0204 + 32 t    PARAM1        RW    13:0 first_mb_in_slice
-0x0208 + 32 t    PARAM2        RW    7:0 PicWidthInMbs (1 to 128); 29:16 PicSizeInMbs
-0x020C + 32 t    COMMAND       WO    1: start; 2: abort; reads return 0
-0x0210 + 32 t    STATUS        RO    2:0 state; 7:4 error code; 29:16 CurrMbAddr
-0x1000 to 0x1FFF TABLE         RW    initialization table, below
-===============  ============  ====  ==================================================================
+================  ============  ====  ==================================================================
+address           name          type  content
+================  ============  ====  ==================================================================
+0x0100            IRQ_STATUS    W1C   bit t: slice done on thread t; bit 8 + t: error stop on thread t;
+                                      bit 16: BAD_TID
+0x0104            IRQ_ENABLE    RW    same bits; ``ahb_irq`` is high while any enabled status bit is set
+0x0200 + 32 t     PARAM0        RW    1:0 slice_type (0 P, 1 B, 2 I); 3:2 cabac_init_idc;
+                                      9:4 SliceQPY (0 to 51); 14:10 num_ref_idx_l0_active_minus1;
+                                      19:15 num_ref_idx_l1_active_minus1; 20 transform_8x8_mode_flag;
+                                      21 direct_8x8_inference_flag
+0x0204 + 32 t     PARAM1        RW    13:0 first_mb_in_slice
+0x0208 + 32 t     PARAM2        RW    7:0 PicWidthInMbs (1 to 128); 29:16 PicSizeInMbs
+0x020C + 32 t     COMMAND       WO    1: start; 2: abort; reads return 0
+0x0210 + 32 t     STATUS        RO    2:0 state; 7:4 error code; 29:16 CurrMbAddr
+0x1000 to 0x1FFF  TABLE         RW    initialization table, below
+================  ============  ====  ==================================================================
 
 PARAM0 to PARAM2 may be written at any time. A start copies them into the thread, so the next
 slice's parameters can be written while a slice decodes.
@@ -211,3 +215,66 @@ from it; the words read are then undefined.
 Context initialization follows clause 9.3.1.1: preCtxState = Clip3(1, 126, ((m * SliceQPY) >> 4)
 + n), then pStateIdx = 63 - preCtxState and valMPS = 0 for preCtxState up to 63, else
 pStateIdx = preCtxState - 64 and valMPS = 1.
+
+Resets
+------
+
+Each clock has its own reset input, ``rst_n`` for ``clk`` and ``hresetn`` for ``hclk``. Both are
+asserted asynchronously and released through two flip-flops in their own clock domain, so the
+logic of a domain leaves reset at the second rising edge of its clock after the input rises. Each
+reset may be asserted alone, for any time and at any moment, and the other domain keeps running.
+The crossing between the domains is cleared by either reset, and each half of it is released in
+its own domain. In test mode (``test_mode`` high) the synchronizers are bypassed and both resets
+follow their inputs directly.
+
+=================  =====================================================  =====================================================
+reset              clears                                                 keeps
+=================  =====================================================  =====================================================
+``rst_n`` alone    every thread (state, window, buffer pointers,          the fabric registers (``SCRATCH`` included) and the
+                   slice-end queues), the stream input register, the      contents of the initialization table
+                   output FIFO, every core register (reset value), and
+                   both halves of the crossing
+``hresetn`` alone  the AHB slave (``SCRATCH``, transfer state, interrupt  every thread and its buffered slice data, the output
+                   synchronizer) and both halves of the crossing          FIFO, every core register and the initialization
+                                                                          table
+=================  =====================================================  =====================================================
+
+The table below gives, for each port, the first rising edge of its own clock, counted from the
+rise of the reset input, at which the port takes a transfer. The counts hold when the input rises
+outside the recovery and removal window of a clock edge; otherwise the count can be one higher.
+Where both clocks take part, the count depends on their phase and the table gives its range.
+
+======================================  ===========================================  ==========================================
+port                                    after ``rst_n`` alone                        after ``hresetn`` alone
+======================================  ===========================================  ==========================================
+``s_axis`` (``clk``)                    ``s_axis_tready`` and ``s_axis_room`` are    not affected
+                                        low from the assertion; ``s_axis_room`` is
+                                        valid from edge 3, and the first word is
+                                        taken at edge 4
+``se`` (``clk``)                        ``se_valid`` falls at the assertion, and a   not affected
+                                        word that was offered is dropped; the
+                                        output FIFO takes words from edge 3, and
+                                        ``se_valid`` stays low until a started
+                                        thread sends one
+AHB fabric registers (``hclk``)         not affected, no wait states throughout      the first address phase is taken at edge
+                                                                                     3; the master must not start a transfer
+                                                                                     earlier, because the slave is still in
+                                                                                     reset and ``ahb_hreadyout`` stays high as
+                                                                                     AHB-Lite requires
+AHB core registers, table (``hclk``)    ERROR from the assertion; the first          ERROR until then; the first address phase
+                                        address phase answered OKAY is at edge 7,    answered OKAY is at edge 8 or 9
+                                        8 or 9
+======================================  ===========================================  ==========================================
+
+``FABRIC_STAT`` bit 0 reads 1 once a core access in the next address phase is forwarded, so
+firmware polls it before its first core access after either reset. ``ahb_irq`` is low during
+``hresetn`` and follows the interrupt state of the core again from edge 5. After ``rst_n`` the
+core has no pending interrupt, and ``ahb_irq`` falls within three hclk edges.
+
+A core register or table access in progress when ``rst_n`` falls ends with ERROR, unless its
+answer had already reached the fabric side, in which case it ends with OKAY. A register write
+that ends with ERROR may have been performed just before the reset, and the reset has then
+cleared its effect. A table write that ends with ERROR may also have been performed, and the
+table keeps it, so firmware writes that table word again. An access in progress when ``hresetn`` falls is abandoned together with the AHB transfer.
+A write is then either performed once or not at all, and no answer of the abandoned access can
+reach a later one.

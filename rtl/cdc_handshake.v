@@ -72,11 +72,12 @@ module cdc_handshake (
     wire fabric_start = fabric_req & ~request & ~ack_seen;
     wire fabric_done  = request & ack_seen;
 
+    // drop the request when the core half is seen unarmed, to recover without a reset
     always @(posedge hclk or negedge fabric_half_rst_n) begin
         if (!fabric_half_rst_n) begin
             request <= 1'b0;
         end else begin
-            request <= fabric_start | (request & ~ack_seen);
+            request <= (fabric_start | (request & ~ack_seen)) & armed_seen;
         end
     end
 
@@ -92,7 +93,7 @@ module cdc_handshake (
         end
     end
 
-    // results reach the slave through registers on its own reset, so a core reset lands on an hclk edge
+    // results leave through registers on the fabric reset alone, which turns a core reset into an hclk edge
     always @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
             fabric_resp_valid <= 1'b0;
@@ -118,7 +119,7 @@ module cdc_handshake (
         .q(request_seen)
     );
 
-    // a request counts only as a rising edge after the synchronizer holds real samples
+    // arm only after the synchronizer holds real samples and shows no request
     wire core_start = armed & request_seen & ~busy & ~ack;
     wire core_done  = busy & resp_valid;
     wire busy_next  = core_start | (busy & ~resp_valid);
@@ -151,7 +152,7 @@ module cdc_handshake (
         end
     end
 
-    // the request leaves on the core reset alone, so a fabric reset ends it on a clk edge
+    // the request register is on the core reset alone, which turns a fabric reset into a clk edge
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             req_valid <= 1'b0;

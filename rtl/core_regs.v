@@ -100,7 +100,7 @@ module core_regs #(
                 table_index <= request_addr[11:3];
                 table_half <= request_addr[2];
                 table_wdata <= request_data;
-            end else if (table_grant) begin
+            end else if (table_grant | ~request) begin
                 table_busy <= 1'b0;
             end
         end
@@ -284,7 +284,7 @@ module core_regs #(
                 response <= 1'b1;
                 response_error <= 1'b0;
                 response_data <= 32'd0;
-            end else if (table_capture) begin
+            end else if (table_capture & request) begin
                 response <= 1'b1;
                 response_error <= 1'b0;
                 response_data <= table_half ? table_read_data[63:32] : table_read_data[31:0];
