@@ -69,10 +69,12 @@ once the thread has read it. The DMA follows this rule:
   earlier burst of t is still in progress;
 * the burst is in progress until the cycle after its last word is accepted.
 
-Under this rule ``s_axis_tready`` never falls because of a full buffer. It falls only when a word
-breaks the rule and finds its buffer full, or when a ``tlast`` word finds the slice-end queue of
-its thread full (four slices ended and not yet decoded), and then only until that word can be
-taken. It stays low while the core is in reset. A word, once presented, is never withdrawn, so a
+Under this rule ``s_axis_tready`` never falls because of a full buffer. Every word is first taken
+into an input register and written into its buffer from there. ``s_axis_tready`` falls only when
+the word in that register cannot be written: it broke the rule and found its buffer full, or it
+is a ``tlast`` word and the slice-end queue of its thread is full (four slices ended and not yet
+decoded). The word after it then waits until the registered word is written. ``s_axis_tready``
+stays low while the core is in reset. A word, once presented, is never withdrawn, so a
 word that waits blocks every thread.
 
 Syntax element link

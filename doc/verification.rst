@@ -1,0 +1,326 @@
+Verification
+============
+
+Testbench
+---------
+
+The testbench ``tb/cabac_tb.sv`` (module ``cabac_tb``) checks the block at its ports. It places
+``cabac_top`` as ``dut`` with its default parameters and plays the parts of the chip around it: the
+DMA on the slice-data stream, the firmware on AHB-Lite and the reconstruction pipeline on the
+syntax element link. Every syntax element word is compared with the words that the reference
+model expects. The testbench was written from the Interface document alone, by an author who did
+not write the RTL. It uses no DPI, writes no file and reaches nothing inside ``dut``.
+
+Each run is one ``+test=NAME`` and reads one case from ``tests/cases``, so it is started from the
+repository's top folder. A run ends with ``BENCH PASS``, or with a line that gives the first fault
+followed by ``BENCH FAIL``. Every run has a watchdog and prints ``FIGURE cycles N``, the core
+cycles from time zero to its end.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``clk`` has the period given by ``+period_ns`` (8.333 ns in sign-off) and ``hclk`` a period of
+13.333 ns, started at a random phase to ``clk``. Both resets are asserted together at the start
+and released at independent random times between 40 and 120 ns. ``scan_en``, ``test_mode`` and
+``scan_in`` are held low.
+
+Firmware
+~~~~~~~~
+
+The AHB-Lite master issues single word transfers. Transfers that are queued back to back are
+pipelined, and random idle cycles are put between them, with ``ahb_hsel``, ``ahb_haddr`` and
+``ahb_hwrite`` changing during the idle cycles. ``ahb_hready`` is the slave's own
+``ahb_hreadyout``, as on a bus with one slave.
+
+The firmware loads the initialization table from the case (1,024 writes), then runs one slice
+control per thread:
+
+#. write PARAM0 to PARAM2 of the first slice;
+#. write COMMAND = 1 and, while the slice decodes, write the parameters of the next slice;
+#. wait for the slice to end, either through ``ahb_irq`` and an IRQ_STATUS read (interrupt runs)
+   or by polling STATUS until the thread is idle or stopped and then reading IRQ_STATUS (polling
+   runs);
+#. clear the status bit of the slice and go on with the next slice.
+
+A slice that the case marks with an expected error stop must end with the error bit, STATUS state
+5, the error code of the case and the macroblock address of the error-stop word. The firmware then
+aborts the thread and waits for STATUS state 0. A slice that the case marks as sent without
+``tlast`` must leave the thread in state 2 with no further words once its expected words have
+arrived. The firmware aborts it, sees state 4, has the DMA send one closing word (``tkeep``
+4'b1000, ``tlast`` high) and waits for state 0. An abort must set no status bit.
+
+Slice-data stream
+~~~~~~~~~~~~~~~~~
+
+The DMA keeps the room rule of the Interface document. A burst carries 1 to 16 words of one
+thread. It starts only in a cycle after ``s_axis_room`` of its thread was sampled high, and only
+when that thread's previous burst ended at least one cycle before the sample, so the sampled flag
+already counts every word of the thread. Random gaps fall between bursts and inside them. Data
+runs ahead of the starts, so later slices of a thread are buffered while an earlier one decodes.
+In turn order the DMA serves the threads in rotation. In whole-slice order it sends one whole
+slice of one thread before the next slice of the next thread. ``workload`` and ``skip_runs`` also
+hold back a ``tlast`` word while four slice ends of its thread are still undecoded.
+
+Three kinds of word fall outside the rule on purpose:
+
+* the words of the flooded thread in ``p_small``, sent without regard to the room flag;
+* the first word after the core reset in ``reset_core``;
+* one word with ``s_axis_tid`` 4 to 7 in ``i_small`` and ``p_small``, which must be taken and
+  must set BAD_TID.
+
+Syntax element link
+~~~~~~~~~~~~~~~~~~~
+
+``se_ready`` is always high in ``skip_runs``, low in one cycle of fifty in the throughput runs,
+and otherwise changes between phases of 8 to 300 cycles in which it is high with a probability of
+0, 20, 50, 90 or 100%.
+
+Checks
+~~~~~~
+
+===============================  ======================================================================
+item                             check
+===============================  ======================================================================
+output words                     every word equals the next expected word of its thread, and comes
+                                 after the start of its slice; the first difference is reported with
+                                 case, thread, slice, word index and both words
+link protocol                    ``se_valid`` stays high and ``se_data`` stable until the transfer
+stream protocol                  a word sent under the room rule is taken at once, unless it is a
+                                 ``tlast`` word whose thread has four slice ends pending, or the word
+                                 before it broke the rule or went into a full slice-end queue
+core reset                       ``s_axis_tready``, ``s_axis_room`` and ``se_valid`` are low while
+                                 ``rst_n`` is low
+AHB-Lite responses               ERROR takes two cycles, ``ahb_hreadyout`` is low only in a data
+                                 phase, fabric registers answer with no wait state, no access waits
+                                 longer than 6,000 hclk cycles, ``ahb_irq`` stays low with every
+                                 interrupt disabled
+registers (``i_small``)          ID, FABRIC_STAT, SCRATCH, IRQ_ENABLE, PARAM0 to PARAM2 (defined bits),
+                                 COMMAND reads 0, STATUS idle, a table row written and read back, all
+                                 1,024 table words read back after the load
+illegal accesses (``i_small``)   22 unlisted addresses, 5 unaligned addresses and every size other
+                                 than 2 answer ERROR and change no register
+end of run                       every expected word arrived, every thread idle, no status bit left,
+                                 BAD_TID set when a bad word was sent
+unknown values                   no unknown bit on the control outputs after reset, on ``se_data``
+                                 with ``se_valid`` or in read data (four-state simulators)
+watchdog                         no output word, stream transfer or register write for 40,000 cycles,
+                                 and a limit of 400,000 cycles plus 30 per bin of the case
+===============================  ======================================================================
+
+Runs
+~~~~
+
+============  ==========  ============  ==========  ==================================================
+run           case        feed order    slice end   also
+============  ==========  ============  ==========  ==================================================
+workload      workload    turn          interrupt   the throughput figures
+unequal       workload    whole slice   interrupt   the throughput figures, slice-end queue not
+                                                    respected (review finding DR-2)
+i_small       i_small     turn          polling     register and illegal-access checks, table read
+                                                    back, a BAD_TID word
+p_small       p_small     turn          interrupt   one thread flooded against the room rule, a
+                                                    BAD_TID word
+b_small       b_small     turn          polling
+multislice    multislice  turn          interrupt   a gap before 60% of the ``tlast`` words until the
+                                                    thread has gone quiet for 100 cycles, slice-end
+                                                    queue filled (DR-1)
+skip_runs     skip_runs   turn          interrupt   ``se_ready`` always high, throughput printed (DR-3)
+errors        errors      turn          polling     error stops and aborts, each error stop within 16
+                                                    cycles per bin plus 8,000 of its start (DR-6)
+reset_core    p_small     turn          polling     core reset in mid-traffic, then the whole case
+reset_fabric  b_small     turn          interrupt   fabric reset while a table write waits (DR-5)
+reset_pulse   i_small     turn          polling     80 short core reset pulses during a START write
+                                                    (DR-5), then the whole case
+reset_table   i_small     none          polling     80 short core reset pulses during a table write
+                                                    (DR-5)
+============  ==========  ============  ==========  ==================================================
+
+The reset runs check the first rising edge at which each port takes a transfer, as the Interface
+document gives it in its section Resets, counting edges of the port's own clock from the rise of
+the reset input.
+
+``reset_core`` asserts ``rst_n`` alone after 20 to 60 words, at a random point of the ``clk``
+period. While it is low, ID, FABRIC_STAT (not ready) and SCRATCH (unchanged) must read back, and
+STATUS, IRQ_ENABLE, COMMAND and a table word must answer ERROR. After the release:
+
+* the DMA presents a word from ``clk`` edge 1, and it must be taken at edge 4;
+* ``se_ready`` is high from edge 1, and no word may come before a thread is started;
+* a write to PARAM1 of thread 3 is sampled at ``hclk`` edge 2 and must answer ERROR and change
+  nothing;
+* core register reads follow until one answers OKAY, and each must answer ERROR up to edge 6
+  and OKAY from edge 9 on.
+
+Twelve table rows must then read back unchanged, and the whole case is decoded again from its
+start.
+
+``reset_fabric`` starts thread 1 while the other threads decode, then writes an unused table row
+(500). That write must still be waiting behind context initialization 20 hclk cycles later, when
+``hresetn`` is asserted for 40 to 70 hclk cycles. Syntax element words must keep arriving during
+the reset, and ``ahb_irq`` must stay low. After the release a SCRATCH write is sampled at edge 2,
+where it must have no effect, and an ID read at edge 3, which must be served. Core register
+reads follow as above, with ERROR from edge 3 to 7, OKAY from edge 9 on, and the value of
+IRQ_ENABLE written before the reset. SCRATCH must then read 0, and table row 500 either its old
+value or the written one.
+
+``reset_pulse`` pulses ``rst_n`` low for 1 to 10 ns at 80 points from 0.25 ns to 8 hclk periods
+after a START write has been taken, one tenth of an hclk period apart, and each time reads STATUS
+of the thread once the core is ready again. ``reset_table`` does the same with writes to the
+unused table rows 460 to 511, and reads the row back. In both runs:
+
+* a write answered before the pulse must answer OKAY;
+* a write whose data could not yet have reached the core (one hclk cycle for the write data and
+  two ``clk`` edges) must answer ERROR;
+* a START must leave the thread idle, because the reset clears a started thread and the
+  cleared crossing cannot start it again;
+* a table write must be in the table after OKAY and must not be after ERROR;
+* twelve rows of the table must read back unchanged at the end.
+
+``reset_pulse`` then decodes the whole case.
+
+Throughput figures
+~~~~~~~~~~~~~~~~~~
+
+A slice is in progress from the cycle in which its START write is placed on the bus to the cycle in
+which the firmware reads its slice-done bit. Both ends are counted on the firmware's side, so the
+figures include the latency of the crossing and of the interrupt. With ``B`` the bins of the
+finished slices (from the case files), ``C`` the sum of their cycles in progress and ``W`` the
+cycles from the first start to the last slice done, the runs print:
+
+=====================================  =====================================================
+line                                   value
+=====================================  =====================================================
+``FIGURE bin_slots_per_mille N``       1000 B / (C / 4), four slots to a rotation
+``FIGURE bins_per_kcycle N``           1000 B / W
+=====================================  =====================================================
+
+``workload`` prints these names. ``unequal`` and ``skip_runs`` print the same figures with the
+prefixes ``unequal_`` and ``skip_runs_``. The throughput runs also print, for each thread, its
+slices, bins, cycles in progress and words, and for the stream the words sent and the cycles in
+which a thread with data to send had its room flag low.
+
+Plusargs
+~~~~~~~~
+
+================  ============================================================
+plusarg           meaning
+================  ============================================================
+``+test=NAME``    run, as in the table of runs
+``+period_ns=P``  ``clk`` period in ns (sign-off appends it to every run)
+``+seed=N``       seed of the testbench's own random numbers; by default taken
+                  from the run's name, so every run repeats exactly
+``+case=NAME``    another case folder for the run
+``+cases=DIR``    another folder of cases
+================  ============================================================
+
+Limits
+~~~~~~
+
+The testbench sees only the ports. The tests of the design review findings that need internal
+signals are not in it: the assertion that a decoding thread never idles except for a buffer or
+FIFO stall (DR-3), the per-group assertion on gated clocks (DR-4) and each thread's empty-buffer
+stalls (DR-2). ``skip_runs`` prints its throughput, which includes the context initialization of
+its short slices, and does not judge it.
+
+In ``reset_pulse`` an ERROR, or an OKAY given after the pulse, cannot show whether the START was
+done before the reset cleared the thread. ``reset_table`` checks that rule with a write whose
+effect survives the reset.
+
+Behaviour that the Interface document leaves open is not tested: writes to read-only registers,
+COMMAND values other than 1 and 2, and bits of registers outside their fields.
+
+Runs that fail, and why, are listed in ``tb/pending``.
+
+Own checks
+----------
+
+Two short checks stand beside the testbench, because the sign-off command makes neither of them.
+Their benches are in ``tests/``, and ``tools/reset_x.sh`` and ``tools/scan_flush.sh`` run them in
+the simulator. Each script prints ``PASS`` or ``FAIL`` and exits non-zero on a failure, and also
+when the simulator cannot run, crashes or passes its time limit. Outputs and logs go to
+``build/checks``.
+
+Reset with unknown values
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/reset_x_tb.sv`` runs the RTL with the kit's SRAM and standard-cell models in four states,
+so that every register starts unknown. Both clocks run from time zero at their functional periods
+(8.333 ns and 13.333 ns), and every input is held at an idle value: no stream word, no AHB-Lite
+transfer, ``se_ready`` high, ``scan_en`` and ``test_mode`` low. Both resets are asserted 1 ns
+after time zero, ``hresetn`` is released at 170.2 ns and ``rst_n`` at 179.9 ns. From the release
+of ``rst_n`` on, the outputs below are sampled on every falling edge of their clock for 1,000
+``clk`` cycles, and a single unknown bit (x or z) fails the run.
+
+=====  ===================================================================================
+clock  outputs
+=====  ===================================================================================
+clk    ``s_axis_tready``, ``s_axis_room``, ``se_valid``, ``scan_out``, and ``se_data`` while
+       ``se_valid`` is 1
+hclk   ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_irq``
+=====  ===================================================================================
+
+A file named on the command line (``tools/reset_x.sh FILE.v``) takes the place of the RTL file of
+the same name, so that a changed copy of one module can be run through the same bench.
+
+Scan shift
+~~~~~~~~~~
+
+``tests/scan_flush_tb.sv`` runs the netlist of the placed design, written from the router's
+database of one outline (``base`` unless ``reduced`` is given), with the kit's cell and SRAM
+models, without cell timing and from an unknown state. ``scan_en`` and ``test_mode`` are high and
+both resets are inactive. Both clocks have the shift period of 40 ns, with ``hclk`` half a period
+behind ``clk``, and each chain is shifted on its own clock: chains 0 to 6 on ``clk`` and chain 7
+on ``hclk``. ``scan_in`` changes and ``scan_out`` is sampled on the falling edge.
+
+Every chain receives N zeros, one marker bit, N pseudo-random bits of its own (a 16-bit LFSR seeded
+per chain) and N further zeros, where N is the longest reported chain plus 300. The bench takes the
+number of cycles until the marker appears at ``scan_out`` as the chain's length, and compares every
+later output bit with the input bit that many cycles earlier. A chain passes when no bit differs
+and its length equals the one that the stitch step prints in the placement log
+(``scan chain N: K flops``), which is the only record of the chains that the flow writes. A chain
+fails when an unknown bit comes out before the marker, when the marker never comes out, or when
+the log gives no length for it. Because of the half-period offset, a flop of the other clock inside
+a chain passes its bit on within the same cycle, so it shortens the measured chain by one and fails
+the length comparison.
+
+``NETLIST=FILE.v`` runs the bench on another netlist of the same outline.
+
+Results
+~~~~~~~
+
+The runs of 19 December 2026 used the placed databases of both outlines from that evening's flow
+run (netlists with SHA-256 ``9c7be1c2`` for ``base`` and ``74aa1fbb`` for ``reduced``).
+
+==========  ========  ======  ======================================================  ==========
+check       design    result  detail                                                  run time
+==========  ========  ======  ======================================================  ==========
+reset       RTL       PASS    1,000 samples on ``clk``, 625 on ``hclk``               under 1 s
+scan shift  base      PASS    chains 0 to 6 of 893 flops, chain 7 of 183, as logged   21 s
+scan shift  reduced   PASS    chains 0 to 6 of 893 flops, chain 7 of 183, as logged   25 s
+==========  ========  ======  ======================================================  ==========
+
+Each check was seen to fail once on a bad input, made as a private copy outside the repository:
+
+==========  ================================================================  ==============================================
+check       bad input                                                         result
+==========  ================================================================  ==============================================
+reset       ``stream_in`` with ``in_valid`` moved out of the reset branch     FAIL, ``s_axis_tready`` and ``s_axis_room``
+                                                                              unknown from 208.35 ns on
+scan shift  base netlist with the scan input of one flop of chain 5           FAIL on chain 5 alone, unknown bits after
+            left unconnected                                                  the marker
+scan shift  base netlist with one flop of chain 5 clocked by ``hclk``         FAIL on chain 5 alone, length 892 against 893
+scan shift  lengths of chains 1 to 7 withheld from the bench                  FAIL on those 7 chains
+==========  ================================================================  ==============================================
+
+Limits of these checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The reset check holds every input idle, so ``se_valid`` stays low and the rule on ``se_data`` is
+never exercised. It releases the resets in one order only and samples on falling edges only, so an
+unknown pulse between two samples is not seen. Each reset alone and an access in the first cycle
+after it are left to the testbench.
+
+The scan check runs the netlist after placement, before the clock tree and routing, and must be
+run again on the routed netlist. It has no timing, so shift timing is left to the sign-off timing
+in shift mode. It shifts only and never captures, and the SRAM macros belong to no chain, so
+neither the functional paths nor the macros are tested by it. If the placement log stops printing
+the chain lengths, every chain fails.

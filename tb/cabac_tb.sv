@@ -1,0 +1,1887 @@
+`timescale 1ns / 1ps
+
+module cabac_tb;
+
+  localparam int THREADS = 4;
+  localparam int SLOTS = 4;
+  localparam int THREAD_WORDS = 1 << 18;
+  localparam int MAX_SLICES = 2048;
+  localparam int AHB_IDS = 4096;
+  localparam logic [63:0] EMPTY_WORD = '1;
+
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_FABRIC_STAT = 16'h0004;
+  localparam logic [15:0] ADDR_SCRATCH = 16'h0008;
+  localparam logic [15:0] ADDR_IRQ_STATUS = 16'h0100;
+  localparam logic [15:0] ADDR_IRQ_ENABLE = 16'h0104;
+  localparam logic [15:0] ADDR_TABLE = 16'h1000;
+  localparam int PARAM0 = 0;
+  localparam int PARAM1 = 4;
+  localparam int PARAM2 = 8;
+  localparam int COMMAND = 12;
+  localparam int STATUS = 16;
+  localparam logic [31:0] ID_VALUE = 32'h4341_4201;
+  localparam logic [31:0] IRQ_BITS = 32'h0001_0F0F;
+  localparam logic [31:0] PARAM0_BITS = 32'h003F_FFFF;
+  localparam logic [31:0] PARAM1_BITS = 32'h0000_3FFF;
+  localparam logic [31:0] PARAM2_BITS = 32'h3FFF_00FF;
+
+  localparam int OKAY = 0;
+  localparam int ERROR = 1;
+  localparam int ABORTED = 2;
+
+  localparam int STATE_IDLE = 0;
+  localparam int STATE_DECODE = 2;
+  localparam int STATE_ABORT = 4;
+  localparam int STATE_ERROR = 5;
+
+  localparam int OUTCOME_NONE = 0;
+  localparam int OUTCOME_DONE = 1;
+  localparam int OUTCOME_ERROR = 2;
+  localparam int OUTCOME_STALLED = 3;
+
+  localparam int KIND_DATA = 0;
+  localparam int KIND_CLOSING = 1;
+  localparam int KIND_BAD_TID = 2;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_NEARLY = 1;
+  localparam int READY_RANDOM = 2;
+
+  // design under test
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
+
+  logic [31:0] s_axis_tdata = '0;
+  logic [3:0] s_axis_tkeep = '0;
+  logic [2:0] s_axis_tid = '0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic [THREADS-1:0] s_axis_room;
+
+  logic [63:0] se_data;
+  logic se_valid;
+  logic se_ready = 1'b0;
+
+  logic ahb_hsel = 1'b0;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic ahb_irq;
+  logic [7:0] scan_out;
+
+  // single slave, so the bus ready is the slave's own
+  assign ahb_hready = ahb_hreadyout;
+
+  cabac_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tkeep(s_axis_tkeep),
+    .s_axis_tid(s_axis_tid),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_room(s_axis_room),
+    .se_data(se_data),
+    .se_valid(se_valid),
+    .se_ready(se_ready),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_irq(ahb_irq),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+
+  string test_name = "i_small";
+  string case_name = "i_small";
+  string case_folder = "tests/cases";
+  real period_ns = 8.333;
+  real hclk_period_ns = 13.333;
+  int unsigned seed = 1;
+  bit irq_mode = 1'b0;
+  bit whole_slice_order = 1'b0;
+  bit respect_queue = 1'b0;
+  bit hold_last = 1'b0;
+  bit bound_errors = 1'b0;
+  int ready_mode = READY_RANDOM;
+  int burst_gap_percent = 30;
+  int ahb_gap_percent = 30;
+  logic [31:0] irq_enable_value = '0;
+
+  // run state
+
+  bit failed = 1'b0;
+  bit checks_on = 1'b0;
+  longint cycle = 0;
+  longint progress_cycle = 0;
+  longint cycle_limit = 0;
+  longint stall_limit = 40000;
+  int epoch = 0;
+  int threads_done = 0;
+  int total_words_seen = 0;
+  longint total_bins = 0;
+
+  logic [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random32() % 32'd100) < percent;
+  endfunction
+
+  task automatic fail(string message);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("[%0.3f ns] %s", $realtime, message);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  task automatic note(string message);
+    if (!failed) $display("[%0.3f ns] %s", $realtime, message);
+  endtask
+
+  function automatic string status_name(int status);
+    case (status)
+      OKAY: return "OKAY";
+      ERROR: return "ERROR";
+      default: return "no answer (fabric reset)";
+    endcase
+  endfunction
+
+  function automatic logic [15:0] thread_register(int t, int offset);
+    return 16'(32'h0200 + 32 * t + offset);
+  endfunction
+
+  function automatic logic [15:0] table_address(int row, int half);
+    return 16'(32'h1000 + 8 * row + 4 * half);
+  endfunction
+
+  function automatic bit fabric_address(logic [15:0] address);
+    return address < 16'h0100;
+  endfunction
+
+  // case files
+
+  logic [63:0] case_words [THREADS * THREAD_WORDS];
+  logic [63:0] table_words [512];
+  int slice_count [THREADS];
+  int slice_base [THREADS][MAX_SLICES];
+  int most_slices = 0;
+
+  function automatic logic [63:0] thread_word(int t, int index);
+    return case_words[t * THREAD_WORDS + index];
+  endfunction
+
+  function automatic logic [63:0] slice_header(int t, int s);
+    return thread_word(t, slice_base[t][s]);
+  endfunction
+
+  function automatic int data_words(int t, int s);
+    logic [63:0] header;
+    header = slice_header(t, s);
+    return int'(header[47:32]);
+  endfunction
+
+  function automatic int expected_words(int t, int s);
+    logic [63:0] header;
+    header = slice_header(t, s);
+    return int'(header[31:8]);
+  endfunction
+
+  function automatic logic [7:0] slice_flags(int t, int s);
+    logic [63:0] header;
+    header = slice_header(t, s);
+    return header[7:0];
+  endfunction
+
+  function automatic logic [31:0] slice_param(int t, int s, int index);
+    logic [63:0] first;
+    logic [63:0] second;
+    first = thread_word(t, slice_base[t][s] + 1);
+    second = thread_word(t, slice_base[t][s] + 2);
+    case (index)
+      0: return first[63:32];
+      1: return first[31:0];
+      default: return second[63:32];
+    endcase
+  endfunction
+
+  function automatic bit slice_flag(int t, int s, int index);
+    logic [7:0] flags;
+    flags = slice_flags(t, s);
+    return flags[index];
+  endfunction
+
+  function automatic int slice_bins(int t, int s);
+    logic [63:0] second;
+    second = thread_word(t, slice_base[t][s] + 2);
+    return int'(second[31:8]);
+  endfunction
+
+  function automatic logic [3:0] slice_last_keep(int t, int s);
+    logic [63:0] second;
+    second = thread_word(t, slice_base[t][s] + 2);
+    return second[3:0];
+  endfunction
+
+  function automatic logic [63:0] data_word(int t, int s, int index);
+    return thread_word(t, slice_base[t][s] + 3 + index);
+  endfunction
+
+  function automatic logic [63:0] expected_word(int t, int s, int index);
+    return thread_word(t, slice_base[t][s] + 3 + data_words(t, s) + index);
+  endfunction
+
+  task automatic load_case();
+    string path;
+    int position;
+    logic [63:0] header;
+    logic [63:0] word;
+
+    for (int row = 0; row < 512; row++) table_words[row] = EMPTY_WORD;
+    path = {case_folder, "/", case_name, "/table.hex"};
+    $readmemh(path, table_words);
+    if (table_words[0] === EMPTY_WORD || table_words[511] !== 64'd0) begin
+      fail($sformatf("%s is missing, short or has nonzero rows above 459", path));
+      return;
+    end
+
+    total_bins = 0;
+    for (int t = 0; t < THREADS; t++) begin
+      for (int index = 0; index < THREAD_WORDS; index++) case_words[t * THREAD_WORDS + index] = EMPTY_WORD;
+      path = $sformatf("%s/%s/thread%0d.hex", case_folder, case_name, t);
+      $readmemh(path, case_words, t * THREAD_WORDS);
+
+      position = 0;
+      slice_count[t] = 0;
+      forever begin
+        header = thread_word(t, position);
+        if (header === 64'd0) break;
+        if (header[63:56] !== 8'h5A || slice_count[t] == MAX_SLICES) begin
+          fail($sformatf("%s: no slice record or terminator at line %0d", path, position + 1));
+          return;
+        end
+        slice_base[t][slice_count[t]] = position;
+        position += 3 + int'(header[47:32]) + int'(header[31:8]);
+        if (position >= THREAD_WORDS) begin
+          fail($sformatf("%s: slice %0d runs past the end of the file", path, slice_count[t]));
+          return;
+        end
+        slice_count[t]++;
+      end
+
+      for (int s = 0; s < slice_count[t]; s++) begin
+        if (data_words(t, s) == 0) begin
+          fail($sformatf("%s: slice %0d has no data words", path, s));
+          return;
+        end
+        for (int index = 0; index < data_words(t, s); index++) begin
+          word = data_word(t, s, index);
+          if (word[63:32] !== 32'd0) begin
+            fail($sformatf("%s: slice %0d data word %0d is not a stream word", path, s, index));
+            return;
+          end
+        end
+        for (int index = 0; index < expected_words(t, s); index++) begin
+          word = expected_word(t, s, index);
+          if (word === EMPTY_WORD || word[63:61] !== 3'(t)) begin
+            fail($sformatf("%s: slice %0d expected word %0d names thread %0d", path, s, index, word[63:61]));
+            return;
+          end
+        end
+        if (slice_flag(t, s, 0)) begin
+          word = expected_word(t, s, expected_words(t, s) - 1);
+          if (expected_words(t, s) == 0 || word[60:56] != 5'd30) begin
+            fail($sformatf("%s: slice %0d expects an error stop but its last word is not one", path, s));
+            return;
+          end
+        end
+        total_bins += longint'(slice_bins(t, s));
+      end
+      if (slice_count[t] > most_slices) most_slices = slice_count[t];
+    end
+  endtask
+
+  // clocks
+
+  task automatic start_clocks(real hclk_phase_ns);
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(hclk_phase_ns);
+        forever #(hclk_period_ns / 2.0) hclk = ~hclk;
+      end
+    join_none
+  endtask
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge hclk) hclk_edge <= hclk_edge + 1;
+
+  // watchdog
+
+  always @(posedge clk) begin
+    if (checks_on && !failed) begin
+      if (cycle - progress_cycle > stall_limit)
+        fail($sformatf("watchdog: no word, stream transfer or register write for %0d cycles", stall_limit));
+      if (cycle > cycle_limit)
+        fail($sformatf("watchdog: run not finished after %0d cycles", cycle_limit));
+    end
+  end
+
+  // AHB-Lite master
+
+  typedef struct packed {
+    logic [11:0] id;
+    logic write;
+    logic [2:0] size;
+    logic [15:0] address;
+    logic [31:0] wdata;
+  } ahb_request_t;
+
+  ahb_request_t ahb_normal_queue [$];
+  ahb_request_t ahb_urgent_queue [$];
+  ahb_request_t ahb_address_request;
+  ahb_request_t ahb_data_request;
+  bit ahb_address_busy = 1'b0;
+  bit ahb_data_busy = 1'b0;
+  bit ahb_hold = 1'b0;
+  int ahb_next_id = 0;
+  int ahb_gap = 0;
+  int ahb_wait_cycles = 0;
+  int ahb_edges_after_reset = 0;
+  longint hclk_edge = 0;
+  longint ahb_accept_edge [AHB_IDS];
+  bit ahb_error_first = 1'b0;
+  bit ahb_done [AHB_IDS];
+  bit ahb_accepted [AHB_IDS];
+  int ahb_status_result [AHB_IDS];
+  logic [31:0] ahb_rdata_result [AHB_IDS];
+  longint ahb_issue_cycle [AHB_IDS];
+  realtime ahb_accept_time [AHB_IDS];
+  realtime ahb_done_time [AHB_IDS];
+
+  task automatic ahb_post(logic write, logic [15:0] address, logic [31:0] wdata, logic [2:0] size,
+                          bit urgent, output int id);
+    ahb_request_t request;
+    id = ahb_next_id;
+    ahb_next_id = (ahb_next_id + 1) % AHB_IDS;
+    ahb_done[id] = 1'b0;
+    ahb_accepted[id] = 1'b0;
+    request.id = 12'(id);
+    request.write = write;
+    request.size = size;
+    request.address = address;
+    request.wdata = wdata;
+    if (urgent) ahb_urgent_queue.push_back(request);
+    else ahb_normal_queue.push_back(request);
+  endtask
+
+  task automatic ahb_collect(int id, output logic [31:0] rdata, output int status);
+    while (!ahb_done[id]) @(posedge hclk);
+    rdata = ahb_rdata_result[id];
+    status = ahb_status_result[id];
+  endtask
+
+  task automatic ahb_transfer(logic write, logic [15:0] address, logic [31:0] wdata, bit urgent,
+                              output logic [31:0] rdata, output int status);
+    int id;
+    ahb_post(write, address, wdata, 3'd2, urgent, id);
+    ahb_collect(id, rdata, status);
+  endtask
+
+  task automatic ahb_finish(ahb_request_t request, int status, logic [31:0] rdata);
+    int id;
+    id = int'(request.id);
+    ahb_status_result[id] = status;
+    ahb_rdata_result[id] = rdata;
+    ahb_done_time[id] = $realtime;
+    ahb_done[id] = 1'b1;
+    if (request.write || request.address >= ADDR_TABLE) progress_cycle = cycle;
+  endtask
+
+  task automatic ahb_flush_normal();
+    ahb_request_t request;
+    while (ahb_normal_queue.size() > 0) begin
+      request = ahb_normal_queue.pop_front();
+      ahb_finish(request, ABORTED, '0);
+    end
+  endtask
+
+  task automatic ahb_drive_idle();
+    ahb_htrans <= 2'b00;
+    ahb_hsel <= chance(50);
+    ahb_haddr <= 16'(random32());
+    ahb_hwrite <= chance(50);
+    ahb_hsize <= 3'd2;
+  endtask
+
+  task automatic ahb_drive_request(ahb_request_t request);
+    ahb_htrans <= 2'b10;
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= request.address;
+    ahb_hwrite <= request.write;
+    ahb_hsize <= request.size;
+    ahb_issue_cycle[int'(request.id)] = cycle;
+    ahb_address_request = request;
+    ahb_address_busy = 1'b1;
+    ahb_gap = chance(ahb_gap_percent) ? random_range(1, 3) : 0;
+  endtask
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      if (ahb_address_busy) ahb_finish(ahb_address_request, ABORTED, '0);
+      if (ahb_data_busy) ahb_finish(ahb_data_request, ABORTED, '0);
+      ahb_address_busy = 1'b0;
+      ahb_data_busy = 1'b0;
+      ahb_error_first = 1'b0;
+      ahb_gap = 0;
+      ahb_edges_after_reset = 0;
+      ahb_htrans <= 2'b00;
+      ahb_hsel <= 1'b0;
+      ahb_hwrite <= 1'b0;
+      if (checks_on && hclk && ahb_irq !== 1'b0) fail("ahb_irq not low during the fabric reset");
+    end else begin
+      ahb_edges_after_reset++;
+
+      // response checks
+      if (checks_on && ahb_edges_after_reset > 1) begin
+        if ($isunknown({ahb_hreadyout, ahb_hresp, ahb_irq}))
+          fail("ahb_hreadyout, ahb_hresp or ahb_irq is unknown");
+        if (!ahb_hreadyout && !ahb_data_busy)
+          fail("ahb_hreadyout low outside a data phase");
+        if (ahb_hresp && !ahb_data_busy)
+          fail("ahb_hresp high outside a data phase");
+        if (ahb_error_first && !(ahb_hresp && ahb_hreadyout))
+          fail("ERROR response not completed in its second cycle");
+        if (!ahb_error_first && ahb_hresp && ahb_hreadyout)
+          fail("ERROR response without its first cycle");
+        if (ahb_data_busy && !ahb_hreadyout && ahb_wait_cycles == 0 && !ahb_hresp
+            && fabric_address(ahb_data_request.address) && ahb_data_request.size == 3'd2
+            && ahb_data_request.address[1:0] == 2'b00)
+          fail($sformatf("wait state on fabric register %h", ahb_data_request.address));
+        if (!irq_mode && ahb_irq)
+          fail("ahb_irq high with every interrupt disabled");
+      end
+      ahb_error_first = ahb_hresp && !ahb_hreadyout;
+
+      // data phase
+      if (ahb_data_busy) begin
+        if (ahb_hreadyout) begin
+          if (!ahb_data_request.write && !ahb_hresp && $isunknown(ahb_hrdata))
+            fail($sformatf("read of %h returned unknown bits", ahb_data_request.address));
+          ahb_finish(ahb_data_request, ahb_hresp ? ERROR : OKAY, ahb_hrdata);
+          ahb_data_busy = 1'b0;
+        end else begin
+          ahb_wait_cycles++;
+          if (ahb_wait_cycles > 6000)
+            fail($sformatf("access to %h not answered in 6000 hclk cycles", ahb_data_request.address));
+        end
+      end
+
+      // address phase
+      if (ahb_hreadyout) begin
+        if (ahb_address_busy) begin
+          ahb_data_request = ahb_address_request;
+          ahb_data_busy = 1'b1;
+          ahb_address_busy = 1'b0;
+          ahb_wait_cycles = 0;
+          ahb_accept_time[int'(ahb_data_request.id)] = $realtime;
+          ahb_accept_edge[int'(ahb_data_request.id)] = hclk_edge + 1;
+          ahb_accepted[int'(ahb_data_request.id)] = 1'b1;
+          ahb_hwdata <= ahb_data_request.write ? ahb_data_request.wdata : random32();
+        end
+        if (ahb_gap > 0) begin
+          ahb_gap--;
+          ahb_drive_idle();
+        end else if (ahb_urgent_queue.size() > 0) begin
+          ahb_drive_request(ahb_urgent_queue.pop_front());
+        end else if (!ahb_hold && ahb_normal_queue.size() > 0) begin
+          ahb_drive_request(ahb_normal_queue.pop_front());
+        end else begin
+          ahb_drive_idle();
+        end
+      end
+    end
+  end
+
+  // firmware accesses
+
+  task automatic register_write(logic [15:0] address, logic [31:0] value, bit urgent = 1'b0);
+    logic [31:0] rdata;
+    int status;
+    ahb_transfer(1'b1, address, value, urgent, rdata, status);
+    if (status != OKAY) fail($sformatf("write of %h to %h answered %s", value, address, status_name(status)));
+  endtask
+
+  task automatic register_read(logic [15:0] address, output logic [31:0] value, input bit urgent = 1'b0);
+    int status;
+    ahb_transfer(1'b0, address, '0, urgent, value, status);
+    if (status != OKAY) fail($sformatf("read of %h answered %s", address, status_name(status)));
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [31:0] mask, logic [31:0] expected);
+    logic [31:0] value;
+    register_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, value, expected, mask));
+  endtask
+
+  task automatic expect_error(logic write, logic [15:0] address, logic [2:0] size);
+    int id;
+    int status;
+    logic [31:0] rdata;
+    ahb_post(write, address, random32(), size, 1'b0, id);
+    ahb_collect(id, rdata, status);
+    if (status != ERROR)
+      fail($sformatf("%s of %h with size %0d answered %s, expected ERROR", write ? "write" : "read",
+                     address, size, status_name(status)));
+  endtask
+
+  // slice control accesses, which return ok = 0 once a core reset has begun a new epoch
+
+  task automatic thread_write(int my_epoch, logic [15:0] address, logic [31:0] value, output bit ok);
+    logic [31:0] rdata;
+    int status;
+    ahb_transfer(1'b1, address, value, 1'b0, rdata, status);
+    ok = epoch == my_epoch;
+    if (ok && status != OKAY) fail($sformatf("write of %h to %h answered %s", value, address, status_name(status)));
+  endtask
+
+  task automatic thread_read(int my_epoch, logic [15:0] address, output logic [31:0] value, output bit ok);
+    int status;
+    ahb_transfer(1'b0, address, '0, 1'b0, value, status);
+    ok = epoch == my_epoch;
+    if (ok && status != OKAY) fail($sformatf("read of %h answered %s", address, status_name(status)));
+  endtask
+
+  task automatic wait_core_ready(bit urgent);
+    logic [31:0] value;
+    for (int poll = 0; poll < 400; poll++) begin
+      register_read(ADDR_FABRIC_STAT, value, urgent);
+      if (value[0]) return;
+      repeat (2) @(posedge hclk);
+    end
+    fail("FABRIC_STAT never showed the core ready");
+  endtask
+
+  // slice-data stream
+
+  int compare_slice [THREADS];
+  int compare_index [THREADS];
+  int thread_words_seen [THREADS];
+  longint last_word_cycle [THREADS];
+  int dma_slice [THREADS];
+  int dma_word [THREADS];
+  longint burst_end_edge [THREADS];
+  bit closing_wanted [THREADS];
+  bit closing_blocked [THREADS];
+  int tlast_accepted [THREADS];
+  int slices_finished [THREADS];
+  int started_slices [THREADS];
+  bit dma_enable = 1'b0;
+  bit restart_word = 1'b0;
+  longint restart_edge = 0;
+  bit restart_presented = 1'b0;
+  longint core_release_cycle = 0;
+  bit bad_tid_wanted = 1'b0;
+  int bad_tid_sent = 0;
+  int flood_thread = -1;
+  int flooded_thread = -1;
+  int flood_left = 0;
+  int flood_words = 0;
+  int flood_stall_cycles = 0;
+  longint stream_edge = 0;
+  int burst_thread = -1;
+  int burst_left = 0;
+  bit burst_rule_kept = 1'b0;
+  int dma_gap = 0;
+  int turn = 0;
+  int feed_thread = 0;
+  int feed_slice = 0;
+  int word_thread = 0;
+  int word_kind = KIND_DATA;
+  bit word_rule_kept = 1'b0;
+  bit word_tlast = 1'b0;
+  bit stall_excused = 1'b0;
+  longint room_wait_cycles = 0;
+  int held_words = 0;
+  longint stream_words = 0;
+  int hold_slice [THREADS];
+
+  function automatic int pending_ends(int t);
+    return tlast_accepted[t] - slices_finished[t];
+  endfunction
+
+  function automatic bit slice_words_complete(int t, int s);
+    return compare_slice[t] > s;
+  endfunction
+
+  task automatic dma_reset();
+    for (int t = 0; t < THREADS; t++) begin
+      dma_slice[t] = 0;
+      dma_word[t] = 0;
+      burst_end_edge[t] = -10;
+      closing_wanted[t] = 1'b0;
+      closing_blocked[t] = 1'b0;
+      tlast_accepted[t] = 0;
+      slices_finished[t] = 0;
+      started_slices[t] = 0;
+      hold_slice[t] = hold_last && chance(60) ? 0 : -1;
+    end
+    burst_thread = -1;
+    burst_left = 0;
+    dma_gap = 0;
+    turn = 0;
+    feed_thread = 0;
+    feed_slice = 0;
+  endtask
+
+  // words of the burst that may start now, or 0 when the thread cannot start one
+  function automatic int burst_room(int t, bit follow_rule);
+    int s;
+    int left;
+    bit last_blocked;
+    last_blocked = 1'b0;
+    if (closing_blocked[t] || dma_slice[t] >= slice_count[t]) return 0;
+    if (follow_rule && (!s_axis_room[t] || stream_edge < burst_end_edge[t] + 2)) return 0;
+    s = dma_slice[t];
+    left = data_words(t, s) - dma_word[t];
+    if (!slice_flag(t, s, 1)) begin
+      if (respect_queue && pending_ends(t) >= 4) last_blocked = 1'b1;
+      if (hold_last && hold_slice[t] == s && (left > 1 || !last_word_released(t, s))) last_blocked = 1'b1;
+    end
+    return last_blocked ? left - 1 : left;
+  endfunction
+
+  // the held last word goes once the thread has started the slice and gone quiet
+  function automatic bit last_word_released(int t, int s);
+    return started_slices[t] > s && cycle - last_word_cycle[t] > 100;
+  endfunction
+
+  task automatic present_word(int t);
+    int s;
+    int index;
+    bit last;
+    bit tlast;
+    s = dma_slice[t];
+    index = dma_word[t];
+    last = index == data_words(t, s) - 1;
+    tlast = last && !slice_flag(t, s, 1);
+    s_axis_tdata <= 32'(data_word(t, s, index));
+    s_axis_tkeep <= tlast ? slice_last_keep(t, s) : 4'b1111;
+    s_axis_tid <= 3'(t);
+    s_axis_tlast <= tlast;
+    s_axis_tvalid <= 1'b1;
+    word_thread = t;
+    word_kind = KIND_DATA;
+    word_tlast = tlast;
+    word_rule_kept = burst_rule_kept;
+  endtask
+
+  task automatic present_special(int t, int kind);
+    s_axis_tdata <= kind == KIND_CLOSING ? 32'd0 : random32();
+    s_axis_tkeep <= kind == KIND_CLOSING ? 4'b1000 : 4'b1111;
+    s_axis_tid <= 3'(t);
+    s_axis_tlast <= kind == KIND_CLOSING ? 1'b1 : 1'(chance(50));
+    s_axis_tvalid <= 1'b1;
+    word_thread = t;
+    word_kind = kind;
+    word_tlast = kind == KIND_CLOSING;
+    word_rule_kept = 1'b1;
+  endtask
+
+  task automatic begin_burst(int t, int available, bit follow_rule);
+    burst_thread = t;
+    burst_left = random_range(1, available < 16 ? available : 16);
+    burst_rule_kept = follow_rule;
+  endtask
+
+  task automatic choose_burst();
+    int t;
+    int available;
+    if (bad_tid_wanted) begin
+      bad_tid_wanted = 1'b0;
+      bad_tid_sent++;
+      present_special(random_range(4, 7), KIND_BAD_TID);
+      return;
+    end
+    for (int k = 0; k < THREADS; k++) begin
+      if (closing_wanted[k] && closing_blocked[k] && s_axis_room[k] && stream_edge >= burst_end_edge[k] + 2) begin
+        burst_thread = k;
+        burst_left = 1;
+        present_special(k, KIND_CLOSING);
+        return;
+      end
+    end
+    if (!dma_enable) return;
+    if (restart_word) begin
+      restart_word = 1'b0;
+      restart_presented = 1'b1;
+      burst_thread = 0;
+      burst_left = 1;
+      burst_rule_kept = 1'b0;
+      present_word(0);
+      return;
+    end
+    if (flood_thread >= 0) begin
+      t = flood_thread;
+      available = burst_room(t, 1'b0);
+      if (flood_left > 0 && available > 0) begin
+        burst_thread = t;
+        burst_left = available < flood_left ? available : flood_left;
+        flood_left -= burst_left;
+        burst_rule_kept = 1'b0;
+        present_word(t);
+        return;
+      end
+      flood_thread = -1;
+    end
+    if (dma_gap > 0) begin
+      dma_gap--;
+      return;
+    end
+    for (int k = 0; k < THREADS; k++)
+      if (!closing_blocked[k] && dma_slice[k] < slice_count[k] && !s_axis_room[k]) begin
+        room_wait_cycles++;
+        break;
+      end
+    if (whole_slice_order) begin
+      while (feed_slice < most_slices) begin
+        if (feed_slice < slice_count[feed_thread] && dma_slice[feed_thread] <= feed_slice) break;
+        feed_thread = (feed_thread + 1) % THREADS;
+        if (feed_thread == 0) feed_slice++;
+      end
+      t = feed_thread;
+      if (feed_slice < slice_count[t]) begin
+        available = burst_room(t, 1'b1);
+        if (available > 0) begin
+          begin_burst(t, available, 1'b1);
+          present_word(t);
+        end
+      end
+      return;
+    end
+    for (int k = 0; k < THREADS; k++) begin
+      t = (turn + k) % THREADS;
+      available = burst_room(t, 1'b1);
+      if (available > 0) begin
+        turn = (t + 1) % THREADS;
+        begin_burst(t, available, 1'b1);
+        present_word(t);
+        return;
+      end
+    end
+  endtask
+
+  task automatic stream_accept();
+    int t;
+    int s;
+    t = word_thread;
+    progress_cycle = cycle;
+    if (restart_presented) begin
+      restart_presented = 1'b0;
+      restart_edge = cycle + 1 - core_release_cycle;
+    end
+
+    // a word taken against the rule or into a full slice-end queue may hold up the word after it
+    if (!word_rule_kept || (word_kind != KIND_BAD_TID && word_tlast && pending_ends(t) >= 4))
+      stall_excused = 1'b1;
+
+    if (word_kind == KIND_DATA) begin
+      s = dma_slice[t];
+      if (hold_last && hold_slice[t] == s && word_tlast) held_words++;
+      dma_word[t]++;
+      if (dma_word[t] == data_words(t, s)) begin
+        if (slice_flag(t, s, 1)) closing_blocked[t] = 1'b1;
+        dma_slice[t]++;
+        dma_word[t] = 0;
+        if (hold_last && chance(60)) hold_slice[t] = s + 1;
+      end
+      if (flood_thread == t) flood_words++;
+      stream_words++;
+    end else if (word_kind == KIND_CLOSING) begin
+      closing_wanted[t] = 1'b0;
+      closing_blocked[t] = 1'b0;
+    end
+    if (word_kind != KIND_BAD_TID) begin
+      if (word_tlast) tlast_accepted[t]++;
+      burst_left--;
+      if (burst_left <= 0) begin
+        burst_end_edge[t] = stream_edge;
+        burst_thread = -1;
+        dma_gap = chance(burst_gap_percent) ? random_range(1, chance(10) ? 80 : 6) : 0;
+      end
+    end
+  endtask
+
+  task automatic stream_check_wait();
+    if (flood_thread >= 0 && !word_rule_kept) flood_stall_cycles++;
+    if (word_rule_kept && !stall_excused && !(word_tlast && pending_ends(word_thread) >= 4))
+      fail($sformatf("s_axis_tready low for a word of thread %0d sent under the room rule (%0d slice ends pending)",
+                     word_thread, word_kind == KIND_BAD_TID ? 0 : pending_ends(word_thread)));
+  endtask
+
+  always @(posedge clk) begin
+    stream_edge++;
+    if (!rst_n) begin
+      s_axis_tvalid <= 1'b0;
+      burst_thread = -1;
+      burst_left = 0;
+    end else begin
+      if (checks_on && $isunknown({s_axis_tready, s_axis_room}))
+        fail("s_axis_tready or s_axis_room is unknown");
+      if (s_axis_tready) stall_excused = 1'b0;
+      if (s_axis_tvalid && s_axis_tready) stream_accept();
+      else if (s_axis_tvalid && checks_on) stream_check_wait();
+
+      if (!s_axis_tvalid || s_axis_tready) begin
+        s_axis_tvalid <= 1'b0;
+        if (burst_thread >= 0 && burst_left > 0) begin
+          if (!chance(10)) present_word(burst_thread);
+        end else begin
+          choose_burst();
+        end
+      end
+    end
+  end
+
+  // syntax element link
+
+  int ready_phase_left = 0;
+  int ready_percent = 100;
+  bit ready_forced = 1'b0;
+  logic [63:0] held_data = '0;
+  bit held_valid = 1'b0;
+
+  task automatic compare_reset();
+    for (int t = 0; t < THREADS; t++) begin
+      compare_slice[t] = 0;
+      compare_index[t] = 0;
+      thread_words_seen[t] = 0;
+      last_word_cycle[t] = 0;
+      skip_empty_slices(t);
+    end
+  endtask
+
+  task automatic skip_empty_slices(int t);
+    while (compare_slice[t] < slice_count[t] && expected_words(t, compare_slice[t]) == 0) compare_slice[t]++;
+  endtask
+
+  task automatic take_word(logic [63:0] word);
+    int t;
+    int s;
+    logic [63:0] expected;
+    t = int'(word[63:61]);
+    progress_cycle = cycle;
+    if (t >= THREADS) fail($sformatf("word %h names thread %0d", word, t));
+    s = compare_slice[t];
+    if (s >= slice_count[t])
+      fail($sformatf("case %s thread %0d: word %0d (%h) after the last expected word", case_name, t,
+                     thread_words_seen[t], word));
+    if (s >= started_slices[t])
+      fail($sformatf("case %s thread %0d: word %0d (%h) before slice %0d was started", case_name, t,
+                     thread_words_seen[t], word, s));
+    expected = expected_word(t, s, compare_index[t]);
+    if (word !== expected)
+      fail($sformatf("case %s thread %0d slice %0d word %0d (word %0d of the thread): got %h, expected %h",
+                     case_name, t, s, compare_index[t], thread_words_seen[t], word, expected));
+    compare_index[t]++;
+    thread_words_seen[t]++;
+    total_words_seen++;
+    last_word_cycle[t] = cycle;
+    if (compare_index[t] == expected_words(t, s)) begin
+      compare_slice[t]++;
+      compare_index[t] = 0;
+      skip_empty_slices(t);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (checks_on && !rst_n && (se_valid !== 1'b0 || s_axis_tready !== 1'b0 || s_axis_room !== '0))
+      fail("se_valid, s_axis_tready or s_axis_room not low during core reset");
+    if (checks_on && rst_n) begin
+      if ($isunknown(se_valid) || (se_valid && $isunknown(se_data)))
+        fail("se_valid or se_data is unknown");
+      if (held_valid && !se_valid) fail("se_valid fell before the word was taken");
+      if (held_valid && se_data !== held_data)
+        fail($sformatf("se_data changed from %h to %h before the word was taken", held_data, se_data));
+      if (se_valid && se_ready) take_word(se_data);
+    end
+    held_valid = rst_n && se_valid && !se_ready;
+    held_data = se_data;
+
+    if (ready_forced || ready_mode == READY_ALWAYS) begin
+      se_ready <= 1'b1;
+    end else if (ready_mode == READY_NEARLY) begin
+      se_ready <= !chance(2);
+    end else begin
+      if (ready_phase_left == 0) begin
+        ready_phase_left = random_range(8, 300);
+        case (random_range(0, 5))
+          0: ready_percent = 0;
+          1: ready_percent = 20;
+          2: ready_percent = 50;
+          3: ready_percent = 90;
+          default: ready_percent = 100;
+        endcase
+      end
+      ready_phase_left--;
+      se_ready <= chance(ready_percent);
+    end
+  end
+
+  // interrupts
+
+  int done_events [THREADS];
+  int error_events [THREADS];
+  longint done_event_cycle [THREADS];
+  int bad_tid_events = 0;
+  bit fabric_reset_window = 1'b0;
+
+  task automatic irq_handler();
+    logic [31:0] value;
+    logic [31:0] bits;
+    logic [31:0] unused;
+    int status;
+    int empty_reads;
+    longint read_cycle;
+    empty_reads = 0;
+    forever begin
+      wait (irq_mode && hresetn && ahb_irq === 1'b1);
+      ahb_transfer(1'b0, ADDR_IRQ_STATUS, '0, 1'b0, value, status);
+      read_cycle = cycle;
+      if (status == OKAY) begin
+        bits = value & irq_enable_value;
+        if (bits != 0) begin
+          empty_reads = 0;
+          ahb_transfer(1'b1, ADDR_IRQ_STATUS, bits, 1'b0, unused, status);
+          if (status == ERROR && !fabric_reset_window) fail("IRQ_STATUS clear answered ERROR");
+          if (status == OKAY) begin
+            for (int t = 0; t < THREADS; t++) begin
+              if (bits[t]) begin
+                done_events[t]++;
+                done_event_cycle[t] = read_cycle;
+              end
+              if (bits[8 + t]) error_events[t]++;
+            end
+            if (bits[16]) bad_tid_events++;
+          end
+        end else begin
+          empty_reads++;
+          if (empty_reads > 40) fail($sformatf("ahb_irq high while IRQ_STATUS reads %h", value));
+        end
+      end else if (status == ERROR && !fabric_reset_window) begin
+        fail("IRQ_STATUS read answered ERROR");
+      end
+      repeat (4) @(posedge hclk);
+    end
+  endtask
+
+  // slice control
+
+  longint progress_slots_cycles [THREADS];
+  longint measured_bins [THREADS];
+  longint first_start_cycle = -1;
+  longint last_done_cycle = 0;
+  int engine_generation = 0;
+  bit fabric_hook_armed = 1'b0;
+  bit fabric_hook_request = 1'b0;
+  bit fabric_hook_done = 1'b0;
+  int fabric_hook_thread = 1;
+  longint fabric_hook_start_cycle = 0;
+
+  task automatic write_params(int t, int s, int my_epoch, output bit ok);
+    thread_write(my_epoch, thread_register(t, PARAM0), slice_param(t, s, 0), ok);
+    if (!ok) return;
+    thread_write(my_epoch, thread_register(t, PARAM1), slice_param(t, s, 1), ok);
+    if (!ok) return;
+    thread_write(my_epoch, thread_register(t, PARAM2), slice_param(t, s, 2), ok);
+  endtask
+
+  task automatic start_slice(int t, int my_epoch, output longint start_cycle, output bit ok);
+    int id;
+    int status;
+    logic [31:0] rdata;
+    ahb_post(1'b1, thread_register(t, COMMAND), 32'd1, 3'd2, 1'b0, id);
+    ahb_collect(id, rdata, status);
+    start_cycle = ahb_issue_cycle[id];
+    ok = epoch == my_epoch;
+    if (ok && status != OKAY) fail($sformatf("start of thread %0d answered %s", t, status_name(status)));
+  endtask
+
+  task automatic read_state(int t, int my_epoch, output logic [31:0] value, output bit ok);
+    thread_read(my_epoch, thread_register(t, STATUS), value, ok);
+  endtask
+
+  task automatic poll_state(int t, int s, int my_epoch, int wanted, int polls, output bit ok);
+    logic [31:0] value;
+    for (int poll = 0; poll < polls; poll++) begin
+      read_state(t, my_epoch, value, ok);
+      if (!ok) return;
+      if (int'(value[2:0]) == wanted) return;
+      repeat (random_range(2, 12)) @(posedge hclk);
+    end
+    fail($sformatf("thread %0d slice %0d: STATUS state %0d, waited for state %0d", t, s, value[2:0], wanted));
+  endtask
+
+  task automatic wait_outcome(int t, int s, int my_epoch, output int outcome, output longint outcome_cycle);
+    logic [7:0] flags;
+    logic [31:0] value;
+    logic [31:0] pending;
+    bit stall_test;
+    bit ok;
+    int idle_polls;
+    flags = slice_flags(t, s);
+    stall_test = flags[2] && !flags[0];
+    outcome = OUTCOME_NONE;
+    outcome_cycle = 0;
+
+    if (irq_mode) begin
+      while (!(done_events[t] != 0 || error_events[t] != 0 || epoch != my_epoch
+               || (stall_test && slice_words_complete(t, s))))
+        @(posedge hclk);
+      if (epoch != my_epoch) return;
+      if (done_events[t] > 1 || error_events[t] > 1 || (done_events[t] != 0 && error_events[t] != 0))
+        fail($sformatf("thread %0d slice %0d: more than one status bit for one slice", t, s));
+      if (done_events[t] != 0) begin
+        done_events[t] = 0;
+        outcome = OUTCOME_DONE;
+        outcome_cycle = done_event_cycle[t];
+      end else if (error_events[t] != 0) begin
+        error_events[t] = 0;
+        outcome = OUTCOME_ERROR;
+        outcome_cycle = cycle;
+      end else begin
+        outcome = OUTCOME_STALLED;
+      end
+      return;
+    end
+
+    idle_polls = 0;
+    forever begin
+      if (stall_test && slice_words_complete(t, s)) begin
+        outcome = OUTCOME_STALLED;
+        return;
+      end
+      repeat (random_range(6, 40)) @(posedge hclk);
+      if (epoch != my_epoch) return;
+      read_state(t, my_epoch, value, ok);
+      if (!ok) return;
+      if (value[2:0] == 3'(STATE_IDLE) || value[2:0] == 3'(STATE_ERROR)) begin
+        thread_read(my_epoch, ADDR_IRQ_STATUS, pending, ok);
+        if (!ok) return;
+        if (value[2:0] == 3'(STATE_IDLE) && pending[t]) begin
+          outcome_cycle = cycle;
+          thread_write(my_epoch, ADDR_IRQ_STATUS, 32'(1) << t, ok);
+          if (!ok) return;
+          outcome = OUTCOME_DONE;
+          return;
+        end
+        if (value[2:0] == 3'(STATE_ERROR) && pending[8 + t]) begin
+          outcome_cycle = cycle;
+          thread_write(my_epoch, ADDR_IRQ_STATUS, 32'(1) << (8 + t), ok);
+          if (!ok) return;
+          outcome = OUTCOME_ERROR;
+          return;
+        end
+        idle_polls++;
+        if (idle_polls > 8)
+          fail($sformatf("thread %0d slice %0d: STATUS %h and IRQ_STATUS %h, no status bit for the slice",
+                         t, s, value, pending));
+      end
+    end
+  endtask
+
+  task automatic check_no_status_bits(int t, int s, int my_epoch, bit done_allowed, output bit ok);
+    logic [31:0] pending;
+    ok = 1'b1;
+    if (irq_mode) begin
+      repeat (40) @(posedge hclk);
+      if (error_events[t] != 0 || (done_events[t] != 0 && !done_allowed))
+        fail($sformatf("thread %0d slice %0d: status bit set by an abort", t, s));
+      done_events[t] = 0;
+      return;
+    end
+    thread_read(my_epoch, ADDR_IRQ_STATUS, pending, ok);
+    if (!ok) return;
+    if (pending[8 + t] || (pending[t] && !done_allowed))
+      fail($sformatf("thread %0d slice %0d: IRQ_STATUS %h after an abort", t, s, pending));
+    if (pending[t]) thread_write(my_epoch, ADDR_IRQ_STATUS, 32'(1) << t, ok);
+  endtask
+
+  task automatic abort_slice(int t, int s, int my_epoch, output bit ok);
+    bit no_tlast;
+    no_tlast = slice_flag(t, s, 1);
+    thread_write(my_epoch, thread_register(t, COMMAND), 32'd2, ok);
+    if (!ok) return;
+    if (no_tlast) begin
+      poll_state(t, s, my_epoch, STATE_ABORT, 60, ok);
+      if (!ok) return;
+      closing_wanted[t] = 1'b1;
+    end
+    poll_state(t, s, my_epoch, STATE_IDLE, 400, ok);
+    if (!ok) return;
+    check_no_status_bits(t, s, my_epoch, slice_flag(t, s, 2) && !no_tlast && !slice_flag(t, s, 0), ok);
+  endtask
+
+  task automatic finish_slice(int t, int s, int my_epoch, int outcome, longint start_cycle, longint outcome_cycle,
+                              output bit ok);
+    logic [7:0] flags;
+    logic [31:0] value;
+    logic [63:0] last_word;
+    int words_before;
+    flags = slice_flags(t, s);
+    ok = 1'b1;
+    case (outcome)
+      OUTCOME_DONE: begin
+        if (flags[0] || flags[1])
+          fail($sformatf("case %s thread %0d slice %0d: slice done, expected %s", case_name, t, s,
+                         flags[0] ? "an error stop" : "a stall on a slice sent without tlast"));
+        while (!slice_words_complete(t, s) && epoch == my_epoch) @(posedge clk);
+        if (epoch != my_epoch) begin
+          ok = 1'b0;
+          return;
+        end
+        slices_finished[t]++;
+        progress_slots_cycles[t] += outcome_cycle - start_cycle;
+        measured_bins[t] += longint'(slice_bins(t, s));
+        if (first_start_cycle < 0 || start_cycle < first_start_cycle) first_start_cycle = start_cycle;
+        if (outcome_cycle > last_done_cycle) last_done_cycle = outcome_cycle;
+        if (irq_mode) begin
+          read_state(t, my_epoch, value, ok);
+          if (ok && value[2:0] != 3'(STATE_IDLE))
+            fail($sformatf("thread %0d slice %0d: STATUS %h after slice done", t, s, value));
+        end
+      end
+      OUTCOME_ERROR: begin
+        if (!flags[0]) begin
+          read_state(t, my_epoch, value, ok);
+          fail($sformatf("case %s thread %0d slice %0d: error stop with STATUS %h, none expected", case_name,
+                         t, s, value));
+        end
+        while (!slice_words_complete(t, s) && epoch == my_epoch) @(posedge clk);
+        if (epoch != my_epoch) begin
+          ok = 1'b0;
+          return;
+        end
+        last_word = expected_word(t, s, expected_words(t, s) - 1);
+        read_state(t, my_epoch, value, ok);
+        if (!ok) return;
+        if (value[2:0] != 3'(STATE_ERROR) || value[7:4] != last_word[3:0] || value[29:16] != last_word[45:32])
+          fail($sformatf("thread %0d slice %0d: STATUS %h after the error stop word %h", t, s, value, last_word));
+        if (bound_errors && outcome_cycle - start_cycle > 16 * longint'(slice_bins(t, s)) + 8000)
+          fail($sformatf("thread %0d slice %0d: error stop after %0d cycles, more than 16 per bin plus 8000",
+                         t, s, outcome_cycle - start_cycle));
+        abort_slice(t, s, my_epoch, ok);
+        if (!ok) return;
+        slices_finished[t]++;
+      end
+      default: begin
+        if (flags[1]) begin
+          words_before = thread_words_seen[t];
+          repeat (200) @(posedge clk);
+          if (thread_words_seen[t] != words_before)
+            fail($sformatf("thread %0d slice %0d: words after the end of a slice sent without tlast", t, s));
+          read_state(t, my_epoch, value, ok);
+          if (!ok) return;
+          if (value[2:0] != 3'(STATE_DECODE))
+            fail($sformatf("thread %0d slice %0d: STATUS %h while waiting for data", t, s, value));
+        end
+        abort_slice(t, s, my_epoch, ok);
+        if (!ok) return;
+        slices_finished[t]++;
+      end
+    endcase
+  endtask
+
+  task automatic thread_control(int t);
+    int my_epoch;
+    bit ok;
+    bit params_ready;
+    int outcome;
+    longint start_cycle;
+    longint outcome_cycle;
+    my_epoch = epoch;
+    params_ready = 1'b0;
+    for (int s = 0; s < slice_count[t]; s++) begin
+      if (!params_ready) begin
+        write_params(t, s, my_epoch, ok);
+        if (!ok) return;
+      end
+      started_slices[t] = s + 1;
+      if (fabric_hook_armed && t == fabric_hook_thread) begin
+        fabric_hook_armed = 1'b0;
+        fabric_hook_request = 1'b1;
+        while (!fabric_hook_done) @(posedge hclk);
+        start_cycle = fabric_hook_start_cycle;
+        ok = epoch == my_epoch;
+      end else begin
+        start_slice(t, my_epoch, start_cycle, ok);
+      end
+      if (!ok) return;
+      params_ready = 1'b0;
+      if (s + 1 < slice_count[t]) begin
+        write_params(t, s + 1, my_epoch, ok);
+        if (!ok) return;
+        params_ready = 1'b1;
+      end
+      wait_outcome(t, s, my_epoch, outcome, outcome_cycle);
+      if (epoch != my_epoch) return;
+      finish_slice(t, s, my_epoch, outcome, start_cycle, outcome_cycle, ok);
+      if (!ok) return;
+    end
+    if (epoch == my_epoch) threads_done++;
+  endtask
+
+  // one worker per thread runs that thread's slices each time the engine starts
+  task automatic thread_worker(int t);
+    int generation;
+    generation = 0;
+    forever begin
+      while (engine_generation == generation) @(posedge hclk);
+      generation = engine_generation;
+      thread_control(t);
+    end
+  endtask
+
+  task automatic start_engine();
+    threads_done = 0;
+    for (int t = 0; t < THREADS; t++) begin
+      done_events[t] = 0;
+      error_events[t] = 0;
+      progress_slots_cycles[t] = 0;
+      measured_bins[t] = 0;
+    end
+    dma_enable = 1'b1;
+    engine_generation++;
+  endtask
+
+  task automatic wait_engine();
+    int my_epoch;
+    my_epoch = epoch;
+    while (threads_done != THREADS && epoch == my_epoch) @(posedge clk);
+  endtask
+
+  // register set-up
+
+  task automatic load_table(bit verify_all);
+    int ids [1024];
+    int status;
+    int row;
+    logic [31:0] rdata;
+    logic [31:0] low;
+    logic [31:0] high;
+    for (int index = 0; index < 1024; index++) begin
+      row = index / 2;
+      ahb_post(1'b1, table_address(row, index % 2), (index % 2) != 0 ? table_words[row][63:32] : table_words[row][31:0],
+               3'd2, 1'b0, ids[index]);
+    end
+    for (int index = 0; index < 1024; index++) begin
+      ahb_collect(ids[index], rdata, status);
+      if (status != OKAY) fail($sformatf("table write %0d answered %s", index, status_name(status)));
+    end
+    for (int index = 0; index < (verify_all ? 512 : 12); index++) begin
+      row = verify_all ? index : (index < 2 ? index * 459 : random_range(0, 511));
+      register_read(table_address(row, 0), low);
+      register_read(table_address(row, 1), high);
+      if ({high, low} !== table_words[row])
+        fail($sformatf("table row %0d reads %h, written %h", row, {high, low}, table_words[row]));
+    end
+  endtask
+
+  task automatic verify_table(int rows);
+    int row;
+    logic [31:0] low;
+    logic [31:0] high;
+    for (int index = 0; index < rows; index++) begin
+      row = index < 2 ? index * 459 : random_range(0, 459);
+      register_read(table_address(row, 0), low);
+      register_read(table_address(row, 1), high);
+      if ({high, low} !== table_words[row])
+        fail($sformatf("table row %0d reads %h, written %h", row, {high, low}, table_words[row]));
+    end
+  endtask
+
+  // core reads after a reset: ERROR for address phases at hclk edges first_error to last_error after
+  // the release, OKAY from edge 9 on
+  task automatic probe_core_ready(longint release_edge, int first_error, int last_error, bit check_value,
+                                  logic [31:0] expected);
+    int id;
+    int status;
+    longint edge_index;
+    logic [31:0] value;
+    for (int attempt = 0; attempt < 60; attempt++) begin
+      ahb_post(1'b0, ADDR_IRQ_ENABLE, '0, 3'd2, 1'b1, id);
+      ahb_collect(id, value, status);
+      edge_index = ahb_accept_edge[id] - release_edge;
+      if (edge_index >= first_error && edge_index <= last_error && status != ERROR)
+        fail($sformatf("core register read at hclk edge %0d after the reset answered %s, ERROR specified", edge_index,
+                       status_name(status)));
+      if (edge_index >= 9 && status != OKAY)
+        fail($sformatf("core register read at hclk edge %0d after the reset answered %s, OKAY specified", edge_index,
+                       status_name(status)));
+      if (status == OKAY) begin
+        if (check_value && (value & IRQ_BITS) != expected)
+          fail($sformatf("IRQ_ENABLE reads %h after the reset, %h written before", value, expected));
+        note($sformatf("first core register OKAY at hclk edge %0d after the reset", edge_index));
+        return;
+      end
+    end
+    fail("core registers never answered OKAY after the reset");
+  endtask
+
+  task automatic check_registers();
+    logic [31:0] value;
+    logic [31:0] scratch;
+    logic [15:0] missing [22] = '{16'h000C, 16'h0010, 16'h0080, 16'h00FC, 16'h0108, 16'h010C, 16'h0180,
+                                  16'h01FC, 16'h0214, 16'h0218, 16'h021C, 16'h0274, 16'h0280, 16'h02FC,
+                                  16'h0300, 16'h0400, 16'h0800, 16'h0FFC, 16'h2000, 16'h4000, 16'h8000,
+                                  16'hFFFC};
+    logic [15:0] unaligned [5] = '{16'h0001, 16'h0002, 16'h0009, 16'h0106, 16'h1003};
+
+    expect_register(ADDR_ID, '1, ID_VALUE);
+    expect_register(ADDR_FABRIC_STAT, 32'h1, 32'h1);
+    expect_register(ADDR_IRQ_STATUS, IRQ_BITS, '0);
+    scratch = random32();
+    register_write(ADDR_SCRATCH, scratch);
+    expect_register(ADDR_SCRATCH, '1, scratch);
+    register_write(ADDR_IRQ_ENABLE, '1);
+    expect_register(ADDR_IRQ_ENABLE, IRQ_BITS, IRQ_BITS);
+    register_write(ADDR_IRQ_ENABLE, '0);
+    expect_register(ADDR_IRQ_ENABLE, IRQ_BITS, '0);
+    for (int t = 0; t < THREADS; t++) begin
+      value = random32();
+      register_write(thread_register(t, PARAM0), value);
+      expect_register(thread_register(t, PARAM0), PARAM0_BITS, value);
+      value = random32();
+      register_write(thread_register(t, PARAM1), value);
+      expect_register(thread_register(t, PARAM1), PARAM1_BITS, value);
+      value = random32();
+      register_write(thread_register(t, PARAM2), value);
+      expect_register(thread_register(t, PARAM2), PARAM2_BITS, value);
+      expect_register(thread_register(t, COMMAND), '1, '0);
+      expect_register(thread_register(t, STATUS), 32'h7, 32'(STATE_IDLE));
+    end
+    register_write(table_address(470, 0), 32'h1234_5678);
+    register_write(table_address(470, 1), 32'h9ABC_DEF0);
+    expect_register(table_address(470, 0), '1, 32'h1234_5678);
+    expect_register(table_address(470, 1), '1, 32'h9ABC_DEF0);
+
+    // illegal accesses change nothing
+    foreach (missing[index]) begin
+      expect_error(1'b0, missing[index], 3'd2);
+      expect_error(1'b1, missing[index], 3'd2);
+    end
+    foreach (unaligned[index]) begin
+      expect_error(1'b0, unaligned[index], 3'd2);
+      expect_error(1'b1, unaligned[index], 3'd2);
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      expect_error(1'b1, ADDR_SCRATCH, 3'(size));
+      expect_error(1'b0, ADDR_SCRATCH, 3'(size));
+      expect_error(1'b1, ADDR_IRQ_ENABLE, 3'(size));
+      expect_error(1'b1, table_address(470, 0), 3'(size));
+    end
+    expect_register(ADDR_SCRATCH, '1, scratch);
+    expect_register(ADDR_IRQ_ENABLE, IRQ_BITS, '0);
+    expect_register(table_address(470, 0), '1, 32'h1234_5678);
+    expect_register(ADDR_ID, '1, ID_VALUE);
+    register_write(table_address(470, 0), '0);
+    register_write(table_address(470, 1), '0);
+  endtask
+
+  task automatic enable_interrupts();
+    irq_enable_value = irq_mode ? IRQ_BITS : '0;
+    register_write(ADDR_IRQ_ENABLE, irq_enable_value);
+  endtask
+
+  // resets
+
+  task automatic power_on_reset();
+    real fabric_release;
+    real core_release;
+    #0.5;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #1.0;
+    checks_on = 1'b1;
+    fabric_release = 40.0 + random_range(0, 40000) / 1000.0;
+    core_release = 40.0 + random_range(0, 80000) / 1000.0;
+    if (fabric_release < core_release) begin
+      #(fabric_release);
+      hresetn = 1'b1;
+      #(core_release - fabric_release);
+      rst_n = 1'b1;
+    end else begin
+      #(core_release);
+      rst_n = 1'b1;
+      #(fabric_release - core_release);
+      hresetn = 1'b1;
+    end
+  endtask
+
+  task automatic wait_quiet_bus();
+    while (ahb_address_busy || ahb_data_busy) @(posedge hclk);
+  endtask
+
+  // rst_n alone in mid-traffic, then a stream word, a free link and a register write in the first cycle after
+  task automatic run_reset_core();
+    logic [31:0] scratch;
+    logic [31:0] value;
+    logic [31:0] marker;
+    int id;
+    int status;
+    int trigger;
+    longint release_edge;
+    longint edge_index;
+
+    scratch = random32();
+    register_write(ADDR_SCRATCH, scratch);
+    enable_interrupts();
+    load_table(1'b0);
+    start_engine();
+    trigger = random_range(20, 60);
+    while (total_words_seen < trigger && threads_done != THREADS) @(posedge clk);
+    if (threads_done == THREADS) fail("case finished before the core reset point");
+    #(random_range(50, 950) * period_ns / 1000.0);
+    note($sformatf("core reset in mid-traffic after %0d words", total_words_seen));
+    epoch++;
+    dma_enable = 1'b0;
+    ahb_flush_normal();
+    rst_n = 1'b0;
+
+    // fabric side stays up, core side answers ERROR
+    repeat (2) @(posedge hclk);
+    wait_quiet_bus();
+    expect_register(ADDR_ID, '1, ID_VALUE);
+    expect_register(ADDR_FABRIC_STAT, 32'h1, 32'h0);
+    expect_register(ADDR_SCRATCH, '1, scratch);
+    expect_error(1'b0, thread_register(0, STATUS), 3'd2);
+    expect_error(1'b1, ADDR_IRQ_ENABLE, 3'd2);
+    expect_error(1'b0, ADDR_TABLE, 3'd2);
+    expect_error(1'b1, thread_register(2, COMMAND), 3'd2);
+    repeat (random_range(2, 20)) @(posedge clk);
+
+    dma_reset();
+    compare_reset();
+    restart_word = 1'b1;
+    restart_edge = 0;
+    dma_enable = 1'b1;
+    ready_forced = 1'b1;
+    marker = 32'h0000_1A5 + random_range(0, 255);
+    wait_quiet_bus();
+    #(random_range(50, 950) * period_ns / 1000.0);
+    ahb_gap = 0;
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+    release_edge = hclk_edge;
+    ahb_post(1'b1, thread_register(3, PARAM1), marker, 3'd2, 1'b1, id);
+    ahb_collect(id, value, status);
+    edge_index = ahb_accept_edge[id] - release_edge;
+    note($sformatf("register write at hclk edge %0d after the core reset answered %s", edge_index, status_name(status)));
+    if (edge_index > 2) fail("register write not placed in the first hclk cycle after the core reset");
+    if (status != ERROR) fail("register write answered OKAY before the core left reset");
+    probe_core_ready(release_edge, 1, 6, 1'b0, '0);
+    wait_core_ready(1'b1);
+    register_read(thread_register(3, PARAM1), value, 1'b1);
+    if ((value & PARAM1_BITS) == marker) fail("write answered ERROR after the core reset but took effect");
+    while (restart_edge == 0) @(posedge clk);
+    note($sformatf("first stream word taken at clk edge %0d after the core reset", restart_edge));
+    if (restart_edge != 4) fail($sformatf("first stream word taken at clk edge %0d after the core reset, 4 specified",
+                                          restart_edge));
+    ready_forced = 1'b0;
+
+    // the table survives a core reset
+    verify_table(12);
+
+    // decoding again from the start of the case
+    enable_interrupts();
+    start_engine();
+    wait_engine();
+  endtask
+
+  task automatic fabric_reset_start(int t);
+    int id;
+    int status;
+    logic [31:0] value;
+    logic [31:0] pattern;
+    bit others_busy;
+    int words_before;
+    int write_id;
+    int words_during;
+    longint release_edge;
+    longint write_edge;
+    longint edge_index;
+
+    while (total_words_seen < 20 && threads_done != THREADS - 1) @(posedge clk);
+    ahb_hold = 1'b1;
+    wait_quiet_bus();
+    register_write(ADDR_SCRATCH, 32'h5EED_F00D, 1'b1);
+
+    // start the thread, then a table write that must wait behind its context initialization
+    ahb_post(1'b1, thread_register(t, COMMAND), 32'd1, 3'd2, 1'b1, id);
+    ahb_collect(id, value, status);
+    fabric_hook_start_cycle = ahb_issue_cycle[id];
+    if (status != OKAY) fail($sformatf("start of thread %0d answered %s", t, status_name(status)));
+    pattern = 32'hA5C3_5A3C;
+    ahb_post(1'b1, table_address(500, 0), pattern, 3'd2, 1'b1, id);
+    wait (ahb_accepted[id]);
+    repeat (20) @(posedge hclk);
+    if (ahb_done[id]) fail("table write did not wait behind context initialization");
+
+    others_busy = 1'b0;
+    for (int other = 0; other < THREADS; other++)
+      if (other != t && started_slices[other] > compare_slice[other] && compare_slice[other] < slice_count[other])
+        others_busy = 1'b1;
+    ready_forced = 1'b1;
+    fabric_reset_window = 1'b1;
+    words_before = total_words_seen;
+    #(random_range(50, 950) * hclk_period_ns / 1000.0);
+    note("fabric reset while a table write waits");
+    hresetn = 1'b0;
+    #(random_range(40, 70) * hclk_period_ns);
+    if (!ahb_done[id] || ahb_status_result[id] != ABORTED) fail("table write not cut off by the fabric reset");
+    #(random_range(50, 950) * hclk_period_ns / 1000.0);
+    hresetn = 1'b1;
+    release_edge = hclk_edge;
+    words_during = total_words_seen - words_before;
+
+    // the slave leaves reset at edge 2, so a write sampled before edge 3 has no effect and a read from
+    // edge 3 on is served
+    ahb_post(1'b1, ADDR_SCRATCH, 32'h5EED_0002, 3'd2, 1'b1, write_id);
+    ahb_post(1'b0, ADDR_ID, '0, 3'd2, 1'b1, id);
+    ahb_collect(write_id, value, status);
+    ahb_collect(id, value, status);
+    write_edge = ahb_accept_edge[write_id] - release_edge;
+    edge_index = ahb_accept_edge[id] - release_edge;
+    note($sformatf("after the fabric reset: SCRATCH write at hclk edge %0d, ID read at edge %0d", write_edge, edge_index));
+    if (write_edge > 2) fail("SCRATCH write not placed in the first hclk cycle after the fabric reset");
+    if (edge_index >= 3 && (status != OKAY || value != ID_VALUE))
+      fail($sformatf("ID read at hclk edge %0d after the fabric reset answered %s with %h", edge_index, status_name(status),
+                     value));
+    probe_core_ready(release_edge, 3, 7, 1'b1, irq_enable_value);
+    if (others_busy && words_during == 0)
+      fail("no syntax element word during the fabric reset while other threads were decoding");
+    note($sformatf("%0d words during the fabric reset", words_during));
+    ready_forced = 1'b0;
+
+    wait_core_ready(1'b1);
+    fabric_reset_window = 1'b0;
+    register_read(ADDR_SCRATCH, value, 1'b1);
+    if (value != 0) fail($sformatf("SCRATCH reads %h after the fabric reset and a write before edge 3", value));
+    register_read(table_address(500, 0), value, 1'b1);
+    if (value != 0 && value != pattern)
+      fail($sformatf("table row 500 reads %h after a write cut off by the fabric reset", value));
+    note($sformatf("table write cut off by the fabric reset was %s", value == pattern ? "done" : "dropped"));
+    register_read(table_address(500, 1), value, 1'b1);
+    if (value != 0) fail($sformatf("table row 500 upper word reads %h", value));
+    register_write(table_address(500, 0), '0, 1'b1);
+    ahb_hold = 1'b0;
+    fabric_hook_done = 1'b1;
+  endtask
+
+  // short core reset pulses across the crossing of START writes, or of table writes whose effect outlives
+  // the reset
+  task automatic run_reset_pulse(bit table_writes);
+    int id;
+    int status;
+    int t;
+    int row;
+    bit table_trial;
+    real offset;
+    real width;
+    realtime pulse_time;
+    logic [31:0] value;
+    logic [31:0] pattern;
+    logic [31:0] rdata;
+    logic [31:0] row_value [460:511];
+    bit early;
+    int error_count;
+    int late_okay_count;
+    int done_on_error_count;
+
+    enable_interrupts();
+    load_table(1'b0);
+    error_count = 0;
+    done_on_error_count = 0;
+    late_okay_count = 0;
+    for (int index = 460; index < 512; index++) row_value[index] = '0;
+    table_trial = table_writes;
+    for (int trial = 0; trial < 80; trial++) begin
+      t = trial % THREADS;
+      row = 460 + trial % 52;
+      offset = 0.25 + (trial % 10) * hclk_period_ns / 10.0 + (trial / 10) * hclk_period_ns;
+      width = 1.0 + ((trial * 7) % 10);
+      pattern = random32();
+      wait_quiet_bus();
+      if (table_trial) ahb_post(1'b1, table_address(row, 0), pattern, 3'd2, 1'b1, id);
+      else ahb_post(1'b1, thread_register(t, COMMAND), 32'd1, 3'd2, 1'b1, id);
+      wait (ahb_accepted[id]);
+      #(offset);
+      pulse_time = $realtime;
+      rst_n = 1'b0;
+      #(width);
+      rst_n = 1'b1;
+      ahb_collect(id, rdata, status);
+      wait_core_ready(1'b1);
+
+      // write data is on the bus one hclk cycle after the address and needs two clk edges to reach the
+      // core, so a pulse before that comes ahead of any answer
+      early = pulse_time < ahb_accept_time[id] + hclk_period_ns + 2.0 * period_ns;
+      if (status == ABORTED) fail("write got no answer");
+      if (status != OKAY && ahb_done_time[id] <= pulse_time) fail("write before the reset pulse answered ERROR");
+      if (status != ERROR && early)
+        fail($sformatf("%s taken at %0.3f ns answered OKAY at %0.3f ns after a %0.1f ns reset pulse at %0.3f ns",
+                       table_trial ? "table write" : "START", ahb_accept_time[id], ahb_done_time[id], width,
+                       pulse_time));
+      if (status == ERROR) error_count++;
+      else if (ahb_done_time[id] > pulse_time) late_okay_count++;
+
+      if (table_trial) begin
+        register_read(table_address(row, 0), value, 1'b1);
+        if (status == OKAY && value != pattern)
+          fail($sformatf("table write answered OKAY around a %0.1f ns reset pulse at %0.2f ns but row %0d reads %h",
+                         width, offset, row, value));
+        // a table write answered ERROR may have been done before the reset, and the table keeps it
+        if (status == ERROR && value != row_value[row] && value != pattern)
+          fail($sformatf("table write taken at %0.3f ns answered ERROR around a %0.1f ns reset pulse at %0.3f ns left row %0d at %h",
+                         ahb_accept_time[id], width, pulse_time, row, value));
+        if (status == ERROR && value == pattern && value != row_value[row]) done_on_error_count++;
+        row_value[row] = value;
+      end else begin
+        register_read(thread_register(t, STATUS), value, 1'b1);
+        if (value[2:0] != 3'(STATE_IDLE))
+          fail($sformatf("thread %0d in state %0d after a %0.1f ns reset pulse at %0.2f ns during its START", t,
+                         value[2:0], width, offset));
+      end
+    end
+    $display("reset pulse sweep: 80 %s writes, %0d answered ERROR (%0d of them done), %0d OKAY after the pulse",
+             table_writes ? "table" : "START", error_count, done_on_error_count, late_okay_count);
+
+    // the table survives every pulse
+    verify_table(12);
+    if (table_writes) return;
+    dma_reset();
+    compare_reset();
+    start_engine();
+    wait_engine();
+  endtask
+
+  // the thread with the most data is sent without regard to its room flag, to fill its buffer
+  task automatic start_flood();
+    int most;
+    int words;
+    most = 0;
+    for (int t = 0; t < THREADS; t++) begin
+      words = 0;
+      for (int s = 0; s < slice_count[t]; s++) words += data_words(t, s);
+      if (words > most) begin
+        most = words;
+        flood_thread = t;
+        flooded_thread = t;
+      end
+    end
+    flood_left = most;
+  endtask
+
+  // end of run
+
+  task automatic final_checks();
+    logic [31:0] value;
+    repeat (200) @(posedge clk);
+    for (int t = 0; t < THREADS; t++) begin
+      if (test_name != "reset_table" && compare_slice[t] < slice_count[t])
+        fail($sformatf("thread %0d: slice %0d word %0d never arrived", t, compare_slice[t], compare_index[t]));
+      expect_register(thread_register(t, STATUS), 32'h7, 32'(STATE_IDLE));
+    end
+    if (irq_mode) begin
+      repeat (40) @(posedge hclk);
+      if (bad_tid_sent > 0 && bad_tid_events == 0) fail("BAD_TID never raised an interrupt");
+      for (int t = 0; t < THREADS; t++)
+        if (done_events[t] != 0 || error_events[t] != 0) fail($sformatf("thread %0d: status bit after its last slice", t));
+    end else begin
+      register_read(ADDR_IRQ_STATUS, value);
+      if ((value & 32'h0F0F) != 0) fail($sformatf("IRQ_STATUS %h after the last slice", value));
+      if (value[16] != (bad_tid_sent > 0)) fail($sformatf("BAD_TID is %0d after %0d bad words", value[16], bad_tid_sent));
+      if (value[16]) begin
+        register_write(ADDR_IRQ_STATUS, 32'h0001_0000);
+        expect_register(ADDR_IRQ_STATUS, IRQ_BITS, '0);
+      end
+    end
+  endtask
+
+  task automatic report_throughput(string prefix);
+    longint bin_total;
+    longint in_progress;
+    longint window;
+    bin_total = 0;
+    in_progress = 0;
+    for (int t = 0; t < THREADS; t++) begin
+      $display("thread %0d: %0d slices, %0d bins, %0d cycles in progress, %0d words", t, slice_count[t],
+               measured_bins[t], progress_slots_cycles[t], thread_words_seen[t]);
+      bin_total += measured_bins[t];
+      in_progress += progress_slots_cycles[t];
+    end
+    window = last_done_cycle - first_start_cycle;
+    $display("stream: %0d words, %0d cycles in which a thread with data to send had its room flag low",
+             stream_words, room_wait_cycles);
+    if (in_progress == 0 || window <= 0) fail("no slice finished, so no throughput");
+    $display("FIGURE %sbin_slots_per_mille %0d", prefix, bin_total * 1000 * SLOTS / in_progress);
+    $display("FIGURE %sbins_per_kcycle %0d", prefix, bin_total * 1000 / window);
+  endtask
+
+  // main sequence
+
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("cases=%s", case_folder));
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 0;
+      for (int index = 0; index < test_name.len(); index++) seed = seed * 31 + 32'(test_name[index]);
+    end
+    random_state = random_state ^ {32'(seed), ~32'(seed)};
+    repeat (8) void'(random32());
+
+    case (test_name)
+      "workload": begin
+        case_name = "workload";
+        irq_mode = 1'b1;
+        respect_queue = 1'b1;
+        ready_mode = READY_NEARLY;
+        burst_gap_percent = 10;
+      end
+      "unequal": begin
+        case_name = "workload";
+        irq_mode = 1'b1;
+        whole_slice_order = 1'b1;
+        ready_mode = READY_NEARLY;
+        burst_gap_percent = 10;
+      end
+      "i_small": case_name = "i_small";
+      "p_small": begin
+        case_name = "p_small";
+        irq_mode = 1'b1;
+      end
+      "b_small": case_name = "b_small";
+      "multislice": begin
+        case_name = "multislice";
+        irq_mode = 1'b1;
+        hold_last = 1'b1;
+      end
+      "skip_runs": begin
+        case_name = "skip_runs";
+        irq_mode = 1'b1;
+        respect_queue = 1'b1;
+        ready_mode = READY_ALWAYS;
+        burst_gap_percent = 10;
+      end
+      "errors": begin
+        case_name = "errors";
+        bound_errors = 1'b1;
+      end
+      "reset_core": case_name = "p_small";
+      "reset_fabric": begin
+        case_name = "b_small";
+        irq_mode = 1'b1;
+        fabric_hook_armed = 1'b1;
+      end
+      "reset_pulse": case_name = "i_small";
+      "reset_table": case_name = "i_small";
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    $display("test %s, case %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, case_name, seed, period_ns,
+             hclk_period_ns);
+
+    load_case();
+    cycle_limit = 400000 + 30 * total_bins;
+    dma_reset();
+    compare_reset();
+    start_clocks(random_range(0, 13000) / 1000.0);
+    fork
+      irq_handler();
+      thread_worker(0);
+      thread_worker(1);
+      thread_worker(2);
+      thread_worker(3);
+    join_none
+    power_on_reset();
+    expect_register(ADDR_ID, '1, ID_VALUE);
+    wait_core_ready(1'b0);
+
+    case (test_name)
+      "reset_core": run_reset_core();
+      "reset_pulse": run_reset_pulse(1'b0);
+      "reset_table": run_reset_pulse(1'b1);
+      default: begin
+        if (test_name == "i_small") check_registers();
+        enable_interrupts();
+        load_table(test_name == "i_small");
+        if (test_name == "p_small") start_flood();
+        start_engine();
+        if (test_name == "reset_fabric") begin
+          while (!fabric_hook_request) @(posedge hclk);
+          fabric_reset_start(fabric_hook_thread);
+        end
+        if (test_name == "i_small" || test_name == "p_small") begin
+          while (total_words_seen < 10 && threads_done != THREADS) @(posedge clk);
+          bad_tid_wanted = 1'b1;
+        end
+        wait_engine();
+      end
+    endcase
+
+    final_checks();
+    if (test_name == "p_small")
+      $display("room rule broken on purpose for thread %0d: %0d words, s_axis_tready low for %0d cycles",
+               flooded_thread, flood_words, flood_stall_cycles);
+    if (test_name == "multislice")
+      $display("%0d tlast words held back until their thread had started the slice and gone quiet", held_words);
+    if (test_name == "workload") report_throughput("");
+    else if (test_name == "unequal") report_throughput("unequal_");
+    else if (test_name == "skip_runs") report_throughput("skip_runs_");
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
