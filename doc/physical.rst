@@ -1,0 +1,341 @@
+Physical design
+===============
+
+The block is implemented flat in IHP SG13G2 with the PDK's standard cells and 13 of its SRAM
+macros. Two outlines are built from one netlist: ``base`` for the chip trial and ``reduced`` for
+tapeout, which is 6% lower because the reference-picture cache takes a strip along the north
+edge. The macros and every west, east and south pin are placed for the reduced outline and keep
+their coordinates in the base outline, whose extra height becomes logic area. The flow reads
+``flow/config.mk`` with ``variant=base`` or ``variant=reduced``.
+
+Figures marked (placement run) come from ``make place`` on both variants from one netlist, run on
+2026-12-20 (reduced at 00:08, base at 00:11), the latest runs before this document was written.
+They are taken at placement with ideal clocks and estimated wires, before the clock tree exists.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is standard-cell area, clock tree and repair buffers included and fill excluded, over
+the core area less the macros and the part of the keep-out that lies in the core. The target is
+49% in the base outline. The core was sized from the first placement of the full RTL (base
+variant on a 2,217 x 1,387 um core, 2026-12-19) and an allowance of 5% for the clock tree and
+hold repair that follow placement.
+
+==============================================  ==============
+item                                            value
+==============================================  ==============
+placed standard cells (first placement)         719,159 um2
+allowance for clock tree and hold repair        5%
+cell area to fit                                755,100 um2
+free area at 49%                                1,541,000 um2
+macros                                          1,479,351 um2
+keep-out inside the core                        31,550 um2
+core area                                       3,051,900 um2
+core at 1.6:1                                   2,209.9 x 1,381.2 um
+==============================================  ==============
+
+Rows are 3.78 um high and sites 0.48 um wide, so the core is 4,604 sites wide. The base core
+has 365 rows and the reduced core 343, which is 6.0% lower. The die's row grid starts at its
+south edge, so the core starts one row above it. The core also stands 0.96 um inside the west and
+east edges and 0.84 um under the north edge, so that the outer Metal1 rails stay inside the die.
+
+=========================  =====================  =====================
+figure                     base                   reduced
+=========================  =====================  =====================
+die (um)                   2,211.84 x 1,384.32    2,211.84 x 1,301.16
+core (um)                  2,209.92 x 1,379.70    2,209.92 x 1,296.54
+core area                  3,049,027 um2          2,865,250 um2
+free area                  1,538,125 um2          1,354,348 um2
+utilization at 755,100     49.1%                  55.8%
+=========================  =====================  =====================
+
+The base die is 1.598:1. The reduced die keeps the width and is 1.700:1. The flow prints the
+utilization by this definition after the scan swap and again after placement.
+
+Keep-out
+~~~~~~~~
+
+The chip's temperature and process monitor takes a 180 um square at the southwest corner of the
+die. The floorplan hook places a hard placement blockage there and a routing obstruction on
+every routing and cut layer, Metal1 to TopMetal2, and shortens the rows that reach into it. No
+cell, wire or supply strap is placed in it.
+
+Macros
+~~~~~~
+
+Each SRAM has all its signal pins on its bottom edge in Metal2 and blocks Metal1 to Metal4, and
+its supply pins run upright on Metal4. Every macro therefore stands upright, R0 with its pins
+facing down or MX with its pins facing up, and each pin edge faces a logic channel. The macro
+hook finds the instances of each SRAM type and orders them by name, which gives thread order.
+Coordinates below are the macro's lower left corner in the die.
+
+=======================  ==========  ==========  ======  ==================================
+macro                    x (um)      y (um)      orient  pins face
+=======================  ==========  ==========  ======  ==================================
+line buffer 0            191.04      3.78        MX      channel above, 81.6 um
+line buffer 1            975.52      3.78        MX      channel above
+bitstream buffer 0       0.96        204.12      R0      channel below
+bitstream buffer 1       0.96        423.89      MX      slice-data channel, 89.7 um
+bitstream buffer 2       0.96        733.32      R0      slice-data channel
+bitstream buffer 3       0.96        953.09      MX      north logic area
+context store 0          747.36      204.12      R0      channel below
+context store 1          747.36      423.89      MX      slice-data channel
+context store 2          747.36      733.32      R0      slice-data channel
+context store 3          747.36      953.09      MX      north logic area
+initialization table     1,426.40    204.12      R0      channel above line buffer 1
+line buffer 2            1,426.40    395.46      MX      east channel, 90.0 um
+line buffer 3            1,426.40    604.24      R0      east channel
+=======================  ==========  ==========  ======  ==================================
+
+The bitstream buffers and context stores form two tiers of back-to-back pairs, with a 60.9 um
+channel between the two columns. Bitstream buffer 0 stands 24 um above the keep-out, because
+about 100 of its pins lie at x below 180 um and need that strip to leave. The logic column
+between the context stores (east edge 1,149.97 um) and the east macros (west edge 1,426.40 um) is
+276 um wide, runs the full height and widens above the east macros at 723.02 um. The top tier
+ends at 1,172.86 um, which leaves 211 um of logic area in the base outline and 128 um in the
+reduced one.
+
+Rows are cut 4 um around every macro, and row pieces narrower than 20 um are dropped, since no
+TopMetal1 strap would cross them.
+
+Capture strips
+~~~~~~~~~~~~~~
+
+Every SRAM's read data is captured in registers next to its pins. A fence region of 8 rows
+(30.24 um), 4 um away from the pin edge and as wide as the macro, holds the registers that its
+data outputs drive, found through any buffers. Other cells may use the strip too. The strips of
+two macros that face each other across a channel do not meet, and bitstream buffer 0's strip
+stops at the keep-out. Global placement is timing driven, because without it the logic that
+reads the table's strip spread over three parts of the east side and missed the clock by 1.7 ns.
+
+=====================================  =============  =============
+capture register to its macro's edge   base           reduced
+=====================================  =============  =============
+farthest, any SRAM (placement run)     52.9 um        49.1 um
+=====================================  =============  =============
+
+Pins
+~~~~
+
+Pins are placed by side at fixed coordinates of the die, in the order listed, evenly over the
+stretch given. West and east pins are on Metal3, north and south pins on Metal2.
+
+=========  ====================================================  ======  =========================
+edge       ports, in order                                       count   stretch (um)
+=========  ====================================================  ======  =========================
+west       s_axis_tdata, tkeep, tid, tlast, tvalid, tready,      46      y 645 to 720
+           room
+east       ahb_hsel, haddr, htrans, hwrite, hsize, hwdata,       91      y 800 to 1,150
+           hready, hrdata, hreadyout, hresp, irq
+south      scan_in, scan_en, test_mode, rst_n, clk, hclk,        22      x 1,770 to 2,201.84
+           hresetn, scan_out
+north      se_data, se_valid, se_ready                           66      x 1,160 to 1,416.40
+=========  ====================================================  ======  =========================
+
+West pins lie in the channel between the bitstream buffer tiers (643.66 to 733.32 um), and east
+pins reach at most 83.1% of the base height. Only the north pins move between the outlines, and
+only in y. In the placement runs the 225 signal pins and the 13 macros of the two DEF files were
+compared: the 66 north pins differ in y alone, and no other signal pin or macro differs. The
+supply pins, which are the TopMetal1 straps, are shorter in the reduced outline.
+
+Routing layers and tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on Metal2 to Metal5. Tracks on Metal1 to Metal5 follow the cell grid, 0.48 um in x
+and 0.42 um in y, because the platform's tracks miss it. The global router's capacity adjustment
+is 0.3 on every signal layer. Over a macro only Metal5 is free, and it runs horizontally, so
+vertical wiring crosses a tier only through the channels.
+
+Scan chains
+~~~~~~~~~~~
+
+After the floorplan every flop is rebuilt as its scan twin under its own name
+(``sg13g2_dfrbpq_1`` becomes ``sg13g2_sdfrbpq_1``, and likewise for the other three flops), with
+its scan enable on ``scan_en``. After a first global placement the flops are ordered along 40 um
+bands, west to east and back, and cut into chains: seven balanced chains on clk and one on hclk.
+Each chain's last flop drives its ``scan_out`` port through an AND gate with ``scan_en``, so the
+port stays low and untimed in functional operation. No chain ends on a synchronizer's first stage
+(the first flop of ``sync_cell`` or ``reset_sync``, or any flop fed straight from the other
+domain). ``scan_en`` is buffered as a tree by the repair after global placement.
+
+=========================  ===============================
+figure (placement run)     value
+=========================  ===============================
+scan flops                 6,434
+chains 0 to 6 (clk)        893 flops each
+chain 7 (hclk)             183 flops
+scan_en tree (base)        1,132 buffers, 21 levels deep
+=========================  ===============================
+
+The scan_en tree is deep because the repair buffers it along long wires. Its delay is not timed in
+sign-off, where scan_en is constant in both modes, but it sets how long scan_en takes to settle
+between capture and shift.
+
+Power grid
+----------
+
+The grid has Metal1 rails along the rows, TopMetal1 straps, which are the block's supply pins,
+and Metal5 straps over the SRAMs. TopMetal2 belongs to the chip and is not used.
+
+=================  ===========  ===========  ===============================  =========================
+layer              width (um)   pitch (um)   place                            joins
+=================  ===========  ===========  ===============================  =========================
+Metal1 rails       0.44         3.78         on the row boundaries            TopMetal1 by via stacks
+TopMetal1 straps   2.2          75.6         VDD at 13.6 um from the core's   Metal1 and Metal5
+                                             edge, VSS 37.8 um further
+Metal5 straps      2.0          40.0         VDD and VSS pairs 2.0 um apart   Metal4 pins and TopMetal1
+(SRAMs only)                                 across each macro
+=================  ===========  ===========  ===============================  =========================
+
+Each SRAM's ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run upright on Metal4, ``VDD!`` over the
+lower 47 um of the macro and ``VDDARRAY!`` above it. The Metal5 pairs cross them and reach the
+TopMetal1 straps above. At a 40 um pitch at least one pair crosses the ``VDD!`` part in either
+orientation. The Metal5 straps take 4 um of every 40 um over a macro, which leaves nine tenths of
+the only free horizontal layer there for signals. The standard-cell area has no Metal5 straps,
+because straps there blocked the via stacks from the rails to TopMetal1 and left rows
+unconnected.
+
+The keep-out's obstructions cut the three TopMetal1 straps that would cross it, which then start
+at its north edge, and no row and so no rail lies in it. After the grid is built the floorplan
+stage checks that every wire of VDD and VSS reaches the TopMetal1 pins. That check follows wires
+only, so a second one checks that each supply pin shape of every SRAM lies under a Metal5 strap of
+its net for at least 1 um. Either check stops the flow when it fails. Both passed in the placement
+runs, and the second was seen to fail (1,108 shapes) on a copy of the grid without its Metal5
+straps. Static IR drop against the specification's 2.5% per rail has not been analysed yet.
+
+Constraints
+-----------
+
+``constraints/cabac.sdc`` is one file for every mode. Sign-off names the mode in
+``SIGNOFF_MODE``, and the flow reads the file without it.
+
+=======  ==================  ==================  ===============  ===============
+mode     clk period          hclk period         scan_en          test_mode
+=======  ==================  ==================  ===============  ===============
+func     8.333 ns            13.333 ns           0 (case)         0 (case)
+shift    40 ns               40 ns               1 (case)         1 (case)
+flow     8.333 ns            13.333 ns           free             free
+=======  ==================  ==================  ===============  ===============
+
+The flow mode keeps the functional clocks and leaves the test controls free, so that placement
+and repair see the functional paths and the shift paths together.
+
+Clocks and margins
+~~~~~~~~~~~~~~~~~~
+
+Both clocks are defined on their ports in every mode. Setup uncertainty is 0.25 ns on clk and
+0.4 ns on hclk, hold uncertainty 0.05 ns on both. Cell and net delays carry derates of 0.95
+early and 1.05 late. Every input is driven by ``sg13g2_buf_4``, clocks included.
+
+Ports
+~~~~~
+
+Port delays count from the mean clock arrival at the registers of the port's clock, through the
+sign-off command's procedure ``at_mean_arrival``. Before the clock tree exists that is the clock
+edge itself.
+
+=================================  =====  ==============  ==============  ==========
+ports                              clock  func (ns)       shift (ns)      load (fF)
+=================================  =====  ==============  ==============  ==========
+s_axis inputs and outputs          clk    0 to 3.3        0 to 10         50
+se_ready, se_data, se_valid        clk    0 to 2.9        0 to 10         15
+ahb inputs and outputs             hclk   0 to 7.3        0 to 10         30
+scan_in[6:0], scan_out[6:0]        clk    none            0 to 10         30
+scan_in[7], scan_out[7]            hclk   none            0 to 10         30
+rst_n, hresetn                     own    0, bounded      0, bounded
+=================================  =====  ==============  ==============  ==========
+
+In shift mode every output carries 30 fF. In functional mode the scan inputs are held low by case
+analysis and the scan outputs are held low by their AND gates, so neither has a path there. In
+the flow mode the scan ports get a quarter of their clock's period, as in shift, and scan_en and
+test_mode a delay of 0, so that repair builds their trees.
+
+Exceptions
+~~~~~~~~~~
+
+Every exception has its reason in the SDC right above it.
+
+=====================================================  =============================================
+exception                                              reason
+=====================================================  =============================================
+set_max_delay 8.333 -ignore_clock_latency, clk to      crossings are request/acknowledge handshakes
+hclk and hclk to clk                                   with held data, and one core period lets the
+                                                       data settle before the request is sampled
+set_false_path -hold between clk and hclk              the clocks are asynchronous
+set_max_delay 8.333 -ignore_clock_latency from         resets assert at any time and release through
+rst_n and hresetn                                      reset_sync, or from the tester in test_mode
+set_false_path -hold from rst_n and hresetn            an asynchronous assertion has no hold relation
+case analysis on scan_en, test_mode and scan_in        mode definitions, as in the mode table
+=====================================================  =============================================
+
+8.333 ns is the longest bound that the specification allows. The sign-off command's early checks
+(``make early``) passed on both placed DEF files with these constraints: ``sdc``, ``constrained``
+and ``exceptions`` in both modes, with the verdict SIGNOFF PARTIAL that an early run gives at
+best.
+
+Budgets
+-------
+
+The numbers below are the slow corner (1.08 V, 125 C) with the 5% late derate.
+
+Read cycle
+~~~~~~~~~~
+
+An SRAM read launched at one edge must reach its capture registers before the next. The access
+time is the macro's own at its real load, and the capture registers stand within 53 um of the
+pins, so the wire between them is short.
+
+===================================  ====================  =====================
+item                                 context store (ns)    bitstream buffer (ns)
+===================================  ====================  =====================
+period                               8.333                 8.333
+uncertainty                          0.25                  0.25
+access at load, derated              6.72                  6.99
+capture register setup               0.34                  0.33
+left for wire and skew               1.02                  0.76
+slack at placement, base             1.01                  0.58
+slack at placement, reduced          0.68                  0.50
+===================================  ====================  =====================
+
+The remaining slack must cover the skew between the macro's clock pin and its capture registers
+once the tree is built.
+
+Decode cycle
+~~~~~~~~~~~~
+
+From a context capture register the thread mux, range table, subtraction, comparison,
+renormalization and window shift must fit in one cycle. With the worst clock-to-output of a
+capture register (0.39 ns), the worst setup (0.41 ns) and the uncertainty (0.25 ns), 7.28 ns are
+left, which is 6.9 ns of logic and wire before the 5% late derate. The worst path from a context store's
+capture registers had 0.94 ns of slack at placement in the base outline and 0.81 ns in the
+reduced one.
+
+Address path
+~~~~~~~~~~~~
+
+The next-context register drives the SRAM address pins in one cycle. The macro's setup is
+negative, and the worst SRAM input path had 1.21 ns of slack at placement in the base outline
+and 0.83 ns in the reduced one.
+
+Size
+~~~~
+
+=====================================  =============  =============
+figure (placement run)                 base           reduced
+=====================================  =============  =============
+synthesized cells                      32,231         32,231
+placed standard cells                  40,834         41,171
+placed cell area                       709,768 um2    713,968 um2
+utilization at placement               46.1%          52.7%
+worst setup slack, clk                 0.58 ns        0.50 ns
+worst setup slack, hclk                3.25 ns        3.11 ns
+=====================================  =============  =============
+
+In both outlines the worst clk path at placement is the read of bitstream buffer 0 into its
+capture registers, and the worst hclk path runs from ``ahb_haddr`` to ``ahb_hrdata``'s registers.
+The architecture planned about 30,000 placed cells, and the specification allows 60,000. About
+3,100 of the placed cells are tie cells for the SRAMs' constant inputs, one near each group of
+pins. Synthesis found 6,434 registers and 546,730 um2 of standard cells.

@@ -1,0 +1,65 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = cabac_top
+export DESIGN_NICKNAME = cabac
+export PLATFORM = ihp-sg13g2
+
+# base or reduced outline
+variant ?= base
+export FLOW_VARIANT = $(variant)
+
+# inputs
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist \
+        RM_IHPSG13_2P_512x16_c2_bm_bist \
+        RM_IHPSG13_1P_256x64_c2_bm_bist \
+        RM_IHPSG13_1P_512x64_c2_bm_bist
+export SDC_FILE = $(PROJECT_DIR)/constraints/cabac.sdc
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAMS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAMS),$(SRAM_DIR)/gds/$(macro).gds)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(SRAMS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(SRAMS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAMS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# outline
+# rows of 0.48 um sites and 3.78 um height on the die's grid; the core sits one row above the die's edge and
+# 0.96 um inside the others, so that the outer rails stay within the die (doc/physical.rst, Floorplan)
+ifeq ($(variant),reduced)
+  export DIE_AREA = 0 0 2211.84 1301.16
+  export CORE_AREA = 0.96 3.78 2210.88 1300.32
+else ifeq ($(variant),base)
+  export DIE_AREA = 0 0 2211.84 1384.32
+  export CORE_AREA = 0.96 3.78 2210.88 1383.48
+else
+  $(error variant must be base or reduced)
+endif
+export KEEPOUT_SIZE = 180
+
+# floorplan hooks
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export SCAN_SWAP_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export OUTLINE_TCL = $(PROJECT_DIR)/flow/outline.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/capture.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_check.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,60 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set ::core_x [ord::dbu_to_microns [$core xMin]]
+set ::core_y [ord::dbu_to_microns [$core yMin]]
+set core_width [ord::dbu_to_microns [$core dx]]
+
+# the instances of one macro, in thread order
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [$inst getName]
+        }
+    }
+    lsort -dictionary $found
+}
+
+set bitstream [macros_of RM_IHPSG13_2P_512x32_c2_bm_bist]
+set context [macros_of RM_IHPSG13_2P_512x16_c2_bm_bist]
+set line [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist]
+set table [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist]
+if {[llength $bitstream] != 4 || [llength $context] != 4 || [llength $line] != 4 || [llength $table] != 1} {
+    error "macros.tcl: expected 4, 4, 4 and 1 SRAMs, found [llength $bitstream], [llength $context],\
+           [llength $line] and [llength $table]"
+}
+
+# places from the core's lower left corner, on row boundaries (3.78 um) where a macro faces logic
+proc place {name x y orientation} {
+    place_macro -macro_name $name -location [list [expr {$::core_x + $x}] [expr {$::core_y + $y}]] \
+        -orientation $orientation -exact
+}
+
+# every pin lies on the macro's bottom edge: R0 faces the pins down, MX up
+# places are designed for the reduced outline and hold in both
+set tier_1 200.34
+set tier_2 729.54
+set pair_height 219.77
+set east_x [expr {$core_width - 784.48}]
+
+# line buffers 0 and 1 on the south edge, east of the keep-out
+place [lindex $line 0] 190.08 0 MX
+place [lindex $line 1] 974.56 0 MX
+
+# bitstream buffers and context stores in two tiers of back-to-back pairs
+foreach thread {0 1 2 3} y [list $tier_1 [expr {$tier_1 + $pair_height}] $tier_2 [expr {$tier_2 + $pair_height}]] \
+        orientation {R0 MX R0 MX} {
+    place [lindex $bitstream $thread] 0 $y $orientation
+    place [lindex $context $thread] 746.40 $y $orientation
+}
+
+# initialization table flush east, line buffer 2 on its back, line buffer 3 across a 90 um channel
+place [lindex $table 0] $east_x $tier_1 R0
+place [lindex $line 2] $east_x 391.68 MX
+place [lindex $line 3] $east_x 600.46 R0
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
