@@ -81,3 +81,39 @@ testbench run (``+test=NAME`` of ``tb/cabac_tb.sv``) or the flow run in ``runs/`
        read pins, with their skew counted.
      - slow-corner timing of the placed and clock-tree design, context-store read path and
        capture-to-thread-state path
+
+Later changes
+-------------
+
+Changes to the architecture after the first review were checked the same way: a concrete failing
+case, worked through against the plan, before the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-10
+     - In the reduced outline, line buffer 1's pins (facing north) and the initialization table's pins
+       (facing south) meet in one 81 um channel whose only exit is the table's south-west corner,
+       and line buffer 3 faced line buffer 2 across their shared channel. Global routing of the
+       placed design needed up to 188% of the routable tracks near (1440, 216) um, with 5.9% of the
+       die over capacity.
+     - high
+     - Line buffer 1 moves to the foot of the east column, below the table, so every east channel
+       opens west into the logic region; line buffer 3 faces north; the clock, reset and scan pins
+       move to the south edge between line buffer 0 and the east column.
+     - ``runs/congestion.rst`` (global route of the reduced outline before and after)
+   * - DR-11
+     - A core reset pulse that arrives after a table write has reached the core but before its
+       acknowledge returns answers the write with ERROR, yet the table, which a core reset keeps,
+       holds the new word (33 of 70 ERROR answers in one sweep). The rule "done once with OKAY, or
+       not at all with ERROR" therefore cannot hold for table writes.
+     - low
+     - None in the RTL: an acknowledge can always be lost after the write. The interface states
+       that a table write answered ERROR may stand, and firmware writes that word again.
+     - ``reset_table`` (accepts the old or the new word after ERROR, never another)

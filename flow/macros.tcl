@@ -37,9 +37,8 @@ set tier_2 729.54
 set pair_height 219.77
 set east_x [expr {$core_width - 784.48}]
 
-# line buffers 0 and 1 on the south edge, east of the keep-out
+# line buffer 0 on the south edge, east of the keep-out
 place [lindex $line 0] 190.08 0 MX
-place [lindex $line 1] 974.56 0 MX
 
 # bitstream buffers and context stores in two tiers of back-to-back pairs
 foreach thread {0 1 2 3} y [list $tier_1 [expr {$tier_1 + $pair_height}] $tier_2 [expr {$tier_2 + $pair_height}]] \
@@ -48,10 +47,15 @@ foreach thread {0 1 2 3} y [list $tier_1 [expr {$tier_1 + $pair_height}] $tier_2
     place [lindex $context $thread] 746.40 $y $orientation
 }
 
-# initialization table flush east, line buffer 2 on its back, line buffer 3 across a 90 um channel
-place [lindex $table 0] $east_x $tier_1 R0
-place [lindex $line 2] $east_x 391.68 MX
-place [lindex $line 3] $east_x 600.46 R0
+# east column from the south edge: line buffer 1, the table facing it, line buffer 2 on the table's back and
+# line buffer 3 across a 90 um channel, so that every channel opens west into the logic region
+set table_y 200.34
+set line_2_y [expr {$table_y + 191.34}]
+set line_3_y [expr {$line_2_y + 118.78 + 90.72}]
+place [lindex $line 1] $east_x 0 MX
+place [lindex $table 0] $east_x $table_y R0
+place [lindex $line 2] $east_x $line_2_y MX
+place [lindex $line 3] $east_x $line_3_y MX
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

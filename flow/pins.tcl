@@ -45,9 +45,9 @@ place_edge {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hr
             ahb_hrdata ahb_hreadyout ahb_hresp ahb_irq} \
     east Metal3 800 1150
 
-# clocks, resets and scan, east of the line buffers
+# clocks, resets and scan, between line buffer 0 and the east column
 place_edge {scan_in scan_en test_mode rst_n clk hclk hresetn scan_out} \
-    south Metal2 1770 [expr {$die_width - 10}]
+    south Metal2 990 1410
 
 # syntax elements, above the logic region between the context stores and the east macros; only these move
 # with the height
