@@ -1,0 +1,89 @@
+#!/bin/bash
+# proves the placed netlist of one outline equal to the RTL with eqcheck; scan is held off
+set -euo pipefail
+variant=${1:-base}
+root=$(cd "$(dirname "$0")/.." && pwd)
+threads=${NUM_CORES:-8}
+results=$root/build/flow/results/ihp-sg13g2/cabac/$variant
+synth=$root/build/flow/synth
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
+macros="RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# eqcheck refuses paths through links and inputs in its working folder
+mkdir -p "$root/build/flow/equivalence"
+work=$(realpath "$root/build/flow/equivalence")/$variant
+rm -rf "$work"
+mkdir -p "$work/in"
+cd "$work"
+
+for file in "$results/3_place.odb" "$synth/cabac_top.v" "$synth/stages"; do
+    if [ ! -e "$file" ]; then
+        echo "equivalence: FAIL, $file is missing"
+        exit 1
+    fi
+done
+cp -r "$synth/stages" in/stages
+
+libs="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+for macro in $macros; do
+    libs="$libs $sram/lib/${macro}_slow_1p08V_125C.lib"
+done
+
+# the placed netlist, without the scan outputs that the RTL ties low
+cat > write_netlist.tcl <<TCL
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro {$macros} {
+    read_lef $sram/lef/\$macro.lef
+}
+read_db $results/3_place.odb
+set block [ord::get_db_block]
+foreach bterm [\$block getBTerms] {
+    if {[string match {scan_out*} [\$bterm getName]]} {
+        \$bterm disconnect
+        odb::dbBTerm_destroy \$bterm
+    }
+}
+write_verilog in/placed.v
+TCL
+timeout 600 laypnr -exit write_netlist.tcl > write_netlist.log 2>&1 || { tail -5 write_netlist.log; echo "equivalence: FAIL, netlist not written"; exit 1; }
+
+# the reference, from the design's own file list
+rtl=$(cd "$root" && python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('design.json'))['files']))")
+lib_flags=""
+for lib in $libs; do
+    lib_flags="$lib_flags --lib $lib"
+done
+timeout 1200 gatesyn ref --top cabac_top $lib_flags --remove-port scan_out --findings in/findings.txt --threads "$threads" \
+    -o in/ref.v $rtl > ref.log 2>&1 || { tail -5 ref.log; echo "equivalence: FAIL, reference not written"; exit 1; }
+
+cat > job.yaml <<YAML
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/placed.v', 'in/ref.v.boxes']
+verilog_design1_top: 'cabac_top'
+verilog_design2_top: 'cabac_top'
+liberty_files: [$(echo $libs | sed "s/ /', '/g; s/^/'/; s/$/'/")]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'hclk']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+hints: ['in/stages']
+threads: $threads
+budget_wall_s: 3000
+report_json: 'report.json'
+YAML
+
+set +e
+timeout 3600 eqcheck --config job.yaml > eqcheck.log 2>&1
+status=$?
+set -e
+tail -15 eqcheck.log
+if [ $status -ne 0 ]; then
+    echo "equivalence: FAIL ($variant, eqcheck exit $status)"
+    exit 1
+fi
+echo "equivalence: PASS ($variant)"
