@@ -551,6 +551,7 @@ module seq_step #(
     // decoded sub_mb_type
     reg        subtype_done;
     reg [3:0]  subtype_value;
+    reg [1:0]  subtype_shape;
 
     // control flags for the chained transitions
     reg        go_walk;
@@ -660,6 +661,7 @@ module seq_step #(
     reg [5:0] intra_offset_value;
     integer x;
     integer y;
+    integer k;
 
     always @* begin
         n_element = element;
@@ -719,6 +721,7 @@ module seq_step #(
         intra_value = 5'd0;
         subtype_done = 1'b0;
         subtype_value = 4'd0;
+        subtype_shape = 2'd0;
         go_walk = 1'b0;
         walk_from = 5'd0;
         go_cbp = 1'b0;
@@ -1352,7 +1355,7 @@ module seq_step #(
             word_index = {22'd0, walk[1:0]};
             word_value = {28'd0, subtype_value};
             if (!slice_b) begin
-                n_sub_shape[walk[1:0] * 2 +: 2] = subtype_value[1:0];
+                subtype_shape = subtype_value[1:0];
                 n_uses_l0[walk[1:0]] = 1'b1;
                 if (subtype_value != 4'd0) begin
                     n_whole_8x8 = 1'b0;
@@ -1360,24 +1363,24 @@ module seq_step #(
             end else begin
                 case (subtype_value)
                     4'd0: begin
-                        n_sub_shape[walk[1:0] * 2 +: 2] = 2'd0;
+                        subtype_shape = 2'd0;
                         if (!direct_8x8_inference) begin
                             n_whole_8x8 = 1'b0;
                         end
                     end
                     4'd1, 4'd2, 4'd3: begin
-                        n_sub_shape[walk[1:0] * 2 +: 2] = 2'd0;
+                        subtype_shape = 2'd0;
                     end
                     4'd4, 4'd6, 4'd8: begin
-                        n_sub_shape[walk[1:0] * 2 +: 2] = 2'd1;
+                        subtype_shape = 2'd1;
                         n_whole_8x8 = 1'b0;
                     end
                     4'd5, 4'd7, 4'd9: begin
-                        n_sub_shape[walk[1:0] * 2 +: 2] = 2'd2;
+                        subtype_shape = 2'd2;
                         n_whole_8x8 = 1'b0;
                     end
                     default: begin
-                        n_sub_shape[walk[1:0] * 2 +: 2] = 2'd3;
+                        subtype_shape = 2'd3;
                         n_whole_8x8 = 1'b0;
                     end
                 endcase
@@ -1396,6 +1399,13 @@ module seq_step #(
                     end
                 endcase
             end
+            // constant part-selects only, because synthesis turns a variable part-select on the left
+            // into a select with a negative base, which the simulator reads wrongly in the netlist
+            for (k = 0; k < 4; k = k + 1) begin
+                if (walk[1:0] == k[1:0]) begin
+                    n_sub_shape[k * 2 +: 2] = subtype_shape;
+                end
+            end
             if (walk[1:0] == 2'd3) begin
                 go_walk = 1'b1;
                 walk_from = 5'd0;
@@ -1413,14 +1423,19 @@ module seq_step #(
             word_code = walk[2] ? 5'd15 : 5'd14;
             word_index = {19'd0, walk[1:0], sub, comp};
             word_value = bin && (element == E_MVD_SIGN) ? (32'd0 - {14'd0, mvd_abs}) : {14'd0, mvd_abs};
+            // constant part-selects only, as for the sub-partition shapes
             for (x = 0; x < 4; x = x + 1) begin
-                if (x >= {30'd0, current_x0} && x <= {30'd0, current_x0} + {30'd0, current_w}) begin
-                    n_col_top[(x * 4 + walk[2] * 2 + comp) * 6 +: 6] = mvd_clipped;
+                for (k = 0; k < 4; k = k + 1) begin
+                    if (x >= {30'd0, current_x0} && x <= {30'd0, current_x0} + {30'd0, current_w} && k[1:0] == {walk[2], comp}) begin
+                        n_col_top[(x * 4 + k) * 6 +: 6] = mvd_clipped;
+                    end
                 end
             end
             for (y = 0; y < 4; y = y + 1) begin
-                if (y >= {30'd0, current_y0} && y <= {30'd0, current_y0} + {30'd0, current_h}) begin
-                    n_row_left[(y * 4 + walk[2] * 2 + comp) * 6 +: 6] = mvd_clipped;
+                for (k = 0; k < 4; k = k + 1) begin
+                    if (y >= {30'd0, current_y0} && y <= {30'd0, current_y0} + {30'd0, current_h} && k[1:0] == {walk[2], comp}) begin
+                        n_row_left[(y * 4 + k) * 6 +: 6] = mvd_clipped;
+                    end
                 end
             end
             n_element = E_MVD;
