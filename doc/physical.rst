@@ -75,28 +75,35 @@ Coordinates below are the macro's lower left corner in the die.
 =======================  ==========  ==========  ======  ==================================
 macro                    x (um)      y (um)      orient  pins face
 =======================  ==========  ==========  ======  ==================================
-line buffer 0            191.04      3.78        MX      channel above, 81.6 um
-line buffer 1            975.52      3.78        MX      channel above
-bitstream buffer 0       0.96        204.12      R0      channel below
+line buffer 0            191.04      3.78        MX      south channel, 81.6 um
+bitstream buffer 0       0.96        204.12      R0      south channel
 bitstream buffer 1       0.96        423.89      MX      slice-data channel, 89.7 um
 bitstream buffer 2       0.96        733.32      R0      slice-data channel
 bitstream buffer 3       0.96        953.09      MX      north logic area
-context store 0          747.36      204.12      R0      channel below
+context store 0          747.36      204.12      R0      south channel
 context store 1          747.36      423.89      MX      slice-data channel
 context store 2          747.36      733.32      R0      slice-data channel
 context store 3          747.36      953.09      MX      north logic area
-initialization table     1,426.40    204.12      R0      channel above line buffer 1
-line buffer 2            1,426.40    395.46      MX      east channel, 90.0 um
-line buffer 3            1,426.40    604.24      R0      east channel
+line buffer 1            1,426.40    3.78        MX      east channel 1, 81.6 um
+initialization table     1,426.40    204.12      R0      east channel 1
+line buffer 2            1,426.40    395.46      MX      east channel 2, 90.7 um
+line buffer 3            1,426.40    604.96      MX      logic area above the east column
 =======================  ==========  ==========  ======  ==================================
 
 The bitstream buffers and context stores form two tiers of back-to-back pairs, with a 60.9 um
 channel between the two columns. Bitstream buffer 0 stands 24 um above the keep-out, because
-about 100 of its pins lie at x below 180 um and need that strip to leave. The logic column
-between the context stores (east edge 1,149.97 um) and the east macros (west edge 1,426.40 um) is
-276 um wide, runs the full height and widens above the east macros at 723.02 um. The top tier
-ends at 1,172.86 um, which leaves 211 um of logic area in the base outline and 128 um in the
+about 100 of its pins lie at x below 180 um and need that strip to leave. The east column holds
+line buffer 1, the table, line buffer 2 and line buffer 3 from the south edge up. Each of its
+channels opens west into the logic region, which runs the full height between the context stores
+(east edge 1,149.97 um) and the east column (west edge 1,426.40 um), is 276 um wide, and widens
+south of context store 0 (east of line buffer 0) and above the east column at 723.74 um. The top
+tier ends at 1,172.86 um, which leaves 211 um of logic area in the base outline and 128 um in the
 reduced one.
+
+The plan had line buffers 0 and 1 side by side on the south edge and line buffer 3 facing line
+buffer 2. Global routing of that arrangement in the reduced outline needed up to 188% of the
+tracks where line buffer 1 and the table faced each other across one channel with a single exit
+(review finding DR-10, ``runs/congestion.rst``).
 
 Rows are cut 4 um around every macro, and row pieces narrower than 20 um are dropped, since no
 TopMetal1 strap would cross them.
@@ -130,13 +137,13 @@ west       s_axis_tdata, tkeep, tid, tlast, tvalid, tready,      46      y 645 t
            room
 east       ahb_hsel, haddr, htrans, hwrite, hsize, hwdata,       91      y 800 to 1,150
            hready, hrdata, hreadyout, hresp, irq
-south      scan_in, scan_en, test_mode, rst_n, clk, hclk,        22      x 1,770 to 2,201.84
+south      scan_in, scan_en, test_mode, rst_n, clk, hclk,        22      x 990 to 1,410
            hresetn, scan_out
 north      se_data, se_valid, se_ready                           66      x 1,160 to 1,416.40
 =========  ====================================================  ======  =========================
 
-West pins lie in the channel between the bitstream buffer tiers (643.66 to 733.32 um), and east
-pins reach at most 83.1% of the base height. Only the north pins move between the outlines, and
+West pins lie in the channel between the bitstream buffer tiers (643.66 to 733.32 um), south pins
+between line buffer 0 and the east column, and east pins reach at most 83.1% of the base height. Only the north pins move between the outlines, and
 only in y. In the placement runs the 225 signal pins and the 13 macros of the two DEF files were
 compared: the 66 north pins differ in y alone, and no other signal pin or macro differs. The
 supply pins, which are the TopMetal1 straps, are shorter in the reduced outline.
