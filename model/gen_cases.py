@@ -16,6 +16,7 @@ KEEP = {1: 0b1000, 2: 0b1100, 3: 0b1110, 4: 0b1111}
 FLAG_ERROR = 1
 FLAG_NO_TLAST = 2
 FLAG_ABORT = 4
+FLAG_RACE = 8
 
 
 @dataclass
@@ -57,9 +58,9 @@ class CaseBuilder:
         values.update(overrides)
         return SliceParams(**values)
 
-    # cut "pcm" ends the data after the last I_PCM sample, cut "tlast" sends a prefix of
-    # whole words without tlast
-    def add(self, thread, params, chooser, zero_words=0, cut=None):
+    # cut "pcm" ends the data after the last I_PCM sample, a number as cut keeps that many bytes,
+    # cut "tlast" sends a prefix of whole words without tlast
+    def add(self, thread, params, chooser, zero_words=0, cut=None, extra_flags=0):
         data, encoded, encoder = encode_slice(params, self.table, chooser, thread)
         decoded, decoder = decode_slice(params, self.table, data, thread)
         if decoded.words != encoded.words or decoded.error != encoded.error:
@@ -76,12 +77,22 @@ class CaseBuilder:
                 raise SystemExit(f"{self.name}: cut after I_PCM gave no error code 1")
             flags = FLAG_ERROR
             note = "cut after the last I_PCM sample, error code 1"
+        elif isinstance(cut, int):
+            data = data[:cut]
+            decoded, decoder = decode_slice(params, self.table, data, thread)
+            if decoded.error != 1:
+                raise SystemExit(f"{self.name}: cut after {cut} bytes gave no error code 1")
+            flags = FLAG_ERROR
+            note = f"cut after {cut} bytes, error code 1"
         elif cut == "tlast":
             data, decoded, decoder = self._truncate(params, data, thread)
             flags = FLAG_NO_TLAST | FLAG_ABORT
             note = "sent without tlast, stalls, then aborted"
         elif decoded.error:
             note = f"error code {decoded.error}"
+        if extra_flags & FLAG_RACE:
+            flags |= FLAG_RACE
+            note = (note + ", " if note else "") + "held back for the column race"
 
         data = data + b"\x00\x00" * zero_words
         if zero_words:
@@ -283,6 +294,26 @@ def case_errors():
 
     builder.add(3, builder.params(SLICE_P, 0), Chooser(6300, macroblocks=8))
     builder.add(3, builder.params(SLICE_B, 8), Chooser(6301, macroblocks=12), cut="tlast")
+
+    # narrow pictures with a first_mb_in_slice of 4096 or more; in the one macroblock wide picture
+    # every macroblock codes motion vector differences against the one above
+    builder.add(0, builder.params(SLICE_B, 8195, width=2, pic_size=8200), Chooser(6005, macroblocks=4))
+    builder.add(0, builder.params(SLICE_P, 12290, width=3, pic_size=12300),
+                Chooser(6004, {"skip": 0.9}, macroblocks=6))
+    builder.add(0, builder.params(SLICE_P, 12300, width=1, pic_size=12400),
+                Chooser(6003, {"skip": 0.0}, macroblocks=6))
+
+    # slices that end in cabac_zero_words, each followed by another slice
+    for index in range(6):
+        slice_type = (SLICE_P, SLICE_I, SLICE_B)[index % 3]
+        builder.add(2, builder.params(slice_type, 4 * index), Chooser(6202 + index, macroblocks=1 + index % 3),
+                    zero_words=1 + 2 * index)
+    builder.add(2, builder.params(SLICE_P, 0), Chooser(6208, macroblocks=4))
+
+    # slice pair that the testbench sends itself: an initialization overrun on thread 2 against the
+    # start of thread 0
+    builder.add(0, builder.params(SLICE_I, 0), Chooser(6006, macroblocks=3), extra_flags=FLAG_RACE)
+    builder.add(2, builder.params(SLICE_P, 5), Chooser(6209, macroblocks=2), cut=1, extra_flags=FLAG_RACE)
     return builder
 
 

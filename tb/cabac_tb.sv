@@ -43,6 +43,7 @@ module cabac_tb;
   localparam int KIND_DATA = 0;
   localparam int KIND_CLOSING = 1;
   localparam int KIND_BAD_TID = 2;
+  localparam int KIND_SCRIPTED = 3;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_NEARLY = 1;
@@ -203,6 +204,7 @@ module cabac_tb;
   int slice_count [THREADS];
   int slice_base [THREADS][MAX_SLICES];
   int most_slices = 0;
+  int race_slice [THREADS];
 
   function automatic logic [63:0] thread_word(int t, int index);
     return case_words[t * THREAD_WORDS + index];
@@ -334,6 +336,17 @@ module cabac_tb;
         end
         total_bins += longint'(slice_bins(t, s));
       end
+      race_slice[t] = -1;
+      if (slice_count[t] > 0 && slice_flag(t, slice_count[t] - 1, 3)) begin
+        slice_count[t]--;
+        race_slice[t] = slice_count[t];
+        total_bins -= longint'(slice_bins(t, slice_count[t]));
+      end
+      for (int s = 0; s < slice_count[t]; s++)
+        if (slice_flag(t, s, 3)) begin
+          fail($sformatf("%s: race slice %0d is not the last slice of its thread", path, s));
+          return;
+        end
       if (slice_count[t] > most_slices) most_slices = slice_count[t];
     end
   endtask
@@ -644,6 +657,16 @@ module cabac_tb;
   longint stream_words = 0;
   int hold_slice [THREADS];
 
+  typedef struct {
+    longint due;
+    int thread;
+    logic [31:0] data;
+    logic [3:0] keep;
+    bit last;
+  } scripted_word_t;
+
+  scripted_word_t scripted_words [$];
+
   function automatic int pending_ends(int t);
     return tlast_accepted[t] - slices_finished[t];
   endfunction
@@ -726,6 +749,18 @@ module cabac_tb;
     word_rule_kept = 1'b1;
   endtask
 
+  task automatic present_scripted(scripted_word_t word);
+    s_axis_tdata <= word.data;
+    s_axis_tkeep <= word.keep;
+    s_axis_tid <= 3'(word.thread);
+    s_axis_tlast <= word.last;
+    s_axis_tvalid <= 1'b1;
+    word_thread = word.thread;
+    word_kind = KIND_SCRIPTED;
+    word_tlast = word.last;
+    word_rule_kept = 1'b1;
+  endtask
+
   task automatic begin_burst(int t, int available, bit follow_rule);
     burst_thread = t;
     burst_left = random_range(1, available < 16 ? available : 16);
@@ -735,6 +770,10 @@ module cabac_tb;
   task automatic choose_burst();
     int t;
     int available;
+    if (scripted_words.size() > 0 && stream_edge >= scripted_words[0].due) begin
+      present_scripted(scripted_words.pop_front());
+      return;
+    end
     if (bad_tid_wanted) begin
       bad_tid_wanted = 1'b0;
       bad_tid_sent++;
@@ -838,6 +877,9 @@ module cabac_tb;
     end else if (word_kind == KIND_CLOSING) begin
       closing_wanted[t] = 1'b0;
       closing_blocked[t] = 1'b0;
+    end else if (word_kind == KIND_SCRIPTED) begin
+      if (word_tlast) tlast_accepted[t]++;
+      return;
     end
     if (word_kind != KIND_BAD_TID) begin
       if (word_tlast) tlast_accepted[t]++;
@@ -1057,7 +1099,7 @@ module cabac_tb;
       if (int'(value[2:0]) == wanted) return;
       repeat (random_range(2, 12)) @(posedge hclk);
     end
-    fail($sformatf("thread %0d slice %0d: STATUS state %0d, waited for state %0d", t, s, value[2:0], wanted));
+    fail($sformatf("thread %0d slice %0d: STATUS %h, waited for state %0d", t, s, value, wanted));
   endtask
 
   task automatic wait_outcome(int t, int s, int my_epoch, output int outcome, output longint outcome_cycle);
@@ -1704,6 +1746,149 @@ module cabac_tb;
     wait_engine();
   endtask
 
+  // one core register read placed at the last hclk edge that must still answer ERROR after a reset;
+  // the release falls 0.05 to 1.7 ns after an hclk edge, at each of the five clk phases of the period pair
+  task automatic run_reset_edges();
+    int id;
+    int status;
+    int probe_edge;
+    bit fabric;
+    string kind;
+    real offset;
+    longint release_edge;
+    logic [31:0] value;
+    for (int trial = 0; trial < 120; trial++) begin
+      fabric = trial % 2 == 1;
+      probe_edge = fabric ? 7 : 6;
+      kind = fabric ? "fabric" : "core";
+      offset = 0.05 + ((trial / 2) % 12) * 0.15;
+      wait_quiet_bus();
+      @(posedge hclk);
+      #1.0;
+      if (fabric) hresetn = 1'b0;
+      else rst_n = 1'b0;
+      #((3 + (trial / 2) % 5) * hclk_period_ns + offset - 1.0);
+      ahb_gap = 0;
+      if (fabric) hresetn = 1'b1;
+      else rst_n = 1'b1;
+      release_edge = hclk_edge;
+      wait (hclk_edge >= release_edge + probe_edge - 2);
+      ahb_post(1'b0, ADDR_IRQ_ENABLE, '0, 3'd2, 1'b1, id);
+      ahb_collect(id, value, status);
+      if (ahb_accept_edge[id] - release_edge != probe_edge)
+        fail($sformatf("probe read placed at hclk edge %0d after the %s reset, wanted edge %0d",
+                       ahb_accept_edge[id] - release_edge, kind, probe_edge));
+      if (status != ERROR)
+        fail($sformatf("core register read at hclk edge %0d after the %s reset (released %0.2f ns after an hclk edge) answered %s, ERROR specified",
+                       probe_edge, kind, offset, status_name(status)));
+      wait_core_ready(1'b1);
+    end
+    $display("reset edge sweep: 60 core and 60 fabric resets, a core read at the last ERROR edge of each");
+  endtask
+
+  // thread 2 starts a one-byte slice, whose initialization overruns, while thread 0 starts a good slice;
+  // the first words of both are sent at a swept distance, so that the error stop of thread 2 falls on
+  // every cycle around the start of thread 0
+  task automatic run_column_race();
+    int first;
+    int second;
+    int polls;
+    longint base;
+    bit ok;
+    logic [31:0] value;
+    logic [63:0] last_word;
+    scripted_word_t word;
+    if (race_slice[0] < 0 || race_slice[2] < 0) begin
+      fail($sformatf("case %s has no race slices on threads 0 and 2", case_name));
+      return;
+    end
+    first = race_slice[0];
+    second = race_slice[2];
+    dma_enable = 1'b0;
+    last_word = expected_word(2, second, expected_words(2, second) - 1);
+    for (int trial = 0; trial < 24; trial++) begin
+      for (int index = 0; index < 3; index++) begin
+        register_write(thread_register(0, 4 * index), slice_param(0, first, index));
+        register_write(thread_register(2, 4 * index), slice_param(2, second, index));
+      end
+      slice_count[0] = first + 1;
+      slice_count[2] = second + 1;
+      compare_slice[0] = first;
+      compare_slice[2] = second;
+      compare_index[0] = 0;
+      compare_index[2] = 0;
+      started_slices[0] = first + 1;
+      started_slices[2] = second + 1;
+      register_write(thread_register(2, COMMAND), 32'd1);
+      register_write(thread_register(0, COMMAND), 32'd1);
+      poll_state(2, second, epoch, STATE_DECODE, 400, ok);
+      poll_state(0, first, epoch, STATE_DECODE, 400, ok);
+
+      // thread 0 from 12 edges before to 11 edges after the word of thread 2, its other words later
+      base = stream_edge + 16;
+      word.thread = 2;
+      word.due = base;
+      word.data = 32'(data_word(2, second, 0));
+      word.keep = slice_last_keep(2, second);
+      word.last = 1'b1;
+      if (trial >= 12) scripted_words.push_back(word);
+      word.thread = 0;
+      word.due = base + trial - 12;
+      word.data = 32'(data_word(0, first, 0));
+      word.keep = 4'b1111;
+      word.last = 1'b0;
+      scripted_words.push_back(word);
+      if (trial < 12) begin
+        word.thread = 2;
+        word.due = base;
+        word.data = 32'(data_word(2, second, 0));
+        word.keep = slice_last_keep(2, second);
+        word.last = 1'b1;
+        scripted_words.push_back(word);
+      end
+      for (int index = 1; index < data_words(0, first); index++) begin
+        word.thread = 0;
+        word.due = base + 40 + 3 * index;
+        word.data = 32'(data_word(0, first, index));
+        word.last = index == data_words(0, first) - 1;
+        word.keep = word.last ? slice_last_keep(0, first) : 4'b1111;
+        scripted_words.push_back(word);
+      end
+
+      // error stop on thread 2, then its abort
+      poll_state(2, second, epoch, STATE_ERROR, 400, ok);
+      while (compare_slice[2] <= second) @(posedge clk);
+      register_read(thread_register(2, STATUS), value);
+      if (value[7:4] != last_word[3:0] || value[29:16] != last_word[45:32])
+        fail($sformatf("race trial %0d: thread 2 STATUS %h after the error stop word %h", trial, value, last_word));
+      register_write(thread_register(2, COMMAND), 32'd2);
+      poll_state(2, second, epoch, STATE_IDLE, 400, ok);
+
+      // thread 0 decodes its whole slice
+      polls = 0;
+      forever begin
+        register_read(thread_register(0, STATUS), value);
+        if (value[2:0] == 3'(STATE_IDLE)) break;
+        polls++;
+        if (polls > 2000)
+          fail($sformatf("race trial %0d: thread 0 in STATE %h, slice %0d word %0d not reached", trial, value,
+                         compare_slice[0], compare_index[0]));
+        repeat (random_range(4, 12)) @(posedge hclk);
+      end
+      while (compare_slice[0] <= first) @(posedge clk);
+      register_read(ADDR_IRQ_STATUS, value);
+      if ((value & 32'h0F0F) != 32'h0401)
+        fail($sformatf("race trial %0d: IRQ_STATUS %h, wanted the done bit of thread 0 and the error bit of thread 2",
+                       trial, value));
+      register_write(ADDR_IRQ_STATUS, 32'h0000_0401);
+      slices_finished[0]++;
+      slices_finished[2]++;
+    end
+    slice_count[0] = first;
+    slice_count[2] = second;
+    $display("column race: 24 trials, thread 0 started from 12 clk edges before to 11 after the error stop of thread 2");
+  endtask
+
   // the thread with the most data is sent without regard to its room flag, to fill its buffer
   task automatic start_flood();
     int most;
@@ -1851,7 +2036,10 @@ module cabac_tb;
     case (test_name)
       "reset_core": run_reset_core();
       "reset_pulse": run_reset_pulse(1'b0);
-      "reset_table": run_reset_pulse(1'b1);
+      "reset_table": begin
+        run_reset_pulse(1'b1);
+        run_reset_edges();
+      end
       default: begin
         if (test_name == "i_small") check_registers();
         enable_interrupts();
@@ -1867,6 +2055,7 @@ module cabac_tb;
           bad_tid_wanted = 1'b1;
         end
         wait_engine();
+        if (test_name == "errors") run_column_race();
       end
     endcase
 
