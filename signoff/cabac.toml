@@ -5,11 +5,12 @@ patience = 3
 
 [vars]
 variant = "base"
+flow = "flow"
 
 [files]
-synth = "build/flow/synth/cabac_top.v"
-def = "build/flow/results/ihp-sg13g2/cabac/$variant/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/cabac/$variant/6_final.gds"
+synth = "build/$flow/synth/cabac_top.v"
+def = "build/$flow/results/ihp-sg13g2/cabac/$variant/6_final.def"
+gds = "build/$flow/results/ihp-sg13g2/cabac/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -39,14 +40,27 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n", "hresetn", "u_core_reset.stage2", "u_fabric_reset.stage2"]
 modes = ["func"]
-reason = "asynchronous assertion, release through reset_sync in each domain"
+reason = "asynchronous assertion; each domain's reset, and either reset into both halves of the crossing, released through reset_sync in the receiving domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_crossing.*"]
-reason = "request and acknowledge of the hclk/clk handshake through sync_cell"
+from = ["u_crossing.request", "u_crossing.ack", "u_crossing.armed", "u_core_regs.irq_level"]
+reason = "request, acknowledge and armed levels of the hclk/clk handshake, and the interrupt level, through sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.hold_addr", "u_crossing.hold_wdata", "u_crossing.hold_write", "u_crossing.resp_rdata", "u_crossing.resp_error"]
+reason = "handshake data held stable in registers without reset until the synchronized request or acknowledge takes it"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "s_axis_tkeep[3]"]
+reason = "the slave treats SEQ like NONSEQ, so only htrans[1] is read; the first byte of every stream word is valid by the interface's rule, so tkeep[3] carries no information"
 
 [power]
 workload = "test=workload"
+
+[decks]
+extra_rules = false
