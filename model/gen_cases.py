@@ -60,7 +60,7 @@ class CaseBuilder:
 
     # cut "pcm" ends the data after the last I_PCM sample, a number as cut keeps that many bytes,
     # cut "tlast" sends a prefix of whole words without tlast
-    def add(self, thread, params, chooser, zero_words=0, cut=None, extra_flags=0):
+    def add(self, thread, params, chooser, zero_words=0, cut=None, extra_flags=0, race="column race"):
         data, encoded, encoder = encode_slice(params, self.table, chooser, thread)
         decoded, decoder = decode_slice(params, self.table, data, thread)
         if decoded.words != encoded.words or decoded.error != encoded.error:
@@ -92,7 +92,7 @@ class CaseBuilder:
             note = f"error code {decoded.error}"
         if extra_flags & FLAG_RACE:
             flags |= FLAG_RACE
-            note = (note + ", " if note else "") + "held back for the column race"
+            note = (note + ", " if note else "") + f"held back for the {race}"
 
         data = data + b"\x00\x00" * zero_words
         if zero_words:
@@ -314,6 +314,13 @@ def case_errors():
     # start of thread 0
     builder.add(0, builder.params(SLICE_I, 0), Chooser(6006, macroblocks=3), extra_flags=FLAG_RACE)
     builder.add(2, builder.params(SLICE_P, 5), Chooser(6209, macroblocks=2), cut=1, extra_flags=FLAG_RACE)
+
+    # short slices that the testbench sends itself with the last word held back, so that an abort can
+    # meet the slice-end record; the zero words let decoding reach the end without that word
+    builder.add(1, builder.params(SLICE_B, 12), Chooser(6103, macroblocks=2), zero_words=4,
+                extra_flags=FLAG_RACE, race="abort race")
+    builder.add(3, builder.params(SLICE_P, 20), Chooser(6302, {"skip": 0.0}, macroblocks=2),
+                zero_words=4, extra_flags=FLAG_RACE, race="abort race")
     return builder
 
 

@@ -32,6 +32,7 @@ module cabac_tb;
 
   localparam int STATE_IDLE = 0;
   localparam int STATE_DECODE = 2;
+  localparam int STATE_SKIP = 3;
   localparam int STATE_ABORT = 4;
   localparam int STATE_ERROR = 5;
 
@@ -48,6 +49,9 @@ module cabac_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_NEARLY = 1;
   localparam int READY_RANDOM = 2;
+
+  localparam int ABORT_RACE_TRIALS = 10;
+  localparam int ABORT_RACE_FIRST_EDGE = -4;
 
   // design under test
 
@@ -365,6 +369,17 @@ module cabac_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge hclk) hclk_edge <= hclk_edge + 1;
+
+  // edge times, to plan a stream word against an AHB transfer
+  realtime clk_rise_time = 0.0;
+  realtime clk_period_seen = 0.0;
+  realtime hclk_rise_time = 0.0;
+  realtime hclk_period_seen = 0.0;
+
+  always @(posedge hclk) begin
+    hclk_period_seen = $realtime - hclk_rise_time;
+    hclk_rise_time = $realtime;
+  end
 
   // watchdog
 
@@ -901,6 +916,8 @@ module cabac_tb;
 
   always @(posedge clk) begin
     stream_edge++;
+    clk_period_seen = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
     if (!rst_n) begin
       s_axis_tvalid <= 1'b0;
       burst_thread = -1;
@@ -1889,6 +1906,110 @@ module cabac_tb;
     $display("column race: 24 trials, thread 0 started from 12 clk edges before to 11 after the error stop of thread 2");
   endtask
 
+  task automatic send_race_words(int t, int s, int first, int last, longint due);
+    scripted_word_t word;
+    for (int index = first; index <= last; index++) begin
+      word.thread = t;
+      word.due = due;
+      word.data = 32'(data_word(t, s, index));
+      word.last = index == data_words(t, s) - 1;
+      word.keep = word.last ? slice_last_keep(t, s) : 4'b1111;
+      scripted_words.push_back(word);
+    end
+  endtask
+
+  // threads 1 and 3 decode a slice that ends in cabac_zero_words up to its held last word and wait in
+  // state 3; an abort is then written, and the last word is sent at a clk edge that each trial moves on
+  // by one, counted from the first clk edge after the hclk edge that follows the abort's address phase
+  task automatic run_abort_race();
+    int s;
+    int last;
+    int id;
+    int status;
+    int done_trials;
+    int tlast_before;
+    bit ok;
+    logic [31:0] value;
+    longint reference_edge;
+    longint due;
+    realtime accept_time;
+    for (int t = 1; t < THREADS; t += 2) begin
+      if (race_slice[t] < 0) begin
+        fail($sformatf("case %s has no abort race slice on thread %0d", case_name, t));
+        return;
+      end
+      s = race_slice[t];
+      last = data_words(t, s) - 1;
+      for (int index = 0; index < 3; index++) register_write(thread_register(t, 4 * index), slice_param(t, s, index));
+      slice_count[t] = s + 1;
+      started_slices[t] = s + 1;
+      done_trials = 0;
+      for (int trial = 0; trial < ABORT_RACE_TRIALS; trial++) begin
+        // decoded up to the slice end, record still missing
+        compare_slice[t] = s;
+        compare_index[t] = 0;
+        send_race_words(t, s, 0, last - 1, stream_edge);
+        register_write(thread_register(t, COMMAND), 32'd1);
+        while (compare_slice[t] <= s) @(posedge clk);
+        poll_state(t, s, epoch, STATE_SKIP, 40, ok);
+
+        // abort against the last word; on a quiet bus the address phase is driven at the next hclk edge
+        // and taken at the one after
+        wait_quiet_bus();
+        ahb_gap = 0;
+        @(posedge hclk);
+        #1.0;
+        accept_time = hclk_rise_time + 2.0 * hclk_period_seen;
+        reference_edge = stream_edge + 1;
+        while (clk_rise_time + real'(reference_edge - stream_edge) * clk_period_seen <= accept_time + hclk_period_seen)
+          reference_edge++;
+        due = reference_edge + ABORT_RACE_FIRST_EDGE + trial;
+        if (due <= stream_edge) fail($sformatf("abort race trial %0d: clk edge %0d already passed", trial, due));
+        tlast_before = tlast_accepted[t];
+        send_race_words(t, s, last, last, due);
+        ahb_post(1'b1, thread_register(t, COMMAND), 32'd2, 3'd2, 1'b1, id);
+        ahb_collect(id, value, status);
+        if (status != OKAY) fail($sformatf("abort of thread %0d answered %s", t, status_name(status)));
+        if (ahb_accept_time[id] < accept_time - 0.01 || ahb_accept_time[id] > accept_time + 0.01)
+          fail($sformatf("abort race trial %0d: abort taken at %0.3f ns, planned for %0.3f ns", trial,
+                         ahb_accept_time[id], accept_time));
+        while (tlast_accepted[t] == tlast_before) @(posedge clk);
+
+        // idle once the record is in, with a done bit only if the record came first
+        poll_state(t, s, epoch, STATE_IDLE, 20, ok);
+        slices_finished[t]++;
+        register_read(ADDR_IRQ_STATUS, value);
+        if (value[8 + t])
+          fail($sformatf("abort race trial %0d: IRQ_STATUS %h, error bit of thread %0d set", trial, value, t));
+        if (value[t]) begin
+          done_trials++;
+          register_write(ADDR_IRQ_STATUS, 32'(1) << t);
+        end
+
+        // the same slice again, whole
+        compare_slice[t] = s;
+        compare_index[t] = 0;
+        send_race_words(t, s, 0, last, stream_edge);
+        register_write(thread_register(t, COMMAND), 32'd1);
+        while (compare_slice[t] <= s) @(posedge clk);
+        poll_state(t, s, epoch, STATE_IDLE, 40, ok);
+        slices_finished[t]++;
+        register_read(ADDR_IRQ_STATUS, value);
+        if ((value & 32'h0F0F) != 32'(1) << t)
+          fail($sformatf("abort race trial %0d: IRQ_STATUS %h after the repeated slice of thread %0d", trial, value, t));
+        register_write(ADDR_IRQ_STATUS, 32'(1) << t);
+      end
+
+      // the sweep must cross the abort
+      if (done_trials == 0 || done_trials == ABORT_RACE_TRIALS)
+        fail($sformatf("abort race on thread %0d: %0d of %0d trials set the done bit, so the last word never came on both sides of the abort",
+                       t, done_trials, ABORT_RACE_TRIALS));
+      $display("abort race on thread %0d: last word sent from clk edge %0d to %0d, done bit in %0d of %0d trials",
+               t, ABORT_RACE_FIRST_EDGE, ABORT_RACE_FIRST_EDGE + ABORT_RACE_TRIALS - 1, done_trials, ABORT_RACE_TRIALS);
+      slice_count[t] = s;
+    end
+  endtask
+
   // the thread with the most data is sent without regard to its room flag, to fill its buffer
   task automatic start_flood();
     int most;
@@ -2055,7 +2176,10 @@ module cabac_tb;
           bad_tid_wanted = 1'b1;
         end
         wait_engine();
-        if (test_name == "errors") run_column_race();
+        if (test_name == "errors") begin
+          run_column_race();
+          run_abort_race();
+        end
       end
     endcase
 
