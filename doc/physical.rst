@@ -213,6 +213,204 @@ its net for at least 1 um. Either check stops the flow when it fails. Both passe
 runs, and the second was seen to fail (1,108 shapes) on a copy of the grid without its Metal5
 straps. Static IR drop against the specification's 2.5% per rail has not been analysed yet.
 
+Clock tree
+----------
+
+Each clock gets its own tree after placement. ``clk`` reaches every register of the decoder, the
+clock gates and the clock pins of all 13 SRAMs, and ``hclk`` reaches the AHB slave and the fabric
+half of the crossings. Clock gates stay in the tree, and the branches behind them are balanced
+against the rest.
+
+The kit's Liberty limits fanout to 8 on clock nets too, so ``CTS_CLUSTER_SIZE`` is 8 and every
+net of a tree drives at most 8 pins. No buffer distance is set, because the tree builder buffers
+long clock wires while it builds the tree. ``CTS_ARGS`` is not used, because it would replace
+the cluster size.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+The SRAM clock pins are sinks of the ``clk`` tree. The tree builder weighs skew against the data
+paths, and it clocks the bitstream buffers and context stores ahead of the registers that capture
+their read data. The read cycle gains that time, and the address path into the same macro loses
+it. Both ports of a two-port SRAM share one arrival, so the write port is clocked early too. The
+issue path had 0.83 ns or more at placement (see Budgets), but the write address of bitstream
+buffer 0 is the path that missed sign-off in routing trial 1 below.
+
+After repair the clock tree hook reports each SRAM clock pin against the mean arrival at its
+capture registers in ``4_sram_skew.rpt``, at both corners. A port without read data (the write
+port of a two-port SRAM) is reported against the registers that launch its address. The stage
+stops if a bitstream buffer or context store is clocked after its capture registers at the slow
+corner. This check was seen to fail on a copy of the base database in which the read clock of
+context store 0 passed five extra buffers (0.43 ns late).
+
+The table gives the skew at the slow corner, SRAM clock pin less the mean of its capture
+registers, from the route runs of 2026-12-20 (base at 01:28, reduced at 01:43).
+
+=========================  ==================  ==================
+read port                  base (ns)           reduced (ns)
+=========================  ==================  ==================
+bitstream buffers 0 to 3   -0.36 to -0.60      -0.12 to -0.71
+context stores 0 to 3      -0.01 to -0.21      -0.07 to -0.18
+initialization table       -0.05               -0.04
+line buffers 0 to 3        -0.44 to +0.03      -0.38 to 0.00
+=========================  ==================  ==================
+
+Repair after the tree
+~~~~~~~~~~~~~~~~~~~~~
+
+The stock repair after the tree is skipped (``SKIP_CTS_REPAIR_TIMING``). The hook
+``flow/cts.tcl`` sets ``::clock_tree_built`` and reads ``constraints/cabac.sdc`` again, so that
+each port delay counts from the mean clock arrival at the registers, as in sign-off. The file's
+path reaches the hook as ``CONSTRAINTS_SDC``, because the stage clears ``SDC_FILE``. The hook
+then repairs setup and hold at the slow and fast corners in one pass and legalizes the placement.
+
+The hold margin (``HOLD_SLACK_MARGIN``) is 0.1 ns at every endpoint, because the SRAM inputs
+need it. Wire resistance and capacitance are 11% above the platform's nominal values at the slow
+corner and 11% below at the fast one (``flow/corners.tcl``), as sign-off extracts them. The same
+values hold at global route.
+
+The scan enable tree that repair builds after global placement must survive. The hook stops if
+``scan_en`` reaches its loads with no buffer or through a net with more than 8 loads. That check
+was seen to fail on a copy of the base database with every scan enable moved onto the port's net.
+
+Results
+~~~~~~~
+
+Latency, skew and slew are as the tree builder reports them. Slack is the flow's, on placement
+estimates, before and after the repair. Both runs are the route runs named above.
+
+=====================================  =============  =============
+figure                                 base           reduced
+=====================================  =============  =============
+clk sinks                              6,272          6,272
+clk tree buffers                       1,322          1,197
+clk levels                             9 to 14        7 to 12
+clk latency (ns)                       0.98 to 1.65   1.25 to 2.01
+clk skew                               0.67 ns        0.77 ns
+largest clock slew at a register       92 ps          102 ps
+hclk sinks and buffers                 183, 36        183, 30
+hclk skew                              9 ps           8 ps
+hold buffers                           139            163
+scan_en tree buffers                   1,167          1,138
+setup slack, slow, before repair       -0.872 ns      -1.700 ns
+setup slack, slow, after repair        0.584 ns       0.266 ns
+hold slack, fast, before repair        -0.010 ns      -0.062 ns
+hold slack, fast, after repair         0.100 ns       0.100 ns
+=====================================  =============  =============
+
+Most of the clk skew lies between SRAM clock pins and registers. Sign-off read 0.34 ns and
+0.45 ns of register skew and 0.10 ns and 0.12 ns of port skew on the two routing trials below,
+and passed its clock checks on both.
+
+Routing
+-------
+
+Signals route on Metal2 to Metal5, on the tracks that the floorplan lays on the cell grid. Global
+routing holds back a share of each layer for detailed routing: 0.65 of Metal2, 0.5 of Metal3 and
+0.15 of Metal4 and Metal5. Metal2 gets the largest share because a crowded Metal2 slows detailed
+routing most, and Metal5 the smallest because it is the only layer that is free over the SRAMs.
+These values are set just before global routing (``flow/global_route.tcl``), so that placement
+keeps the flat 0.3 of the floorplan.
+
+The stages run in this order:
+
+#. Global route, then repair of slew, capacitance, setup and hold on its parasitics, as after the
+   tree.
+#. Antenna repair with diodes and a margin of 30% on the ratio (``flow/antenna.tcl``), since
+   later rerouting can lengthen nets. The stock antenna repair is off.
+#. The overflow check. Detailed routing starts only when the global route ends with no overflow
+   on any layer and the incremental routes of the repair left none.
+#. Filler cells, ``sg13g2_fill_1`` to ``sg13g2_fill_8`` and no decap cells, because the decap
+   cells break rule M1.b. They are placed before detailed routing (``flow/detail_route.tcl``).
+#. Detailed routing on 8 threads, which also cures antenna violations.
+#. The final report (``flow/final.tcl``). The routed layout is extracted at nominal values, and
+   copies of the extraction scaled by the corner factors above are read for the slow and fast
+   corners. The report gives setup and hold at both corners, SRAM skew and clock skew.
+#. The final DEF, which sign-off reads, and the GDS, merged with the SRAM and cell layouts.
+
+The final DEF is written without the routing obstructions of the keep-out. The routes respect
+them, but a reader of the DEF alone does not see them.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes the hand-off views of the final layout into
+``build/flow/views/VARIANT``. Each timing model is written in a session that holds only its own
+corner, because a session with both corners puts the slow clock-to-output into the fast model.
+The models are written from a copy of the final SDC without ``set_driving_cell``, whose delay
+would otherwise enter every arc, and each reads the parasitics of its own corner. They leave out the exceptions that end at inner pins, which can
+make them tighter than the layout.
+
+=========================  ======================================================
+file                       contents
+=========================  ======================================================
+``cabac_top.gds``          final layout
+``cabac_top.lef``          abstract, with every used layer blocked over the die
+``cabac_top_slow.lib``     timing model at 1.08 V, 125 C
+``cabac_top_fast.lib``     timing model at 1.32 V, -40 C
+``cabac_top.v``            final netlist without filler cells
+``cabac_top.spef``         parasitics, nominal extraction
+``cabac_top_slow.spef``    parasitics scaled for the slow corner (1.11)
+``cabac_top_fast.spef``    parasitics scaled for the fast corner (0.89)
+``cabac_top.sdc``          constraints as the final layout was timed
+=========================  ======================================================
+
+Results
+~~~~~~~
+
+Neither outline has passed the overflow check yet. In both the congestion lies in the channels of
+the macro placement, and ``5_congestion.png`` in the reports marks the overfull gcells. The
+figures are from the route runs named above.
+
+=========================================  ======================  ======================
+figure                                     base                    reduced
+=========================================  ======================  ======================
+overflow at the end of global route        15,026 tracks           19,659 tracks
+gcell edges over their free tracks         98                      294
+tightest area, share of what fits          (1,440, 590) um, 142%   (1,440, 490) um, 174%
+stage reached                              stopped by the check    the global router
+                                                                   stopped
+setup and hold at global route             -0.245 ns, 0.058 ns     none
+=========================================  ======================  ======================
+
+In the reduced outline 522 nets must leave the channel between line buffers 2 and 3 (x from
+1,432.8 um, y 504.0 to 612.0 um), where the router counts 315 tracks.
+
+Routing trials
+~~~~~~~~~~~~~~
+
+To exercise the stages after the overflow check, the base outline was routed twice past the
+check by hand, on 2026-12-20. Each trial used the floorplan and netlist of its time. Repair in
+trial 1 used nominal wire values and in trial 2 the corner values above. Sign-off ran its
+routing, antenna, clocks, electrical and slack checks on each final DEF.
+
+=========================================  ======================  ======================
+figure                                     trial 1 (00:33)         trial 2 (01:32)
+=========================================  ======================  ======================
+overflow at the end of global route        14,940 tracks           15,026 tracks
+detailed routing time, 8 threads           9 min 44 s              5 min 52 s
+router violations at the end               0                       0
+diodes from the router's antenna repair    4                       3
+signal wire length                         4,055,226 um            4,033,989 um
+vias                                       364,274                 366,653
+setup slack, slow, flow (nominal)          0.544 ns                0.400 ns
+hold slack, fast, flow (nominal)           0.057 ns                0.065 ns
+setup slack, slow, flow (corner wires)     not run                 -0.206 ns
+hold slack, fast, flow (corner wires)      not run                 0.057 ns
+setup slack, slow, sign-off                -0.001 ns               -0.299 ns
+hold slack, sign-off                       0.057 ns                0.077 ns
+sign-off checks failed                     slack                   slack, electrical
+=========================================  ======================  ======================
+
+In both trials a single long path misses setup at sign-off's slow corner. The path of trial 1
+runs from ``u_stream_in`` to the address of bitstream buffer 0 through nets of up to 490 fF with
+slews of 1.2 ns, and the flow's nominal extraction gave it 0.850 ns of slack. The path of trial 2
+runs from ``u_core.u_rotation`` to the data input of line buffer 3, and two buffers there drive
+more than their 300 fF at the slow corner. The final report of the trials first read the nominal
+extraction alone. With the extraction scaled for each corner it finds the miss of trial 2 on the
+same path (-0.206 ns against sign-off's -0.299 ns). No repair runs after detailed routing yet.
+Both the routing and the antenna checks passed, with no router violation.
+
 Constraints
 -----------
 

@@ -63,3 +63,31 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+export REPORT_TCL = $(PROJECT_DIR)/flow/report.tcl
+export SRAM_CLOCK_TCL = $(PROJECT_DIR)/flow/sram_clock.tcl
+export CORNERS_TCL = $(PROJECT_DIR)/flow/corners.tcl
+# wire values of each corner against the platform's nominal ones, as sign-off extracts them
+export WIRE_FACTORS = slow 1.11 fast 0.89
+# the stage clears SDC_FILE before its hook runs
+export CONSTRAINTS_SDC = $(SDC_FILE)
+# the SRAM inputs need 0.1 ns of hold at the fast corner
+export HOLD_SLACK_MARGIN = 0.1
+
+# global route, with repair on its parasitics and antenna repair after it
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/antenna.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# detailed route
+# no decap cells, which break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route.tcl
+
+# final report
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl

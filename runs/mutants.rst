@@ -1,0 +1,48 @@
+Mutants
+=======
+
+The sign-off command draws 30 mutants over all modules and 20 more in control logic, and the bench
+must catch 26 and 14. Runs with ``--only lock,design,bench,coverage,mutants``:
+
+==============================  ===================  ==============  ==================
+run                             commit               all (need 26)   control (need 14)
+==============================  ===================  ==============  ==================
+first draw                      86a454e              22              15
+column race, zero-word ends     7dc4746              25              15
+abort race                      (abort race commit)  25              16
+==============================  ===================  ==============  ==================
+
+The first attempt at a mutant run stopped before any mutant, because the netlist that the check
+reads through the synthesis front end failed the bench with no mutant on. Writes to part-selects
+at run-time positions in the sequencer became shifts at negative offsets there, which the RTL
+simulator evaluates wrongly; the sequencer now writes those fields at constant positions (commit
+86a454e), and 2,000,000 random vectors showed the old and new RTL equal.
+
+Three survivors of the first draw were caught by new bench phases: a slice-end record released
+with its last word unread (zero-word slice ends), the sequencer's error-select term (a race of
+two threads' first words) and the first subtract of the column divider (first_mb above 8192 in
+a picture one macroblock wide). The abort race caught the control mutant that let an abort and a
+record release in the same cycle.
+
+The five survivors over all modules were each worked through against the ports:
+
+========================================  =====================================================
+mutant                                    why no port shows it
+========================================  =====================================================
+rotation.v, ``decode_thread`` not reset   its old value lasts one edge after release, while
+                                          every valid bit is low
+cdc_handshake.v, core_start inverted in   the held address is stable for two clk edges before
+the address capture                       it is captured, so either edge takes the same value
+context_init.v, idle term stuck at 1      only hands the engine over within the first three
+                                          cycles of an initialization; two starts cannot come
+                                          that close through the AHB crossing
+reset_sync.v, crossing core-half stage1   the crossing leaves a core reset one clk edge early;
+not reset                                 the first OKAY edge moves from 7 to 9 to 7 to 8, inside
+                                          the documented range (60 release phases swept)
+thread_state.v, ``phase`` not reset       a start clears it before use
+========================================  =====================================================
+
+The check's proof engine did not settle them within its time on a design of this size, so they
+stay survivors. The miss (25 of 30, bar 26) is listed in ``signoff/pending``. Narrowing the
+documented first-OKAY range per clock phase would expose the reset_sync mutant, but the interface
+would then promise a phase-exact edge that firmware cannot use, and that was not done.
