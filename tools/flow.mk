@@ -6,7 +6,7 @@ NUM_CORES ?= 8
 RTL_FILES ?= $(wildcard $(PROJECT_DIR)/rtl/*.v)
 STAGE_TIMEOUT ?= 3h
 
-FLOW_BUILD = $(PROJECT_DIR)/build/flow
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 SYNTH_DIR = $(FLOW_BUILD)/synth
 STAMPS = $(FLOW_BUILD)/stamps
 RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cabac/$(variant)
@@ -80,3 +80,80 @@ $(REPORTS)/3_place.png: $(RESULTS)/3_place.odb
 early: $(RESULTS)/3_place.odb
 	cd $(PROJECT_DIR) && signoff run signoff/cabac.toml -D variant=$(variant) -j $(NUM_CORES) \
 	    --early $(RESULTS)/3_place.def --out $(or $(SIGNOFF_OUT),build/signoff)/early-$(variant)
+
+CTS_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk cts.tcl report.tcl sram_clock.tcl corners.tcl) \
+             $(PROJECT_DIR)/constraints/cabac.sdc
+ROUTE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk global_route.tcl antenna.tcl detail_route.tcl route.tcl \
+                 report.tcl corners.tcl congestion.tcl)
+FINAL_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk final.tcl report.tcl sram_clock.tcl corners.tcl)
+VIEWS_INPUTS = $(PROJECT_DIR)/flow/views.tcl
+INPUTS_cts = $(CTS_INPUTS)
+INPUTS_route = $(ROUTE_INPUTS)
+INPUTS_final = $(FINAL_INPUTS)
+INPUTS_views = $(VIEWS_INPUTS)
+VIEWS = $(FLOW_BUILD)/views/$(variant)
+LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/cabac/$(variant)
+IMAGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+
+.PHONY: cts route final views
+
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds $(REPORTS)/6_final.png
+views: $(VIEWS)/cabac_top.lef $(VIEWS)/cabac_top_slow.lib $(VIEWS)/cabac_top_fast.lib
+
+# from the clock tree on, each stage restarts from the saved database of the stage before
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/$(variant)/cts.sha
+	rm -f $(RESULTS)/4_*
+	$(ORFS) do-cts
+
+# the congestion picture marks the overfull gcells of the global route's report on the clock tree's DEF, drawn
+# by OpenROAD in a window on the offscreen platform
+CONGESTION_IMAGE = env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/4_cts.def IMAGE_REPORT=$(REPORTS)/congestion.rpt \
+                   IMAGE_PNG=$(REPORTS)/5_congestion.png IMAGE_LEFS="$(IMAGE_LEFS)" \
+                   timeout 20m openroad -gui -no_init -exit $(PROJECT_DIR)/flow/congestion.tcl \
+                   > $(REPORTS)/5_congestion.log 2>&1
+
+# laypnr ends global routing without an error where only the reserve of the layer adjustments is overrun, so
+# the log's last congestion total (GRT-0096) and any overflow left by the incremental routes (GRT-1288) decide
+# whether detailed routing starts
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/$(variant)/route.sha
+	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide $(REPORTS)/congestion*.rpt
+	$(ORFS) do-5_1_grt || ($(CONGESTION_IMAGE); exit 1)
+	$(CONGESTION_IMAGE)
+	@awk '/GRT-0096/ {seen = 1} seen && /^Total/ {total = $$NF} /GRT-1288/ {left++} \
+	     END {if (!seen) {print "route: no congestion report in the global route log"; exit 1} \
+	          print "route: global route overflow " total " tracks, " left + 0 " incremental routes with overflow"; \
+	          exit (total != 0 || left > 0)}' $(LOGS)/5_1_grt.log
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# the final DEF, which sign-off reads, and its GDS
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(STAMPS)/$(variant)/final.sha
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+$(REPORTS)/6_final.png: $(RESULTS)/6_final.def
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_LEFS="$(IMAGE_LEFS)" \
+	    timeout 20m openroad -no_init -exit $(PROJECT_DIR)/flow/image.tcl > $(REPORTS)/6_final_image.log 2>&1
+
+# hand-off views; each timing view is written in a session of its own corner, because a session that holds both
+# puts the slow clock-to-output into the fast view, and from an SDC without set_driving_cell, whose delay would
+# enter every arc
+$(VIEWS)/cabac_top.sdc: $(RESULTS)/6_final.gds $(STAMPS)/$(variant)/views.sha
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/cabac_top.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/cabac_top.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/cabac_top.spef
+	cp $(RESULTS)/6_final_slow.spef $(VIEWS)/cabac_top_slow.spef
+	cp $(RESULTS)/6_final_fast.spef $(VIEWS)/cabac_top_fast.spef
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/cabac_top.sdc
+	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(RESULTS)/6_final_model.sdc
+
+$(VIEWS)/cabac_top_%.lib: $(VIEWS)/cabac_top.sdc
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* CORNERS=$* \
+	    VIEW_CORNER=$* VIEW_SDC=$(RESULTS)/6_final_model.sdc VIEWS_DIR=$(VIEWS) > /dev/null
+
+$(VIEWS)/cabac_top.lef: $(VIEWS)/cabac_top_slow.lib
