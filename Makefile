@@ -10,7 +10,7 @@ include tools/flow.mk
 
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
-.PHONY: cases model-check bench mutants reset-check scan-check check-floorplan equivalence ci ci-flow signoff
+.PHONY: cases model-check bench mutants reset-check scan-check check-floorplan equivalence ci ci-flow signoff pictures
 
 # reference model and generated cases
 cases:
@@ -24,7 +24,7 @@ bench:
 	signoff run $(CONFIG) -D variant=$(variant) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 mutants:
-	signoff run $(CONFIG) -D variant=$(variant) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+	signoff run $(CONFIG) -D variant=$(variant) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/mutants
 
 # own checks
 reset-check:
@@ -33,15 +33,18 @@ reset-check:
 scan-check: place
 	tools/scan_flush.sh $(variant)
 
+CHECK_STAGE ?= place
+CHECK_DEF = $(RESULTS)/$(if $(filter final,$(CHECK_STAGE)),6_final.def,3_place.def)
+
 check-floorplan: place
-	env CHECK_DEF=$(RESULTS)/3_place.def CHECK_VARIANT=$(variant) CHECK_CONFIG=flow/config.mk \
-	    CHECK_LEFS="$(PLATFORM_LEFS)" CHECK_POSITIONS=$(FLOW_BUILD)/positions \
-	    timeout 20m openroad -no_init -exit scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E "^(pass|FAIL|chain|note|floorplan check)" $(REPORTS)/check_floorplan.log; exit $$status
+	env CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) CHECK_VARIANT=$(variant) CHECK_CONFIG=flow/config.mk \
+	    CHECK_LEFS="$(PLATFORM_LEFS)" CHECK_POSITIONS=$(FLOW_BUILD)/positions_$(CHECK_STAGE) \
+	    timeout 20m openroad -no_init -exit scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan_$(CHECK_STAGE).log 2>&1; \
+	    status=$$?; grep -E "^(pass|FAIL|chain|note|floorplan check)" $(REPORTS)/check_floorplan_$(CHECK_STAGE).log; exit $$status
 
 # the continuous-integration set: bench, mutants, both outlines placed and checked, equivalence, early checks
 ci: model-check mutants reset-check
-	rm -f $(FLOW_BUILD)/positions.*
+	rm -f $(FLOW_BUILD)/positions_*
 	$(MAKE) ci-flow variant=reduced
 	$(MAKE) ci-flow variant=base
 
@@ -49,3 +52,25 @@ ci-flow: place check-floorplan scan-check equivalence early
 
 equivalence: place
 	tools/equivalence.sh $(variant)
+
+# the documents' layout pictures, from the routed DEF of each outline
+pictures:
+	for outline in base reduced; do \
+	    env QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=3.0 \
+	        IMAGE_DEF=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/6_final.def IMAGE_PNG=doc/layout_$$outline.png \
+	        IMAGE_LEFS="$(PLATFORM_LEFS)" timeout 20m openroad -no_init -exit flow/image.tcl > /dev/null || exit 1; \
+	done
+
+# every level from a clean checkout to GDS and views, then the sign-off command and the own checks
+signoff:
+	$(MAKE) final views variant=reduced
+	$(MAKE) final views variant=base
+	$(MAKE) pictures
+	for outline in base reduced; do \
+	    signoff run $(CONFIG) -D variant=$$outline -D flow=$(notdir $(FLOW_BUILD)) --out $(SIGNOFF_OUT)/$$outline || exit 1; \
+	done
+	$(MAKE) reset-check
+	for outline in reduced base; do \
+	    $(MAKE) scan-check variant=$$outline NETLIST=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/6_final.v || exit 1; \
+	    $(MAKE) check-floorplan variant=$$outline CHECK_STAGE=final || exit 1; \
+	done

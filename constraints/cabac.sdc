@@ -52,6 +52,12 @@ if {$mode eq "shift"} {
     set_load 0.030 [get_ports {scan_out[*]}]
 }
 
+# the flow repairs against nominal wire values, and sign-off's slow corner extracts 12% more capacitance,
+# so the flow keeps that share of the cells' 300 fF output limit in hand
+if {$mode eq "flow"} {
+    set_max_capacitance 0.26 [current_design]
+}
+
 # test controls
 if {$mode eq "func"} {
     # scan shift is off in functional operation

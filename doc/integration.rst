@@ -48,14 +48,14 @@ Port timing
 Budgets count from the mean clock arrival at the block's registers, at the slow corner with 5%
 on-chip variation. Drivers and loads are those the block was closed against.
 
-==================  ========  ==========  ===========  =============  ===============
-ports               clock     edge        budget (ns)  driver         load (fF)
-==================  ========  ==========  ===========  =============  ===============
-``s_axis_*``        clk       west        3.3          sg13g2_buf_4   50
-``se_*``            clk       north       2.9          sg13g2_buf_4   15
-``ahb_*``           hclk      east        7.3          sg13g2_buf_4   30
-scan ports          clk/hclk  south       10.0 (shift) sg13g2_buf_4   30
-==================  ========  ==========  ===========  =============  ===============
+==================  ========  ==========  ============  =============  ===============
+ports               clock     edge        budget (ns)   driver         load (fF)
+==================  ========  ==========  ============  =============  ===============
+``s_axis_*``        clk       west        3.3           sg13g2_buf_4   50
+``se_*``            clk       north       2.9           sg13g2_buf_4   15
+``ahb_*``           hclk      east        7.3           sg13g2_buf_4   30
+scan ports          clk/hclk  south       10.0, shift   sg13g2_buf_4   30
+==================  ========  ==========  ============  =============  ===============
 
 Power
 -----

@@ -126,13 +126,16 @@ multislice    multislice  turn          interrupt   a gap before 60% of the ``tl
                                                     queue filled (DR-1)
 skip_runs     skip_runs   turn          interrupt   ``se_ready`` always high, throughput printed (DR-3)
 errors        errors      turn          polling     error stops and aborts, each error stop within 16
-                                                    cycles per bin plus 8,000 of its start (DR-6)
+                                                    cycles per bin plus 8,000 of its start (DR-6); a
+                                                    race of two threads' first words; an abort race
+                                                    against the slice-end record
 reset_core    p_small     turn          polling     core reset in mid-traffic, then the whole case
 reset_fabric  b_small     turn          interrupt   fabric reset while a table write waits (DR-5)
 reset_pulse   i_small     turn          polling     80 short core reset pulses during a START write
                                                     (DR-5), then the whole case
 reset_table   i_small     none          polling     80 short core reset pulses during a table write
-                                                    (DR-5)
+                                                    (DR-5, DR-11); 120 single-domain resets across
+                                                    clock phases with a read at the last ERROR edge
 ============  ==========  ============  ==========  ==================================================
 
 The reset runs check the first rising edge at which each port takes a transfer, as the Interface
@@ -172,7 +175,9 @@ unused table rows 460 to 511, and reads the row back. In both runs:
   two ``clk`` edges) must answer ERROR;
 * a START must leave the thread idle, because the reset clears a started thread and the
   cleared crossing cannot start it again;
-* a table write must be in the table after OKAY and must not be after ERROR;
+* a table write must be in the table after OKAY, and after ERROR the row must hold either its
+  old value or the written one, since the table keeps a write that the reset's ERROR answers
+  (review finding DR-11);
 * twelve rows of the table must read back unchanged at the end.
 
 ``reset_pulse`` then decodes the whole case.
@@ -228,7 +233,14 @@ effect survives the reset.
 Behaviour that the Interface document leaves open is not tested: writes to read-only registers,
 COMMAND values other than 1 and 2, and bits of registers outside their fields.
 
-Runs that fail, and why, are listed in ``tb/pending``.
+``errors`` also races the first stream words of two threads against each other over 24 offsets,
+so that one thread's error stop falls on every cycle around the other's first bins, and sends a
+slice's last word from 4 ``clk`` edges before to 5 after an abort takes effect on threads 1 and 3,
+each trial followed by the same slice decoded again. ``reset_table`` ends with 60 ``rst_n``-only
+and 60 ``hresetn``-only resets released 0.05 to 1.7 ns after an ``hclk`` edge at each ``clk``
+phase, with one core read at the last edge that must still answer ERROR.
+
+Runs that fail, and why, are listed in ``tb/pending``; at present none does.
 
 Own checks
 ----------

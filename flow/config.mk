@@ -80,6 +80,10 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # global route, with repair on its parasitics and antenna repair after it
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+# tracks of global-route overflow below which detailed routing starts; the adjustments hold back half of Metal2
+# and Metal3, and the outlines routed with no violation from 15,548 tracks (base) and 17,572 (reduced)
+# (runs/routing.rst)
+export GLOBAL_ROUTE_OVERFLOW_LIMIT = 18000
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/antenna.tcl
 export SKIP_ANTENNA_REPAIR = 1
 

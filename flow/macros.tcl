@@ -35,7 +35,8 @@ proc place {name x y orientation} {
 set tier_1 200.34
 set tier_2 729.54
 set pair_height 219.77
-set east_x [expr {$core_width - 784.48}]
+# the east column stands 48 um from the east edge, so that its channels open at both ends
+set east_x [expr {$core_width - 784.48 - 48.0}]
 
 # line buffer 0 on the south edge, east of the keep-out
 place [lindex $line 0] 190.08 0 MX

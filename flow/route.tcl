@@ -1,2 +1,11 @@
+# setup and hold on wires extracted from the routed layout. Sign-off extracts 12% more capacitance at the slow
+# corner than these nominal rules, and its long nets turn slower still: the worst paths read 0.4 to 0.6 ns less
+# slack there (runs/routing.rst), so setup is repaired to a margin above that.
+remove_fillers
+repair_routed_timing -setup_margin 0.7 -hold_margin 0.02 \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+filler_placement $::env(FILL_CELLS)
+check_placement
+
 report_wire_length -detailed_route -summary > $::env(REPORTS_DIR)/5_route_wire_length.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/5_route_antennas.rpt

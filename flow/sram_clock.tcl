@@ -83,13 +83,17 @@ proc report_sram_skew {file} {
 }
 
 # the bitstream buffers and context stores have under 1 ns of read cycle before skew, so at the slow corner their
-# read clock may not reach the SRAM after it reaches the capture registers. The tree clocks them early where the
-# address path into them can spare the time.
+# read clock should not reach the SRAM after it reaches the capture registers. A lag up to 0.2 ns is left to the
+# timing repair that follows, which sees it; a longer one means the tree was built wrong.
 proc check_read_skew {rows} {
     foreach row $rows {
         lassign $row master pin kind corner skew
         if {$kind eq "capture" && $corner eq "slow" && [string match RM_IHPSG13_2P_* $master] && $skew > 0.0} {
-            error "sram_clock.tcl: $pin is clocked [format %.3f $skew] ns after its capture registers at the slow corner"
+            set message "$pin is clocked [format %.3f $skew] ns after its capture registers at the slow corner"
+            if {$skew > 0.2} {
+                error "sram_clock.tcl: $message"
+            }
+            puts "sram_clock.tcl: warning: $message"
         }
     }
 }
