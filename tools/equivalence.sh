@@ -4,15 +4,16 @@ set -euo pipefail
 variant=${1:-base}
 root=$(cd "$(dirname "$0")/.." && pwd)
 threads=${NUM_CORES:-8}
-results=$root/build/flow/results/ihp-sg13g2/cabac/$variant
-synth=$root/build/flow/synth
+flow=${FLOW_BUILD:-$root/build/flow}
+results=$flow/results/ihp-sg13g2/cabac/$variant
+synth=$flow/synth
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 macros="RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # eqcheck refuses paths through links and inputs in its working folder
-mkdir -p "$root/build/flow/equivalence"
-work=$(realpath "$root/build/flow/equivalence")/$variant
+mkdir -p "$flow/equivalence"
+work=$(realpath "$flow/equivalence")/$variant
 rm -rf "$work"
 mkdir -p "$work/in"
 cd "$work"

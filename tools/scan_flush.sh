@@ -5,7 +5,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 variant=${1:-base}
-flow=$root/build/flow
+flow=${FLOW_BUILD:-$root/build/flow}
 database=$flow/results/ihp-sg13g2/cabac/$variant/3_place.odb
 stitch_log=$flow/logs/ihp-sg13g2/cabac/$variant/3_1_place_gp_skip_io.log
 out=$root/build/checks/scan_flush/$variant
