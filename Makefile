@@ -56,7 +56,7 @@ equivalence: place
 # the documents' layout pictures, from the routed DEF of each outline
 pictures:
 	for outline in base reduced; do \
-	    env QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=3.0 \
+	    env QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=4.5 \
 	        IMAGE_DEF=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/6_final.def IMAGE_PNG=doc/layout_$$outline.png \
 	        IMAGE_LEFS="$(PLATFORM_LEFS)" timeout 20m openroad -no_init -exit flow/image.tcl > /dev/null || exit 1; \
 	done

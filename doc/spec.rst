@@ -244,3 +244,20 @@ on the free clock.
 
 Scan is inserted after the floorplan, so the RTL ties ``scan_out`` low and leaves ``scan_in``
 unconnected.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 86a454e, the last change to ``rtl/``. From then on an RTL change needs a
+reason from a report, a review or a failing test. At that commit the routed outlines measure:
+
+=========  =======================  =======================  ============================
+outline    die (um)                 core (um)                utilization (specification)
+=========  =======================  =======================  ============================
+base       2,211.84 x 1,384.32      2,209.92 x 1,379.70      50.1%
+reduced    2,211.84 x 1,301.16      2,209.92 x 1,296.54      56.0%
+=========  =======================  =======================  ============================
+
+Utilization is standard-cell area with the clock tree and repair buffers, fill excluded, over the
+core less the macros (1,479,351 um2) and the keep-out's part of the core, from the floorplan check
+on the routed layouts of commit 207bec1.

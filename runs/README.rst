@@ -1,0 +1,121 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack is the worst at the slow corner for
+setup and at the fast corner for hold, in ns; "flow" figures come from the flow's own reports,
+"sign-off" figures from the sign-off command on the same layout. Overflow is global-route
+overflow in tracks at the flow's layer adjustments. Area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - outline
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - first placement
+     - 123b733
+     - base
+     - placement
+     - +0.58 (flow, ideal clocks)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 709,768
+   * - first placement
+     - 123b733
+     - reduced
+     - placement
+     - +0.50 (flow, ideal clocks)
+     - 0
+     - not timed
+     - 20,533 at flat 0.3 (trial)
+     - not routed
+     - 713,968
+   * - east column trials e1 to e4
+     - da98fe4
+     - reduced
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 12,174 to 14,416 at flat 0.3
+     - not routed
+     - about 710,000
+   * - route trial 1
+     - da98fe4 (older RTL)
+     - base
+     - GDS, whole sign-off
+     - -0.0008 (sign-off)
+     - -0.0008
+     - +0.057
+     - 15,026
+     - 0
+     - 743,070
+   * - route trial 2
+     - da98fe4 (older RTL)
+     - base
+     - GDS
+     - -0.299 (sign-off)
+     - -0.299
+     - +0.077
+     - about 15,000
+     - 0
+     - not recorded
+   * - repair at 0.3 ns margin
+     - 9baa532 with the east column moved
+     - reduced
+     - GDS, sign-off to slack
+     - -0.101 (sign-off, 2 endpoints)
+     - -0.199
+     - +0.044 (flow)
+     - 17,572
+     - 0
+     - not recorded
+   * - repair at 0.3 ns margin
+     - 9baa532 with the east column moved
+     - base
+     - GDS, sign-off to slack
+     - met; one pin at 323.9 fF (limit 300)
+     - 0
+     - +0.065 (flow)
+     - 15,548
+     - 0
+     - not recorded
+   * - release candidate
+     - e1669cb
+     - base
+     - GDS, whole sign-off
+     - +0.111 (sign-off)
+     - 0
+     - +0.071
+     - 9,746
+     - 0
+     - 771,245
+   * - release candidate
+     - e1669cb
+     - reduced
+     - GDS, whole sign-off
+     - +0.493 (sign-off)
+     - 0
+     - +0.068
+     - 15,745
+     - 0
+     - 758,156
+
+Records
+-------
+
+* ``sizing.rst``: the thread count from the first synthesis.
+* ``congestion.rst``: global-route congestion of the reduced outline and the east column.
+* ``routing.rst``: the first routes of the base outline and the timing gap to sign-off.
+* ``mutants.rst``: the mutant draw, the netlist mismatch behind the first failed run, and the
+  survivors.
+* ``signoff.rst``: the whole sign-off runs of both outlines.
