@@ -207,6 +207,15 @@ No port of a two-port macro may see a write and a read of one address on the sam
   ``wr_count``. The two addresses differ unless the buffer is full, and a full buffer is not
   written.
 
+A thread's line buffer holds two 64-bit words for each macroblock column: word 0 with the flags
+that the first bin of a macroblock needs (skip, type and the other neighbour flags) and part of
+the motion vector differences, word 1 with the rest. Its single port serves one access a cycle in
+a fixed order. Word 1 of the finished macroblock is written while its ``end_of_slice_flag`` is
+prepared, its word 0 in the first prepare cycle of the next macroblock, and only then are word 0
+of the next column and word 1 of this column read for the macroblock after. A read therefore
+always finds the words of the row above, and never a half-written column. In a picture one
+macroblock wide the top flags come from the left registers instead.
+
 The table port goes to context initialization whenever a thread is in state 1 or its pipeline is
 draining, and a firmware access waits for it. A firmware write sets one 32-bit half through the
 write mask, and a firmware read answers with the half from the capture registers two edges after
