@@ -9,7 +9,7 @@ run                             commit               all (need 26)   control (ne
 ==============================  ===================  ==============  ==================
 first draw                      86a454e              22              15
 column race, zero-word ends     7dc4746              25              15
-abort race                      (abort race commit)  25              16
+abort race                      118821a              25              16
 ==============================  ===================  ==============  ==================
 
 The first attempt at a mutant run stopped before any mutant, because the netlist that the check
@@ -43,6 +43,7 @@ thread_state.v, ``phase`` not reset       a start clears it before use
 ========================================  =====================================================
 
 The check's proof engine did not settle them within its time on a design of this size, so they
-stay survivors. The miss (25 of 30, bar 26) is listed in ``signoff/pending``. Narrowing the
+stay survivors. A run with the time-outs ten times longer (``patience = 10`` in a scratch copy of
+the configuration, 8 minutes for the mutant check) left the same five. The miss (25 of 30, bar 26) is listed in ``signoff/pending``. Narrowing the
 documented first-OKAY range per clock phase would expose the reset_sync mutant, but the interface
 would then promise a phase-exact edge that firmware cannot use, and that was not done.
