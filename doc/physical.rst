@@ -239,8 +239,9 @@ buffer 0 is the path that missed sign-off in routing trial 1 below.
 After repair the clock tree hook reports each SRAM clock pin against the mean arrival at its
 capture registers in ``4_sram_skew.rpt``, at both corners. A port without read data (the write
 port of a two-port SRAM) is reported against the registers that launch its address. The stage
-stops if a bitstream buffer or context store is clocked after its capture registers at the slow
-corner. This check was seen to fail on a copy of the base database in which the read clock of
+warns if a bitstream buffer or context store is clocked after its capture registers at the slow
+corner, and stops if it is more than 0.2 ns after them, since the repair that follows sees a
+smaller lag. This check was seen to fail on a copy of the base database in which the read clock of
 context store 0 passed five extra buffers (0.43 ns late).
 
 The table gives the skew at the slow corner, SRAM clock pin less the mean of its capture
@@ -318,11 +319,17 @@ The stages run in this order:
    tree.
 #. Antenna repair with diodes and a margin of 30% on the ratio (``flow/antenna.tcl``), since
    later rerouting can lengthen nets. The stock antenna repair is off.
-#. The overflow check. Detailed routing starts only when the global route ends with no overflow
-   on any layer and the incremental routes of the repair left none.
+#. The overflow check. Detailed routing starts only when the global route leaves less overflow
+   than ``GLOBAL_ROUTE_OVERFLOW_LIMIT`` (18,000 tracks at these adjustments) and the incremental
+   routes of the repair left none. Both outlines routed with no violation from more than 15,000
+   tracks, because the adjustments hold back half of Metal2 and Metal3 (``runs/routing.rst``).
 #. Filler cells, ``sg13g2_fill_1`` to ``sg13g2_fill_8`` and no decap cells, because the decap
    cells break rule M1.b. They are placed before detailed routing (``flow/detail_route.tcl``).
 #. Detailed routing on 8 threads, which also cures antenna violations.
+#. Repair on the routed and extracted design (``flow/route.tcl``): fillers out, setup to a margin
+   of 0.7 ns and hold to 0.02 ns with incremental routing, fillers in again. The margin covers
+   the gap between the nominal extraction and sign-off's maximum-RC corner, where the worst paths
+   read 0.4 to 0.6 ns slower.
 #. The final report (``flow/final.tcl``). The routed layout is extracted at nominal values, and
    copies of the extraction scaled by the corner factors above are read for the slow and fast
    corners. The report gives setup and hold at both corners, SRAM skew and clock skew.
@@ -358,23 +365,23 @@ file                       contents
 Results
 ~~~~~~~
 
-Neither outline has passed the overflow check yet. In both the congestion lies in the channels of
-the macro placement, and ``5_congestion.png`` in the reports marks the overfull gcells. The
-figures are from the route runs named above.
+Both outlines of commit e1669cb, built in one folder and given whole to the sign-off command
+(``runs/signoff.rst``):
 
 =========================================  ======================  ======================
 figure                                     base                    reduced
 =========================================  ======================  ======================
-overflow at the end of global route        15,026 tracks           19,659 tracks
-gcell edges over their free tracks         98                      294
-tightest area, share of what fits          (1,440, 590) um, 142%   (1,440, 490) um, 174%
-stage reached                              stopped by the check    the global router
-                                                                   stopped
-setup and hold at global route             -0.245 ns, 0.058 ns     none
+overflow at the end of global route        9,746 tracks            15,745 tracks
+router violations after detailed routing   0                       0
+setup slack, slow, flow's final report     +0.105 ns               +0.523 ns
+setup slack, slow, sign-off                +0.111 ns               +0.493 ns
+hold slack, fast, sign-off                 +0.071 ns               +0.068 ns
+signal wire length                         3,908,542 um            3,616,130 um
 =========================================  ======================  ======================
 
-In the reduced outline 522 nets must leave the channel between line buffers 2 and 3 (x from
-1,432.8 um, y 504.0 to 612.0 um), where the router counts 315 tracks.
+Before the east column stood off the east edge, the reduced outline's global router stopped with
+19,659 tracks of overflow, 522 nets having to leave the dead-end channel between line buffers 2
+and 3 through 315 tracks.
 
 Routing trials
 ~~~~~~~~~~~~~~
