@@ -84,10 +84,10 @@ context store 0          747.36      204.12      R0      south channel
 context store 1          747.36      423.89      MX      slice-data channel
 context store 2          747.36      733.32      R0      slice-data channel
 context store 3          747.36      953.09      MX      north logic area
-line buffer 1            1,426.40    3.78        MX      east channel 1, 81.6 um
-initialization table     1,426.40    204.12      R0      east channel 1
-line buffer 2            1,426.40    395.46      MX      east channel 2, 90.7 um
-line buffer 3            1,426.40    604.96      MX      logic area above the east column
+line buffer 1            1,378.40    3.78        MX      east channel 1, 81.6 um
+initialization table     1,378.40    204.12      R0      east channel 1
+line buffer 2            1,378.40    395.46      MX      east channel 2, 90.7 um
+line buffer 3            1,378.40    604.96      MX      logic area above the east column
 =======================  ==========  ==========  ======  ==================================
 
 The bitstream buffers and context stores form two tiers of back-to-back pairs, with a 60.9 um
@@ -95,10 +95,11 @@ channel between the two columns. Bitstream buffer 0 stands 24 um above the keep-
 about 100 of its pins lie at x below 180 um and need that strip to leave. The east column holds
 line buffer 1, the table, line buffer 2 and line buffer 3 from the south edge up. Each of its
 channels opens west into the logic region, which runs the full height between the context stores
-(east edge 1,149.97 um) and the east column (west edge 1,426.40 um), is 276 um wide, and widens
-south of context store 0 (east of line buffer 0) and above the east column at 723.74 um. The top
-tier ends at 1,172.86 um, which leaves 211 um of logic area in the base outline and 128 um in the
-reduced one.
+(east edge 1,149.97 um) and the east column (west edge 1,378.40 um), is 228 um wide, and widens
+south of context store 0 (east of line buffer 0) and above the east column at 723.74 um. The east
+column stands 48 um off the east edge, so that each of its channels also opens east into a strip
+that runs north and south. The top tier ends at 1,172.86 um, which leaves 211 um of logic area in
+the base outline and 128 um in the reduced one.
 
 The plan had line buffers 0 and 1 side by side on the south edge and line buffer 3 facing line
 buffer 2. Global routing of that arrangement in the reduced outline needed up to 188% of the
