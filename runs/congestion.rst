@@ -37,3 +37,21 @@ the 90 um channel of the plan; review finding DR-10 records the change.
 The remaining hot spots lie at the west ends of the east channels, where each line buffer's read
 and write data leave for the sequencer. They were not cured before the clock tree stage; detailed
 routing is the judge (see the routing record).
+
+Two more trials followed on the e3 arrangement with the later netlist (commit 9baa532), again
+global routing alone at a flat 0.3:
+
+=====  ==================================================================  ===========  ==========  ==============
+trial  change                                                              over 100%    peak        total overflow
+=====  ==================================================================  ===========  ==========  ==============
+e3     none (reference with this netlist)                                  5.2%         159%        14,531
+block  placement blockage over the east channels outside the capture      13.2%        212%        29,238
+       strips
+e7     east column 48 um off the east edge                                 3.6%         143%        10,209
+e8     east column 96 um off the east edge                                 4.2%         145%        10,256
+=====  ==================================================================  ===========  ==========  ==============
+
+Keeping logic out of the east channels doubled the overflow: the cells that the placer had put
+there belong to the line buffers' neighbour logic, and pushed out they crowded the area above
+line buffer 3. Standing the column off the east edge opens every east channel at both ends; 48 um
+did as well as 96 um and costs the central logic column less. The flow uses e7.
