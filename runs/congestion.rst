@@ -45,8 +45,7 @@ global routing alone at a flat 0.3:
 trial  change                                                              over 100%    peak        total overflow
 =====  ==================================================================  ===========  ==========  ==============
 e3     none (reference with this netlist)                                  5.2%         159%        14,531
-block  placement blockage over the east channels outside the capture      13.2%        212%        29,238
-       strips
+block  placement blockage over the east channels, capture strips left      13.2%        212%        29,238
 e7     east column 48 um off the east edge                                 3.6%         143%        10,209
 e8     east column 96 um off the east edge                                 4.2%         145%        10,256
 =====  ==================================================================  ===========  ==========  ==============
