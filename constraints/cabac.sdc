@@ -36,6 +36,7 @@ set slice_outputs [get_ports {s_axis_tready s_axis_room[*]}]
 set element_inputs [get_ports se_ready]
 set element_outputs [get_ports {se_data[*] se_valid}]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set fabric_reset [get_ports hresetn]
 set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp ahb_irq}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
@@ -80,7 +81,7 @@ set fabric_clock [at_mean_arrival hclk]
 if {$mode eq "shift"} {
     # every port toggles at the tester's pace, a quarter of the shift period
     foreach {ports clock} [list $slice_inputs $core_clock $element_inputs $core_clock $core_scan_inputs $core_clock \
-                               $ahb_inputs $fabric_clock $fabric_scan_inputs $fabric_clock] {
+                               $ahb_inputs $fabric_clock $fabric_reset $fabric_clock $fabric_scan_inputs $fabric_clock] {
         set_input_delay {*}$clock -max 10.0 $ports
         set_input_delay {*}$clock -min 0.0 $ports
     }
@@ -107,6 +108,11 @@ if {$mode eq "shift"} {
     set_input_delay {*}$fabric_clock -min 0.0 $ahb_inputs
     set_output_delay {*}$fabric_clock -max 7.3 $ahb_outputs
     set_output_delay {*}$fabric_clock -min 0.0 $ahb_outputs
+
+    # hresetn is released on an hclk edge by the fabric, as AHB-Lite requires, so its release is timed
+    # as recovery and removal into the AHB slave with the bus budget
+    set_input_delay {*}$fabric_clock -max 7.3 $fabric_reset
+    set_input_delay {*}$fabric_clock -min 0.0 $fabric_reset
 }
 
 if {$mode eq "flow"} {
@@ -135,12 +141,11 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks hclk] -to [get_clock
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-# asynchronous resets
-# each reset counts from its own domain's clock, though only the bound below times it
+# asynchronous core reset
+# rst_n counts from the core clock, though only the bound below times it
 set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
-set_input_delay {*}$fabric_clock 0.0 [get_ports hresetn]
-# rst_n and hresetn are asserted at any time and released through reset_sync (or the tester in test_mode);
-# one core period bounds the assertion wire to every register that it clears
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-# an asynchronous assertion has no hold relation to either clock
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# rst_n is asserted and released at any time, and released through reset_sync (or the tester in
+# test_mode); one core period bounds the wire to every register that it clears
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]
+# an asynchronous assertion has no hold relation to the clock
+set_false_path -hold -from [get_ports rst_n]

@@ -58,24 +58,30 @@ A word whose ``s_axis_tid`` names no thread (4 or more) is accepted and dropped,
 ``BAD_TID`` in ``IRQ_STATUS``.
 
 Each thread has a buffer of 512 words and a queue of four slice-end records. The output
-``s_axis_room[t]`` is registered. It is high when the buffer of thread t can take 16 words beyond
-every word of t accepted so far. It is computed from the state one clock edge earlier with one
-word of margin: it is high in a cycle when, at the edge before the one that began the cycle, at
-least 17 words were free beyond every word of t accepted until then. A buffer word is free again
-once the thread has read it. The DMA follows this rule:
+``s_axis_room[t]`` is registered. It is high when thread t can take one more burst: its buffer
+has 16 free words beyond every word of t accepted so far, and its queue has a free record for the
+burst's ``tlast``. It is computed from the state one clock edge earlier with one word and one
+record of margin: it is high in a cycle when, at the edge before the one that began the cycle, at
+least 17 words and at least two records were free beyond every word of t accepted until then. A
+buffer word is free again once the thread has read it, and a record once the thread has returned
+to idle from the slice that it ends. The DMA follows this rule:
 
-* a burst is 1 to 16 words of one thread;
+* a burst is 1 to 16 words of one thread, and only its last word may carry ``s_axis_tlast``;
 * a burst for thread t may start in a cycle in which ``s_axis_room[t]`` is high, and only if no
-  earlier burst of t is still in progress;
-* the burst is in progress until the cycle after its last word is accepted.
+  earlier burst of t is in progress;
+* a burst is in progress from the cycle in which its first word is presented up to the edge at
+  which its last word is accepted, so one sample of the flag allows one burst, and the next burst
+  may start in the cycle that this edge begins. The flag in that cycle does not yet count the
+  burst's last word, which the margin covers.
 
-Under this rule ``s_axis_tready`` never falls because of a full buffer. Every word is first taken
+Under this rule ``s_axis_tready`` never falls because of a full buffer or a full queue, whether
+or not the thread is decoding. A thread that is idle or stopped keeps its words and records, and
+its flag stays low until it frees them, while the other threads go on. Every word is first taken
 into an input register and written into its buffer from there. ``s_axis_tready`` falls only when
-the word in that register cannot be written: it broke the rule and found its buffer full, or it
-is a ``tlast`` word and the slice-end queue of its thread is full (four slices ended and not yet
-decoded). The word after it then waits until the registered word is written. ``s_axis_tready``
-stays low while the core is in reset. A word, once presented, is never withdrawn, so a
-word that waits blocks every thread.
+the word in that register cannot be written, which needs a broken rule: the word found its buffer
+full, or it is a ``tlast`` word and the slice-end queue of its thread is full. The word after it
+then waits until the registered word is written. ``s_axis_tready`` stays low while the core is in
+reset. A word, once presented, is never withdrawn, so a word that waits blocks every thread.
 
 Syntax element link
 -------------------
@@ -171,6 +177,8 @@ address           name          type  content
 0x0100            IRQ_STATUS    W1C   bit t: slice done on thread t; bit 8 + t: error stop on thread t;
                                       bit 16: BAD_TID
 0x0104            IRQ_ENABLE    RW    same bits; ``ahb_irq`` is high while any enabled status bit is set
+0x0108            TABLE_VALID   RW    bit 0: the initialization table is loaded; cleared by ``rst_n``;
+                                      bits 31:1 read 0
 0x0200 + 32 t     PARAM0        RW    1:0 slice_type (0 P, 1 B, 2 I); 3:2 cabac_init_idc;
                                       9:4 SliceQPY (0 to 51); 14:10 num_ref_idx_l0_active_minus1;
                                       19:15 num_ref_idx_l1_active_minus1; 20 transform_8x8_mode_flag;
@@ -191,15 +199,28 @@ Thread states: 0 idle, 1 context initialization, 2 decoding, 3 skip to slice end
 A start in state 0 begins a slice: the thread initializes its contexts (state 1), initializes the
 arithmetic decoder from the first nine bits of its buffered data and decodes (state 2). When
 ``end_of_slice_flag`` is 1 the thread discards the rest of the slice up to its slice-end record
-(state 3), sets its slice-done bit and returns to idle. A start in any other state is ignored.
+(state 3), sets its slice-done bit and returns to idle.
+
+A start is taken only in state 0 and only while ``TABLE_VALID`` is 1. Any other start is answered
+with ERROR and changes nothing. Firmware loads the table, then writes 1 to ``TABLE_VALID``. A core
+reset clears the flag, because a reset that falls while the table is read can disturb a stored
+word, so firmware loads the whole table again after every core reset.
 
 An abort in states 1 to 3 or 5 discards the thread's buffered data up to and including the word
-of the next slice-end record (state 4, waiting for that record if it has not arrived) and returns
-to idle without setting a status bit. An abort in state 0 or 4 is ignored.
+of the slice-end record of the slice in progress (state 4) and returns to idle without setting a
+status bit. An abort in state 0 or 4 is ignored. The slice-end record of a slice stays in the
+queue until the thread leaves state 3 or 4, so an error stop keeps it and the abort after it
+removes exactly that slice, and an abort that follows the return to idle removes nothing.
+
+In states 3 and 4 the thread reads away the words of its slice as they arrive, up to and
+including the word of the slice-end record, so the rest of a slice that is longer than the buffer
+can still be sent. The thread stays in state 3 or 4 until that record has arrived, and returns to
+idle after it. Words sent after the record belong to the next slice and are kept. In state 5 the
+thread reads nothing, and its buffer may fill until the abort.
 
 Error codes: 1, a bit was consumed beyond the slice's last valid byte; 2, the macroblock address
 would pass PicSizeInMbs. On an error the thread sends one error-stop word, sets its error bit and
-stops in state 5 until an abort. For code 1 the element whose bin needed the missing bit sends no
+stops in state 5 until an abort. A start in state 5 is answered with ERROR. For code 1 the element whose bin needed the missing bit sends no
 word. For code 2 the error-stop word takes the place of the ``end_of_slice_flag`` word (value 0)
 of macroblock PicSizeInMbs - 1.
 
@@ -221,24 +242,37 @@ pStateIdx = preCtxState - 64 and valMPS = 1.
 Resets
 ------
 
-Each clock has its own reset input, ``rst_n`` for ``clk`` and ``hresetn`` for ``hclk``. Both are
-asserted asynchronously and released through two flip-flops in their own clock domain, so the
-logic of a domain leaves reset at the second rising edge of its clock after the input rises. Each
+Each clock has its own reset input, ``rst_n`` for ``clk`` and ``hresetn`` for ``hclk``. Each
 reset may be asserted alone, for any time and at any moment, and the other domain keeps running.
-The crossing between the domains is cleared by either reset, and each half of it is released in
-its own domain. In test mode (``test_mode`` high) the synchronizers are bypassed and both resets
-follow their inputs directly.
+
+``rst_n`` is asserted asynchronously and released through two flip-flops in the core domain, so
+the core logic leaves reset at the second rising edge of ``clk`` after the input rises.
+``hresetn`` is asserted asynchronously and must be released synchronously to ``hclk``, as
+AHB-Lite requires of its reset (AMBA 3 AHB-Lite Protocol Specification, clock and reset). It
+clears the AHB slave directly, so the slave takes the address phase at the first rising edge of
+``hclk`` after the release. The recovery and removal times of that release are part of the AHB
+input budget.
+
+Each half of the crossing is cleared asynchronously only by the reset of its own domain; the
+fabric half is released two ``hclk`` edges after ``hresetn``. The reset of the other domain reaches
+a half only as a level through a synchronizer and acts at its clock edges. After ``hresetn`` the
+fabric half holds its link low until the core half has seen it low and dropped any access in
+progress. After ``rst_n`` the fabric half sees the core half unarmed, drops its request and
+answers the AHB access in progress with ERROR. No register of one domain is cleared
+asynchronously by the reset of the other. In test mode (``test_mode`` high) the ``rst_n``
+synchronizer and that of the fabric half are bypassed and both resets follow their inputs.
 
 =================  =====================================================  =====================================================
 reset              clears                                                 keeps
 =================  =====================================================  =====================================================
-``rst_n`` alone    every thread (state, window, buffer pointers,          the fabric registers (``SCRATCH`` included) and the
-                   slice-end queues), the stream input register, the      contents of the initialization table
-                   output FIFO, every core register (reset value), and
-                   both halves of the crossing
+``rst_n`` alone    every thread (state, window, buffer pointers,          the fabric registers (``SCRATCH`` included); the
+                   slice-end queues), the stream input register, the      initialization table keeps its contents, but
+                   output FIFO, every core register (reset value,         ``TABLE_VALID`` is cleared and the table must be
+                   ``TABLE_VALID`` 0) and the core half of the crossing;  loaded again
+                   the fabric half drops its request at an ``hclk`` edge
 ``hresetn`` alone  the AHB slave (``SCRATCH``, transfer state, interrupt  every thread and its buffered slice data, the output
-                   synchronizer) and both halves of the crossing          FIFO, every core register and the initialization
-                                                                          table
+                   synchronizer) and the fabric half of the crossing;     FIFO, every core register and the initialization
+                   the core half drops its access at a ``clk`` edge       table
 =================  =====================================================  =====================================================
 
 The table below gives, for each port, the first rising edge of its own clock, counted from the
@@ -259,18 +293,15 @@ port                                    after ``rst_n`` alone                   
                                         ``se_valid`` stays low until a started
                                         thread sends one
 AHB fabric registers (``hclk``)         not affected, no wait states throughout      the first address phase is taken at edge
-                                                                                     3; the master must not start a transfer
-                                                                                     earlier, because the slave is still in
-                                                                                     reset and ``ahb_hreadyout`` stays high as
-                                                                                     AHB-Lite requires
+                                                                                     1, the first edge after the release
 AHB core registers, table (``hclk``)    ERROR from the assertion; the first          ERROR until then; the first address phase
-                                        address phase answered OKAY is at edge 7,    answered OKAY is at edge 8 or 9
-                                        8 or 9
+                                        address phase answered OKAY is at edge 6,    answered OKAY is at edge 10
+                                        7 or 8
 ======================================  ===========================================  ==========================================
 
 ``FABRIC_STAT`` bit 0 reads 1 once a core access in the next address phase is forwarded, so
 firmware polls it before its first core access after either reset. ``ahb_irq`` is low during
-``hresetn`` and follows the interrupt state of the core again from edge 5. After ``rst_n`` the
+``hresetn`` and follows the interrupt state of the core again from edge 3. After ``rst_n`` the
 core has no pending interrupt, and ``ahb_irq`` falls within three hclk edges.
 
 A core register or table access in progress when ``rst_n`` falls ends with ERROR, unless its

@@ -79,8 +79,14 @@ buffer write of a word takes place at that same edge.
 
 ``core_regs`` serves one request of the crossing at a time. The crossing holds its request until
 the edge after the response, so only the first cycle of a request is acted on. A write to
-``COMMAND`` with bit 1 set is an abort, and with bit 0 set and bit 1 clear a start. Writes to
-read-only registers are ignored with an OKAY response.
+``COMMAND`` with bit 1 set is an abort, and with bit 0 set and bit 1 clear a start. A start is
+passed to the thread only while ``TABLE_VALID`` is set, and a start that the thread cannot take
+(not idle, or the table not valid) is answered with ERROR. Writes to read-only registers are
+ignored with an OKAY response.
+
+``stream_in`` raises a thread's room flag only while the buffer has 17 free words and the queue
+two free records, counting a word in its input register, so that a burst sent on a flag sampled
+one edge late still finds a free record for its ``tlast``.
 
 Bin loop
 --------
@@ -168,7 +174,9 @@ state  name                event                                next state
 A start clears the window and the error code. In state 2 the first issued slot is the engine
 initialization, and ``seq_start`` is given in its select cycle. States 3 and 4 release every
 buffer word up to and including the head record's word (``rd_count`` moves past it unless the word
-was already read), pop the record and clear the window. A slice therefore starts at the word after
+was already read), pop the record and clear the window. While the head record has not arrived,
+they move ``rd_count`` up to ``wr_count`` in every cycle in which a word has been written, so a
+stopped slice never fills the buffer and always reaches its record. State 5 holds the buffer. A slice therefore starts at the word after
 the previous slice's last word, and bits of a queued later slice are never taken.
 
 Context initialization
@@ -225,9 +233,33 @@ Clocks, resets and test
 -----------------------
 
 ``clk`` clocks all decoding logic and the 13 SRAMs. ``hclk`` clocks the AHB-Lite slave and the
-fabric half of the crossing. ``rst_n`` and ``hresetn`` are each released through a ``reset_sync``
-in their own domain, and in test mode the synchronizer passes the pin straight through, so that
-scan controls the reset. The crossing resets both of its halves from either reset.
+fabric half of the crossing. ``rst_n`` is released through a ``reset_sync`` in the core domain.
+``hresetn`` is released by the fabric on an ``hclk`` edge and clears the AHB slave directly, and
+a second ``reset_sync`` releases the fabric half of the crossing from it. In test mode each
+synchronizer passes the pin straight through, so that scan controls the reset.
+
+Every register is cleared asynchronously only by the reset of its own clock domain. The crossing
+passes the other domain's reset as levels through ``sync_cell``:
+
+=============  ===============  ========================================================================
+signal         from             meaning
+=============  ===============  ========================================================================
+``request``    fabric half      an access is held in the hold registers
+``ack``        core half        the core has answered; low again once the request has fallen
+``armed``      core half        the core half is out of reset, linked and idle, and takes requests
+``linked``     fabric half      low from ``hresetn`` until the core half has echoed the low link
+``link_echo``  core half        the core half's view of ``linked``
+=============  ===============  ========================================================================
+
+A core half that sees ``linked`` low drops its access at a ``clk`` edge and unarms, and arms again
+only once the link is high and no request is seen. A fabric half that sees ``armed`` low drops its
+request, and the AHB slave ends the access with ERROR. The reset-domain check (verification
+document, reset domains) holds the netlist to the first rule.
+
+A core reset also clears ``TABLE_VALID``. The address and enable registers of the table SRAM are
+cleared by ``rst_n`` at any moment, possibly during a read, and an enabled SRAM whose inputs
+change inside their setup and hold window can disturb a stored word. Firmware therefore reloads the
+table after every core reset, and the block refuses starts until it has.
 
 Clock gates use ``clock_gate`` with ``scan_en`` as the test enable. Each register group is clocked
 by a gate that opens in the cycles in which the group's stage writes it.

@@ -39,7 +39,7 @@ module ahb_slave #(
     wire is_id       = (ahb_haddr == 16'h0000);
     wire is_stat     = (ahb_haddr == 16'h0004);
     wire is_scratch  = (ahb_haddr == 16'h0008);
-    wire is_irq      = (ahb_haddr == 16'h0100) | (ahb_haddr == 16'h0104);
+    wire is_control  = (ahb_haddr == 16'h0100) | (ahb_haddr == 16'h0104) | (ahb_haddr == 16'h0108);
     wire is_table    = (ahb_haddr[15:12] == 4'h1);
 
     wire [2:0] thread_field = ahb_haddr[7:5];
@@ -49,7 +49,7 @@ module ahb_slave #(
                       (offset_field == 5'h0C) | (offset_field == 5'h10));
 
     wire fabric_hit = word_access & (is_id | is_stat | is_scratch);
-    wire core_hit   = word_access & (is_irq | is_thread | is_table);
+    wire core_hit   = word_access & (is_control | is_thread | is_table);
 
     // transfer state
     reg         core_wait;

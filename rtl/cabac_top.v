@@ -48,6 +48,8 @@ module cabac_top #(
         .rst_n_out(core_rst_n)
     );
 
+    // the AHB slave takes hresetn directly, since the fabric releases it on an hclk edge and the
+    // first address phase after it must be taken; only the crossing's fabric half is resynchronized
     reset_sync u_fabric_reset (
         .clk(hclk),
         .rst_n_in(hresetn),
@@ -317,7 +319,7 @@ module cabac_top #(
         .NUM_THREADS(NUM_THREADS)
     ) u_ahb_slave (
         .hclk(hclk),
-        .hresetn(fabric_rst_n),
+        .hresetn(hresetn),
         .ahb_hsel(ahb_hsel),
         .ahb_haddr(ahb_haddr),
         .ahb_htrans(ahb_htrans),
@@ -344,7 +346,6 @@ module cabac_top #(
     cdc_handshake u_crossing (
         .hclk(hclk),
         .hresetn(fabric_rst_n),
-        .test_mode(test_mode),
         .fabric_req(fabric_request),
         .fabric_write(fabric_write),
         .fabric_addr(fabric_addr),

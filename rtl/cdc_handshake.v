@@ -1,7 +1,6 @@
 module cdc_handshake (
     input  wire        hclk,
     input  wire        hresetn,
-    input  wire        test_mode,
     input  wire        fabric_req,
     input  wire        fabric_write,
     input  wire [15:0] fabric_addr,
@@ -23,61 +22,73 @@ module cdc_handshake (
     input  wire        error
 );
 
-    // either reset clears both halves
-    wire joint_rst_n = rst_n & hresetn;
-    wire fabric_half_rst_n;
-    wire core_half_rst_n;
-
-    reset_sync u_fabric_reset (
-        .clk(hclk),
-        .rst_n_in(joint_rst_n),
-        .test_mode(test_mode),
-        .rst_n_out(fabric_half_rst_n)
-    );
-
-    reset_sync u_core_reset (
-        .clk(clk),
-        .rst_n_in(joint_rst_n),
-        .test_mode(test_mode),
-        .rst_n_out(core_half_rst_n)
-    );
+    // Each half is cleared asynchronously by its own domain's reset only. The other domain's reset
+    // arrives as a level through a synchronizer and acts on a clock edge, because an asynchronous
+    // clear here would change strobes into running logic inside its setup window.
 
     // fabric half
     reg         request;
+    reg         linked;
+    reg         fabric_settle_first;
+    reg         fabric_settle_done;
     reg         hold_write;
     reg  [15:0] hold_addr;
     reg  [31:0] hold_wdata;
     wire        ack_seen;
     wire        armed_seen;
+    wire        echo_seen;
 
     reg         ack;
     reg         armed;
+    reg         link_echo;
     reg  [31:0] resp_rdata;
     reg         resp_error;
 
     sync_cell u_ack_sync (
         .clk(hclk),
-        .rst_n(fabric_half_rst_n),
+        .rst_n(hresetn),
         .d(ack),
         .q(ack_seen)
     );
 
     sync_cell u_armed_sync (
         .clk(hclk),
-        .rst_n(fabric_half_rst_n),
+        .rst_n(hresetn),
         .d(armed),
         .q(armed_seen)
     );
 
-    wire fabric_start = fabric_req & ~request & ~ack_seen;
-    wire fabric_done  = request & ack_seen;
+    sync_cell u_echo_sync (
+        .clk(hclk),
+        .rst_n(hresetn),
+        .d(link_echo),
+        .q(echo_seen)
+    );
 
-    // drop the request when the core half is seen unarmed, to recover without a reset
-    always @(posedge hclk or negedge fabric_half_rst_n) begin
-        if (!fabric_half_rst_n) begin
-            request <= 1'b0;
+    // after its own reset the fabric half stays unlinked until the core half echoes the low link, by
+    // which time the core half has dropped every old access and no old request or answer survives
+    wire link_up       = linked & armed_seen;
+    wire fabric_start  = fabric_req & link_up & ~request & ~ack_seen;
+    wire fabric_done   = request & ack_seen;
+
+    always @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            fabric_settle_first <= 1'b0;
+            fabric_settle_done  <= 1'b0;
+            linked              <= 1'b0;
+            request             <= 1'b0;
+            fabric_resp_valid   <= 1'b0;
+            fabric_ready        <= 1'b0;
+            fabric_alive        <= 1'b0;
         end else begin
-            request <= (fabric_start | (request & ~ack_seen)) & armed_seen;
+            fabric_settle_first <= 1'b1;
+            fabric_settle_done  <= fabric_settle_first;
+            linked              <= linked | (fabric_settle_done & ~echo_seen);
+            // drop the request when the core half is seen unarmed, to recover from a core reset
+            request             <= (fabric_start | (request & ~ack_seen)) & armed_seen;
+            fabric_resp_valid   <= fabric_done;
+            fabric_ready        <= link_up & ~fabric_start & ~request & ~ack_seen;
+            fabric_alive        <= link_up;
         end
     end
 
@@ -93,50 +104,44 @@ module cdc_handshake (
         end
     end
 
-    // results leave through registers on the fabric reset alone, which turns a core reset into an hclk edge
-    always @(posedge hclk or negedge hresetn) begin
-        if (!hresetn) begin
-            fabric_resp_valid <= 1'b0;
-            fabric_ready      <= 1'b0;
-            fabric_alive      <= 1'b0;
-        end else begin
-            fabric_resp_valid <= fabric_done;
-            fabric_ready      <= armed_seen & ~fabric_start & ~request & ~ack_seen;
-            fabric_alive      <= armed_seen;
-        end
-    end
-
     // core half
     wire request_seen;
-    reg  settle_first;
-    reg  settle_done;
+    wire linked_seen;
     reg  busy;
 
     sync_cell u_request_sync (
         .clk(clk),
-        .rst_n(core_half_rst_n),
+        .rst_n(rst_n),
         .d(request),
         .q(request_seen)
     );
 
-    // arm only after the synchronizer holds real samples and shows no request
+    sync_cell u_linked_sync (
+        .clk(clk),
+        .rst_n(rst_n),
+        .d(linked),
+        .q(linked_seen)
+    );
+
+    // both synchronizers leave reset together, so a link seen high is a real sample and so is the
+    // request beside it; a link seen low drops the access in progress at a clk edge
     wire core_start = armed & request_seen & ~busy & ~ack;
     wire core_done  = busy & resp_valid;
-    wire busy_next  = core_start | (busy & ~resp_valid);
+    wire busy_next  = linked_seen & (core_start | (busy & ~resp_valid));
 
-    always @(posedge clk or negedge core_half_rst_n) begin
-        if (!core_half_rst_n) begin
-            settle_first <= 1'b0;
-            settle_done  <= 1'b0;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            link_echo    <= 1'b0;
             armed        <= 1'b0;
             busy         <= 1'b0;
             ack          <= 1'b0;
+            req_valid    <= 1'b0;
         end else begin
-            settle_first <= 1'b1;
-            settle_done  <= settle_first;
-            armed        <= armed | (settle_done & ~request_seen);
+            link_echo    <= linked_seen;
+            armed        <= linked_seen & (armed | ~request_seen);
             busy         <= busy_next;
-            ack          <= core_done | (ack & request_seen);
+            ack          <= linked_seen & (core_done | (ack & request_seen));
+            req_valid    <= busy_next;
         end
     end
 
@@ -149,15 +154,6 @@ module cdc_handshake (
         if (core_done) begin
             resp_rdata <= rdata;
             resp_error <= error;
-        end
-    end
-
-    // the request register is on the core reset alone, which turns a fabric reset into a clk edge
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            req_valid <= 1'b0;
-        end else begin
-            req_valid <= busy_next;
         end
     end
 

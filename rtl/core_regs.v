@@ -59,13 +59,14 @@ module core_regs #(
     wire        aligned = (request_addr[1:0] == 2'd0);
     wire        hit_irq_status = (request_addr == 16'h0100);
     wire        hit_irq_enable = (request_addr == 16'h0104);
+    wire        hit_table_valid = (request_addr == 16'h0108);
     wire        hit_table = aligned & (request_addr[15:12] == 4'h1);
     wire        in_thread_block = aligned & (request_addr[15:8] == 8'h02);
     wire [2:0]  block_thread = request_addr[7:5];
     wire [2:0]  block_register = request_addr[4:2];
     wire        thread_exists = (block_thread < NUM_THREADS);
     wire        hit_thread = in_thread_block & thread_exists & (block_register <= 3'd4);
-    wire        address_valid = hit_irq_status | hit_irq_enable | hit_table | hit_thread;
+    wire        address_valid = hit_irq_status | hit_irq_enable | hit_table_valid | hit_table | hit_thread;
 
     // table access waits for the shared port
     reg         table_busy;
@@ -116,6 +117,20 @@ module core_regs #(
     wire [22*NUM_THREADS-1:0] param2;
     wire register_write = request_new & request_write & address_valid;
 
+    // A core reset can disturb a table word that is being read, so it marks the table invalid.
+    // Firmware reloads the table and sets the flag again; until then every start is refused.
+    reg table_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_valid <= 1'b0;
+        end else if (register_write & hit_table_valid) begin
+            table_valid <= request_data[0];
+        end
+    end
+
+    wire [NUM_THREADS-1:0] start_refused;
+
     genvar g;
 
     generate
@@ -127,7 +142,10 @@ module core_regs #(
             assign write_param1[g] = selected & (block_register == 3'd1);
             assign write_param2[g] = selected & (block_register == 3'd2);
             assign write_command[g] = selected & (block_register == 3'd3);
-            assign thread_start[g] = write_command[g] & request_data[0] & ~request_data[1];
+            wire start_command = write_command[g] & request_data[0] & ~request_data[1];
+
+            assign thread_start[g] = start_command & table_valid;
+            assign start_refused[g] = start_command & ~(table_valid & thread_idle[g]);
             assign thread_abort[g] = write_command[g] & request_data[1];
 
             wire written = write_param0[g] | write_param1[g] | write_param2[g];
@@ -263,6 +281,8 @@ module core_regs #(
             register_word = {{(32 - IRQ_BITS){1'b0}}, irq_status};
         end else if (hit_irq_enable) begin
             register_word = {{(32 - IRQ_BITS){1'b0}}, irq_enable};
+        end else if (hit_table_valid) begin
+            register_word = {31'd0, table_valid};
         end else begin
             register_word = thread_word;
         end
@@ -278,7 +298,7 @@ module core_regs #(
             response <= 1'b0;
             if (request_new & ~hit_table) begin
                 response <= 1'b1;
-                response_error <= ~address_valid;
+                response_error <= ~address_valid | (|start_refused);
                 response_data <= (address_valid & ~request_write) ? register_word : 32'd0;
             end else if (table_busy & table_grant & table_pending_write) begin
                 response <= 1'b1;

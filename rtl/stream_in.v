@@ -115,6 +115,7 @@ module stream_in #(
             wire [2:0] count_next   = count + {2'd0, push} - {2'd0, pop};
             wire [9:0] used_next    = written_next - rd_count[10*g +: 10];
             wire [9:0] accepted     = written - rd_count[10*g +: 10] + {9'd0, in_valid & selected[g]};
+            wire [2:0] records      = count + {2'd0, in_valid & selected[g] & in_last};
 
             assign buf_wr_en[g] = write_now;
             assign wr_count[10*g +: 10] = written;
@@ -135,8 +136,9 @@ module stream_in #(
                     tail           <= tail + {1'b0, push};
                     buffer_full[g] <= (used_next == 10'd512);
                     queue_full[g]  <= (count_next == 3'd4);
-                    // one word of margin covers a word accepted at the edge that loads the flag
-                    s_axis_room[g] <= (accepted <= 10'd495);
+                    // one word and one record of margin cover a word accepted at the edge that loads
+                    // the flag, and a burst carries at most one tlast
+                    s_axis_room[g] <= (accepted <= 10'd495) & (records <= 3'd2);
                 end
             end
 

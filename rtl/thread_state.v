@@ -64,7 +64,8 @@ module thread_state (
     // slice control
     wire abort_taken = abort_request & ((state == STATE_CONTEXT_INIT) | (state == STATE_DECODE) | (state == STATE_SKIP) | (state == STATE_ERROR));
     wire start_taken = start_request & (state == STATE_IDLE);
-    wire releasing = ((state == STATE_SKIP) | (state == STATE_ABORT)) & record_valid & ~abort_taken;
+    wire dropping = (state == STATE_SKIP) | (state == STATE_ABORT);
+    wire releasing = dropping & record_valid & ~abort_taken;
     wire decode_error = decode_enable & ~init_pending & (decode_overrun | error_pending);
     wire init_overrun = decode_enable & init_pending & decode_overrun;
 
@@ -299,6 +300,10 @@ module thread_state (
 
     // buffer pointer update
     // read data stands in the capture registers from the second edge after the read
+    // words that arrive ahead of the slice-end record of a stopped slice are dropped as they come,
+    // so a slice longer than the buffer still reaches its record
+    wire discarding = dropping & ~record_valid & (write_count != read_count);
+
     reg [9:0] read_count_next;
     reg       fetching_next;
     reg       pending_next;
@@ -315,6 +320,8 @@ module thread_state (
             end
             pending_next = 1'b0;
             end_read_next = 1'b0;
+        end else if (discarding) begin
+            read_count_next = write_count;
         end else begin
             if (buffer_read) begin
                 read_count_next = read_count + 10'd1;
@@ -329,7 +336,7 @@ module thread_state (
         end
     end
 
-    wire pointer_enable = releasing | buffer_read | fetching | load_word;
+    wire pointer_enable = releasing | discarding | buffer_read | fetching | load_word;
     wire pointer_clock;
 
     clock_gate u_pointer_gate (

@@ -20,6 +20,12 @@ sdc = ["constraints/cabac.sdc"]
 name = "shift"
 sdc = ["constraints/cabac.sdc"]
 
+# hresetn is the bus reset of AHB-Lite, released on an hclk edge, so it keeps the bus budget
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 7.3]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -40,14 +46,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn", "u_core_reset.stage2", "u_fabric_reset.stage2"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion; each domain's reset, and either reset into both halves of the crossing, released through reset_sync in the receiving domain"
+reason = "rst_n is asserted at any time and released through reset_sync in the core domain; hresetn is released on an hclk edge as AHB-Lite requires and is timed as an input of the bus"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_crossing.request", "u_crossing.ack", "u_crossing.armed", "u_core_regs.irq_level"]
-reason = "request, acknowledge and armed levels of the hclk/clk handshake, and the interrupt level, through sync_cell"
+from = ["u_crossing.request", "u_crossing.linked", "u_crossing.ack", "u_crossing.armed", "u_crossing.link_echo", "u_core_regs.irq_level"]
+reason = "request, link, acknowledge, armed and link echo levels of the hclk/clk handshake, and the interrupt level, through sync_cell"
 
 [[crossing]]
 scheme = "qualified"
