@@ -13,27 +13,34 @@ not write the RTL. It uses no DPI, writes no file and reaches nothing inside ``d
 
 Each run is one ``+test=NAME`` and reads one case from ``tests/cases``, so it is started from the
 repository's top folder. A run ends with ``BENCH PASS``, or with a line that gives the first fault
-followed by ``BENCH FAIL``. Every run has a watchdog and prints ``FIGURE cycles N``, the core
-cycles from time zero to its end.
+followed by ``BENCH FAIL``. A few checks, named below, record their first miss and fail the run only
+at its end, so that the checks after them still run. Every run has a watchdog and prints
+``FIGURE cycles N``, the core cycles from time zero to its end.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
 
 ``clk`` has the period given by ``+period_ns`` (8.333 ns in sign-off) and ``hclk`` a period of
-13.333 ns, started at a random phase to ``clk``. Both resets are asserted together at the start
-and released at independent random times between 40 and 120 ns. ``scan_en``, ``test_mode`` and
-``scan_in`` are held low.
+13.333 ns, started at a random phase to ``clk``. Both resets are asserted together at the start.
+``rst_n`` is released at a random time between 40 and 120 ns. ``hresetn`` is released 0.5 to 2 ns
+after the first rising edge of ``hclk`` that follows a random time between 40 and 80 ns, because the
+fabric releases it synchronously to ``hclk``. Every later release of ``hresetn`` in the runs also
+falls 0.5 to 2 ns after an ``hclk`` edge, while ``rst_n`` is released at any point of either clock.
+Both resets are asserted at any point. A transfer that is waiting when ``hresetn`` rises is driven at
+once, as by a master that leaves reset together with the slave, so its address phase is taken at
+edge 1. ``scan_en``, ``test_mode`` and ``scan_in`` are held low.
 
 Firmware
 ~~~~~~~~
 
 The AHB-Lite master issues single word transfers. Transfers that are queued back to back are
 pipelined, and random idle cycles are put between them, with ``ahb_hsel``, ``ahb_haddr`` and
-``ahb_hwrite`` changing during the idle cycles. ``ahb_hready`` is the slave's own
-``ahb_hreadyout``, as on a bus with one slave.
+``ahb_hwrite`` changing during the idle cycles. Where a check counts edges, the idle cycles are
+left out and each transfer is queued before the one ahead of it is answered. ``ahb_hready`` is the
+slave's own ``ahb_hreadyout``, as on a bus with one slave.
 
-The firmware loads the initialization table from the case (1,024 writes), then runs one slice
-control per thread:
+The firmware loads the initialization table from the case (1,024 writes), writes 1 to TABLE_VALID,
+then runs one slice control per thread:
 
 #. write PARAM0 to PARAM2 of the first slice;
 #. write COMMAND = 1 and, while the slice decodes, write the parameters of the next slice;
@@ -44,22 +51,35 @@ control per thread:
 
 A slice that the case marks with an expected error stop must end with the error bit, STATUS state
 5, the error code of the case and the macroblock address of the error-stop word. The firmware then
-aborts the thread and waits for STATUS state 0. A slice that the case marks as sent without
-``tlast`` must leave the thread in state 2 with no further words once its expected words have
-arrived. The firmware aborts it, sees state 4, has the DMA send one closing word (``tkeep``
-4'b1000, ``tlast`` high) and waits for state 0. An abort must set no status bit.
+writes a START, which must be answered with ERROR and leave STATUS unchanged, aborts the thread and
+waits for STATUS state 0. A slice that the case marks as sent without ``tlast`` must leave the
+thread in state 2 with no further words once its expected words have arrived. The firmware aborts
+it, sees state 4, has the DMA send one closing word (``tkeep`` 4'b1000, ``tlast`` high) and waits
+for state 0. An abort must set no status bit.
 
 Slice-data stream
 ~~~~~~~~~~~~~~~~~
 
 The DMA keeps the room rule of the Interface document. A burst carries 1 to 16 words of one
-thread. It starts only in a cycle after ``s_axis_room`` of its thread was sampled high, and only
-when that thread's previous burst ended at least one cycle before the sample, so the sampled flag
-already counts every word of the thread. Random gaps fall between bursts and inside them. Data
+thread, only its last word may carry ``tlast``, and the DMA sends one burst at a time. Outside the
+directed phases the DMA drives the stream at the rising edge of ``clk`` and decides on the flag
+value of the cycle that this edge ends. It then starts a burst only when the previous burst of the
+same thread ended at least two edges before, so that the sampled flag counts every word of the
+thread. In the directed phases it drives 0.5 ns after the edge and decides on the flag of the cycle
+in which the burst starts, so a burst can start in the cycle right after the last word of the
+previous one was accepted, which is the earliest cycle that the rule allows. In both cases the DMA
+model checks, at the edge that ends the first cycle of every burst under the rule, that the flag of
+its thread was high in that cycle, so that one sample of the flag never starts two bursts.
+
+Random gaps fall between bursts and inside them, except for the thread of a directed phase. Data
 runs ahead of the starts, so later slices of a thread are buffered while an earlier one decodes.
 In turn order the DMA serves the threads in rotation. In whole-slice order it sends one whole
 slice of one thread before the next slice of the next thread. ``workload`` and ``skip_runs`` also
 hold back a ``tlast`` word while four slice ends of its thread are still undecoded.
+
+In ``errors`` two slices are sent with ``cabac_zero_words`` beyond their data, more than the buffer
+holds. The words of the tail are zero, and its last word keeps three or four bytes, so that the
+zero bytes after the slice data make whole ``cabac_zero_words``.
 
 Three kinds of word fall outside the rule on purpose:
 
@@ -85,18 +105,30 @@ output words                     every word equals the next expected word of its
                                  after the start of its slice; the first difference is reported with
                                  case, thread, slice, word index and both words
 link protocol                    ``se_valid`` stays high and ``se_data`` stable until the transfer
-stream protocol                  a word sent under the room rule is taken at once, unless it is a
-                                 ``tlast`` word whose thread has four slice ends pending, or the word
-                                 before it broke the rule or went into a full slice-end queue
+stream protocol                  a word sent under the room rule is taken at once, unless the word
+                                 before it broke the rule; every burst under the rule starts in a
+                                 cycle in which the room flag of its thread is high
+room flag (directed phases)      the flag of an idle thread is high in a cycle exactly when, at the
+                                 edge before the one that began the cycle, at least 17 words and two
+                                 slice-end records were free beyond every word it had taken
 core reset                       ``s_axis_tready``, ``s_axis_room`` and ``se_valid`` are low while
                                  ``rst_n`` is low
 AHB-Lite responses               ERROR takes two cycles, ``ahb_hreadyout`` is low only in a data
                                  phase, fabric registers answer with no wait state, no access waits
                                  longer than 6,000 hclk cycles, ``ahb_irq`` stays low with every
-                                 interrupt disabled
+                                 interrupt disabled and during ``hresetn``
+first core access after a reset  every core register read before the first OKAY answers ERROR and
+                                 every later one OKAY; the first OKAY lies in the range that the
+                                 Interface document gives for the reset (a miss fails the run at its
+                                 end)
 registers (``i_small``)          ID, FABRIC_STAT, SCRATCH, IRQ_ENABLE, PARAM0 to PARAM2 (defined bits),
-                                 COMMAND reads 0, STATUS idle, a table row written and read back, all
+                                 COMMAND reads 0, STATUS idle, TABLE_VALID (reset value 0, bit 0 read
+                                 back, bits 31:1 read 0), a table row written and read back, all
                                  1,024 table words read back after the load
+starts and aborts                a START on every thread while TABLE_VALID is 0 (``i_small``,
+                                 ``reset_core``) and in states 1, 2, 3 and 5 (``errors``) answers
+                                 ERROR and changes neither the state nor the output; an abort of an
+                                 idle thread changes nothing
 illegal accesses (``i_small``)   22 unlisted addresses, 5 unaligned addresses and every size other
                                  than 2 answer ERROR and change no register
 end of run                       every expected word arrived, every thread idle, no status bit left,
@@ -116,31 +148,38 @@ run           case        feed order    slice end   also
 workload      workload    turn          interrupt   the throughput figures
 unequal       workload    whole slice   interrupt   the throughput figures, slice-end queue not
                                                     respected (review finding DR-2)
-i_small       i_small     turn          polling     register and illegal-access checks, table read
-                                                    back, a BAD_TID word
+i_small       i_small     turn          polling     register and illegal-access checks, TABLE_VALID
+                                                    and refused starts, table read back, a BAD_TID
+                                                    word
 p_small       p_small     turn          interrupt   one thread flooded against the room rule, a
                                                     BAD_TID word
 b_small       b_small     turn          polling
 multislice    multislice  turn          interrupt   a gap before 60% of the ``tlast`` words until the
                                                     thread has gone quiet for 100 cycles, slice-end
-                                                    queue filled (DR-1)
+                                                    queue filled (DR-1); idle thread 0 filled at the
+                                                    edge of the room rule first
 skip_runs     skip_runs   turn          interrupt   ``se_ready`` always high, throughput printed (DR-3)
 errors        errors      turn          polling     error stops and aborts, each error stop within 16
                                                     cycles per bin plus 8,000 of its start (DR-6); a
                                                     race of two threads' first words; an abort race
-                                                    against the slice-end record
-reset_core    p_small     turn          polling     core reset in mid-traffic, then the whole case
+                                                    against the slice-end record; the slice-end queue
+                                                    of idle thread 0 filled; slices longer than the
+                                                    buffer; starts and aborts in every state
+reset_core    p_small     turn          polling     core reset in mid-traffic, a start refused before
+                                                    the table is loaded again, then the whole case
 reset_fabric  b_small     turn          interrupt   fabric reset while a table write waits (DR-5)
 reset_pulse   i_small     turn          polling     80 short core reset pulses during a START write
-                                                    (DR-5), then the whole case
+                                                    (DR-5), then the whole case with short fabric
+                                                    resets across PARAM and START writes
 reset_table   i_small     none          polling     80 short core reset pulses during a table write
-                                                    (DR-5, DR-11); 120 single-domain resets across
-                                                    clock phases with a read at the last ERROR edge
+                                                    (DR-5, DR-11); 240 single-domain resets across
+                                                    clock phases, each with core reads up to the
+                                                    first OKAY
 ============  ==========  ============  ==========  ==================================================
 
 The reset runs check the first rising edge at which each port takes a transfer, as the Interface
 document gives it in its section Resets, counting edges of the port's own clock from the rise of
-the reset input.
+the reset input. The ranges for core registers stand in the testbench as named constants.
 
 ``reset_core`` asserts ``rst_n`` alone after 20 to 60 words, at a random point of the ``clk``
 period. While it is low, ID, FABRIC_STAT (not ready) and SCRATCH (unchanged) must read back, and
@@ -150,29 +189,33 @@ STATUS, IRQ_ENABLE, COMMAND and a table word must answer ERROR. After the releas
 * ``se_ready`` is high from edge 1, and no word may come before a thread is started;
 * a write to PARAM1 of thread 3 is sampled at ``hclk`` edge 2 and must answer ERROR and change
   nothing;
-* core register reads follow until one answers OKAY, and each must answer ERROR up to edge 6
-  and OKAY from edge 9 on.
+* core register reads follow until one answers OKAY, as in the table of checks.
 
-Twelve table rows must then read back unchanged, and the whole case is decoded again from its
-start.
+TABLE_VALID must then read 0, and a START of thread 0 with the parameters of its first slice must
+answer ERROR and leave the thread idle with no output. Twelve table rows must read back unchanged,
+because the simulated table keeps its contents, but the firmware loads the whole table again and
+sets TABLE_VALID before the case is decoded again from its start.
 
 ``reset_fabric`` starts thread 1 while the other threads decode, then writes an unused table row
 (500). That write must still be waiting behind context initialization 20 hclk cycles later, when
 ``hresetn`` is asserted for 40 to 70 hclk cycles. Syntax element words must keep arriving during
-the reset, and ``ahb_irq`` must stay low. After the release a SCRATCH write is sampled at edge 2,
-where it must have no effect, and an ID read at edge 3, which must be served. Core register
-reads follow as above, with ERROR from edge 3 to 7, OKAY from edge 9 on, and the value of
-IRQ_ENABLE written before the reset. SCRATCH must then read 0, and table row 500 either its old
-value or the written one.
+the reset, and ``ahb_irq`` must stay low. After the release a SCRATCH write is taken at edge 1 and
+an ID read at edge 2, and both must be served. Core register reads follow as in the table of
+checks, and the first OKAY must return the value of IRQ_ENABLE written before the reset. SCRATCH
+must then read the value written at edge 1, and table row 500 either its old value or the written
+one.
 
 ``reset_pulse`` pulses ``rst_n`` low for 1 to 10 ns at 80 points from 0.25 ns to 8 hclk periods
 after a START write has been taken, one tenth of an hclk period apart, and each time reads STATUS
 of the thread once the core is ready again. ``reset_table`` does the same with writes to the
 unused table rows 460 to 511, and reads the row back. In both runs:
 
+* TABLE_VALID must read 0 after every pulse, and the firmware sets it again without loading the
+  table, so that no START is refused for an unloaded table;
 * a write answered before the pulse must answer OKAY;
 * a write whose data could not yet have reached the core (one hclk cycle for the write data and
   two ``clk`` edges) must answer ERROR;
+* the writes of the sweep must not all answer alike, or the pulses did not cross the answer;
 * a START must leave the thread idle, because the reset clears a started thread and the
   cleared crossing cannot start it again;
 * a table write must be in the table after OKAY, and after ERROR the row must hold either its
@@ -180,7 +223,68 @@ unused table rows 460 to 511, and reads the row back. In both runs:
   (review finding DR-11);
 * twelve rows of the table must read back unchanged at the end.
 
-``reset_pulse`` then decodes the whole case.
+``reset_pulse`` then loads the table again and decodes the whole case, with the fabric reset sweep
+below. ``reset_table`` ends with the reset edge sweep.
+
+Directed phases
+~~~~~~~~~~~~~~~
+
+Slice-end queue (``errors``). Six copies of the one-word slice 4 are put ahead of the slices of
+thread 0. The thread is held idle while the DMA sends its one-word slices, each as early as the
+rule allows and ahead of the other threads, and threads 1 to 3 decode their slices. The room flag
+of thread 0 must follow the room flag check in every cycle, so it must fall once the flag counts
+three slice-end records, and stay low for 2,000 cycles. No word may wait. The thread is then
+started and decodes the copies and its own slices. This covers the review case of a slice-end
+queue that fills while its thread is idle.
+
+Room rule at the edge (``multislice``). Thread 0 is held idle while the DMA sends it slice 0
+(826 words) alone, in bursts of 16 words without gaps, each in the first cycle that the rule
+allows, until the flag has stayed low for 64 cycles. The flag must follow the room flag check in
+every cycle, no word may wait, and the buffer must then hold at least 496 words of the thread.
+The thread is then started and the whole case is decoded. This covers the review case of the room
+flag and the DMA burst rule.
+
+Slices longer than the buffer (``errors``). Slice 3 of thread 2 ends normally and is followed by
+1,500 words of ``cabac_zero_words``. The thread must be in state 3 while they arrive, read them
+away, and set its done bit only after the last of them was taken. Slice 1 of thread 1 ends in an
+error stop (code 2) after 24 words and is followed by 1,200 words of ``cabac_zero_words``. Its
+abort must be written while less than half of its 1,224 words have been sent, the thread must show
+state 4, and it must go idle only after the last word of the slice was taken. In both cases the
+next slice of the thread must decode intact and the other threads' output must not change. This
+covers the review case of a truncated or unterminated slice, for slices that outgrow the buffer.
+
+Starts and aborts in every state (``errors``). A START is written in state 1 of thread 3 slice 0,
+in state 2 of the first of its own slices of thread 0, in state 3 of the long slice of thread 2
+and in state 5 of every error stop. STATUS must read the same state before and after the START,
+so that the START is known to have fallen in it, and the START must answer ERROR. After slice 2 of
+thread 0 (counted in the case) the firmware waits until slice 3 is whole in the buffer and writes
+an abort; right after the done bit of slice 3 it writes another. Both must leave the thread idle
+with no status bit, and the next slice must decode intact.
+
+Fabric resets across the crossing (``reset_pulse``). When thread 1 has its first slice set up and
+the other threads decode, the firmware holds its other accesses back and pulses ``hresetn`` across
+36 writes to PARAM0 to PARAM2 of thread 1 and then across STARTs of thread 1, until one START is
+done. Each pulse falls 0.25 ns to 12 hclk periods after the address phase of the write, a third of
+a period apart, and is released 0.5 to 2 ns after one of the next three ``hclk`` edges. Once
+FABRIC_STAT shows the core ready, the firmware reads a PARAM register whose value it knows, which
+must return that value and not an answer of the abandoned access, and then the written register:
+
+* a PARAM register must hold its old value or the written one, and the written one if the write
+  was answered OKAY;
+* a START answered OKAY must have started the thread, and one that did not start it is written
+  again at the next offset;
+* syntax element words must keep arriving while the other threads decode, and their output must
+  stay exact.
+
+This covers the review case of a fabric reset that leaves a live access in the crossing.
+
+Reset edge sweep (``reset_table``). Each of 60 release points is a release offset and a ``clk``
+phase: ``rst_n`` rises at one of 12 points across the hclk period and ``hresetn`` 0.5 to 2 ns after
+an hclk edge, and the hclk edge count modulo five sets the ``clk`` phase, since 8 clk periods
+last about 5 hclk periods. For each point and each reset alone, core register reads follow each
+other on every second hclk edge from edge 1, and again from edge 2, until one answers OKAY. The two
+sequences give the first OKAY edge and the last ERROR edge of the point, which must meet the check
+of the first core access. The run prints the range of both over the 60 points for each reset.
 
 Throughput figures
 ~~~~~~~~~~~~~~~~~~
@@ -217,6 +321,63 @@ plusarg           meaning
 ``+cases=DIR``    another folder of cases
 ================  ============================================================
 
+Results of the directed phases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from the runs with their default seeds, on the RTL that refuses starts without
+TABLE_VALID and releases the AHB slave with ``hresetn`` itself.
+
+============  ===========================================================================
+run           result
+============  ===========================================================================
+errors        idle thread 0 took 4 one-word slices, and its flag then stayed low; thread 1
+              was aborted with 536 of its 1,224 words sent; STARTs refused in states 1, 2,
+              3 and 5; both aborts of idle thread 0 ignored
+multislice    idle thread 0 took 512 words in 32 bursts of 16 before its flag stayed low
+reset_pulse   of 36 PARAM writes, 24 were abandoned by the fabric reset and 32 were done;
+              the fifth START, with the reset 18.0 ns after its address phase, was abandoned
+              and done; 312 words arrived during the sweep
+reset_table   first core register OKAY at hclk edge 6 to 8 after ``rst_n`` (last ERROR at
+              edge 5 to 7) and at edge 10 after ``hresetn`` (last ERROR at edge 9), over 60
+              release points each
+============  ===========================================================================
+
+The edges measured by ``reset_table`` are the ranges that the Interface document gives in its
+section Resets (first OKAY at edge 6, 7 or 8 after ``rst_n`` and at edge 10 after ``hresetn``).
+``reset_core`` meets the range with its own release point (last ERROR at edge 6, first OKAY at
+edge 8).
+
+Each directed check was seen to fail once on a bad input, made as a private copy of the testbench
+or of one RTL file outside the repository:
+
+=========================  ==========================================================  ==============================================
+check                      bad input                                                   result
+=========================  ==========================================================  ==============================================
+TABLE_VALID reset value    firmware writes TABLE_VALID before reading it               ``i_small`` FAIL, 0108 reads 00000001
+start refused (unloaded)   firmware writes TABLE_VALID before the refused starts       ``i_small`` FAIL, START answered OKAY
+TABLE_VALID after rst_n    firmware writes TABLE_VALID before reading it               ``reset_core`` FAIL, 0108 reads 00000001
+reload after rst_n         firmware decodes without loading the table again            ``reset_core`` FAIL, START answered ERROR
+TABLE_VALID after a pulse  one trial of the sweep without its pulse                    ``reset_pulse`` FAIL, TABLE_VALID reads 1
+sweep crosses the answer   TABLE_VALID not set again after each pulse                  ``reset_pulse`` FAIL, 80 of 80 writes ERROR
+slave at edge 1            AHB slave reset through the resynchronized ``hresetn``      ``reset_fabric`` FAIL, SCRATCH reads 0;
+                                                                                       ``reset_table`` FAIL, ERROR after an OKAY
+first core access          the Interface document's present ranges                     ``reset_fabric``, ``reset_table`` FAIL
+room flag, queue           previous version of the stream input, whose flag counts     ``errors`` FAIL, flag high with 3 slice
+                           no slice-end records                                        ends taken
+room flag, timing          flag expected to count the words of the edge before too     ``errors`` and ``multislice`` FAIL
+flag at a burst start      DMA deciding on the flag of the cycle before                ``errors`` FAIL, burst started with the flag
+                                                                                       low
+no word waits              DMA sending idle thread 0 regardless of its flag            ``errors`` FAIL, ``s_axis_tready`` low
+buffer filled              expectation raised to 513 words                             ``multislice`` FAIL at 512 words
+reading away in state 4    previous version of the thread state                        ``errors`` FAIL, thread 1 stays in state 4
+done after the tail        DMA sets ``tlast`` on the last data word of the long slice  ``errors`` FAIL, done before the last word
+idle after the tail        the same for the aborted slice                              ``errors`` FAIL, state 4 never seen
+refused START              START written once the thread is idle again                 ``errors`` FAIL, START answered OKAY
+abort of an idle thread    the next slice started before the abort                     ``errors`` FAIL, its words differ
+PARAM done or not          every PARAM write expected done                             ``reset_pulse`` FAIL on an abandoned write
+no stale answer            first read compared with the abandoned write's data         ``reset_pulse`` FAIL on the first trial
+=========================  ==========================================================  ==============================================
+
 Limits
 ~~~~~~
 
@@ -226,21 +387,27 @@ FIFO stall (DR-3), the per-group assertion on gated clocks (DR-4) and each threa
 stalls (DR-2). ``skip_runs`` prints its throughput, which includes the context initialization of
 its short slices, and does not judge it.
 
+The room flag is compared with the rule only while a thread is idle with a buffer and a queue that
+were empty when the phase began, because the ports do not show when a decoding thread frees a word
+or a record. Elsewhere the rule is checked only through ``s_axis_tready``. The flood in ``p_small``
+sends 317 words, fewer than the buffer holds, so ``s_axis_tready`` never falls in that run.
+
 In ``reset_pulse`` an ERROR, or an OKAY given after the pulse, cannot show whether the START was
 done before the reset cleared the thread. ``reset_table`` checks that rule with a write whose
-effect survives the reset.
+effect survives the reset. The fabric reset sweep was seen to fail only on changed expectations.
+No RTL variant that lets an abandoned answer reach a later access was tried, and a variant whose
+crossing ignores ``hresetn`` altogether passes it and fails only the first core access check.
 
 Behaviour that the Interface document leaves open is not tested: writes to read-only registers,
-COMMAND values other than 1 and 2, and bits of registers outside their fields.
+COMMAND values other than 1 and 2, and bits of registers outside their fields, with one exception.
+TABLE_VALID bits 31:1 are checked to read 0, which the Interface document does not state.
 
 ``errors`` also races the first stream words of two threads against each other over 24 offsets,
 so that one thread's error stop falls on every cycle around the other's first bins, and sends a
 slice's last word from 4 ``clk`` edges before to 5 after an abort takes effect on threads 1 and 3,
-each trial followed by the same slice decoded again. ``reset_table`` ends with 60 ``rst_n``-only
-and 60 ``hresetn``-only resets released 0.05 to 1.7 ns after an ``hclk`` edge at each ``clk``
-phase, with one core read at the last edge that must still answer ERROR.
+each trial followed by the same slice decoded again.
 
-Runs that fail, and why, are listed in ``tb/pending``; at present none does.
+Runs that fail, and why, are listed in ``signoff/pending``.
 
 Own checks
 ----------

@@ -14,6 +14,7 @@ module cabac_tb;
   localparam logic [15:0] ADDR_SCRATCH = 16'h0008;
   localparam logic [15:0] ADDR_IRQ_STATUS = 16'h0100;
   localparam logic [15:0] ADDR_IRQ_ENABLE = 16'h0104;
+  localparam logic [15:0] ADDR_TABLE_VALID = 16'h0108;
   localparam logic [15:0] ADDR_TABLE = 16'h1000;
   localparam int PARAM0 = 0;
   localparam int PARAM1 = 4;
@@ -31,6 +32,7 @@ module cabac_tb;
   localparam int ABORTED = 2;
 
   localparam int STATE_IDLE = 0;
+  localparam int STATE_INIT = 1;
   localparam int STATE_DECODE = 2;
   localparam int STATE_SKIP = 3;
   localparam int STATE_ABORT = 4;
@@ -50,8 +52,29 @@ module cabac_tb;
   localparam int READY_NEARLY = 1;
   localparam int READY_RANDOM = 2;
 
+  localparam real DMA_DRIVE_NS = 0.5;
+
   localparam int ABORT_RACE_TRIALS = 10;
   localparam int ABORT_RACE_FIRST_EDGE = -4;
+
+  // first hclk edge after the rise of each reset input at which a core register answers OKAY
+  localparam int CORE_RESET_FIRST_OKAY_EARLIEST = 6;
+  localparam int CORE_RESET_FIRST_OKAY_LATEST = 8;
+  localparam int FABRIC_RESET_FIRST_OKAY_EARLIEST = 10;
+  localparam int FABRIC_RESET_FIRST_OKAY_LATEST = 10;
+
+  // stream buffer of a thread and the margin of its room flag
+  localparam int BUFFER_WORDS = 512;
+  localparam int QUEUE_RECORDS = 4;
+  localparam int ROOM_WORDS = 17;
+  localparam int ROOM_RECORDS = 2;
+
+  // directed checks on one slice of a thread
+  localparam int ACTION_START_IN_INIT = 1;
+  localparam int ACTION_START_IN_DECODE = 2;
+  localparam int ACTION_START_IN_SKIP = 4;
+  localparam int ACTION_ABORT_QUEUED = 8;
+  localparam int ACTION_ABORT_AFTER_END = 16;
 
   // design under test
 
@@ -181,6 +204,15 @@ module cabac_tb;
     if (!failed) $display("[%0.3f ns] %s", $realtime, message);
   endtask
 
+  // a miss that fails the run only at its end, so that the checks after it still run
+  string deferred_fault = "";
+  int deferred_count = 0;
+
+  task automatic fail_at_end(string message);
+    if (deferred_count == 0) deferred_fault = $sformatf("[%0.3f ns] %s", $realtime, message);
+    deferred_count++;
+  endtask
+
   function automatic string status_name(int status);
     case (status)
       OKAY: return "OKAY";
@@ -274,6 +306,41 @@ module cabac_tb;
     return thread_word(t, slice_base[t][s] + 3 + data_words(t, s) + index);
   endfunction
 
+  // a slice may be sent with extra cabac_zero_words after its data, so that it outgrows the buffer
+  int zero_tail [THREADS][MAX_SLICES];
+  int slice_action [THREADS][MAX_SLICES];
+
+  function automatic int stream_length(int t, int s);
+    return data_words(t, s) + zero_tail[t][s];
+  endfunction
+
+  function automatic logic [31:0] stream_word(int t, int s, int index);
+    return index < data_words(t, s) ? 32'(data_word(t, s, index)) : 32'd0;
+  endfunction
+
+  // the zero bytes after the last data byte must make whole cabac_zero_words, so the last word of a
+  // tail keeps three bytes when the data ends in an odd number of padding bytes
+  function automatic logic [3:0] stream_keep(int t, int s);
+    logic [3:0] keep;
+    keep = slice_last_keep(t, s);
+    if (zero_tail[t][s] == 0) return keep;
+    return (keep == 4'b1000 || keep == 4'b1110) ? 4'b1110 : 4'b1111;
+  endfunction
+
+  // copies of one slice put ahead of the slices of a thread
+  task automatic insert_copies(int t, int source, int copies);
+    int base;
+    int last;
+    base = slice_base[t][source];
+    last = race_slice[t] >= 0 ? slice_count[t] : slice_count[t] - 1;
+    for (int s = last; s >= 0; s--) slice_base[t][s + copies] = slice_base[t][s];
+    for (int s = 0; s < copies; s++) slice_base[t][s] = base;
+    slice_count[t] += copies;
+    if (race_slice[t] >= 0) race_slice[t] += copies;
+    if (slice_count[t] > most_slices) most_slices = slice_count[t];
+    total_bins += copies * longint'(slice_bins(t, 0));
+  endtask
+
   task automatic load_case();
     string path;
     int position;
@@ -339,6 +406,10 @@ module cabac_tb;
           end
         end
         total_bins += longint'(slice_bins(t, s));
+      end
+      for (int s = 0; s < MAX_SLICES; s++) begin
+        zero_tail[t][s] = 0;
+        slice_action[t][s] = 0;
       end
       race_slice[t] = -1;
       if (slice_count[t] > 0 && slice_flag(t, slice_count[t] - 1, 3)) begin
@@ -409,6 +480,7 @@ module cabac_tb;
   bit ahb_address_busy = 1'b0;
   bit ahb_data_busy = 1'b0;
   bit ahb_hold = 1'b0;
+  bit ahb_tight = 1'b0;
   int ahb_next_id = 0;
   int ahb_gap = 0;
   int ahb_wait_cycles = 0;
@@ -488,7 +560,7 @@ module cabac_tb;
     ahb_issue_cycle[int'(request.id)] = cycle;
     ahb_address_request = request;
     ahb_address_busy = 1'b1;
-    ahb_gap = chance(ahb_gap_percent) ? random_range(1, 3) : 0;
+    ahb_gap = !ahb_tight && chance(ahb_gap_percent) ? random_range(1, 3) : 0;
   endtask
 
   always @(posedge hclk or negedge hresetn) begin
@@ -601,6 +673,21 @@ module cabac_tb;
                      address, size, status_name(status)));
   endtask
 
+  // a START that must be refused; STATUS is read after it, and in a state that the thread leaves only
+  // by a command it must be unchanged
+  task automatic refused_start(int t, int state, output logic [31:0] after);
+    int id;
+    int status;
+    logic [31:0] rdata;
+    ahb_post(1'b1, thread_register(t, COMMAND), 32'd1, 3'd2, 1'b1, id);
+    ahb_collect(id, rdata, status);
+    if (status != ERROR)
+      fail($sformatf("START of thread %0d in state %0d answered %s, ERROR specified", t, state, status_name(status)));
+    register_read(thread_register(t, STATUS), after, 1'b1);
+    if ((state == STATE_IDLE || state == STATE_ERROR) && int'(after[2:0]) != state)
+      fail($sformatf("thread %0d in state %0d after a START refused in state %0d", t, after[2:0], state));
+  endtask
+
   // slice control accesses, which return ok = 0 once a core reset has begun a new epoch
 
   task automatic thread_write(int my_epoch, logic [15:0] address, logic [31:0] value, output bit ok);
@@ -637,12 +724,15 @@ module cabac_tb;
   int dma_slice [THREADS];
   int dma_word [THREADS];
   longint burst_end_edge [THREADS];
+  int burst_start_thread = -1;
   bit closing_wanted [THREADS];
   bit closing_blocked [THREADS];
   int tlast_accepted [THREADS];
   int slices_finished [THREADS];
   int started_slices [THREADS];
   bit dma_enable = 1'b0;
+  int eager_thread = -1;
+  bit eager_only = 1'b0;
   bit restart_word = 1'b0;
   longint restart_edge = 0;
   bit restart_presented = 1'b0;
@@ -663,6 +753,7 @@ module cabac_tb;
   int feed_thread = 0;
   int feed_slice = 0;
   int word_thread = 0;
+  bit stream_free = 1'b0;
   int word_kind = KIND_DATA;
   bit word_rule_kept = 1'b0;
   bit word_tlast = 1'b0;
@@ -690,6 +781,47 @@ module cabac_tb;
     return compare_slice[t] > s;
   endfunction
 
+  // room flag of one idle thread, from the words and records that it took since its buffer and queue
+  // were last empty; the flag of a cycle counts what was accepted up to the edge before the one that
+  // began the cycle
+  int model_thread = -1;
+  bit model_primed = 1'b0;
+  int model_words = 0;
+  int model_records = 0;
+  int model_words_before = 0;
+  int model_records_before = 0;
+  int model_low_cycles = 0;
+  int model_high_cycles = 0;
+
+  task automatic start_room_model(int t);
+    model_thread = t;
+    model_primed = 1'b0;
+    model_words = 0;
+    model_records = 0;
+    model_low_cycles = 0;
+    model_high_cycles = 0;
+  endtask
+
+  task automatic check_room_model();
+    bit expected;
+    if (model_thread < 0) return;
+    if (model_primed) begin
+      expected = BUFFER_WORDS - model_words_before >= ROOM_WORDS && QUEUE_RECORDS - model_records_before >= ROOM_RECORDS;
+      if (s_axis_room[model_thread] !== expected)
+        fail($sformatf("s_axis_room[%0d] is %b with %0d words and %0d slice ends taken by the idle thread two edges before, %b specified",
+                       model_thread, s_axis_room[model_thread], model_words_before, model_records_before, expected));
+      if (expected) begin
+        model_high_cycles++;
+        model_low_cycles = 0;
+      end else begin
+        model_low_cycles++;
+      end
+    end
+    model_words_before = model_words;
+    model_records_before = model_records;
+    model_primed = 1'b1;
+  endtask
+
   task automatic dma_reset();
     for (int t = 0; t < THREADS; t++) begin
       dma_slice[t] = 0;
@@ -710,16 +842,18 @@ module cabac_tb;
     feed_slice = 0;
   endtask
 
-  // words of the burst that may start now, or 0 when the thread cannot start one
+  // words of the burst that may start now, or 0 when the thread cannot start one; a flag sampled at the
+  // edge belongs to the cycle before, and counts every word of the thread only two edges after its last
+  // burst ended
   function automatic int burst_room(int t, bit follow_rule);
     int s;
     int left;
     bit last_blocked;
     last_blocked = 1'b0;
     if (closing_blocked[t] || dma_slice[t] >= slice_count[t]) return 0;
-    if (follow_rule && (!s_axis_room[t] || stream_edge < burst_end_edge[t] + 2)) return 0;
+    if (follow_rule && (!s_axis_room[t] || (eager_thread < 0 && stream_edge < burst_end_edge[t] + 2))) return 0;
     s = dma_slice[t];
-    left = data_words(t, s) - dma_word[t];
+    left = stream_length(t, s) - dma_word[t];
     if (!slice_flag(t, s, 1)) begin
       if (respect_queue && pending_ends(t) >= 4) last_blocked = 1'b1;
       if (hold_last && hold_slice[t] == s && (left > 1 || !last_word_released(t, s))) last_blocked = 1'b1;
@@ -739,10 +873,10 @@ module cabac_tb;
     bit tlast;
     s = dma_slice[t];
     index = dma_word[t];
-    last = index == data_words(t, s) - 1;
+    last = index == stream_length(t, s) - 1;
     tlast = last && !slice_flag(t, s, 1);
-    s_axis_tdata <= 32'(data_word(t, s, index));
-    s_axis_tkeep <= tlast ? slice_last_keep(t, s) : 4'b1111;
+    s_axis_tdata <= stream_word(t, s, index);
+    s_axis_tkeep <= tlast ? stream_keep(t, s) : 4'b1111;
     s_axis_tid <= 3'(t);
     s_axis_tlast <= tlast;
     s_axis_tvalid <= 1'b1;
@@ -776,9 +910,13 @@ module cabac_tb;
     word_rule_kept = 1'b1;
   endtask
 
+  // one sample of the flag allows one burst, so every burst under the rule must start in a cycle whose
+  // own flag is high; that flag is checked at the edge that ends the cycle
   task automatic begin_burst(int t, int available, bit follow_rule);
+    burst_start_thread = t;
     burst_thread = t;
-    burst_left = random_range(1, available < 16 ? available : 16);
+    if (t == eager_thread) burst_left = available < 16 ? available : 16;
+    else burst_left = random_range(1, available < 16 ? available : 16);
     burst_rule_kept = follow_rule;
   endtask
 
@@ -825,6 +963,15 @@ module cabac_tb;
         return;
       end
       flood_thread = -1;
+    end
+    if (eager_thread >= 0) begin
+      available = burst_room(eager_thread, 1'b1);
+      if (available > 0) begin
+        begin_burst(eager_thread, available, 1'b1);
+        present_word(eager_thread);
+        return;
+      end
+      if (eager_only) return;
     end
     if (dma_gap > 0) begin
       dma_gap--;
@@ -873,15 +1020,18 @@ module cabac_tb;
       restart_edge = cycle + 1 - core_release_cycle;
     end
 
-    // a word taken against the rule or into a full slice-end queue may hold up the word after it
-    if (!word_rule_kept || (word_kind != KIND_BAD_TID && word_tlast && pending_ends(t) >= 4))
-      stall_excused = 1'b1;
+    // a word taken against the rule may hold up the word after it
+    if (!word_rule_kept) stall_excused = 1'b1;
+    if (t == model_thread && word_kind != KIND_BAD_TID) begin
+      model_words++;
+      if (word_tlast) model_records++;
+    end
 
     if (word_kind == KIND_DATA) begin
       s = dma_slice[t];
       if (hold_last && hold_slice[t] == s && word_tlast) held_words++;
       dma_word[t]++;
-      if (dma_word[t] == data_words(t, s)) begin
+      if (dma_word[t] == stream_length(t, s)) begin
         if (slice_flag(t, s, 1)) closing_blocked[t] = 1'b1;
         dma_slice[t]++;
         dma_word[t] = 0;
@@ -902,15 +1052,15 @@ module cabac_tb;
       if (burst_left <= 0) begin
         burst_end_edge[t] = stream_edge;
         burst_thread = -1;
-        dma_gap = chance(burst_gap_percent) ? random_range(1, chance(10) ? 80 : 6) : 0;
+        dma_gap = t != eager_thread && chance(burst_gap_percent) ? random_range(1, chance(10) ? 80 : 6) : 0;
       end
     end
   endtask
 
   task automatic stream_check_wait();
     if (flood_thread >= 0 && !word_rule_kept) flood_stall_cycles++;
-    if (word_rule_kept && !stall_excused && !(word_tlast && pending_ends(word_thread) >= 4))
-      fail($sformatf("s_axis_tready low for a word of thread %0d sent under the room rule (%0d slice ends pending)",
+    if (word_rule_kept && !stall_excused)
+      fail($sformatf("s_axis_tready low for a word of thread %0d sent under the room rule (%0d slice ends not yet seen done)",
                      word_thread, word_kind == KIND_BAD_TID ? 0 : pending_ends(word_thread)));
   endtask
 
@@ -922,17 +1072,27 @@ module cabac_tb;
       s_axis_tvalid <= 1'b0;
       burst_thread = -1;
       burst_left = 0;
+      burst_start_thread = -1;
     end else begin
       if (checks_on && $isunknown({s_axis_tready, s_axis_room}))
         fail("s_axis_tready or s_axis_room is unknown");
       if (s_axis_tready) stall_excused = 1'b0;
+      if (burst_start_thread >= 0 && !s_axis_room[burst_start_thread])
+        fail($sformatf("DMA model: burst of thread %0d started in a cycle with s_axis_room[%0d] low", burst_start_thread,
+                       burst_start_thread));
+      burst_start_thread = -1;
+      check_room_model();
+      stream_free = !s_axis_tvalid || s_axis_tready;
       if (s_axis_tvalid && s_axis_tready) stream_accept();
       else if (s_axis_tvalid && checks_on) stream_check_wait();
 
-      if (!s_axis_tvalid || s_axis_tready) begin
+      // in the directed phases the next word is driven after the edge, so that a burst can start on the
+      // room flag of its own first cycle; elsewhere the DMA drives at the edge, which keeps the runs short
+      if (eager_thread >= 0) #(DMA_DRIVE_NS);
+      if (stream_free && rst_n) begin
         s_axis_tvalid <= 1'b0;
         if (burst_thread >= 0 && burst_left > 0) begin
-          if (!chance(10)) present_word(burst_thread);
+          if (burst_thread == eager_thread || !chance(10)) present_word(burst_thread);
         end else begin
           choose_burst();
         end
@@ -1079,6 +1239,7 @@ module cabac_tb;
   longint first_start_cycle = -1;
   longint last_done_cycle = 0;
   int engine_generation = 0;
+  bit start_held [THREADS];
   bit fabric_hook_armed = 1'b0;
   bit fabric_hook_request = 1'b0;
   bit fabric_hook_done = 1'b0;
@@ -1209,13 +1370,15 @@ module cabac_tb;
     no_tlast = slice_flag(t, s, 1);
     thread_write(my_epoch, thread_register(t, COMMAND), 32'd2, ok);
     if (!ok) return;
-    if (no_tlast) begin
+    if (no_tlast || zero_tail[t][s] > 0) begin
       poll_state(t, s, my_epoch, STATE_ABORT, 60, ok);
       if (!ok) return;
-      closing_wanted[t] = 1'b1;
+      closing_wanted[t] = no_tlast;
     end
-    poll_state(t, s, my_epoch, STATE_IDLE, 400, ok);
+    poll_state(t, s, my_epoch, STATE_IDLE, 2000, ok);
     if (!ok) return;
+    if (zero_tail[t][s] > 0 && dma_slice[t] <= s)
+      fail($sformatf("thread %0d idle after the abort of slice %0d before the slice's last word was sent", t, s));
     check_no_status_bits(t, s, my_epoch, slice_flag(t, s, 2) && !no_tlast && !slice_flag(t, s, 0), ok);
   endtask
 
@@ -1224,6 +1387,7 @@ module cabac_tb;
     logic [7:0] flags;
     logic [31:0] value;
     logic [63:0] last_word;
+    logic [31:0] after;
     int words_before;
     flags = slice_flags(t, s);
     ok = 1'b1;
@@ -1237,6 +1401,8 @@ module cabac_tb;
           ok = 1'b0;
           return;
         end
+        if (zero_tail[t][s] > 0 && dma_slice[t] <= s)
+          fail($sformatf("thread %0d slice %0d done before the last word of its cabac_zero_words was sent", t, s));
         slices_finished[t]++;
         progress_slots_cycles[t] += outcome_cycle - start_cycle;
         measured_bins[t] += longint'(slice_bins(t, s));
@@ -1267,6 +1433,15 @@ module cabac_tb;
         if (bound_errors && outcome_cycle - start_cycle > 16 * longint'(slice_bins(t, s)) + 8000)
           fail($sformatf("thread %0d slice %0d: error stop after %0d cycles, more than 16 per bin plus 8000",
                          t, s, outcome_cycle - start_cycle));
+        refused_start(t, STATE_ERROR, after);
+        if (after != value) fail($sformatf("thread %0d: STATUS %h after a START refused in state 5, %h before", t, after, value));
+        if (zero_tail[t][s] > 0) begin
+          if (dma_slice[t] != s || 2 * dma_word[t] >= stream_length(t, s))
+            fail($sformatf("thread %0d slice %0d: abort planned while most of the slice is unsent, but %0d of %0d words are sent",
+                           t, s, dma_slice[t] == s ? dma_word[t] : stream_length(t, s), stream_length(t, s)));
+          note($sformatf("thread %0d slice %0d: error stop, abort with %0d of %0d words sent", t, s, dma_word[t],
+                         stream_length(t, s)));
+        end
         abort_slice(t, s, my_epoch, ok);
         if (!ok) return;
         slices_finished[t]++;
@@ -1289,6 +1464,45 @@ module cabac_tb;
     endcase
   endtask
 
+  // a START in state 1, 2 or 3 of slice s must be refused; STATUS reads the same state before and after
+  // it, so the START fell in that state
+  task automatic start_while_busy(int t, int s, int state);
+    logic [31:0] earlier;
+    logic [31:0] after;
+    if (state == STATE_SKIP) while (!slice_words_complete(t, s)) @(posedge clk);
+    for (int poll = 0; poll < 400; poll++) begin
+      register_read(thread_register(t, STATUS), earlier, 1'b1);
+      if (int'(earlier[2:0]) == state) break;
+      if (state == STATE_INIT || int'(earlier[2:0]) == STATE_IDLE || int'(earlier[2:0]) > state)
+        fail($sformatf("thread %0d slice %0d: STATUS %h, state %0d wanted for a START", t, s, earlier, state));
+    end
+    if (state == STATE_SKIP && dma_slice[t] > s)
+      fail($sformatf("thread %0d slice %0d: last word sent before the START in state 3", t, s));
+    refused_start(t, state, after);
+    if (int'(after[2:0]) != state)
+      fail($sformatf("thread %0d slice %0d: STATUS %h after a START refused in state %0d, so the START was not known to fall in that state",
+                     t, s, after, state));
+    if (state == STATE_DECODE && compare_slice[t] > s)
+      fail($sformatf("thread %0d slice %0d: all words out before the START in state 2", t, s));
+    note($sformatf("thread %0d slice %0d: START refused in state %0d", t, s, state));
+  endtask
+
+  // an abort of an idle thread, with the next slice of the thread whole in its buffer or right after the
+  // slice done bit, must change nothing
+  task automatic abort_idle(int t, int s, int my_epoch, bit queued);
+    logic [31:0] value;
+    bit ok;
+    while (queued && dma_slice[t] <= s + 1 && epoch == my_epoch) @(posedge hclk);
+    thread_write(my_epoch, thread_register(t, COMMAND), 32'd2, ok);
+    if (!ok) return;
+    read_state(t, my_epoch, value, ok);
+    if (ok && value[2:0] != 3'(STATE_IDLE))
+      fail($sformatf("thread %0d: STATUS %h after an abort of the idle thread", t, value));
+    check_no_status_bits(t, s, my_epoch, 1'b0, ok);
+    if (queued) note($sformatf("thread %0d: abort after slice %0d ignored, next slice whole in the buffer", t, s));
+    else note($sformatf("thread %0d: abort right after the done bit of slice %0d ignored", t, s));
+  endtask
+
   task automatic thread_control(int t);
     int my_epoch;
     bit ok;
@@ -1303,6 +1517,7 @@ module cabac_tb;
         write_params(t, s, my_epoch, ok);
         if (!ok) return;
       end
+      while (start_held[t] && epoch == my_epoch) @(posedge hclk);
       started_slices[t] = s + 1;
       if (fabric_hook_armed && t == fabric_hook_thread) begin
         fabric_hook_armed = 1'b0;
@@ -1314,16 +1529,21 @@ module cabac_tb;
         start_slice(t, my_epoch, start_cycle, ok);
       end
       if (!ok) return;
+      if (slice_action[t][s] & ACTION_START_IN_INIT) start_while_busy(t, s, STATE_INIT);
       params_ready = 1'b0;
       if (s + 1 < slice_count[t]) begin
         write_params(t, s + 1, my_epoch, ok);
         if (!ok) return;
         params_ready = 1'b1;
       end
+      if (slice_action[t][s] & ACTION_START_IN_DECODE) start_while_busy(t, s, STATE_DECODE);
+      if (slice_action[t][s] & ACTION_START_IN_SKIP) start_while_busy(t, s, STATE_SKIP);
       wait_outcome(t, s, my_epoch, outcome, outcome_cycle);
       if (epoch != my_epoch) return;
       finish_slice(t, s, my_epoch, outcome, start_cycle, outcome_cycle, ok);
       if (!ok) return;
+      if (slice_action[t][s] & (ACTION_ABORT_QUEUED | ACTION_ABORT_AFTER_END))
+        abort_idle(t, s, my_epoch, (slice_action[t][s] & ACTION_ABORT_QUEUED) != 0);
     end
     if (epoch == my_epoch) threads_done++;
   endtask
@@ -1382,6 +1602,7 @@ module cabac_tb;
       if ({high, low} !== table_words[row])
         fail($sformatf("table row %0d reads %h, written %h", row, {high, low}, table_words[row]));
     end
+    register_write(ADDR_TABLE_VALID, 32'd1);
   endtask
 
   task automatic verify_table(int rows);
@@ -1397,38 +1618,82 @@ module cabac_tb;
     end
   endtask
 
-  // core reads after a reset: ERROR for address phases at hclk edges first_error to last_error after
-  // the release, OKAY from edge 9 on
-  task automatic probe_core_ready(longint release_edge, int first_error, int last_error, bit check_value,
-                                  logic [31:0] expected);
+  // core register reads after a reset until one answers OKAY, with one read always queued behind the one
+  // in its address phase, so that every ERROR is followed by a read at once; reads before the earliest
+  // edge of the specified range must answer ERROR, and reads from its latest edge on OKAY
+  task automatic read_until_okay(longint release_edge, bit fabric, bit drive_now, output int first_edge,
+                                 output int first_okay, output int last_error, output logic [31:0] value);
+    int ids [$];
     int id;
-    int status;
-    longint edge_index;
-    logic [31:0] value;
-    for (int attempt = 0; attempt < 60; attempt++) begin
+    int index;
+    int edge_index;
+    int earliest;
+    int latest;
+    string kind;
+    kind = fabric ? "fabric" : "core";
+    earliest = fabric ? FABRIC_RESET_FIRST_OKAY_EARLIEST : CORE_RESET_FIRST_OKAY_EARLIEST;
+    latest = fabric ? FABRIC_RESET_FIRST_OKAY_LATEST : CORE_RESET_FIRST_OKAY_LATEST;
+    ahb_tight = 1'b1;
+    for (int queued = 0; queued < 2; queued++) begin
       ahb_post(1'b0, ADDR_IRQ_ENABLE, '0, 3'd2, 1'b1, id);
-      ahb_collect(id, value, status);
-      edge_index = ahb_accept_edge[id] - release_edge;
-      if (edge_index >= first_error && edge_index <= last_error && status != ERROR)
-        fail($sformatf("core register read at hclk edge %0d after the reset answered %s, ERROR specified", edge_index,
-                       status_name(status)));
-      if (edge_index >= 9 && status != OKAY)
-        fail($sformatf("core register read at hclk edge %0d after the reset answered %s, OKAY specified", edge_index,
-                       status_name(status)));
-      if (status == OKAY) begin
-        if (check_value && (value & IRQ_BITS) != expected)
-          fail($sformatf("IRQ_ENABLE reads %h after the reset, %h written before", value, expected));
-        note($sformatf("first core register OKAY at hclk edge %0d after the reset", edge_index));
-        return;
-      end
+      ids.push_back(id);
+      if (queued == 0 && drive_now) ahb_drive_request(ahb_urgent_queue.pop_front());
     end
-    fail("core registers never answered OKAY after the reset");
+    first_okay = -1;
+    last_error = 0;
+    index = 0;
+    while (index < ids.size()) begin
+      id = ids[index];
+      wait (ahb_accepted[id]);
+      if (first_okay < 0) begin
+        ahb_post(1'b0, ADDR_IRQ_ENABLE, '0, 3'd2, 1'b1, id);
+        ids.push_back(id);
+        id = ids[index];
+      end
+      while (!ahb_done[id]) @(posedge hclk);
+      edge_index = int'(ahb_accept_edge[id] - release_edge);
+      if (index == 0) first_edge = edge_index;
+      if (ahb_status_result[id] == OKAY) begin
+        if (first_okay < 0) begin
+          first_okay = edge_index;
+          value = ahb_rdata_result[id];
+        end
+        if (edge_index < earliest)
+          fail_at_end($sformatf("core register read at hclk edge %0d after the %s reset answered OKAY, ERROR specified before edge %0d",
+                                edge_index, kind, earliest));
+      end else begin
+        if (first_okay >= 0)
+          fail($sformatf("core register read at hclk edge %0d after the %s reset answered %s after an OKAY at edge %0d",
+                         edge_index, kind, status_name(ahb_status_result[id]), first_okay));
+        last_error = edge_index;
+        if (edge_index >= latest)
+          fail_at_end($sformatf("core register read at hclk edge %0d after the %s reset answered %s, OKAY specified from edge %0d",
+                                edge_index, kind, status_name(ahb_status_result[id]), latest));
+      end
+      index++;
+      if (index > 40) fail($sformatf("core registers never answered OKAY after the %s reset", kind));
+    end
+    ahb_tight = 1'b0;
+  endtask
+
+  task automatic probe_core_ready(longint release_edge, bit fabric, bit check_value, logic [31:0] expected);
+    int first_edge;
+    int first_okay;
+    int last_error;
+    logic [31:0] value;
+    read_until_okay(release_edge, fabric, 1'b0, first_edge, first_okay, last_error, value);
+    if (check_value && (value & IRQ_BITS) != expected)
+      fail($sformatf("IRQ_ENABLE reads %h after the reset, %h written before", value, expected));
+    if (fabric) note($sformatf("core register reads after the fabric reset: last ERROR at hclk edge %0d, first OKAY at edge %0d",
+                               last_error, first_okay));
+    else note($sformatf("core register reads after the core reset: last ERROR at hclk edge %0d, first OKAY at edge %0d",
+                        last_error, first_okay));
   endtask
 
   task automatic check_registers();
     logic [31:0] value;
     logic [31:0] scratch;
-    logic [15:0] missing [22] = '{16'h000C, 16'h0010, 16'h0080, 16'h00FC, 16'h0108, 16'h010C, 16'h0180,
+    logic [15:0] missing [22] = '{16'h000C, 16'h0010, 16'h0080, 16'h00FC, 16'h010C, 16'h0110, 16'h0180,
                                   16'h01FC, 16'h0214, 16'h0218, 16'h021C, 16'h0274, 16'h0280, 16'h02FC,
                                   16'h0300, 16'h0400, 16'h0800, 16'h0FFC, 16'h2000, 16'h4000, 16'h8000,
                                   16'hFFFC};
@@ -1437,6 +1702,17 @@ module cabac_tb;
     expect_register(ADDR_ID, '1, ID_VALUE);
     expect_register(ADDR_FABRIC_STAT, 32'h1, 32'h1);
     expect_register(ADDR_IRQ_STATUS, IRQ_BITS, '0);
+
+    // no start before the table is marked loaded
+    expect_register(ADDR_TABLE_VALID, '1, '0);
+    for (int t = 0; t < THREADS; t++) refused_start(t, STATE_IDLE, value);
+    register_write(ADDR_TABLE_VALID, '1);
+    expect_register(ADDR_TABLE_VALID, '1, 32'h1);
+    register_write(ADDR_TABLE_VALID, 32'hFFFF_FFFE);
+    expect_register(ADDR_TABLE_VALID, '1, '0);
+    refused_start(random_range(0, THREADS - 1), STATE_IDLE, value);
+
+    // registers
     scratch = random32();
     register_write(ADDR_SCRATCH, scratch);
     expect_register(ADDR_SCRATCH, '1, scratch);
@@ -1493,9 +1769,20 @@ module cabac_tb;
 
   // resets
 
+  // hresetn rises 0.5 to 2 ns after an hclk edge, as the fabric releases it; a transfer already queued is
+  // driven at once, so that its address phase is taken at the first edge after the release
+  task automatic release_fabric_reset(output longint release_edge);
+    @(posedge hclk);
+    #(random_range(500, 2000) / 1000.0);
+    hresetn = 1'b1;
+    release_edge = hclk_edge;
+    if (ahb_urgent_queue.size() > 0) ahb_drive_request(ahb_urgent_queue.pop_front());
+  endtask
+
   task automatic power_on_reset();
     real fabric_release;
     real core_release;
+    longint release_edge;
     #0.5;
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -1503,17 +1790,16 @@ module cabac_tb;
     checks_on = 1'b1;
     fabric_release = 40.0 + random_range(0, 40000) / 1000.0;
     core_release = 40.0 + random_range(0, 80000) / 1000.0;
-    if (fabric_release < core_release) begin
-      #(fabric_release);
-      hresetn = 1'b1;
-      #(core_release - fabric_release);
-      rst_n = 1'b1;
-    end else begin
-      #(core_release);
-      rst_n = 1'b1;
-      #(fabric_release - core_release);
-      hresetn = 1'b1;
-    end
+    fork
+      begin
+        #(fabric_release);
+        release_fabric_reset(release_edge);
+      end
+      begin
+        #(core_release);
+        rst_n = 1'b1;
+      end
+    join
   endtask
 
   task automatic wait_quiet_bus();
@@ -1577,7 +1863,7 @@ module cabac_tb;
     note($sformatf("register write at hclk edge %0d after the core reset answered %s", edge_index, status_name(status)));
     if (edge_index > 2) fail("register write not placed in the first hclk cycle after the core reset");
     if (status != ERROR) fail("register write answered OKAY before the core left reset");
-    probe_core_ready(release_edge, 1, 6, 1'b0, '0);
+    probe_core_ready(release_edge, 1'b0, 1'b0, '0);
     wait_core_ready(1'b1);
     register_read(thread_register(3, PARAM1), value, 1'b1);
     if ((value & PARAM1_BITS) == marker) fail("write answered ERROR after the core reset but took effect");
@@ -1587,8 +1873,19 @@ module cabac_tb;
                                           restart_edge));
     ready_forced = 1'b0;
 
-    // the table survives a core reset
+    // table marked unloaded, so a start is refused
+    expect_register(ADDR_TABLE_VALID, '1, '0);
+    register_write(thread_register(0, PARAM0), slice_param(0, 0, 0));
+    register_write(thread_register(0, PARAM1), slice_param(0, 0, 1));
+    register_write(thread_register(0, PARAM2), slice_param(0, 0, 2));
+    refused_start(0, STATE_IDLE, value);
+    repeat (40) @(posedge hclk);
+    expect_register(thread_register(0, STATUS), 32'h7, 32'(STATE_IDLE));
+    if (thread_words_seen[0] != 0) fail("thread 0 sent words after a start refused for an unloaded table");
+
+    // the simulated table keeps its contents through the reset, yet firmware loads it again
     verify_table(12);
+    load_table(1'b0);
 
     // decoding again from the start of the case
     enable_interrupts();
@@ -1637,25 +1934,25 @@ module cabac_tb;
     hresetn = 1'b0;
     #(random_range(40, 70) * hclk_period_ns);
     if (!ahb_done[id] || ahb_status_result[id] != ABORTED) fail("table write not cut off by the fabric reset");
-    #(random_range(50, 950) * hclk_period_ns / 1000.0);
-    hresetn = 1'b1;
-    release_edge = hclk_edge;
-    words_during = total_words_seen - words_before;
 
-    // the slave leaves reset at edge 2, so a write sampled before edge 3 has no effect and a read from
-    // edge 3 on is served
+    // a SCRATCH write at edge 1 and an ID read at edge 2 are both served
+    ahb_tight = 1'b1;
     ahb_post(1'b1, ADDR_SCRATCH, 32'h5EED_0002, 3'd2, 1'b1, write_id);
     ahb_post(1'b0, ADDR_ID, '0, 3'd2, 1'b1, id);
+    release_fabric_reset(release_edge);
+    words_during = total_words_seen - words_before;
     ahb_collect(write_id, value, status);
+    if (status != OKAY) fail($sformatf("SCRATCH write after the fabric reset answered %s", status_name(status)));
     ahb_collect(id, value, status);
     write_edge = ahb_accept_edge[write_id] - release_edge;
     edge_index = ahb_accept_edge[id] - release_edge;
     note($sformatf("after the fabric reset: SCRATCH write at hclk edge %0d, ID read at edge %0d", write_edge, edge_index));
-    if (write_edge > 2) fail("SCRATCH write not placed in the first hclk cycle after the fabric reset");
-    if (edge_index >= 3 && (status != OKAY || value != ID_VALUE))
+    if (write_edge != 1 || edge_index != 2) fail("SCRATCH write and ID read not placed at hclk edges 1 and 2");
+    if (status != OKAY || value != ID_VALUE)
       fail($sformatf("ID read at hclk edge %0d after the fabric reset answered %s with %h", edge_index, status_name(status),
                      value));
-    probe_core_ready(release_edge, 3, 7, 1'b1, irq_enable_value);
+    ahb_tight = 1'b0;
+    probe_core_ready(release_edge, 1'b1, 1'b1, irq_enable_value);
     if (others_busy && words_during == 0)
       fail("no syntax element word during the fabric reset while other threads were decoding");
     note($sformatf("%0d words during the fabric reset", words_during));
@@ -1664,7 +1961,7 @@ module cabac_tb;
     wait_core_ready(1'b1);
     fabric_reset_window = 1'b0;
     register_read(ADDR_SCRATCH, value, 1'b1);
-    if (value != 0) fail($sformatf("SCRATCH reads %h after the fabric reset and a write before edge 3", value));
+    if (value != 32'h5EED_0002) fail($sformatf("SCRATCH reads %h after the fabric reset and a write at edge 1", value));
     register_read(table_address(500, 0), value, 1'b1);
     if (value != 0 && value != pattern)
       fail($sformatf("table row 500 reads %h after a write cut off by the fabric reset", value));
@@ -1721,6 +2018,12 @@ module cabac_tb;
       ahb_collect(id, rdata, status);
       wait_core_ready(1'b1);
 
+      // every pulse clears TABLE_VALID; the flag is set again without a reload, because the simulated
+      // table keeps its contents and 1,024 writes per trial would make the run far too long
+      register_read(ADDR_TABLE_VALID, value, 1'b1);
+      if (value != 0) fail($sformatf("TABLE_VALID reads %h after a core reset pulse", value));
+      register_write(ADDR_TABLE_VALID, 32'h1, 1'b1);
+
       // write data is on the bus one hclk cycle after the address and needs two clk edges to reach the
       // core, so a pulse before that comes ahead of any answer
       early = pulse_time < ahb_accept_time[id] + hclk_period_ns + 2.0 * period_ns;
@@ -1754,53 +2057,201 @@ module cabac_tb;
     $display("reset pulse sweep: 80 %s writes, %0d answered ERROR (%0d of them done), %0d OKAY after the pulse",
              table_writes ? "table" : "START", error_count, done_on_error_count, late_okay_count);
 
-    // the table survives every pulse
+    // a sweep whose writes all answer alike did not cross the answer, as when a START meets an unloaded table
+    if (error_count == 0 || error_count == 80)
+      fail($sformatf("reset pulse sweep: %0d of 80 writes answered ERROR, so the pulses never crossed the answer", error_count));
+
+    // the simulated table survives every pulse
     verify_table(12);
     if (table_writes) return;
+
+    // firmware loads the table again after the core resets, then the whole case is decoded with short
+    // fabric resets across the first start of thread 1
+    load_table(1'b0);
     dma_reset();
     compare_reset();
+    fabric_hook_armed = 1'b1;
     start_engine();
+    while (!fabric_hook_request) @(posedge hclk);
+    run_fabric_pulses(fabric_hook_thread);
     wait_engine();
   endtask
 
-  // one core register read placed at the last hclk edge that must still answer ERROR after a reset;
-  // the release falls 0.05 to 1.7 ns after an hclk edge, at each of the five clk phases of the period pair
-  task automatic run_reset_edges();
+  // short fabric resets across PARAM writes and then START writes of thread t, while the other threads
+  // decode; each write must be done once or not at all, and the first core answer after the reset
+  // must be that of the next access
+  localparam int FABRIC_PARAM_TRIALS = 36;
+  localparam int FABRIC_START_TRIALS = 30;
+
+  task automatic run_fabric_pulses(int t);
     int id;
     int status;
-    int probe_edge;
-    bit fabric;
-    string kind;
+    int index;
+    int other;
+    int words_before;
+    int abandoned;
+    int performed;
+    bit start_trial;
+    bit started;
+    bit others_busy;
+    string access;
+    real offset;
+    longint release_edge;
+    logic [31:0] bits [3];
+    logic [31:0] known [3];
+    logic [31:0] pattern;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bits = '{PARAM0_BITS, PARAM1_BITS, PARAM2_BITS};
+
+    while (total_words_seen < 20 && threads_done != THREADS - 1) @(posedge clk);
+    ahb_hold = 1'b1;
+    wait_quiet_bus();
+    others_busy = 1'b0;
+    for (int busy = 0; busy < THREADS; busy++)
+      if (busy != t && started_slices[busy] > compare_slice[busy] && compare_slice[busy] < slice_count[busy])
+        others_busy = 1'b1;
+    words_before = total_words_seen;
+    for (int field = 0; field < 3; field++) known[field] = slice_param(t, 0, field) & bits[field];
+    ready_forced = 1'b1;
+    ahb_tight = 1'b1;
+    abandoned = 0;
+    performed = 0;
+    started = 1'b0;
+    for (int trial = 0; trial < FABRIC_PARAM_TRIALS + FABRIC_START_TRIALS && !started; trial++) begin
+      start_trial = trial >= FABRIC_PARAM_TRIALS;
+      access = start_trial ? "START" : "PARAM write";
+      if (trial == FABRIC_PARAM_TRIALS) begin
+        for (int field = 0; field < 3; field++) begin
+          register_write(thread_register(t, 4 * field), slice_param(t, 0, field), 1'b1);
+          known[field] = slice_param(t, 0, field) & bits[field];
+        end
+      end
+
+      // the pulse falls from 0.25 ns to 12 hclk periods after the address phase, a third of a period apart
+      index = start_trial ? trial - FABRIC_PARAM_TRIALS : trial % 3;
+      offset = 0.25 + (start_trial ? index : trial) * hclk_period_ns / 3.0;
+      if (start_trial) begin
+        ahb_post(1'b1, thread_register(t, COMMAND), 32'd1, 3'd2, 1'b1, id);
+      end else begin
+        pattern = random32() & bits[index];
+        if (pattern == known[index]) pattern = ~known[index] & bits[index];
+        ahb_post(1'b1, thread_register(t, 4 * index), pattern, 3'd2, 1'b1, id);
+      end
+      wait (ahb_accepted[id]);
+      #(offset);
+      hresetn = 1'b0;
+      repeat (random_range(0, 2)) @(posedge hclk);
+      release_fabric_reset(release_edge);
+      ahb_collect(id, rdata, status);
+      if (status == ERROR)
+        fail($sformatf("%s of thread %0d taken before a fabric reset answered ERROR", access, t));
+      if (status == ABORTED && !start_trial) abandoned++;
+      wait_core_ready(1'b1);
+
+      // a register with a known value is read first, so a stale answer would show
+      other = start_trial ? 0 : (index + 1) % 3;
+      register_read(thread_register(t, 4 * other), value, 1'b1);
+      if ((value & bits[other]) != known[other])
+        fail($sformatf("first core read after a fabric reset %0.2f ns into a %s returned %h, PARAM%0d holds %h", offset,
+                       access, value, other, known[other]));
+      if (start_trial) begin
+        register_read(thread_register(t, STATUS), value, 1'b1);
+        started = value[2:0] != 3'(STATE_IDLE);
+        if (!started && status == OKAY)
+          fail($sformatf("START of thread %0d answered OKAY before a fabric reset but not done", t));
+        if (started) begin
+          fabric_hook_start_cycle = ahb_issue_cycle[id];
+          note($sformatf("fabric reset %0.2f ns after the address phase of START: %s, START done", offset,
+                         status_name(status)));
+        end
+      end else begin
+        register_read(thread_register(t, 4 * index), value, 1'b1);
+        value = value & bits[index];
+        if (value != known[index] && value != pattern)
+          fail($sformatf("PARAM%0d reads %h after a fabric reset %0.2f ns into its write of %h, held %h before", index, value,
+                         offset, pattern, known[index]));
+        if (status == OKAY && value != pattern)
+          fail($sformatf("PARAM%0d write answered OKAY before a fabric reset but not done", index));
+        if (value == pattern) performed++;
+        known[index] = value;
+      end
+    end
+    if (!started) fail($sformatf("no START of thread %0d done in %0d trials across fabric resets", t, FABRIC_START_TRIALS));
+    if (others_busy && total_words_seen == words_before)
+      fail("no syntax element word during the fabric resets while other threads were decoding");
+    $display("fabric reset sweep: %0d PARAM writes (%0d abandoned by the reset, %0d done), then START writes until one was done; %0d words meanwhile",
+             FABRIC_PARAM_TRIALS, abandoned, performed, total_words_seen - words_before);
+    ready_forced = 1'b0;
+    ahb_tight = 1'b0;
+    ahb_hold = 1'b0;
+    fabric_hook_done = 1'b1;
+  endtask
+
+  // core register reads on every second hclk edge after a reset of one domain, from edge 1 or edge 2 on,
+  // until one answers OKAY; each release point is run once with each start edge, so the pair gives the
+  // first OKAY edge and the last ERROR edge exactly
+  task automatic reset_edge_trial(bit fabric, int point, int first_edge, output int first_okay, output int last_error);
+    int edge_seen;
     real offset;
     longint release_edge;
     logic [31:0] value;
-    for (int trial = 0; trial < 120; trial++) begin
-      fabric = trial % 2 == 1;
-      probe_edge = fabric ? 7 : 6;
-      kind = fabric ? "fabric" : "core";
-      offset = 0.05 + ((trial / 2) % 12) * 0.15;
-      wait_quiet_bus();
+
+    // rst_n rises anywhere in the hclk period, hresetn 0.5 to 2 ns after an hclk edge, and the hclk edge
+    // count modulo five sets the clk phase, since 8 clk periods last about 5 hclk periods
+    offset = fabric ? 0.5 + (point % 12) * 1.5 / 11.0 : 0.05 + (point % 12) * hclk_period_ns / 12.0;
+    wait_quiet_bus();
+    ahb_tight = 1'b1;
+    do begin
       @(posedge hclk);
       #1.0;
-      if (fabric) hresetn = 1'b0;
-      else rst_n = 1'b0;
-      #((3 + (trial / 2) % 5) * hclk_period_ns + offset - 1.0);
-      ahb_gap = 0;
-      if (fabric) hresetn = 1'b1;
-      else rst_n = 1'b1;
-      release_edge = hclk_edge;
-      wait (hclk_edge >= release_edge + probe_edge - 2);
-      ahb_post(1'b0, ADDR_IRQ_ENABLE, '0, 3'd2, 1'b1, id);
-      ahb_collect(id, value, status);
-      if (ahb_accept_edge[id] - release_edge != probe_edge)
-        fail($sformatf("probe read placed at hclk edge %0d after the %s reset, wanted edge %0d",
-                       ahb_accept_edge[id] - release_edge, kind, probe_edge));
-      if (status != ERROR)
-        fail($sformatf("core register read at hclk edge %0d after the %s reset (released %0.2f ns after an hclk edge) answered %s, ERROR specified",
-                       probe_edge, kind, offset, status_name(status)));
-      wait_core_ready(1'b1);
+    end while (hclk_edge % 5 != point % 5);
+    if (fabric) hresetn = 1'b0;
+    else rst_n = 1'b0;
+    #(3 * hclk_period_ns + offset - 1.0);
+    if (fabric) hresetn = 1'b1;
+    else rst_n = 1'b1;
+    release_edge = hclk_edge;
+    read_until_okay(release_edge, fabric, first_edge == 1, edge_seen, first_okay, last_error, value);
+    if (edge_seen != first_edge)
+      fail($sformatf("first read after a reset of kind %0d placed at hclk edge %0d, wanted edge %0d", fabric, edge_seen,
+                     first_edge));
+    wait_core_ready(1'b1);
+  endtask
+
+  task automatic run_reset_edges();
+    int first_okay [2];
+    int last_error [2];
+    int okay_low [2];
+    int okay_high [2];
+    int error_low [2];
+    int error_high [2];
+    int first;
+    int last;
+    for (int fabric = 0; fabric < 2; fabric++) begin
+      okay_low[fabric] = 1000;
+      okay_high[fabric] = 0;
+      error_low[fabric] = 1000;
+      error_high[fabric] = 0;
     end
-    $display("reset edge sweep: 60 core and 60 fabric resets, a core read at the last ERROR edge of each");
+    for (int point = 0; point < 60; point++)
+      for (int fabric = 0; fabric < 2; fabric++) begin
+        for (int parity = 0; parity < 2; parity++)
+          reset_edge_trial(1'(fabric), point, 1 + parity, first_okay[parity], last_error[parity]);
+        first = first_okay[0] < first_okay[1] ? first_okay[0] : first_okay[1];
+        last = last_error[0] > last_error[1] ? last_error[0] : last_error[1];
+        if (last != first - 1)
+          note($sformatf("reset point %0d of kind %0d: first OKAY at edge %0d or %0d, last ERROR at edge %0d or %0d", point, fabric,
+                         first_okay[0], first_okay[1], last_error[0], last_error[1]));
+        if (first < okay_low[fabric]) okay_low[fabric] = first;
+        if (first > okay_high[fabric]) okay_high[fabric] = first;
+        if (last < error_low[fabric]) error_low[fabric] = last;
+        if (last > error_high[fabric]) error_high[fabric] = last;
+      end
+    $display("reset edge sweep, core reset: 60 release points, first OKAY at hclk edge %0d to %0d, last ERROR at edge %0d to %0d",
+             okay_low[0], okay_high[0], error_low[0], error_high[0]);
+    $display("reset edge sweep, fabric reset: 60 release points, first OKAY at hclk edge %0d to %0d, last ERROR at edge %0d to %0d",
+             okay_low[1], okay_high[1], error_low[1], error_high[1]);
   endtask
 
   // thread 2 starts a one-byte slice, whose initialization overruns, while thread 0 starts a good slice;
@@ -2010,6 +2461,45 @@ module cabac_tb;
     end
   endtask
 
+  // thread 0 is held idle while the DMA sends it one-word slices, each as early as the room rule allows,
+  // and threads 1 to 3 decode; its flag must fall for the slice-end queue and stay low
+  task automatic run_queue_phase();
+    int words_before;
+    start_held[0] = 1'b1;
+    eager_thread = 0;
+    start_room_model(0);
+    start_engine();
+    while (model_low_cycles < 2000) @(posedge clk);
+    words_before = thread_words_seen[0];
+    if (model_high_cycles == 0) fail("s_axis_room[0] never high for the idle thread");
+    if (thread_words_seen[1] + thread_words_seen[2] + thread_words_seen[3] == 0)
+      fail("threads 1 to 3 sent no word while thread 0 was held");
+    $display("slice-end queue: idle thread 0 took %0d one-word slices, then its room flag stayed low for %0d cycles while threads 1 to 3 sent %0d words",
+             model_records, model_low_cycles, thread_words_seen[1] + thread_words_seen[2] + thread_words_seen[3]);
+    model_thread = -1;
+    eager_thread = -1;
+    start_held[0] = 1'b0;
+  endtask
+
+  // thread 0 is held idle while the DMA sends it bursts of 16 words, each in the first cycle that the
+  // room rule allows, until its flag stays low; the buffer must then hold all but at most 16 of its words
+  task automatic run_burst_phase();
+    start_held[0] = 1'b1;
+    eager_thread = 0;
+    eager_only = 1'b1;
+    start_room_model(0);
+    start_engine();
+    while (model_low_cycles < 64) @(posedge clk);
+    if (model_words < BUFFER_WORDS - 16)
+      fail($sformatf("room flag of the idle thread 0 stayed low with %0d words in its buffer", model_words));
+    $display("room rule: idle thread 0 took %0d words in bursts of 16, each in the first cycle the rule allows",
+             model_words);
+    model_thread = -1;
+    eager_only = 1'b0;
+    eager_thread = -1;
+    start_held[0] = 1'b0;
+  endtask
+
   // the thread with the most data is sent without regard to its room flag, to fill its buffer
   task automatic start_flood();
     int most;
@@ -2139,6 +2629,19 @@ module cabac_tb;
              hclk_period_ns);
 
     load_case();
+    for (int t = 0; t < THREADS; t++) start_held[t] = 1'b0;
+    if (test_name == "errors") begin
+      // six one-word copies of slice 4 ahead of thread 0, cabac_zero_words beyond the buffer after an
+      // error stop and after a normal end, and STARTs and aborts in every state that refuses or ignores them
+      insert_copies(0, 4, 6);
+      slice_action[0][6] = ACTION_START_IN_DECODE;
+      slice_action[0][8] = ACTION_ABORT_QUEUED;
+      slice_action[0][9] = ACTION_ABORT_AFTER_END;
+      zero_tail[1][1] = 1200;
+      zero_tail[2][3] = 1500;
+      slice_action[2][3] = ACTION_START_IN_SKIP;
+      slice_action[3][0] = ACTION_START_IN_INIT;
+    end
     cycle_limit = 400000 + 30 * total_bins;
     dma_reset();
     compare_reset();
@@ -2166,7 +2669,9 @@ module cabac_tb;
         enable_interrupts();
         load_table(test_name == "i_small");
         if (test_name == "p_small") start_flood();
-        start_engine();
+        if (test_name == "errors") run_queue_phase();
+        else if (test_name == "multislice") run_burst_phase();
+        else start_engine();
         if (test_name == "reset_fabric") begin
           while (!fabric_hook_request) @(posedge hclk);
           fabric_reset_start(fabric_hook_thread);
@@ -2193,7 +2698,10 @@ module cabac_tb;
     else if (test_name == "unequal") report_throughput("unequal_");
     else if (test_name == "skip_runs") report_throughput("skip_runs_");
     $display("FIGURE cycles %0d", cycle);
-    $display("BENCH PASS");
+    if (deferred_count > 0) fail($sformatf("%0d checks missed, the first %s", deferred_count, deferred_fault));
+
+    // a fault in this process ends the run at the end of the time step, not at once
+    if (!failed) $display("BENCH PASS");
     $finish;
   end
 
