@@ -10,7 +10,7 @@ include tools/flow.mk
 
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
-.PHONY: cases model-check bench mutants reset-check scan-check check-floorplan equivalence ci ci-flow signoff pictures
+.PHONY: cases model-check bench mutants reset-check reset-domains scan-check check-floorplan equivalence ci ci-flow signoff pictures
 
 # reference model and generated cases
 cases:
@@ -33,6 +33,18 @@ reset-check:
 scan-check: place
 	tools/scan_flush.sh $(variant)
 
+# every register cleared asynchronously only by its own domain's reset
+SRAM_LIBS = $(foreach macro,2P_512x32 2P_512x16 1P_256x64 1P_512x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
+RDC_NETLIST ?= $(SYNTH_DIR)/cabac_top.v
+RDC_LOG ?= $(FLOW_BUILD)/checks/reset_domains.log
+
+reset-domains: $(SYNTH_DIR)/cabac_top.v
+	@mkdir -p $(dir $(RDC_LOG))
+	env RDC_NETLIST=$(RDC_NETLIST) RDC_TOP=cabac_top RDC_LEFS="$(PLATFORM_LEFS)" \
+	    RDC_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)" \
+	    timeout 10m openroad -no_init -threads 1 -exit scripts/check_reset_domains.tcl > $(RDC_LOG) 2>&1; \
+	    status=$$?; grep -E "^(FAIL|note|netlist|cells|flops|distinct|reset sources|violations|  |reset domain)" $(RDC_LOG); exit $$status
+
 CHECK_STAGE ?= place
 CHECK_DEF = $(RESULTS)/$(if $(filter final,$(CHECK_STAGE)),6_final.def,3_place.def)
 
@@ -45,6 +57,7 @@ check-floorplan: place
 # the continuous-integration set: bench, mutants, both outlines placed and checked, equivalence, early checks
 ci: model-check mutants reset-check
 	rm -f $(FLOW_BUILD)/positions_*
+	$(MAKE) reset-domains
 	$(MAKE) ci-flow variant=reduced
 	$(MAKE) ci-flow variant=base
 
@@ -71,6 +84,8 @@ signoff:
 	done
 	$(MAKE) reset-check
 	for outline in reduced base; do \
+	    $(MAKE) reset-domains RDC_NETLIST=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/6_final.v \
+	        RDC_LOG=$(FLOW_BUILD)/checks/reset_domains_$$outline.log || exit 1; \
 	    $(MAKE) scan-check variant=$$outline NETLIST=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/6_final.v || exit 1; \
 	    $(MAKE) check-floorplan variant=$$outline CHECK_STAGE=final || exit 1; \
 	done

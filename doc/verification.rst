@@ -503,3 +503,119 @@ run again on the routed netlist. It has no timing, so shift timing is left to th
 in shift mode. It shifts only and never captures, and the SRAM macros belong to no chain, so
 neither the functional paths nor the macros are tested by it. If the placement log stops printing
 the chain lengths, every chain fails.
+
+Reset domains
+-------------
+
+Every flop is cleared or set asynchronously only by the reset of its own clock domain, ``rst_n``
+for ``clk`` and ``hresetn`` for ``hclk``. A reset of the other domain may reach a flop only as data
+through a synchronizer (``sync_cell``), never through a clear or set pin. A clear from the other
+domain changes the flop at an arbitrary time with respect to its own clock, so the logic that it
+drives can sample the change inside its setup window. The crossing check of the sign-off command
+does not judge reset paths, so ``scripts/check_reset_domains.tcl`` holds a gate-level netlist to
+this rule. It runs in OpenROAD on the synthesized netlist or the final netlist and takes its
+inputs from the environment.
+
+===============  ==================================================================
+variable         content
+===============  ==================================================================
+``RDC_NETLIST``  the gate-level netlist
+``RDC_LEFS``     the kit's technology and standard-cell LEF and the four SRAM LEFs
+``RDC_LIBS``     the slow standard-cell Liberty and the slow Liberty of the four SRAMs
+``RDC_TOP``      the top module, ``cabac_top`` by default
+===============  ==================================================================
+
+With these set, it is started from the repository's top folder::
+
+   openroad -no_init -threads 1 -exit scripts/check_reset_domains.tcl
+
+Tracing
+~~~~~~~
+
+Clear and set pins are taken from the Liberty timing arcs. A pin with a clear or preset arc to an
+output is asynchronous (``RESET_B`` on the kit's flops). A cell with a pin named ``RESET_B`` or
+``SET_B`` but no such arc fails the check.
+
+The clock domain of a flop is found by walking back from its clock pin through combinational
+arcs, that is through buffers, inverters and the clock gates (``CLK`` to ``GCLK`` of
+``sg13g2_slgcp_1``), to a port. Exactly one of ``clk`` and ``hclk`` must be reached.
+
+From each clear or set pin the walk goes back through combinational arcs to the ports. Where it
+meets a flop output it goes on through that flop's own clear and set pins, never through its data
+or clock pin, and it records the flop with its domain. A reset that passes a synchronizer as data
+therefore ends the walk at the synchronizer's output flop. Results are kept per net. A pin that
+reaches no port and no flop is tied off and passes.
+
+======  =======================================  ========================
+domain  ports allowed at a clear or set pin      flops allowed on the way
+======  =======================================  ========================
+clk     ``rst_n``, ``test_mode``, ``scan_en``    ``clk`` flops
+hclk    ``hresetn``, ``test_mode``, ``scan_en``  ``hclk`` flops
+======  =======================================  ========================
+
+The script prints the flops of each domain, the number of distinct reset nets, the reset sources
+of each class of flop and every violating flop under its instance path, then ``reset domain
+check: PASS`` or ``FAIL``. It exits 1 on a violation, on a flop of unknown domain, on a clock or
+reset that cannot be traced (an undriven or multiply driven net, a loop, a cell without a timing
+model on the path), when either domain has no flop with a clear or set, and when an input cannot
+be read.
+
+Runs
+~~~~
+
+The runs of 20 December 2026 took 2 to 4.5 s each with one thread, of which the walk took under
+2 s.
+
+=====================================================  ======  ======================================
+netlist                                                result  detail
+=====================================================  ======  ======================================
+synthesized, current RTL (SHA-256 ``aa28b837``)        PASS    6,251 ``clk`` and 186 ``hclk`` flops,
+                                                               3,082 of them tied off, 4 reset nets
+final, ``base``, scan inserted, current RTL            PASS    the same flops, 611 reset nets
+(``358f49a3``)
+synthesized, RTL before the crossing's reset change    FAIL    16 flops under ``u_crossing``
+(``580263a0``)
+final, ``base``, scan inserted, same earlier RTL       FAIL    the same 16 flops, 765 reset nets
+(``dbd7cec9``)
+=====================================================  ======  ======================================
+
+In the earlier RTL both halves of the crossing were cleared from ``rst_n & hresetn``. The check
+names the core half's flops, the ``hclk`` flops of the fabric half and the stages of the crossing's
+own synchronizers. Some lines of the synthesized netlist's run::
+
+   flops by domain: clk 6251, hclk 183, unknown 0
+     clk        9 flops  ports hresetn rst_n test_mode          through clk hclk flops
+     hclk       7 flops  ports hresetn rst_n test_mode          through clk hclk flops
+   violations in u_crossing: 6
+     u_crossing.busy$_DFF_PP0_: clk flop, ports hresetn, through u_fabric_reset.stage2$_DFF_PN0_ (hclk)
+     u_crossing.request$_DFF_PP0_: hclk flop, ports rst_n, through u_core_reset.stage2$_DFF_PN0_ (clk)
+   FAIL 16 flops are cleared or set from another domain
+   reset domain check: FAIL (1)
+
+Copies of the current synthesized netlist, changed outside the repository, failed as expected:
+
+==================================================================  ================================
+bad input                                                           result
+==================================================================  ================================
+``u_ahb_slave.scratch[0]`` cleared by ``rst_n``                     FAIL, ``hclk flop, ports rst_n``
+the same flop cleared by a ``clk`` flop whose own clear is tied     FAIL, through that flop (``clk``)
+the same flop clocked by another flop's output                      FAIL, unknown domain
+the same flop's clear on an undriven net                            FAIL, cannot be traced
+the same flop's clear driven from a loop of two inverters           FAIL, cannot be traced
+ports only, no cells                                                FAIL, no flop in either domain
+a missing netlist, a wrong top module, no Liberty files             FAIL, not run
+==================================================================  ================================
+
+Limits
+~~~~~~
+
+The check is structural. It does not evaluate logic, so a path that only conducts in test mode
+counts, and ``test_mode`` and ``scan_en`` are allowed in both domains, so reset paths in test mode
+are not judged. Flops without a clear or set pin are not checked, and a reset used as data is a
+clock-domain crossing, which is left to the crossing check. The timing of a reset's release
+(recovery and removal) is not checked here, and the check does not show that a flop of the same
+domain on a reset path is a proper synchronizer. A latch would count as a sequential cell whose
+data input is not followed, and the design has none. A loop on a reset path fails even where it is
+intended. The name cross-check of ``RESET_B`` and ``SET_B`` has not been seen to fail, because
+every such pin of the cells in these netlists has its arc. The final netlist of the ``reduced``
+outline of the current RTL did not yet exist and was not checked.
