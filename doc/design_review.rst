@@ -116,5 +116,77 @@ case, worked through against the plan, before the change.
        not at all with ERROR" therefore cannot hold for table writes.
      - low
      - None in the RTL: an acknowledge can always be lost after the write. The interface states
-       that a table write answered ERROR may stand, and firmware writes that word again.
+       that a table write answered ERROR may stand. Since DR-16 a core reset also clears
+       ``TABLE_VALID``, so firmware reloads the whole table after it.
      - ``reset_table`` (accepts the old or the new word after ERROR, never another)
+
+Second review
+-------------
+
+A second reading of the requirements and the plan raised six cases, each worked through by hand.
+Five held against the design as it stood and are fixed below. The sixth, a DMA that samples a room
+flag one edge old and sends a second burst, did not hold, because the flag keeps one word of
+margin and the burst rule allows one burst per sample. The interface now states that rule
+exactly, and ``multislice`` sends 32 bursts of 16 words into an idle thread, each at the earliest
+cycle that the rule allows, with ``s_axis_tready`` never falling (on the earlier stream input too).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - The crossing's core half was cleared asynchronously by a reset made from ``rst_n`` and
+       ``hresetn``, and the fabric half likewise. An ``hresetn`` that falls 0.1 ns before a clk edge
+       changes the core half's write strobe inside the setup window of the registers and the table
+       SRAM that it drives, which are not in reset, so a write can be half done. ``rst_n`` does the
+       same to the fabric side. Simulation and setup and hold analysis do not show it.
+     - high
+     - Each half is cleared asynchronously only by its own domain's reset. The other reset arrives
+       as a level through ``sync_cell`` (link and its echo after ``hresetn``, armed after
+       ``rst_n``) and acts at a clock edge.
+     - reset-domain check (16 crossing flops on the earlier netlists, none now);
+       ``reset_pulse`` (short ``hresetn`` pulses across PARAM and START writes); ``reset_fabric``
+   * - DR-13
+     - An idle thread receives short slices (an all-skip P slice is about 40 bytes). Its four
+       slice-end records fill while its buffer is nearly empty, so its room flag stays high, and
+       the next ``tlast`` word waits in the input register with ``s_axis_tready`` low, which
+       starves every other thread until firmware restarts the idle one.
+     - high
+     - The room flag also needs two free records, and a burst carries at most one ``tlast``.
+     - ``errors`` (an idle thread fed one-word slices at the earliest legal cycle; the earlier
+       stream input fails it)
+   * - DR-14
+     - A slice that stops in state 3 or 4 while more than a buffer of its data is still to come
+       never reaches its slice-end record: the thread read nothing until the record arrived, and
+       the record could not arrive past a full buffer. The order rules of the case were already
+       fixed in the interface (an error stop keeps its record until the abort, and an abort of an
+       idle thread is ignored).
+     - high
+     - States 3 and 4 read away the words of the stopped slice as they arrive. A start that the
+       thread cannot take is answered with ERROR.
+     - ``errors`` (1,200 and 1,500 trailing words read away after an abort and after a normal
+       end; starts refused in states 1, 2, 3 and 5; the earlier thread state stays in state 4)
+   * - DR-15
+     - After ``hresetn`` the AHB slave stayed in reset for two more hclk cycles behind
+       ``reset_sync``, yet the bus completes an address phase to it: a write in the first cycle
+       was lost with OKAY, and a read returned false data.
+     - medium
+     - ``hresetn`` is released on an hclk edge, as AHB-Lite requires, and clears the slave
+       directly; its recovery is timed with the bus budget. Only the crossing's fabric half is
+       released through ``reset_sync``.
+     - ``reset_fabric`` (SCRATCH write at edge 1, ID read at edge 2); recovery in the sign-off
+       timing
+   * - DR-16
+     - A core reset while a thread initializes its contexts clears the table SRAM's address and
+       enable registers during a read, which can disturb a stored word. Firmware loads the table
+       once, so later slices would start from a wrong context with no error.
+     - medium
+     - A core reset clears ``TABLE_VALID``. Starts are answered ERROR until firmware has loaded
+       the table and set the flag again.
+     - ``reset_core`` (flag 0 and a start refused after the reset, then a full reload);
+       ``i_small`` (reset value, starts refused)

@@ -24,13 +24,19 @@ clk        120 MHz      every decoding register and the 13 SRAMs; 25 MHz in scan
 hclk       75 MHz       the AHB-Lite slave and the fabric half of the crossing; asynchronous
                         to clk; 25 MHz in scan shift
 rst_n      none         asserted asynchronously, released inside the block through two clk flops
-hresetn    none         asserted asynchronously, released inside the block through two hclk flops
+hresetn    none         asserted asynchronously, released by the fabric on an hclk edge (AHB-Lite
+                        rule), with the AHB-Lite input budget of 7.3 ns
 =========  ===========  ======================================================================
 
 Either reset may be applied alone. The first edge at which each port takes a transfer after each
-reset is given in the interface document. Firmware must wait two hclk cycles after ``hresetn``
-rises before its first AHB transfer, and poll ``FABRIC_STAT`` before its first core-register or
-table access after either reset.
+reset is given in the interface document. The AHB slave takes a transfer at the first hclk edge
+after ``hresetn`` rises. Firmware polls ``FABRIC_STAT`` before its first core-register or table
+access after either reset. After every core reset it loads the whole initialization table again
+and writes 1 to ``TABLE_VALID``, because the block refuses starts until then.
+
+The DMA keeps the room-flag rule of the interface document: one burst of at most 16 words for
+each sample of a high flag, with ``s_axis_tlast`` only on the burst's last word. A DMA that keeps
+it never sees ``s_axis_tready`` fall, even while a thread is idle or stopped.
 
 Scan and test
 -------------
@@ -38,7 +44,7 @@ Scan and test
 Scan is full scan with muxed flip-flops in eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]``
 on clk and ``scan_in[7]`` to ``scan_out[7]`` on hclk, 893 flops each on clk and 183 on hclk.
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz from the tester.
-``test_mode`` bypasses both reset synchronizers, so the reset pins control the registers directly.
+``test_mode`` bypasses the reset synchronizers, so the reset pins control the registers directly.
 Each ``scan_out`` is gated with ``scan_en`` and stays low in functional operation. The SRAMs are in
 no chain, and their BIST ports are tied off inside the block.
 

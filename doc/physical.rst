@@ -458,7 +458,8 @@ se_ready, se_data, se_valid        clk    0 to 2.9        0 to 10         15
 ahb inputs and outputs             hclk   0 to 7.3        0 to 10         30
 scan_in[6:0], scan_out[6:0]        clk    none            0 to 10         30
 scan_in[7], scan_out[7]            hclk   none            0 to 10         30
-rst_n, hresetn                     own    0, bounded      0, bounded
+hresetn                            hclk   0 to 7.3        0 to 10
+rst_n                              clk    0, bounded      0, bounded
 =================================  =====  ==============  ==============  ==========
 
 In shift mode every output carries 30 fF. In functional mode the scan inputs are held low by case
@@ -478,9 +479,10 @@ set_max_delay 8.333 -ignore_clock_latency, clk to      crossings are request/ack
 hclk and hclk to clk                                   with held data, and one core period lets the
                                                        data settle before the request is sampled
 set_false_path -hold between clk and hclk              the clocks are asynchronous
-set_max_delay 8.333 -ignore_clock_latency from         resets assert at any time and release through
-rst_n and hresetn                                      reset_sync, or from the tester in test_mode
-set_false_path -hold from rst_n and hresetn            an asynchronous assertion has no hold relation
+set_max_delay 8.333 -ignore_clock_latency from rst_n   the core reset asserts and releases at any
+                                                       time, through reset_sync or from the tester in
+                                                       test_mode
+set_false_path -hold from rst_n                        an asynchronous assertion has no hold relation
 case analysis on scan_en, test_mode and scan_in        mode definitions, as in the mode table
 =====================================================  =============================================
 

@@ -10,6 +10,7 @@ run                             commit               all (need 26)   control (ne
 first draw                      86a454e              22              15
 column race, zero-word ends     7dc4746              25              15
 abort race                      118821a              25              16
+second review changes           061f800 (bench f0eeafe)  27          16
 ==============================  ===================  ==============  ==================
 
 The first attempt at a mutant run stopped before any mutant, because the netlist that the check
@@ -44,6 +45,39 @@ thread_state.v, ``phase`` not reset       a start clears it before use
 
 The check's proof engine did not settle them within its time on a design of this size, so they
 stay survivors. A run with the time-outs ten times longer (``patience = 10`` in a scratch copy of
-the configuration, 8 minutes for the mutant check) left the same five. The miss (25 of 30, bar 26) is listed in ``signoff/pending``. Narrowing the
+the configuration, 8 minutes for the mutant check) left the same five. The miss (25 of 30, bar 26) was listed in ``signoff/pending``. Narrowing the
 documented first-OKAY range per clock phase would expose the reset_sync mutant, but the interface
 would then promise a phase-exact edge that firmware cannot use, and that was not done.
+
+Draw of the second review changes
+---------------------------------
+
+The RTL changes of the second review (crossing resets, room flag, stops, ``TABLE_VALID``) give a
+new draw. With the bench of commit f0eeafe it catches 27 of 30 over all modules and 16 of 20 in
+control logic, so both bars are met and the pending row was removed (``--only
+lock,design,bench,coverage,mutants``, 6 min 26 s). The survivors:
+
+=====================================================  =========  ==========================================
+mutant                                                 draw       why no port shows it
+=====================================================  =========  ==========================================
+rotation.v, ``decode_thread`` not reset                all        as above
+cdc_handshake.v, ``core_start`` inverted in the        all        as above
+address capture
+context_init.v, idle term stuck at 1                   all        as above
+rotation.v, ``read_start`` not reset                   control    its value is used only together with the
+                                                                  valid bit of its stage, which is reset
+thread_state.v, ``words`` not reset                    control    a start clears it, and with a stale value
+                                                                  an idle thread loads nothing before that
+thread_state.v, ``fetching`` not reset                 control    a word fetched across the reset lands in
+                                                                  the window of an idle thread, which the
+                                                                  next start clears
+rotation.v, ``read_killed`` stuck at 0                 control    needs an abort in the one cycle in which
+                                                                  the thread's bin is in the read stage;
+                                                                  the bench aborts threads that wait for
+                                                                  data or have stopped, not ones that
+                                                                  decode at full rate
+=====================================================  =========  ==========================================
+
+These reasons come from reading the RTL, and the check's proof engine did not settle the mutants.
+The ``read_killed`` survivor is reachable (an abort of a thread that decodes at full rate) and is
+the next candidate for a bench phase.
