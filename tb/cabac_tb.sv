@@ -1202,7 +1202,8 @@ module cabac_tb;
     longint read_cycle;
     empty_reads = 0;
     forever begin
-      wait (irq_mode && hresetn && ahb_irq === 1'b1);
+      // ahb_irq holds its power-up value until the first reset, so it is read only from then on
+      wait (irq_mode && checks_on && hresetn && ahb_irq === 1'b1);
       ahb_transfer(1'b0, ADDR_IRQ_STATUS, '0, 1'b0, value, status);
       read_cycle = cycle;
       if (status == OKAY) begin
