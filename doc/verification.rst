@@ -8,8 +8,9 @@ The testbench ``tb/cabac_tb.sv`` (module ``cabac_tb``) checks the block at its p
 ``cabac_top`` as ``dut`` with its default parameters and plays the parts of the chip around it: the
 DMA on the slice-data stream, the firmware on AHB-Lite and the reconstruction pipeline on the
 syntax element link. Every syntax element word is compared with the words that the reference
-model expects. The testbench was written from the Interface document alone, by an author who did
-not write the RTL. It uses no DPI, writes no file and reaches nothing inside ``dut``.
+model expects. The testbench was written from the Interface document, by an author who did not
+write the RTL, and the abort sweep also draws on the bin loop of the Specification document. It
+uses no DPI, writes no file and reaches nothing inside ``dut``.
 
 Each run is one ``+test=NAME`` and reads one case from ``tests/cases``, so it is started from the
 repository's top folder. A run ends with ``BENCH PASS``, or with a line that gives the first fault
@@ -164,7 +165,8 @@ errors        errors      turn          polling     error stops and aborts, each
                                                     race of two threads' first words; an abort race
                                                     against the slice-end record; the slice-end queue
                                                     of idle thread 0 filled; slices longer than the
-                                                    buffer; starts and aborts in every state
+                                                    buffer; starts and aborts in every state; an
+                                                    abort sweep of a thread decoding at full rate
 reset_core    p_small     turn          polling     core reset in mid-traffic, a start refused before
                                                     the table is loaded again, then the whole case
 reset_fabric  b_small     turn          interrupt   fabric reset while a table write waits (DR-5)
@@ -278,6 +280,48 @@ must return that value and not an answer of the abandoned access, and then the w
 
 This covers the review case of a fabric reset that leaves a live access in the crossing.
 
+Abort sweep (``errors``). Thread 0 decodes its longest slice that ends normally, with every word
+but the last in its buffer and ``se_ready`` held high, so that it issues in each of its slots,
+while threads 1 to 3 decode their own longest such slices over and over. Each trial writes a START
+of thread 0 and then an abort. Both writes are placed on an idle bus and crossing, at an hclk edge
+chosen so that the first ``clk`` edge after the write's request edge (the hclk edge after its
+address phase) is known. The two writes then take the same number of cycles to reach the thread, so
+the distance between these two ``clk`` edges is the distance between the START and the abort in the
+core. The START's edge count modulo four (its slot group) fixes the thread's slot against the
+START, because the slot counter runs freely from reset. Request edges within 0.3 ns of a ``clk``
+edge are not used.
+
+========  ==================================  ===========  =================================
+window    aborts after the START (clk edges)  slot groups  position in the slice
+========  ==================================  ===========  =================================
+first     461 to 474                          all four     engine initialization and first
+                                                           bins (context initialization
+                                                           takes 463 cycles)
+middle    1,061 to 1,074                      one          about 150 bins in
+========  ==================================  ===========  =================================
+
+Every offset of a window gets one trial. A trial whose abort cannot reach a free offset is still
+run and checked, but not counted. After every abort:
+
+* the thread must show state 4 until the DMA sends the slice's last word, and then state 0, with
+  no status bit;
+* the words of the slice must be a prefix of its expected words, by the word check, and no word
+  may arrive after the thread showed state 4;
+* CurrMbAddr must either be unchanged or lie in the slice, and it must have moved if a word came;
+* the shortest slice of thread 0 is then decoded whole and must set the done bit. This also moves
+  CurrMbAddr away from the first macroblock of the aborted slice before the next trial.
+
+An abort clears the thread's stages in flight in the cycle in which it is accepted, so a later
+abort never leaves the slice less far on than an earlier one. After the trials, the results of
+each slot group are therefore compared from offset to offset, and a later abort may show neither
+fewer words, nor an unchanged CurrMbAddr where the earlier one had moved it, nor a smaller
+CurrMbAddr. A miss fails the run at its end. In every slot group the first window must hold both
+outcomes, so that it crosses the start of the slice, and in the middle window every trial must
+show the slice started. The run prints, for each window and group, whether the slice had started
+at each offset and how many of its words came. The windows were placed after a run on the RTL with
+a first window of 40 offsets (440 to 479), in which the slice first showed as started 469 to 472
+edges after the START, depending on the slot group.
+
 Reset edge sweep (``reset_table``). Each of 60 release points is a release offset and a ``clk``
 phase: ``rst_n`` rises at one of 12 points across the hclk period and ``hresetn`` 0.5 to 2 ns after
 an hclk edge, and the hclk edge count modulo five sets the ``clk`` phase, since 8 clk periods
@@ -332,7 +376,9 @@ run           result
 ============  ===========================================================================
 errors        idle thread 0 took 4 one-word slices, and its flag then stayed low; thread 1
               was aborted with 536 of its 1,224 words sent; STARTs refused in states 1, 2,
-              3 and 5; both aborts of idle thread 0 ignored
+              3 and 5; both aborts of idle thread 0 ignored; in the abort sweep the slice
+              first showed as started 470, 469, 472 and 471 clk edges after the START in
+              slot groups 0 to 3, and every abort of the middle window left 17 words
 multislice    idle thread 0 took 512 words in 32 bursts of 16 before its flag stayed low
 reset_pulse   of 36 PARAM writes, 24 were abandoned by the fabric reset and 32 were done;
               the fifth START, with the reset 18.0 ns after its address phase, was abandoned
@@ -376,6 +422,19 @@ refused START              START written once the thread is idle again          
 abort of an idle thread    the next slice started before the abort                     ``errors`` FAIL, its words differ
 PARAM done or not          every PARAM write expected done                             ``reset_pulse`` FAIL on an abandoned write
 no stale answer            first read compared with the abandoned write's data         ``reset_pulse`` FAIL on the first trial
+abort sweep order          copy of the rotation whose read stage keeps a bin when an   ``errors`` FAIL in all four slot groups, the
+                           abort arrives (``read_killed`` held at 0)                   slice started after an abort 3 edges before
+                                                                                       the first abort that starts it on the RTL
+sweep crosses the start    first window 60 edges earlier                               ``errors`` FAIL, slice never started
+state 4 until the tail     last word sent before the abort                             ``errors`` FAIL, state 4 never seen
+no word after state 4      words of the middle window counted from the START           ``errors`` FAIL, 17 words after state 4
+every offset tried         one trial for each slot group                               ``errors`` FAIL, no abort 462 edges after a
+                                                                                       START
+planned write              address phase planned one hclk edge earlier                 ``errors`` FAIL on the first START
+CurrMbAddr and words       CurrMbAddr after the abort read as the one before it        ``errors`` FAIL, 1 word sent, CurrMbAddr
+                                                                                       unchanged
+CurrMbAddr before START    no slice decoded between the trials                         ``errors`` FAIL, CurrMbAddr at the first
+                                                                                       macroblock of the slice
 =========================  ==========================================================  ==============================================
 
 Limits
@@ -401,6 +460,19 @@ crossing ignores ``hresetn`` altogether passes it and fails only the first core 
 Behaviour that the Interface document leaves open is not tested: writes to read-only registers,
 COMMAND values other than 1 and 2, and bits of registers outside their fields, with one exception.
 TABLE_VALID bits 31:1 are checked to read 0, which the Interface document does not state.
+
+The abort sweep sees a bin that outlives its abort only at the start of a slice, where the engine
+initialization would start the sequencer and so move CurrMbAddr. By reasoning from the
+Specification document, such a bin in the middle of a slice reaches the select stage after the
+abort has already cleared the thread's sequencer state, so it sends no word, and what it writes
+into the thread's engine and contexts is cleared by the next START. The ports show nothing of it,
+and the middle window passes on the RTL copy of the table above. The sweep also relies on the
+START and the abort taking the same number of cycles through the crossing, and on no other thread
+being in context initialization while thread 0 is, which the phase ensures by starting the other
+threads only between trials and waiting until they decode. The first window ends 2 to 5 edges after
+the start of the slice measured on the RTL, so a design that starts its slices a few cycles later
+fails the crossing check although it handles the abort correctly. That check then stands for the
+timing of context initialization, which the testbench does not measure otherwise.
 
 ``errors`` also races the first stream words of two threads against each other over 24 offsets,
 so that one thread's error stop falls on every cycle around the other's first bins, and sends a

@@ -57,6 +57,15 @@ module cabac_tb;
   localparam int ABORT_RACE_TRIALS = 10;
   localparam int ABORT_RACE_FIRST_EDGE = -4;
 
+  // abort sweep of a decoding thread, in clk edges after the START; context initialization takes 463
+  // cycles, so the first window holds the first bins of the slice and the second lies about 150 bins in
+  localparam int SWEEP_WINDOWS = 2;
+  localparam int SWEEP_GROUPS = 4;
+  localparam int SWEEP_WIDTH = 14;
+  localparam int SWEEP_FIRST [SWEEP_WINDOWS] = '{461, 1061};
+  // request edges nearer than this to a clk edge are not used, so that no two edges tie
+  localparam real SWEEP_MARGIN_NS = 0.3;
+
   // first hclk edge after the rise of each reset input at which a core register answers OKAY
   localparam int CORE_RESET_FIRST_OKAY_EARLIEST = 6;
   localparam int CORE_RESET_FIRST_OKAY_LATEST = 8;
@@ -2462,6 +2471,280 @@ module cabac_tb;
     end
   endtask
 
+  // after an hclk edge: the first clk edge after the request edge of a write posted now (the hclk edge
+  // after its address phase), and the distance from the request edge to the nearer clk edge
+  task automatic plan_request(output longint request_clk, output real margin);
+    realtime request_time;
+    realtime next_time;
+    longint ahead;
+    request_time = hclk_rise_time + 3.0 * hclk_period_seen;
+    ahead = 1;
+    while (clk_rise_time + real'(ahead) * clk_period_seen <= request_time) ahead++;
+    next_time = clk_rise_time + real'(ahead) * clk_period_seen;
+    request_clk = stream_edge + ahead;
+    margin = next_time - request_time;
+    if (request_time - (next_time - clk_period_seen) < margin) margin = request_time - (next_time - clk_period_seen);
+  endtask
+
+  task automatic post_planned(logic [15:0] address, logic [31:0] value, output int status);
+    int id;
+    realtime planned;
+    logic [31:0] rdata;
+    planned = hclk_rise_time + 2.0 * hclk_period_seen;
+    ahb_gap = 0;
+    ahb_post(1'b1, address, value, 3'd2, 1'b1, id);
+    ahb_collect(id, rdata, status);
+    if (ahb_accept_time[id] < planned - 0.01 || ahb_accept_time[id] > planned + 0.01)
+      fail($sformatf("write of %h to %h taken at %0.3f ns, planned for %0.3f ns", value, address, ahb_accept_time[id],
+                     planned));
+  endtask
+
+  // longest or shortest slice of a thread without an error stop, a missing tlast or a race
+  function automatic int sweep_slice(int t, bit longest);
+    int chosen;
+    chosen = -1;
+    for (int s = 0; s < slice_count[t]; s++)
+      if (slice_flags(t, s) == 8'd0 && (chosen < 0 || (longest ? slice_bins(t, s) > slice_bins(t, chosen)
+                                                                : slice_bins(t, s) < slice_bins(t, chosen))))
+        chosen = s;
+    return chosen;
+  endfunction
+
+  function automatic string progress_name(bit started, int words);
+    if (!started) return "not started";
+    return $sformatf("started, %0d words", words);
+  endfunction
+
+  bit sweep_tried [SWEEP_WINDOWS][SWEEP_GROUPS][SWEEP_WIDTH];
+  bit sweep_started [SWEEP_WINDOWS][SWEEP_GROUPS][SWEEP_WIDTH];
+  int sweep_words [SWEEP_WINDOWS][SWEEP_GROUPS][SWEEP_WIDTH];
+  int sweep_mb [SWEEP_WINDOWS][SWEEP_GROUPS][SWEEP_WIDTH];
+  int background_slice [THREADS];
+  int sweep_spares;
+  int background_runs;
+
+  task automatic start_background(int t);
+    int s;
+    bit ok;
+    s = background_slice[t];
+    compare_slice[t] = s;
+    compare_index[t] = 0;
+    for (int index = 0; index < 3; index++) register_write(thread_register(t, 4 * index), slice_param(t, s, index));
+    send_race_words(t, s, 0, data_words(t, s) - 1, stream_edge);
+    register_write(thread_register(t, COMMAND), 32'd1);
+    poll_state(t, s, epoch, STATE_DECODE, 400, ok);
+    background_runs++;
+  endtask
+
+  task automatic finish_background(int t);
+    int s;
+    bit ok;
+    logic [31:0] value;
+    s = background_slice[t];
+    while (compare_slice[t] <= s) @(posedge clk);
+    poll_state(t, s, epoch, STATE_IDLE, 40, ok);
+    register_read(ADDR_IRQ_STATUS, value);
+    if (!value[t] || value[8 + t])
+      fail($sformatf("abort sweep: IRQ_STATUS %h after slice %0d of thread %0d", value, s, t));
+    register_write(ADDR_IRQ_STATUS, 32'(1) << t);
+  endtask
+
+  task automatic sweep_next_slice(int t, int b);
+    bit ok;
+    logic [31:0] value;
+    for (int index = 0; index < 3; index++) register_write(thread_register(t, 4 * index), slice_param(t, b, index));
+    compare_slice[t] = b;
+    compare_index[t] = 0;
+    send_race_words(t, b, 0, data_words(t, b) - 1, stream_edge);
+    register_write(thread_register(t, COMMAND), 32'd1);
+    while (compare_slice[t] <= b) @(posedge clk);
+    poll_state(t, b, epoch, STATE_IDLE, 40, ok);
+    register_read(ADDR_IRQ_STATUS, value);
+    if (!value[t] || value[8 + t])
+      fail($sformatf("abort sweep: IRQ_STATUS %h after slice %0d of thread %0d", value, b, t));
+    register_write(ADDR_IRQ_STATUS, 32'(1) << t);
+  endtask
+
+  // The START and the abort are both placed so that the first clk edge after their request edge is
+  // known, on an idle crossing, so the abort reaches the thread exactly as many cycles after the START
+  // as these edges lie apart. The START's edge modulo four fixes the thread's slot against it.
+  task automatic abort_trial(int window, int group, int t, int a, int b);
+    longint start_clk;
+    longint abort_clk;
+    real margin;
+    int offset;
+    int status;
+    int words_before;
+    int words_stopped;
+    int first_mb;
+    bit ok;
+    logic [31:0] param;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] value;
+
+    for (int k = 0; k < THREADS; k++)
+      if (background_slice[k] >= 0 && compare_slice[k] > background_slice[k]) begin
+        finish_background(k);
+        start_background(k);
+      end
+
+    // slice a buffered but for its last word
+    param = slice_param(t, a, 1);
+    first_mb = int'(param[13:0]);
+    for (int index = 0; index < 3; index++) register_write(thread_register(t, 4 * index), slice_param(t, a, index));
+    compare_slice[t] = a;
+    compare_index[t] = 0;
+    send_race_words(t, a, 0, data_words(t, a) - 2, stream_edge);
+    while (scripted_words.size() > 0 || s_axis_tvalid) @(posedge clk);
+    register_read(thread_register(t, STATUS), status_before);
+    if (status_before[2:0] != 3'(STATE_IDLE) || int'(status_before[29:16]) == first_mb)
+      fail($sformatf("abort sweep: STATUS %h of thread %0d before the START, idle away from macroblock %0d needed",
+                     status_before, t, first_mb));
+
+    // start and abort
+    repeat (8) @(posedge hclk);
+    wait_quiet_bus();
+    do begin
+      @(posedge hclk);
+      #1.0;
+      plan_request(start_clk, margin);
+    end while (margin < SWEEP_MARGIN_NS || start_clk % SWEEP_GROUPS != group);
+    post_planned(thread_register(t, COMMAND), 32'd1, status);
+    if (status != OKAY) fail($sformatf("abort sweep: START of thread %0d answered %s", t, status_name(status)));
+    words_before = thread_words_seen[t];
+    offset = -1;
+    forever begin
+      @(posedge hclk);
+      #1.0;
+      plan_request(abort_clk, margin);
+      if (abort_clk - start_clk >= SWEEP_FIRST[window] + SWEEP_WIDTH) break;
+      if (abort_clk - start_clk >= SWEEP_FIRST[window] && margin >= SWEEP_MARGIN_NS
+          && !sweep_tried[window][group][abort_clk - start_clk - SWEEP_FIRST[window]]) begin
+        offset = int'(abort_clk - start_clk) - SWEEP_FIRST[window];
+        break;
+      end
+    end
+    post_planned(thread_register(t, COMMAND), 32'd2, status);
+    if (status != OKAY) fail($sformatf("abort sweep: abort of thread %0d answered %s", t, status_name(status)));
+
+    // state 4 until the last word, then idle
+    poll_state(t, a, epoch, STATE_ABORT, 40, ok);
+    words_stopped = thread_words_seen[t] - words_before;
+    send_race_words(t, a, data_words(t, a) - 1, data_words(t, a) - 1, stream_edge);
+    poll_state(t, a, epoch, STATE_IDLE, 40, ok);
+    register_read(thread_register(t, STATUS), status_after);
+    if (thread_words_seen[t] - words_before != words_stopped)
+      fail($sformatf("abort sweep: %0d words of thread %0d after it showed state 4",
+                     thread_words_seen[t] - words_before - words_stopped, t));
+    register_read(ADDR_IRQ_STATUS, value);
+    if (value[t] || value[8 + t]) fail($sformatf("abort sweep: IRQ_STATUS %h after an abort of thread %0d", value, t));
+    if (status_after[29:16] != status_before[29:16] && int'(status_after[29:16]) < first_mb)
+      fail($sformatf("abort sweep: STATUS %h after the abort of a slice that starts at macroblock %0d", status_after,
+                     first_mb));
+    if (status_after[29:16] == status_before[29:16] && words_stopped > 0)
+      fail($sformatf("abort sweep: %0d words sent, but CurrMbAddr still %0d", words_stopped, status_before[29:16]));
+    if (offset >= 0) begin
+      sweep_tried[window][group][offset] = 1'b1;
+      sweep_started[window][group][offset] = status_after[29:16] != status_before[29:16];
+      sweep_words[window][group][offset] = words_stopped;
+      sweep_mb[window][group][offset] = int'(status_after[29:16]);
+    end else begin
+      sweep_spares++;
+    end
+
+    sweep_next_slice(t, b);
+  endtask
+
+  // thread 0 is aborted across the first bins of its longest slice in every slot group and across its
+  // middle in one, while threads 1 to 3 decode their longest slices
+  task automatic run_abort_sweep();
+    int t;
+    int a;
+    int b;
+    int trials;
+    int first_started;
+    int earlier;
+    int saved_compare [THREADS];
+    string started_line;
+    string words_line;
+    string window_name;
+    t = 0;
+    a = sweep_slice(t, 1'b1);
+    b = sweep_slice(t, 1'b0);
+    if (a < 0 || b < 0 || a == b) fail($sformatf("case %s has no two normal slices on thread %0d", case_name, t));
+    for (int k = 0; k < THREADS; k++) begin
+      saved_compare[k] = compare_slice[k];
+      background_slice[k] = k == t ? -1 : sweep_slice(k, 1'b1);
+      if (k != t && background_slice[k] < 0) fail($sformatf("case %s has no normal slice on thread %0d", case_name, k));
+    end
+    for (int window = 0; window < SWEEP_WINDOWS; window++)
+      for (int group = 0; group < SWEEP_GROUPS; group++)
+        for (int offset = 0; offset < SWEEP_WIDTH; offset++) sweep_tried[window][group][offset] = 1'b0;
+    sweep_spares = 0;
+    background_runs = 0;
+    dma_enable = 1'b0;
+    ready_forced = 1'b1;
+    for (int k = 0; k < THREADS; k++) if (k != t) start_background(k);
+    sweep_next_slice(t, b);
+
+    for (int window = 0; window < SWEEP_WINDOWS; window++)
+      for (int group = 0; group < (window == 0 ? SWEEP_GROUPS : 1); group++) begin
+        trials = 0;
+        for (int offset = 0; offset < SWEEP_WIDTH; offset++)
+          while (!sweep_tried[window][group][offset] && trials < 4 * SWEEP_WIDTH) begin
+            abort_trial(window, group, t, a, b);
+            trials++;
+          end
+      end
+    for (int k = 0; k < THREADS; k++) if (k != t) finish_background(k);
+    for (int k = 0; k < THREADS; k++) compare_slice[k] = saved_compare[k];
+    ready_forced = 1'b0;
+
+    // a later abort never leaves the slice less far on
+    for (int window = 0; window < SWEEP_WINDOWS; window++)
+      for (int group = 0; group < (window == 0 ? SWEEP_GROUPS : 1); group++) begin
+        first_started = -1;
+        started_line = "";
+        words_line = "";
+        for (int offset = 0; offset < SWEEP_WIDTH; offset++) begin
+          if (!sweep_tried[window][group][offset]) begin
+            fail($sformatf("abort sweep: no abort placed %0d clk edges after a START in slot group %0d in %0d trials",
+                           SWEEP_FIRST[window] + offset, group, 4 * SWEEP_WIDTH));
+            return;
+          end
+          if (first_started < 0 && sweep_started[window][group][offset]) first_started = offset;
+          started_line = {started_line, $sformatf("%0d", sweep_started[window][group][offset])};
+          words_line = {words_line, $sformatf(" %0d", sweep_words[window][group][offset])};
+          if (offset > 0) begin
+            earlier = offset - 1;
+            if (sweep_started[window][group][earlier] > sweep_started[window][group][offset]
+                || sweep_words[window][group][earlier] > sweep_words[window][group][offset]
+                || (sweep_started[window][group][earlier]
+                    && sweep_mb[window][group][earlier] > sweep_mb[window][group][offset]))
+              fail_at_end($sformatf("abort sweep, slot group %0d: slice %0d of thread %0d %s (CurrMbAddr %0d) after the abort %0d clk edges after the START, but %s (CurrMbAddr %0d) after the abort one edge later",
+                                    group, a, t,
+                                    progress_name(sweep_started[window][group][earlier], sweep_words[window][group][earlier]),
+                                    sweep_mb[window][group][earlier], SWEEP_FIRST[window] + earlier,
+                                    progress_name(sweep_started[window][group][offset], sweep_words[window][group][offset]),
+                                    sweep_mb[window][group][offset]));
+          end
+        end
+        if (window == 0 && first_started <= 0)
+          fail($sformatf("abort sweep, slot group %0d: slice started %s, so the sweep missed its start", group,
+                         started_line));
+        if (window != 0 && first_started != 0)
+          fail($sformatf("abort sweep, slot group %0d: slice started %s in the middle window", group, started_line));
+        if (window == 0) window_name = "first bins";
+        else window_name = "middle";
+        $display("abort sweep, %s, slot group %0d: aborts %0d to %0d clk edges after the START, slice started %s, words%s",
+                 window_name, group, SWEEP_FIRST[window], SWEEP_FIRST[window] + SWEEP_WIDTH - 1, started_line,
+                 words_line);
+      end
+    $display("abort sweep: %0d more trials whose abort found no free offset, %0d background slices decoded",
+             sweep_spares, background_runs);
+  endtask
+
   // thread 0 is held idle while the DMA sends it one-word slices, each as early as the room rule allows,
   // and threads 1 to 3 decode; its flag must fall for the slice-end queue and stay low
   task automatic run_queue_phase();
@@ -2685,6 +2968,7 @@ module cabac_tb;
         if (test_name == "errors") begin
           run_column_race();
           run_abort_race();
+          run_abort_sweep();
         end
       end
     endcase
