@@ -289,16 +289,20 @@ unconnected.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 86a454e, the last change to ``rtl/``. From then on an RTL change needs a
-reason from a report, a review or a failing test. At that commit the routed outlines measure:
+The RTL was frozen at commit 86a454e. A second review of the plan then found five faults in resets,
+room flags and stops (design review, DR-12 to DR-16), and the RTL was changed for them in commit
+061f800, which is the frozen RTL from then on. An RTL change needs a reason from a report, a
+review or a failing test. The outline did not change. The routed layouts of the changed RTL
+measure:
 
 =========  =======================  =======================  ============================
 outline    die (um)                 core (um)                utilization (specification)
 =========  =======================  =======================  ============================
-base       2,211.84 x 1,384.32      2,209.92 x 1,379.70      50.1%
-reduced    2,211.84 x 1,301.16      2,209.92 x 1,296.54      56.0%
+base       2,211.84 x 1,384.32      2,209.92 x 1,379.70      48.8%
+reduced    2,211.84 x 1,301.16      2,209.92 x 1,296.54      56.1%
 =========  =======================  =======================  ============================
 
 Utilization is standard-cell area with the clock tree and repair buffers, fill excluded, over the
 core less the macros (1,479,351 um2) and the keep-out's part of the core, from the floorplan check
-on the routed layouts of commit 207bec1.
+on the routed layouts of commit 061f800 (build folder flow3). At the first freeze the same check
+gave 50.1% and 56.0%.
