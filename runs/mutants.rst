@@ -11,6 +11,7 @@ first draw                      86a454e              22              15
 column race, zero-word ends     7dc4746              25              15
 abort race                      118821a              25              16
 second review changes           061f800 (bench f0eeafe)  27          16
+abort sweep                     942339e              28              17
 ==============================  ===================  ==============  ==================
 
 The first attempt at a mutant run stopped before any mutant, because the netlist that the check
@@ -79,5 +80,21 @@ rotation.v, ``read_killed`` stuck at 0                 control    needs an abort
 =====================================================  =========  ==========================================
 
 These reasons come from reading the RTL, and the check's proof engine did not settle the mutants.
-The ``read_killed`` survivor is reachable (an abort of a thread that decodes at full rate) and is
-the next candidate for a bench phase.
+
+The ``read_killed`` survivor was reachable, and the abort sweep of the ``errors`` run now catches
+it. Mid-slice the surviving bin reaches the select stage after the sequencer of the aborted thread
+has been cleared, so it sends no word, and the next start clears what it wrote into the thread's
+engine and contexts. Only an abort that meets the engine initialization in the read stage leaves a
+trace at the ports: the bin still starts the sequencer, which moves ``CurrMbAddr`` to the aborted
+slice's first macroblock. The sweep aborts a thread at 14 consecutive cycles around the engine
+initialization in each slot group and checks that a later abort never leaves the slice less far
+on. With a copy of ``rotation.v`` in which ``read_killed`` is 0, ``errors`` fails in all four slot
+groups (seeds 1 to 3); the unchanged RTL passes on seeds 1 to 5. In the same draw the sweep also
+catches the ``context_init.v`` idle term, only because that mutant delays a slice's start past
+the end of the sweep's window in one slot group, which is a side effect and not a check of context
+initialization.
+
+The draw with the sweep (``--only lock,design,bench,coverage,mutants`` in a checkout of commit
+57eb9d5 with the sweep added, 10 min 12 s) catches 28 of 30 and 17 of 20. Survivors: ``rotation.v``
+``decode_thread`` and ``read_start`` not reset, ``cdc_handshake.v`` ``core_start`` inverted in the
+address capture, ``thread_state.v`` ``words`` and ``fetching`` not reset.
