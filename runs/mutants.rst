@@ -95,6 +95,6 @@ the end of the sweep's window in one slot group, which is a side effect and not 
 initialization.
 
 The draw with the sweep (``--only lock,design,bench,coverage,mutants`` in a checkout of commit
-57eb9d5 with the sweep added, 10 min 12 s) catches 28 of 30 and 17 of 20. Survivors: ``rotation.v``
+57eb9d5 with the sweep added; the mutant check took 612 s) catches 28 of 30 and 17 of 20. Survivors: ``rotation.v``
 ``decode_thread`` and ``read_start`` not reset, ``cdc_handshake.v`` ``core_start`` inverted in the
 address capture, ``thread_state.v`` ``words`` and ``fetching`` not reset.
