@@ -479,13 +479,15 @@ so that one thread's error stop falls on every cycle around the other's first bi
 slice's last word from 4 ``clk`` edges before to 5 after an abort takes effect on threads 1 and 3,
 each trial followed by the same slice decoded again.
 
-Runs that fail, and why, are listed in ``signoff/pending``.
+A run that fails is listed with its reason in ``signoff/pending``. No run is listed there at
+present.
 
 Own checks
 ----------
 
-Two short checks stand beside the testbench, because the sign-off command makes neither of them.
-Their benches are in ``tests/``, and ``tools/reset_x.sh`` and ``tools/scan_flush.sh`` run them in
+Short checks of the project's own stand beside the testbench, because the sign-off command makes
+none of them: the two simulations below, the reset-domain check and the floorplan check. The
+simulations' benches are in ``tests/``, and ``tools/reset_x.sh`` and ``tools/scan_flush.sh`` run them in
 the simulator. Each script prints ``PASS`` or ``FAIL`` and exits non-zero on a failure, and also
 when the simulator cannot run, crashes or passes its time limit. Outputs and logs go to
 ``build/checks``.
