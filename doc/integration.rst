@@ -42,7 +42,7 @@ Scan and test
 -------------
 
 Scan is full scan with muxed flip-flops in eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]``
-on clk and ``scan_in[7]`` to ``scan_out[7]`` on hclk, 893 flops each on clk and 183 on hclk.
+on clk and ``scan_in[7]`` to ``scan_out[7]`` on hclk, 893 flops each on clk and 186 on hclk.
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz from the tester.
 ``test_mode`` bypasses the reset synchronizers, so the reset pins control the registers directly.
 Each ``scan_out`` is gated with ``scan_en`` and stays low in functional operation. The SRAMs are in

@@ -551,6 +551,17 @@ scan shift  base      PASS    chains 0 to 6 of 893 flops, chain 7 of 183, as log
 scan shift  reduced   PASS    chains 0 to 6 of 893 flops, chain 7 of 183, as logged   25 s
 ==========  ========  ======  ======================================================  ==========
 
+The runs of 20 December 2026 checked the RTL of commit 061f800 and the final netlists of both
+outlines built from it (build folder flow3):
+
+==========  ========  ======  ======================================================  ==========
+check       design    result  detail                                                  run time
+==========  ========  ======  ======================================================  ==========
+reset       RTL       PASS    1,000 samples on ``clk``, 625 on ``hclk``               under 1 s
+scan shift  base      PASS    chains 0 to 6 of 893 flops, chain 7 of 186              3 s
+scan shift  reduced   PASS    chains 0 to 6 of 893 flops, chain 7 of 186              4 s
+==========  ========  ======  ======================================================  ==========
+
 Each check was seen to fail once on a bad input, made as a private copy outside the repository:
 
 ==========  ================================================================  ==============================================

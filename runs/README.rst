@@ -109,6 +109,36 @@ overflow in tracks at the flow's layer adjustments. Area is standard-cell area w
      - 15,745
      - 0
      - 758,156
+   * - second review, own chains
+     - 061f800 (flow3)
+     - base
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.282 (sign-off)
+     - 0
+     - +0.072
+     - 16,467
+     - 0
+     - 751,218
+   * - second review, own chains
+     - 061f800 (flow3)
+     - reduced
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.026 (sign-off)
+     - 0
+     - +0.073
+     - 16,542
+     - 0
+     - 759,522
+   * - revision from the base scan netlist (trial)
+     - cf3efb0 with the trial patches (flow4)
+     - reduced
+     - global route, stopped at the overflow gate
+     - not timed
+     - not timed
+     - not timed
+     - 26,240
+     - not routed
+     - 713,691 at placement
 
 Records
 -------
@@ -119,3 +149,7 @@ Records
 * ``mutants.rst``: the mutant draw, the netlist mismatch behind the first failed run, and the
   survivors.
 * ``signoff.rst``: the whole sign-off runs of both outlines.
+* ``second_review.rst``: the cases of the second review, each run on the design before and after
+  its fix.
+* ``outline_revision.rst``: the reduced outline built from the base outline's scan-inserted
+  netlist, stopped at global routing.

@@ -1,41 +1,41 @@
 name,figure,value
 cabac-base,bench_bin_slots_per_mille,972
 cabac-base,bench_bins_per_kcycle,956
-cabac-base,bench_cycles,239958
+cabac-base,bench_cycles,239979
 cabac-base,bench_skip_runs_bin_slots_per_mille,924
 cabac-base,bench_skip_runs_bins_per_kcycle,739
 cabac-base,bench_unequal_bin_slots_per_mille,972
 cabac-base,bench_unequal_bins_per_kcycle,956
-cabac-base,cell_area_um2,771245
+cabac-base,cell_area_um2,751218
 cabac-base,core_area_um2,3.04903e+06
 cabac-base,die_area_um2,3.06189e+06
-cabac-base,excepted_endpoints,7100
+cabac-base,excepted_endpoints,6958
 cabac-base,exceptions,11
-cabac-base,hold_slack_ns,0.071236
+cabac-base,hold_slack_ns,0.072457
 cabac-base,max_delays_ns,8.333
 cabac-base,period_ns,8.333
-cabac-base,power_mw,34.5717
-cabac-base,setup_slack_ns,0.110507
-cabac-base,synth_cells,32259
-cabac-base,timed_endpoints,34266
-cabac-base,wire_length_um,3.90854e+06
+cabac-base,power_mw,33.7468
+cabac-base,setup_slack_ns,0.281684
+cabac-base,synth_cells,32403
+cabac-base,timed_endpoints,34287
+cabac-base,wire_length_um,3.9764e+06
 cabac-reduced,bench_bin_slots_per_mille,972
 cabac-reduced,bench_bins_per_kcycle,956
-cabac-reduced,bench_cycles,239958
+cabac-reduced,bench_cycles,239979
 cabac-reduced,bench_skip_runs_bin_slots_per_mille,924
 cabac-reduced,bench_skip_runs_bins_per_kcycle,739
 cabac-reduced,bench_unequal_bin_slots_per_mille,972
 cabac-reduced,bench_unequal_bins_per_kcycle,956
-cabac-reduced,cell_area_um2,758156
+cabac-reduced,cell_area_um2,759522
 cabac-reduced,core_area_um2,2.86525e+06
 cabac-reduced,die_area_um2,2.87796e+06
-cabac-reduced,excepted_endpoints,7100
+cabac-reduced,excepted_endpoints,6958
 cabac-reduced,exceptions,11
-cabac-reduced,hold_slack_ns,0.067751
+cabac-reduced,hold_slack_ns,0.072952
 cabac-reduced,max_delays_ns,8.333
 cabac-reduced,period_ns,8.333
-cabac-reduced,power_mw,33.4345
-cabac-reduced,setup_slack_ns,0.493046
-cabac-reduced,synth_cells,32259
-cabac-reduced,timed_endpoints,34266
-cabac-reduced,wire_length_um,3.61613e+06
+cabac-reduced,power_mw,33.0485
+cabac-reduced,setup_slack_ns,0.026275
+cabac-reduced,synth_cells,32403
+cabac-reduced,timed_endpoints,34287
+cabac-reduced,wire_length_um,3.70042e+06

@@ -16,42 +16,49 @@ The block is delivered in two outlines from one netlist: `base` for the chip tri
 ## Targets and results
 
 Figures are from the whole sign-off run of each outline (`signoff run signoff/cabac.toml`,
-`-D variant=reduced` for the second) on the layouts built from commit e1669cb, unless a row says
-otherwise. Both runs end **SIGNOFF OPEN**: 28 checks pass and one, the mutant bar, is open, so the
-block is **not signed off** yet.
+`-D variant=reduced` for the second) on the layouts built from commit 061f800, with the testbench
+of commit 942339e (`runs/signoff.rst`). Both runs end **SIGNOFF PASS** with 29 checks passed, and
+the project's own checks pass on the same layouts: the reset-domain check, the scan shift
+simulation through all eight chains, the four-state reset simulation and the floorplan check.
 
 | target | specification | base | reduced |
 |---|---|---|---|
-| core clock `clk` | 120 MHz (8.333 ns), setup uncertainty 0.25 ns, slow corner 1.08 V 125 C with 5% OCV | setup slack +0.111 ns | setup slack +0.493 ns |
+| core clock `clk` | 120 MHz (8.333 ns), setup uncertainty 0.25 ns, slow corner 1.08 V 125 C with 5% OCV | setup slack +0.282 ns | setup slack +0.026 ns |
 | fabric clock `hclk` | 75 MHz, asynchronous, setup uncertainty 0.4 ns | met (inside the slack figure) | met |
-| hold | 0.05 ns uncertainty, also at the fast corner | +0.071 ns (fast) | +0.068 ns (fast) |
-| modes | functional, and scan shift at 25 MHz | both timed at slow, typical and fast corners; shift setup +1.73 ns | both timed; shift setup +0.55 ns |
-| full scan and clock gating | | 8 chains (7 x 893 flops on clk, 183 on hclk), shift simulation passes on the routed netlist; 66 clock gates | same |
-| port budgets | slice data 3.3 ns, syntax elements 2.9 ns, AHB-Lite 7.3 ns | met, port register skew 0.131 ns | met, 0.107 ns |
+| hold | 0.05 ns uncertainty, also at the fast corner | +0.072 ns (fast) | +0.073 ns (fast) |
+| modes | functional, and scan shift at 25 MHz | both timed at slow, typical and fast corners; shift setup +1.348 ns | both timed; shift setup +1.069 ns |
+| full scan and clock gating | | 8 chains (7 x 893 flops on clk, 186 on hclk), shift simulation passes on the routed netlist; 66 clock gates | same |
+| port budgets | slice data 3.3 ns, syntax elements 2.9 ns, AHB-Lite 7.3 ns | met, port register skew 0.106 ns | met, 0.205 ns |
 | pin edges | slice data west, syntax elements north, AHB-Lite east, clocks, reset and scan south | floorplan check passes | passes |
-| outline | 1.6:1, 49% utilization | core 2,209.92 x 1,379.70 um (1.602:1), 50.1% | 6% lower (0.940), 56.0% |
+| outline | 1.6:1, 49% utilization | core 2,209.92 x 1,379.70 um (1.602:1), 48.8% | 6% lower (0.940), 56.1% |
 | keep-out | 180 um square, south-west, all layers | nothing of the block in it | same |
 | layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1 | routing and grid checks pass | pass |
-| static IR drop | 2.5% per rail | 0.098% (ideal supplies over the TopMetal1 pins) | 0.132% |
+| static IR drop | 2.5% per rail | 0.103% (ideal supplies over the TopMetal1 pins) | 0.112% |
 | DRC and LVS | clean, no waiver | 0 and clean (extra rules left out above 10,000 cells) | 0 and clean |
 | throughput | 950 bins per 1,000 slots of busy threads | 972 (workload run) | 972 |
-| cells | about 30,000; ceiling 60,000 | 32,259 synthesized, 45,632 placed with clock tree, repair and ties | 45,001 placed |
+| cells | about 30,000; ceiling 60,000 | 32,403 synthesized (30,890 logic cells), 44,213 placed with clock tree, repair and ties | 44,769 placed |
 | pins of the two outlines | differ only along the north edge | macros and west, east and south pins identical; north pins differ in y | |
-| coverage | 90% of lines and branches | 99.5% and 98.7% | same |
-| mutants | 26 of 30, 14 of 20 in control | **25 of 30 (open)**, 16 of 20 | same |
-| power | (recorded) | 34.6 mW on the workload | 33.4 mW |
+| coverage | 90% of lines and branches | 99.6% and 98.8% | same |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | same |
+| power | (recorded) | 33.7 mW on the workload | 33.0 mW |
 
 Open items:
 
-- The mutant bar: 25 of 30 caught against 26 (`signoff/pending`, `runs/mutants.rst`).
-- The outline revision, as an ECO of a frozen scan-inserted netlist with its own sign-off
-  configuration and a `[frozen]` table, is not built yet; both outlines are built from the same
-  synthesized netlist, but each stitches its own scan chains.
+- The outline revision is not yet built from the frozen scan-inserted netlist. Both outlines come
+  from one synthesized netlist, but each stitches its own scan chains. A trial that took the base
+  outline's scan-inserted netlist unchanged overflowed global routing (26,240 tracks against
+  16,542 with its own chains), because the chains follow the base placement
+  (`runs/outline_revision.rst`).
 - Three threads would come nearer the planned 30,000 placed cells than four (`runs/sizing.rst`);
-  the default stays at four, because the chip decodes four channels.
-- Table writes answered ERROR around a core reset may stand (review finding DR-11).
+  the default stays at four, because the chip decodes four channels. This needs the block owner's
+  decision.
+- The specification's limits give no budget for `hresetn`, which is now released on an hclk edge
+  and timed. The sign-off configuration adds the AHB-Lite budget of 7.3 ns for it.
+- The reduced outline's setup slack is small (+0.026 ns at sign-off, +0.153 ns in the flow's
+  own report).
 
-The RTL is frozen at commit 86a454e (see the specification).
+The RTL is frozen at commit 061f800 (see the specification). A second review of the plan changed
+resets, room flags and stops before it (`doc/design_review.rst`, DR-12 to DR-16).
 
 ## Using the repository
 
@@ -63,8 +70,9 @@ generated file and may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration (`.ci/run` calls it): model check, bench with coverage and mutants, four-state reset check, both outlines through placement with the floorplan and scan check, the scan shift simulation, equivalence of the placed netlist and the early sign-off checks |
+| `make ci` | the test command of continuous integration (`.ci/run` calls it): model check, bench with coverage and mutants, four-state reset check, reset-domain check, both outlines through placement with the floorplan and scan check, the scan shift simulation, equivalence of the placed netlist and the early sign-off checks |
 | `make signoff` | both outlines from a clean checkout to GDS and hand-off views, the sign-off command on each, and the own checks on the routed designs |
+| `make reset-domains` | the reset-domain check on the synthesized netlist (`RDC_NETLIST=` for another) |
 | `make final views variant=base` | one outline to GDS and its hand-off views in `build/flow/views/base` |
 | `make cases` | regenerates the test cases from the reference model |
 
