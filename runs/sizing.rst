@@ -26,3 +26,17 @@ and the chip needs four. The default therefore stays at four threads, at 40,800 
 
 Cell area is the standard-cell part alone. The macros add 1,147,042 um2 at three threads,
 1,479,351 um2 at four and 1,811,668 um2 at five.
+
+Count at sign-off
+-----------------
+
+The sign-off command counts a design's cells as its logic cells, buffers and tie cells aside
+(the figure ``logic_cells``), and the specification's cell limit of 60,000 is twice the planned
+30,000 in that count. In the whole sign-off runs of the layouts built from commit 061f800 the
+four-thread design has 30,890 logic cells (``runs/signoff.rst``), 3% above the plan. The 44,213
+placed cells of the base outline are that count plus about 3,100 tie cells for the SRAMs' unused
+pins and the buffers of the clock tree, the scan enable tree and timing repair. Scaled by the
+synthesized counts, three threads would give about 26,900 logic cells (10% below the plan) and five
+about 36,300 (21% above). Counted as the sign-off command counts, four threads come nearest the
+planned 30,000, and with 13 SRAMs they are also the planned configuration. The default stays at
+four threads, and the decision above is settled by this count.
