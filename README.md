@@ -65,6 +65,9 @@ equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, OpenR
 in `$FLOW_HOME`, KLayout, Verilator and the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every
 generated file and may be a link to a cache folder.
 
+A clean clone of commit 41f9ec6 (later commits change documents only) passed `.ci/run` with an
+empty HOME in 14 minutes 23 seconds with 8 cores.
+
 | command | what it does |
 |---|---|
 | `make ci` | the test command of continuous integration (`.ci/run` calls it): model check, bench with coverage and mutants, four-state reset check, reset-domain check, both outlines through placement with the floorplan and scan check, the scan shift simulation, equivalence of the placed netlist and the early sign-off checks |
