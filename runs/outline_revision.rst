@@ -36,14 +36,15 @@ capture strips (``MPL-0076``, ``MPL-0106``). A zero halo for that placer (``MACR
 0``) removed them, and the reduced outline then placed and built its clock tree. Global routing
 then stopped above the flow's overflow gate:
 
-=========================================  ======================  ======================
-figure (reduced outline)                   own chains (flow3)      base chains (flow4)
-=========================================  ======================  ======================
-utilization at placement                   52.2%                   52.7%
-global-route usage, all layers             35.97%                  41.19%
-global-route wire length                   4,524,256 um            5,139,930 um
-overflow at the flow's adjustments         16,542 tracks           26,240 tracks
-=========================================  ======================  ======================
+=========================================  ==================  ==================  ==================
+figure (reduced outline)                   own chains (flow3)  base chains         base chains,
+                                                               (flow4)             seeded (flow4)
+=========================================  ==================  ==================  ==================
+utilization at placement                   52.2%               52.7%               52.5%
+global-route usage, all layers             35.97%              41.19%              43.69%
+global-route wire length                   4,524,256 um        5,139,930 um        5,427,264 um
+overflow at the flow's adjustments         16,542 tracks       26,240 tracks       31,144 tracks
+=========================================  ==================  ==================  ==================
 
 ::
 
@@ -52,7 +53,14 @@ overflow at the flow's adjustments         16,542 tracks           26,240 tracks
 
 The chains follow the base outline's placement, and in the reduced outline the placer does not put
 chain neighbours next to each other again, so about 615,000 um more wire must cross the tiers
-through the few gaps between macros. The likely next steps are to seed the reduced placement with
-the base placement scaled in y, so that the chain order stays local, or to stitch the base chains
-in an order that both outlines keep (by module and region rather than by position). Neither was
-tried. The outline revision therefore still stitches its own chains, which is listed as open.
+through the few gaps between macros.
+
+A second trial seeded the reduced placement with the places from which the base chains were cut
+(the base outline's first placement), scaled in y by 0.9397, and went on from there with an
+incremental, timing- and routability-driven global placement after the stage's own one
+(``runs/outline_revision_seed.patch``, on top of the first trial's patches). 31,123 cells took the
+seeded places. The route came out worse, with 31,144 tracks of overflow and 1,214 nets across a cut
+at y = 482 um. The seed is a placement made without timing and without the chains, and the
+incremental placement spread it again, so this did not keep the chains local either. A stitch
+order that both outlines keep (by module and region rather than by position) was not tried. The
+outline revision therefore still stitches its own chains, which is listed as open.
