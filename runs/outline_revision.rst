@@ -61,6 +61,7 @@ incremental, timing- and routability-driven global placement after the stage's o
 (``runs/outline_revision_seed.patch``, on top of the first trial's patches). 31,123 cells took the
 seeded places. The route came out worse, with 31,144 tracks of overflow and 1,214 nets across a cut
 at y = 482 um. The seed is a placement made without timing and without the chains, and the
-incremental placement spread it again, so this did not keep the chains local either. A stitch
+incremental placement probably spread it again, so the chains did not stay local either; this was
+not measured. A stitch
 order that both outlines keep (by module and region rather than by position) was not tried. The
 outline revision therefore still stitches its own chains, which is listed as open.
