@@ -47,8 +47,8 @@ Open items:
 - The outline revision is not yet built from the frozen scan-inserted netlist. Both outlines come
   from one synthesized netlist, but each stitches its own scan chains. A trial that took the base
   outline's scan-inserted netlist unchanged overflowed global routing (26,240 tracks against
-  16,542 with its own chains), because the chains follow the base placement
-  (`runs/outline_revision.rst`).
+  16,542 with its own chains), because the chains follow the base placement, and a second trial
+  seeded from the base placement overflowed more (`runs/outline_revision.rst`).
 - The specification's limits give no budget for `hresetn`, which is now released on an hclk edge
   and timed. The sign-off configuration adds the AHB-Lite budget of 7.3 ns for it.
 - The reduced outline's setup slack is small (+0.026 ns at sign-off, +0.153 ns in the flow's
