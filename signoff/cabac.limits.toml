@@ -63,6 +63,13 @@ output_ns = [0.0, 7.3]
 driver = "sg13g2_buf_4"
 load_ff = 30
 
+# hresetn is the bus reset of AHB-Lite, released on an hclk edge
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 7.3]
+driver = "sg13g2_buf_4"
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
@@ -79,3 +86,8 @@ load_ff = 30
 [[goal]]
 figure = "bench_bin_slots_per_mille"
 min = 950
+
+# outline at the RTL freeze: 2,211.84 x 1,384.32 um (1.6:1, 49% utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 3062000
