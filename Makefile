@@ -4,13 +4,14 @@ SHELL := /bin/bash
 
 variant ?= base
 CONFIG := signoff/cabac.toml
+REVISION_CONFIG := signoff/cabac_revision.toml
 SIGNOFF_OUT := build/signoff
 
 include tools/flow.mk
 
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
-.PHONY: cases model-check bench mutants reset-check reset-domains scan-check check-floorplan equivalence ci ci-flow signoff pictures
+.PHONY: cases model-check bench mutants reset-check reset-domains scan-check check-floorplan check-floorplan-selftest equivalence ci ci-flow signoff pictures
 
 # reference model and generated cases
 cases:
@@ -54,12 +55,31 @@ check-floorplan: place
 	    timeout 20m openroad -no_init -exit scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan_$(CHECK_STAGE).log 2>&1; \
 	    status=$$?; grep -E "^(pass|FAIL|chain|note|floorplan check)" $(REPORTS)/check_floorplan_$(CHECK_STAGE).log; exit $$status
 
-# the continuous-integration set: bench, mutants, both outlines placed and checked, equivalence, early checks
+# the floorplan check must fail on a bad input: one east pin of the placed reduced outline moved by one track
+check-floorplan-selftest: place
+	@test -s $(FLOW_BUILD)/positions_place.base || (echo "selftest: no base positions to compare with"; exit 1)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    pattern = r"(- ahb_hrdata\[0\] \+ NET[^;]*?\+ (?:FIXED|PLACED) \( )(\d+) (\d+)"; \
+	    moved, count = re.subn(pattern, lambda m: m.group(1) + m.group(2) + " " + str(int(m.group(3)) + 840), text, count=1); \
+	    sys.exit("selftest: no pin to move") if count != 1 else open(sys.argv[2], "w").write(moved)' \
+	    $(FLOW_BUILD)/results/ihp-sg13g2/cabac/reduced/3_place.def $(FLOW_BUILD)/selftest_moved_pin.def
+	cp $(FLOW_BUILD)/positions_place.base $(FLOW_BUILD)/selftest_positions.base
+	env CHECK_DEF=$(FLOW_BUILD)/selftest_moved_pin.def CHECK_STAGE=place CHECK_VARIANT=reduced CHECK_CONFIG=flow/config.mk \
+	    CHECK_LEFS="$(PLATFORM_LEFS)" CHECK_POSITIONS=$(FLOW_BUILD)/selftest_positions \
+	    timeout 20m openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/selftest_floorplan.log 2>&1; \
+	    status=$$?; grep -E "^FAIL.*ahb_hrdata" $(FLOW_BUILD)/selftest_floorplan.log; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL pin:ahb_hrdata.*0.* differs" $(FLOW_BUILD)/selftest_floorplan.log; then \
+	        echo "selftest: the floorplan check fails on a moved pin, as it must"; \
+	    else echo "selftest: FAIL, the floorplan check did not catch the moved pin"; exit 1; fi
+
+# the continuous-integration set: bench, mutants, both outlines placed and checked, equivalence, early checks;
+# the base outline goes first, because the outline revision starts from its scan-inserted netlist
 ci: model-check mutants reset-check
 	rm -f $(FLOW_BUILD)/positions_*
 	$(MAKE) reset-domains
-	$(MAKE) ci-flow variant=reduced
 	$(MAKE) ci-flow variant=base
+	$(MAKE) ci-flow variant=reduced
+	$(MAKE) check-floorplan-selftest
 
 ci-flow: place check-floorplan scan-check equivalence early
 
@@ -76,14 +96,14 @@ pictures:
 
 # every level from a clean checkout to GDS and views, then the sign-off command and the own checks
 signoff:
-	$(MAKE) final views variant=reduced
 	$(MAKE) final views variant=base
+	$(MAKE) final views variant=reduced
 	$(MAKE) pictures
-	for outline in base reduced; do \
-	    signoff run $(CONFIG) -D variant=$$outline -D flow=$(notdir $(FLOW_BUILD)) --out $(SIGNOFF_OUT)/$$outline || exit 1; \
-	done
+	signoff run $(CONFIG) -D variant=base -D flow=$(notdir $(FLOW_BUILD)) --out $(SIGNOFF_OUT)/base
+	signoff run $(REVISION_CONFIG) -D variant=reduced -D flow=$(notdir $(FLOW_BUILD)) --out $(SIGNOFF_OUT)/reduced
 	$(MAKE) reset-check
-	for outline in reduced base; do \
+	rm -f $(FLOW_BUILD)/positions_final.*
+	for outline in base reduced; do \
 	    $(MAKE) reset-domains RDC_NETLIST=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/6_final.v \
 	        RDC_LOG=$(FLOW_BUILD)/checks/reset_domains_$$outline.log || exit 1; \
 	    $(MAKE) scan-check variant=$$outline NETLIST=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/6_final.v || exit 1; \

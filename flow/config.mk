@@ -46,7 +46,6 @@ export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
-export SCAN_SWAP_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export OUTLINE_TCL = $(PROJECT_DIR)/flow/outline.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/capture.tcl
@@ -59,7 +58,6 @@ export MAX_ROUTING_LAYER = Metal5
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
@@ -95,3 +93,13 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route.tcl
 
 # final report
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl
+
+# scan: the base outline swaps in the scan flops after the floorplan and stitches the chains after a first
+# global placement, and its netlist at that point (3_scan.v, with the database 3_scan.def) is the frozen
+# scan-inserted netlist; the outline revision starts from it unchanged (flow/revision.mk)
+ifeq ($(variant),base)
+  export SCAN_SWAP_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+  export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+else
+  include $(PROJECT_DIR)/flow/revision.mk
+endif

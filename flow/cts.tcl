@@ -2,6 +2,11 @@ source $::env(REPORT_TCL)
 source $::env(SRAM_CLOCK_TCL)
 source $::env(CORNERS_TCL)
 
+# the outline revision keeps the base outline's scan-inserted logic
+if {[info exists ::env(KEEP_LOGIC_TCL)]} {
+    source $::env(KEEP_LOGIC_TCL)
+}
+
 # port delays count from the mean arrival of the built tree
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)

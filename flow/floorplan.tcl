@@ -28,5 +28,8 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site $start $origin_y $orient HORIZONTAL $count $site_width
 }
 
-source $::env(SCAN_SWAP_TCL)
+# the outline revision keeps the base outline's scan-inserted netlist and swaps nothing
+if {[info exists ::env(SCAN_SWAP_TCL)]} {
+    source $::env(SCAN_SWAP_TCL)
+}
 report_outline "scan swap"

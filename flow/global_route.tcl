@@ -1,3 +1,8 @@
+# the outline revision keeps the base outline's scan-inserted logic
+if {[info exists ::env(KEEP_LOGIC_TCL)]} {
+    source $::env(KEEP_LOGIC_TCL)
+}
+
 # capacity held back for detailed routing, most on Metal2, whose crowding slows the router most, and least on
 # Metal5, the only layer free over the SRAMs
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -1,5 +1,10 @@
 source $::env(OUTLINE_TCL)
 
+# the outline revision keeps the base outline's scan-inserted logic
+if {[info exists ::env(KEEP_LOGIC_TCL)]} {
+    source $::env(KEEP_LOGIC_TCL)
+}
+
 # setup repair on the placed design; hold waits for the clock tree
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -match_cell_footprint -verbose

@@ -1,3 +1,8 @@
+# the outline revision keeps the base outline's scan-inserted logic
+if {[info exists ::env(KEEP_LOGIC_TCL)]} {
+    source $::env(KEEP_LOGIC_TCL)
+}
+
 # setup and hold on wires extracted from the routed layout. Sign-off extracts 12% more capacitance at the slow
 # corner than these nominal rules, and its long nets turn slower still: the worst paths read 0.4 to 0.6 ns less
 # slack there (runs/routing.rst), so setup is repaired to a margin above that.

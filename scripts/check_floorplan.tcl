@@ -1,6 +1,7 @@
 # holds a placed layout and the flow's settings to the floorplan and scan targets of doc/physical.rst
 # inputs (environment): CHECK_DEF, CHECK_LEFS, CHECK_VARIANT (base or reduced), CHECK_CONFIG (flow config.mk),
-# optional CHECK_OTHER_DEF (the other outline's placed DEF, for the pin and macro comparison)
+# optional CHECK_POSITIONS (a file stem: this outline's macro and pin places are written to STEM.VARIANT and compared with
+# the other outline's, where that exists: west, east and south pins alike, north pins alike but in y)
 
 set failures 0
 proc fail {message} {
@@ -188,7 +189,13 @@ foreach bterm [$block getBTerms] {
     if {[overlaps_keepout $box $size]} {
         fail "port $name lies in the keep-out"
     }
-    dict set pins $name [list $side [$box xMin] [$box yMin]]
+    set layer ""
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            set layer [[$shape getTechLayer] getName]
+        }
+    }
+    dict set pins $name [list $side [$box xMin] [$box yMin] [$box dx] [$box dy] $layer]
 }
 pass "[dict size $pins] ports checked for their sides"
 
@@ -386,11 +393,11 @@ if {[info exists ::env(CHECK_POSITIONS)] && $::env(CHECK_POSITIONS) ne ""} {
         dict set positions macro:[$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
     }
     foreach name [dict keys $pins] {
-        lassign [dict get $pins $name] side x y
+        lassign [dict get $pins $name] side x y width height layer
         if {$side eq "north"} {
-            dict set positions pin:$name [list north $x]
+            dict set positions pin:$name [list north $x $width $height $layer]
         } else {
-            dict set positions pin:$name [list $side $x $y]
+            dict set positions pin:$name [list $side $x $y $width $height $layer]
         }
     }
     dict set positions die:width [list [um [$die dx]]]
@@ -413,15 +420,26 @@ if {[info exists ::env(CHECK_POSITIONS)] && $::env(CHECK_POSITIONS) ne ""} {
         } else {
             pass "reduced height [format %.3f $ratio] of the base"
         }
+        set seen {}
         while {[gets $file line] >= 0} {
             # names may hold backslashes, so the line is split by text, not as a list
             regexp {^(\S+) (.*)$} $line -> key value
-            if {![dict exists $positions $key] || [dict get $positions $key] ne $value} {
-                fail "$key differs between the outlines"
+            dict set seen $key 1
+            if {![dict exists $positions $key]} {
+                fail "$key of the $other outline is missing here"
+                incr differ
+            } elseif {[dict get $positions $key] ne $value} {
+                fail "$key differs between the outlines: here [dict get $positions $key], $other $value"
                 incr differ
             }
         }
         close $file
+        foreach key [dict keys $positions] {
+            if {![dict exists $seen $key]} {
+                fail "$key is missing in the $other outline"
+                incr differ
+            }
+        }
         if {!$differ} {
             pass "macros and pins agree with the $other outline"
         }

@@ -20,12 +20,6 @@ sdc = ["constraints/cabac.sdc"]
 name = "shift"
 sdc = ["constraints/cabac.sdc"]
 
-# hresetn is the bus reset of AHB-Lite, released on an hclk edge, so it keeps the bus budget
-[[timing.port]]
-name = ["hresetn"]
-modes = ["func"]
-input_ns = [0.0, 7.3]
-
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
