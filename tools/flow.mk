@@ -19,6 +19,13 @@ FLOORPLAN_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk tracks.tcl fastrou
                    scan_swap.tcl outline.tcl macros.tcl capture.tcl rows.tcl pdn.tcl pdn_check.tcl)
 PLACE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk outline.tcl scan_stitch.tcl place_repair.tcl image.tcl)
 
+# the outline revision's own files; the base outline's stamps do not read them
+REVISION_INPUTS = $(PROJECT_DIR)/flow/revision.mk $(PROJECT_DIR)/tools/keep_logic.tcl
+ifeq ($(variant),reduced)
+  FLOORPLAN_INPUTS += $(REVISION_INPUTS)
+  PLACE_INPUTS += $(REVISION_INPUTS) $(PROJECT_DIR)/flow/revision_place.tcl
+endif
+
 # the flow's own stages run in laypnr; the netlist comes from gatesyn, so make must not try to remake it
 ORFS = timeout $(STAGE_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) variant=$(variant) \
@@ -29,7 +36,7 @@ ORFS = timeout $(STAGE_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
-place: $(RESULTS)/3_place.odb $(REPORTS)/3_place.png
+place: $(RESULTS)/3_place.odb $(REPORTS)/3_place.png $(if $(filter base,$(variant)),$(RESULTS)/3_scan.v)
 
 # a stamp changes only with the content of its inputs, so that a stage reruns only then
 $(STAMPS)/%.sha: FORCE
@@ -50,8 +57,24 @@ $(SYNTH_DIR)/cabac_top.v: $(STAMPS)/synth.sha
 	    $(PROJECT_DIR)/tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
 
+# The outline revision starts from the base outline's scan-inserted netlist unchanged, and seeds its placement
+# from the base placement, so the base outline is placed first.
+BASE_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cabac/base
+REVISION_SEED ?= gp
+ifeq ($(variant),reduced)
+NETLIST_SOURCE = $(BASE_RESULTS)/3_scan.v
+SEED_PLACES = $(BASE_RESULTS)/3_places_$(REVISION_SEED).txt
+$(BASE_RESULTS)/3_scan.v $(SEED_PLACES): FORCE
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) variant=base $@
+else
+NETLIST_SOURCE = $(SYNTH_DIR)/cabac_top.v
+endif
+
+.PHONY: scan-netlist
+scan-netlist: $(BASE_RESULTS)/3_scan.v
+
 # copies that keep their time unless the content changed
-$(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/cabac_top.v
+$(RESULTS)/1_2_yosys.v: $(NETLIST_SOURCE)
 	@mkdir -p $(dir $@)
 	@cmp -s $< $@ || cp $< $@
 
@@ -67,9 +90,30 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/$(variant)/floorpla
 	rm -f $(RESULTS)/2_*
 	$(ORFS) floorplan
 
+ifeq ($(variant),reduced)
+# the revision's global placement goes on from the seed (flow/revision_place.tcl) in place of the stock stage
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/$(variant)/place.sha $(SEED_PLACES)
+	rm -f $(RESULTS)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/revision_place.tcl RUN_LOG_NAME_STEM=3_3_place_gp > /dev/null
+	@test -s $(RESULTS)/3_3_place_gp.odb || (tail -20 $(LOGS)/3_3_place_gp.log; exit 1)
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+else
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/$(variant)/place.sha
 	rm -f $(RESULTS)/3_*
 	$(ORFS) place
+endif
+
+# the base outline's scan-inserted netlist and its database right after stitching, and the places of its
+# first and of its timing-driven global placement, which seed the outline revision
+$(RESULTS)/3_scan.v: $(RESULTS)/3_place.odb $(PROJECT_DIR)/flow/scan_netlist.tcl
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scan_netlist.tcl RUN_LOG_NAME_STEM=3_scan > /dev/null
+	test -s $@ && test -s $(RESULTS)/3_scan.def
+
+$(RESULTS)/3_places_%.txt: $(RESULTS)/3_place.odb $(PROJECT_DIR)/flow/places.tcl
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/places.tcl RUN_LOG_NAME_STEM=3_places_$* \
+	    PLACES_DB=$(RESULTS)/$(if $(filter first,$*),3_1_place_gp_skip_io,3_3_place_gp).odb PLACES_OUT=$@ > /dev/null
+	test -s $@
 
 # the layout picture comes from OpenROAD, which reads the placed DEF
 $(REPORTS)/3_place.png: $(RESULTS)/3_place.odb
@@ -78,13 +122,17 @@ $(REPORTS)/3_place.png: $(RESULTS)/3_place.odb
 	    timeout 20m openroad -no_init -exit $(PROJECT_DIR)/flow/image.tcl > $(REPORTS)/3_place_image.log 2>&1
 
 early: $(RESULTS)/3_place.odb
-	cd $(PROJECT_DIR) && signoff run signoff/cabac.toml -D variant=$(variant) -j $(NUM_CORES) \
+	cd $(PROJECT_DIR) && signoff run signoff/$(if $(filter reduced,$(variant)),cabac_revision,cabac).toml -D variant=$(variant) -j $(NUM_CORES) \
 	    --early $(RESULTS)/3_place.def --out $(or $(SIGNOFF_OUT),build/signoff)/early-$(variant)
 
 CTS_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk cts.tcl report.tcl sram_clock.tcl corners.tcl) \
              $(PROJECT_DIR)/constraints/cabac.sdc
 ROUTE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk global_route.tcl antenna.tcl detail_route.tcl route.tcl \
                  report.tcl corners.tcl congestion.tcl)
+ifeq ($(variant),reduced)
+  CTS_INPUTS += $(REVISION_INPUTS)
+  ROUTE_INPUTS += $(REVISION_INPUTS)
+endif
 FINAL_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk final.tcl report.tcl sram_clock.tcl corners.tcl)
 VIEWS_INPUTS = $(PROJECT_DIR)/flow/views.tcl
 INPUTS_cts = $(CTS_INPUTS)
