@@ -8,11 +8,63 @@ floorplan, grid and budgets in the physical design document.
 Hand-off
 --------
 
-``make views variant=base`` and ``make views variant=reduced`` write the hand-off views of each
-outline into ``build/flow/views/VARIANT``: the GDS, the LEF abstract, a Liberty timing model for
-each corner, the netlist, the extracted parasitics and the SDC. The pin order is part of the LEF
-and is given by ``flow/pins.tcl``. The two outlines share every west, east and south pin position
-and differ only in the y of the north pins.
+``make views variant=base`` and ``make views variant=reduced`` write the views of each outline
+from its routed layout into ``build/flow/views/VARIANT``. The two outlines share every west, east
+and south pin position and differ only in the y of the north pins.
+
+==============================  ==============================================================
+file                            contents and use
+==============================  ==============================================================
+``cabac_top.gds``               final layout with the SRAM and cell layouts merged in
+``cabac_top.lef``               abstract for placement and routing, read after the technology
+                                LEF
+``cabac_top_slow.lib``          timing model at 1.08 V and 125 C
+``cabac_top_fast.lib``          timing model at 1.32 V and -40 C
+``cabac_top.v``                 netlist for flat timing, antenna diodes included and fill
+                                cells left out
+``cabac_top_slow.spef``         parasitics for the slow corner
+``cabac_top_fast.spef``         parasitics for the fast corner
+``cabac_top.spef``              parasitics at nominal wire values
+``cabac_top_func_slow.sdc``     constraints of functional mode, slow corner
+``cabac_top_func_fast.sdc``     constraints of functional mode, fast corner
+``cabac_top_shift_slow.sdc``    constraints of scan shift mode, slow corner
+``cabac_top_shift_fast.sdc``    constraints of scan shift mode, fast corner
+``cabac_top_pins.csv``          pin order
+==============================  ==============================================================
+
+The abstract has one pin for each port, with the layout's own shape, and the supply pins ``VDD``
+and ``VSS`` as the TopMetal1 straps. Metal1 to Metal5 are obstructed over the whole die except
+the keep-out square. TopMetal1 carries only the supply pins, and TopMetal2 is not named, so the
+chip's TopMetal2 grid lands on the straps from above. The pins carry the antenna areas of the
+block's side of their nets.
+
+The timing models describe the block from its clock ports. An input has setup and hold tables
+against its own and the clock's transition, and an output has a clock-to-output table against the
+clock's transition and the load, with a second, earlier table that sets the output's earliest
+change. Each clock port also carries the tree's least and greatest latency as
+``min_clock_tree_path`` and ``max_clock_tree_path``. The models are written from the layout's own
+constraints, with ``scan_en`` and ``test_mode`` free, so they hold the functional and the scan
+paths together. The block's 5% derates are already inside the setup and hold tables.
+Clock-to-output is nominal and takes the chip's cell derates, and the clock tree paths are nominal.
+Neither model carries a driving cell, so the chip's own drivers set the input transitions.
+
+The constraints are the block's SDC as sign-off reads it in each mode, written out flat at each
+corner from the routed layout and its parasitics, and are read with the netlist and the parasitics
+of the same corner. Each port delay counts from a register clock pin inside the block
+(``-reference_pin``), chosen at each corner as the one nearest the mean clock arrival. In the base
+outline the functional and shift files of one corner share their reference pins, and the two
+corners differ. The reference pins are chosen by the router's timer, and sign-off chooses its own
+from a fresh extraction, so it can take another register near the same mean. The files need no
+script of the sign-off command.
+
+The pin order lists every signal port with its edge, its place along that edge counted from 1
+(west and east upward, south and north left to right), its layer and the centre of its pin in um.
+
+The models were compared with flat timing of the base outline's layout in the run record "Timing
+model check of the base outline". Setup, hold and clock-to-output agreed within 5 ps at both
+corners, except that at the slow corner the model asks 30 AHB inputs to hold 5 to 8 ps longer
+than flat timing, and three ``s_axis`` outputs change up to 6 ps later. The models' tree
+latencies are the nominal ones, 5% inside the derated range at each end.
 
 Clocks and resets
 -----------------

@@ -10,7 +10,3 @@ set_propagated_clock [all_clocks]
 # the model holds the tree's own latency and no source latency
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name cabac_top_$corner $::env(VIEWS_DIR)/cabac_top_$corner.lib
-
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/cabac_top.lef
-}
