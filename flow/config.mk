@@ -58,6 +58,9 @@ export MAX_ROUTING_LAYER = Metal5
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
+# the narrow upright channels stay free of cells, from the placement after the scan chains on
+export CHANNELS_TCL = $(PROJECT_DIR)/flow/channels.tcl
+export PRE_GLOBAL_PLACE_TCL = $(CHANNELS_TCL)
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
@@ -78,10 +81,12 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # global route, with repair on its parasitics and antenna repair after it
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
-# tracks of global-route overflow below which detailed routing starts; the adjustments hold back half of Metal2
-# and Metal3, and the outlines routed with no violation from 15,548 tracks (base) and 17,572 (reduced)
-# (runs/routing.rst)
-export GLOBAL_ROUTE_OVERFLOW_LIMIT = 18000
+# detailed routing starts only where no area asks for more tracks than detailed routing can fill, by the global
+# router's own estimate of the full tracks, and the overflow against the adjusted capacity stays under the
+# limit. The adjustments hold back 65% of Metal2, half of Metal3 and 15% of Metal4 and Metal5 for the detailed
+# router, so that overflow counts demand above the rest. With the upright channels free of cells both outlines
+# left about 8,000 tracks and routed clean; the limit keeps a quarter above that (runs/routing.rst).
+export GLOBAL_ROUTE_OVERFLOW_LIMIT = 10000
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/antenna.tcl
 export SKIP_ANTENNA_REPAIR = 1
 

@@ -10,11 +10,12 @@ export MACRO_PLACE_HALO = 0 0
 # repair keeps the logic from the first stage on
 export KEEP_LOGIC_TCL = $(PROJECT_DIR)/tools/keep_logic.tcl
 export PRE_FLOORPLAN_TCL = $(KEEP_LOGIC_TCL)
+# but for the global placement, which keeps only registers and cones
+export PLACE_LOGIC_TCL = $(PROJECT_DIR)/tools/place_logic.tcl
 
-# the seed: the base outline's timing-driven global placement (gp) or its first placement (first), from which
-# the chains were cut; cells below the band that the revision loses keep their places
-REVISION_SEED ?= gp
+# the seed: the base outline's first placement (first), from which the chains were cut, or its timing-driven
+# global placement (gp); cells below the band that the revision loses keep their places
+REVISION_SEED ?= first
 export REVISION_SEED
 export SEED_PLACES = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/3_places_$(REVISION_SEED).txt
-export BASE_CORE_TOP = 1383.48
 export REVISION_PLACE_TCL = $(PROJECT_DIR)/flow/revision_place.tcl

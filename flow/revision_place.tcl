@@ -98,11 +98,14 @@ puts [format "seed: above the east column east of that edge: %.0f um2 of cells i
 puts "seed: $seeded cells placed from the seed, $missing seed names not in this netlist, $unplaced cells unplaced"
 report_outline "seed"
 
+source $::env(CHANNELS_TCL)
+
 # incremental, timing- and routability-driven global placement from the seed
-set density [expr {[info exists ::env(REVISION_PLACE_DENSITY)] ? $::env(REVISION_PLACE_DENSITY) : [place_density_with_lb_addon]}]
-log_cmd global_placement -incremental -timing_driven -routability_driven -density $density \
+source $::env(PLACE_LOGIC_TCL)
+log_cmd global_placement -incremental -timing_driven -routability_driven -density [place_density_with_lb_addon] \
     -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
     -min_phi_coef $::env(MIN_PLACE_STEP_COEF) -max_phi_coef $::env(MAX_PLACE_STEP_COEF)
+source $::env(KEEP_LOGIC_TCL)
 estimate_parasitics -placement
 report_outline "revision global placement"
 orfs_write_db $::env(RESULTS_DIR)/3_3_place_gp.odb
