@@ -17,10 +17,10 @@ SRAM_LEFS = $(foreach macro,2P_512x32 2P_512x16 1P_256x64 1P_512x64,$(PDK_ROOT)/
 SYNTH_INPUTS = $(RTL_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/constraints/cabac.sdc
 FLOORPLAN_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk tracks.tcl fastroute.tcl pins.tcl floorplan.tcl \
                    scan_swap.tcl outline.tcl macros.tcl capture.tcl rows.tcl pdn.tcl pdn_check.tcl)
-PLACE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk outline.tcl scan_stitch.tcl place_repair.tcl image.tcl)
+PLACE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk outline.tcl scan_stitch.tcl channels.tcl place_repair.tcl image.tcl)
 
 # the outline revision's own files; the base outline's stamps do not read them
-REVISION_INPUTS = $(PROJECT_DIR)/flow/revision.mk $(PROJECT_DIR)/tools/keep_logic.tcl
+REVISION_INPUTS = $(PROJECT_DIR)/flow/revision.mk $(PROJECT_DIR)/tools/keep_logic.tcl $(PROJECT_DIR)/tools/place_logic.tcl
 ifeq ($(variant),reduced)
   FLOORPLAN_INPUTS += $(REVISION_INPUTS)
   PLACE_INPUTS += $(REVISION_INPUTS) $(PROJECT_DIR)/flow/revision_place.tcl
@@ -60,7 +60,7 @@ $(SYNTH_DIR)/cabac_top.v: $(STAMPS)/synth.sha
 # The outline revision starts from the base outline's scan-inserted netlist unchanged, and seeds its placement
 # from the base placement, so the base outline is placed first.
 BASE_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cabac/base
-REVISION_SEED ?= gp
+REVISION_SEED ?= first
 ifeq ($(variant),reduced)
 NETLIST_SOURCE = $(BASE_RESULTS)/3_scan.v
 SEED_PLACES = $(BASE_RESULTS)/3_places_$(REVISION_SEED).txt
@@ -164,16 +164,18 @@ CONGESTION_IMAGE = env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/4_cts.def 
                    > $(REPORTS)/5_congestion.log 2>&1
 
 # laypnr ends global routing without an error where only the reserve of the layer adjustments is overrun, so
-# the log's last congestion total (GRT-0096) and any overflow left by the incremental routes (GRT-1288) decide
-# whether detailed routing starts
+# the log decides whether detailed routing starts: the last congestion total (GRT-0096), any overflow left by
+# the incremental routes (GRT-1288) and laypnr's warning that an area asks for more than detailed routing can
+# fill (GRT-9012)
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/$(variant)/route.sha
 	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide $(REPORTS)/congestion*.rpt
 	$(ORFS) do-5_1_grt || ($(CONGESTION_IMAGE); exit 1)
 	$(CONGESTION_IMAGE)
-	@awk '/GRT-0096/ {seen = 1} seen && /^Total/ {total = $$NF} /GRT-1288/ {left++} \
+	@awk '/GRT-0096/ {seen = 1} seen && /^Total/ {total = $$NF} /GRT-1288/ {left++} /GRT-9012/ {full++} \
 	     END {if (!seen) {print "route: no congestion report in the global route log"; exit 1} \
-	          print "route: global route overflow " total " tracks, " left + 0 " incremental routes with overflow"; \
-	          exit (total > $(GLOBAL_ROUTE_OVERFLOW_LIMIT) || left > 0)}' $(LOGS)/5_1_grt.log
+	          print "route: global route overflow " total " tracks, " left + 0 " incremental routes with overflow, " \
+	                full + 0 " warnings of areas beyond what detailed routing can fill"; \
+	          exit (total > $(GLOBAL_ROUTE_OVERFLOW_LIMIT) || left > 0 || full > 0)}' $(LOGS)/5_1_grt.log
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # the final DEF, which sign-off reads, and its GDS
@@ -191,18 +193,150 @@ $(REPORTS)/6_final.png: $(RESULTS)/6_final.def
 # hand-off views; each timing view is written in a session of its own corner, because a session that holds both
 # puts the slow clock-to-output into the fast view, and from an SDC without set_driving_cell, whose delay would
 # enter every arc
-$(VIEWS)/cabac_top.sdc: $(RESULTS)/6_final.gds $(STAMPS)/$(variant)/views.sha
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/cabac_top.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/cabac_top.v
+VIEWS_INPUTS += $(addprefix $(PROJECT_DIR)/flow/,views_lef.tcl views_lef_check.tcl views_netlist.tcl views_sdc.tcl) \
+                $(PROJECT_DIR)/scripts/pin_order.tcl
+VIEWS_WORK = $(FLOW_BUILD)/objects/ihp-sg13g2/cabac/$(variant)/views
+VIEW_MODES = func shift
+VIEW_CORNERS = slow fast
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cabac_top_$(mode)_$(corner).sdc))
+SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SRAM_MACROS = 2P_512x32 2P_512x16 1P_256x64 1P_512x64
+VIEW_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(foreach macro,$(SRAM_MACROS),$(SRAM_LIB_DIR)/RM_IHPSG13_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
+VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(foreach macro,$(SRAM_MACROS),$(SRAM_LIB_DIR)/RM_IHPSG13_$(macro)_c2_bm_bist_fast_1p32V_m55C.lib)
+
+views: $(VIEWS)/cabac_top.v $(VIEW_SDCS) $(VIEWS)/cabac_top_pins.csv
+
+# the GDS is copied last, so that an interrupted copy leaves no target
+$(VIEWS)/cabac_top.gds: $(RESULTS)/6_final.gds $(STAMPS)/$(variant)/views.sha
+	rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS) $(VIEWS_WORK)
 	cp $(RESULTS)/6_final.spef $(VIEWS)/cabac_top.spef
 	cp $(RESULTS)/6_final_slow.spef $(VIEWS)/cabac_top_slow.spef
 	cp $(RESULTS)/6_final_fast.spef $(VIEWS)/cabac_top_fast.spef
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/cabac_top.sdc
-	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(RESULTS)/6_final_model.sdc
+	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(VIEWS_WORK)/model.sdc
+	cp $(RESULTS)/6_final.gds $@
 
-$(VIEWS)/cabac_top_%.lib: $(VIEWS)/cabac_top.sdc
+$(VIEWS)/cabac_top_%.lib: $(VIEWS)/cabac_top.gds
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* CORNERS=$* \
-	    VIEW_CORNER=$* VIEW_SDC=$(RESULTS)/6_final_model.sdc VIEWS_DIR=$(VIEWS) > /dev/null
+	    VIEW_CORNER=$* VIEW_SDC=$(VIEWS_WORK)/model.sdc VIEWS_DIR=$(VIEWS) > /dev/null
+	test -s $@
 
-$(VIEWS)/cabac_top.lef: $(VIEWS)/cabac_top_slow.lib
+$(VIEWS)/cabac_top.v: $(VIEWS)/cabac_top.gds
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views_netlist.tcl RUN_LOG_NAME_STEM=views_netlist \
+	    VIEWS_DIR=$(VIEWS) > /dev/null
+	test -s $@
+
+# the abstract is held to the final layout by OpenROAD before it is handed off
+LEF_CHECK = env LEF_CHECK_LEFS="$(IMAGE_LEFS)" LEF_CHECK_DEF=$(RESULTS)/6_final.def \
+            LEF_CHECK_KEEPOUT=$(shell sed -n 's/^export KEEPOUT_SIZE = //p' $(PROJECT_DIR)/flow/config.mk)
+LEF_CHECK_RUN = timeout 20m openroad -no_init -threads 1 -exit $(PROJECT_DIR)/flow/views_lef_check.tcl
+
+$(VIEWS)/cabac_top.lef: $(VIEWS)/cabac_top.gds
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views_lef.tcl RUN_LOG_NAME_STEM=views_lef VIEWS_DIR=$(VIEWS) \
+	    VIEWS_WORK=$(VIEWS_WORK) > /dev/null
+	$(LEF_CHECK) LEF_CHECK_ABSTRACT=$@ $(LEF_CHECK_RUN) > $(VIEWS_WORK)/lef_check.log 2>&1 \
+	    || (grep -E "^(FAIL|Error)" $(VIEWS_WORK)/lef_check.log; rm -f $@; exit 1)
+	grep -E "^(pass|abstract check)" $(VIEWS_WORK)/lef_check.log
+
+# the constraints of each sign-off mode, written out flat at each corner
+$(VIEWS)/cabac_top_%.sdc: $(VIEWS)/cabac_top.gds
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* \
+	    CORNERS=$(word 2,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) VIEWS_DIR=$(VIEWS) > /dev/null
+	test -s $@
+
+PIN_ORDER = env PIN_LEFS="$(IMAGE_LEFS)" PIN_NETLIST=$(RESULTS)/6_final.v PIN_TOP=cabac_top
+PIN_ORDER_RUN = timeout 10m openroad -no_init -threads 1 -exit $(PROJECT_DIR)/scripts/pin_order.tcl
+
+$(VIEWS)/cabac_top_pins.csv: $(VIEWS)/cabac_top.gds
+	$(PIN_ORDER) PIN_DEF=$(RESULTS)/6_final.def PIN_TABLE=$@ $(PIN_ORDER_RUN) > $(VIEWS_WORK)/pin_order.log 2>&1 \
+	    || (grep -E "^(FAIL|Error|pin order)" $(VIEWS_WORK)/pin_order.log; exit 1)
+	grep -E "^(pins|pin order)" $(VIEWS_WORK)/pin_order.log
+
+# each timing model read back against flat timing of the routed layout, in two OpenROAD sessions a corner: the
+# flat layout from the final DEF and the corner's parasitics, then the model in a wrapper of the block's ports;
+# both read the models' SDC, and the limit is the largest difference in ps that passes (run record "Timing
+# model check of the base outline")
+CHECK_VIEWS_DIR = $(FLOW_BUILD)/checks/views_$(variant)
+CHECK_LIMIT_PS ?= 5
+CHECK_MODEL = env CHECK_SDC=$(VIEWS_WORK)/model.sdc CHECK_LIMIT_PS=$(CHECK_LIMIT_PS)
+CHECK_MODEL_RUN = timeout 20m openroad -no_init -threads $(NUM_CORES) -exit \
+                  $(PROJECT_DIR)/scripts/check_timing_model.tcl
+CHECK_MODEL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(VIEWS)/cabac_top.lef
+
+.PHONY: check-views views-selftest pin-order-selftest abstract-selftest timing-model-selftest
+
+check-views: $(VIEWS)/cabac_top.lef $(VIEWS)/cabac_top_slow.lib $(VIEWS)/cabac_top_fast.lib
+	@mkdir -p $(CHECK_VIEWS_DIR)
+	@status=0; \
+	$(foreach corner,$(VIEW_CORNERS), \
+	    $(CHECK_MODEL) CHECK_DIR=$(CHECK_VIEWS_DIR) CHECK_STEP=flat CHECK_CORNER=$(corner) \
+	        CHECK_LEFS="$(IMAGE_LEFS)" CHECK_LIBS="$(VIEW_LIBS_$(corner))" CHECK_DEF=$(RESULTS)/6_final.def \
+	        CHECK_SPEF=$(RESULTS)/6_final_$(corner).spef $(CHECK_MODEL_RUN) \
+	        > $(CHECK_VIEWS_DIR)/flat_$(corner).log 2>&1 \
+	        || { grep -E "^(FAIL|Error)" $(CHECK_VIEWS_DIR)/flat_$(corner).log; exit 1; }; \
+	    $(CHECK_MODEL) CHECK_DIR=$(CHECK_VIEWS_DIR) CHECK_STEP=model CHECK_CORNER=$(corner) \
+	        CHECK_LEFS="$(CHECK_MODEL_LEFS)" CHECK_LIBS=$(VIEWS)/cabac_top_$(corner).lib $(CHECK_MODEL_RUN) \
+	        > $(CHECK_VIEWS_DIR)/model_$(corner).log 2>&1 || status=1; \
+	    grep -E "^(timing model|quantity|setup|hold|output|insertion|MISS|FAIL|Error|table)" \
+	        $(CHECK_VIEWS_DIR)/model_$(corner).log;) \
+	exit $$status
+
+# each own check of the views must fail on a bad input
+views-selftest: pin-order-selftest abstract-selftest timing-model-selftest
+
+# the pin table: one north pin of the final DEF moved off the die's edge, and the same pin taken out
+pin-order-selftest:
+	@test -s $(RESULTS)/6_final.def || (echo "selftest: no final DEF"; exit 1)
+	@mkdir -p $(VIEWS_WORK)
+	sed -E '/^    - se_valid \+ NET/,/;\s*$$/ s/\+ (FIXED|PLACED) \( ([0-9]+) ([0-9]+) \)/+ \1 ( \2 1200000 )/' \
+	    $(RESULTS)/6_final.def > $(VIEWS_WORK)/selftest_moved_pin.def
+	awk '/^    - se_valid \+ NET/ {skip = 1} skip && /;[ ]*$$/ {skip = 0; next} !skip' \
+	    $(RESULTS)/6_final.def > $(VIEWS_WORK)/selftest_removed_pin.def
+	@grep -q "( [0-9]* 1200000 ) N ;" $(VIEWS_WORK)/selftest_moved_pin.def \
+	    || (echo "selftest: no pin to move"; exit 1)
+	@! grep -q "^    - se_valid + NET" $(VIEWS_WORK)/selftest_removed_pin.def \
+	    || (echo "selftest: no pin to remove"; exit 1)
+	@for case in moved removed; do \
+	    $(PIN_ORDER) PIN_DEF=$(VIEWS_WORK)/selftest_$${case}_pin.def PIN_TABLE=$(VIEWS_WORK)/selftest_pins.csv \
+	        $(PIN_ORDER_RUN) > $(VIEWS_WORK)/selftest_pin_order_$$case.log 2>&1; \
+	    status=$$?; grep -E "^FAIL" $(VIEWS_WORK)/selftest_pin_order_$$case.log; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL pin se_valid" $(VIEWS_WORK)/selftest_pin_order_$$case.log; then \
+	        echo "selftest: the pin table fails on the $$case pin, as it must"; \
+	    else echo "selftest: FAIL, the pin table did not catch the $$case pin"; exit 1; fi; \
+	done
+
+# the abstract check: the writer's own abstract, before its obstructions are replaced
+abstract-selftest: $(VIEWS)/cabac_top.lef
+	@$(LEF_CHECK) LEF_CHECK_ABSTRACT=$(VIEWS_WORK)/cabac_top_raw.lef $(LEF_CHECK_RUN) \
+	    > $(VIEWS_WORK)/selftest_lef_check.log 2>&1; \
+	    status=$$?; grep -E "^FAIL" $(VIEWS_WORK)/selftest_lef_check.log; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL obstruction on TopMetal2" $(VIEWS_WORK)/selftest_lef_check.log \
+	        && grep -q "^FAIL obstruction on Metal1 reaches into the keep-out" \
+	            $(VIEWS_WORK)/selftest_lef_check.log; then \
+	        echo "selftest: the abstract check fails on the raw abstract, as it must"; \
+	    else echo "selftest: FAIL, the abstract check passed the raw abstract"; exit 1; fi
+
+# the timing model check: the slow model with the setup arc of se_ready made 20 ps longer, against the flat
+# figures of check-views
+timing-model-selftest: $(VIEWS)/cabac_top.lef $(VIEWS)/cabac_top_slow.lib
+	@test -s $(CHECK_VIEWS_DIR)/flat_slow.txt \
+	    || (echo "selftest: no flat figures, run make check-views first"; exit 1)
+	@rm -rf $(CHECK_VIEWS_DIR)/selftest && mkdir -p $(CHECK_VIEWS_DIR)/selftest
+	cp $(CHECK_VIEWS_DIR)/flat_slow.txt $(CHECK_VIEWS_DIR)/wrapper.v $(CHECK_VIEWS_DIR)/selftest/
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    start = text.index("timing_type : setup_rising;", text.index("pin(\x22se_ready\x22)")); \
+	    end = text.index("}", text.index("}", start) + 1); \
+	    longer = lambda m: "%.5f" % (float(m.group()) + 0.02); \
+	    changed = re.sub(r"-?\d+\.\d+", longer, text[start:end]); \
+	    open(sys.argv[2], "w").write(text[:start] + changed + text[end:])' \
+	    $(VIEWS)/cabac_top_slow.lib $(CHECK_VIEWS_DIR)/selftest/cabac_top_slow.lib
+	@$(CHECK_MODEL) CHECK_DIR=$(CHECK_VIEWS_DIR)/selftest CHECK_STEP=model CHECK_CORNER=slow \
+	    CHECK_LEFS="$(CHECK_MODEL_LEFS)" CHECK_LIBS=$(CHECK_VIEWS_DIR)/selftest/cabac_top_slow.lib \
+	    $(CHECK_MODEL_RUN) > $(CHECK_VIEWS_DIR)/selftest/model_slow.log 2>&1; \
+	    status=$$?; grep -E "^MISS setup +se_ready" $(CHECK_VIEWS_DIR)/selftest/model_slow.log; \
+	    if [ $$status -ne 0 ] && grep -qE "^MISS setup +se_ready +clk .*diff -(19|20|21)\.[0-9] ps" \
+	        $(CHECK_VIEWS_DIR)/selftest/model_slow.log; then \
+	        echo "selftest: the timing model check fails on the longer se_ready setup, as it must"; \
+	    else echo "selftest: FAIL, the timing model check missed the longer se_ready setup"; exit 1; fi
