@@ -86,21 +86,37 @@ ci-flow: place check-floorplan scan-check equivalence early
 equivalence: place
 	tools/equivalence.sh $(variant)
 
-# the documents' layout pictures, from the routed DEF of each outline
+# the documents' layout pictures, from the routed DEF of each outline, and the congestion pictures of global
+# routing from the flow's reports
 pictures:
 	for outline in base reduced; do \
-	    env QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=4.5 \
+	    env QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1000 \
 	        IMAGE_DEF=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/6_final.def IMAGE_PNG=doc/layout_$$outline.png \
-	        IMAGE_LEFS="$(PLATFORM_LEFS)" timeout 20m openroad -no_init -exit flow/image.tcl > /dev/null || exit 1; \
+	        IMAGE_LEFS="$(PLATFORM_LEFS)" timeout 20m openroad -gui -no_init -exit flow/picture.tcl > /dev/null || exit 1; \
+	    env QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1200 \
+	        IMAGE_DEF=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/4_cts.def \
+	        IMAGE_REPORT=$(FLOW_BUILD)/reports/ihp-sg13g2/cabac/$$outline/congestion.rpt IMAGE_PNG=runs/congestion_$$outline.png \
+	        IMAGE_LEFS="$(PLATFORM_LEFS)" timeout 20m openroad -gui -no_init -exit flow/congestion.tcl > /dev/null || exit 1; \
 	done
 
-# every level from a clean checkout to GDS and views, then the sign-off command and the own checks
+# every level from a clean checkout to GDS and views, then the sign-off command on both outlines side by side,
+# each with its own configuration, and the own checks on the routed designs; the revision starts a minute later,
+# so that the two runs do not write the run record at once
+SIGNOFF_JOBS ?= 7
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) final views variant=base
 	$(MAKE) final views variant=reduced
 	$(MAKE) pictures
-	signoff run $(CONFIG) -D variant=base -D flow=$(notdir $(FLOW_BUILD)) --out $(SIGNOFF_OUT)/base
-	signoff run $(REVISION_CONFIG) -D variant=reduced -D flow=$(notdir $(FLOW_BUILD)) --out $(SIGNOFF_OUT)/reduced
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(CONFIG) -D variant=base -D flow=$(notdir $(FLOW_BUILD)) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    --out $(SIGNOFF_OUT)/base > $(SIGNOFF_OUT)/base.log 2>&1 & base=$$!; sleep 60; \
+	signoff run $(REVISION_CONFIG) -D variant=reduced -D flow=$(notdir $(FLOW_BUILD)) -j $(SIGNOFF_JOBS) \
+	    $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/reduced > $(SIGNOFF_OUT)/reduced.log 2>&1 & reduced=$$!; \
+	wait $$base; base_status=$$?; wait $$reduced; reduced_status=$$?; \
+	grep -E "^(FAIL|SIGNOFF)" -A2 $(SIGNOFF_OUT)/base.log $(SIGNOFF_OUT)/reduced.log; \
+	exit $$((base_status || reduced_status))
 	$(MAKE) reset-check
 	rm -f $(FLOW_BUILD)/positions_final.*
 	for outline in base reduced; do \

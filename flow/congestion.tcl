@@ -11,5 +11,9 @@ gui::set_display_controls "Nets/*" visible false
 gui::select_marker_category $category
 set die [[ord::get_db_block] getDieArea]
 gui::fit
-save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width 2400 \
+set width 2400
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
+save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width $width \
     $::env(IMAGE_PNG)

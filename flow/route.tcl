@@ -7,7 +7,7 @@ if {[info exists ::env(KEEP_LOGIC_TCL)]} {
 # corner than these nominal rules, and its long nets turn slower still: the worst paths read 0.4 to 0.6 ns less
 # slack there (runs/routing.rst), so setup is repaired to a margin above that.
 remove_fillers
-repair_routed_timing -setup_margin 0.7 -hold_margin 0.02 \
+repair_routed_timing -setup_margin 0.7 -hold_margin $::env(ROUTE_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -162,7 +162,10 @@ foreach {port clock} $outputs {
     }
 }
 
-# insertion delay of each clock, rising edges, as the timer's latency report gives it
+# insertion delay of each clock, rising edges, as the timer's latency report gives it; the model's latency is
+# nominal, so the 5% derates of the constraints are taken off first on both sides
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
 foreach clock {clk hclk} {
     with_output_to_variable report [list report_clock_latency -clocks $clock -include_internal_latency -digits 4]
     set section ""
