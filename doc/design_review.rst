@@ -190,3 +190,87 @@ cycle that the rule allows, with ``s_axis_tready`` never falling (on the earlier
        the table and set the flag again.
      - ``reset_core`` (flag 0 and a start refused after the reset, then a full reload);
        ``i_small`` (reset value, starts refused)
+
+Outline revision and closure
+----------------------------
+
+A second pass reviewed the plan's section on the outline revision before the revision was built
+(RV-1 to RV-4). Findings C-1 to C-5 came from reading the landed layouts' scripts and run records
+before the closure work. Each row names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - A ``[frozen]`` table that starts from the scan-inserted netlist can compare only ports,
+       logic, netlist and clock tree, so its pin-order item cannot run and the revision could
+       never pass.
+     - high
+     - The start is the base database right after stitching, written as ``base/3_scan.def``,
+       which holds the same netlist and the pins.
+     - the revision's whole sign-off, ``frozen`` (ports, logic, pin order) passing
+       (``runs/signoff.rst``)
+   * - RV-2
+     - A placement blockage over the base's top 6%, or a new base stitch order, changes the base
+       netlist that the requirements freeze, after its sign-off.
+     - high
+     - The base netlist and scripts up to stitching stay. The revision is seeded from the base
+       placement; a stitch by region and module is kept as a measured fallback only.
+     - ``base/3_scan.v`` keeps the SHA-256 ``d28da75e`` in every build of
+       ``runs/outline_revision.rst``; attempt F3 measures the fallback
+   * - RV-3
+     - A seed compressed only in the north band is too dense to hold, and the stock global
+       placement restarts from the core's middle and discards it.
+     - high
+     - The band's fill is measured first; east of the context stores the whole height above the
+       east column is compressed (0.874); the revision's own global placement goes on from the
+       seed incrementally.
+     - attempts B to G2 at global route against the revision with its own chains
+       (``runs/outline_revision.rst``)
+   * - RV-4
+     - ``make signoff`` and ``make ci`` built the reduced outline first, and judged both outlines
+       with the base configuration.
+     - low
+     - Base first in both targets; the revision runs with ``signoff/cabac_revision.toml`` and
+       ``-D variant=reduced`` in its sign-off and early checks.
+     - ``make ci`` on a clean clone (README); ``make signoff``
+   * - C-1
+     - The seeded trial scaled every y by 0.9397, so every cell moved against the fixed SRAM pins
+       that it serves, by up to about 70 um at the upper tier.
+     - medium
+     - The seed keeps every cell below the lost band in its place and compresses only the band,
+       or east of the context stores the height above the east column.
+     - ``flow/revision_place.tcl``; attempts B to G2
+   * - C-2
+     - The base fills its north band, which the revision cuts from 210.6 to 127.5 um, and the
+       seed's density there was not known.
+     - medium
+     - The fill is measured on the base's first placement and printed by the revision's
+       placement: 44.0% and 54.2%, compressed to 72.7% and 62.1%.
+     - the revision's placement log (``seed:`` lines); ``runs/outline_revision.rst``
+   * - C-3
+     - The route gate was raised after each result, and the hot spots were not fixed.
+     - medium
+     - The hot spots were measured by layer and place: most overflow lay in the two narrow
+       upright channels, which now stay free of cells in both outlines. The gate reads the
+       router's own estimate of what detailed routing can fill.
+     - ``runs/routing.rst`` (congestion by cause), ``runs/congestion_*.png``
+   * - C-4
+     - The reduced outline closed with a thin margin at sign-off against the flow's own report,
+       and the worst paths were not named.
+     - medium
+     - The worst setup and hold paths of each mode are read at sign-off in both outlines,
+       grouped by class and fixed where the class has a cause in the flow.
+     - ``runs/signoff.rst`` (paths by class, flow-to-sign-off gap)
+   * - C-5
+     - The register skew read 0.326 ns (base) and 0.567 ns (reduced) without a split between the
+       SRAM clock pins' early arrival and the tree's imbalance.
+     - low
+     - The physical design document splits the skew (Clock tree).
+     - ``doc/physical.rst``, Clock tree

@@ -2,15 +2,17 @@ Physical design
 ===============
 
 The block is implemented flat in IHP SG13G2 with the PDK's standard cells and 13 of its SRAM
-macros. Two outlines are built from one netlist: ``base`` for the chip trial and ``reduced`` for
-tapeout, which is 6% lower because the reference-picture cache takes a strip along the north
+macros. It is delivered in two outlines: ``base`` for the chip trial and ``reduced``, its revision
+for tapeout, which is 6% lower because the reference-picture cache takes a strip along the north
 edge. The macros and every west, east and south pin are placed for the reduced outline and keep
-their coordinates in the base outline, whose extra height becomes logic area. The flow reads
-``flow/config.mk`` with ``variant=base`` or ``variant=reduced``.
+their coordinates in the base outline, whose extra height becomes logic area. The revision is
+built from the base outline's scan-inserted netlist unchanged (see Outline revision). The flow
+reads ``flow/config.mk`` with ``variant=base`` or ``variant=reduced``.
 
 Figures marked (placement run) come from ``make place`` on both variants from one netlist, run on
-2026-12-20 (reduced at 00:08, base at 00:11), the latest runs before this document was written.
-They are taken at placement with ideal clocks and estimated wires, before the clock tree exists.
+2026-12-20 (reduced at 00:08, base at 00:11), before the revision was built from the base's
+netlist. They are taken at placement with ideal clocks and estimated wires, before the clock tree
+exists. Later sections name their own runs.
 
 Floorplan
 ---------
@@ -125,6 +127,19 @@ capture register to its macro's edge   base           reduced
 farthest, any SRAM (placement run)     52.9 um        49.1 um
 =====================================  =============  =============
 
+Upright channels
+~~~~~~~~~~~~~~~~
+
+Over the SRAMs only Metal5 is free, and it runs horizontally, so wires between the tiers run
+upright through a few channels. Two of them are narrow: the 60.9 um gap between the bitstream
+buffers and the context stores, which carries their read data and the issue path to the decoder,
+and the 48 um strip between the east column and the east edge, which carries the table's and the
+AHB crossing's data. Cells placed there take Metal2 for their pins, and in the first routes of
+both outlines most of the global-route overflow lay in these two channels. From the placement
+after the scan chains on, a placement blockage keeps both free of cells (``flow/channels.tcl``),
+which halved the overflow (``runs/routing.rst``). They take 93,560 um2, 6.9% of the revision's
+free area, which the utilization below still counts as free.
+
 Pins
 ~~~~
 
@@ -181,6 +196,46 @@ scan_en tree (base)        1,132 buffers, 21 levels deep
 The scan_en tree is deep because the repair buffers it along long wires. Its delay is not timed in
 sign-off, where scan_en is constant in both modes, but it sets how long scan_en takes to settle
 between capture and shift.
+
+The base outline's database right after stitching is the frozen scan-inserted netlist. The flow
+writes it as ``3_scan.v`` and, with its places and pins, as ``3_scan.def`` (``flow/scan_netlist.tcl``),
+together with the places of that first placement (``flow/places.tcl``), which seed the revision.
+
+Outline revision
+----------------
+
+The reduced outline reads ``base/3_scan.v`` as its netlist, so the base outline is built first.
+It runs the same floorplan scripts, which place the macros and pins by query, and swaps and
+stitches nothing. Every repair keeps the logic (``tools/keep_logic.tcl``): cells may be sized and
+buffered, gates cloned and like pins swapped, and no cone of logic is rebuilt and no register
+copied. ``signoff/cabac_revision.toml`` holds the final layout to ``base/3_scan.def`` for ports,
+logic and pin order.
+
+The chains follow the base outline's first placement, so a placement of the revision that starts
+from the middle of the core, as the stock stage does, puts chain neighbours far apart and
+overflowed global routing by 26,240 tracks. The revision therefore replaces the stock global
+placement with its own (``flow/revision_place.tcl``):
+
+#. Each cell starts at its place in the base outline's first placement.
+#. West of the context stores' east edge, the band above the upper macro tier is compressed
+   towards the tier by 0.605 (from 210.6 to 127.5 um). East of that edge, the whole free height
+   above the east column (from 723.7 um) is compressed by 0.874 instead, so that the density there
+   rises 1.14 times rather than 1.65 times. Cells below keep their places.
+#. The upright channels are kept free of cells, as in the base outline (see Upright channels).
+#. Global placement goes on incrementally from there, timing and routing driven. For this step
+   alone the logic is free but for rebuilt cones and copied registers (``tools/place_logic.tcl``):
+   under the keep-logic setting the same placement ended 330,000 um longer.
+
+The band's fill was measured on the base's first placement before the seed was used: 44.0% west
+of the context stores' edge and 54.2% above the east column, which the compression takes to 72.7%
+and 62.1%. The attempts and their global routes are in ``runs/outline_revision.rst``.
+
+Only the north pins differ between the final layouts of the two outlines, and those in y alone.
+The floorplan check (``make check-floorplan CHECK_STAGE=final``) compares each pin's side, x, y,
+size and layer, and each macro's place and orientation, with the other outline's, and is seen
+failing on a copy of the reduced placement with one east pin moved by 0.84 um
+(``make check-floorplan-selftest``).
+
 
 Power grid
 ----------

@@ -6,19 +6,19 @@ cabac-base,bench_skip_runs_bin_slots_per_mille,924
 cabac-base,bench_skip_runs_bins_per_kcycle,739
 cabac-base,bench_unequal_bin_slots_per_mille,972
 cabac-base,bench_unequal_bins_per_kcycle,956
-cabac-base,cell_area_um2,751218
+cabac-base,cell_area_um2,764058
 cabac-base,core_area_um2,3.04903e+06
 cabac-base,die_area_um2,3.06189e+06
 cabac-base,excepted_endpoints,6958
 cabac-base,exceptions,11
-cabac-base,hold_slack_ns,0.072457
+cabac-base,hold_slack_ns,0.089406
 cabac-base,max_delays_ns,8.333
 cabac-base,period_ns,8.333
-cabac-base,power_mw,33.7468
-cabac-base,setup_slack_ns,0.281684
+cabac-base,power_mw,33.2279
+cabac-base,setup_slack_ns,0.054178
 cabac-base,synth_cells,32403
 cabac-base,timed_endpoints,34287
-cabac-base,wire_length_um,3.9764e+06
+cabac-base,wire_length_um,3.63484e+06
 cabac-reduced,bench_bin_slots_per_mille,972
 cabac-reduced,bench_bins_per_kcycle,956
 cabac-reduced,bench_cycles,239979
@@ -26,16 +26,16 @@ cabac-reduced,bench_skip_runs_bin_slots_per_mille,924
 cabac-reduced,bench_skip_runs_bins_per_kcycle,739
 cabac-reduced,bench_unequal_bin_slots_per_mille,972
 cabac-reduced,bench_unequal_bins_per_kcycle,956
-cabac-reduced,cell_area_um2,759522
+cabac-reduced,cell_area_um2,748754
 cabac-reduced,core_area_um2,2.86525e+06
 cabac-reduced,die_area_um2,2.87796e+06
 cabac-reduced,excepted_endpoints,6958
 cabac-reduced,exceptions,11
-cabac-reduced,hold_slack_ns,0.072952
+cabac-reduced,hold_slack_ns,0.041701
 cabac-reduced,max_delays_ns,8.333
 cabac-reduced,period_ns,8.333
-cabac-reduced,power_mw,33.0485
-cabac-reduced,setup_slack_ns,0.026275
+cabac-reduced,power_mw,32.6706
+cabac-reduced,setup_slack_ns,0.151892
 cabac-reduced,synth_cells,32403
 cabac-reduced,timed_endpoints,34287
-cabac-reduced,wire_length_um,3.70042e+06
+cabac-reduced,wire_length_um,3.45009e+06
