@@ -27,7 +27,8 @@ buffers, which the incremental placement puts among their neighbours.
 Attempts
 --------
 
-All attempts below run on the revision flow of commit 710f5e7 or its successors, on 4 threads,
+Trials 1 and 2 ran on commit cf3efb0 from patches that the repository kept until commit 9a92313.
+All other attempts run on the revision flow of commit 710f5e7 or its successors, on 4 threads,
 with ``NUM_CORES`` pinned. "first" and "gp" name the seed: the base's first placement or its
 timing-driven global placement.
 

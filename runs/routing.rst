@@ -1,5 +1,64 @@
+Routing records
+===============
+
+Congestion by cause
+-------------------
+
+Global routing of the base outline and of the revision was read by layer and by place on
+2026-12-20, first on the layouts without the channel blockages (the base of commit 710f5e7 and
+the revision's attempt F1 of ``runs/outline_revision.rst``), then on the layouts of commit
+e4ea764 with them. Overflow is counted at the flow's adjustments, which hold back 65% of Metal2,
+half of Metal3 and 15% of Metal4 and Metal5 for the detailed router. The places come from
+``scripts/congestion_summary.py`` on each congestion report, in 50 um squares.
+
+=======================  ============  ============  ============  ============
+overflow (tracks)        base, before  base, after   revision,     revision,
+                                                     before        after
+=======================  ============  ============  ============  ============
+Metal2 (upright)         11,502        5,560         12,522        5,294
+Metal3 (across)          1,621         692           1,550         1,014
+Metal4 (upright)         2,865         1,168         3,622         1,465
+Metal5 (across)          479           180           438           261
+total                    16,467        7,600         18,132        8,034
+of it in the gap         not kept      3,662         6,829         2,737
+of it in the strip       not kept      984           3,714         1,598
+global-route wire (um)   4,769,300     4,428,330     4,703,020     4,278,363
+worst area, share of     142%          111%          148%          110%
+what detailed routing
+can fill
+=======================  ============  ============  ============  ============
+
+Nine tenths of the overflow was upright, and it lay in two places. The first is the 61 um gap
+between the bitstream buffers and the context stores, over the whole height of the tiers. The
+nets over capacity there are the SRAMs' read data and the issue path (``rd_data`` of the
+bitstream buffers and context stores, ``ctx_q``, ``select_ctx``, ``write_addr``). The second is
+the 48 um strip between the east column and the east edge, where the table's read and write data
+(``u_table.u_sram.rdata``, ``table_wdata``) and the AHB crossing's data (``u_crossing.wdata``,
+``hold_addr``) run between the AHB logic above the east column and the table. In both channels
+the placer had put cells, whose pins took Metal2 from the upright wires. The across overflow at
+the west mouths of the east channels, where the line buffers' data leave, was a tenth of the
+total (268 tracks in the worst square of the base).
+
+The fix keeps both channels free of cells from the placement after the scan chains on
+(``flow/channels.tcl``), in both outlines, and halved the overflow and the worst area. The base's
+first placement and scan-inserted netlist are unchanged by it. Two narrower variants were tried
+and are not used. A density limit of 30% in both channels left 17,887 tracks in the revision.
+A strip free of cells only above the table, so that the table's write logic could sit beside it,
+left 10,372 tracks in the base and 10,855 in the revision.
+
+What stays lies in the same two channels, now with no cell in them. There the detailed router
+has the whole of Metal2 and Metal4, which the adjustments hold back by 65% and 15%, and the
+global router's own estimate of what detailed routing can fill puts the worst area at 110% and
+111%. Detailed routing finished with no violation in both outlines (1 min 49 s for the base and
+1 min 21 s for the revision, 8 threads).
+
+The gate (``GLOBAL_ROUTE_OVERFLOW_LIMIT`` in ``flow/config.mk``) now starts detailed routing only
+where the global router warns of no area beyond what detailed routing can fill, and the overflow
+stays under 10,000 tracks, a quarter above the 7,600 and 8,034 that routed clean. Before, it
+stood at 18,000 and had been raised after results.
+
 First routes of the base outline
-================================
+--------------------------------
 
 The clock tree, routing and final stages were first run on the base outline with the
 east-column floorplan of ``runs/congestion.rst`` (commit da98fe4 floorplan, RTL before commit
