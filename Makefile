@@ -64,6 +64,7 @@ check-floorplan-selftest: place
 	    sys.exit("selftest: no pin to move") if count != 1 else open(sys.argv[2], "w").write(moved)' \
 	    $(FLOW_BUILD)/results/ihp-sg13g2/cabac/reduced/3_place.def $(FLOW_BUILD)/selftest_moved_pin.def
 	cp $(FLOW_BUILD)/positions_place.base $(FLOW_BUILD)/selftest_positions.base
+	cp $(FLOW_BUILD)/positions_place.base.height $(FLOW_BUILD)/selftest_positions.base.height
 	env CHECK_DEF=$(FLOW_BUILD)/selftest_moved_pin.def CHECK_STAGE=place CHECK_VARIANT=reduced CHECK_CONFIG=flow/config.mk \
 	    CHECK_LEFS="$(PLATFORM_LEFS)" CHECK_POSITIONS=$(FLOW_BUILD)/selftest_positions \
 	    timeout 20m openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/selftest_floorplan.log 2>&1; \
