@@ -119,11 +119,30 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps, VDD and VSS, which the chip's TopMetal2 grid
-must join along their length. TopMetal2 is not used inside the block. The static drop limit of
-2.5% of the supply is the block's share; the chip grid's own drop comes on top.
+must join along their length. TopMetal2 is not used inside the block.
+
+The static drop limit of 2.5% of the supply per rail runs from the chip's bumps to every cell, so
+the block and the chip grid above it share it, because their drops add. Sign-off measured the
+block's own drop from its TopMetal1 straps, with every strap held at the supply, at 0.112% in the
+base outline and 0.115% in the revision on the workload (``runs/signoff.rst``). The block takes
+0.5% of the budget, over four times its measured drop, and leaves 2.0% per rail to the chip grid
+from the bumps to the straps. The block draws 33 mW on the workload, about 28 mA at 1.2 V,
+spread over its 30 VDD and 29 VSS straps.
 
 Keep-out
 --------
 
 The 180 um square at the block's south-west corner is free on every layer for the chip's
 temperature and process monitor. Nothing of the block, supply straps included, lies in it.
+
+Outlines
+--------
+
+The revision gives the north block a strip of 83.16 um along the whole north edge: its die is
+2,211.84 x 1,301.16 um against the base outline's 2,211.84 x 1,384.32 um. Both dies start at the
+same south-west corner. The macros and every west, east and south pin stand at the same
+coordinates in both, and the north pins keep their order and x and move down with the edge
+(``cabac_top_pins.csv`` of each outline). The revision is built from the base outline's
+scan-inserted netlist unchanged, so both outlines have the same registers, the same scan chains
+and the same ports; their clock trees, repair buffers and routing are their own.
+

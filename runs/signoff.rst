@@ -1,6 +1,82 @@
 Whole sign-off of both outlines
 ===============================
 
+First sign-off of the revision from the frozen netlist
+------------------------------------------------------
+
+Both outlines were built from commit e4ea764 in build folder flow (base first, then the revision
+from the base's ``3_scan.v``, 8 threads, about 4 minutes each from synthesis on) and given to the
+sign-off command whole, side by side with 7 threads each and ``--record``::
+
+    signoff run signoff/cabac.toml -D variant=base -D flow=flow -j 7 --record
+    signoff run signoff/cabac_revision.toml -D variant=reduced -D flow=flow -j 7 --record
+
+Both pass, and the revision's ``frozen`` check passes on ports, logic and pin order against
+``base/3_scan.def``::
+
+    PASS  frozen       3 of 3 items passed
+    SIGNOFF PASS cabac-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS cabac-reduced: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The five worst setup paths of each mode and the worst hold paths were read at sign-off and
+grouped by class. In shift mode setup is bounded by ``rst_n`` against its ``set_max_delay``
+(+0.99 ns and more), and shift hold equals functional hold. The classes of functional mode:
+
+========  =====================================================  ===========  ===========
+class     paths                                                  base (ns)    revision
+========  =====================================================  ===========  ===========
+setup 1   ``u_core_regs.table_half`` to the table's byte mask    +0.054       not in the
+          (``A_BM``): one register drives 64 pins along the                   five worst
+          table's 784 um edge through 20 buffers, with slews up
+          to 0.9 ns, from channel 2
+setup 2   ``u_core.u_rotation.sequencer_thread`` to line         not in the   +0.152
+          buffers 0 and 3 and to ``candidate_ctx``: the          five worst
+          rotation's thread select against SRAMs at two ends
+          of the die
+hold 1    ``u_stream_in.in_data`` to bitstream buffer 0's        not in the   +0.042
+          write data (``A_DIN``), fast corner                    worst five
+hold 2    other short paths at the fast corner: line buffer      +0.089       +0.080
+          read data to ``next_word0`` (base), ``read_word1`` to
+          line buffer 1's inputs (revision)
+hclk      AHB inputs to ``ahb_hrdata`` (setup) and to            +2.96 setup  +2.75 setup
+          ``hold_wdata`` (hold)                                  +0.104 hold  +0.113 hold
+========  =====================================================  ===========  ===========
+
+Hold 1 has its cause in the flow: the repair after the tree keeps 0.1 ns of hold at every
+endpoint for the SRAM inputs, but the repair after routing kept only 0.02 ns, and the
+bitstream buffers' write data lost the rest to the routed wires. The repair after routing now
+keeps the same 0.1 ns (``ROUTE_HOLD_MARGIN``).
+
+Setup 1 appeared with the channel blockages: before them the table's write registers sat in the
+east strip beside the table, and the base closed at +0.282 ns on another path (run of commit
+061f800 below). Two changes aimed at it were tried on the base and are not used. A strip kept free
+only above the table gave +0.271 ns in the flow's report, against +0.326 ns with the whole strip
+free, and overflowed global routing by 10,372 tracks. A slew limit of 0.5 ns on data nets after
+the tree made repair buffer so much that global routing stopped (GRT-0232). The path keeps its
+margin of +0.054 ns and stays listed as open.
+
+The flow's final report and sign-off agree on the revision's worst path within 5 ps (+0.157 and
++0.152 ns) and disagree on the base's by 0.27 ns (+0.326 and +0.054 ns). The base's path runs
+through slews of 0.7 to 0.9 ns, where the router's timer and sign-off's timer differ most; the
+timing-model check found the two timers 5 to 8 ps apart on ordinary paths. That cause was not
+measured further.
+
+==================================  =============  =============
+figure                              base           revision
+==================================  =============  =============
+setup slack, func, slow (ns)        +0.054         +0.152
+setup slack, shift, slow (ns)       +1.000         +0.986
+hold slack, fast (ns)               +0.089         +0.042
+clock skew at registers (ns)        0.411          0.301
+port register skew (ns)             0.138          0.121
+static IR drop                      0.112%         0.115%
+power on the workload (mW)          33.2           32.7
+placed cells                        45,213         44,335
+standard-cell area (um2)            764,058        748,754
+signal wire length (um)             3,634,840      3,450,094
+router and DRC violations           0              0
+==================================  =============  =============
+
 Sign-off of the second review's RTL
 -----------------------------------
 
