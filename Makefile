@@ -11,7 +11,7 @@ include tools/flow.mk
 
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
-.PHONY: cases model-check bench mutants reset-check reset-domains scan-check check-floorplan check-floorplan-selftest equivalence ci ci-flow signoff pictures
+.PHONY: cases model-check bench mutants reset-check reset-domains scan-check check-floorplan check-floorplan-selftest equivalence ci ci-flow signoff pictures clock-arrivals
 
 # reference model and generated cases
 cases:
@@ -125,4 +125,16 @@ signoff:
 	        RDC_LOG=$(FLOW_BUILD)/checks/reset_domains_$$outline.log || exit 1; \
 	    $(MAKE) scan-check variant=$$outline NETLIST=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/6_final.v || exit 1; \
 	    $(MAKE) check-floorplan variant=$$outline CHECK_STAGE=final || exit 1; \
+	done
+
+# clock arrivals of the registers, clock gates and SRAM clock pins of each routed outline at the slow corner
+clock-arrivals:
+	@mkdir -p $(FLOW_BUILD)/checks
+	for outline in base reduced; do \
+	    results=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline; \
+	    env ARRIVAL_CORNER=slow ARRIVAL_LEFS="$(PLATFORM_LEFS)" ARRIVAL_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS)" \
+	        ARRIVAL_DEF=$$results/6_final.def ARRIVAL_SDC=$$results/6_final.sdc ARRIVAL_SPEF=$$results/6_final_slow.spef \
+	        timeout 20m openroad -no_init -threads 1 -exit scripts/clock_arrivals.tcl \
+	        > $(FLOW_BUILD)/checks/clock_arrivals_$$outline.log 2>&1 || exit 1; \
+	    echo "$$outline:"; grep -A4 "^corner" $(FLOW_BUILD)/checks/clock_arrivals_$$outline.log; \
 	done

@@ -139,17 +139,49 @@ overflow in tracks at the flow's layer adjustments. Area is standard-cell area w
      - 26,240
      - not routed
      - 713,691 at placement
+   * - revision attempts A to F3
+     - 710f5e7 and on
+     - reduced
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 17,857 to 33,789
+     - not routed
+     - about 730,000 at global placement
+   * - channels free, base
+     - e4ea764 (flow)
+     - base
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.054 (sign-off)
+     - 0
+     - +0.089
+     - 7,600
+     - 0
+     - 764,058
+   * - revision from the frozen netlist
+     - e4ea764 (flow)
+     - reduced
+     - GDS, whole sign-off with ``frozen``, SIGNOFF PASS
+     - +0.152 (sign-off)
+     - 0
+     - +0.042
+     - 8,034
+     - 0
+     - 748,754
 
 Records
 -------
 
 * ``sizing.rst``: the thread count from the first synthesis.
 * ``congestion.rst``: global-route congestion of the reduced outline and the east column.
-* ``routing.rst``: the first routes of the base outline and the timing gap to sign-off.
+* ``routing.rst``: congestion by layer and place and the channel blockages, the route gate, and
+  the first routes of the base outline.
 * ``mutants.rst``: the mutant draw, the netlist mismatch behind the first failed run, and the
   survivors.
 * ``signoff.rst``: the whole sign-off runs of both outlines.
 * ``second_review.rst``: the cases of the second review, each run on the design before and after
   its fix.
 * ``outline_revision.rst``: the reduced outline built from the base outline's scan-inserted
-  netlist, stopped at global routing.
+  netlist, every placement attempt judged at global routing.
+* ``timing_model.rst``: the hand-off timing models read back against flat timing.
