@@ -90,10 +90,34 @@ The DMA keeps the room-flag rule of the interface document: one burst of at most
 each sample of a high flag, with ``s_axis_tlast`` only on the burst's last word. A DMA that keeps
 it never sees ``s_axis_tready`` fall, even while a thread is idle or stopped.
 
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The chip's trees drive ``clk`` and ``hclk`` at the block's south edge. Inside the block each has
+its own tree. The table gives the nominal latency from each clock port to the block's clock pins,
+as the timing models carry it (``min_clock_tree_path`` and ``max_clock_tree_path`` at the
+smallest input transition), from the layouts of the release run. The earliest ``clk`` pins are
+the clock gates and the SRAM clock pins, which the tree clocks ahead of the registers on purpose;
+the registers lie near the top of each range. The registers on port paths, which the port budgets
+count from, lie within @@PORTSKEW@@ of their mean arrival at every corner.
+
+==========  ======  ======================  ======================
+outline     corner  clk (ns)                hclk (ns)
+==========  ======  ======================  ======================
+base        slow    1.24 to 2.27            0.82 to 0.83
+base        fast    0.51 to 0.92            0.37
+revision    slow    1.21 to 2.11            0.74 to 0.76
+revision    fast    0.50 to 0.87            0.32 to 0.33
+==========  ======  ======================  ======================
+
+A chip tree balanced to the models sees the block's registers at these latencies. Sign-off times
+the block with 5% derates on the tree as well, which the models leave to the chip.
+
 Scan and test
 -------------
 
-Scan is full scan with muxed flip-flops in eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]``
+Both outlines have the same chains, because the revision keeps the base outline's scan-inserted
+netlist. Scan is full scan with muxed flip-flops in eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]``
 on clk and ``scan_in[7]`` to ``scan_out[7]`` on hclk, 893 flops each on clk and 186 on hclk.
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz from the tester.
 ``test_mode`` bypasses the reset synchronizers, so the reset pins control the registers directly.

@@ -355,9 +355,27 @@ hold slack, fast, before repair        -0.010 ns      -0.062 ns
 hold slack, fast, after repair         0.100 ns       0.100 ns
 =====================================  =============  =============
 
-Most of the clk skew lies between SRAM clock pins and registers. Sign-off read 0.34 ns and
-0.45 ns of register skew and 0.10 ns and 0.12 ns of port skew on the two routing trials below,
-and passed its clock checks on both.
+Most of the clk skew that the tree builder reports lies between the SRAM clock pins and the
+registers, and it is meant. ``make clock-arrivals`` reads the late arrival of the rising edge at
+every clock pin of the routed layouts at the slow corner (layouts of the release run, commit
+242d5a0):
+
+=======================  ======================  ======================
+clk pins                 base (ns)               revision (ns)
+=======================  ======================  ======================
+6,251 registers          2.00 to 2.46, mean 2.10  2.06 to 2.33, mean 2.19
+66 clock gates           1.11 to 1.77            1.16 to 1.89
+21 SRAM clock pins       1.41 to 2.50, mean 1.79  1.38 to 2.26, mean 1.86
+=======================  ======================  ======================
+
+The SRAM clock pins arrive on average 0.31 and 0.33 ns before the registers, and the bitstream
+buffers and context stores up to 0.7 ns before the registers that capture their read data
+(``6_sram_skew.rpt``), which the read cycle gains. That early arrival is not part of the register
+skew: among the registers alone the spread is 0.46 ns in the base outline and 0.27 ns in the
+revision, which is the tree's own imbalance, and sign-off's register skew figure reads close to it
+(``runs/signoff.rst``). The clock gates sit higher in the tree and arrive 0.3 to 1 ns before their
+registers, as gates must. The registers on port paths, which the port budgets count from, lie
+within 0.14 ns of their mean at every corner.
 
 Routing
 -------
@@ -375,15 +393,16 @@ The stages run in this order:
    tree.
 #. Antenna repair with diodes and a margin of 30% on the ratio (``flow/antenna.tcl``), since
    later rerouting can lengthen nets. The stock antenna repair is off.
-#. The overflow check. Detailed routing starts only when the global route leaves less overflow
-   than ``GLOBAL_ROUTE_OVERFLOW_LIMIT`` (18,000 tracks at these adjustments) and the incremental
-   routes of the repair left none. Both outlines routed with no violation from more than 15,000
-   tracks, because the adjustments hold back half of Metal2 and Metal3 (``runs/routing.rst``).
+#. The overflow check. Detailed routing starts only when the global router warns of no area that
+   asks for more than detailed routing can fill, the incremental routes of the repair left no
+   overflow, and the overflow at these adjustments stays under ``GLOBAL_ROUTE_OVERFLOW_LIMIT``
+   (10,000 tracks). Both outlines left about 8,000 tracks, all but a tenth upright in the two
+   narrow channels, and routed with no violation (``runs/routing.rst``).
 #. Filler cells, ``sg13g2_fill_1`` to ``sg13g2_fill_8`` and no decap cells, because the decap
    cells break rule M1.b. They are placed before detailed routing (``flow/detail_route.tcl``).
 #. Detailed routing on 8 threads, which also cures antenna violations.
 #. Repair on the routed and extracted design (``flow/route.tcl``): fillers out, setup to a margin
-   of 0.7 ns and hold to 0.02 ns with incremental routing, fillers in again. The margin covers
+   of 0.7 ns and hold to the 0.1 ns of the tree stage with incremental routing, fillers in again. The margin covers
    the gap between the nominal extraction and sign-off's maximum-RC corner, where the worst paths
    read 0.4 to 0.6 ns slower.
 #. The final report (``flow/final.tcl``). The routed layout is extracted at nominal values, and
@@ -397,26 +416,13 @@ them, but a reader of the DEF alone does not see them.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make views`` writes the hand-off views of the final layout into
-``build/flow/views/VARIANT``. Each timing model is written in a session that holds only its own
-corner, because a session with both corners puts the slow clock-to-output into the fast model.
-The models are written from a copy of the final SDC without ``set_driving_cell``, whose delay
-would otherwise enter every arc, and each reads the parasitics of its own corner. They leave out the exceptions that end at inner pins, which can
-make them tighter than the layout.
-
-=========================  ======================================================
-file                       contents
-=========================  ======================================================
-``cabac_top.gds``          final layout
-``cabac_top.lef``          abstract, with every used layer blocked over the die
-``cabac_top_slow.lib``     timing model at 1.08 V, 125 C
-``cabac_top_fast.lib``     timing model at 1.32 V, -40 C
-``cabac_top.v``            final netlist without filler cells
-``cabac_top.spef``         parasitics, nominal extraction
-``cabac_top_slow.spef``    parasitics scaled for the slow corner (1.11)
-``cabac_top_fast.spef``    parasitics scaled for the fast corner (0.89)
-``cabac_top.sdc``          constraints as the final layout was timed
-=========================  ======================================================
+``make views`` writes the hand-off views of the final layout into ``build/flow/views/VARIANT``;
+the integration notes list them. Each timing model is written in a session that holds only its
+own corner, because a session with both corners puts the slow clock-to-output into the fast
+model, and from a copy of the final SDC without ``set_driving_cell``, whose delay would otherwise
+enter every arc. The abstract that the router writes blocks every layer over the whole die, so
+``flow/views_lef.tcl`` replaces its obstructions with Metal1 to Metal5 outside the keep-out, and
+``flow/views_lef_check.tcl`` holds the result to the final DEF before it is handed off.
 
 Results
 ~~~~~~~

@@ -78,8 +78,10 @@ export WIRE_FACTORS = slow 1.11 fast 0.89
 export CONSTRAINTS_SDC = $(SDC_FILE)
 # the SRAM inputs need 0.1 ns of hold at the fast corner
 export HOLD_SLACK_MARGIN = 0.1
-# and keep it after routing, where the stage clears HOLD_SLACK_MARGIN
-export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# hold kept by the repair after routing, where the stage clears HOLD_SLACK_MARGIN. In the base outline 0.1 ns
+# there buffered the table's inputs and took the table's byte-mask paths from +0.054 to -0.128 ns at sign-off,
+# so the base keeps 0.02 ns (runs/signoff.rst)
+export ROUTE_HOLD_MARGIN = 0.02
 
 # global route, with repair on its parasitics and antenna repair after it
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl

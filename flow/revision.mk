@@ -19,3 +19,7 @@ REVISION_SEED ?= first
 export REVISION_SEED
 export SEED_PLACES = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/3_places_$(REVISION_SEED).txt
 export REVISION_PLACE_TCL = $(PROJECT_DIR)/flow/revision_place.tcl
+
+# the bitstream buffers' write data kept +0.042 ns of hold at sign-off after a repair to 0.02 ns, so the
+# revision keeps the 0.1 ns of the tree stage after routing too (runs/signoff.rst)
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
