@@ -60,11 +60,11 @@ script of the sign-off command.
 The pin order lists every signal port with its edge, its place along that edge counted from 1
 (west and east upward, south and north left to right), its layer and the centre of its pin in um.
 
-The models were compared with flat timing of the base outline's layout in the run record "Timing
-model check of the base outline". Setup, hold and clock-to-output agreed within 5 ps at both
-corners, except that at the slow corner the model asks 30 AHB inputs to hold 5 to 8 ps longer
-than flat timing, and three ``s_axis`` outputs change up to 6 ps later. The models' tree
-latencies are the nominal ones, 5% inside the derated range at each end.
+The models of both outlines were compared with flat timing of their routed layouts (run record
+"Timing model check"). Setup, hold, clock-to-output and insertion delay agree within 5 ps at the
+fast corner. At the slow corner the models ask up to 33 and 37 AHB inputs to hold 5 to 9 ps longer
+than flat timing, a few AHB inputs to set up up to 6 ps earlier, and a few ``s_axis`` outputs
+change up to 10 ps later. Every difference over 5 ps lies on the pessimistic side.
 
 Clocks and resets
 -----------------

@@ -1,6 +1,25 @@
 Whole sign-off of both outlines
 ===============================
 
+Hold margin after routing
+-------------------------
+
+A clean clone of commit 242d5a0, which keeps the 0.1 ns hold margin after routing in both
+outlines, was given to ``make signoff``. The revision's hold class closed: its worst hold path at
+the fast corner rose from +0.042 to +0.108 ns (bitstream buffer 2's write data now), and its setup
+stayed at +0.149 ns. The base outline failed::
+
+    FAIL  slack        41 of 42 items passed, 912 s
+            fail setup/func/slow_1p08V_125C: -0.12776 ns (at least 0), u_core_regs.table_half$_DFFE_PP0P_/Q
+            to u_core.u_table.u_sram.u_macro/A_BM[32]; 4 of 13676 endpoints miss, by 0.5085 ns in all
+
+The hold repair after routing had buffered the table's inputs, while the flow's final report,
+on its extraction scaled for the slow corner, still read +0.192 ns on the path. The repair after
+routing extracts one nominal model for both corners, so it judges setup on wires about 11% faster
+than sign-off's slow corner, and even the final report reads this path 0.32 ns better than
+sign-off. Both runs were stopped after the slack check. Commit 1933813 keeps 0.1 ns in the
+revision and 0.02 ns in the base.
+
 First sign-off of the revision from the frozen netlist
 ------------------------------------------------------
 
@@ -44,8 +63,9 @@ hclk      AHB inputs to ``ahb_hrdata`` (setup) and to            +2.96 setup  +2
 
 Hold 1 has its cause in the flow: the repair after the tree keeps 0.1 ns of hold at every
 endpoint for the SRAM inputs, but the repair after routing kept only 0.02 ns, and the
-bitstream buffers' write data lost the rest to the routed wires. The repair after routing now
-keeps the same 0.1 ns (``ROUTE_HOLD_MARGIN``).
+bitstream buffers' write data lost the rest to the routed wires. The revision's repair after
+routing now keeps the same 0.1 ns (``ROUTE_HOLD_MARGIN``); the base keeps 0.02 ns (section
+above).
 
 Setup 1 appeared with the channel blockages: before them the table's write registers sat in the
 east strip beside the table, and the base closed at +0.282 ns on another path (run of commit
