@@ -99,7 +99,7 @@ as the timing models carry it (``min_clock_tree_path`` and ``max_clock_tree_path
 smallest input transition), from the layouts of the release run. The earliest ``clk`` pins are
 the clock gates and the SRAM clock pins, which the tree clocks ahead of the registers on purpose;
 the registers lie near the top of each range. The registers on port paths, which the port budgets
-count from, lie within @@PORTSKEW@@ of their mean arrival at every corner.
+count from, lie within 0.14 ns (base) and 0.12 ns (revision) of their mean arrival at every corner.
 
 ==========  ======  ======================  ======================
 outline     corner  clk (ns)                hclk (ns)

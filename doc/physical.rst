@@ -358,20 +358,20 @@ hold slack, fast, after repair         0.100 ns       0.100 ns
 Most of the clk skew that the tree builder reports lies between the SRAM clock pins and the
 registers, and it is meant. ``make clock-arrivals`` reads the late arrival of the rising edge at
 every clock pin of the routed layouts at the slow corner (layouts of the release run, commit
-242d5a0):
+1933813):
 
-=======================  ======================  ======================
-clk pins                 base (ns)               revision (ns)
-=======================  ======================  ======================
-6,251 registers          2.00 to 2.46, mean 2.10  2.06 to 2.33, mean 2.19
-66 clock gates           1.11 to 1.77            1.16 to 1.89
-21 SRAM clock pins       1.41 to 2.50, mean 1.79  1.38 to 2.26, mean 1.86
-=======================  ======================  ======================
+=======================  ========================  ========================
+clk pins                 base (ns)                 revision (ns)
+=======================  ========================  ========================
+6,251 registers          2.00 to 2.45, mean 2.10   2.06 to 2.33, mean 2.19
+66 clock gates           1.11 to 1.77              1.16 to 1.89
+21 SRAM clock pins       1.41 to 2.49, mean 1.79   1.38 to 2.26, mean 1.86
+=======================  ========================  ========================
 
 The SRAM clock pins arrive on average 0.31 and 0.33 ns before the registers, and the bitstream
 buffers and context stores up to 0.7 ns before the registers that capture their read data
 (``6_sram_skew.rpt``), which the read cycle gains. That early arrival is not part of the register
-skew: among the registers alone the spread is 0.46 ns in the base outline and 0.27 ns in the
+skew: among the registers alone the spread is 0.45 ns in the base outline and 0.27 ns in the
 revision, which is the tree's own imbalance, and sign-off's register skew figure reads close to it
 (``runs/signoff.rst``). The clock gates sit higher in the tree and arrive 0.3 to 1 ns before their
 registers, as gates must. The registers on port paths, which the port budgets count from, lie
@@ -427,58 +427,26 @@ enter every arc. The abstract that the router writes blocks every layer over the
 Results
 ~~~~~~~
 
-Both outlines of commit e1669cb, built in one folder and given whole to the sign-off command
-(``runs/signoff.rst``):
+Both outlines of the release run (``make signoff`` on a clean clone of commit 1933813,
+``runs/signoff.rst``):
 
 =========================================  ======================  ======================
-figure                                     base                    reduced
+figure                                     base                    revision
 =========================================  ======================  ======================
-overflow at the end of global route        9,746 tracks            15,745 tracks
+overflow at the end of global route        7,600 tracks            8,034 tracks
+worst area, share of what detailed         111%                    110%
+routing can fill
 router violations after detailed routing   0                       0
-setup slack, slow, flow's final report     +0.105 ns               +0.523 ns
-setup slack, slow, sign-off                +0.111 ns               +0.493 ns
-hold slack, fast, sign-off                 +0.071 ns               +0.068 ns
-signal wire length                         3,908,542 um            3,616,130 um
+detailed routing time, 8 threads           1 min 37 s              1 min 17 s
+setup slack, slow, flow's final report     +0.326 ns               +0.154 ns
+setup slack, slow, sign-off                +0.054 ns               +0.149 ns
+hold slack, fast, flow's final report      +0.095 ns               +0.090 ns
+hold slack, fast, sign-off                 +0.089 ns               +0.108 ns
+signal wire length                         3,634,840 um            3,460,587 um
 =========================================  ======================  ======================
 
-Before the east column stood off the east edge, the reduced outline's global router stopped with
-19,659 tracks of overflow, 522 nets having to leave the dead-end channel between line buffers 2
-and 3 through 315 tracks.
-
-Routing trials
-~~~~~~~~~~~~~~
-
-To exercise the stages after the overflow check, the base outline was routed twice past the
-check by hand, on 2026-12-20. Each trial used the floorplan and netlist of its time. Repair in
-trial 1 used nominal wire values and in trial 2 the corner values above. Sign-off ran its
-routing, antenna, clocks, electrical and slack checks on each final DEF.
-
-=========================================  ======================  ======================
-figure                                     trial 1 (00:33)         trial 2 (01:32)
-=========================================  ======================  ======================
-overflow at the end of global route        14,940 tracks           15,026 tracks
-detailed routing time, 8 threads           9 min 44 s              5 min 52 s
-router violations at the end               0                       0
-diodes from the router's antenna repair    4                       3
-signal wire length                         4,055,226 um            4,033,989 um
-vias                                       364,274                 366,653
-setup slack, slow, flow (nominal)          0.544 ns                0.400 ns
-hold slack, fast, flow (nominal)           0.057 ns                0.065 ns
-setup slack, slow, flow (corner wires)     not run                 -0.206 ns
-hold slack, fast, flow (corner wires)      not run                 0.057 ns
-setup slack, slow, sign-off                -0.001 ns               -0.299 ns
-hold slack, sign-off                       0.057 ns                0.077 ns
-sign-off checks failed                     slack                   slack, electrical
-=========================================  ======================  ======================
-
-In both trials a single long path misses setup at sign-off's slow corner. The path of trial 1
-runs from ``u_stream_in`` to the address of bitstream buffer 0 through nets of up to 490 fF with
-slews of 1.2 ns, and the flow's nominal extraction gave it 0.850 ns of slack. The path of trial 2
-runs from ``u_core.u_rotation`` to the data input of line buffer 3, and two buffers there drive
-more than their 300 fF at the slow corner. The final report of the trials first read the nominal
-extraction alone. With the extraction scaled for each corner it finds the miss of trial 2 on the
-same path (-0.206 ns against sign-off's -0.299 ns). No repair runs after detailed routing yet.
-Both the routing and the antenna checks passed, with no router violation.
+The routing trials before the channel blockages, and how the gate came to be, are in
+``runs/routing.rst``.
 
 Constraints
 -----------

@@ -487,30 +487,34 @@ Own checks
 
 Short checks of the project's own stand beside the testbench, because the sign-off command makes
 none of them: the two simulations below, the reset-domain check, the floorplan check and the checks
-of the hand-off views. The
-simulations' benches are in ``tests/``, and ``tools/reset_x.sh`` and ``tools/scan_flush.sh`` run them in
+of the hand-off views. The simulations' benches are in ``tests/``, and ``tools/reset_x.sh`` and ``tools/scan_flush.sh`` run them in
 the simulator. Each script prints ``PASS`` or ``FAIL`` and exits non-zero on a failure, and also
 when the simulator cannot run, crashes or passes its time limit. Outputs and logs go to
 ``build/checks``.
 
-==========================  ===================================================  =========================
-check                       holds                                                seen failing on
-==========================  ===================================================  =========================
-floorplan                   outline, keep-out, macros, pin sides, chain          one east pin moved by
-(``make check-floorplan``)  balance, layers; every pin's side, x, y, size and     0.84 um in a copy of the
-                            layer and every macro's place against the other      reduced placement
-                            outline, north pins in x alone                       (``make
-                                                                                 check-floorplan-selftest``)
-pin order (``views``)       every signal port on one edge, its place along it,   a north pin moved off the
-                            layer and centre, read from the final DEF            edge, and one removed
-                                                                                 (``pin-order-selftest``)
-abstract (``views``)        pins, Metal1 to Metal5 obstructions outside the      the writer's own abstract,
-                            keep-out, supply pins on TopMetal1 only, nothing     which blocks every layer
-                            on TopMetal2                                         (``abstract-selftest``)
-timing models               each model against flat timing of the routed         the slow model with 20 ps
-(``make check-views``)      layout, within 5 ps                                  more setup at ``se_ready``
-                                                                                 (``timing-model-selftest``)
-==========================  ===================================================  =========================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - check
+     - holds
+     - seen failing on
+   * - floorplan (``make check-floorplan``)
+     - outline, keep-out, macros, pin sides, chain balance and layers; every pin's side, x, y,
+       size and layer and every macro's place against the other outline, north pins in x alone
+     - one east pin moved by 0.84 um in a copy of the reduced placement
+       (``make check-floorplan-selftest``)
+   * - pin order (``make views``)
+     - every signal port on one edge, its place along it, layer and centre, read from the final
+       DEF
+     - a north pin moved off the edge, and one removed (``pin-order-selftest``)
+   * - abstract (``make views``)
+     - pins, Metal1 to Metal5 obstructions outside the keep-out, supply pins on TopMetal1 only,
+       nothing on TopMetal2
+     - the writer's own abstract, which blocks every layer (``abstract-selftest``)
+   * - timing models (``make check-views``)
+     - each model against flat timing of the routed layout, within 5 ps
+     - the slow model with 20 ps more setup at ``se_ready`` (``timing-model-selftest``)
 
 The timing-model check fails today at the slow corner on differences of 5 to 8 ps, where the model
 is the more pessimistic side; the run record "Timing model check" lists them.

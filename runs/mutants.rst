@@ -4,15 +4,15 @@ Mutants
 The sign-off command draws 30 mutants over all modules and 20 more in control logic, and the bench
 must catch 26 and 14. Runs with ``--only lock,design,bench,coverage,mutants``:
 
-==============================  ===================  ==============  ==================
-run                             commit               all (need 26)   control (need 14)
-==============================  ===================  ==============  ==================
-first draw                      86a454e              22              15
-column race, zero-word ends     7dc4746              25              15
-abort race                      118821a              25              16
-second review changes           061f800 (bench f0eeafe)  27          16
-abort sweep                     942339e              28              17
-==============================  ===================  ==============  ==================
+==============================  =======================  ==============  ==================
+run                             commit                   all (need 26)   control (need 14)
+==============================  =======================  ==============  ==================
+first draw                      86a454e                  22              15
+column race, zero-word ends     7dc4746                  25              15
+abort race                      118821a                  25              16
+second review changes           061f800 (bench f0eeafe)  27              16
+abort sweep                     942339e                  28              17
+==============================  =======================  ==============  ==================
 
 The first attempt at a mutant run stopped before any mutant, because the netlist that the check
 reads through the synthesis front end failed the bench with no mutant on. Writes to part-selects

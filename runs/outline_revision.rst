@@ -32,27 +32,27 @@ All other attempts run on the revision flow of commit 710f5e7 or its successors,
 with ``NUM_CORES`` pinned. "first" and "gp" name the seed: the base's first placement or its
 timing-driven global placement.
 
-=======  =====================================================  ===========  ===========  ============
-attempt  placement of the revision                              placement    global-route global-route
-                                                                wire (um)    overflow     wire (um)
-=======  =====================================================  ===========  ===========  ============
-trial 1  stock placement from the core's middle (cf3efb0)       not kept     26,240       5,139,930
-trial 2  first placement scaled by 0.9397 in y (cf3efb0)        not kept     31,144       5,427,264
-A        gp seed, incremental, timing and routes                3,273,176    32,470       5,178,777
-B        first seed, incremental, timing and routes             3,221,196    31,120       5,110,939
-D1       first seed, incremental, routes only                   2,917,115    31,824       5,182,367
-D2       as B at a density of 0.72                              3,228,310    33,789       5,213,092
-D4       first seed, not incremental (from the seed)            3,188,308    29,484       5,048,209
-D3       as B with the logic free in every stage (not legal)    2,874,274    18,818       4,722,231
-F1       as B with the logic free in global placement only      2,889,629    18,132       4,703,020
-F2       as F1 from the gp seed                                 2,918,694    19,901       4,757,721
-F3       as F1 on a base stitched by region and module          2,868,786    17,857       4,661,586
-G2       as F1 with both upright channels free of cells         2,697,298    8,034        4,278,363
-=======  =====================================================  ===========  ===========  ============
+=======  =====================================================  ===========  ============  ============
+attempt  placement of the revision                              placement    global-route  global-route
+                                                                wire (um)    overflow      wire (um)
+=======  =====================================================  ===========  ============  ============
+trial 1  stock placement from the core's middle (cf3efb0)       not kept     26,240        5,139,930
+trial 2  first placement scaled by 0.9397 in y (cf3efb0)        not kept     31,144        5,427,264
+A        gp seed, incremental, timing and routes                3,273,176    32,470        5,178,777
+B        first seed, incremental, timing and routes             3,221,196    31,120        5,110,939
+D1       first seed, incremental, routes only                   2,917,115    31,824        5,182,367
+D2       as B at a density of 0.72                              3,228,310    33,789        5,213,092
+D4       first seed, not incremental (from the seed)            3,188,308    29,484        5,048,209
+D3       as B with the logic free in every stage (not legal)    2,874,274    18,818        4,722,231
+F1       as B with the logic free in global placement only      2,889,629    18,132        4,703,020
+F2       as F1 from the gp seed                                 2,918,694    19,901        4,757,721
+F3       as F1 on a base stitched by region and module          2,868,786    17,857        4,661,586
+G2       as F1 with both upright channels free of cells         2,697,298    8,034         4,278,363
+=======  =====================================================  ===========  ============  ============
 
 Attempts A to D4 all kept about 330,000 um more wire in ordinary nets than the revision with its
 own chains, while the chains themselves added little: the scan data nets of B summed 760,619 um
-of half-perimeter against 695,286 um with own chains. D3 showed the cause. With laypnr's
+of half-perimeter against 695,286 um with own chains. D3 showed the cause. With the router's
 keep-logic setting off, the same seed placed to 2,874,274 um, but its repair rebuilt 768 cones of
 logic, which the frozen logic does not allow. F1 therefore frees the logic for the timing-driven
 global placement alone, which then sizes and buffers but rebuilds no cones and copies no

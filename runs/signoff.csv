@@ -26,16 +26,16 @@ cabac-reduced,bench_skip_runs_bin_slots_per_mille,924
 cabac-reduced,bench_skip_runs_bins_per_kcycle,739
 cabac-reduced,bench_unequal_bin_slots_per_mille,972
 cabac-reduced,bench_unequal_bins_per_kcycle,956
-cabac-reduced,cell_area_um2,748754
+cabac-reduced,cell_area_um2,758809
 cabac-reduced,core_area_um2,2.86525e+06
 cabac-reduced,die_area_um2,2.87796e+06
 cabac-reduced,excepted_endpoints,6958
 cabac-reduced,exceptions,11
-cabac-reduced,hold_slack_ns,0.041701
+cabac-reduced,hold_slack_ns,0.108421
 cabac-reduced,max_delays_ns,8.333
 cabac-reduced,period_ns,8.333
-cabac-reduced,power_mw,32.6706
-cabac-reduced,setup_slack_ns,0.151892
+cabac-reduced,power_mw,32.7504
+cabac-reduced,setup_slack_ns,0.149303
 cabac-reduced,synth_cells,32403
 cabac-reduced,timed_endpoints,34287
-cabac-reduced,wire_length_um,3.45009e+06
+cabac-reduced,wire_length_um,3.46059e+06
