@@ -1,6 +1,59 @@
 Whole sign-off of both outlines
 ===============================
 
+Release run
+-----------
+
+A clean clone of commit 1933813 was given to ``make signoff`` with ``SIGNOFF_ARGS=--record``
+(``NUM_CORES=8``, the two sign-off runs side by side with 7 threads each, 58 minutes in all). It
+built the base outline, then the revision from the base's ``3_scan.v`` (SHA-256 ``d28da75e``, as in
+every build of this session), their views and pictures, ran both configurations whole and then the
+own checks::
+
+    SIGNOFF PASS cabac-base: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS cabac-reduced: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    reset_x: PASS
+    reset domain check: PASS                       (final netlist of each outline)
+    scan_flush: PASS (base), scan_flush: PASS (reduced)   chains 0 to 6 of 893, chain 7 of 186
+    pass utilization 49.7% (cells 764058 um2, free 1538125 um2)
+    pass utilization 56.0% (cells 758809 um2, free 1354348 um2)
+    pass macros and pins agree with the base outline
+    floorplan check: PASS
+
+``lock`` has nothing to judge in a clone outside the project's own folder, which holds no copy of
+the locked limits to compare with; in the project's folder ``signoff lock`` passes. The revision's
+``frozen`` check passes on ports, logic and pin order, with 15,179 cells added, 7,494 removed,
+1,253 resized and 30,532 moved against ``base/3_scan.def`` (buffers, tree, fill and hold cells
+are the added ones, the removed ones the synthesis buffers that placement takes out).
+
+=======================================  =================  =================
+figure                                   base               revision
+=======================================  =================  =================
+setup slack, func, slow (ns)             +0.054             +0.149
+setup slack, shift, slow (ns)            +1.000             +0.985
+hold slack, fast (ns)                    +0.089             +0.108
+flow's final report, setup / hold (ns)   +0.326 / +0.095    +0.154 / +0.090
+clock skew at registers (ns)             0.411              0.300
+port register skew (ns)                  0.138              0.120
+static IR drop                           0.112%             0.121%
+power on the workload (mW)               33.2               32.8
+placed cells                             45,213             45,719
+standard-cell area (um2)                 764,058            758,809
+utilization (specification)             49.7%              56.0%
+signal wire length (um)                  3,634,840          3,460,587
+global-route overflow (tracks)           7,600              8,034
+router and DRC violations                0                  0
+die area (um2)                           3,061,894          2,877,958
+mutants caught, all and control          28/30, 17/20       28/30, 17/20
+coverage, lines and branches             99.6%, 98.8%       99.6%, 98.8%
+throughput (bins per 1,000 slots)        972                972
+=======================================  =================  =================
+
+Against the runs before the closure work (commit 061f800, below), the base gave up setup margin
+(+0.282 to +0.054 ns) for half the routing overflow, and the revision, now from the frozen
+netlist, gained it (+0.026 to +0.149 ns). The base's worst path is setup 1 of the classes below,
+which stays open.
+
 Hold margin after routing
 -------------------------
 
