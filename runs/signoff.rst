@@ -39,7 +39,7 @@ static IR drop                           0.112%             0.121%
 power on the workload (mW)               33.2               32.8
 placed cells                             45,213             45,719
 standard-cell area (um2)                 764,058            758,809
-utilization (specification)             49.7%              56.0%
+utilization (specification)              49.7%              56.0%
 signal wire length (um)                  3,634,840          3,460,587
 global-route overflow (tracks)           7,600              8,034
 router and DRC violations                0                  0
