@@ -166,7 +166,8 @@ The revision gives the north block a strip of 83.16 um along the whole north edg
 2,211.84 x 1,301.16 um against the base outline's 2,211.84 x 1,384.32 um. Both dies start at the
 same south-west corner. The macros and every west, east and south pin stand at the same
 coordinates in both, and the north pins keep their order and x and move down with the edge
-(``cabac_top_pins.csv`` of each outline). The revision is built from the base outline's
+(``cabac_top_pins.csv`` of each outline). The two pin tables of the release run differ in the y
+of the 66 north pins alone. The revision is built from the base outline's
 scan-inserted netlist unchanged, so both outlines have the same registers, the same scan chains
 and the same ports; their clock trees, repair buffers and routing are their own.
 

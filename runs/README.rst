@@ -169,6 +169,36 @@ overflow in tracks at the flow's layer adjustments. Area is standard-cell area w
      - 8,034
      - 0
      - 748,754
+   * - hold margin 0.1 ns after routing in both
+     - 242d5a0 (clean clone)
+     - base
+     - GDS, sign-off stopped after slack (FAIL)
+     - -0.128 (sign-off)
+     - -0.509
+     - not read
+     - 7,600
+     - 0
+     - not read
+   * - release run
+     - 1933813 (clean clone, ``make signoff``)
+     - base
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.054 (sign-off)
+     - 0
+     - +0.089
+     - 7,600
+     - 0
+     - 764,058
+   * - release run
+     - 1933813 (clean clone, ``make signoff``)
+     - reduced
+     - GDS, whole sign-off with ``frozen``, SIGNOFF PASS
+     - +0.149 (sign-off)
+     - 0
+     - +0.108
+     - 8,034
+     - 0
+     - 758,809
 
 Records
 -------

@@ -49,6 +49,13 @@ coverage, lines and branches             99.6%, 98.8%       99.6%, 98.8%
 throughput (bins per 1,000 slots)        972                972
 =======================================  =================  =================
 
+The release bars were then run on the same layouts, 4 threads each (about 50 minutes)::
+
+    signoff run signoff/cabac.toml -D variant=base -D flow=flow -j 4 --release
+    signoff run signoff/cabac_revision.toml -D variant=reduced -D flow=flow -j 4 --release
+    SIGNOFF PASS cabac-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS cabac-reduced: 30 passed; not applicable: lock, rebuilt, levels, faults
+
 Against the runs before the closure work (commit 061f800, below), the base gave up setup margin
 (+0.282 to +0.054 ns) for half the routing overflow, and the revision, now from the frozen
 netlist, gained it (+0.026 to +0.149 ns). The base's worst path is setup 1 of the classes below,

@@ -8,54 +8,75 @@ syntax element leaves on a 64-bit valid/ready link, and firmware controls the th
 AHB-Lite. The block holds 13 SRAMs: a bitstream buffer, a context store and a line buffer per
 thread, and the shared table of context initialization values.
 
-![Routed base outline](doc/layout_base.png)
+![Routed revision, macros named by function](doc/layout_reduced.png)
 
-The block is delivered in two outlines from one netlist: `base` for the chip trial and `reduced`,
-6% lower, for tapeout. Macros and every west, east and south pin keep their coordinates in both.
+The block is delivered in two outlines: `base` for the chip trial and `reduced`, its revision for
+tapeout, 6% lower because the block to the north takes a strip of 83 um. The revision is built
+from the base outline's scan-inserted netlist unchanged. Macros and every west, east and south
+pin keep their coordinates in both outlines, and the north pins keep their order and x.
 
 ## Targets and results
 
-Figures are from the whole sign-off run of each outline (`signoff run signoff/cabac.toml`,
-`-D variant=reduced` for the second) on the layouts built from commit 061f800, with the testbench
-of commit 942339e (`runs/signoff.rst`). Both runs end **SIGNOFF PASS** with 29 checks passed, and
-the project's own checks pass on the same layouts: the reset-domain check, the scan shift
-simulation through all eight chains, the four-state reset simulation and the floorplan check.
+Figures are from the release run: `make signoff` on a clean clone of commit 1933813 (later
+commits change documents only), which built the base outline and then the revision from the base's
+scan-inserted netlist, ran `signoff run signoff/cabac.toml` and `signoff run
+signoff/cabac_revision.toml -D variant=reduced` whole, and the own checks (`runs/signoff.rst`).
+Both end **SIGNOFF PASS**, the revision's `frozen` check included (ports, logic and pin order
+against the base's database right after stitching), and the own checks pass on both routed
+designs: the reset-domain check, the scan shift simulation through all eight chains, the
+four-state reset simulation and the floorplan and pin comparison.
 
-| target | specification | base | reduced |
+| target | specification | base | reduced (revision) |
 |---|---|---|---|
-| core clock `clk` | 120 MHz (8.333 ns), setup uncertainty 0.25 ns, slow corner 1.08 V 125 C with 5% OCV | setup slack +0.282 ns | setup slack +0.026 ns |
-| fabric clock `hclk` | 75 MHz, asynchronous, setup uncertainty 0.4 ns | met (inside the slack figure) | met |
-| hold | 0.05 ns uncertainty, also at the fast corner | +0.072 ns (fast) | +0.073 ns (fast) |
-| modes | functional, and scan shift at 25 MHz | both timed at slow, typical and fast corners; shift setup +1.348 ns | both timed; shift setup +1.069 ns |
-| full scan and clock gating | | 8 chains (7 x 893 flops on clk, 186 on hclk), shift simulation passes on the routed netlist; 66 clock gates | same |
-| port budgets | slice data 3.3 ns, syntax elements 2.9 ns, AHB-Lite 7.3 ns | met, port register skew 0.106 ns | met, 0.205 ns |
-| pin edges | slice data west, syntax elements north, AHB-Lite east, clocks, reset and scan south | floorplan check passes | passes |
-| outline | 1.6:1, 49% utilization | core 2,209.92 x 1,379.70 um (1.602:1), 48.8% | 6% lower (0.940), 56.1% |
+| core clock `clk` | 120 MHz (8.333 ns), setup uncertainty 0.25 ns, slow corner 1.08 V 125 C with 5% OCV | setup slack +0.054 ns | setup slack +0.149 ns |
+| fabric clock `hclk` | 75 MHz, asynchronous, setup uncertainty 0.4 ns | +2.96 ns | +2.75 ns |
+| hold | 0.05 ns uncertainty, at every corner | +0.089 ns (fast) | +0.108 ns (fast) |
+| modes | functional, and scan shift at 25 MHz | both timed at slow, typical and fast; shift setup +1.000 ns | both timed; shift setup +0.985 ns |
+| full scan and clock gating |  | 8 chains (7 x 893 flops on clk, 186 on hclk), shift simulation passes on the routed netlist; 66 clock gates | the same chains, from the base netlist; passes |
+| port budgets | slice data 3.3 ns, syntax elements 2.9 ns, AHB-Lite 7.3 ns, `hresetn` 7.3 ns | met, port register skew 0.138 ns | met, 0.120 ns |
+| pin edges | slice data west, syntax elements north, AHB-Lite east, clocks, resets and scan south | floorplan check passes | passes |
+| outline | base 1.6:1 at 49% utilization, at most 3,062,000 um2; revision base width, 94% height, about 56%, at most 2,878,200 um2 | 2,211.84 x 1,384.32 um (3,061,894 um2), 49.7% | 2,211.84 x 1,301.16 um (2,877,958 um2), 56.0% |
+| frozen netlist | the revision from the base's scan-inserted netlist, RTL frozen | base writes it (`3_scan.v`, SHA-256 d28da75e) | `frozen` passes: ports, logic, pin order |
+| pins of the two outlines | differ only along the north edge | macros and west, east and south pins identical; north pins differ in y alone (floorplan check on the final DEFs) |  |
 | keep-out | 180 um square, south-west, all layers | nothing of the block in it | same |
 | layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1 | routing and grid checks pass | pass |
-| static IR drop | 2.5% per rail | 0.103% (ideal supplies over the TopMetal1 pins) | 0.112% |
+| static IR drop | 2.5% per rail, shared with the chip grid | 0.112% (block's own, from the TopMetal1 straps); budget 0.5% block, 2.0% chip grid | 0.121% |
 | DRC and LVS | clean, no waiver | 0 and clean (extra rules left out above 10,000 cells) | 0 and clean |
+| routing |  | global-route overflow 7,600 tracks, worst area 111% of what detailed routing can fill; 0 router violations | 8,034 tracks, 110%; 0 |
 | throughput | 950 bins per 1,000 slots of busy threads | 972 (workload run) | 972 |
-| cells | about 30,000; ceiling 60,000 | 30,890 logic cells at four threads, the nearest of three to five (`runs/sizing.rst`); 32,403 synthesized, 44,213 placed with clock tree, repair and ties | 44,769 placed |
-| pins of the two outlines | differ only along the north edge | macros and west, east and south pins identical; north pins differ in y | |
+| cells | about 30,000; ceiling 60,000 | 30,890 logic cells at four threads (`runs/sizing.rst`); 45,213 placed with tree, repair and ties | 45,719 placed |
 | coverage | 90% of lines and branches | 99.6% and 98.8% | same |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | same |
-| power | (recorded) | 33.7 mW on the workload | 33.0 mW |
+| power | (recorded) | 33.2 mW on the workload | 32.8 mW |
 
-Open items:
+## Release
 
-- The outline revision is not yet built from the frozen scan-inserted netlist. Both outlines come
-  from one synthesized netlist, but each stitches its own scan chains. A trial that took the base
-  outline's scan-inserted netlist unchanged overflowed global routing (26,240 tracks against
-  16,542 with its own chains), because the chains follow the base placement, and a second trial
-  seeded from the base placement overflowed more (`runs/outline_revision.rst`).
-- The specification's limits give no budget for `hresetn`, which is now released on an hclk edge
-  and timed. The sign-off configuration adds the AHB-Lite budget of 7.3 ns for it.
-- The reduced outline's setup slack is small (+0.026 ns at sign-off, +0.153 ns in the flow's
-  own report).
+Release 1.0 is the commit tagged `1.0`. Its layouts come from the release run above, on commit
+1933813, whose RTL, constraints, flow and sign-off configuration equal the release commit's: later
+commits change documents and the run record only. On those layouts `signoff run
+signoff/cabac.toml -D variant=base --release` and `signoff run signoff/cabac_revision.toml -D
+variant=reduced --release` pass, with 29 and 30 checks, the run record included. Nothing stands
+in `signoff/pending` or `tb/pending`. Each outline's views come from `make views` (GDS, LEF,
+Liberty at the slow and fast corners, netlist, SPEF of each corner, SDC of each mode and corner,
+pin order); the integration notes describe them.
 
-The RTL is frozen at commit 061f800 (see the specification). A second review of the plan changed
-resets, room flags and stops before it (`doc/design_review.rst`, DR-12 to DR-16).
+## Open items
+
+- The base outline's setup margin is small: +0.054 ns at sign-off on the initialization
+  table's byte-mask pins, driven by one register (`u_core_regs.table_half`) through a long buffer
+  chain, while the flow's own report reads +0.326 ns. The path came with the channel blockages
+  that halved the routing overflow; a strip free of cells only above the table and a slew limit on
+  data nets were tried and rejected, and an ECO with sign-off's parasitics was not tried
+  (`runs/signoff.rst`).
+- Global routing still overflows by 7,600 (base) and 8,034 tracks (revision) at the flow's layer
+  adjustments, in the two narrow upright channels that are free of cells. Detailed routing clears
+  it with no violation (`runs/routing.rst`).
+- The timing models differ from flat timing by 5 to 10 ps at the slow corner on some AHB inputs
+  and stream outputs, all on the pessimistic side, so `make check-views` fails there
+  (`runs/timing_model.rst`).
+- The flow's final report and sign-off differ by up to 0.32 ns on the base's worst path; the
+  repair after routing judges setup on one nominal extraction. The cause of the rest was not
+  measured.
 
 ## Using the repository
 
@@ -65,15 +86,17 @@ equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, OpenR
 in `$FLOW_HOME`, KLayout, Verilator and the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every
 generated file and may be a link to a cache folder.
 
-A clean clone of commit 41f9ec6 (later commits change documents only) passed `.ci/run` with an
-empty HOME in 14 minutes 23 seconds with 8 cores.
+A clean clone of commit 0ea762c (later commits change documents only) passed `.ci/run` with an
+empty HOME in 18 minutes 38 seconds with 8 cores, while two sign-off runs shared the machine.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration (`.ci/run` calls it): model check, bench with coverage and mutants, four-state reset check, reset-domain check, both outlines through placement with the floorplan and scan check, the scan shift simulation, equivalence of the placed netlist and the early sign-off checks |
-| `make signoff` | both outlines from a clean checkout to GDS and hand-off views, the sign-off command on each, and the own checks on the routed designs |
+| `make ci` | the test command of continuous integration (`.ci/run` calls it): model check, bench with coverage and mutants, four-state reset check, reset-domain check, the base outline and then the revision through placement with the floorplan and scan checks, the scan shift simulation, equivalence of the placed netlists, the early sign-off checks with each outline's configuration, and the floorplan check's self-test |
+| `make signoff` | both outlines from a clean checkout to GDS and hand-off views (base first), the sign-off command on each with its own configuration, side by side, and the own checks on the routed designs |
+| `make views variant=reduced` | one outline's hand-off views in `build/flow/views/reduced` (GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC by mode and corner, pin order) |
+| `make check-views variant=reduced` | the timing models read back against flat timing of the routed layout |
+| `make clock-arrivals` | clock arrivals of registers, clock gates and SRAM clock pins of both routed outlines |
 | `make reset-domains` | the reset-domain check on the synthesized netlist (`RDC_NETLIST=` for another) |
-| `make final views variant=base` | one outline to GDS and its hand-off views in `build/flow/views/base` |
 | `make cases` | regenerates the test cases from the reference model |
 
 ## Documents
@@ -82,9 +105,9 @@ empty HOME in 14 minutes 23 seconds with 8 cores.
 |---|---|
 | [doc/spec.rst](doc/spec.rst) | units, bin loop, memories, clocks, resets and test |
 | [doc/interface.rst](doc/interface.rst) | ports, stream rule, output words, registers, resets, seen from outside |
-| [doc/physical.rst](doc/physical.rst) | floorplan, power grid, constraints, clock tree, routing, budgets |
-| [doc/integration.rst](doc/integration.rst) | notes for the chip team |
+| [doc/physical.rst](doc/physical.rst) | floorplan, outline revision, power grid, constraints, clock tree, routing, budgets |
+| [doc/integration.rst](doc/integration.rst) | notes for the chip team: views, clocks, drop budget, outlines, scan and resets |
 | [doc/verification.rst](doc/verification.rst) | testbench runs and the own checks |
 | [doc/model.rst](doc/model.rst) | reference model and case generator |
-| [doc/design_review.rst](doc/design_review.rst) | review findings and the tests that cover them |
+| [doc/design_review.rst](doc/design_review.rst) | review findings and the tests or runs that cover them |
 | [runs/](runs/README.rst) | table of runs and a record of each run that decided something |
