@@ -26,9 +26,12 @@ ifeq ($(variant),reduced)
   PLACE_INPUTS += $(REVISION_INPUTS) $(PROJECT_DIR)/flow/revision_place.tcl
 endif
 
+# the ECO of release 1.1 (tools/eco.mk) runs under the revision's settings with results of its own
+ORFS_VARIANT = $(if $(filter eco,$(variant)),variant=reduced FLOW_VARIANT=eco,variant=$(variant))
+
 # the flow's own stages run in laypnr; the netlist comes from gatesyn, so make must not try to remake it
 ORFS = timeout $(STAGE_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) variant=$(variant) \
+       DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) $(ORFS_VARIANT) \
        OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(NUM_CORES) \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
@@ -178,13 +181,15 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/$(variant)/route.sha
 	          exit (total > $(GLOBAL_ROUTE_OVERFLOW_LIMIT) || left > 0 || full > 0)}' $(LOGS)/5_1_grt.log
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# the final DEF, which sign-off reads, and its GDS
+# the final DEF, which sign-off reads, and its GDS; the ECO has its own (tools/eco.mk)
+ifneq ($(variant),eco)
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(STAMPS)/$(variant)/final.sha
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(ORFS) do-gds
+endif
 
 $(REPORTS)/6_final.png: $(RESULTS)/6_final.def
 	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_LEFS="$(IMAGE_LEFS)" \
