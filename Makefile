@@ -8,6 +8,7 @@ REVISION_CONFIG := signoff/cabac_revision.toml
 SIGNOFF_OUT := build/signoff
 
 include tools/flow.mk
+include tools/eco.mk
 
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
@@ -138,3 +139,33 @@ clock-arrivals:
 	        > $(FLOW_BUILD)/checks/clock_arrivals_$$outline.log 2>&1 || exit 1; \
 	    echo "$$outline:"; grep -A4 "^corner" $(FLOW_BUILD)/checks/clock_arrivals_$$outline.log; \
 	done
+
+# the ECO of release 1.1 (tools/eco.mk): its own checks on the routed database
+ECO_CHECKS = $(FLOW_BUILD)/checks/eco
+
+# the pin table of the ECO equals that of the revision
+eco-pins: eco
+	@mkdir -p $(ECO_CHECKS)
+	@for outline in reduced eco; do \
+	    $(PIN_ORDER) PIN_NETLIST=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/6_final.v \
+	        PIN_DEF=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/6_final.def PIN_TABLE=$(ECO_CHECKS)/pins_$$outline.csv \
+	        $(PIN_ORDER_RUN) > $(ECO_CHECKS)/pins_$$outline.log 2>&1 || { grep -E "^(FAIL|Error)" $(ECO_CHECKS)/pins_$$outline.log; exit 1; }; \
+	done
+	@if cmp -s $(ECO_CHECKS)/pins_reduced.csv $(ECO_CHECKS)/pins_eco.csv; then \
+	    echo "eco pins: PASS, $$(($$(wc -l < $(ECO_CHECKS)/pins_eco.csv) - 1)) pins equal the revision's"; \
+	else diff $(ECO_CHECKS)/pins_reduced.csv $(ECO_CHECKS)/pins_eco.csv | head; echo "eco pins: FAIL"; exit 1; fi
+
+# the comparison must fail on an ECO layout with one east pin moved along its edge by one track
+eco-pins-selftest: eco-pins
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    pattern = r"(- ahb_hrdata\[0\] \+ NET[^;]*?\+ (?:FIXED|PLACED) \( )(\d+) (\d+)"; \
+	    moved, count = re.subn(pattern, lambda m: m.group(1) + m.group(2) + " " + str(int(m.group(3)) + 840), text, count=1); \
+	    sys.exit("selftest: no pin to move") if count != 1 else open(sys.argv[2], "w").write(moved)' \
+	    $(ECO_RESULTS)/6_final.def $(ECO_CHECKS)/selftest_moved_pin.def
+	@$(PIN_ORDER) PIN_NETLIST=$(ECO_RESULTS)/6_final.v PIN_DEF=$(ECO_CHECKS)/selftest_moved_pin.def \
+	    PIN_TABLE=$(ECO_CHECKS)/pins_selftest.csv $(PIN_ORDER_RUN) > $(ECO_CHECKS)/pins_selftest.log 2>&1 \
+	    || { grep -E "^(FAIL|Error)" $(ECO_CHECKS)/pins_selftest.log; exit 1; }
+	@if ! cmp -s $(ECO_CHECKS)/pins_reduced.csv $(ECO_CHECKS)/pins_selftest.csv \
+	    && diff $(ECO_CHECKS)/pins_reduced.csv $(ECO_CHECKS)/pins_selftest.csv | grep -q "^> ahb_hrdata\[0\],"; then \
+	    echo "selftest: the pin comparison fails on the moved pin, as it must"; \
+	else echo "selftest: FAIL, the pin comparison missed the moved pin"; exit 1; fi
