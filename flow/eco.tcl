@@ -14,7 +14,7 @@
 #
 # With its low bits held as 0 the release 1.0 decode sees a write of 0, which starts and aborts nothing. The compare
 # sits in the fabric half, where the AHB data has time to spare; the core decodes a command in the cycle after it
-# takes the access, and a compare there put 2.5 ns on the thread start paths (runs/eco.rst).
+# takes the access, and a compare there put 2.5 ns on the thread start paths (run record "ECO of release 1.1").
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 source $::env(ECO_ROUTE_TCL)
@@ -110,44 +110,76 @@ proc gate {name master inputs} {
     return $output
 }
 
-# the loads of a net but the scan input of a flop, moved to another net
-proc move_loads {from to} {
-    foreach iterm [$from getITerms] {
-        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+# the register of a pattern nearest to a place that meets a condition
+proc nearest_register {pattern place condition} {
+    set best ""
+    foreach inst [$::block getInsts] {
+        if {![string match $pattern [string map {\\ {}} [$inst getName]]] || [$inst findITerm Q] eq "NULL"
+            || ![$condition $inst]} {
             continue
         }
-        $iterm disconnect
-        $iterm connect $to
+        lassign [middle [list $inst]] x y
+        set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
     }
+    if {$best eq ""} {
+        error "eco: no register of $pattern qualifies"
+    }
+    return $best
 }
 
-# a new scan flop of the patched RTL, without reset like its neighbours, clocked, tied and enabled for scan as the
-# flop after which it joins that flop's chain; the chain's next scan input takes its output
-proc scan_register {name after} {
-    set previous [register $after]
+proc scan_loads {inst} {
+    set loads {}
+    foreach iterm [[pin_net $inst Q] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc drives_one_scan_input {inst} {
+    return [expr {[llength [scan_loads $inst]] == 1}]
+}
+
+# the tree builder names each leaf after its root (clknet_leaf_N_ROOT); a leaf of the wanted root with room under
+# the kit's fanout limit of 8, which holds on clock leaves too
+proc leaf_root {inst} {
+    return [regsub {^clknet_leaf_[0-9]+_} [[pin_net $inst CLK] getName] {}]
+}
+
+proc leaf_has_room {inst} {
+    return [expr {[leaf_root $inst] eq $::wanted_root && [llength [[pin_net $inst CLK] getITerms]] <= 8}]
+}
+
+# A new scan flop of the patched RTL, without reset like its neighbours. It joins a chain after the nearest register
+# of the scan pattern whose output drives one scan input directly, takes that register's reset tie and scan enable,
+# and the chain's next scan input takes its output. Its clock is the leaf of the nearest register of the clock
+# pattern on a leaf of the same root that has room.
+proc scan_register {name near scan_pattern clock_pattern} {
+    set place [middle [list [register $near]]]
+    set previous [nearest_register $scan_pattern $place drives_one_scan_input]
+    set ::wanted_root [leaf_root $previous]
+    set clocked [nearest_register $clock_pattern $place leaf_has_room]
+    set next [lindex [scan_loads $previous] 0]
     set cell [$::db findMaster [[$previous getMaster] getName]]
     set inst [odb::dbInst_create $::block $cell "$name\$_DFFE_PP_"]
     set output [odb::dbNet_create $::block $name]
-    set next {}
-    foreach iterm [[pin_net $previous Q] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-            lappend next $iterm
-        }
-    }
-    if {[llength $next] != 1} {
-        error "eco: $after drives [llength $next] scan inputs"
-    }
-    set next [lindex $next 0]
     $next disconnect
     $next connect $output
     [$inst findITerm SCD] connect [pin_net $previous Q]
-    foreach pin {CLK RESET_B SCE} {
+    foreach pin {RESET_B SCE} {
         [$inst findITerm $pin] connect [pin_net $previous $pin]
     }
+    [$inst findITerm CLK] connect [pin_net $clocked CLK]
     [$inst findITerm Q] connect $output
     $inst setLocation {*}[middle [list $previous]]
     $inst setPlacementStatus PLACED
-    puts "eco: $name joins the scan chain after [$previous getName], before [[$next getInst] getName]"
+    puts "eco: $name joins the scan chain after [$previous getName], before [[$next getInst] getName],\
+        on the clock leaf [[pin_net $clocked CLK] getName]"
     return $inst
 }
 
@@ -215,7 +247,7 @@ set start_zeros [gate fabric_start_zeros sg13g2_nor3_1 [list A [register_output 
 set fabric_start [gate fabric_start sg13g2_and2_1 [list A $start_ones B $start_zeros]]
 
 # the held flag, and the low data bits held as 0 with it
-set hold_undefined [scan_register u_crossing.hold_undefined u_crossing.hold_write]
+set hold_undefined [scan_register u_crossing.hold_undefined u_crossing.hold_write u_crossing.hold_* u_*]
 register_enable $hold_undefined hold_undefined_next $fabric_start $undefined
 set keep_data [gate hold_keep_data sg13g2_nand2_1 [list A $fabric_start B $undefined]]
 foreach bit {0 1} {
@@ -228,7 +260,7 @@ set start_idle [gate core_start_idle sg13g2_nor2_1 [list A [register_output u_cr
     B [register_output u_crossing.ack]]]
 set core_start [gate core_start sg13g2_and3_1 [list A [register_output u_crossing.armed] \
     B [register_output u_crossing.u_request_sync.stage2] C $start_idle]]
-set core_undefined [scan_register u_crossing.undefined u_crossing.write]
+set core_undefined [scan_register u_crossing.undefined u_crossing.write u_crossing.wdata* u_*]
 register_enable $core_undefined undefined_next $core_start [pin_net $hold_undefined Q]
 
 # register block: the flag sets the error of the response that the first cycle of a request that is not a table

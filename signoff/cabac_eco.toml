@@ -19,8 +19,8 @@ gds = "build/$flow/results/ihp-sg13g2/cabac/eco/6_final.gds"
 [frozen]
 start = "build/$flow/results/ihp-sg13g2/cabac/reduced/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*", "u_crossing.hold_undefined*", "u_crossing.undefined*"]
-reason = "fill cells give way where the new cells are placed and are placed again around them; the two new registers of the change are new sinks of the clock tree, each on the leaf of the register that it follows in its scan chain"
+except = ["u_crossing.hold_undefined*", "u_crossing.undefined*"]
+reason = "the two new registers of the change are new sinks of the clock tree, each on the leaf of the register that it follows in its scan chain"
 
 [[mode]]
 name = "func"
