@@ -76,9 +76,10 @@ $(ECO_RESULTS)/6_1_eco.odb: $(STAMPS)/eco/eco_layout.sha | $(REVISION_RESULTS)/6
 # Rounds of the final report, the extraction and the timing sessions, one a mode and corner. The extraction runs in
 # OpenROAD, whose extractor sign-off uses: laypnr's own extractor gave the revision of release 1.0 a median 6.5% more
 # capacitance and slack 40 to 120 ps away from sign-off's, while its timer on OpenROAD's extraction came within
-# 2.4 ps (runs/eco.rst). Functional setup at
+# 2.4 ps (run record "ECO of release 1.1"). Functional setup at
 # the slow corner and hold at the fast one are repaired toward their targets; a repair writes the database again
-# and starts another round. The timing step fails when a target is still missed after the last round.
+# and starts another round. The timing step fails when a target is still missed after the last round, or when a
+# shift end misses.
 ECO_TIMING_RUN = $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_timing.tcl CONSTRAINTS_SDC=$(PROJECT_DIR)/constraints/cabac.sdc
 
 $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_eco.odb $(STAMPS)/eco/eco_timing.sha
@@ -108,6 +109,7 @@ $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_eco.odb $(STAMPS)/eco/eco_timing.
 	cat $(ECO_REPORTS)/eco_timing_{func,shift}_{slow,fast}.tsv > $(ECO_REPORTS)/eco_timing.tsv
 	@awk -F'\t' '$$1 == "func" && $$2 == "slow" && $$5 < $(ECO_SETUP_TARGET) {bad++} \
 	              $$1 == "func" && $$2 == "fast" && $$5 < $(ECO_HOLD_TARGET) {bad++} \
+	              $$1 == "shift" && $$5 < 0 {bad++} \
 	              END {if (bad) {print "eco timing: FAIL, " bad " ends below the targets"; exit 1}}' \
 	    $(ECO_REPORTS)/eco_timing.tsv
 	test -s $@

@@ -7,8 +7,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 variant=${1:-base}
 flow=${FLOW_BUILD:-$root/build/flow}
 database=$flow/results/ihp-sg13g2/cabac/$variant/3_place.odb
-# the chains are stitched in the base outline only; the revision keeps them
-stitch_log=$flow/logs/ihp-sg13g2/cabac/base/3_1_place_gp_skip_io.log
+# the chains are stitched in the base outline only; the revision keeps them, and the ECO prints its own lengths
+stitch_log=${STITCH_LOG:-$flow/logs/ihp-sg13g2/cabac/base/3_1_place_gp_skip_io.log}
 out=$root/build/checks/scan_flush/$variant
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out"
