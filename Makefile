@@ -5,6 +5,7 @@ SHELL := /bin/bash
 variant ?= base
 CONFIG := signoff/cabac.toml
 REVISION_CONFIG := signoff/cabac_revision.toml
+ECO_CONFIG := signoff/cabac_eco.toml
 SIGNOFF_OUT := build/signoff
 
 include tools/flow.mk
@@ -12,7 +13,7 @@ include tools/eco.mk
 
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
-.PHONY: cases model-check bench mutants reset-check reset-domains scan-check check-floorplan check-floorplan-selftest equivalence ci ci-flow signoff pictures clock-arrivals
+.PHONY: cases model-check bench mutants reset-check reset-domains scan-check check-floorplan check-floorplan-selftest equivalence ci ci-flow signoff pictures clock-arrivals eco-bench eco-checks eco-pins eco-pins-selftest eco-correlation eco-correlation-selftest
 
 # reference model and generated cases
 cases:
@@ -82,6 +83,7 @@ ci: model-check mutants reset-check
 	$(MAKE) ci-flow variant=base
 	$(MAKE) ci-flow variant=reduced
 	$(MAKE) check-floorplan-selftest
+	$(MAKE) eco-bench
 
 ci-flow: place check-floorplan scan-check equivalence early
 
@@ -101,24 +103,28 @@ pictures:
 	        IMAGE_LEFS="$(PLATFORM_LEFS)" timeout 20m openroad -gui -no_init -exit flow/congestion.tcl > /dev/null || exit 1; \
 	done
 
-# every level from a clean checkout to GDS and views, then the sign-off command on both outlines side by side,
-# each with its own configuration, and the own checks on the routed designs; the revision starts a minute later,
-# so that the two runs do not write the run record at once
-SIGNOFF_JOBS ?= 7
+# every level from a clean checkout to GDS and views, ECO included, then the sign-off command on the base outline,
+# the revision and the ECO side by side, each with its own configuration, and the own checks on the routed designs;
+# the runs start a minute apart, so that no two write the run record at once
+SIGNOFF_JOBS ?= 5
 SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) final views variant=base
 	$(MAKE) final views variant=reduced
+	$(MAKE) eco-source eco-synth
+	$(MAKE) final views variant=eco
 	$(MAKE) pictures
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run $(CONFIG) -D variant=base -D flow=$(notdir $(FLOW_BUILD)) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	    --out $(SIGNOFF_OUT)/base > $(SIGNOFF_OUT)/base.log 2>&1 & base=$$!; sleep 60; \
 	signoff run $(REVISION_CONFIG) -D variant=reduced -D flow=$(notdir $(FLOW_BUILD)) -j $(SIGNOFF_JOBS) \
-	    $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/reduced > $(SIGNOFF_OUT)/reduced.log 2>&1 & reduced=$$!; \
-	wait $$base; base_status=$$?; wait $$reduced; reduced_status=$$?; \
-	grep -E "^(FAIL|SIGNOFF)" -A2 $(SIGNOFF_OUT)/base.log $(SIGNOFF_OUT)/reduced.log; \
-	exit $$((base_status || reduced_status))
+	    $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/reduced > $(SIGNOFF_OUT)/reduced.log 2>&1 & reduced=$$!; sleep 60; \
+	signoff run $(ECO_CONFIG) -D flow=$(notdir $(FLOW_BUILD)) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    --out $(SIGNOFF_OUT)/eco > $(SIGNOFF_OUT)/eco.log 2>&1 & eco=$$!; \
+	wait $$base; base_status=$$?; wait $$reduced; reduced_status=$$?; wait $$eco; eco_status=$$?; \
+	grep -E "^(FAIL|SIGNOFF)" -A2 $(SIGNOFF_OUT)/base.log $(SIGNOFF_OUT)/reduced.log $(SIGNOFF_OUT)/eco.log; \
+	exit $$((base_status || reduced_status || eco_status))
 	$(MAKE) reset-check
 	rm -f $(FLOW_BUILD)/positions_final.*
 	for outline in base reduced; do \
@@ -127,6 +133,7 @@ signoff:
 	    $(MAKE) scan-check variant=$$outline NETLIST=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/6_final.v || exit 1; \
 	    $(MAKE) check-floorplan variant=$$outline CHECK_STAGE=final || exit 1; \
 	done
+	$(MAKE) eco-checks eco-correlation eco-correlation-selftest
 
 # clock arrivals of the registers, clock gates and SRAM clock pins of each routed outline at the slow corner
 clock-arrivals:
@@ -169,3 +176,32 @@ eco-pins-selftest: eco-pins
 	    && diff $(ECO_CHECKS)/pins_reduced.csv $(ECO_CHECKS)/pins_selftest.csv | grep -q "^> ahb_hrdata\[0\],"; then \
 	    echo "selftest: the pin comparison fails on the moved pin, as it must"; \
 	else echo "selftest: FAIL, the pin comparison missed the moved pin"; exit 1; fi
+
+# the bench of the patched copy through the sign-off command
+eco-bench: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco-bench
+
+# the own checks on the ECO's routed design: the four-state reset run and the reset domains on its netlist, the scan
+# flush through every chain with the lengths that the ECO traced, the pin table, and the proof against the patched RTL
+eco-checks: eco-pins eco-pins-selftest
+	@mkdir -p $(ECO_CHECKS)
+	cp $(ECO_RESULTS)/6_final.v $(ECO_CHECKS)/cabac_top.v
+	tools/reset_x.sh $(ECO_CHECKS)/cabac_top.v
+	$(MAKE) reset-domains RDC_NETLIST=$(ECO_RESULTS)/6_final.v RDC_LOG=$(FLOW_BUILD)/checks/reset_domains_eco.log
+	env NETLIST=$(ECO_RESULTS)/6_final.v STITCH_LOG=$(ECO_LOGS)/6_0_eco.log tools/scan_flush.sh eco
+	$(MAKE) eco-equivalence eco-equivalence-selftest
+
+# the ECO stage's worst ends against sign-off's, within 20 ps; it must fail on the stage's figures shifted by 30 ps
+eco-correlation:
+	python3 scripts/eco_correlation.py $(ECO_REPORTS)/eco_timing.tsv $(SIGNOFF_OUT)/eco 20
+
+eco-correlation-selftest:
+	@mkdir -p $(ECO_CHECKS)
+	awk -F'\t' 'BEGIN {OFS = "\t"} NR == 1 {$$5 = $$5 + 0.030} {print}' $(ECO_REPORTS)/eco_timing.tsv \
+	    > $(ECO_CHECKS)/selftest_timing.tsv
+	@if python3 scripts/eco_correlation.py $(ECO_CHECKS)/selftest_timing.tsv $(SIGNOFF_OUT)/eco 20 \
+	    > $(ECO_CHECKS)/selftest_correlation.log 2>&1; then \
+	    echo "selftest: FAIL, the comparison passed a stage figure 30 ps off"; exit 1; \
+	elif grep -q "FAIL$$" $(ECO_CHECKS)/selftest_correlation.log; then \
+	    echo "selftest: the comparison fails on a stage figure 30 ps off, as it must"; \
+	else cat $(ECO_CHECKS)/selftest_correlation.log; echo "selftest: FAIL, no end was judged"; exit 1; fi

@@ -274,3 +274,53 @@ before the closure work. Each row names the run that covers it.
      - low
      - The physical design document splits the skew (Clock tree).
      - ``doc/physical.rst``, Clock tree
+
+Late change of release 1.1
+--------------------------
+
+The change was reviewed after its patch and stage script existed, by a reviewer who had no part in
+them and worked from the change's statement, the patch, the stage script and the Interface
+document. The reviewer simulated the crossing, the slave and the register block with every
+``COMMAND`` value class and access size and 70,000 random transfers under 4,189 reset pulses of
+either domain, and compared each new cone of the routed ECO netlist with the patch's equations over
+200,000 register states, and found no fault in the logic. The findings are gaps in documents and
+flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - Firmware qualified on the base outline that writes 0, 3 or 0x10001 to ``COMMAND`` gets OKAY
+       (and a start or abort) there and ERROR on the tapeout outline, and ``ID`` reads the same on
+       both, so firmware cannot tell them apart.
+     - medium
+     - The Interface document states that ``ID`` is the same on both outlines and that only 1 and
+       2 behave alike on both; the integration notes warn firmware written for the base outline.
+       ``ID`` itself is unchanged, because that would be a second change to the frozen design.
+     - Interface document, Core registers; integration notes, Hand-off
+   * - E-2
+     - The stage's timing gate read only functional ends, so a shift hold miss on the new
+       register-to-scan-input links would not have failed ``make eco``.
+     - low
+     - The gate fails on any shift end below 0 as well.
+     - ``tools/eco.mk`` (eco timing); run record "ECO of release 1.1"
+   * - E-3
+     - The run record that the patch's reasons cite did not exist yet, and the physical design
+       document gave chain 7 as 183 flops where the release run's stitch printed 186.
+     - low
+     - The run record was written; the scan table names the run of each figure.
+     - run record "ECO of release 1.1"; physical design document, Scan chains
+   * - E-4
+     - The ECO proof with eqcheck leaves registers unpaired and lets the golden design start in any
+       state, which is weaker than a register-by-register comparison, and its failing case on
+       release 1.0 had not been run.
+     - low
+     - The tools' notes state the proof's mode; sign-off's ``equiv`` and ``rtl`` pair the
+       registers; ``eco-equivalence-selftest`` runs the proof on release 1.0.
+     - ``make eco-checks``; run record "ECO of release 1.1"

@@ -8,9 +8,17 @@ floorplan, grid and budgets in the physical design document.
 Hand-off
 --------
 
-``make views variant=base`` and ``make views variant=reduced`` write the views of each outline
-from its routed layout into ``build/flow/views/VARIANT``. The two outlines share every west, east
-and south pin position and differ only in the y of the north pins.
+The base outline of release 1.0 goes into the chip trial. The tapeout outline is the revision with
+the late change of release 1.1 (variant ``eco``), whose pins, outline and pin table equal the
+revision's of release 1.0. Only its answer to ``COMMAND`` values other than 1 and 2 differs from
+the base outline's (Interface document, Core registers): the base outline starts or aborts a thread
+on some of them, the tapeout outline answers every one with ERROR. ``ID`` is the same in both, so
+firmware brought up on the base outline must write only 1 and 2 to ``COMMAND`` to run unchanged on
+the tapeout outline.
+
+``make views variant=base``, ``make views variant=reduced`` and ``make views variant=eco`` write the
+views of each outline from its routed layout into ``build/flow/views/VARIANT``. The two outlines
+share every west, east and south pin position and differ only in the y of the north pins.
 
 ==============================  ==============================================================
 file                            contents and use
@@ -118,7 +126,8 @@ Scan and test
 
 Both outlines have the same chains, because the revision keeps the base outline's scan-inserted
 netlist. Scan is full scan with muxed flip-flops in eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]``
-on clk and ``scan_in[7]`` to ``scan_out[7]`` on hclk, 893 flops each on clk and 186 on hclk.
+on clk and ``scan_in[7]`` to ``scan_out[7]`` on hclk, 893 flops each on clk and 186 on hclk. The
+change of release 1.1 adds one register to chain 1 (894 flops) and one to chain 7 (187).
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz from the tester.
 ``test_mode`` bypasses the reset synchronizers, so the reset pins control the registers directly.
 Each ``scan_out`` is gated with ``scan_en`` and stays low in functional operation. The SRAMs are in

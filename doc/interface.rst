@@ -185,10 +185,18 @@ address           name          type  content
                                       21 direct_8x8_inference_flag
 0x0204 + 32 t     PARAM1        RW    13:0 first_mb_in_slice
 0x0208 + 32 t     PARAM2        RW    7:0 PicWidthInMbs (1 to 128); 29:16 PicSizeInMbs
-0x020C + 32 t     COMMAND       WO    1: start; 2: abort; reads return 0
+0x020C + 32 t     COMMAND       WO    1: start; 2: abort; other values below; reads return 0
 0x0210 + 32 t     STATUS        RO    2:0 state; 7:4 error code; 29:16 CurrMbAddr
 0x1000 to 0x1FFF  TABLE         RW    initialization table, below
 ================  ============  ====  ==================================================================
+
+A write of ``COMMAND`` takes exactly one of the values 1 and 2 in the tapeout outline from release
+1.1. Any other value (0, 3, or any value with a bit above bit 1 set) is answered with ERROR and
+changes nothing in any thread. In the base outline of release 1.0 a value with bit 1 set is an
+abort answered with OKAY, one with bit 0 set and bit 1 clear is a start, answered as a start
+with the value 1 would be, and 0 does nothing and is answered with OKAY. In both, ``COMMAND``
+reads return 0 with OKAY, and only 32-bit word accesses reach it, as for every register. ``ID``
+reads the same in both outlines, so firmware that must run on both writes only 1 and 2.
 
 PARAM0 to PARAM2 may be written at any time. A start copies them into the thread, so the next
 slice's parameters can be written while a slice decodes.

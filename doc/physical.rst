@@ -184,14 +184,16 @@ port stays low and untimed in functional operation. No chain ends on a synchroni
 (the first flop of ``sync_cell`` or ``reset_sync``, or any flop fed straight from the other
 domain). ``scan_en`` is buffered as a tree by the repair after global placement.
 
-=========================  ===============================
-figure (placement run)     value
-=========================  ===============================
-scan flops                 6,434
+=========================  ==================================================
+figure                     value
+=========================  ==================================================
+scan flops                 6,437 (release run), 6,434 (placement run)
 chains 0 to 6 (clk)        893 flops each
-chain 7 (hclk)             183 flops
-scan_en tree (base)        1,132 buffers, 21 levels deep
-=========================  ===============================
+chain 7 (hclk)             186 flops (release run), 183 (placement run)
+scan_en tree (base)        1,132 buffers, 21 levels deep (placement run)
+=========================  ==================================================
+
+The change of release 1.1 adds one flop to chain 1 and one to chain 7 of the tapeout outline.
 
 The scan_en tree is deep because the repair buffers it along long wires. Its delay is not timed in
 sign-off, where scan_en is constant in both modes, but it sets how long scan_en takes to settle

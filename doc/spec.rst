@@ -79,7 +79,13 @@ buffer write of a word takes place at that same edge.
 
 ``core_regs`` serves one request of the crossing at a time. The crossing holds its request until
 the edge after the response, so only the first cycle of a request is acted on. A write to
-``COMMAND`` with bit 1 set is an abort, and with bit 0 set and bit 1 clear a start. A start is
+``COMMAND`` with bit 1 set is an abort, and with bit 0 set and bit 1 clear a start. From release
+1.1 (tapeout outline) the fabric half of the crossing flags a write of ``COMMAND`` with a value
+other than 1 or 2 as it holds the access and holds its bits 1:0 as 0, and the core half takes the
+flag with the access. The register block then sees a write of 0, which starts and aborts nothing,
+and answers it with ERROR. The compare is made in the fabric half because the register block
+decodes a command in the cycle after the crossing hands it over, and a 32-bit compare there
+would not fit at 120 MHz (run record "ECO of release 1.1"). A start is
 passed to the thread only while ``TABLE_VALID`` is set, and a start that the thread cannot take
 (not idle, or the table not valid) is answered with ERROR. Writes to read-only registers are
 ignored with an OKAY response.

@@ -457,9 +457,42 @@ effect survives the reset. The fabric reset sweep was seen to fail only on chang
 No RTL variant that lets an abandoned answer reach a later access was tried, and a variant whose
 crossing ignores ``hresetn`` altogether passes it and fails only the first core access check.
 
-Behaviour that the Interface document leaves open is not tested: writes to read-only registers,
-COMMAND values other than 1 and 2, and bits of registers outside their fields, with one exception.
-TABLE_VALID bits 31:1 are checked to read 0, which the Interface document does not state.
+Behaviour that the Interface document leaves open is not tested: writes to read-only registers
+and bits of registers outside their fields, with one exception. TABLE_VALID bits 31:1 are checked
+to read 0, which the Interface document does not state. COMMAND values other than 1 and 2 are left
+open by release 1.0 and tested only by the bench of release 1.1 (below).
+
+Release 1.1 bench
+~~~~~~~~~~~~~~~~~
+
+The change of release 1.1 is tested by the bench of the patched copy (``eco/tb.patch``), whose
+``errors`` run ends with two phases. The bench still has twelve runs, the most that sign-off
+takes. Every undefined write must be answered with ERROR, leave the thread's STATUS as it was, and
+leave a COMMAND read at 0 with OKAY. The 70 undefined values are 0 and 3, each of bits 2 to 31
+with 1 and with 2, and eight values with high bits and both low bits clear or set (0x4,
+0x80000000, 0xFFFFFFFC, 0x10000, 0x7, 0x80000003, 0xFFFFFFFF, 0x10003).
+
+#. Each thread in turn, while the other three decode their longest slices: all 70 values in
+   state 0. For 19 of them (0, 3, the walking bits whose number modulo 4 is the thread, and two
+   high-bit values) a START follows at once and must reach state 2, the value is written again
+   in state 2, and an abort follows that must reach state 4 and end the slice without words or
+   status bits. Last, all 70 values mid-slice, after which the slice must finish word for word.
+#. ``hresetn`` pulsed while one thread waits in state 2: an undefined write at the first hclk
+   edge after the release, and another as the first access that the crossing forwards, then the
+   slice must finish.
+#. ``rst_n`` pulsed with every thread idle: an undefined write in the first hclk cycle after the
+   release, and another as the first forwarded access (STATUS 0, TABLE_VALID still 0), then a
+   table load and a START that decodes its slice.
+
+The run fails on the RTL of release 1.0 at the first undefined write ("undefined COMMAND write of
+00000000 to thread 0 in state 0 answered OKAY, ERROR specified"), and each reset phase alone fails
+on it too. Faults planted in the patched RTL by sign-off's ``faults`` check (``signoff/cabac_eco.toml``)
+must each fail the bench: the RTL of release 1.0, a start value compare that ignores bit 31, an
+abort value compare that ignores bit 0, undefined values that reach the thread, and an undefined
+value answered with OKAY. Not tried: undefined writes to a thread that is issuing bins (only
+stalled for data), in states 1, 3, 4 and 5, and byte or halfword writes to COMMAND, which get
+ERROR in both releases. The writes in the first cycle after each reset get ERROR from the crossing
+whatever their value, so there only the check that nothing changed can catch a fault.
 
 The abort sweep sees a bin that outlives its abort only at the start of a slice, where the engine
 initialization would start the sequencer and so move CurrMbAddr. By reasoning from the
