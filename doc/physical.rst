@@ -450,6 +450,31 @@ signal wire length                         3,634,840 um            3,460,587 um
 The routing trials before the channel blockages, and how the gate came to be, are in
 ``runs/routing.rst``.
 
+Late change of release 1.1
+--------------------------
+
+The tapeout outline is the revision's routed layout of release 1.0 with one functional change
+(Interface document, Core registers), made on that layout by ``flow/eco.tcl`` so that the frozen
+RTL, netlist and scripts of release 1.0 still rebuild both outlines unchanged. The change adds 34
+gates and two registers. The undefined-value compare and its holding register sit in the east,
+beside the AHB slave's address registers and the input buffers of ``ahb_hwdata``, the core half's
+register beside the crossing's data registers, and the error term beside ``response_error``.
+
+Every cell of the revision keeps its place: the cells are locked while the detailed placer finds
+sites for the new ones, and fill is taken out and put back around them. Only the nets whose pins
+changed lose their wires and are routed again, globally in one incremental session and then in
+detail. Each new register joins a chain after the nearest register of its own half that drives a
+scan input directly, and takes the clock leaf of the nearest register of its clock whose leaf has
+room under the fanout limit of 8 (``clkbuf_leaf_17_hclk``, the leaf of ``hold_write``, already
+drove 8).
+
+The stage times and repairs on wires extracted as sign-off extracts them: OpenROAD's extractor on
+the final DEF with the kit's rules, and a copy for each corner with 12% more capacitance (slow) and
+12% less (fast), timed one mode and corner at a time with that corner's libraries alone. The
+flow's own repair after routing judges setup on one nominal extraction with a 0.7 ns margin; the
+stage does not use it. Its targets are the revision's sign-off figures of release 1.0 less 10 ps.
+The run record "ECO of release 1.1" has the steps, the figures and the comparison with sign-off.
+
 Constraints
 -----------
 
