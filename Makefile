@@ -13,7 +13,7 @@ include tools/eco.mk
 
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
-.PHONY: cases model-check bench mutants reset-check reset-domains scan-check check-floorplan check-floorplan-selftest equivalence ci ci-flow signoff pictures clock-arrivals eco-bench eco-checks eco-pins eco-pins-selftest eco-correlation eco-correlation-selftest
+.PHONY: cases model-check bench mutants reset-check reset-domains scan-check check-floorplan check-floorplan-selftest equivalence ci ci-flow signoff pictures eco-picture clock-arrivals eco-bench eco-checks eco-pins eco-pins-selftest eco-correlation eco-correlation-selftest
 
 # reference model and generated cases
 cases:
@@ -103,6 +103,11 @@ pictures:
 	        IMAGE_LEFS="$(PLATFORM_LEFS)" timeout 20m openroad -gui -no_init -exit flow/congestion.tcl > /dev/null || exit 1; \
 	done
 
+# the release 1.1 change on the ECO's routed layout: the new cells highlighted, with the wires of their nets
+eco-picture:
+	env QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1000 IMAGE_DEF=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/eco/6_final.def \
+	    IMAGE_PNG=doc/layout_eco.png IMAGE_LEFS="$(PLATFORM_LEFS)" timeout 20m openroad -gui -no_init -exit flow/eco_picture.tcl
+
 # every level from a clean checkout to GDS and views, ECO included, then the sign-off command on the base outline,
 # the revision and the ECO side by side, each with its own configuration, and the own checks on the routed designs;
 # the runs start a minute apart, so that no two write the run record at once
@@ -114,7 +119,7 @@ signoff:
 	$(MAKE) final views variant=reduced
 	$(MAKE) eco-source eco-synth
 	$(MAKE) final views variant=eco
-	$(MAKE) pictures
+	$(MAKE) pictures eco-picture
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run $(CONFIG) -D variant=base -D flow=$(notdir $(FLOW_BUILD)) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	    --out $(SIGNOFF_OUT)/base > $(SIGNOFF_OUT)/base.log 2>&1 & base=$$!; sleep 60; \
