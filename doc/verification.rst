@@ -487,9 +487,12 @@ with 1 and with 2, and eight values with high bits and both low bits clear or se
 The run fails on the RTL of release 1.0 at the first undefined write ("undefined COMMAND write of
 00000000 to thread 0 in state 0 answered OKAY, ERROR specified"), and each reset phase alone fails
 on it too. Faults planted in the patched RTL by sign-off's ``faults`` check (``signoff/cabac_eco.toml``)
-must each fail the bench: the RTL of release 1.0, a start value compare that ignores bit 31, an
-abort value compare that ignores bit 0, undefined values that reach the thread, and an undefined
-value answered with OKAY. Not tried: undefined writes to a thread that is issuing bins (only
+must each fail the bench. There is one for each term of the change: the RTL of release 1.0, a
+start value compare that ignores bit 31, an abort value compare that ignores bit 0, defined values
+flagged in place of undefined ones, undefined values that reach the thread, the flag raised on
+reads of COMMAND, at offset 0x0C of every page, and on every register of a thread, the flag
+dropped by the crossing's core half, and an undefined value answered with OKAY. The mutant draw of
+sign-off fell on no line of the change, so these faults stand in for it. Not tried: undefined writes to a thread that is issuing bins (only
 stalled for data), in states 1, 3, 4 and 5, and byte or halfword writes to COMMAND, which get
 ERROR in both releases. The writes in the first cycle after each reset get ERROR from the crossing
 whatever their value, so there only the check that nothing changed can catch a fault.

@@ -129,3 +129,29 @@ fails = "bench"
 name = "undefined_value_answered_okay"
 build = "sed -i 's/ | request_undefined;/;/' build/eco/source/rtl/core_regs.v"
 fails = "bench"
+
+# each term of the new decode in the fabric half, and the flag's capture in the core half
+[[fault]]
+name = "reads_of_command_flagged"
+build = "sed -i 's/fabric_command   = fabric_write & /fabric_command   = /' build/eco/source/rtl/cdc_handshake.v"
+fails = "bench"
+
+[[fault]]
+name = "offset_0x0C_flagged_on_every_page"
+build = "sed -i 's/ (fabric_addr\\[15:8\\] == 8.h02) &//' build/eco/source/rtl/cdc_handshake.v"
+fails = "bench"
+
+[[fault]]
+name = "every_thread_register_flagged"
+build = "sed -i 's/ & (fabric_addr\\[4:0\\] == 5.h0C)//' build/eco/source/rtl/cdc_handshake.v"
+fails = "bench"
+
+[[fault]]
+name = "defined_values_flagged"
+build = "sed -i 's/~fabric_defined;/fabric_defined;/' build/eco/source/rtl/cdc_handshake.v"
+fails = "bench"
+
+[[fault]]
+name = "flag_dropped_by_the_core_half"
+build = "sed -i 's/ undefined <= hold_undefined;/ undefined <= 1'\\''b0;/' build/eco/source/rtl/cdc_handshake.v"
+fails = "bench"
