@@ -19,6 +19,26 @@ cabac-base,setup_slack_ns,0.054178
 cabac-base,synth_cells,32403
 cabac-base,timed_endpoints,34287
 cabac-base,wire_length_um,3.63484e+06
+cabac-eco,bench_bin_slots_per_mille,972
+cabac-eco,bench_bins_per_kcycle,956
+cabac-eco,bench_cycles,239979
+cabac-eco,bench_skip_runs_bin_slots_per_mille,924
+cabac-eco,bench_skip_runs_bins_per_kcycle,739
+cabac-eco,bench_unequal_bin_slots_per_mille,972
+cabac-eco,bench_unequal_bins_per_kcycle,956
+cabac-eco,cell_area_um2,759317
+cabac-eco,core_area_um2,2.86525e+06
+cabac-eco,die_area_um2,2.87796e+06
+cabac-eco,excepted_endpoints,6962
+cabac-eco,exceptions,11
+cabac-eco,hold_slack_ns,0.108421
+cabac-eco,max_delays_ns,8.333
+cabac-eco,period_ns,8.333
+cabac-eco,power_mw,32.7672
+cabac-eco,setup_slack_ns,0.149303
+cabac-eco,synth_cells,32561
+cabac-eco,timed_endpoints,34295
+cabac-eco,wire_length_um,3.46449e+06
 cabac-reduced,bench_bin_slots_per_mille,972
 cabac-reduced,bench_bins_per_kcycle,956
 cabac-reduced,bench_cycles,239979
