@@ -92,3 +92,184 @@ database under the revision's flow settings:
    setup at the slow corner and hold at the fast corner are repaired toward the revision's
    sign-off figures of release 1.0 less 10 ps (+0.1393 and +0.0984 ns), and a shift end below 0
    fails the stage. No round needed a repair.
+
+The whole stage took about two minutes on 8 threads in the release run: the edit, placement,
+routing and fill in one session (1.5 minutes), then one round of the final report, the extraction
+and the four timing sessions, and the GDS.
+
+Cell estimate
+-------------
+
+The change needs 36 cells, counted by hand from the change's logic (the comment on the goals in
+``signoff/cabac_eco.toml`` lists them): 18 for the fabric half's flag, 3 for its start term, the
+held flag's register and its mux, 3 gates that hold bits 1:0 of the data as 0, 2 for the core
+half's start term, the core half's register and its mux, and 6 for the response's error. The
+goals allow up to 8 more for the stage's timing repair. The count was written into the
+configuration after the stage's first run, not before it (the configuration came in commit
+9a7c3be, the stage in 8cece43); it is the script's own list of cells, so only a repair could have
+moved the figure away from it.
+
+A synthesis of the whole patched copy is no estimate of the change: it has 32,574 cells and 6,439
+registers against release 1.0's 32,416 and 6,437 (the release run's synthesis reports), since the
+logic optimizer restructures logic far from the change. A synthesis of the changed units alone was
+not run.
+
+========================================  ========  ======================================
+figure                                    estimate  release run (sign-off ``frozen``)
+========================================  ========  ======================================
+cells added                               36        36 (goal at most 44)
+registers added                           2         2 (6,439 against 6,437)
+cells removed, resized, moved             0         0, 0, 0
+nets with new or moved pins               112       112 (the stage's count)
+nets rerouted                             --        135 (goal at most 180)
+========================================  ========  ======================================
+
+The router changed 23 nets beyond the 112 whose pins changed, to make room. Fill cells fell from
+45,496 to 45,462 (509 um2), and standard-cell area rose by 508 um2.
+
+``frozen``
+----------
+
+Sign-off's ``frozen`` check compares the ECO's final DEF with the revision's final DEF of release
+1.0, keeping ports, pins, pin order, outline, clock tree and placement. In the release run every
+item has 0 changes; the clock tree's two changes are the two new registers, which are new sinks
+of the leaves ``clknet_leaf_12_hclk`` and ``clknet_leaf_44_clk`` and stand under ``except`` with
+that reason. No ``except`` name is left without a change to match.
+
+Before and after
+----------------
+
+Sign-off figures of the release run (commit 172a87c, a clean clone given to ``make signoff``
+with ``SIGNOFF_ARGS=--record``), the revision of release 1.0 rebuilt unchanged beside the ECO:
+
+=============================================  ==================  ==================
+figure                                         revision (1.0)      ECO (1.1)
+=============================================  ==================  ==================
+verdict                                        SIGNOFF PASS, 29    SIGNOFF PASS, 30
+setup slack, func, slow / typ / fast (ns)      +0.1493 / +2.2265   +0.1493 / +2.2264
+                                               / +3.2344           / +3.2344
+setup slack, shift, slow (ns)                  +0.9848             +0.9846
+hold slack, fast / typ / slow (ns)             +0.1084 / +0.1851   +0.1084 / +0.1851
+                                               / +0.2942           / +0.2942
+clock skew at registers (ns)                   0.300               0.312
+worst clock slew (ps)                          67.0                85.0
+port register skew, clk / hclk (ns)            0.1205 / 0.0178     0.1204 / 0.0257
+clock latency, clk, slow (ns)                  2.1589              2.1591
+timed endpoints                                34,287              34,295
+crossings                                      90                  91
+placed cells                                   45,719              45,755
+cell area (um2)                                758,809             759,317
+wire length (um)                               3,460,587           3,464,493
+vias                                           365,556             366,031
+static IR drop                                 0.121%              0.121%
+power on the workload (mW)                     32.75               32.77
+DRC, router violations                         0, 0                0, 0
+coverage, lines / branches                     99.6% / 98.8%       99.6% / 98.8%
+mutants, all / control                         28 of 30, 17 of 20  28 of 30, 17 of 20
+faults                                         --                  5 of 5 caught
+=============================================  ==================  ==================
+
+The worst setup and hold ends are the revision's and did not move. The ends that the change
+reaches, as sign-off's timing tables of the same run give them (functional mode; setup at the
+slow corner, hold at the fast corner, in ns):
+
+=======================================  ==================  ==================
+end                                      revision (1.0)      ECO (1.1)
+=======================================  ==================  ==================
+``hold_wdata[1]`` D, setup               +4.796              +3.563
+``hold_wdata[0]`` D, setup               +4.839              +3.583
+``hold_undefined`` D, setup              --                  +3.588
+``undefined`` D, setup                   --                  +6.038
+``response_error`` D, setup              +1.759              +1.433
+``hold_wdata[0]`` D, hold                +0.125              +0.214
+``hold_undefined`` SCD, hold             --                  +0.215
+=======================================  ==================  ==================
+
+The held data bits 1:0 and the held flag now start at ``ahb_hwdata[27]`` and pass the 30-bit zero
+detect, and the response's error takes one more gate; each keeps more than 1.4 ns. The one figure that moved is the clock slew: the worst pin is
+now the new register ``u_crossing.undefined`` itself, 85 ps at the typical corner against the
+limit of 150 ps, because its leaf (``clknet_leaf_44_clk``, the leaf of the nearest register with
+room) drives it across a longer wire than its other sinks; it also raised the skew at registers by
+12 ps. Both stand well inside their limits, and no repair was made for them.
+
+Correlation of the stage with sign-off
+--------------------------------------
+
+``make eco-correlation`` compares the stage's slack on its five worst setup ends (slow corner) and
+hold ends (fast corner) of each mode with sign-off's slack on the same ends, against a limit of
+20 ps. In the release run every end agrees within 2.4 ps::
+
+    mode  corner check  stage ns sign-off ns  diff ps  end
+    func  slow   setup    0.1477      0.1493     -1.7  ...thread[0]...u_line_buffer.u_macro/A_DIN[23]
+    func  slow   setup    0.1974      0.1998     -2.4  ...thread[0]...u_line_buffer.u_macro/A_MEN
+    func  slow   setup    0.2086      0.2080      0.6  ...thread[3]...u_line_buffer.u_macro/A_DIN[37]
+    func  slow   setup    0.2148      0.2145      0.3  u_sequencer.candidate_ctx[0][0]$_DFF_P_/D
+    func  slow   setup    0.2500      0.2512     -1.1  ...thread[0]...u_line_buffer.u_macro/A_WEN
+    func  fast   hold     0.1087      0.1084      0.3  buffer[2].u_buffer.u_sram.u_macro/A_DIN[19]
+    ...                                                 (hold ends all within 0.4 ps)
+    shift slow   setup    0.9839      0.9846     -0.7  u_stream_in.thread[1].head[0]$_DFF_PP0_/RESET_B
+    ...                                                 (shift setup ends all -0.7 ps)
+    correlation: PASS, every end within 20 ps
+    selftest: the comparison fails on a stage figure 30 ps off, as it must
+
+Own checks on the ECO
+---------------------
+
+All ran in the release run, after the three sign-off runs:
+
+=================================  ==========================================================
+check                              result
+=================================  ==========================================================
+pin table against the revision's   PASS, 225 pins equal; the self-test with ``ahb_hrdata[0]``
+                                   moved by one track fails, as it must
+four-state reset simulation        PASS on the ECO's final netlist
+reset-domain check                 PASS on the ECO's final netlist
+scan shift simulation              PASS through all eight chains, with chain 1 at 894 and
+                                   chain 7 at 187 flops, as the stage traced them
+proof against the patched RTL      eqcheck: EQUIVALENT; the revision of release 1.0 fails the
+                                   same proof (NOT-EQUIVALENT, exit 1)
+correlation with sign-off          PASS (above), with its self-test
+=================================  ==========================================================
+
+Release 1.0 rebuilt unchanged
+-----------------------------
+
+A clean clone of the release 1.0 commit (3adbbef) was built with ``make final`` for both outlines
+beside the release run, both with ``NUM_CORES=8``. Every database of both outlines is byte for
+byte the same in the two builds (SHA-256 prefixes):
+
+============  ====================  ====================
+file          base                  revision
+============  ====================  ====================
+3_scan.v      d28da75ecec4bb1b      (read from the base)
+6_final.odb   5b6899fa4ea5d71c      f4a4bcb9248f7f42
+6_final.def   a06d323607167148      9fcab3ea2d81ca74
+6_final.v     5337fe2932c0bc4f      78328347c5ea9f38
+6_final.spef  fa33d4cb6125a50d      c30de0fcc1dda741
+============  ====================  ====================
+
+The GDS files have the same size and differ only in records that carry the date of writing: a
+one-off walk over both files' records found the library header and 498 cell headers (base) or 497
+(revision) unequal, and no other record. KLayout's ``strmcmp`` finds the layouts identical (exit
+0); given the revision and the ECO, it reports the new instances and exits 1.
+
+What failed or was not checked
+------------------------------
+
+* The first version of the change, with the compare in the register block, missed setup by
+  2.49 ns at the stage (above) and was replaced before any sign-off run.
+* The first sign-off run of this version (a development layout before commit 1f93721) failed
+  ``electrical``: the hclk register was put on the leaf of ``hold_write``, which then drove 9
+  sinks against the kit's fanout limit of 8. The stage now takes the nearest leaf with room. The
+  same run failed ``frozen`` on an ``except`` entry for fill that matched nothing (sign-off does
+  not count fill), and ``record``, since that run did not write the run record.
+* The sign-off mutant draw of the patched copy (default seed) fell on no line of the change: its
+  survivors are release 1.0's (``runs/mutants.rst``). Planted faults stand in for it. The release
+  run's configuration had five; ten now stand, one for each term of the new decode (see the
+  verification document, Release 1.1 bench).
+* The scan shift simulation shifts through both new registers, but capture into them in test
+  mode is not simulated, as for every register of release 1.0.
+* The stage's repair (``repair_timing`` in the timing sessions) never ran: no round missed a
+  target, so that code path is untried.
+* The clock slew and skew rose (above), inside their limits; not repaired.
+* The timing models of the ECO were read back by ``make check-views variant=eco`` (below).

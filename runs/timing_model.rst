@@ -88,3 +88,33 @@ found; it is not the interpolation of the load, since the difference stays when 
 a table point. No miss is optimistic, so the chip's timing with the models is at most 10 ps
 tighter than flat timing of the block at these pins. The limit of 5 ps stays, and the misses stay
 listed.
+
+Release 1.1 (ECO)
+-----------------
+
+The views of the ECO's layout (``make views variant=eco``, in the release run of commit 172a87c)
+were read back the same way, by ``make check-views variant=eco`` on that run's build:
+
+=============  =====  ==============  ==============
+figure         items  ECO, slow       ECO, fast
+=============  =====  ==============  ==============
+setup          98     +0.2 / -5.6     +0.1 / -3.0
+hold           98     +0.3 / -8.1     +0.2 / -2.4
+output max     105    0.0 / -9.7      0.0 / -1.2
+output min     105    +2.5 / -1.5     0.0 / -1.0
+insertion min  2      +0.2 / -0.3     +0.1 / 0.0
+insertion max  2      +0.4 / -0.3     0.0 / -0.1
+=============  =====  ==============  ==============
+
+::
+
+    ECO:       timing model check slow: FAIL (45 of 410 beyond 5 ps)
+               timing model check fast: PASS (410 items within 5 ps)
+
+The misses are of the same three kinds as the revision's and all pessimistic: hold at 31
+``ahb_hwdata`` and 10 ``ahb_haddr`` inputs (-5.1 to -8.1 ps), setup at ``ahb_haddr[1]`` (-5.6
+ps), and the latest output at ``s_axis_tready``, ``s_axis_room[0]`` and ``s_axis_room[2]`` (-5.1
+to -9.7 ps). Eight more AHB hold items miss than in the revision (41 against 33). The change's
+compare reads every ``ahb_hwdata`` bit behind its input buffer, which loads those inputs; whether
+that accounts for the eight was not analysed. The check stays failed at the slow corner, as in
+release 1.0.
