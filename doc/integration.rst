@@ -68,11 +68,12 @@ script of the sign-off command.
 The pin order lists every signal port with its edge, its place along that edge counted from 1
 (west and east upward, south and north left to right), its layer and the centre of its pin in um.
 
-The models of both outlines were compared with flat timing of their routed layouts (run record
-"Timing model check"). Setup, hold, clock-to-output and insertion delay agree within 5 ps at the
-fast corner. At the slow corner the models ask up to 33 and 37 AHB inputs to hold 5 to 9 ps longer
-than flat timing, a few AHB inputs to set up up to 6 ps earlier, and a few ``s_axis`` outputs
-change up to 10 ps later. Every difference over 5 ps lies on the pessimistic side.
+The models of both outlines and of the ECO were compared with flat timing of their routed layouts
+(run record "Timing model check"). Setup, hold, clock-to-output and insertion delay agree within
+5 ps at the fast corner. At the slow corner the models ask 37 (base), 33 (revision) and 41 (ECO)
+AHB inputs to hold 5 to 9 ps longer than flat timing, a few AHB inputs to set up up to 6 ps
+earlier, and a few ``s_axis`` outputs change up to 10 ps later. Every difference over 5 ps lies on
+the pessimistic side.
 
 Clocks and resets
 -----------------

@@ -199,6 +199,38 @@ overflow in tracks at the flow's layer adjustments. Area is standard-cell area w
      - 8,034
      - 0
      - 758,809
+   * - ECO, first version (compare in the register block)
+     - trial before 8a6a4d0, not committed
+     - eco
+     - ECO stage timing
+     - -2.494 (stage, slow)
+     - not read
+     - not read
+     - incremental
+     - not read
+     - not read
+   * - ECO, first sign-off run
+     - development layout before 1f93721
+     - eco
+     - GDS, whole sign-off: failed electrical (clock leaf fanout 9), frozen (an ``except`` that
+       matched nothing) and record
+     - +0.149 (sign-off)
+     - 0
+     - +0.108
+     - incremental, 136 nets rerouted
+     - 0
+     - not read
+   * - full run with ``--record``
+     - 172a87c (clean clone, ``make signoff``)
+     - base, reduced, eco
+     - GDS, whole sign-off of all three, SIGNOFF PASS each; base and revision byte for byte as in
+       release 1.0
+     - +0.054, +0.149, +0.149 (sign-off)
+     - 0
+     - +0.089, +0.108, +0.108
+     - 7,600, 8,034, incremental (135 nets rerouted)
+     - 0
+     - 764,058, 758,809, 759,317
 
 Records
 -------
@@ -215,3 +247,5 @@ Records
 * ``outline_revision.rst``: the reduced outline built from the base outline's scan-inserted
   netlist, every placement attempt judged at global routing.
 * ``timing_model.rst``: the hand-off timing models read back against flat timing.
+* ``eco.rst``: the late change of release 1.1 on the revision's routed database, its stage, its
+  sign-off against the revision and the rebuild of release 1.0.
