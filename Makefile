@@ -137,6 +137,9 @@ signoff:
 	        RDC_LOG=$(FLOW_BUILD)/checks/reset_domains_$$outline.log || exit 1; \
 	    $(MAKE) scan-check variant=$$outline NETLIST=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/6_final.v || exit 1; \
 	    $(MAKE) check-floorplan variant=$$outline CHECK_STAGE=final || exit 1; \
+	    mkdir -p $(FLOW_BUILD)/checks/reset_x_$$outline; \
+	    cp $(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/6_final.v $(FLOW_BUILD)/checks/reset_x_$$outline/cabac_top.v; \
+	    tools/reset_x.sh $(FLOW_BUILD)/checks/reset_x_$$outline/cabac_top.v || exit 1; \
 	done
 	$(MAKE) eco-checks eco-correlation eco-correlation-selftest
 
