@@ -1,8 +1,39 @@
 Whole sign-off of both outlines
 ===============================
 
-Release run
------------
+Release run of release 1.1
+--------------------------
+
+A clean clone of commit 8f59e85, beside the project's folder so that ``lock`` compares the locked
+limits, was given to ``make signoff`` with ``SIGNOFF_ARGS=--release`` (``NUM_CORES=8``, the three
+sign-off runs side by side with 5 threads each, 83 minutes in all). It built the base
+outline, the revision from the base's ``3_scan.v``, the patched copy and its synthesis, the ECO on
+the revision's routed database, their views and pictures, then ran the three configurations whole
+with the release bars, and the own checks::
+
+    SIGNOFF PASS cabac-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cabac-reduced: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cabac-eco: 32 passed; not applicable: rebuilt, levels
+    lock: PASS in all three; record: PASS in all three (22 items each)
+    reset_x: PASS (RTL check, and on the ECO's final netlist)
+    reset domain check: PASS                       (final netlist of base, revision and ECO)
+    scan_flush: PASS (base), PASS (reduced)        chains 0 to 6 of 893, chain 7 of 186
+    scan_flush: PASS (eco)                         chain 1 of 894, chain 7 of 187, the rest 893
+    floorplan check: PASS (base), PASS (reduced)
+    eco pins: PASS, 225 pins equal the revision's  (self-test fails on a moved pin, as it must)
+    equivalence: PASS (eco)                        (the revision of release 1.0 fails it, as it must)
+    correlation: PASS, every end within 20 ps      (self-test fails on a figure 30 ps off, as it must)
+
+The databases are byte for byte those of the full run with ``--record`` on a clean clone of
+commit 172a87c an hour before (SHA-256 of ``6_final.odb``: base ``5b6899fa``, revision
+``f4a4bcb9``, ECO ``8cf94a95``), whose figures ``runs/signoff.csv`` holds and ``record`` compared;
+base and revision are also those of release 1.0 (run record "ECO of release 1.1", Release 1.0
+rebuilt unchanged). The base and revision figures are those of the release run of release 1.0
+below. The ECO's figures against the revision's, its ``frozen`` figures and the correlation of its
+stage with sign-off are in the run record "ECO of release 1.1".
+
+Release run of release 1.0
+--------------------------
 
 A clean clone of commit 1933813 was given to ``make signoff`` with ``SIGNOFF_ARGS=--record``
 (``NUM_CORES=8``, the two sign-off runs side by side with 7 threads each, 58 minutes in all). It

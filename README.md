@@ -10,55 +10,84 @@ thread, and the shared table of context initialization values.
 
 ![Routed revision, macros named by function](doc/layout_reduced.png)
 
-The block is delivered in two outlines: `base` for the chip trial and `reduced`, its revision for
-tapeout, 6% lower because the block to the north takes a strip of 83 um. The revision is built
-from the base outline's scan-inserted netlist unchanged. Macros and every west, east and south
-pin keep their coordinates in both outlines, and the north pins keep their order and x.
+The block is delivered in two outlines: `base` and `reduced`, its revision, 6% lower because the
+block to the north takes a strip of 83 um. The revision is built from the base outline's
+scan-inserted netlist unchanged. Macros and every west, east and south pin keep their coordinates
+in both outlines, and the north pins keep their order and x.
+
+| release | outline | goes to | what it is |
+|---|---|---|---|
+| 1.0 | `base` | the chip trial | the base outline as signed off in release 1.0 |
+| 1.1 | `reduced` with the ECO | tapeout | the revision's routed layout of release 1.0 with one late functional change: a write of a thread's COMMAND register with a value other than 1 (start) or 2 (abort) is answered with an AHB-Lite ERROR and changes nothing (Interface document, Core registers) |
+
+Release 1.1 leaves the frozen RTL, the scan-inserted netlist and every script of release 1.0 as
+they are, so that `make` rebuilds both databases of release 1.0 byte for byte. The change is a
+pair of patches in `eco/` that make applies to a copy of the RTL and bench, and a script on the
+revision's routed database (`flow/eco.tcl`) that adds 36 cells beside the logic that they join,
+keeps every other cell in place and reroutes 135 nets. Its record is `runs/eco.rst`.
+
+![The release 1.1 change on the revision's layout: new cells and their nets highlighted](doc/layout_eco.png)
 
 ## Targets and results
 
-Figures are from the release run: `make signoff` on a clean clone of commit 1933813 (later
-commits change documents only), which built the base outline and then the revision from the base's
-scan-inserted netlist, ran `signoff run signoff/cabac.toml` and `signoff run
-signoff/cabac_revision.toml -D variant=reduced` whole, and the own checks (`runs/signoff.rst`).
-Both end **SIGNOFF PASS**, the revision's `frozen` check included (ports, logic and pin order
-against the base's database right after stitching), and the own checks pass on both routed
-designs: the reset-domain check, the scan shift simulation through all eight chains, the
-four-state reset simulation and the floorplan and pin comparison.
+Figures are from the release run of release 1.1: `make signoff SIGNOFF_ARGS=--release` on a clean
+clone of commit 8f59e85, 83 minutes on 8 cores (later commits change documents only, and add to
+`make signoff` the four-state reset simulation of the base and revision netlists, below). It built the base outline, the
+revision from the base's scan-inserted netlist, the patched copy of the RTL and its synthesis, and
+the ECO on the revision's routed database, then ran `signoff run signoff/cabac.toml`, `signoff run
+signoff/cabac_revision.toml -D variant=reduced` and `signoff run signoff/cabac_eco.toml` whole, with
+the release bars, and the own checks (`runs/signoff.rst`, `runs/eco.rst`). All three end
+**SIGNOFF PASS** (30, 31 and 32 checks, `lock` and `record` included): the revision's `frozen`
+check against the base's database right after stitching, and the ECO's `frozen` check against the
+revision's routed database (ports, pins, pin order, outline, clock tree and placement unchanged,
+36 cells added, none removed, moved or resized, 135 nets rerouted) with its goals. The own checks
+pass on all three routed designs: the reset-domain check, the scan shift simulation through all
+eight chains, the floorplan and pin comparison (for the ECO, its pins against the revision's),
+and for the ECO the four-state reset simulation of its netlist, the proof against the patched RTL
+and the comparison of the stage's timing with sign-off's. In that run the four-state reset
+simulation ran on the RTL and the ECO's netlist; on the base and revision netlists it was run by
+hand on the same build afterwards (PASS), and `make signoff` runs it since commit 0c8a741. The
+databases of base and revision are byte for byte those of release 1.0 (`runs/eco.rst`, Release 1.0
+rebuilt unchanged), so their figures are those of release 1.0.
 
-| target | specification | base | reduced (revision) |
-|---|---|---|---|
-| core clock `clk` | 120 MHz (8.333 ns), setup uncertainty 0.25 ns, slow corner 1.08 V 125 C with 5% OCV | setup slack +0.054 ns | setup slack +0.149 ns |
-| fabric clock `hclk` | 75 MHz, asynchronous, setup uncertainty 0.4 ns | +2.96 ns | +2.75 ns |
-| hold | 0.05 ns uncertainty, at every corner | +0.089 ns (fast) | +0.108 ns (fast) |
-| modes | functional, and scan shift at 25 MHz | both timed at slow, typical and fast; shift setup +1.000 ns | both timed; shift setup +0.985 ns |
-| full scan and clock gating |  | 8 chains (7 x 893 flops on clk, 186 on hclk), shift simulation passes on the routed netlist; 66 clock gates | the same chains, from the base netlist; passes |
-| port budgets | slice data 3.3 ns, syntax elements 2.9 ns, AHB-Lite 7.3 ns, `hresetn` 7.3 ns | met, port register skew 0.138 ns | met, 0.120 ns |
-| pin edges | slice data west, syntax elements north, AHB-Lite east, clocks, resets and scan south | floorplan check passes | passes |
-| outline | base 1.6:1 at 49% utilization, at most 3,062,000 um2; revision base width, 94% height, about 56%, at most 2,878,200 um2 | 2,211.84 x 1,384.32 um (3,061,894 um2), 49.7% | 2,211.84 x 1,301.16 um (2,877,958 um2), 56.0% |
-| frozen netlist | the revision from the base's scan-inserted netlist, RTL frozen | base writes it (`3_scan.v`, SHA-256 d28da75e) | `frozen` passes: ports, logic, pin order |
-| pins of the two outlines | differ only along the north edge | macros and west, east and south pins identical; north pins differ in y alone (floorplan check on the final DEFs) |  |
-| keep-out | 180 um square, south-west, all layers | nothing of the block in it | same |
-| layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1 | routing and grid checks pass | pass |
-| static IR drop | 2.5% per rail, shared with the chip grid | 0.112% (block's own, from the TopMetal1 straps); budget 0.5% block, 2.0% chip grid | 0.121% |
-| DRC and LVS | clean, no waiver | 0 and clean (extra rules left out above 10,000 cells) | 0 and clean |
-| routing |  | global-route overflow 7,600 tracks, worst area 111% of what detailed routing can fill; 0 router violations | 8,034 tracks, 110%; 0 |
-| throughput | 950 bins per 1,000 slots of busy threads | 972 (workload run) | 972 |
-| cells | about 30,000; ceiling 60,000 | 30,890 logic cells at four threads (`runs/sizing.rst`); 45,213 placed with tree, repair and ties | 45,719 placed |
-| coverage | 90% of lines and branches | 99.6% and 98.8% | same |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | same |
-| power | (recorded) | 33.2 mW on the workload | 32.8 mW |
+| target | specification | base (1.0, chip trial) | reduced (revision, 1.0) | revision with ECO (1.1, tapeout) |
+|---|---|---|---|---|
+| core clock `clk` | 120 MHz (8.333 ns), setup uncertainty 0.25 ns, slow corner 1.08 V 125 C with 5% OCV | setup slack +0.054 ns | setup slack +0.149 ns | +0.149 ns |
+| fabric clock `hclk` | 75 MHz, asynchronous, setup uncertainty 0.4 ns | +2.96 ns | +2.75 ns | +2.82 ns |
+| hold | 0.05 ns uncertainty, at every corner | +0.089 ns (fast) | +0.108 ns (fast) | +0.108 ns (fast) |
+| modes | functional, and scan shift at 25 MHz | both timed at slow, typical and fast; shift setup +1.000 ns | both timed; shift setup +0.985 ns | both timed; shift setup +0.985 ns |
+| full scan and clock gating |  | 8 chains (7 x 893 flops on clk, 186 on hclk), shift simulation passes on the routed netlist; 66 clock gates | the same chains, from the base netlist; passes | the same chains with one new register each in chains 1 (894) and 7 (187); passes |
+| port budgets | slice data 3.3 ns, syntax elements 2.9 ns, AHB-Lite 7.3 ns, `hresetn` 7.3 ns | met, port register skew 0.138 ns | met, 0.120 ns | met, 0.120 ns |
+| pin edges | slice data west, syntax elements north, AHB-Lite east, clocks, resets and scan south | floorplan check passes | passes | pins equal the revision's (225) |
+| outline | base 1.6:1 at 49% utilization, at most 3,062,000 um2; revision base width, 94% height, about 56%, at most 2,878,200 um2 | 2,211.84 x 1,384.32 um (3,061,894 um2), 49.7% | 2,211.84 x 1,301.16 um (2,877,958 um2), 56.0% | the revision's |
+| frozen netlist | the revision from the base's scan-inserted netlist, RTL frozen | base writes it (`3_scan.v`, SHA-256 d28da75e) | `frozen` passes: ports, logic, pin order | `frozen` against the revision's routed database passes: ports, pins, pin order, outline, clock tree, placement |
+| pins of the two outlines | differ only along the north edge | macros and west, east and south pins identical; north pins differ in y alone (floorplan check on the final DEFs) |  |  |
+| keep-out | 180 um square, south-west, all layers | nothing of the block in it | same | same |
+| layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1 | routing and grid checks pass | pass | pass |
+| static IR drop | 2.5% per rail, shared with the chip grid | 0.112% (block's own, from the TopMetal1 straps); budget 0.5% block, 2.0% chip grid | 0.121% | 0.121% |
+| DRC and LVS | clean, no waiver | 0 and clean (extra rules left out above 10,000 cells) | 0 and clean | 0 and clean |
+| routing |  | global-route overflow 7,600 tracks, worst area 111% of what detailed routing can fill; 0 router violations | 8,034 tracks, 110%; 0 | 135 nets rerouted; 0 router violations |
+| throughput | 950 bins per 1,000 slots of busy threads | 972 (workload run) | 972 | 972 |
+| cells | about 30,000; ceiling 60,000 | 30,890 logic cells at four threads (`runs/sizing.rst`); 45,213 placed with tree, repair and ties | 45,719 placed | 45,755 placed (36 added) |
+| coverage | 90% of lines and branches | 99.6% and 98.8% | same | 99.6% and 98.8% (patched copy) |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | same | 28 of 30, 17 of 20; the ten planted faults of the change caught |
+| power | (recorded) | 33.2 mW on the workload | 32.8 mW | 32.8 mW |
 
 ## Release
 
-Release 1.0 is the commit tagged `1.0`. Its layouts come from the release run above, on commit
-1933813, whose RTL, constraints, flow and sign-off configuration equal the release commit's: later
-commits change documents and the run record only. On those layouts `signoff run
-signoff/cabac.toml -D variant=base --release` and `signoff run signoff/cabac_revision.toml -D
-variant=reduced --release` pass, with 29 and 30 checks, the run record included. Nothing stands
-in `signoff/pending` or `tb/pending`. Each outline's views come from `make views` (GDS, LEF,
-Liberty at the slow and fast corners, netlist, SPEF of each corner, SDC of each mode and corner,
-pin order); the integration notes describe them.
+Release 1.1 is the commit tagged `1.1`, the last of this README's: the base outline goes to the
+chip trial and the revision with the ECO to tapeout. Its layouts come from the release run above
+(commit 8f59e85, whose RTL, patches, constraints, flow and sign-off configurations equal the
+release commit's), in which `signoff run ... --release` passed for all three configurations, the
+run record included: the figures in `runs/signoff.csv` were written by the previous full run with
+`--record` (commit 172a87c, the same databases byte for byte). Nothing stands in
+`signoff/pending` or `tb/pending`. Each outline's views, the ECO's included, come from `make
+views` (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF of each corner, SDC of each
+mode and corner, pin order); the integration notes describe them.
+
+Release 1.0 is commit 3adbbef (tagged `1.0`), whose layouts came from a release run on commit
+1933813. Built again beside the release run of 1.1, both of its databases came out byte for byte
+the same (GDS equal but for the dates in its headers), and so did their figures.
 
 ## Open items
 
@@ -72,11 +101,22 @@ pin order); the integration notes describe them.
   adjustments, in the two narrow upright channels that are free of cells. Detailed routing clears
   it with no violation (`runs/routing.rst`).
 - The timing models differ from flat timing by 5 to 10 ps at the slow corner on some AHB inputs
-  and stream outputs, all on the pessimistic side, so `make check-views` fails there
-  (`runs/timing_model.rst`).
+  and stream outputs, all on the pessimistic side, so `make check-views` fails there for every
+  outline: 44 (base), 37 (revision) and 45 (ECO) of 410 items (`runs/timing_model.rst`).
 - The flow's final report and sign-off differ by up to 0.32 ns on the base's worst path; the
   repair after routing judges setup on one nominal extraction. The cause of the rest was not
-  measured.
+  measured. The ECO stage does not use that repair: its timing agrees with sign-off's within
+  2.4 ps.
+- ECO: the new register `u_crossing.undefined` has the block's worst clock slew, 85 ps against
+  the limit of 150 ps (67 ps before), and skew at registers rose from 0.300 to 0.312 ns; not
+  repaired. The stage's timing repair never ran, since no round missed its target, so that path of
+  the script is untried (`runs/eco.rst`).
+- ECO: the cell estimate (36) was written into the configuration after the stage's first run, not
+  before it. Sign-off's mutant draw fell on no line of the change; ten planted faults, one for each
+  term of the new decode, stand in. Capture into the two new registers in test mode is not
+  simulated (nor for any register of release 1.0). Undefined COMMAND writes to a thread that
+  issues bins (not stalled for data) and in states 1, 3, 4 and 5 were not tried
+  (verification document, Release 1.1 bench).
 
 ## Using the repository
 
@@ -86,14 +126,18 @@ equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, OpenR
 in `$FLOW_HOME`, KLayout, Verilator and the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every
 generated file and may be a link to a cache folder.
 
-A clean clone of commit 0ea762c (later commits change documents only) passed `.ci/run` with an
-empty HOME in 18 minutes 38 seconds with 8 cores, while two sign-off runs shared the machine.
+A clean clone of commit @CICOMMIT@ passed `.ci/run` with an empty HOME in @CITIME@ with 8 cores.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration (`.ci/run` calls it): model check, bench with coverage and mutants, four-state reset check, reset-domain check, the base outline and then the revision through placement with the floorplan and scan checks, the scan shift simulation, equivalence of the placed netlists, the early sign-off checks with each outline's configuration, and the floorplan check's self-test |
-| `make signoff` | both outlines from a clean checkout to GDS and hand-off views (base first), the sign-off command on each with its own configuration, side by side, and the own checks on the routed designs |
-| `make views variant=reduced` | one outline's hand-off views in `build/flow/views/reduced` (GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC by mode and corner, pin order) |
+| `make ci` | the test command of continuous integration (`.ci/run` calls it): model check, bench with coverage and mutants, four-state reset check, reset-domain check, the base outline and then the revision through placement with the floorplan and scan checks, the scan shift simulation, equivalence of the placed netlists, the early sign-off checks with each outline's configuration, the floorplan check's self-test, and the lock, design and bench checks of the ECO's configuration on the patched copy |
+| `make signoff` | both outlines and the ECO from a clean checkout to GDS and hand-off views (base, revision, patched copy and its synthesis, ECO), the pictures, the sign-off command on all three with their own configurations, side by side, and the own checks on the routed designs |
+| `make eco` | the patched copy, its synthesis and the ECO stage on the revision's routed database (needs the revision; `make final variant=eco` is the same), results in `build/flow/results/ihp-sg13g2/cabac/eco` |
+| `make eco-checks` | the ECO's own checks: pin table against the revision's, four-state reset simulation, reset-domain check, scan shift simulation, proof against the patched RTL, each with its self-test |
+| `make eco-correlation` | the ECO stage's worst ends against sign-off's (after the sign-off run), with `eco-correlation-selftest` |
+| `make eco-bench` | the bench of the patched copy through the sign-off command (part of `make ci`) |
+| `make eco-picture` | `doc/layout_eco.png` from the ECO's routed layout |
+| `make views variant=reduced` | one outline's hand-off views in `build/flow/views/reduced` (`variant=base`, `reduced` or `eco`; GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC by mode and corner, pin order) |
 | `make check-views variant=reduced` | the timing models read back against flat timing of the routed layout |
 | `make clock-arrivals` | clock arrivals of registers, clock gates and SRAM clock pins of both routed outlines |
 | `make reset-domains` | the reset-domain check on the synthesized netlist (`RDC_NETLIST=` for another) |
