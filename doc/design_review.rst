@@ -278,9 +278,9 @@ before the closure work. Each row names the run that covers it.
 Late change of release 1.1
 --------------------------
 
-The change was reviewed after its patch and stage script existed, by a reviewer who had no part in
-them and worked from the change's statement, the patch, the stage script and the Interface
-document. The reviewer simulated the crossing, the slave and the register block with every
+The change was reviewed after its patch and stage script existed, by a helper agent that had no
+part in them and worked from the change's statement, the patch, the stage script and the Interface
+document. The helper simulated the crossing, the slave and the register block with every
 ``COMMAND`` value class and access size and 70,000 random transfers under 4,189 reset pulses of
 either domain, and compared each new cone of the routed ECO netlist with the patch's equations over
 200,000 register states, and found no fault in the logic. The findings are gaps in documents and
@@ -324,3 +324,19 @@ flow.
      - The tools' notes state the proof's mode; sign-off's ``equiv`` and ``rtl`` pair the
        registers; ``eco-equivalence-selftest`` runs the proof on release 1.0.
      - ``make eco-checks``; run record "ECO of release 1.1"
+   * - E-5
+     - Sign-off's mutant draw of the patched copy (default seed) fell on no line of the change, so
+       a wrong address or value term of the new decode would have been judged by the five planted
+       faults alone, which left the address terms, the read qualifier, the flag's polarity and the
+       core half's capture untried. Found in the sign-off run of commit 172a87c.
+     - medium
+     - Five more faults, one for each of those terms; all ten fail the patched bench.
+     - ``signoff/cabac_eco.toml`` (faults); verification document, Release 1.1 bench
+   * - E-6
+     - ``make signoff`` ran the four-state reset simulation on the RTL only for the base and the
+       revision, while the README of release 1.0 stated it for both routed designs. Found by
+       reading the make rules after the release run of release 1.1.
+     - low
+     - ``make signoff`` runs it on both final netlists too (commit 0c8a741); run by hand on the
+       release run's build, it passes on both.
+     - ``make signoff``; sign-off record, Release run of release 1.1

@@ -139,8 +139,10 @@ that reason. No ``except`` name is left without a change to match.
 Before and after
 ----------------
 
-Sign-off figures of the release run (commit 172a87c, a clean clone given to ``make signoff``
-with ``SIGNOFF_ARGS=--record``), the revision of release 1.0 rebuilt unchanged beside the ECO:
+Sign-off figures of the full run with ``--record`` (commit 172a87c, a clean clone given to ``make
+signoff``), the revision of release 1.0 rebuilt unchanged beside the ECO. The release run with
+``--release`` (commit 8f59e85) built the same databases byte for byte and ran ten faults in place
+of five; its verdicts are in the sign-off record:
 
 =============================================  ==================  ==================
 figure                                         revision (1.0)      ECO (1.1)
@@ -166,7 +168,8 @@ power on the workload (mW)                     32.75               32.77
 DRC, router violations                         0, 0                0, 0
 coverage, lines / branches                     99.6% / 98.8%       99.6% / 98.8%
 mutants, all / control                         28 of 30, 17 of 20  28 of 30, 17 of 20
-faults                                         --                  5 of 5 caught
+faults                                         --                  5 of 5 caught (10 of 10
+                                                                   in the release run)
 =============================================  ==================  ==================
 
 The worst setup and hold ends are the revision's and did not move. The ends that the change
@@ -264,9 +267,9 @@ What failed or was not checked
   same run failed ``frozen`` on an ``except`` entry for fill that matched nothing (sign-off does
   not count fill), and ``record``, since that run did not write the run record.
 * The sign-off mutant draw of the patched copy (default seed) fell on no line of the change: its
-  survivors are release 1.0's (``runs/mutants.rst``). Planted faults stand in for it. The release
-  run's configuration had five; ten now stand, one for each term of the new decode (see the
-  verification document, Release 1.1 bench).
+  survivors are release 1.0's (``runs/mutants.rst``). Planted faults stand in for it: the run of
+  commit 172a87c had five, the release run ten, one for each term of the new decode, all caught
+  (verification document, Release 1.1 bench).
 * The scan shift simulation shifts through both new registers, but capture into them in test
   mode is not simulated, as for every register of release 1.0.
 * The stage's repair (``repair_timing`` in the timing sessions) never ran: no round missed a
