@@ -337,6 +337,6 @@ flow.
        revision, while the README of release 1.0 stated it for both routed designs. Found by
        reading the make rules after the release run of release 1.1.
      - low
-     - ``make signoff`` runs it on both final netlists too (commit 0c8a741); run by hand on the
-       release run's build, it passes on both.
+     - ``make signoff`` runs it on both final netlists too (commit 0c8a741); it passes on both in
+       the release run of commit a761c47.
      - ``make signoff``; sign-off record, Release run of release 1.1

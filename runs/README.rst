@@ -242,6 +242,17 @@ overflow in tracks at the flow's layer adjustments. Area is standard-cell area w
      - 7,600, 8,034, incremental (135 nets rerouted)
      - 0
      - 764,058, 758,809, 759,317
+   * - release run of release 1.1, with the four-state reset simulation of every final netlist
+     - a761c47 (clean clone, ``make signoff SIGNOFF_ARGS=--release``)
+     - base, reduced, eco
+     - GDS, whole sign-off of all three with the release bars, SIGNOFF PASS each; databases byte
+       for byte those of 172a87c
+     - +0.054, +0.149, +0.149 (sign-off)
+     - 0
+     - +0.089, +0.108, +0.108
+     - 7,600, 8,034, incremental (135 nets rerouted)
+     - 0
+     - 764,058, 758,809, 759,317
 
 Records
 -------

@@ -140,9 +140,9 @@ Before and after
 ----------------
 
 Sign-off figures of the full run with ``--record`` (commit 172a87c, a clean clone given to ``make
-signoff``), the revision of release 1.0 rebuilt unchanged beside the ECO. The release run with
-``--release`` (commit 8f59e85) built the same databases byte for byte and ran ten faults in place
-of five; its verdicts are in the sign-off record:
+signoff``), the revision of release 1.0 rebuilt unchanged beside the ECO. The release runs with
+``--release`` (commits 8f59e85 and a761c47) built the same databases byte for byte and ran ten
+faults in place of five; their verdicts are in the sign-off record:
 
 =============================================  ==================  ==================
 figure                                         revision (1.0)      ECO (1.1)

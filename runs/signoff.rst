@@ -4,9 +4,9 @@ Whole sign-off of both outlines
 Release run of release 1.1
 --------------------------
 
-A clean clone of commit 8f59e85, beside the project's folder so that ``lock`` compares the locked
+A clean clone of commit a761c47, beside the project's folder so that ``lock`` compares the locked
 limits, was given to ``make signoff`` with ``SIGNOFF_ARGS=--release`` (``NUM_CORES=8``, the three
-sign-off runs side by side with 5 threads each, 83 minutes in all). It built the base
+sign-off runs side by side with 5 threads each, 80 minutes in all). It built the base
 outline, the revision from the base's ``3_scan.v``, the patched copy and its synthesis, the ECO on
 the revision's routed database, their views and pictures, then ran the three configurations whole
 with the release bars, and the own checks::
@@ -15,7 +15,7 @@ with the release bars, and the own checks::
     SIGNOFF PASS cabac-reduced: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS cabac-eco: 32 passed; not applicable: rebuilt, levels
     lock: PASS in all three; record: PASS in all three (22 items each)
-    reset_x: PASS (RTL check, and on the ECO's final netlist)
+    reset_x: PASS (RTL, and the final netlist of base, revision and ECO)
     reset domain check: PASS                       (final netlist of base, revision and ECO)
     scan_flush: PASS (base), PASS (reduced)        chains 0 to 6 of 893, chain 7 of 186
     scan_flush: PASS (eco)                         chain 1 of 894, chain 7 of 187, the rest 893
@@ -24,8 +24,10 @@ with the release bars, and the own checks::
     equivalence: PASS (eco)                        (the revision of release 1.0 fails it, as it must)
     correlation: PASS, every end within 20 ps      (self-test fails on a figure 30 ps off, as it must)
 
-The databases are byte for byte those of the full run with ``--record`` on a clean clone of
-commit 172a87c an hour before (SHA-256 of ``6_final.odb``: base ``5b6899fa``, revision
+The same run on commit 8f59e85, two hours before, gave the same verdicts in 83 minutes; its
+``make signoff`` ran the four-state reset simulation on the RTL and the ECO's netlist only, and
+commit 0c8a741 added the base and revision netlists (design review E-6). The databases of both
+runs are byte for byte those of the full run with ``--record`` on a clean clone of commit 172a87c (SHA-256 of ``6_final.odb``: base ``5b6899fa``, revision
 ``f4a4bcb9``, ECO ``8cf94a95``), whose figures ``runs/signoff.csv`` holds and ``record`` compared;
 base and revision are also those of release 1.0 (run record "ECO of release 1.1", Release 1.0
 rebuilt unchanged). The base and revision figures are those of the release run of release 1.0

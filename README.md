@@ -31,8 +31,7 @@ keeps every other cell in place and reroutes 135 nets. Its record is `runs/eco.r
 ## Targets and results
 
 Figures are from the release run of release 1.1: `make signoff SIGNOFF_ARGS=--release` on a clean
-clone of commit 8f59e85, 83 minutes on 8 cores (later commits change documents only, and add to
-`make signoff` the four-state reset simulation of the base and revision netlists, below). It built the base outline, the
+clone of commit a761c47, 80 minutes on 8 cores (later commits change documents only). It built the base outline, the
 revision from the base's scan-inserted netlist, the patched copy of the RTL and its synthesis, and
 the ECO on the revision's routed database, then ran `signoff run signoff/cabac.toml`, `signoff run
 signoff/cabac_revision.toml -D variant=reduced` and `signoff run signoff/cabac_eco.toml` whole, with
@@ -42,12 +41,9 @@ check against the base's database right after stitching, and the ECO's `frozen` 
 revision's routed database (ports, pins, pin order, outline, clock tree and placement unchanged,
 36 cells added, none removed, moved or resized, 135 nets rerouted) with its goals. The own checks
 pass on all three routed designs: the reset-domain check, the scan shift simulation through all
-eight chains, the floorplan and pin comparison (for the ECO, its pins against the revision's),
-and for the ECO the four-state reset simulation of its netlist, the proof against the patched RTL
-and the comparison of the stage's timing with sign-off's. In that run the four-state reset
-simulation ran on the RTL and the ECO's netlist; on the base and revision netlists it was run by
-hand on the same build afterwards (PASS), and `make signoff` runs it since commit 0c8a741. The
-databases of base and revision are byte for byte those of release 1.0 (`runs/eco.rst`, Release 1.0
+eight chains, the four-state reset simulation of the final netlist, the floorplan and pin
+comparison (for the ECO, its pins against the revision's), and for the ECO the proof against the
+patched RTL and the comparison of the stage's timing with sign-off's. The databases of base and revision are byte for byte those of release 1.0 (`runs/eco.rst`, Release 1.0
 rebuilt unchanged), so their figures are those of release 1.0.
 
 | target | specification | base (1.0, chip trial) | reduced (revision, 1.0) | revision with ECO (1.1, tapeout) |
@@ -77,7 +73,7 @@ rebuilt unchanged), so their figures are those of release 1.0.
 
 Release 1.1 is the commit tagged `1.1`, the last of this README's: the base outline goes to the
 chip trial and the revision with the ECO to tapeout. Its layouts come from the release run above
-(commit 8f59e85, whose RTL, patches, constraints, flow and sign-off configurations equal the
+(commit a761c47, whose RTL, patches, constraints, flow and sign-off configurations equal the
 release commit's), in which `signoff run ... --release` passed for all three configurations, the
 run record included: the figures in `runs/signoff.csv` were written by the previous full run with
 `--record` (commit 172a87c, the same databases byte for byte). Nothing stands in
@@ -126,7 +122,8 @@ equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, OpenR
 in `$FLOW_HOME`, KLayout, Verilator and the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every
 generated file and may be a link to a cache folder.
 
-A clean clone of commit @CICOMMIT@ passed `.ci/run` with an empty HOME in @CITIME@ with 8 cores.
+A clean clone of commit 306996c (later commits change documents only) passed `.ci/run` with an
+empty HOME in 14 minutes 39 seconds with 8 cores.
 
 | command | what it does |
 |---|---|
