@@ -340,3 +340,10 @@ flow.
      - ``make signoff`` runs it on both final netlists too (commit 0c8a741); it passes on both in
        the release run of commit a761c47.
      - ``make signoff``; sign-off record, Release run of release 1.1
+   * - E-7
+     - Review draws of mutants with seeds 1 to 4 on the patched copy: two fail the bar over all
+       modules (25 and 24 of 30 caught, against 26), with survivors in release 1.0's RTL, so the
+       pass with the default draw is near the bar.
+     - medium
+     - None yet: the survivors are listed for better tests.
+     - run record "Mutants", Review draws of release 1.1 (open)

@@ -269,7 +269,9 @@ What failed or was not checked
 * The sign-off mutant draw of the patched copy (default seed) fell on no line of the change: its
   survivors are release 1.0's (``runs/mutants.rst``). Planted faults stand in for it: the run of
   commit 172a87c had five, the release run ten, one for each term of the new decode, all caught
-  (verification document, Release 1.1 bench).
+  (verification document, Release 1.1 bench). Of four review draws with other seeds, seed 4
+  mutated an address term of the decode, which the bench caught; two of the four draws failed the
+  bar over all modules on release 1.0's lines (run record "Mutants", Review draws of release 1.1).
 * The scan shift simulation shifts through both new registers, but capture into them in test
   mode is not simulated, as for every register of release 1.0.
 * The stage's repair (``repair_timing`` in the timing sessions) never ran: no round missed a

@@ -98,3 +98,61 @@ The draw with the sweep (``--only lock,design,bench,coverage,mutants`` in a chec
 57eb9d5 with the sweep added; the mutant check took 612 s) catches 28 of 30 and 17 of 20. Survivors: ``rotation.v``
 ``decode_thread`` and ``read_start`` not reset, ``cdc_handshake.v`` ``core_start`` inverted in the
 address capture, ``thread_state.v`` ``words`` and ``fetching`` not reset.
+
+Review draws of release 1.1
+---------------------------
+
+The draw with the default seed, in every sign-off run of release 1.1, fell on no line of the
+change. To see the change among the mutated lines, other draws were run on the patched copy
+(commit 2255b6b, ``signoff run signoff/cabac_eco.toml --only design,mutants --seed N``, seeds 1 to
+4, two at a time with 7 threads each, about 8 minutes a draw; seeds 5 and 6 were planned and
+cancelled for time). Every draw was kept:
+
+====  =================  =================  ==========================================
+seed  all modules        control            verdict
+====  =================  =================  ==========================================
+1     25 of 30 (83%)     18 of 20           FAIL: all modules under the bar of 26
+2     27 of 30           16 of 20           PASS
+3     26 of 30           17 of 20           PASS
+4     24 of 30 (80%)     18 of 20           FAIL: all modules under the bar of 26
+====  =================  =================  ==========================================
+
+Only seed 4 fell on the change: ``fabric_addr[4:0] == 5'h0C`` stuck at 1 in the fabric half's
+decode (control draw), caught by the ``p_small`` run: "write of 00018200 to 0200 answered
+ERROR", a write of thread 0's PARAM0 flagged as an undefined command.
+
+Two of the four draws fail the bar over all modules, so the bench's score sits near the bar and
+the pass with the default seed does not hold for every draw. The survivors lie in release 1.0's
+RTL, not in the change, and none has a better test yet. They are listed here as open:
+
+====  ===========================================================================================
+seed  survivors (file and line of the patched copy, as the check prints them)
+====  ===========================================================================================
+1     ``core_regs.v:153`` ``thread_idle[0]`` stuck at 1 in the start copy;
+      ``sram_1p_256x64.v:38`` ``~we`` stuck at 1 (line buffer read done);
+      ``cdc_handshake.v:104`` ``hold_write`` inverted;
+      ``seq_step.v:1295`` constant bit in ``n_shape = 2'd3``;
+      ``thread_state.v:277`` ``end_loaded`` never reset;
+      control: ``context_init.v:141`` ``write_valid`` never reset,
+      ``thread_state.v:185`` ``pending`` stuck at 0 in the buffer read
+2     ``thread_state.v:68`` ``~abort_taken`` stuck at 1; ``sram_1p_256x64.v:38`` ``~we`` stuck at 1;
+      ``neighbour_store.v:49`` ``read_column0[6]`` stuck at 0;
+      control: ``thread_state.v:95`` error code bit 2, ``cdc_handshake.v:88`` ``~echo_seen``,
+      ``ahb_slave.v:99`` constant in the ``core_lost`` branch, ``thread_state.v:245``
+      ``start_taken | releasing`` stuck at 0
+3     ``seq_step.v:1189`` ``eq1[0]`` inverted; ``core_regs.v:268`` bit 28 of a constant in the
+      PARAM0 read word; ``clock_gate.v:8`` test enable stuck at 1 (context store capture gate);
+      ``sram_2p_512x32.v:55`` ``read_done`` stuck at 1;
+      control: ``thread_state.v:245`` ``start_taken`` stuck at 0, ``core_regs.v:51``
+      ``request_taken`` never reset, ``cdc_handshake.v:105`` ``fabric_start`` stuck at 1
+4     ``se_out.v:32`` ``push`` stuck at 1 in a clock gate enable; ``context_store.v:17``
+      ``init_write`` stuck at 1; ``clock_gate.v:8`` ``read_done`` stuck at 1 at a gate;
+      ``thread_state.v:204`` bit 25 of a constant; ``seq_step.v:1554`` ``c < level_from`` stuck
+      at 1; ``thread_state.v:145`` ``error_pending`` set value stuck at 0;
+      control: ``thread_state.v:324`` ``write_count[3]`` stuck at 0, ``rotation.v:137``
+      ``~kill[g]`` stuck at 1
+====  ===========================================================================================
+
+Some of these may change no output (clock gate enables that only save power, a RAM's pins while
+idle), but the check's proof engine did not settle them and they were not worked through against
+the ports.

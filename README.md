@@ -107,9 +107,15 @@ the same (GDS equal but for the dates in its headers), and so did their figures.
   the limit of 150 ps (67 ps before), and skew at registers rose from 0.300 to 0.312 ns; not
   repaired. The stage's timing repair never ran, since no round missed its target, so that path of
   the script is untried (`runs/eco.rst`).
+- Mutants: the release runs pass the bars with the default draw, but of four other draws on the
+  patched copy (`--seed 1` to `4`), two fail the bar over all modules: 25 and 24 of 30 caught,
+  against 26. Their survivors lie in release 1.0's RTL and have no better test yet; they are
+  listed in `runs/mutants.rst` (Review draws of release 1.1). This holds for release 1.0's RTL as
+  well.
 - ECO: the cell estimate (36) was written into the configuration after the stage's first run, not
-  before it. Sign-off's mutant draw fell on no line of the change; ten planted faults, one for each
-  term of the new decode, stand in. Capture into the two new registers in test mode is not
+  before it. Sign-off's default mutant draw fell on no line of the change; ten planted faults, one
+  for each term of the new decode, stand in, and of the review draws only seed 4 mutated the
+  change (an address term of the decode, caught). Capture into the two new registers in test mode is not
   simulated (nor for any register of release 1.0). Undefined COMMAND writes to a thread that
   issues bins (not stalled for data) and in states 1, 3, 4 and 5 were not tried
   (verification document, Release 1.1 bench).
