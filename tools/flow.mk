@@ -26,8 +26,8 @@ ifeq ($(variant),reduced)
   PLACE_INPUTS += $(REVISION_INPUTS) $(PROJECT_DIR)/flow/revision_place.tcl
 endif
 
-# the ECO of release 1.1 (tools/eco.mk) runs under the revision's settings with results of its own
-ORFS_VARIANT = $(if $(filter eco,$(variant)),variant=reduced FLOW_VARIANT=eco,variant=$(variant))
+# the ECO of release 1.1 (tools/eco.mk) and the spares of release 1.2 (tools/spares.mk) run under the revision's settings with results of its own
+ORFS_VARIANT = $(if $(filter eco spares,$(variant)),variant=reduced FLOW_VARIANT=$(variant),variant=$(variant))
 
 # the flow's own stages run in laypnr; the netlist comes from gatesyn, so make must not try to remake it
 ORFS = timeout $(STAGE_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -182,7 +182,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/$(variant)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # the final DEF, which sign-off reads, and its GDS; the ECO has its own (tools/eco.mk)
-ifneq ($(variant),eco)
+ifeq ($(filter eco spares,$(variant)),)
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(STAMPS)/$(variant)/final.sha
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish
