@@ -214,3 +214,134 @@ eco-correlation-selftest:
 	elif grep -q "FAIL$$" $(ECO_CHECKS)/selftest_correlation.log; then \
 	    echo "selftest: the comparison fails on a stage figure 30 ps off, as it must"; \
 	else cat $(ECO_CHECKS)/selftest_correlation.log; echo "selftest: FAIL, no end was judged"; exit 1; fi
+
+# the own checks on the spares stage's routed design (release 1.2): the four-state reset run, the reset domains,
+# the scan flush through every chain with the lengths that release 1.1's ECO traced, the pin table against the
+# revision's, the proof against the patched RTL, the distance of each control register to the spares, and the
+# decap cells by kind and place
+SPARES_CONFIG := signoff/cabac_spares.toml
+SPARE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+SPARE_DISTANCE_RUN = timeout 20m openroad -no_init -threads 1 -exit scripts/spare_distance.tcl
+
+.PHONY: spares-checks spares-pins spare-distance spare-distance-selftest decap-capacitance decap-report \
+        spares-correlation spares-correlation-selftest spares-picture reset-domains-selftest
+
+spares-checks: spares-pins spare-distance spare-distance-selftest decap-report reset-domains-selftest
+	@mkdir -p $(SPARES_CHECKS)
+	cp $(SPARES_RESULTS)/6_final.v $(SPARES_CHECKS)/cabac_top.v
+	tools/reset_x.sh $(SPARES_CHECKS)/cabac_top.v
+	$(MAKE) reset-domains RDC_NETLIST=$(SPARES_RESULTS)/6_final.v RDC_LOG=$(FLOW_BUILD)/checks/reset_domains_spares.log
+	env NETLIST=$(SPARES_RESULTS)/6_final.v STITCH_LOG=$(ECO_LOGS)/6_0_eco.log tools/scan_flush.sh spares
+	tools/eco_equivalence.sh $(SPARES_RESULTS)/6_final.odb spares
+
+spares-pins: spares
+	@mkdir -p $(SPARES_CHECKS)
+	@for outline in reduced spares; do \
+	    $(PIN_ORDER) PIN_NETLIST=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/6_final.v \
+	        PIN_DEF=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/6_final.def PIN_TABLE=$(SPARES_CHECKS)/pins_$$outline.csv \
+	        $(PIN_ORDER_RUN) > $(SPARES_CHECKS)/pins_$$outline.log 2>&1 || { grep -E "^(FAIL|Error)" $(SPARES_CHECKS)/pins_$$outline.log; exit 1; }; \
+	done
+	@if cmp -s $(SPARES_CHECKS)/pins_reduced.csv $(SPARES_CHECKS)/pins_spares.csv; then \
+	    echo "spares pins: PASS, $$(($$(wc -l < $(SPARES_CHECKS)/pins_spares.csv) - 1)) pins equal the revision's"; \
+	else diff $(SPARES_CHECKS)/pins_reduced.csv $(SPARES_CHECKS)/pins_spares.csv | head; echo "spares pins: FAIL"; exit 1; fi
+
+spare-distance: spares
+	@mkdir -p $(SPARES_CHECKS)
+	env SPARE_DEF=$(SPARES_RESULTS)/6_final.def SPARE_LEFS="$(SPARE_LEFS)" $(SPARE_DISTANCE_RUN) \
+	    > $(SPARES_CHECKS)/spare_distance.log 2>&1; status=$$?; \
+	    grep -E "^(spare distance|FAIL)" $(SPARES_CHECKS)/spare_distance.log; exit $$status
+
+# the distance check must fail on a layout whose control groups lost their xor2 spares
+spare-distance-selftest: spares
+	@mkdir -p $(SPARES_CHECKS)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    control = set(re.findall(r"spares: (spare_\d+) control", open(sys.argv[3]).read())); \
+	    pattern = r"\n    - (spare_\d+)_xor2 [^;]*;"; \
+	    kept, count = re.subn(pattern, lambda m: "" if m.group(1) in control else m.group(0), text); \
+	    kept = re.sub(r" \( (spare_\d+)_xor2 \w+ \)", lambda m: "" if m.group(1) in control else m.group(0), kept); \
+	    sys.exit("selftest: no control groups") if not control else open(sys.argv[2], "w").write(kept)' \
+	    $(SPARES_RESULTS)/6_final.def $(SPARES_CHECKS)/selftest_no_xor2.def $(SPARES_LOGS)/6_0_spares.log
+	@if env SPARE_DEF=$(SPARES_CHECKS)/selftest_no_xor2.def SPARE_LEFS="$(SPARE_LEFS)" $(SPARE_DISTANCE_RUN) \
+	    > $(SPARES_CHECKS)/selftest_distance.log 2>&1; then \
+	    echo "selftest: FAIL, the distance check passed a layout without the control groups' xor2 spares"; exit 1; \
+	elif grep -q "^spare distance: FAIL" $(SPARES_CHECKS)/selftest_distance.log; then \
+	    echo "selftest: the distance check fails without the control groups' xor2 spares, as it must"; \
+	else tail -5 $(SPARES_CHECKS)/selftest_distance.log; echo "selftest: FAIL, the check ended without a verdict"; exit 1; fi
+
+# capacitance of the kit's decap cells, from the kit's models in the circuit simulator
+decap-capacitance:
+	@mkdir -p $(SPARES_CHECKS)/decap
+	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit scripts/decap_capacitance.sp $(SPARES_CHECKS)/decap/
+	cd $(SPARES_CHECKS)/decap && env PDK=ihp-sg13g2 timeout 5m ngspice -b decap_capacitance.sp > decap_capacitance.log 2>&1
+	@grep -E "^decap_[48]_ff = " $(SPARES_CHECKS)/decap/decap_capacitance.log | tee $(SPARES_CHECKS)/decap/values.txt
+	@test $$(wc -l < $(SPARES_CHECKS)/decap/values.txt) -eq 2 || (echo "decap capacitance: FAIL, no result"; exit 1)
+
+decap-report: decap-capacitance spares
+	env DECAP_DEF=$(SPARES_RESULTS)/6_final.def DECAP_LEFS="$(SPARE_LEFS)" \
+	    DECAP_CAPACITANCE_FF="$$(awk '{printf "sg13g2_%s %s ", substr($$1, 1, 7), $$3}' $(SPARES_CHECKS)/decap/values.txt)" \
+	    timeout 20m openroad -no_init -threads 1 -exit scripts/decap_report.tcl > $(SPARES_CHECKS)/decap_report.log 2>&1; \
+	    status=$$?; grep -E "^decap report" $(SPARES_CHECKS)/decap_report.log; exit $$status
+
+# the stage's worst ends against sign-off's, within 20 ps, and the comparison's own failure on a shifted figure
+spares-correlation:
+	python3 scripts/eco_correlation.py $(SPARES_REPORTS)/eco_timing.tsv $(SIGNOFF_OUT)/spares 20
+
+spares-correlation-selftest:
+	@mkdir -p $(SPARES_CHECKS)
+	awk -F'\t' 'BEGIN {OFS = "\t"} NR == 1 {$$5 = $$5 + 0.030} {print}' $(SPARES_REPORTS)/eco_timing.tsv \
+	    > $(SPARES_CHECKS)/selftest_timing.tsv
+	@if python3 scripts/eco_correlation.py $(SPARES_CHECKS)/selftest_timing.tsv $(SIGNOFF_OUT)/spares 20 \
+	    > $(SPARES_CHECKS)/selftest_correlation.log 2>&1; then \
+	    echo "selftest: FAIL, the comparison passed a stage figure 30 ps off"; exit 1; \
+	elif grep -q "FAIL$$" $(SPARES_CHECKS)/selftest_correlation.log; then \
+	    echo "selftest: the comparison fails on a stage figure 30 ps off, as it must"; \
+	else cat $(SPARES_CHECKS)/selftest_correlation.log; echo "selftest: FAIL, no end was judged"; exit 1; fi
+
+# release 1.2's spare groups on the layout, control groups in the first highlight colour
+spares-picture:
+	env QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1200 IMAGE_DEF=$(SPARES_RESULTS)/6_final.def \
+	    IMAGE_LOG=$(SPARES_LOGS)/6_0_spares.log IMAGE_PNG=$(PROJECT_DIR)/doc/layout_spares.png IMAGE_LEFS="$(PLATFORM_LEFS)" \
+	    timeout 20m openroad -gui -no_init -exit flow/spares_picture.tcl
+
+# the reset-domain check must fail on a spare register whose clock is tied off but whose clear is a functional reset
+reset-domains-selftest: spares
+	@mkdir -p $(SPARES_CHECKS)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    nets = re.findall(r"sg13g2_sdfrbpq_1 .u_core_regs\S+ +\([^;]*?\.RESET_B\(([^)]+)\)", text); \
+	    bad, count = re.subn(r"(spare_00_flop \(.CLK\([^)]*\),\s*\.RESET_B\()spare_00_high_0\)", \
+	        lambda m: m.group(1) + nets[0] + ")", text) if nets else (text, 0); \
+	    sys.exit("selftest: no spare register to rewire") if count != 1 else open(sys.argv[2], "w").write(bad)' \
+	    $(SPARES_RESULTS)/6_final.v $(SPARES_CHECKS)/selftest_reset.v
+	@if $(MAKE) --no-print-directory reset-domains RDC_NETLIST=$(SPARES_CHECKS)/selftest_reset.v \
+	    RDC_LOG=$(SPARES_CHECKS)/selftest_reset_domains.log > /dev/null 2>&1; then \
+	    echo "selftest: FAIL, the reset-domain check passed a spare register on a functional reset"; exit 1; \
+	elif grep -q "^FAIL flop spare_00_flop has its clock tied off but a clear" $(SPARES_CHECKS)/selftest_reset_domains.log; then \
+	    echo "selftest: the reset-domain check fails on a spare register on a functional reset, as it must"; \
+	else tail -3 $(SPARES_CHECKS)/selftest_reset_domains.log; echo "selftest: FAIL, no verdict on the spare register"; exit 1; fi
+
+# The databases of release 1.0 (both outlines) and of release 1.1 (the ECO), which every later build must give
+# byte for byte; the GDS files are left out, since their header holds the time of writing. runs/databases.sha256
+# is written by database-hashes from the release run named in its first line.
+DATABASE_FILES = results/ihp-sg13g2/cabac/base/3_scan.v \
+                 $(foreach outline,base reduced eco,$(foreach kind,odb def v spef,results/ihp-sg13g2/cabac/$(outline)/6_final.$(kind)))
+DATABASE_RUN ?= unnamed run
+
+.PHONY: database-hashes databases-rebuilt databases-rebuilt-selftest
+
+database-hashes:
+	cd $(FLOW_BUILD) && { echo "# written by make database-hashes from $(DATABASE_RUN)"; sha256sum $(DATABASE_FILES); } \
+	    > $(PROJECT_DIR)/runs/databases.sha256
+
+databases-rebuilt:
+	cd $(FLOW_BUILD) && sha256sum --check --strict $(PROJECT_DIR)/runs/databases.sha256
+
+# the comparison must fail when one hash differs
+databases-rebuilt-selftest:
+	@mkdir -p $(FLOW_BUILD)/checks
+	awk '!done && /^[0-9a-f]/ {$$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2); done = 1} {print}' runs/databases.sha256 \
+	    > $(FLOW_BUILD)/checks/selftest_databases.sha256
+	@if cmp -s runs/databases.sha256 $(FLOW_BUILD)/checks/selftest_databases.sha256; then \
+	    echo "selftest: FAIL, no hash was changed"; exit 1; \
+	elif (cd $(FLOW_BUILD) && sha256sum --check --strict checks/selftest_databases.sha256) > /dev/null 2>&1; then \
+	    echo "selftest: FAIL, the comparison passed a changed hash"; exit 1; \
+	else echo "selftest: the comparison fails on a changed hash, as it must"; fi

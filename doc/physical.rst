@@ -475,6 +475,76 @@ flow's own repair after routing judges setup on one nominal extraction with a 0.
 stage does not use it. Its targets are the revision's sign-off figures of release 1.0 less 10 ps.
 The run record "ECO of release 1.1" has the steps, the figures and the comparison with sign-off.
 
+Spare cells of release 1.2
+--------------------------
+
+Release 1.2 adds spare cells and decap cells to release 1.1's routed layout (``flow/spares.tcl``),
+so that a change after the base layers are on masks can be made in metal alone. The spares serve
+no function and add nothing to the size: the cell figures count them apart. Every cell of release
+1.1 keeps its place and every functional net its wiring.
+
+A group holds the cells that a small decode-and-register change needs. Release 1.1's change used
+36 cells: 15 gates of three and four inputs, 11 of two, an xor, an and-or, two muxes and two scan
+registers with reset. Wide gates are built from two-input ones in a metal-only change, so a group
+holds two ``nand2_1``, two ``nor2_1``, an ``a21oi_1``, an ``xor2_1``, a ``mux2_1``, an ``inv_2``
+and a ``buf_2`` as drivers, and one ``sdfrbpq_1``, the scan register with reset that the design
+uses. Every input is tied through the group's own tie cells: NAND and and-or inputs and the
+register's reset high, all others low, the register's clock, scan input and scan enable
+included, so that the clock tree is unchanged. The library's fanout limit of 8 gives one tie-high
+cell for 8 inputs and two tie-low cells for 15, so a group has 13 cells. Instances are named
+``spare_NN_KIND`` and their tie nets ``spare_NN_high_N`` and ``spare_NN_low_N``.
+
+The spacing follows from the wire that a metal-only change adds. A register output routed to a
+spare and back gains about twice the distance in wire, at 0.17 fF/um. At the slow corner a
+register's Q output (``sdfrbpq_1``) slows by 4.4 ps/fF and the weakest spare (``nor2_1``,
+``a21oi_1``, ``xor2_1``) by 9.1 ps/fF, so a distance of 200 um costs about 0.47 ns, less than a
+tenth of the clk period, and the wire's own resistance adds under 10 ps. Every register of the
+register block, the crossing, the AHB-Lite slave, the rotation control and the sequencer's control
+state (1,053 registers) must lie within 200 um (Manhattan) of a spare of each kind. Groups are
+planned on those registers at 120 um, which leaves room for the group's spread and a shifted spot,
+and on all other registers at 200 um. The stage places a group on a register, legalises it with
+every other cell locked, and keeps it only if no cell went further than 40 um; otherwise it tries
+spots further out. The strips between the memories take no cells in this layout, so nine planned
+groups of other registers were dropped there.
+
+================================  =============================
+spare groups                      50 (24 control, 26 other)
+spare and tie cells               650 (500 spares, 150 tie cells)
+share of the placed cells         1.4% of 45,755
+worst distance, control register  186.7 um (bound 200 um)
+================================  =============================
+
+Decap cells fill every gap of four sites or more after the spares are placed and before their tie
+nets are routed, and the gaps that remain take plain fill as before. The kit's decap cells were
+not used until release 1.2 because the flow's settings said that they break rule M1.b; a trial
+with decap cells in every gap of the routed layout of release 1.1 found no Metal1 violation (run
+record "Spare cells and decap cells of release 1.2"). Their capacitance between VDD and VSS, from
+the kit's transistor models at 1.2 V and the typical corner, is 17.9 fF for ``sg13g2_decap_4`` and
+35.5 fF for ``sg13g2_decap_8``. All decap cells sit between VDD and VSS, the one supply pair of the
+standard cells:
+
+=======================  =======  =========
+cell                     count    total
+=======================  =======  =========
+``sg13g2_decap_8``       27,231   966 pF
+``sg13g2_decap_4``       5,038    90 pF
+all                      32,269   1.056 nF
+=======================  =======  =========
+
+By a 4 by 3 grid of the core (pF, west to east), most of it lies in the east half, where the logic
+is:
+
+==========  =======  =======  =======  =======
+row         west                        east
+==========  =======  =======  =======  =======
+north       71.1     59.6     105.2    117.6
+middle      84.8     76.3     111.6    113.9
+south       55.0     79.1     111.6    70.1
+==========  =======  =======  =======  =======
+
+The run record "Spare cells and decap cells of release 1.2" has the plan, the trial and the
+figures.
+
 Constraints
 -----------
 

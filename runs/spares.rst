@@ -39,3 +39,34 @@ no place was free nearer``): those rows hold fill only, but the legaliser placed
 The stage now legalises one group at a time and keeps it only where every cell stays within 40 um
 of its spot, trying spots outward from the register, up to 300 um for control registers and 100
 um for the others.
+
+Rule M1.b and the kit's decap cells
+-----------------------------------
+
+The flow's settings kept decap cells out of the fill since release 1.0, with the note that they
+break rule M1.b (Metal1 space or notch, 0.18 um). No run of the project had shown that. The trial
+(``make decap-trial``, ``flow/decap_trial.tcl``) takes release 1.1's routed database, removes the
+fill and fills every gap again with ``sg13g2_decap_8`` and ``sg13g2_decap_4`` first and
+``sg13g2_fill_2`` and ``sg13g2_fill_1`` for the rest, as the flow's fill step would after
+detailed routing with decap cells among its masters. It placed 27,877 ``decap_8`` and 5,120
+``decap_4``. The kit's Metal1 rules (its DRC script with ``--table=metal1``) on the trial's GDS
+found nothing:
+
+::
+
+    decap_trial/deep/...metal1.lyrdb: M1.a 0
+    decap_trial/deep/...metal1.lyrdb: M1.b 0
+    decap_trial/deep/...metal1.lyrdb: M1.e 0
+    decap_trial/deep/...metal1.lyrdb: M1.f 0
+    decap_trial/deep/...metal1.lyrdb: M1.g 0
+    decap_trial/deep/...metal1.lyrdb: M1.i 0
+    drc_cells: 0 Metal1 violations
+
+So there is no violation to list and no pair of cells that causes one. Signals route on Metal2
+and above here, so Metal1 outside the cells holds only the via landings on pins. A decap cell's
+Metal1 fingers stand 0.13 um inside its edge, and no other cell of the kit has Metal1 closer than
+0.105 um to its side edges (``and2``, from the kit's LEF, rails aside), so abutting cells keep at
+least 0.235 um apart. The M1.b failure was not
+reproduced on this layout; where the note came from is not known. The stage therefore places decap
+cells in every gap of four sites or more, before the tie nets are routed, as the tool notes
+recommend, and the sign-off command's DRC on the final GDS is the check.

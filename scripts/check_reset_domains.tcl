@@ -193,6 +193,22 @@ proc domain_of {inst} {
     return $domain_memo($name)
 }
 
+proc clock_tied {inst} {
+    set model [cell_model [[$inst getMaster] getName]]
+    foreach input [lsort -unique [concat {*}[dict values [dict get $model clocked]]]] {
+        set net [pin_net $inst $input]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set found [drivers $net]
+        if {[llength $found] != 1 || [lindex $found 0 0] eq "port"
+            || ![string match sg13g2_tie* [[[[lindex $found 0 1] getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # asynchronous reset sources
 # at a flop output the walk follows only that flop's own clear and set pins, never its data pin
 proc reset_sources {net} {
@@ -298,10 +314,27 @@ set counts {clk 0 hclk 0 unknown 0}
 set reset_nets {}
 set classes {}
 set tied 0
+set held 0
 set violations {}
 foreach entry $flops {
     lassign $entry inst pins
     set name [plain [$inst getName]]
+    # a flop whose clock is held by a tie cell (a spare) belongs to no domain, and its clear must be tied off too
+    if {[clock_tied $inst]} {
+        set result {{} {} {}}
+        foreach pin $pins {
+            set net [pin_net $inst $pin]
+            if {$net ne "NULL"} {
+                set result [merge $result [reset_sources $net]]
+            }
+        }
+        lassign $result ports met faults
+        if {[llength $ports] || [llength $met] || [llength $faults]} {
+            fail "flop $name has its clock tied off but a clear from [plain [join [concat $ports $met $faults] {, }]]"
+        }
+        incr held
+        continue
+    }
     lassign [domain_of $inst] domain reasons
     dict incr counts $domain
     if {$domain eq "unknown"} {
@@ -362,7 +395,7 @@ foreach entry $flops {
 }
 
 # summary
-puts "flops by domain: clk [dict get $counts clk], hclk [dict get $counts hclk], unknown [dict get $counts unknown]"
+puts "flops by domain: clk [dict get $counts clk], hclk [dict get $counts hclk], unknown [dict get $counts unknown], clock tied off $held"
 puts "distinct reset nets [dict size $reset_nets], and $tied flops with the clear or set tied off"
 puts "reset sources:"
 foreach class [lsort [dict keys $classes]] {
