@@ -97,5 +97,5 @@ decap-trial: | $(ECO_RESULTS)/6_final.odb
 	        --no_feol --disable_extra_rules --run_dir=$(DECAP_TRIAL_CHECKS)/$$mode > $(DECAP_TRIAL_CHECKS)/$$mode.log 2>&1 \
 	        || { tail -5 $(DECAP_TRIAL_CHECKS)/$$mode.log; exit 1; }; \
 	done
-	python3 scripts/drc_cells.py $(DECAP_TRIAL_RESULTS)/6_final.def $(DECAP_TRIAL_CHECKS)/deep/*.lyrdb \
+	python3 scripts/drc_cells.py $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(DECAP_TRIAL_RESULTS)/6_final.def $(DECAP_TRIAL_CHECKS)/deep/*.lyrdb \
 	    $(DECAP_TRIAL_CHECKS)/flat/*.lyrdb
