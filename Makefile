@@ -109,9 +109,10 @@ eco-picture:
 	env QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1000 IMAGE_DEF=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/eco/6_final.def \
 	    IMAGE_PNG=doc/layout_eco.png IMAGE_LEFS="$(PLATFORM_LEFS)" timeout 20m openroad -gui -no_init -exit flow/eco_picture.tcl
 
-# every level from a clean checkout to GDS and views, ECO included, then the sign-off command on the base outline,
-# the revision and the ECO side by side, each with its own configuration, and the own checks on the routed designs;
-# the runs start a minute apart, so that no two write the run record at once
+# every level from a clean checkout to GDS and views, ECO and spares included, then the sign-off command on the
+# base outline, the revision, the ECO and the spares side by side, each with its own configuration, and the own
+# checks on the routed designs; the runs start a minute apart, so that no two write the run record at once, and
+# the spares' run waits for the base outline's, to keep memory within the machine's
 SIGNOFF_JOBS ?= 5
 SIGNOFF_ARGS ?=
 
@@ -120,7 +121,9 @@ signoff:
 	$(MAKE) final views variant=reduced
 	$(MAKE) eco-source eco-synth
 	$(MAKE) final views variant=eco
-	$(MAKE) pictures eco-picture
+	$(MAKE) final views variant=spares
+	$(MAKE) pictures eco-picture spares-picture
+	$(MAKE) databases-rebuilt databases-rebuilt-selftest
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run $(CONFIG) -D variant=base -D flow=$(notdir $(FLOW_BUILD)) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	    --out $(SIGNOFF_OUT)/base > $(SIGNOFF_OUT)/base.log 2>&1 & base=$$!; sleep 60; \
@@ -128,9 +131,13 @@ signoff:
 	    $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/reduced > $(SIGNOFF_OUT)/reduced.log 2>&1 & reduced=$$!; sleep 60; \
 	signoff run $(ECO_CONFIG) -D flow=$(notdir $(FLOW_BUILD)) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	    --out $(SIGNOFF_OUT)/eco > $(SIGNOFF_OUT)/eco.log 2>&1 & eco=$$!; \
-	wait $$base; base_status=$$?; wait $$reduced; reduced_status=$$?; wait $$eco; eco_status=$$?; \
-	grep -E "^(FAIL|SIGNOFF)" -A2 $(SIGNOFF_OUT)/base.log $(SIGNOFF_OUT)/reduced.log $(SIGNOFF_OUT)/eco.log; \
-	exit $$((base_status || reduced_status || eco_status))
+	wait $$base; base_status=$$?; \
+	signoff run $(SPARES_CONFIG) -D flow=$(notdir $(FLOW_BUILD)) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    --out $(SIGNOFF_OUT)/spares > $(SIGNOFF_OUT)/spares.log 2>&1 & spares=$$!; \
+	wait $$reduced; reduced_status=$$?; wait $$eco; eco_status=$$?; wait $$spares; spares_status=$$?; \
+	grep -E "^(FAIL|SIGNOFF)" -A2 $(SIGNOFF_OUT)/base.log $(SIGNOFF_OUT)/reduced.log $(SIGNOFF_OUT)/eco.log \
+	    $(SIGNOFF_OUT)/spares.log; \
+	exit $$((base_status || reduced_status || eco_status || spares_status))
 	$(MAKE) reset-check
 	rm -f $(FLOW_BUILD)/positions_final.*
 	for outline in base reduced; do \
@@ -143,6 +150,9 @@ signoff:
 	    tools/reset_x.sh $(FLOW_BUILD)/checks/reset_x_$$outline/cabac_top.v || exit 1; \
 	done
 	$(MAKE) eco-checks eco-correlation eco-correlation-selftest
+	$(MAKE) spares-checks spares-correlation spares-correlation-selftest
+	status=0; for outline in base reduced eco spares; do $(MAKE) check-views variant=$$outline || status=1; done; \
+	    exit $$status
 
 # clock arrivals of the registers, clock gates and SRAM clock pins of each routed outline at the slow corner
 clock-arrivals:

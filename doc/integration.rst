@@ -16,8 +16,16 @@ on some of them, the tapeout outline answers every one with ERROR. ``ID`` is the
 firmware brought up on the base outline must write only 1 and 2 to ``COMMAND`` to run unchanged on
 the tapeout outline.
 
-``make views variant=base``, ``make views variant=reduced`` and ``make views variant=eco`` write the
-views of each outline from its routed layout into ``build/flow/views/VARIANT``. The two outlines
+Release 1.2 is the tapeout database: release 1.1's layout with 650 spare and tie cells (names
+``spare_*``) and 32,269 decap cells added in free sites, every other cell and every functional net
+unchanged (variant ``spares``, Physical design, Spare cells of release 1.2). Its pins, outline,
+pin table and function equal release 1.1's. The spare registers have their clocks tied low and
+are in no scan chain, and the decap cells add 1.056 nF between VDD and VSS. A later metal-only
+change finds the spares by name.
+
+``make views variant=base``, ``make views variant=reduced``, ``make views variant=eco`` and ``make
+views variant=spares`` write the views of each outline from its routed layout into
+``build/flow/views/VARIANT``. The two outlines
 share every west, east and south pin position and differ only in the y of the north pins.
 
 ==============================  ==============================================================
