@@ -28,7 +28,7 @@
  
      // slice a buffered but for its last word
      param = slice_param(t, a, 1);
-@@ -2745,6 +2749,268 @@
+@@ -2745,6 +2749,472 @@
               sweep_spares, background_runs);
    endtask
  
@@ -294,14 +294,219 @@
 +    ready_forced = 1'b0;
 +  endtask
 +
++  // undefined COMMAND values written in states 1 to 5: both low-bit classes, with and without high bits
++  localparam int STATE_COMMANDS = 4;
++  localparam logic [31:0] STATE_COMMAND [STATE_COMMANDS] = '{32'h0000_0000, 32'h0000_0003, 32'h8000_0002, 32'hFFFF_FFFD};
++
++  // clk edge of every word of one thread
++  int timeline_thread = -1;
++  longint timeline [$];
++
++  always @(posedge clk)
++    if (rst_n && se_valid && se_ready && int'(se_data[63:61]) == timeline_thread) timeline.push_back(cycle);
++
++  task automatic undefined_only(int t, logic [31:0] command, int state);
++    int id;
++    int status;
++    logic [31:0] rdata;
++    ahb_post(1'b1, thread_register(t, COMMAND), command, 3'd2, 1'b1, id);
++    ahb_collect(id, rdata, status);
++    if (status != ERROR)
++      fail($sformatf("undefined COMMAND write of %h to thread %0d in state %0d answered %s, ERROR specified", command, t,
++                     state, status_name(status)));
++  endtask
++
++  task automatic next_word(int t);
++    int words;
++    words = thread_words_seen[t];
++    for (int waited = 0; thread_words_seen[t] == words; waited++) begin
++      if (waited == 2000) fail($sformatf("command states: no word of thread %0d for 2000 clk edges while it decodes", t));
++      @(posedge clk);
++    end
++  endtask
++
++  function automatic int error_slice(int t);
++    for (int s = 0; s < slice_count[t]; s++)
++      if (slice_flags(t, s) == 8'd1) return s;
++    return -1;
++  endfunction
++
++  // Slice a of thread t from its START back to idle: state 1, decoding from a full buffer, state 3
++  // until the slice-end record, which is held back, then an abort, state 4 and the record. With writes
++  // set, undefined values go to the thread in each of these states. State 1 lasts about 460 clk cycles,
++  // so its writes go between two STATUS reads only.
++  task automatic command_state_slice(int t, int a, bit writes, output logic [31:0] skip_status,
++                                     output logic [31:0] abort_status, output logic [31:0] idle_status);
++    bit ok;
++    logic [31:0] earlier;
++    logic [31:0] after;
++    logic [31:0] value;
++    scripted_word_t word;
++    for (int index = 0; index < 3; index++) register_write(thread_register(t, 4 * index), slice_param(t, a, index), 1'b1);
++    compare_slice[t] = a;
++    compare_index[t] = 0;
++    timeline.delete();
++    timeline_thread = t;
++
++    // the slice's words and a zero word after them, which covers the lookahead of the last bins
++    for (int index = 0; index <= data_words(t, a); index++) begin
++      word.thread = t;
++      word.due = stream_edge;
++      word.data = index < data_words(t, a) ? 32'(data_word(t, a, index)) : 32'd0;
++      word.keep = 4'b1111;
++      word.last = 1'b0;
++      scripted_words.push_back(word);
++    end
++    while (scripted_words.size() > 0 || s_axis_tvalid) @(posedge clk);
++    register_write(thread_register(t, COMMAND), 32'd1, 1'b1);
++
++    // context initialization
++    if (writes) begin
++      register_read(thread_register(t, STATUS), earlier, 1'b1);
++      for (int index = 0; index < STATE_COMMANDS; index++) undefined_only(t, STATE_COMMAND[index], STATE_INIT);
++      register_read(thread_register(t, STATUS), after, 1'b1);
++      if (earlier[2:0] != 3'(STATE_INIT) || after != earlier)
++        fail($sformatf("command states: thread %0d STATUS %h before and %h after the undefined writes, state 1 throughout needed",
++                       t, earlier, after));
++    end
++
++    // decoding: each write right after a word of the thread, answered before the slice's last word
++    next_word(t);
++    if (writes) begin
++      register_read(thread_register(t, STATUS), earlier, 1'b1);
++      for (int index = 0; index < STATE_COMMANDS; index++) begin
++        next_word(t);
++        undefined_only(t, STATE_COMMAND[index], STATE_DECODE);
++      end
++      next_word(t);
++      register_read(thread_register(t, STATUS), after, 1'b1);
++      if (earlier[2:0] != 3'(STATE_DECODE) || after[2:0] != 3'(STATE_DECODE) || compare_slice[t] > a)
++        fail($sformatf("command states: thread %0d STATUS %h before and %h after the undefined writes with %0d of %0d words out, decoding throughout needed",
++                       t, earlier, after, compare_index[t], expected_words(t, a)));
++    end
++
++    // state 3 until the record
++    while (compare_slice[t] <= a) @(posedge clk);
++    poll_state(t, a, epoch, STATE_SKIP, 40, ok);
++    register_read(thread_register(t, STATUS), skip_status, 1'b1);
++    if (writes)
++      for (int index = 0; index < STATE_COMMANDS; index++) undefined_write(t, STATE_COMMAND[index], skip_status);
++    register_read(ADDR_IRQ_STATUS, value, 1'b1);
++    if (value[t] || value[8 + t])
++      fail($sformatf("command states: IRQ_STATUS %h while thread %0d waits in state 3", value, t));
++
++    // abort, state 4 until the record; a second abort there is ignored
++    register_write(thread_register(t, COMMAND), 32'd2, 1'b1);
++    register_read(thread_register(t, STATUS), abort_status, 1'b1);
++    if (abort_status[2:0] != 3'(STATE_ABORT))
++      fail($sformatf("command states: thread %0d STATUS %h after an abort in state 3", t, abort_status));
++    if (writes)
++      for (int index = 0; index < STATE_COMMANDS; index++) undefined_write(t, STATE_COMMAND[index], abort_status);
++    register_write(thread_register(t, COMMAND), 32'd2, 1'b1);
++    register_read(thread_register(t, STATUS), value, 1'b1);
++    if (value != abort_status)
++      fail($sformatf("command states: thread %0d STATUS %h after an abort in state 4, %h before", t, value, abort_status));
++    word.thread = t;
++    word.due = stream_edge;
++    word.data = 32'd0;
++    word.keep = 4'b1000;
++    word.last = 1'b1;
++    scripted_words.push_back(word);
++    poll_state(t, a, epoch, STATE_IDLE, 40, ok);
++    register_read(thread_register(t, STATUS), idle_status, 1'b1);
++    register_read(ADDR_IRQ_STATUS, value, 1'b1);
++    if (value[t] || value[8 + t])
++      fail($sformatf("command states: IRQ_STATUS %h after the abort of thread %0d", value, t));
++    timeline_thread = -1;
++  endtask
++
++  // slice e ends in an error stop; undefined values in state 5, then a START refused and an abort
++  task automatic command_error_stop(int t, int e);
++    bit ok;
++    logic [31:0] status_value;
++    logic [31:0] after;
++    logic [31:0] value;
++    for (int index = 0; index < 3; index++) register_write(thread_register(t, 4 * index), slice_param(t, e, index), 1'b1);
++    compare_slice[t] = e;
++    compare_index[t] = 0;
++    send_race_words(t, e, 0, data_words(t, e) - 1, stream_edge);
++    register_write(thread_register(t, COMMAND), 32'd1, 1'b1);
++    while (compare_slice[t] <= e) @(posedge clk);
++    poll_state(t, e, epoch, STATE_ERROR, 40, ok);
++    register_read(thread_register(t, STATUS), status_value, 1'b1);
++    for (int index = 0; index < STATE_COMMANDS; index++) undefined_write(t, STATE_COMMAND[index], status_value);
++    refused_start(t, STATE_ERROR, after);
++    register_read(ADDR_IRQ_STATUS, value, 1'b1);
++    if ((value & (32'h0101 << t)) != 32'h0100 << t)
++      fail($sformatf("command states: IRQ_STATUS %h in the error stop of thread %0d", value, t));
++    register_write(thread_register(t, COMMAND), 32'd2, 1'b1);
++    poll_state(t, e, epoch, STATE_IDLE, 40, ok);
++    register_write(ADDR_IRQ_STATUS, 32'h0100 << t, 1'b1);
++  endtask
++
++  // Thread 1 runs its shortest normal slice twice, without and with undefined writes in states 1 to
++  // 4, with the other threads idle, so that its words come at the same clk edges counted from its
++  // first word. It then stops on an error with undefined writes in state 5, and decodes the slice
++  // once more.
++  task automatic run_command_states();
++    int t;
++    int a;
++    int e;
++    int span;
++    int saved_compare [THREADS];
++    bit ok;
++    longint reference [$];
++    logic [31:0] reference_status [3];
++    logic [31:0] trial_status [3];
++    t = 1;
++    a = sweep_slice(t, 1'b0);
++    e = error_slice(t);
++    if (a < 0 || e < 0) fail($sformatf("case %s lacks a normal slice or an error stop slice on thread %0d", case_name, t));
++    for (int k = 0; k < THREADS; k++) saved_compare[k] = compare_slice[k];
++    dma_enable = 1'b0;
++    ready_forced = 1'b1;
++
++    command_state_slice(t, a, 1'b0, reference_status[0], reference_status[1], reference_status[2]);
++    reference = timeline;
++    span = int'(reference[reference.size() - 1] - reference[0]);
++    if (span > SLOTS * slice_bins(t, a))
++      fail($sformatf("command states: %0d clk edges between the first and last word of thread %0d slice %0d for %0d bins, so not a bin in every slot",
++                     span, t, a, slice_bins(t, a)));
++    command_state_slice(t, a, 1'b1, trial_status[0], trial_status[1], trial_status[2]);
++    for (int index = 1; index < reference.size(); index++)
++      if (timeline[index] - timeline[0] != reference[index] - reference[0])
++        fail($sformatf("command states: word %0d of thread %0d slice %0d %0d clk edges after its first word with undefined writes, %0d without",
++                       index, t, a, timeline[index] - timeline[0], reference[index] - reference[0]));
++    for (int index = 0; index < 3; index++)
++      if (trial_status[index] != reference_status[index])
++        fail($sformatf("command states: thread %0d STATUS %h in state %0d with undefined writes, %h without", t,
++                       trial_status[index], reference_status[index][2:0], reference_status[index]));
++
++    command_error_stop(t, e);
++
++    for (int index = 0; index < 3; index++) register_write(thread_register(t, 4 * index), slice_param(t, a, index), 1'b1);
++    compare_slice[t] = a;
++    compare_index[t] = 0;
++    send_race_words(t, a, 0, data_words(t, a) - 1, stream_edge);
++    register_write(thread_register(t, COMMAND), 32'd1, 1'b1);
++    while (compare_slice[t] <= a) @(posedge clk);
++    poll_state(t, a, epoch, STATE_IDLE, 40, ok);
++    check_done_bit(t, a);
++    for (int k = 0; k < THREADS; k++) compare_slice[k] = saved_compare[k];
++    ready_forced = 1'b0;
++    $display("command states: thread %0d slice %0d, %0d words over %0d clk edges for %0d bins, the same with %0d undefined values in each of states 1 to 4; slice %0d, %0d in state 5",
++             t, a, reference.size(), span, slice_bins(t, a), STATE_COMMANDS, e, STATE_COMMANDS);
++  endtask
++
    // thread 0 is held idle while the DMA sends it one-word slices, each as early as the room rule allows,
    // and threads 1 to 3 decode; its flag must fall for the slice-end queue and stay low
    task automatic run_queue_phase();
-@@ -2969,6 +3235,8 @@
+@@ -2969,6 +3439,9 @@
            run_column_race();
            run_abort_race();
            run_abort_sweep();
 +          run_command_rule();
++          run_command_states();
 +          run_command_resets();
          end
        end
