@@ -466,9 +466,10 @@ Release 1.1 bench
 ~~~~~~~~~~~~~~~~~
 
 The change of release 1.1 is tested by the bench of the patched copy (``eco/tb.patch``), whose
-``errors`` run ends with two phases. The bench still has twelve runs, the most that sign-off
-takes. Every undefined write must be answered with ERROR, leave the thread's STATUS as it was, and
-leave a COMMAND read at 0 with OKAY. The 70 undefined values are 0 and 3, each of bits 2 to 31
+``errors`` run ends with three phases. The bench still has twelve runs, the most that sign-off
+takes. Every undefined write must be answered with ERROR. In a state that the thread leaves only by
+a command or a slice-end record, STATUS must then read as before the write and a COMMAND read must
+return 0 with OKAY. The 70 undefined values are 0 and 3, each of bits 2 to 31
 with 1 and with 2, and eight values with high bits and both low bits clear or set (0x4,
 0x80000000, 0xFFFFFFFC, 0x10000, 0x7, 0x80000003, 0xFFFFFFFF, 0x10003).
 
@@ -477,6 +478,22 @@ with 1 and with 2, and eight values with high bits and both low bits clear or se
    high-bit values) a START follows at once and must reach state 2, the value is written again
    in state 2, and an abort follows that must reach state 4 and end the slice without words or
    status bits. Last, all 70 values mid-slice, after which the slice must finish word for word.
+#. Thread 1 decodes alone, with the other threads idle and ``se_ready`` held high. Its shortest
+   normal slice (slice 2, 1,122 bins) is put whole into its buffer with one zero word after it and
+   no slice-end record, and decoded twice: first without undefined writes, then with four (0, 0x3,
+   0x80000002 and 0xFFFFFFFD) in each of states 1 to 4. The writes in state 1 go between two STATUS
+   reads, which must both show state 1 (the state lasts about 460 clk cycles). While the thread
+   decodes, each write is posted right after one of its words, a word must follow the last answer,
+   and STATUS must show state 2 before the first write and after that word. Once its last word is
+   out the thread waits in state 3 for the record. An abort must then take it to state 4, a second
+   abort must change nothing, and a closing word (``tkeep`` 4'b1000, ``tlast`` high) must return it
+   to idle without a status bit. The second run must deliver every word at the same clk edge as the
+   first, counted from the slice's first word, and read the same STATUS in state 3, in state 4 and
+   at idle. The first run must take at most four clk edges per bin from its first word to its last,
+   which is a bin in every slot of the thread. Slice 1, which ends in an error stop, then takes the
+   four values in state 5. A START must be refused, IRQ_STATUS must hold the thread's error bit
+   alone, and an abort must return the thread to idle. Last, slice 2 is decoded once more with its
+   done bit.
 #. ``hresetn`` pulsed while one thread waits in state 2: an undefined write at the first hclk
    edge after the release, and another as the first access that the crossing forwards, then the
    slice must finish.
@@ -486,16 +503,21 @@ with 1 and with 2, and eight values with high bits and both low bits clear or se
 
 The run fails on the RTL of release 1.0 at the first undefined write ("undefined COMMAND write of
 00000000 to thread 0 in state 0 answered OKAY, ERROR specified"), and each reset phase alone fails
-on it too. Faults planted in the patched RTL by sign-off's ``faults`` check (``signoff/cabac_eco.toml``)
-must each fail the bench. There is one for each term of the change: the RTL of release 1.0, a
-start value compare that ignores bit 31, an abort value compare that ignores bit 0, defined values
-flagged in place of undefined ones, undefined values that reach the thread, the flag raised on
-reads of COMMAND, at offset 0x0C of every page, and on every register of a thread, the flag
-dropped by the crossing's core half, and an undefined value answered with OKAY. The mutant draw of
-sign-off fell on no line of the change, so these faults stand in for it. Not tried: undefined writes to a thread that is issuing bins (only
-stalled for data), in states 1, 3, 4 and 5, and byte or halfword writes to COMMAND, which get
-ERROR in both releases. The writes in the first cycle after each reset get ERROR from the crossing
-whatever their value, so there only the check that nothing changed can catch a fault.
+on it too. The states phase also fails on it at its first write, in state 1, when the bench runs it
+without the phases before it. Faults planted in the patched RTL by sign-off's ``faults`` check
+(``signoff/cabac_eco.toml``) must each fail the bench. There is one for each term of the change: the
+RTL of release 1.0, a start value compare that ignores bit 31, an abort value compare that ignores
+bit 0, defined values flagged in place of undefined ones, undefined values that reach the thread,
+the flag raised on reads of COMMAND, at offset 0x0C of every page, and on every register of a
+thread, the flag dropped by the crossing's core half, and an undefined value answered with OKAY. The
+mutant draw of sign-off fell on no line of the change, so these faults stand in for it. Each check
+of the states phase was seen to fail once on a fault planted in a copy of the patched RTL or bench
+(run record "ECO of release 1.1"). Those faults are not in the sign-off configuration. Not tried:
+undefined writes in states 1 to 5 to threads other than thread 1, writes to a thread that issues
+bins while other threads decode beside it (the first phase writes to a decoding thread only while it
+waits for data), and byte or halfword writes to COMMAND, which get ERROR in both releases. The
+writes in the first cycle after each reset get ERROR from the crossing whatever their value, so
+there only the check that nothing changed can catch a fault.
 
 The abort sweep sees a bin that outlives its abort only at the start of a slice, where the engine
 initialization would start the sequencer and so move CurrMbAddr. By reasoning from the

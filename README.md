@@ -116,9 +116,9 @@ the same (GDS equal but for the dates in its headers), and so did their figures.
   before it. Sign-off's default mutant draw fell on no line of the change; ten planted faults, one
   for each term of the new decode, stand in, and of the review draws only seed 4 mutated the
   change (an address term of the decode, caught). Capture into the two new registers in test mode is not
-  simulated (nor for any register of release 1.0). Undefined COMMAND writes to a thread that
-  issues bins (not stalled for data) and in states 1, 3, 4 and 5 were not tried
-  (verification document, Release 1.1 bench).
+  simulated (nor for any register of release 1.0). Undefined COMMAND writes in states 1 to 5 and
+  while a thread issues a bin in every slot are tried on thread 1 alone, with the other threads
+  idle (verification document, Release 1.1 bench).
 
 ## Using the repository
 
