@@ -370,7 +370,7 @@
 +                       t, earlier, after));
 +    end
 +
-+    // decoding: each write right after a word of the thread, answered before the slice's last word
++    // decoding, each write posted right after a word of the thread
 +    next_word(t);
 +    if (writes) begin
 +      register_read(thread_register(t, STATUS), earlier, 1'b1);
@@ -395,7 +395,7 @@
 +    if (value[t] || value[8 + t])
 +      fail($sformatf("command states: IRQ_STATUS %h while thread %0d waits in state 3", value, t));
 +
-+    // abort, state 4 until the record; a second abort there is ignored
++    // abort, then state 4 until the record, where a second abort is ignored
 +    register_write(thread_register(t, COMMAND), 32'd2, 1'b1);
 +    register_read(thread_register(t, STATUS), abort_status, 1'b1);
 +    if (abort_status[2:0] != 3'(STATE_ABORT))
@@ -420,7 +420,7 @@
 +    timeline_thread = -1;
 +  endtask
 +
-+  // slice e ends in an error stop; undefined values in state 5, then a START refused and an abort
++  // slice e stops on an error and takes undefined values in state 5, a refused START and an abort
 +  task automatic command_error_stop(int t, int e);
 +    bit ok;
 +    logic [31:0] status_value;
