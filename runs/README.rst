@@ -270,4 +270,5 @@ Records
   netlist, every placement attempt judged at global routing.
 * ``timing_model.rst``: the hand-off timing models read back against flat timing.
 * ``eco.rst``: the late change of release 1.1 on the revision's routed database, its stage, its
-  sign-off against the revision and the rebuild of release 1.0.
+  sign-off against the revision, the rebuild of release 1.0 and the bench in states 1 to 5, whose
+  planted faults are in ``eco_state_faults.patch``.

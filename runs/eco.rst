@@ -256,6 +256,88 @@ one-off walk over both files' records found the library header and 498 cell head
 (revision) unequal, and no other record. KLayout's ``strmcmp`` finds the layouts identical (exit
 0); given the revision and the ECO, it reports the new instances and exits 1.
 
+Release 1.1 bench in states 1 to 5
+----------------------------------
+
+Commit 8bd64b8 adds a phase to the ``errors`` run of the patched bench: undefined COMMAND writes
+to thread 1 in states 1 to 5 and while it issues a bin in every slot, with the checks given in the
+verification document (Release 1.1 bench). ``make eco-bench`` on that commit passed (``bench``, 16
+of 16 items), and the run printed::
+
+    command states: thread 1 slice 2, 198 words over 4484 clk edges for 1122 bins, the same with
+    4 undefined values in each of states 1 to 4; slice 1, 4 in state 5
+
+The 4,484 clk edges from the first word to the last stand against 4,488 for one bin in each of the
+thread's slots. The phase adds 28,143 core cycles to the ``errors`` run. The wall times below are
+of the bench binaries that sign-off's ``bench`` check built for the commit before (b2bb3f7) and
+for 8bd64b8, each running the twelve runs one after the other on one thread, in two passes:
+
+=========================================  ====================  ====================
+figure                                     b2bb3f7               8bd64b8
+=========================================  ====================  ====================
+``errors``, FIGURE cycles                  590,858               619,001
+``errors``, wall time (s)                  12.2, 11.4            13.5, 12.6
+all twelve runs, wall time (s)             37.3, 36.5            36.2, 36.2
+=========================================  ====================  ====================
+
+The totals moved by less than they vary from pass to pass, so the runs stay inside the 40 s that
+sign-off allows them together. Commit e2b5d21 rewords comments of the phase only, and ``make
+eco-bench`` passed on it too.
+
+``signoff run signoff/cabac_eco.toml -j 2 --only lock,design,bench,faults`` on commit 8bd64b8, which
+needs no layout for these checks, passed ``bench`` and ``faults``: each of the ten faults of the
+configuration failed the bench (1,660 s for the ten). With the RTL of release 1.0
+(``release_1_0_rtl``) the ``errors`` run fails at the first write of the first phase, as it did
+before the states phase: "undefined COMMAND write of 00000000 to thread 0 in state 0 answered OKAY,
+ERROR specified".
+
+Each check of the states phase was seen to fail once. The faults are planted in a copy of the
+patched RTL and bench (``runs/eco_state_faults.patch``), each switched on by a plusarg so that one
+build serves every run, and the copy's ``errors`` run leaves out the phases before the states phase.
+The simulator ran each fault on the bench of commit 8bd64b8 with seed 1, and the copy passes without
+a plusarg. Two bad inputs are edits of the bench copy alone, and two faults change the thread state
+of the copy, as the table says:
+
+==============================  ==============================================  ==========================================================
+check                           fault                                           first failure printed
+==============================  ==============================================  ==========================================================
+ERROR in states 1 to 5          undefined write answered OKAY in one state, a   undefined COMMAND write of 00000000 to thread 1 in state 1
+                                run for each of the five                        (2, 3, 4, 5) answered OKAY, ERROR specified
+state 1 throughout              undefined write taken as an abort in state 1    STATUS 00030001 before and 00030004 after the undefined
+                                                                                writes, state 1 throughout needed
+words go on in state 2          undefined write taken as an abort in state 2    no word of thread 1 for 2000 clk edges while it decodes
+state 2 throughout              STATUS state field inverted after an undefined  STATUS 00000002 before and 00000005 after the undefined
+                                write in state 2                                writes with 19 of 198 words out
+words at the same clk edges     output held for 3 clk edges after an undefined  word 7 of thread 1 slice 2 54 clk edges after its first
+                                write in state 2                                word with undefined writes, 52 without
+a bin in every slot             bench copy: the first run's words sent 200 clk  8948 clk edges between the first and last word of thread 1
+                                edges apart                                     slice 2 for 1122 bins
+STATUS in state 3               undefined write taken as an abort in state 3    STATUS 00030004 after an undefined COMMAND write of
+                                                                                00000000, 00030003 before
+STATUS in state 4               undefined write taken as an abort and a start   STATUS 00030000 after an undefined COMMAND write of
+                                in state 4, which the thread copy takes as a    00000000, 00030004 before
+                                return to idle
+STATUS in state 5               undefined write taken as an abort in state 5    STATUS 001f0020 after an undefined COMMAND write of
+                                                                                00000000, 001f0025 before
+no status bit in state 3        undefined write in state 3 sets the thread's    IRQ_STATUS 00000002 while thread 1 waits in state 3
+                                done bit
+no status bit after the abort   the same in state 4                             IRQ_STATUS 00000002 after the abort of thread 1
+error bit alone in state 5      the same in state 5                             IRQ_STATUS 00000202 in the error stop of thread 1
+abort in state 3                the abort after an undefined write in state 3   STATUS 00030003 after an abort in state 3
+                                is lost
+second abort ignored            thread copy: an abort in state 4 returns it to  STATUS 00030000 after an abort in state 4, 00030004 before
+                                idle
+abort in state 5                the abort after an undefined write in state 5   thread 1 slice 1: STATUS 001f0025, waited for state 0
+                                is lost
+STATUS as in the first run      bench copy: the first run's STATUS in state 3   STATUS 00030003 in state 3 with undefined writes, 00020003
+                                read one macroblock lower                       without
+==============================  ==============================================  ==========================================================
+
+The same bench copy with the RTL of release 1.0 in place of the patched files fails at the phase's
+first write: "undefined COMMAND write of 00000000 to thread 1 in state 1 answered OKAY, ERROR
+specified". The START refused in state 5 and the done bit of the last slice are checked by tasks
+of release 1.0's bench, which have their own bad inputs in the verification document.
+
 What failed or was not checked
 ------------------------------
 
@@ -277,4 +359,9 @@ What failed or was not checked
 * The stage's repair (``repair_timing`` in the timing sessions) never ran: no round missed a
   target, so that code path is untried.
 * The clock slew and skew rose (above), inside their limits; not repaired.
+* The states phase of the bench runs on thread 1 alone, with the other threads idle, and its
+  planted faults are not in the sign-off configuration. Its first version waited without a bound
+  for the next word of the decoding thread, so a fault that aborted the thread there was caught
+  only by the bench's watchdog; the wait now fails after 2,000 clk edges. Sign-off's ``gatesim``,
+  ``coverage`` and ``mutants`` checks were not run on commit 8bd64b8.
 * The timing models of the ECO were read back by ``make check-views variant=eco`` (below).
