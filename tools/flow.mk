@@ -181,8 +181,9 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/$(variant)/route.sha
 	          exit (total > $(GLOBAL_ROUTE_OVERFLOW_LIMIT) || left > 0 || full > 0)}' $(LOGS)/5_1_grt.log
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# the final DEF, which sign-off reads, and its GDS; the ECO has its own (tools/eco.mk)
-ifneq ($(variant),eco)
+# the final DEF, which sign-off reads, and its GDS, for the two outlines; the ECO has its own (tools/eco.mk), and a
+# variant without rules here is taken as its results stand
+ifneq ($(filter base reduced,$(variant)),)
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(STAMPS)/$(variant)/final.sha
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish
@@ -195,9 +196,13 @@ $(REPORTS)/6_final.png: $(RESULTS)/6_final.def
 	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_LEFS="$(IMAGE_LEFS)" \
 	    timeout 20m openroad -no_init -exit $(PROJECT_DIR)/flow/image.tcl > $(REPORTS)/6_final_image.log 2>&1
 
-# hand-off views; each timing view is written in a session of its own corner, because a session that holds both
-# puts the slow clock-to-output into the fast view, and from an SDC without set_driving_cell, whose delay would
-# enter every arc
+# Hand-off views, from the final files of the variant's results alone, so that a variant laid out elsewhere gets
+# its views too. The abstract, the netlist and the flat SDC come from laypnr, run directly on the final database.
+# The timing models come from OpenROAD, sign-off's timer: laypnr times gate inputs that switch together faster
+# than OpenROAD does, and its model writer put some clock-to-output arcs up to 10 ps above its own flat timing
+# (run record "Timing model check", tools/README.rst). Each model is written in a session of its own corner,
+# because a session that holds both puts the slow clock-to-output into the fast view, and from an SDC without
+# set_driving_cell, whose delay would enter every arc.
 VIEWS_INPUTS += $(addprefix $(PROJECT_DIR)/flow/,views_lef.tcl views_lef_check.tcl views_netlist.tcl views_sdc.tcl) \
                 $(PROJECT_DIR)/scripts/pin_order.tcl
 VIEWS_WORK = $(FLOW_BUILD)/objects/ihp-sg13g2/cabac/$(variant)/views
@@ -213,42 +218,52 @@ VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 views: $(VIEWS)/cabac_top.v $(VIEW_SDCS) $(VIEWS)/cabac_top_pins.csv
 
-# the GDS is copied last, so that an interrupted copy leaves no target
+VIEW_ROUTER = env RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) \
+              timeout 20m $(shell command -v laypnr) -no_init -threads $(NUM_CORES) -exit
+VIEW_KEEPOUT = $(shell sed -n 's/^export KEEPOUT_SIZE = //p' $(PROJECT_DIR)/flow/config.mk)
+
+# the GDS is copied last, so that an interrupted copy leaves no target; the nominal parasitics are handed off
+# where the variant's results hold them
 $(VIEWS)/cabac_top.gds: $(RESULTS)/6_final.gds $(STAMPS)/$(variant)/views.sha
 	rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS) $(VIEWS_WORK)
-	cp $(RESULTS)/6_final.spef $(VIEWS)/cabac_top.spef
+	if [ -f $(RESULTS)/6_final.spef ]; then cp $(RESULTS)/6_final.spef $(VIEWS)/cabac_top.spef; \
+	else echo "views: $(RESULTS) has no 6_final.spef, so cabac_top.spef is not written"; fi
 	cp $(RESULTS)/6_final_slow.spef $(VIEWS)/cabac_top_slow.spef
 	cp $(RESULTS)/6_final_fast.spef $(VIEWS)/cabac_top_fast.spef
 	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(VIEWS_WORK)/model.sdc
 	cp $(RESULTS)/6_final.gds $@
 
 $(VIEWS)/cabac_top_%.lib: $(VIEWS)/cabac_top.gds
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* CORNERS=$* \
-	    VIEW_CORNER=$* VIEW_SDC=$(VIEWS_WORK)/model.sdc VIEWS_DIR=$(VIEWS) > /dev/null
+	env VIEW_CORNER=$* VIEW_LEFS="$(IMAGE_LEFS)" VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_DEF=$(RESULTS)/6_final.def \
+	    VIEW_SDC=$(VIEWS_WORK)/model.sdc VIEW_SPEF=$(RESULTS)/6_final_$*.spef VIEWS_WORK=$(VIEWS_WORK) \
+	    VIEWS_DIR=$(VIEWS) timeout 30m openroad -no_init -threads $(NUM_CORES) -exit $(PROJECT_DIR)/flow/views.tcl \
+	    > $(VIEWS_WORK)/views_$*.log 2>&1 || (grep -E "^(FAIL|Error|\[ERROR)" $(VIEWS_WORK)/views_$*.log; rm -f $@; exit 1)
+	grep -E "^views" $(VIEWS_WORK)/views_$*.log
 	test -s $@
 
 $(VIEWS)/cabac_top.v: $(VIEWS)/cabac_top.gds
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views_netlist.tcl RUN_LOG_NAME_STEM=views_netlist \
-	    VIEWS_DIR=$(VIEWS) > /dev/null
+	$(VIEW_ROUTER) $(PROJECT_DIR)/flow/views_netlist.tcl > $(VIEWS_WORK)/views_netlist.log 2>&1 \
+	    || (tail -5 $(VIEWS_WORK)/views_netlist.log; exit 1)
 	test -s $@
 
 # the abstract is held to the final layout by OpenROAD before it is handed off
 LEF_CHECK = env LEF_CHECK_LEFS="$(IMAGE_LEFS)" LEF_CHECK_DEF=$(RESULTS)/6_final.def \
-            LEF_CHECK_KEEPOUT=$(shell sed -n 's/^export KEEPOUT_SIZE = //p' $(PROJECT_DIR)/flow/config.mk)
+            LEF_CHECK_KEEPOUT=$(VIEW_KEEPOUT)
 LEF_CHECK_RUN = timeout 20m openroad -no_init -threads 1 -exit $(PROJECT_DIR)/flow/views_lef_check.tcl
 
 $(VIEWS)/cabac_top.lef: $(VIEWS)/cabac_top.gds
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views_lef.tcl RUN_LOG_NAME_STEM=views_lef VIEWS_DIR=$(VIEWS) \
-	    VIEWS_WORK=$(VIEWS_WORK) > /dev/null
+	env KEEPOUT_SIZE=$(VIEW_KEEPOUT) $(VIEW_ROUTER) $(PROJECT_DIR)/flow/views_lef.tcl > $(VIEWS_WORK)/views_lef.log 2>&1 \
+	    || (tail -5 $(VIEWS_WORK)/views_lef.log; exit 1)
 	$(LEF_CHECK) LEF_CHECK_ABSTRACT=$@ $(LEF_CHECK_RUN) > $(VIEWS_WORK)/lef_check.log 2>&1 \
 	    || (grep -E "^(FAIL|Error)" $(VIEWS_WORK)/lef_check.log; rm -f $@; exit 1)
 	grep -E "^(pass|abstract check)" $(VIEWS_WORK)/lef_check.log
 
 # the constraints of each sign-off mode, written out flat at each corner
 $(VIEWS)/cabac_top_%.sdc: $(VIEWS)/cabac_top.gds
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* \
-	    CORNERS=$(word 2,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
-	    SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) VIEWS_DIR=$(VIEWS) > /dev/null
+	env VIEW_CORNER=$(word 2,$(subst _, ,$*)) SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) \
+	    SLOW_LIB_FILES="$(VIEW_LIBS_slow)" FAST_LIB_FILES="$(VIEW_LIBS_fast)" \
+	    CONSTRAINTS_SDC=$(PROJECT_DIR)/constraints/cabac.sdc $(VIEW_ROUTER) $(PROJECT_DIR)/flow/views_sdc.tcl \
+	    > $(VIEWS_WORK)/views_sdc_$*.log 2>&1 || (tail -5 $(VIEWS_WORK)/views_sdc_$*.log; exit 1)
 	test -s $@
 
 PIN_ORDER = env PIN_LEFS="$(IMAGE_LEFS)" PIN_NETLIST=$(RESULTS)/6_final.v PIN_TOP=cabac_top
