@@ -269,8 +269,10 @@ $(VIEWS)/cabac_top_%.sdc: $(VIEWS)/cabac_top.gds
 PIN_ORDER = env PIN_LEFS="$(IMAGE_LEFS)" PIN_NETLIST=$(RESULTS)/6_final.v PIN_TOP=cabac_top
 PIN_ORDER_RUN = timeout 10m openroad -no_init -threads 1 -exit $(PROJECT_DIR)/scripts/pin_order.tcl
 
-$(VIEWS)/cabac_top_pins.csv: $(VIEWS)/cabac_top.gds
-	$(PIN_ORDER) PIN_DEF=$(RESULTS)/6_final.def PIN_TABLE=$@ $(PIN_ORDER_RUN) > $(VIEWS_WORK)/pin_order.log 2>&1 \
+# the port order comes from the hand-off netlist, since a variant's results need not hold the flow's netlist
+$(VIEWS)/cabac_top_pins.csv: $(VIEWS)/cabac_top.gds $(VIEWS)/cabac_top.v
+	$(PIN_ORDER) PIN_NETLIST=$(VIEWS)/cabac_top.v PIN_DEF=$(RESULTS)/6_final.def PIN_TABLE=$@ $(PIN_ORDER_RUN) \
+	    > $(VIEWS_WORK)/pin_order.log 2>&1 \
 	    || (grep -E "^(FAIL|Error|pin order)" $(VIEWS_WORK)/pin_order.log; exit 1)
 	grep -E "^(pins|pin order)" $(VIEWS_WORK)/pin_order.log
 
