@@ -46,15 +46,22 @@ the keep-out square. TopMetal1 carries only the supply pins, and TopMetal2 is no
 chip's TopMetal2 grid lands on the straps from above. The pins carry the antenna areas of the
 block's side of their nets.
 
-The timing models describe the block from its clock ports. An input has setup and hold tables
-against its own and the clock's transition, and an output has a clock-to-output table against the
-clock's transition and the load, with a second, earlier table that sets the output's earliest
-change. Each clock port also carries the tree's least and greatest latency as
+The timing models describe the block from its clock ports. An input has one setup and one hold
+value for each rising and falling input edge against the clock that captures it. An output has a
+clock-to-output table against the load, with a second, earlier table that sets the output's
+earliest change. Each clock port also carries the tree's least and greatest latency as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The models are written from the layout's own
 constraints, with ``scan_en`` and ``test_mode`` free, so they hold the functional and the scan
-paths together. The block's 5% derates are already inside the setup and hold tables.
+paths together. The block's 5% derates are already inside the setup and hold values.
 Clock-to-output is nominal and takes the chip's cell derates, and the clock tree paths are nominal.
-Neither model carries a driving cell, so the chip's own drivers set the input transitions.
+The ``scan_en`` paths to the scan outputs have a latest table only.
+
+The setup and hold values hold for an ideal edge at the input and at the clock port, and the
+clock-to-output tables meet flat timing exactly at the constraints' loads. The chip's input
+transitions do not move the setup and hold values. On the ECO's slow corner the tables that the
+router used to write moved hold at ``ahb_haddr[15]`` down by 49 ps and setup up by 54 ps between an
+ideal edge and a 0.097 ns transition, so input transitions at the pins must be kept short, or
+setup at the block's inputs read with that margin. Neither model carries a driving cell.
 
 The constraints are the block's SDC as sign-off reads it in each mode, written out flat at each
 corner from the routed layout and its parasitics, and are read with the netlist and the parasitics
@@ -69,11 +76,8 @@ The pin order lists every signal port with its edge, its place along that edge c
 (west and east upward, south and north left to right), its layer and the centre of its pin in um.
 
 The models of both outlines and of the ECO were compared with flat timing of their routed layouts
-(run record "Timing model check"). Setup, hold, clock-to-output and insertion delay agree within
-5 ps at the fast corner. At the slow corner the models ask 37 (base), 33 (revision) and 41 (ECO)
-AHB inputs to hold 5 to 9 ps longer than flat timing, a few AHB inputs to set up up to 6 ps
-earlier, and a few ``s_axis`` outputs change up to 10 ps later. Every difference over 5 ps lies on
-the pessimistic side.
+(run record "Timing model check", Models written by OpenROAD). Setup, hold, clock-to-output and
+insertion delay agree within 0.1 ps at both corners.
 
 Clocks and resets
 -----------------

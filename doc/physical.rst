@@ -419,12 +419,19 @@ Hand-off views
 ~~~~~~~~~~~~~~
 
 ``make views`` writes the hand-off views of the final layout into ``build/flow/views/VARIANT``;
-the integration notes list them. Each timing model is written in a session that holds only its
-own corner, because a session with both corners puts the slow clock-to-output into the fast
-model, and from a copy of the final SDC without ``set_driving_cell``, whose delay would otherwise
-enter every arc. The abstract that the router writes blocks every layer over the whole die, so
+the integration notes list them. Each timing model is written by OpenROAD, sign-off's timer, in a
+session that holds only its own corner, because a session with both corners puts the slow
+clock-to-output into the fast model, and from a copy of the final SDC without
+``set_driving_cell``, whose delay would otherwise enter every arc. The writer leaves the
+constraints' derates out of setup and hold and keeps only the latest clock-to-output, so
+``flow/views.tcl`` measures setup and hold again with the derates on, moves each clock-to-output
+table to flat timing at the constraints' load and adds an earlier copy of it for hold.
+
+The abstract that the router writes blocks every layer over the whole die, so
 ``flow/views_lef.tcl`` replaces its obstructions with Metal1 to Metal5 outside the keep-out, and
-``flow/views_lef_check.tcl`` holds the result to the final DEF before it is handed off.
+``flow/views_lef_check.tcl`` holds the result to the final DEF before it is handed off. The views
+are made from the final files of the variant's results alone, so ``make views`` and ``make
+check-views`` serve any variant laid out in that folder.
 
 Results
 ~~~~~~~

@@ -552,8 +552,8 @@ when the simulator cannot run, crashes or passes its time limit. Outputs and log
      - each model against flat timing of the routed layout, within 5 ps
      - the slow model with 20 ps more setup at ``se_ready`` (``timing-model-selftest``)
 
-The timing-model check fails today at the slow corner on differences of 5 to 8 ps, where the model
-is the more pessimistic side; the run record "Timing model check" lists them.
+The timing-model check passes at both corners for the base outline, the revision and the ECO,
+within 0.1 ps (run record "Timing model check", Models written by OpenROAD).
 
 Reset with unknown values
 ~~~~~~~~~~~~~~~~~~~~~~~~~
