@@ -131,8 +131,8 @@ after the other::
 
 and the same for ``reduced`` and ``eco``. The build's stage stamps, which name the files by their
 absolute paths, were newer than the results in this work tree's build, so a plain ``make`` would
-have redone synthesis and the layouts. ``-o`` on the final GDS kept the databases as they were,
-and only the views were made again. The figures before the change are
+have redone synthesis and the layouts (judged from the files' times, not run). ``-o`` on the final
+GDS kept the databases as they were, and only the views were made again. The figures before the change are
 those of the router's models of the same build, read back by the same check; they equal the
 tables above.
 
