@@ -59,3 +59,23 @@ cabac-reduced,setup_slack_ns,0.149303
 cabac-reduced,synth_cells,32403
 cabac-reduced,timed_endpoints,34287
 cabac-reduced,wire_length_um,3.46059e+06
+cabac-spares,bench_bin_slots_per_mille,972
+cabac-spares,bench_bins_per_kcycle,956
+cabac-spares,bench_cycles,239979
+cabac-spares,bench_skip_runs_bin_slots_per_mille,924
+cabac-spares,bench_skip_runs_bins_per_kcycle,739
+cabac-spares,bench_unequal_bin_slots_per_mille,972
+cabac-spares,bench_unequal_bins_per_kcycle,956
+cabac-spares,cell_area_um2,767936
+cabac-spares,core_area_um2,2.86525e+06
+cabac-spares,die_area_um2,2.87796e+06
+cabac-spares,excepted_endpoints,6962
+cabac-spares,exceptions,11
+cabac-spares,hold_slack_ns,0.108409
+cabac-spares,max_delays_ns,8.333
+cabac-spares,period_ns,8.333
+cabac-spares,power_mw,32.7945
+cabac-spares,setup_slack_ns,0.145741
+cabac-spares,synth_cells,32561
+cabac-spares,timed_endpoints,34295
+cabac-spares,wire_length_um,3.47075e+06

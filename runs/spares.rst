@@ -70,3 +70,123 @@ least 0.235 um apart. The M1.b failure was not
 reproduced on this layout; where the note came from is not known. The stage therefore places decap
 cells in every gap of four sites or more, before the tie nets are routed, as the tool notes
 recommend, and the sign-off command's DRC on the final GDS is the check.
+
+Stage run
+---------
+
+``make spares`` at commit b39e18a, 4 minutes on 8 cores, placed the plan exactly (every group at
+the spot that ``make spares-plan`` printed) and added 32,269 decap cells (27,231 ``decap_8`` and
+5,038 ``decap_4``). The 150 tie nets routed clean after four detailed-route iterations (241, 9, 1
+and 0 violations). Global routing of the tie nets left an overflow of 8 gcell tracks, which the
+router cleared by rerouting nets around them. The antenna check found nothing after the router
+inserted one jumper. Every control register lies within 200 um of a spare of each kind (``make
+spare-distance``, worst 186.7 um at ``u_core_regs.thread[2].param0_value[1]`` for ``xor2``):
+
+=================  =========  ============================
+unit               registers  worst distance, kind
+=================  =========  ============================
+register block     581        186.7 um, xor2
+sequencer control  138        166.3 um, inv
+rotation control   57         155.5 um, inv
+AHB-Lite slave     89         136.3 um, inv
+crossing           188        122.6 um, mux2
+=================  =========  ============================
+
+Sign-off
+--------
+
+``signoff run signoff/cabac_spares.toml --record`` on that layout (the same DEF byte for byte as
+every later run of the stage at that commit) passed 29 checks and failed ``goals``. The ``frozen``
+check against release 1.1's routed DEF:
+
+::
+
+    PASS  frozen       8 of 8 items passed
+          ports, pins, pin_order, outline, clock_tree, placement, logic: 0 changes
+          note: clock_tree: frozen.except allows 50 changes
+          note: logic: frozen.except allows 50 changes
+    cells_added 650, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 337
+
+Decap cells, like fill, are not counted by the command, so ``except`` names the spares alone, and
+the structure check needed no exception for them. The goal on nets rerouted failed:
+
+::
+
+    FAIL  goals        5 of 6 items passed
+            fail nets_rerouted: 337 (at most 200)
+
+337 is the 150 tie nets and 187 routed nets, 8 of them clock nets. Every one of the 187 lies
+within 9 um of a spare cell (their wires against the spares' places in the final DEF), so the
+router moved them off the new cells' pins and their access, not because of the decap cells. A
+trial of the stage with the global router's layer adjustments at zero, to remove the overflow that
+the tie nets left, moved exactly as many (187, overflow 2), so the stage was kept as it was and the
+bound was set after this run to 400, with the reason in the configuration. The bound of 200 was a
+guess of the neighbours made before the run, and it was wrong by a factor of almost four.
+
+Release 1.1 against release 1.2 (sign-off, the ECO's figures from the release run of release
+1.1):
+
+==========================================  ==============  ==============
+figure                                      release 1.1     release 1.2
+==========================================  ==============  ==============
+functional setup, slow corner               +0.1493 ns      +0.1457 ns
+functional hold, fast corner                +0.1084 ns      +0.1084 ns
+shift setup, slow corner                    +0.9846 ns      +0.9842 ns
+clock skew                                  0.312 ns        0.312 ns
+power on the workload                       32.77 mW        32.79 mW
+leakage                                     0.013 mW        0.036 mW
+static IR drop                              0.121%          0.141%
+placed cells                                45,755          46,405
+cell area                                   759,317 um2     767,936 um2
+wire length                                 3,464,493 um    3,470,751 um
+wire capacitance, slow corner               647.4 pF        648.9 pF
+DRC and LVS                                 0, clean        0, clean
+==========================================  ==============  ==============
+
+The worst setup end lost 3.6 ps and the end on ``A_DIN[37]`` of line buffer 3 lost 13 ps at the
+stage, within the targets. Decap cells nearly triple the leakage, which is still a thousandth of
+the power, and the drop rises with it. DRC of the final GDS, decap cells included, passed with the
+kit's deck (extra rules left out above 10,000 cells, as for every layout of the block).
+
+Correlation
+-----------
+
+The stage's timing on its own extraction, one mode and corner a session, against sign-off's
+(``make spares-correlation``):
+
+::
+
+    mode  corner check  stage ns sign-off ns  diff ps  end
+    func  slow   setup    0.1441      0.1457     -1.6  ...line_buffer.u_macro/A_DIN[23]
+    func  slow   setup    0.1955      0.1949      0.6  ...line_buffer.u_macro/A_DIN[37]
+    func  slow   setup    0.1968      0.1992     -2.4  ...line_buffer.u_macro/A_MEN
+    func  fast   hold     0.1087      0.1084      0.3  buffer[2]...u_macro/A_DIN[19]
+    shift slow   setup    0.9836      0.9842     -0.6  u_stream_in.thread[1].head[0]...
+    correlation: PASS, every end within 20 ps
+
+Own checks
+----------
+
+``make spares-checks`` on the same layout: pin table equal to the revision's (225 pins), spare
+distance (PASS) and its self-test (the check fails with 938 register and kind pairs beyond the
+bound once the control groups' ``xor2`` spares are taken out of the DEF), decap report, four-state
+reset simulation of the final netlist, reset-domain check, scan shift simulation through all
+eight chains (894 and 187 flops in chains 1 and 7, as release 1.1), and the proof of the final
+netlist against the patched RTL (``equivalence: PASS (spares)``). The reset-domain check first
+failed on the 50 spare registers, whose clocks come from tie cells and so belong to no domain. It
+now counts a register whose clock a tie cell holds apart, and fails if such a register's clear
+comes from anything but a tie cell; a self-test with ``spare_00_flop``'s clear wired to a
+register block reset fails as it must.
+
+Not checked or open
+-------------------
+
+* The strips between the memories and parts of the south edge took no spare group: the
+  legaliser placed nothing there. Registers in those strips (capture registers of the memories)
+  have no spare within 200 um. The cause was not looked into.
+* The spare registers are in no scan chain, so no scan test reaches them. A metal-only change
+  that uses one must also give it a scan path or accept it untested.
+* The bound on nets rerouted was written before the run and missed; it was raised after the run,
+  with the reason.
+* The decap trial ran the kit's Metal1 rules alone, in deep mode (the flat run of the same table
+  had not finished when this record was written). The final layout passed the whole deck.
