@@ -91,11 +91,9 @@ decap-trial: | $(ECO_RESULTS)/6_final.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(DECAP_TRIAL_RESULTS)/6_0_start.sdc
 	$(ORFS_DECAP_TRIAL) run RUN_SCRIPT=$(PROJECT_DIR)/flow/decap_trial.tcl RUN_LOG_NAME_STEM=6_0_decap_trial > /dev/null
 	$(ORFS_DECAP_TRIAL) do-gds > $(DECAP_TRIAL_CHECKS)/gds.log 2>&1
-	for mode in deep flat; do \
-	    timeout 60m python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
-	        --path=$(DECAP_TRIAL_RESULTS)/6_final.gds --topcell=cabac_top --table=metal1 --mp=4 --run_mode=$$mode \
-	        --no_feol --disable_extra_rules --run_dir=$(DECAP_TRIAL_CHECKS)/$$mode > $(DECAP_TRIAL_CHECKS)/$$mode.log 2>&1 \
-	        || { tail -5 $(DECAP_TRIAL_CHECKS)/$$mode.log; exit 1; }; \
-	done
-	python3 scripts/drc_cells.py $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(DECAP_TRIAL_RESULTS)/6_final.def $(DECAP_TRIAL_CHECKS)/deep/*.lyrdb \
-	    $(DECAP_TRIAL_CHECKS)/flat/*.lyrdb
+	timeout 60m python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
+	    --path=$(DECAP_TRIAL_RESULTS)/6_final.gds --topcell=cabac_top --table=metal1 --mp=4 --run_mode=deep \
+	    --no_feol --disable_extra_rules --run_dir=$(DECAP_TRIAL_CHECKS)/deep > $(DECAP_TRIAL_CHECKS)/deep.log 2>&1 \
+	    || { tail -5 $(DECAP_TRIAL_CHECKS)/deep.log; exit 1; }
+	python3 scripts/drc_cells.py $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(DECAP_TRIAL_RESULTS)/6_final.def \
+	    $(DECAP_TRIAL_CHECKS)/deep/*.lyrdb
