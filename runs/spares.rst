@@ -188,5 +188,7 @@ Not checked or open
   that uses one must also give it a scan path or accept it untested.
 * The bound on nets rerouted was written before the run and missed; it was raised after the run,
   with the reason.
-* The decap trial ran the kit's Metal1 rules alone, in deep mode (the flat run of the same table
-  had not finished when this record was written). The final layout passed the whole deck.
+* The decap trial ran the kit's Metal1 rules alone, in the DRC script's deep mode. A run of the
+  same table in flat mode was stopped by its 40-minute time-out after rule M1.b and wrote no
+  report, so it counts for nothing. The final layout, with its decap cells placed before routing,
+  passed the whole deck in sign-off.
