@@ -54,12 +54,12 @@ found nothing:
 
 ::
 
-    decap_trial/deep/...metal1.lyrdb: M1.a 0
-    decap_trial/deep/...metal1.lyrdb: M1.b 0
-    decap_trial/deep/...metal1.lyrdb: M1.e 0
-    decap_trial/deep/...metal1.lyrdb: M1.f 0
-    decap_trial/deep/...metal1.lyrdb: M1.g 0
-    decap_trial/deep/...metal1.lyrdb: M1.i 0
+    decap_trial/deep/6_final_cabac_top_metal1.lyrdb: M1.a 0
+    decap_trial/deep/6_final_cabac_top_metal1.lyrdb: M1.b 0
+    decap_trial/deep/6_final_cabac_top_metal1.lyrdb: M1.e 0
+    decap_trial/deep/6_final_cabac_top_metal1.lyrdb: M1.f 0
+    decap_trial/deep/6_final_cabac_top_metal1.lyrdb: M1.g 0
+    decap_trial/deep/6_final_cabac_top_metal1.lyrdb: M1.i 0
     drc_cells: 0 Metal1 violations
 
 So there is no violation to list and no pair of cells that causes one. Signals route on Metal2
