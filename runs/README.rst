@@ -253,6 +253,27 @@ overflow in tracks at the flow's layer adjustments. Area is standard-cell area w
      - 7,600, 8,034, incremental (135 nets rerouted)
      - 0
      - 764,058, 758,809, 759,317
+   * - decap trial: decap cells in every gap of release 1.1's routed layout, the kit's Metal1
+       rules
+     - 2a7fc1f (``make decap-trial``)
+     - eco
+     - GDS with 32,997 decap cells, Metal1 rules only
+     - (no timing)
+     -
+     -
+     -
+     - 0 Metal1 violations
+     -
+   * - spares stage of release 1.2 and its sign-off with ``--record``
+     - b39e18a (stage), configuration of 5c36794
+     - spares
+     - GDS, whole sign-off: 29 checks pass, ``goals`` fails on 337 nets rerouted (bound 200)
+     - +0.146 (sign-off), +0.144 (stage)
+     - 0
+     - +0.108
+     - incremental (150 tie nets, 187 moved)
+     - 0
+     - 767,936
 
 Records
 -------

@@ -45,7 +45,7 @@ Rule M1.b and the kit's decap cells
 
 The flow's settings kept decap cells out of the fill since release 1.0, with the note that they
 break rule M1.b (Metal1 space or notch, 0.18 um). No run of the project had shown that. The trial
-(``make decap-trial``, ``flow/decap_trial.tcl``) takes release 1.1's routed database, removes the
+(``make decap-trial`` at commit 2a7fc1f, ``flow/decap_trial.tcl``) takes release 1.1's routed database, removes the
 fill and fills every gap again with ``sg13g2_decap_8`` and ``sg13g2_decap_4`` first and
 ``sg13g2_fill_2`` and ``sg13g2_fill_1`` for the rest, as the flow's fill step would after
 detailed routing with decap cells among its masters. It placed 27,877 ``decap_8`` and 5,120
