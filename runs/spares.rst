@@ -182,8 +182,11 @@ Not checked or open
 -------------------
 
 * The strips between the memories and parts of the south edge took no spare group: the
-  legaliser placed nothing there. Registers in those strips (capture registers of the memories)
-  have no spare within 200 um. The cause was not looked into.
+  legaliser placed nothing there. Six of the nine dropped spots lie in the fence regions of the
+  capture strips (``capture_1`` and ``capture_8``), which hold the memories' capture registers, and
+  the other three lie 8 to 385 um from such a strip. Whether the legaliser keeps cells that are not
+  members out of a fence on a routed layout was not checked. Registers in those strips have no
+  spare within 200 um.
 * The spare registers are in no scan chain, so no scan test reaches them. A metal-only change
   that uses one must also give it a scan path or accept it untested.
 * The bound on nets rerouted was written before the run and missed; it was raised after the run,
