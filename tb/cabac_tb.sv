@@ -1540,6 +1540,7 @@ module cabac_tb;
       end
       if (!ok) return;
       if (slice_action[t][s] & ACTION_START_IN_INIT) start_while_busy(t, s, STATE_INIT);
+      if (test_name == "b_small" && s == 0) refused_start_keeps_params(t, s, my_epoch);
       params_ready = 1'b0;
       if (s + 1 < slice_count[t]) begin
         write_params(t, s + 1, my_epoch, ok);
@@ -2471,6 +2472,96 @@ module cabac_tb;
     end
   endtask
 
+  // Directed phases added after the review draws of release 1.1 (mutant record, "Survivors of the
+  // review draws"). Each one checks a rule of the Interface document that the traffic above leaves out.
+
+  // The crossing takes a core access over from hclk to clk by a request and acknowledge handshake, so it
+  // must work at any ratio of the two asynchronous clocks, not only at 75 and 120 MHz: at the end of
+  // i_small, PARAM0 to PARAM2 of every thread are written and read back with hclk slowed to each of
+  // these periods, which move the core half's capture of an access into other hclk cycles.
+  localparam int RATIO_PERIODS = 2;
+  localparam real RATIO_PERIOD_NS [RATIO_PERIODS] = '{20.0, 31.0};
+  localparam int RATIO_ROUNDS = 3;
+
+  // the directed phases that follow a run's traffic, before its end checks
+  task automatic run_directed_phases();
+    if (test_name == "i_small") run_ratio_phase();
+  endtask
+
+  task automatic run_ratio_phase();
+    logic [31:0] value [THREADS][3];
+    logic [31:0] mask [3] = '{PARAM0_BITS, PARAM1_BITS, PARAM2_BITS};
+    real saved_period;
+    int accesses;
+    saved_period = hclk_period_ns;
+    accesses = 0;
+    for (int p = 0; p < RATIO_PERIODS; p++) begin
+      wait_quiet_bus();
+      hclk_period_ns = RATIO_PERIOD_NS[p];
+      repeat (3) @(posedge hclk);
+      for (int round = 0; round < RATIO_ROUNDS; round++) begin
+        for (int t = 0; t < THREADS; t++)
+          for (int index = 0; index < 3; index++) begin
+            value[t][index] = random32();
+            register_write(thread_register(t, 4 * index), value[t][index]);
+            accesses++;
+          end
+        for (int t = 0; t < THREADS; t++)
+          for (int index = 0; index < 3; index++) begin
+            expect_register(thread_register(t, 4 * index), mask[index], value[t][index]);
+            accesses++;
+          end
+      end
+      expect_register(ADDR_ID, '1, ID_VALUE);
+      expect_register(ADDR_FABRIC_STAT, 32'h1, 32'h1);
+    end
+    wait_quiet_bus();
+    hclk_period_ns = saved_period;
+    repeat (3) @(posedge hclk);
+    $display("clock ratios: %0d core register accesses with hclk at %0.1f and %0.1f ns", accesses,
+             RATIO_PERIOD_NS[0], RATIO_PERIOD_NS[1]);
+  endtask
+
+  // A START is copied into the thread only when it is taken (Interface document, PARAM0 to PARAM2 may be
+  // written at any time, and a START in another state changes nothing). While slice s of thread t decodes,
+  // its parameter registers take the values of a slice of another type, QP, width and size, and a START
+  // must be refused and copy none of them, so the slice goes on as it began. The thread's own control
+  // then writes the parameters of its next slice as usual.
+  task automatic refused_start_keeps_params(int t, int s, int my_epoch);
+    logic [31:0] param0;
+    logic [31:0] param2;
+    logic [31:0] value;
+    int state;
+    bit ok;
+    param0 = slice_param(t, s, 0);
+    param2 = slice_param(t, s, 2);
+    state = STATE_IDLE;
+    for (int poll = 0; poll < 400 && state != STATE_DECODE; poll++) begin
+      read_state(t, my_epoch, value, ok);
+      if (!ok) return;
+      state = int'(value[2:0]);
+      if (state != STATE_INIT && state != STATE_DECODE)
+        fail($sformatf("thread %0d slice %0d: STATUS %h before it was seen decoding", t, s, value));
+    end
+    if (state != STATE_DECODE) fail($sformatf("thread %0d slice %0d never seen decoding", t, s));
+    // another slice type, QP 51 - QP, other reference counts and transform flags; width 1 and a
+    // picture of one macroblock
+    thread_write(my_epoch, thread_register(t, PARAM0),
+                 {10'd0, ~param0[21:20], ~param0[19:10], 6'(51 - int'(param0[9:4])), ~param0[3:2],
+                  2'((int'(param0[1:0]) + 1) % 3)}, ok);
+    if (!ok) return;
+    thread_write(my_epoch, thread_register(t, PARAM1), ~slice_param(t, s, 1) & PARAM1_BITS, ok);
+    if (!ok) return;
+    thread_write(my_epoch, thread_register(t, PARAM2), {2'd0, 14'd1, 8'd0, 8'(param2[7:0] == 8'd1 ? 2 : 1)}, ok);
+    if (!ok) return;
+    refused_start(t, STATE_DECODE, value);
+    if (epoch != my_epoch) return;
+    if (compare_slice[t] > s)
+      fail($sformatf("thread %0d slice %0d: all words out before the START with other parameters", t, s));
+    note($sformatf("thread %0d slice %0d: START refused in state %0d with the parameters of another slice", t, s,
+                   value[2:0]));
+  endtask
+
   // after an hclk edge: the first clk edge after the request edge of a write posted now (the hclk edge
   // after its address phase), and the distance from the request edge to the nearer clk edge
   task automatic plan_request(output longint request_clk, output real margin);
@@ -2805,6 +2896,7 @@ module cabac_tb;
 
   task automatic final_checks();
     logic [31:0] value;
+    run_directed_phases();
     repeat (200) @(posedge clk);
     for (int t = 0; t < THREADS; t++) begin
       if (test_name != "reset_table" && compare_slice[t] < slice_count[t])
