@@ -245,8 +245,35 @@ def case_p_small():
     return case_inter_small("p_small", SLICE_P, 201)
 
 
+def _first_bin_in_window(builder, params, data):
+    # the first bin after the initialization reads no bit beyond the first nine, so that a slice of one
+    # byte is stopped by the initialization overrun alone and not also by its first bin
+    _, decoder = decode_slice(params, builder.table, data[:1] + bytes(8), trace=True)
+    return bool(decoder.trace) and decoder.trace[0]["position"] == (9, 9)
+
+
 def case_b_small():
-    return case_inter_small("b_small", SLICE_B, 301)
+    builder = case_inter_small("b_small", SLICE_B, 301)
+    # after the slices above, on every thread: a slice of 100 skipped macroblocks in a wider picture, in
+    # which every bin sends a word; a slice that passes PicSizeInMbs (error code 2); and a slice of one
+    # byte whose initialization reads past its end (error code 1), chosen so that its first bin needs no
+    # further bit
+    for thread in range(4):
+        slice_type = SLICE_P if thread % 2 == 0 else SLICE_B
+        builder.add(thread, builder.params(slice_type, 0, width=20, pic_size=200),
+                    Chooser(3000 + thread, {"skip": 1.0}, macroblocks=100))
+        builder.add(thread, builder.params(slice_type, builder.pic_size - 3),
+                    Chooser(3100 + thread, {"skip": 0.5}, overrun=True))
+        for attempt in range(100):
+            params = builder.params(slice_type, 2 * thread)
+            chooser = Chooser(3200 + 100 * thread + attempt, macroblocks=2)
+            data, _, _ = encode_slice(params, builder.table, chooser, thread)
+            if _first_bin_in_window(builder, params, data):
+                builder.add(thread, params, Chooser(3200 + 100 * thread + attempt, macroblocks=2), cut=1)
+                break
+        else:
+            raise SystemExit(f"b_small: no one-byte slice for thread {thread}")
+    return builder
 
 
 def case_multislice():

@@ -1114,6 +1114,11 @@ module cabac_tb;
   int ready_phase_left = 0;
   int ready_percent = 100;
   bit ready_forced = 1'b0;
+  // the output FIFO phase holds se_ready low for READY_STALL_LOW cycles of every READY_STALL_PERIOD
+  localparam int READY_STALL_PERIOD = 53;
+  localparam int READY_STALL_LOW = 40;
+  bit ready_stalls = 1'b0;
+  bit ready_low = 1'b0;
   logic [63:0] held_data = '0;
   bit held_valid = 1'b0;
 
@@ -1174,7 +1179,11 @@ module cabac_tb;
     held_valid = rst_n && se_valid && !se_ready;
     held_data = se_data;
 
-    if (ready_forced || ready_mode == READY_ALWAYS) begin
+    if (ready_low) begin
+      se_ready <= 1'b0;
+    end else if (ready_stalls) begin
+      se_ready <= (cycle % READY_STALL_PERIOD) >= READY_STALL_LOW;
+    end else if (ready_forced || ready_mode == READY_ALWAYS) begin
       se_ready <= 1'b1;
     end else if (ready_mode == READY_NEARLY) begin
       se_ready <= !chance(2);
@@ -2486,6 +2495,52 @@ module cabac_tb;
   // the directed phases that follow a run's traffic, before its end checks
   task automatic run_directed_phases();
     if (test_name == "i_small") run_ratio_phase();
+    if (test_name == "b_small") run_full_output_phase();
+  endtask
+
+  // The output FIFO holds eight words, and a bin is issued only while four entries are free, so it fills
+  // up only when the last bins in flight all send a word. At the end of b_small every thread decodes its
+  // slice of skipped macroblocks again, in which every bin sends a word: se_ready stays low until all four
+  // threads decode, and then is low for 40 cycles of every 53, so the FIFO waits full many times, with its
+  // write position at each entry in turn. Every word must still come out as it went in.
+  task automatic run_full_output_phase();
+    int s [THREADS];
+    int saved_compare [THREADS];
+    bit ok;
+    logic [31:0] value;
+    for (int t = 0; t < THREADS; t++) begin
+      s[t] = -1;
+      for (int k = 0; k < slice_count[t] && s[t] < 0; k++)
+        if (slice_flags(t, k) == 8'd0 && expected_words(t, k) == slice_bins(t, k)) s[t] = k;
+      if (s[t] < 0) fail($sformatf("case %s has no slice on thread %0d in which every bin sends a word", case_name, t));
+      saved_compare[t] = compare_slice[t];
+    end
+    register_write(ADDR_IRQ_ENABLE, '0);
+    ready_low = 1'b1;
+    for (int t = 0; t < THREADS; t++) begin
+      compare_slice[t] = s[t];
+      compare_index[t] = 0;
+      for (int index = 0; index < 3; index++) register_write(thread_register(t, 4 * index), slice_param(t, s[t], index));
+      send_race_words(t, s[t], 0, data_words(t, s[t]) - 1, stream_edge);
+    end
+    while (scripted_words.size() > 0 || s_axis_tvalid) @(posedge clk);
+    for (int t = 0; t < THREADS; t++) register_write(thread_register(t, COMMAND), 32'd1);
+    for (int t = 0; t < THREADS; t++) poll_state(t, s[t], epoch, STATE_DECODE, 400, ok);
+    ready_stalls = 1'b1;
+    ready_low = 1'b0;
+    for (int t = 0; t < THREADS; t++) begin
+      while (compare_slice[t] <= s[t]) @(posedge clk);
+      poll_state(t, s[t], epoch, STATE_IDLE, 40, ok);
+    end
+    ready_stalls = 1'b0;
+    register_read(ADDR_IRQ_STATUS, value);
+    if ((value & 32'h0F0F) != 32'h000F)
+      fail($sformatf("output FIFO phase: IRQ_STATUS %h after one slice of every thread", value));
+    register_write(ADDR_IRQ_STATUS, 32'h000F);
+    register_write(ADDR_IRQ_ENABLE, irq_enable_value);
+    for (int t = 0; t < THREADS; t++) compare_slice[t] = saved_compare[t];
+    $display("output FIFO phase: slices %0d, %0d, %0d and %0d again, se_ready low until all decode, then 40 cycles in 53",
+             s[0], s[1], s[2], s[3]);
   endtask
 
   task automatic run_ratio_phase();
