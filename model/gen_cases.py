@@ -255,13 +255,20 @@ def _first_bin_in_window(builder, params, data):
 def case_b_small():
     builder = case_inter_small("b_small", SLICE_B, 301)
     # after the slices above, on every thread: a slice of 100 skipped macroblocks in a wider picture, in
-    # which every bin sends a word; a slice that passes PicSizeInMbs (error code 2); and a slice of one
+    # which every bin sends a word; a slice in columns 64 to 79 of a picture wider than 64 macroblocks; a
+    # slice that passes PicSizeInMbs (error code 2); and a slice of one
     # byte whose initialization reads past its end (error code 1), chosen so that its first bin needs no
     # further bit
     for thread in range(4):
         slice_type = SLICE_P if thread % 2 == 0 else SLICE_B
         builder.add(thread, builder.params(slice_type, 0, width=20, pic_size=200),
                     Chooser(3000 + thread, {"skip": 1.0}, macroblocks=100))
+        # a picture 80 macroblocks wide, in which the slice starts at column 64 of row 0, so that the
+        # macroblocks in columns 64 to 79 of row 1 have their upper neighbours in the slice
+        builder.add(thread, builder.params(slice_type, 64, width=80, pic_size=240),
+                    Chooser(3400 + thread, {"skip": 0.8, "cbp_zero": 0.8, "coded_block": 0.3, "pcm": 0.0,
+                                               "intra_in_inter": 0.0},
+                            macroblocks=96))
         builder.add(thread, builder.params(slice_type, builder.pic_size - 3),
                     Chooser(3100 + thread, {"skip": 0.5}, overrun=True))
         for attempt in range(100):
