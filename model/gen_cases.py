@@ -280,6 +280,11 @@ def case_b_small():
                 break
         else:
             raise SystemExit(f"b_small: no one-byte slice for thread {thread}")
+    # short slices that the testbench sends itself with the last word held back, for the abort race of
+    # threads 0 and 2 (threads 1 and 3 have theirs in the errors case)
+    for thread in (0, 2):
+        builder.add(thread, builder.params(SLICE_P, 8, width=20, pic_size=200), Chooser(3500 + thread, {"skip": 1.0},
+                    macroblocks=3), zero_words=4, extra_flags=FLAG_RACE, race="abort race")
     return builder
 
 

@@ -2389,10 +2389,10 @@ module cabac_tb;
     end
   endtask
 
-  // threads 1 and 3 decode a slice that ends in cabac_zero_words up to its held last word and wait in
-  // state 3; an abort is then written, and the last word is sent at a clk edge that each trial moves on
+  // threads 1 and 3 (errors) or 0 and 2 (b_small) decode a slice that ends in cabac_zero_words up to its
+  // held last word and wait in state 3; an abort is then written, and the last word is sent at a clk edge that each trial moves on
   // by one, counted from the first clk edge after the hclk edge that follows the abort's address phase
-  task automatic run_abort_race();
+  task automatic run_abort_race(int first_thread = 1);
     int s;
     int last;
     int id;
@@ -2404,7 +2404,7 @@ module cabac_tb;
     longint reference_edge;
     longint due;
     realtime accept_time;
-    for (int t = 1; t < THREADS; t += 2) begin
+    for (int t = first_thread; t < THREADS; t += 2) begin
       if (race_slice[t] < 0) begin
         fail($sformatf("case %s has no abort race slice on thread %0d", case_name, t));
         return;
@@ -2494,8 +2494,13 @@ module cabac_tb;
 
   // the directed phases that follow a run's traffic, before its end checks
   task automatic run_directed_phases();
+    // the DMA model sends nothing more of its own; the phases script their words
+    dma_enable = 1'b0;
     if (test_name == "i_small") run_ratio_phase();
-    if (test_name == "b_small") run_full_output_phase();
+    if (test_name == "b_small") begin
+      run_full_output_phase();
+      run_abort_race(0);
+    end
   endtask
 
   // The output FIFO holds eight words, and a bin is issued only while four entries are free, so it fills
