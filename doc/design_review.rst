@@ -345,5 +345,22 @@ flow.
        modules (25 and 24 of 30 caught, against 26), with survivors in release 1.0's RTL, so the
        pass with the default draw is near the bar.
      - medium
-     - None yet: the survivors are listed for better tests.
-     - run record "Mutants", Review draws of release 1.1 (open)
+     - New phases in ``b_small`` and ``i_small`` and new slices in the ``b_small`` case (commits
+       e35c8b5 to 352f91a): all four draws pass both bars on the patched copy and on release 1.0's
+       RTL (27, 29, 26 and 26 of 30; 18, 17, 17 and 18 of 20), and so do the default draws (28 and
+       17). Seeds 3 and 4 stay at 26: their other survivors are argued equivalent or need the
+       Interface document to define PARAM0's unlisted bits; three control survivors are reachable
+       and have no test.
+     - run record "Mutants", Survivors of the review draws; verification document, Phases after
+       the review draws of release 1.1
+   * - E-8
+     - A core register write queued in the AHB slave behind another core access, with a core
+       reset pulse just after its address phase, can be done by the core after the reset and still
+       be answered ERROR (PARAM1 held the written value in 1 or 2 of 10 trials on two of six seeds,
+       RTL of both configurations). The Interface document says such a write was done before the
+       reset or not at all; a START queued so would start the thread after an ERROR. Found while
+       looking for a test of a mutant in ``ahb_slave.v`` (verification work on the review draws).
+     - medium
+     - None: the design is frozen; firmware that writes after a core reset rewrites every
+       register, but a START answered ERROR is not retried safely. Not checked by the bench.
+     - run record "Mutants", Survivors left (open)

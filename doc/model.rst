@@ -119,8 +119,13 @@ i_small       120 kB  I slices, two per thread, every I ``mb_type`` including   
                       I_NxN with both transform sizes and I_PCM
 p_small       124 kB  P slices, every P ``mb_type`` and ``sub_mb_type``, intra      5,451 / 8,471 / 6,608 / 6,214   6 x 4
                       types, skips, 1 to 8 references, both transform sizes
-b_small       128 kB  B slices, every B ``mb_type`` and ``sub_mb_type``, intra      5,687 / 6,762 / 7,644 / 8,190   6 x 4
-                      types, skips, direct modes with both inference settings
+b_small       200 kB  B slices, every B ``mb_type`` and ``sub_mb_type``, intra      9,479 / 9,179 / 10,534 /        6 x 4
+                      types, skips, direct modes with both inference settings;      11,156
+                      then on every thread a slice of 100 skipped macroblocks
+                      (20 x 10), a slice from column 64 of an 80 x 3 picture, a
+                      slice past PicSizeInMbs (code 2), a one-byte slice (code
+                      1); short skipped slices with ``cabac_zero_words`` for the
+                      abort race of threads 0 and 2
 multislice    188 kB  thread 0: a 70-macroblock I slice (826 words) and six short   25,808 / 4,508 / 7,545 / 0      11 x 9
                       slices behind it, thread 3 empty, some slices end in
                       ``cabac_zero_words``

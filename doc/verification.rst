@@ -151,10 +151,13 @@ unequal       workload    whole slice   interrupt   the throughput figures, slic
                                                     respected (review finding DR-2)
 i_small       i_small     turn          polling     register and illegal-access checks, TABLE_VALID
                                                     and refused starts, table read back, a BAD_TID
-                                                    word
+                                                    word; clock ratios at the end
 p_small       p_small     turn          interrupt   one thread flooded against the room rule, a
                                                     BAD_TID word
-b_small       b_small     turn          polling
+b_small       b_small     turn          polling     a START refused in state 2 after PARAM0 to
+                                                    PARAM2 took another slice's values; error stops
+                                                    on every thread; output FIFO full and the abort
+                                                    race of threads 0 and 2 at the end
 multislice    multislice  turn          interrupt   a gap before 60% of the ``tlast`` words until the
                                                     thread has gone quiet for 100 cycles, slice-end
                                                     queue filled (DR-1); idle thread 0 filled at the
@@ -329,6 +332,57 @@ last about 5 hclk periods. For each point and each reset alone, core register re
 other on every second hclk edge from edge 1, and again from edge 2, until one answers OKAY. The two
 sequences give the first OKAY edge and the last ERROR edge of the point, which must meet the check
 of the first core access. The run prints the range of both over the 60 points for each reset.
+
+Phases after the review draws of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These phases were added for survivors of the mutant check's review draws (mutant record, section
+"Survivors of the review draws"). The phases at the end of a run follow its traffic and come
+before its end checks; the DMA model sends nothing of its own in them, and they script their words.
+The runs stay twelve, because the sign-off command allows no more.
+
+Refused START keeps the running slice (``b_small``). While the first slice of each thread decodes,
+the firmware polls STATUS until it reads state 2, writes PARAM0 to PARAM2 of the thread with the
+values of another slice (another slice type, QP 51 minus the slice's QP, every other field of
+PARAM0 inverted, first_mb inverted, a picture one macroblock large and one wide, or two wide where
+the slice's picture is one wide) and writes a START. The START must answer ERROR, and the slice must go on with its own parameters, so
+every word must still match; the firmware then writes the parameters of the next slice as usual.
+A START copies the parameters only when it is taken (Interface document, Core registers).
+
+Error stops on every thread (``b_small``). The case gives every thread, after its two slices, a
+slice that passes PicSizeInMbs (error code 2) and a slice of one byte whose initialization reads
+past its end (error code 1, the error-stop word alone). The one-byte slice is chosen so that its
+first bin needs no bit beyond the first nine, so only the initialization's overrun can stop the
+slice before a word is sent. The other directed error stops stand on one thread each in
+``errors``.
+
+Upper neighbours beyond column 63 (``b_small``). Every thread decodes a slice that starts at
+column 64 of a picture 80 macroblocks wide and covers row 1, so that macroblocks in columns 64 to
+79 take their upper neighbours from line buffer columns above 63. The other cases are at most 20
+macroblocks wide, and in the workload (120 wide) only the slices of thread 0 are longer than a row;
+those of threads 1 to 3 have 15 to 38 macroblocks.
+
+Output FIFO full (``b_small``). The output FIFO holds eight words and the bin loop issues only
+while four entries are free, so it fills only when the last bins in flight all send a word. Every
+thread has a slice of 100 skipped macroblocks in which every bin sends a word (``mb_skip_flag`` and
+``end_of_slice_flag``). At the end of the run all four decode it again: ``se_ready`` is low until
+all four show state 2, then low for 40 cycles in every 53. The FIFO then waits full many times,
+with its write position at each entry in turn, and every word must still come out as expected.
+Each thread must end idle with its done bit, which the firmware clears.
+
+Abort race of threads 0 and 2 (``b_small``). The abort race of ``errors`` (threads 1 and 3) is run
+for threads 0 and 2 at the end of ``b_small``, on a short skipped slice of each with four
+``cabac_zero_words``, whose last word is held back. Ten trials send the last word from 4 clk edges
+before to 5 after the first clk edge after the abort's request edge, as in ``errors``; the thread
+must go idle once the record is in, set the done bit only when the record came first, never set its
+error bit, and decode the slice whole afterwards. The sweep must give both outcomes.
+
+Clock ratios (``i_small``). The crossing passes a core access from ``hclk`` to ``clk`` by a
+request and acknowledge handshake, so it must work at any ratio of the two asynchronous clocks.
+At the end of the run ``hclk`` is slowed to a period of 20 ns and then 31 ns, and at each period
+PARAM0 to PARAM2 of every thread are written with random values and read back three times (72
+accesses), then ID and FABRIC_STAT are read. This moves the core half's capture of a held access
+into other ``hclk`` cycles than at 75 MHz. ``hclk`` then returns to 13.333 ns.
 
 Throughput figures
 ~~~~~~~~~~~~~~~~~~

@@ -107,11 +107,17 @@ the same (GDS equal but for the dates in its headers), and so did their figures.
   the limit of 150 ps (67 ps before), and skew at registers rose from 0.300 to 0.312 ns; not
   repaired. The stage's timing repair never ran, since no round missed its target, so that path of
   the script is untried (`runs/eco.rst`).
-- Mutants: the release runs pass the bars with the default draw, but of four other draws on the
-  patched copy (`--seed 1` to `4`), two fail the bar over all modules: 25 and 24 of 30 caught,
-  against 26. Their survivors lie in release 1.0's RTL and have no better test yet; they are
-  listed in `runs/mutants.rst` (Review draws of release 1.1). This holds for release 1.0's RTL as
-  well.
+- Mutants: four other draws (`--seed 1` to `4`) failed the bar over all modules twice (25 and 24 of
+  30). With new phases in `b_small` and `i_small` and new slices in the `b_small` case (commit
+  352f91a) all four pass both bars on the patched copy and on release 1.0's RTL, seeds 3 and 4 at the
+  bar of 26 with survivors argued equivalent; the default draws still give 28 of 30 and 17 of 20.
+  Three control survivors are reachable and have no test, and a constant in the PARAM0 read word
+  needs the Interface document to define unlisted bits (`runs/mutants.rst`, Survivors of the
+  review draws). The run `errors` of the patched copy took 7.6 to 13.3 s of CPU in the mutant
+  checks of these draws (release 1.0's: 7.2 to 9.1 s), as the machine's load varied; the check
+  stops a run at 14 s.
+- Core reset: a core register write queued behind another core access can be done after a core
+  reset pulse and still be answered ERROR, against the Interface document (design review E-8).
 - ECO: the cell estimate (36) was written into the configuration after the stage's first run, not
   before it. Sign-off's default mutant draw fell on no line of the change; ten planted faults, one
   for each term of the new decode, stand in, and of the review draws only seed 4 mutated the
