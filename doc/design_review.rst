@@ -357,10 +357,12 @@ flow.
      - A core register write queued in the AHB slave behind another core access, with a core
        reset pulse just after its address phase, can be done by the core after the reset and still
        be answered ERROR (PARAM1 held the written value in 1 or 2 of 10 trials on two of six seeds,
-       RTL of both configurations). The Interface document says such a write was done before the
-       reset or not at all; a START queued so would start the thread after an ERROR. Found while
-       looking for a test of a mutant in ``ahb_slave.v`` (verification work on the review draws).
+       release 1.0's RTL; the patched copy was not tried). The Interface document says such a write
+       was done before the reset, which cleared it, or not at all. A START so queued was not tried;
+       the reset clears TABLE_VALID, which refuses it. Found while looking for a test of a mutant in
+       ``ahb_slave.v`` (verification work on the review draws).
      - medium
-     - None: the design is frozen; firmware that writes after a core reset rewrites every
-       register, but a START answered ERROR is not retried safely. Not checked by the bench.
+     - None: the design is frozen, and firmware that writes its registers again after every core
+       reset is not affected. The Interface document or the design owners should decide. Not
+       checked by the bench.
      - run record "Mutants", Survivors left (open)

@@ -499,15 +499,16 @@ review changes" (``decode_thread``, ``read_start``, ``words`` and ``fetching`` n
   seed 2 control), G (``core_lost`` constant, seed 2 control);
 * not specified: J (PARAM0 bit 28 read, seed 3).
 
-A finding from the work on G, in the RTL of both configurations: a core register write that waits
-in the AHB slave behind another core access and meets a core reset can be done by the core after
-the reset and still be answered ERROR. In a trial bench outside the repository (a STATUS read and a
-PARAM1 write queued back to back, ``rst_n`` pulsed for 3 ns at 0.5 ns to two ``hclk`` periods after
-the write's address phase, ten trials), PARAM1 held the written value after the reset, with the
-write answered ERROR, in 1 of 10 trials with the run's own seed and in 2 of 10 with seed 4, and in
-none with seeds 1, 2, 3, 5 and 6. The path was not traced; a likely one is that the fabric half
-starts the waiting write while it still sees the core half armed, the core half takes it once it is
-out of reset, and the slave answers ERROR because it then sees the core lost. The Interface document says that
-a write answered ERROR there was done before the reset, which cleared it, or not at all; a START
-queued the same way would start its thread after an ERROR. FABRIC_STAT stayed 1 after the core was
-ready in every trial. This is listed as design review item E-8; the bench does not check it.
+A finding from the work on G: a core register write that waits in the AHB slave behind another core
+access and meets a core reset can be done by the core after the reset and still be answered ERROR.
+In a trial bench outside the repository (a STATUS read and a PARAM1 write queued back to back,
+``rst_n`` pulsed for 3 ns at 0.5 ns to two ``hclk`` periods after the write's address phase, ten
+trials), PARAM1 held the written value after the reset, with the write answered ERROR, in 1 of 10
+trials with the run's own seed and in 2 of 10 with seed 4, and in none with seeds 1, 2, 3, 5 and 6.
+The path was not traced; a likely one is that the fabric half starts the waiting write while it
+still sees the core half armed, the core half takes it once it is out of reset, and the slave
+answers ERROR because it then sees the core lost. The Interface document says that a write answered
+ERROR there was done before the reset, which cleared it, or not at all. Only release 1.0's RTL and
+PARAM1 writes were tried; a START so queued is refused anyway, since the reset clears TABLE_VALID.
+FABRIC_STAT stayed 1 after the core was ready in every trial. This is listed as design review item
+E-8; the bench does not check it.
