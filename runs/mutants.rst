@@ -505,10 +505,14 @@ In a trial bench outside the repository (a STATUS read and a PARAM1 write queued
 ``rst_n`` pulsed for 3 ns at 0.5 ns to two ``hclk`` periods after the write's address phase, ten
 trials), PARAM1 held the written value after the reset, with the write answered ERROR, in 1 of 10
 trials with the run's own seed and in 2 of 10 with seed 4, and in none with seeds 1, 2, 3, 5 and 6.
-The path was not traced; a likely one is that the fabric half starts the waiting write while it
-still sees the core half armed, the core half takes it once it is out of reset, and the slave
-answers ERROR because it then sees the core lost. The Interface document says that a write answered
-ERROR there was done before the reset, which cleared it, or not at all. Only release 1.0's RTL and
-PARAM1 writes were tried; a START so queued is refused anyway, since the reset clears TABLE_VALID.
-FABRIC_STAT stayed 1 after the core was ready in every trial. This is listed as design review item
-E-8; the bench does not check it.
+A trace of the first (pulse 0.5 ns after the write's address phase, while the crossing still
+finished the read) shows the path: the pulse clears the core half, including its acknowledge, so the
+fabric half, which still sees the core half armed through its synchronizer, starts the waiting write
+at the second ``hclk`` edge; its request stays high for one ``hclk`` period, until the synchronizer
+shows the core half unarmed. The core half leaves reset two ``clk`` edges after ``rst_n`` rises,
+arms itself again while its own synchronizer still shows the request low, then sees the request and
+performs the write (address 0x0204), while the slave, seeing the core half lost, answers ERROR. The
+Interface document says that a write answered ERROR there was done before the reset, which cleared
+it, or not at all. Only release 1.0's RTL and PARAM1 writes were tried; a START so queued is refused
+anyway, since the reset clears TABLE_VALID. FABRIC_STAT stayed 1 after the core was ready in every
+trial. This is listed as design review item E-8; the bench does not check it.
