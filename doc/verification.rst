@@ -338,7 +338,7 @@ Phases after the review draws of release 1.1
 
 These phases were added for survivors of the mutant check's review draws (mutant record, section
 "Survivors of the review draws"). The phases at the end of a run follow its traffic and come
-before its end checks; the DMA model sends nothing of its own in them, and they script their words.
+before its end checks. The DMA model sends nothing of its own in them, and they script their words.
 The runs stay twelve, because the sign-off command allows no more.
 
 Refused START keeps the running slice (``b_small``). While the first slice of each thread decodes,
@@ -346,7 +346,7 @@ the firmware polls STATUS until it reads state 2, writes PARAM0 to PARAM2 of the
 values of another slice (another slice type, QP 51 minus the slice's QP, every other field of
 PARAM0 inverted, first_mb inverted, a picture one macroblock large and one wide, or two wide where
 the slice's picture is one wide) and writes a START. The START must answer ERROR, and the slice must go on with its own parameters, so
-every word must still match; the firmware then writes the parameters of the next slice as usual.
+every word must still match. The firmware then writes the parameters of the next slice as usual.
 A START copies the parameters only when it is taken (Interface document, Core registers).
 
 Error stops on every thread (``b_small``). The case gives every thread, after its two slices, a
@@ -359,8 +359,8 @@ slice before a word is sent. The other directed error stops stand on one thread 
 Upper neighbours beyond column 63 (``b_small``). Every thread decodes a slice that starts at
 column 64 of a picture 80 macroblocks wide and covers row 1, so that macroblocks in columns 64 to
 79 take their upper neighbours from line buffer columns above 63. The other cases are at most 20
-macroblocks wide, and in the workload (120 wide) only the slices of thread 0 are longer than a row;
-those of threads 1 to 3 have 15 to 38 macroblocks.
+macroblocks wide, and in the workload (120 wide) only the slices of thread 0 are longer than a row,
+while those of threads 1 to 3 have 15 to 38 macroblocks.
 
 Output FIFO full (``b_small``). The output FIFO holds eight words and the bin loop issues only
 while four entries are free, so it fills only when the last bins in flight all send a word. Every
@@ -373,7 +373,7 @@ Each thread must end idle with its done bit, which the firmware clears.
 Abort race of threads 0 and 2 (``b_small``). The abort race of ``errors`` (threads 1 and 3) is run
 for threads 0 and 2 at the end of ``b_small``, on a short skipped slice of each with four
 ``cabac_zero_words``, whose last word is held back. Ten trials send the last word from 4 clk edges
-before to 5 after the first clk edge after the abort's request edge, as in ``errors``; the thread
+before to 5 after the first clk edge after the abort's request edge, as in ``errors``. The thread
 must go idle once the record is in, set the done bit only when the record came first, never set its
 error bit, and decode the slice whole afterwards. The sweep must give both outcomes.
 

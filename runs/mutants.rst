@@ -478,6 +478,10 @@ Seeds 3 and 4 stand at the bar, 26 of 30, and every survivor of them over all mo
 equivalent by the arguments above or, for the PARAM0 constant (J), needs the Interface document to
 say what the unlisted bits read.
 
+The bench of 352f91a also passes the gate-level check on the synthesized netlists of both
+configurations (``--only gatesim``, every run from three random starts and from all ones). Its part
+on the final netlists did not run, because this build has no layout.
+
 The mutant check stops a run after 14 s of CPU (``ulimit -t 14`` in its run scripts). In the
 unmutated runs of the ECO draws of 352f91a, ``errors`` of the patched copy took 7.6 to 13.3 s of
 CPU, and of release 1.0 7.2 to 9.1 s, as the machine's load varied; all twelve runs of the ECO draw

@@ -109,13 +109,13 @@ the same (GDS equal but for the dates in its headers), and so did their figures.
   the script is untried (`runs/eco.rst`).
 - Mutants: four other draws (`--seed 1` to `4`) failed the bar over all modules twice (25 and 24 of
   30). With new phases in `b_small` and `i_small` and new slices in the `b_small` case (commit
-  352f91a) all four pass both bars on the patched copy and on release 1.0's RTL, seeds 3 and 4 at the
-  bar of 26 with survivors argued equivalent; the default draws still give 28 of 30 and 17 of 20.
-  Three control survivors are reachable and have no test, and a constant in the PARAM0 read word
-  needs the Interface document to define unlisted bits (`runs/mutants.rst`, Survivors of the
-  review draws). The run `errors` of the patched copy took 7.6 to 13.3 s of CPU in the mutant
-  checks of these draws (release 1.0's: 7.2 to 9.1 s), as the machine's load varied; the check
-  stops a run at 14 s.
+  352f91a), all four pass both bars on the patched copy and on release 1.0's RTL. Seeds 3 and 4 stand
+  at the bar of 26, and their other survivors are argued equivalent. The default draws still give 28
+  of 30 and 17 of 20. Three control survivors are reachable and have no test, and a constant in the
+  PARAM0 read word needs the Interface document to define unlisted bits (run record "Mutants",
+  Survivors of the review draws). The run `errors` of the patched copy took 7.6 to 13.3 s of CPU in
+  the mutant checks of these draws (release 1.0's 7.2 to 9.1 s) as the machine's load varied, and the
+  check stops a run at 14 s.
 - Core reset: a core register write queued behind another core access can be done after a core
   reset pulse and still be answered ERROR, against the Interface document (design review E-8).
 - ECO: the cell estimate (36) was written into the configuration after the stage's first run, not
