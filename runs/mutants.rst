@@ -406,9 +406,11 @@ J. The Interface document lists PARAM0's fields (bits 21:0) and does not say wha
 K. ``hold_addr`` follows ``fabric_addr`` in every ``hclk`` cycle instead of at the request. The AHB
    slave changes ``fabric_addr`` only when it accepts a transfer with ``ahb_hreadyout`` high, which
    it holds low from the core access's address phase to its answer, and the core half takes the
-   held address 2 to 3 ``clk`` edges after the request, long before that answer. After ``hresetn``
-   the slave takes its first address at edge 1, after the core half's last possible take of an old
-   request (two ``clk`` edges after the request falls).
+   held address at most three ``clk`` edges (25 ns) after the request rises, long before that
+   answer. A fabric reset can cut the access short, but ``hresetn`` is released just after an
+   ``hclk`` edge, so the slave's first address after it is taken two ``hclk`` edges (26.7 ns) or
+   more after the request rose, when the core half has already taken the held address or never
+   will.
 
 L. During state 1 the thread's context store is written in every cycle. Before the thread's own
    pass the written words are those of another thread's pass or the last word of a pass, which the
