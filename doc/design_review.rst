@@ -278,9 +278,9 @@ before the closure work. Each row names the run that covers it.
 Late change of release 1.1
 --------------------------
 
-The change was reviewed after its patch and stage script existed, by a helper agent that had no
-part in them and worked from the change's statement, the patch, the stage script and the Interface
-document. The helper simulated the crossing, the slave and the register block with every
+The change was reviewed after its patch and stage script existed, apart from their writing and
+from the change's statement, the patch, the stage script and the Interface document alone. The
+review simulated the crossing, the slave and the register block with every
 ``COMMAND`` value class and access size and 70,000 random transfers under 4,189 reset pulses of
 either domain, and compared each new cone of the routed ECO netlist with the patch's equations over
 200,000 register states, and found no fault in the logic. The findings are gaps in documents and
@@ -345,9 +345,28 @@ flow.
        modules (25 and 24 of 30 caught, against 26), with survivors in release 1.0's RTL, so the
        pass with the default draw is near the bar.
      - medium
-     - None yet: the survivors are listed for better tests.
-     - run record "Mutants", Review draws of release 1.1 (open)
+     - New phases in ``b_small`` and ``i_small`` and new slices in the ``b_small`` case (commits
+       e35c8b5 to 352f91a): all four draws pass both bars on the patched copy and on release 1.0's
+       RTL (27, 29, 26 and 26 of 30; 18, 17, 17 and 18 of 20), and so do the default draws (28 and
+       17). Seeds 3 and 4 stay at 26: their other survivors are argued equivalent or need the
+       Interface document to define PARAM0's unlisted bits; three control survivors are reachable
+       and have no test.
+     - run record "Mutants", Survivors of the review draws; verification document, Phases after
+       the review draws of release 1.1
    * - E-8
+     - A core register write queued in the AHB slave behind another core access, with a core
+       reset pulse just after its address phase, can be done by the core after the reset and still
+       be answered ERROR (PARAM1 held the written value in 1 or 2 of 10 trials on two of six seeds,
+       release 1.0's RTL; the patched copy was not tried). The Interface document says such a write
+       was done before the reset, which cleared it, or not at all. A START so queued was not tried;
+       the reset clears TABLE_VALID, which refuses it. Found while looking for a test of a mutant in
+       ``ahb_slave.v`` (verification work on the review draws).
+     - medium
+     - None: the design is frozen, and firmware that writes its registers again after every core
+       reset is not affected. The Interface document or the design owners should decide. Not
+       checked by the bench.
+     - run record "Mutants", Survivors left (open)
+   * - E-9
      - The flow's settings kept the kit's decap cells out of the fill because they were said to
        break rule M1.b, which no run had shown, so the tapeout layout had no decap cells.
      - medium
@@ -355,7 +374,7 @@ flow.
        violation with the kit's rules; release 1.2 places them ahead of routing its tie nets, and
        sign-off's DRC of the final GDS passes.
      - ``make decap-trial``; run record "Spare cells and decap cells of release 1.2"
-   * - E-9
+   * - E-10
      - The reset-domain check failed on the 50 spare registers of release 1.2, whose clocks come
        from tie cells and so belong to no clock domain.
      - low
@@ -363,7 +382,7 @@ flow.
        from anything but a tie cell; its self-test wires a spare register's clear to a functional
        reset and sees the check fail.
      - ``make spares-checks`` (``reset-domains-selftest``)
-   * - E-10
+   * - E-11
      - The bound on nets rerouted by the spares stage, written before the stage's first run,
        allowed 50 moved neighbours; the router moved 187, all beside the new cells.
      - low

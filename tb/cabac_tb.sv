@@ -1114,6 +1114,11 @@ module cabac_tb;
   int ready_phase_left = 0;
   int ready_percent = 100;
   bit ready_forced = 1'b0;
+  // the output FIFO phase holds se_ready low for READY_STALL_LOW cycles of every READY_STALL_PERIOD
+  localparam int READY_STALL_PERIOD = 53;
+  localparam int READY_STALL_LOW = 40;
+  bit ready_stalls = 1'b0;
+  bit ready_low = 1'b0;
   logic [63:0] held_data = '0;
   bit held_valid = 1'b0;
 
@@ -1174,7 +1179,11 @@ module cabac_tb;
     held_valid = rst_n && se_valid && !se_ready;
     held_data = se_data;
 
-    if (ready_forced || ready_mode == READY_ALWAYS) begin
+    if (ready_low) begin
+      se_ready <= 1'b0;
+    end else if (ready_stalls) begin
+      se_ready <= (cycle % READY_STALL_PERIOD) >= READY_STALL_LOW;
+    end else if (ready_forced || ready_mode == READY_ALWAYS) begin
       se_ready <= 1'b1;
     end else if (ready_mode == READY_NEARLY) begin
       se_ready <= !chance(2);
@@ -1540,6 +1549,7 @@ module cabac_tb;
       end
       if (!ok) return;
       if (slice_action[t][s] & ACTION_START_IN_INIT) start_while_busy(t, s, STATE_INIT);
+      if (test_name == "b_small" && s == 0) refused_start_keeps_params(t, s, my_epoch);
       params_ready = 1'b0;
       if (s + 1 < slice_count[t]) begin
         write_params(t, s + 1, my_epoch, ok);
@@ -2379,10 +2389,10 @@ module cabac_tb;
     end
   endtask
 
-  // threads 1 and 3 decode a slice that ends in cabac_zero_words up to its held last word and wait in
-  // state 3; an abort is then written, and the last word is sent at a clk edge that each trial moves on
+  // threads 1 and 3 (errors) or 0 and 2 (b_small) decode a slice that ends in cabac_zero_words up to its
+  // held last word and wait in state 3; an abort is then written, and the last word is sent at a clk edge that each trial moves on
   // by one, counted from the first clk edge after the hclk edge that follows the abort's address phase
-  task automatic run_abort_race();
+  task automatic run_abort_race(int first_thread = 1);
     int s;
     int last;
     int id;
@@ -2394,7 +2404,7 @@ module cabac_tb;
     longint reference_edge;
     longint due;
     realtime accept_time;
-    for (int t = 1; t < THREADS; t += 2) begin
+    for (int t = first_thread; t < THREADS; t += 2) begin
       if (race_slice[t] < 0) begin
         fail($sformatf("case %s has no abort race slice on thread %0d", case_name, t));
         return;
@@ -2469,6 +2479,147 @@ module cabac_tb;
                t, ABORT_RACE_FIRST_EDGE, ABORT_RACE_FIRST_EDGE + ABORT_RACE_TRIALS - 1, done_trials, ABORT_RACE_TRIALS);
       slice_count[t] = s;
     end
+  endtask
+
+  // Directed phases added after the review draws of release 1.1 (mutant record, "Survivors of the
+  // review draws"). Each one checks a rule of the Interface document that the traffic above leaves out.
+
+  // The crossing takes a core access over from hclk to clk by a request and acknowledge handshake, so it
+  // must work at any ratio of the two asynchronous clocks, not only at 75 and 120 MHz: at the end of
+  // i_small, PARAM0 to PARAM2 of every thread are written and read back with hclk slowed to each of
+  // these periods, which move the core half's capture of an access into other hclk cycles.
+  localparam int RATIO_PERIODS = 2;
+  localparam real RATIO_PERIOD_NS [RATIO_PERIODS] = '{20.0, 31.0};
+  localparam int RATIO_ROUNDS = 3;
+
+  // the directed phases that follow a run's traffic, before its end checks
+  task automatic run_directed_phases();
+    // the DMA model sends nothing more of its own; the phases script their words
+    dma_enable = 1'b0;
+    if (test_name == "i_small") run_ratio_phase();
+    if (test_name == "b_small") begin
+      run_full_output_phase();
+      run_abort_race(0);
+    end
+  endtask
+
+  // The output FIFO holds eight words, and a bin is issued only while four entries are free, so it fills
+  // up only when the last bins in flight all send a word. At the end of b_small every thread decodes its
+  // slice of skipped macroblocks again, in which every bin sends a word: se_ready stays low until all four
+  // threads decode, and then is low for 40 cycles of every 53, so the FIFO waits full many times, with its
+  // write position at each entry in turn. Every word must still come out as it went in.
+  task automatic run_full_output_phase();
+    int s [THREADS];
+    int saved_compare [THREADS];
+    bit ok;
+    logic [31:0] value;
+    for (int t = 0; t < THREADS; t++) begin
+      s[t] = -1;
+      for (int k = 0; k < slice_count[t] && s[t] < 0; k++)
+        if (slice_flags(t, k) == 8'd0 && expected_words(t, k) == slice_bins(t, k)) s[t] = k;
+      if (s[t] < 0) fail($sformatf("case %s has no slice on thread %0d in which every bin sends a word", case_name, t));
+      saved_compare[t] = compare_slice[t];
+    end
+    register_write(ADDR_IRQ_ENABLE, '0);
+    ready_low = 1'b1;
+    for (int t = 0; t < THREADS; t++) begin
+      compare_slice[t] = s[t];
+      compare_index[t] = 0;
+      for (int index = 0; index < 3; index++) register_write(thread_register(t, 4 * index), slice_param(t, s[t], index));
+      send_race_words(t, s[t], 0, data_words(t, s[t]) - 1, stream_edge);
+    end
+    while (scripted_words.size() > 0 || s_axis_tvalid) @(posedge clk);
+    for (int t = 0; t < THREADS; t++) register_write(thread_register(t, COMMAND), 32'd1);
+    for (int t = 0; t < THREADS; t++) poll_state(t, s[t], epoch, STATE_DECODE, 400, ok);
+    ready_stalls = 1'b1;
+    ready_low = 1'b0;
+    for (int t = 0; t < THREADS; t++) begin
+      while (compare_slice[t] <= s[t]) @(posedge clk);
+      poll_state(t, s[t], epoch, STATE_IDLE, 40, ok);
+    end
+    ready_stalls = 1'b0;
+    register_read(ADDR_IRQ_STATUS, value);
+    if ((value & 32'h0F0F) != 32'h000F)
+      fail($sformatf("output FIFO phase: IRQ_STATUS %h after one slice of every thread", value));
+    register_write(ADDR_IRQ_STATUS, 32'h000F);
+    register_write(ADDR_IRQ_ENABLE, irq_enable_value);
+    for (int t = 0; t < THREADS; t++) compare_slice[t] = saved_compare[t];
+    $display("output FIFO phase: slices %0d, %0d, %0d and %0d again, se_ready low until all decode, then 40 cycles in 53",
+             s[0], s[1], s[2], s[3]);
+  endtask
+
+  task automatic run_ratio_phase();
+    logic [31:0] value [THREADS][3];
+    logic [31:0] mask [3] = '{PARAM0_BITS, PARAM1_BITS, PARAM2_BITS};
+    real saved_period;
+    int accesses;
+    saved_period = hclk_period_ns;
+    accesses = 0;
+    for (int p = 0; p < RATIO_PERIODS; p++) begin
+      wait_quiet_bus();
+      hclk_period_ns = RATIO_PERIOD_NS[p];
+      repeat (3) @(posedge hclk);
+      for (int round = 0; round < RATIO_ROUNDS; round++) begin
+        for (int t = 0; t < THREADS; t++)
+          for (int index = 0; index < 3; index++) begin
+            value[t][index] = random32();
+            register_write(thread_register(t, 4 * index), value[t][index]);
+            accesses++;
+          end
+        for (int t = 0; t < THREADS; t++)
+          for (int index = 0; index < 3; index++) begin
+            expect_register(thread_register(t, 4 * index), mask[index], value[t][index]);
+            accesses++;
+          end
+      end
+      expect_register(ADDR_ID, '1, ID_VALUE);
+      expect_register(ADDR_FABRIC_STAT, 32'h1, 32'h1);
+    end
+    wait_quiet_bus();
+    hclk_period_ns = saved_period;
+    repeat (3) @(posedge hclk);
+    $display("clock ratios: %0d core register accesses with hclk at %0.1f and %0.1f ns", accesses,
+             RATIO_PERIOD_NS[0], RATIO_PERIOD_NS[1]);
+  endtask
+
+  // A START is copied into the thread only when it is taken (Interface document, PARAM0 to PARAM2 may be
+  // written at any time, and a START in another state changes nothing). While slice s of thread t decodes,
+  // its parameter registers take the values of a slice of another type, QP, width and size, and a START
+  // must be refused and copy none of them, so the slice goes on as it began. The thread's own control
+  // then writes the parameters of its next slice as usual.
+  task automatic refused_start_keeps_params(int t, int s, int my_epoch);
+    logic [31:0] param0;
+    logic [31:0] param2;
+    logic [31:0] value;
+    int state;
+    bit ok;
+    param0 = slice_param(t, s, 0);
+    param2 = slice_param(t, s, 2);
+    state = STATE_IDLE;
+    for (int poll = 0; poll < 400 && state != STATE_DECODE; poll++) begin
+      read_state(t, my_epoch, value, ok);
+      if (!ok) return;
+      state = int'(value[2:0]);
+      if (state != STATE_INIT && state != STATE_DECODE)
+        fail($sformatf("thread %0d slice %0d: STATUS %h before it was seen decoding", t, s, value));
+    end
+    if (state != STATE_DECODE) fail($sformatf("thread %0d slice %0d never seen decoding", t, s));
+    // another slice type, QP 51 - QP, other reference counts and transform flags; width 1 and a
+    // picture of one macroblock
+    thread_write(my_epoch, thread_register(t, PARAM0),
+                 {10'd0, ~param0[21:20], ~param0[19:10], 6'(51 - int'(param0[9:4])), ~param0[3:2],
+                  2'((int'(param0[1:0]) + 1) % 3)}, ok);
+    if (!ok) return;
+    thread_write(my_epoch, thread_register(t, PARAM1), ~slice_param(t, s, 1) & PARAM1_BITS, ok);
+    if (!ok) return;
+    thread_write(my_epoch, thread_register(t, PARAM2), {2'd0, 14'd1, 8'd0, 8'(param2[7:0] == 8'd1 ? 2 : 1)}, ok);
+    if (!ok) return;
+    refused_start(t, STATE_DECODE, value);
+    if (epoch != my_epoch) return;
+    if (compare_slice[t] > s)
+      fail($sformatf("thread %0d slice %0d: all words out before the START with other parameters", t, s));
+    note($sformatf("thread %0d slice %0d: START refused in state %0d with the parameters of another slice", t, s,
+                   value[2:0]));
   endtask
 
   // after an hclk edge: the first clk edge after the request edge of a write posted now (the hclk edge
@@ -2805,6 +2956,7 @@ module cabac_tb;
 
   task automatic final_checks();
     logic [31:0] value;
+    run_directed_phases();
     repeat (200) @(posedge clk);
     for (int t = 0; t < THREADS; t++) begin
       if (test_name != "reset_table" && compare_slice[t] < slice_count[t])

@@ -106,20 +106,30 @@ SDC of each mode and corner, pin order); the integration notes describe them.
   repaired. The stage's timing repair never ran, since no round missed its target, so that path of
   the script is untried (`runs/eco.rst`).
 - ECO: the cell estimate (36) was written into the configuration after the stage's first run, not
-  before it. Capture into the two new registers in test mode is not simulated (nor for any
-  register of release 1.0). Undefined COMMAND writes in states 1 to 5 and while a thread issues a
-  bin in every slot are tried on thread 1 alone, with the other threads idle (verification
-  document, Release 1.1 bench).
+  before it. Sign-off's default mutant draw fell on no line of the change; ten planted faults, one
+  for each term of the new decode, stand in, and of the review draws only seed 4 mutated the
+  change (an address term of the decode, caught). Capture into the two new registers in test mode
+  is not simulated (nor for any register of release 1.0). Undefined COMMAND writes in states 1 to 5
+  and while a thread issues a bin in every slot are tried on thread 1 alone, with the other threads
+  idle (verification document, Release 1.1 bench).
 - Spares: the bound on rerouted nets (200) was written before the stage's first run and missed at
   337; it was raised to 400 after that run, with its reason. 8 clock nets are among the 187 routed
   nets that the router moved beside the new cells. The strips between the memories took no spare
   group, so their capture registers have none within 200 um. The spare registers are in no scan
   chain. The M1.b failure that kept decap cells out was not reproduced, so its cause is unknown
   (`runs/spares.rst`).
-- Mutants: the release runs pass the bars with the default draw, but of four other draws on the
-  patched copy (`--seed 1` to `4`), two fail the bar over all modules: 25 and 24 of 30 caught,
-  against 26 (`runs/mutants.rst`, Review draws of release 1.1). Better tests for their survivors
-  are in progress.
+- Mutants: four other draws (`--seed 1` to `4`) failed the bar over all modules twice (25 and 24 of
+  30). With new phases in `b_small` and `i_small` and new slices in the `b_small` case (commit
+  352f91a), all four pass both bars on the patched copy and on release 1.0's RTL. Seeds 3 and 4 stand
+  at the bar of 26, and their other survivors are argued equivalent. The default draws still give 28
+  of 30 and 17 of 20. Three control survivors are reachable and have no test, and a constant in the
+  PARAM0 read word needs the Interface document to define unlisted bits (run record "Mutants",
+  Survivors of the review draws). The run `errors` of the patched copy took 7.6 to 13.3 s of CPU in
+  the mutant checks of these draws (release 1.0's 7.2 to 9.1 s) as the machine's load varied, and the
+  check stops a run at 14 s.
+- Core reset: a core register write queued behind another core access can be done after a core
+  reset pulse and still be answered ERROR, against the Interface document (design review E-8).
+
 ## Using the repository
 
 Required tools, all installed on the build machine: the sign-off command `signoff` (the project's
