@@ -1,6 +1,6 @@
 --- a/tb/cabac_tb.sv
 +++ b/tb/cabac_tb.sv
-@@ -2549,6 +2549,14 @@
+@@ -2700,6 +2700,14 @@
      register_write(ADDR_IRQ_STATUS, 32'(1) << t);
    endtask
  
@@ -15,7 +15,7 @@
    task automatic sweep_next_slice(int t, int b);
      bit ok;
      logic [31:0] value;
-@@ -2583,11 +2591,7 @@
+@@ -2734,11 +2742,7 @@
      logic [31:0] status_after;
      logic [31:0] value;
  
@@ -28,7 +28,7 @@
  
      // slice a buffered but for its last word
      param = slice_param(t, a, 1);
-@@ -2745,6 +2749,472 @@
+@@ -2896,6 +2900,472 @@
               sweep_spares, background_runs);
    endtask
  
@@ -501,7 +501,7 @@
    // thread 0 is held idle while the DMA sends it one-word slices, each as early as the room rule allows,
    // and threads 1 to 3 decode; its flag must fall for the slice-end queue and stay low
    task automatic run_queue_phase();
-@@ -2969,6 +3439,9 @@
+@@ -3121,6 +3591,9 @@
            run_column_race();
            run_abort_race();
            run_abort_sweep();
