@@ -317,7 +317,7 @@ flow.
      - The run record was written; the scan table names the run of each figure.
      - run record "ECO of release 1.1"; physical design document, Scan chains
    * - E-4
-     - The ECO proof with eqcheck leaves registers unpaired and lets the golden design start in any
+     - The ECO proof with the equivalence checker leaves registers unpaired and lets the golden design start in any
        state, which is weaker than a register-by-register comparison, and its failing case on
        release 1.0 had not been run.
      - low

@@ -42,16 +42,16 @@ thread start paths alone.
 Extraction at the stage
 -----------------------
 
-The stage times on wires extracted as sign-off extracts them. laypnr's own extraction of the
+The stage times on wires extracted as sign-off extracts them. The router's own extraction of the
 revision of release 1.0, with the same rules file, carried a median of 6.5% more capacitance per
 net than sign-off's, and its timing put the worst setup ends 10 to 121 ps and the hold ends 8
 to 24 ps away from sign-off's. OpenROAD's extractor, run on the final DEF with the kit's rules and
 the technology LEF's via resistances, wrote a SPEF equal to sign-off's slow extraction of the same
-layout line for line (the date aside) once the capacitance unit is set to 1.12, and laypnr's timer
+layout line for line (the date aside) once the capacitance unit is set to 1.12, and the router's timer
 on that SPEF came within 2.4 ps of sign-off on those ends:
 
 ======================================================================  ========  ========  ========
-end (release 1.0 revision, functional mode)                             sign-off  laypnr    laypnr
+end (release 1.0 revision, functional mode)                             sign-off  router    router  
                                                                                   own RC    OpenROAD
                                                                                             RC
 ======================================================================  ========  ========  ========
@@ -64,7 +64,7 @@ hold, fast: bitstream buffer 2 ``A_DIN[10]``                            +0.1115 
 
 So the stage extracts in OpenROAD (``flow/eco_extract.tcl``), writes a copy of the extraction for
 each corner with the capacitance unit at 1.12 (slow) and 0.88 (fast) as sign-off does, and times
-and repairs in laypnr, one session a mode and corner with that corner's libraries alone.
+and repairs in the router, one session a mode and corner with that corner's libraries alone.
 
 The stage
 ---------
@@ -229,7 +229,7 @@ four-state reset simulation        PASS on the ECO's final netlist
 reset-domain check                 PASS on the ECO's final netlist
 scan shift simulation              PASS through all eight chains, with chain 1 at 894 and
                                    chain 7 at 187 flops, as the stage traced them
-proof against the patched RTL      eqcheck: EQUIVALENT; the revision of release 1.0 fails the
+proof against the patched RTL      EQUIVALENT; the revision of release 1.0 fails the
                                    same proof (NOT-EQUIVALENT, exit 1)
 correlation with sign-off          PASS (above), with its self-test
 =================================  ==========================================================
