@@ -144,13 +144,19 @@ empty HOME in 14 minutes 39 seconds with 8 cores.
 | command | what it does |
 |---|---|
 | `make ci` | the test command of continuous integration (`.ci/run` calls it): model check, bench with coverage and mutants, four-state reset check, reset-domain check, the base outline and then the revision through placement with the floorplan and scan checks, the scan shift simulation, equivalence of the placed netlists, the early sign-off checks with each outline's configuration, the floorplan check's self-test, and the lock, design and bench checks of the ECO's configuration on the patched copy |
-| `make signoff` | both outlines and the ECO from a clean checkout to GDS and hand-off views (base, revision, patched copy and its synthesis, ECO), the pictures, the sign-off command on all three with their own configurations, side by side, and the own checks on the routed designs |
+| `make signoff` | both outlines, the ECO and the spares from a clean checkout to GDS and hand-off views (base, revision, patched copy and its synthesis, ECO, spares), the pictures, the hashes of the databases of releases 1.0 and 1.1, the sign-off command on all four with their own configurations, side by side, the own checks on the routed designs and the timing-model check of every outline |
+| `make spares` | the spares stage of release 1.2 on the ECO's routed database (`make final variant=spares` is the same), results in `build/flow/results/ihp-sg13g2/cabac/spares`; `make spares-plan` prints the groups without writing |
+| `make spares-checks` | the spares' own checks: pin table against the revision's, distance of every control register to a spare of each kind, decap cells by kind and place, four-state reset simulation, reset-domain check, scan shift simulation, proof against the patched RTL, with self-tests |
+| `make spares-correlation` | the spares stage's worst ends against sign-off's (after the sign-off run), with `spares-correlation-selftest` |
+| `make spares-picture` | `doc/layout_spares.png` from the spares' routed layout |
+| `make decap-trial` | the kit's decap cells in every gap of release 1.1's layout and the kit's Metal1 rules on its GDS |
+| `make databases-rebuilt` | the databases of releases 1.0 and 1.1 in `build/` against `runs/databases.sha256`, with a self-test |
 | `make eco` | the patched copy, its synthesis and the ECO stage on the revision's routed database (needs the revision; `make final variant=eco` is the same), results in `build/flow/results/ihp-sg13g2/cabac/eco` |
 | `make eco-checks` | the ECO's own checks: pin table against the revision's, four-state reset simulation, reset-domain check, scan shift simulation, proof against the patched RTL, each with its self-test |
 | `make eco-correlation` | the ECO stage's worst ends against sign-off's (after the sign-off run), with `eco-correlation-selftest` |
 | `make eco-bench` | the bench of the patched copy through the sign-off command (part of `make ci`) |
 | `make eco-picture` | `doc/layout_eco.png` from the ECO's routed layout |
-| `make views variant=reduced` | one outline's hand-off views in `build/flow/views/reduced` (`variant=base`, `reduced` or `eco`; GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC by mode and corner, pin order) |
+| `make views variant=reduced` | one outline's hand-off views in `build/flow/views/reduced` (`variant=base`, `reduced`, `eco` or `spares`; GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC by mode and corner, pin order) |
 | `make check-views variant=reduced` | the timing models read back against flat timing of the routed layout |
 | `make clock-arrivals` | clock arrivals of registers, clock gates and SRAM clock pins of both routed outlines |
 | `make reset-domains` | the reset-domain check on the synthesized netlist (`RDC_NETLIST=` for another) |
