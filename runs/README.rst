@@ -274,6 +274,17 @@ overflow in tracks at the flow's layer adjustments. Area is standard-cell area w
      - incremental (150 tie nets, 187 moved)
      - 0
      - 767,936
+   * - release run of release 1.2
+     - ef94048 (clean clone, ``make signoff SIGNOFF_ARGS=--release``)
+     - base, reduced, eco, spares
+     - GDS and views of all four, whole sign-off with the release bars, SIGNOFF PASS each;
+       databases of releases 1.0 and 1.1 byte for byte as recorded; every own check passes
+     - +0.054, +0.149, +0.149, +0.146 (sign-off)
+     - 0
+     - +0.089, +0.108, +0.108, +0.108
+     - 7,600, 8,034, incremental, incremental
+     - 0
+     - 764,058, 758,809, 759,317, 767,936
 
 Records
 -------

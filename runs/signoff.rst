@@ -288,3 +288,16 @@ flow's constraints removed them.
 Not run here: the kit's extra DRC rules (left out above 10,000 cells, as sign-off allows),
 density rules, and IR drop from the chip's real supply points (sign-off fed each net over all
 its TopMetal1 pins). The mutant bar is analysed in ``mutants.rst``.
+
+Release run of release 1.2
+--------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit ef94048 beside the project, so
+that ``lock`` compared the locked limits, took 150 minutes on 8 cores. It rebuilt the base, the
+revision, the ECO of release 1.1 and the spares stage of release 1.2, and the databases of the
+first three came out byte for byte as recorded in ``runs/databases.sha256``. The sign-off command
+passed all four configurations with the release bars and the run record (30, 31, 32 and 31
+checks), with the bench, coverage and mutants of the bench that now carries the phases added for
+the review draws and the undefined COMMAND writes. The figures of base, revision and ECO are those
+of release 1.1's release run. The own checks passed, the timing-model check of all four outlines at
+both corners included (run record "Spare cells and decap cells of release 1.2", Release run).

@@ -195,3 +195,28 @@ Not checked or open
   same table in flat mode was stopped by its 40-minute time-out after rule M1.b and wrote no
   report, so it counts for nothing. The final layout, with its decap cells placed before routing,
   passed the whole deck in sign-off.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit ef94048, 150 minutes on 8
+cores, rebuilt every level from the checkout. The spares stage gave the same DEF byte for byte as
+the run above (SHA-256 35e8a34f), and the databases of releases 1.0 and 1.1 matched their hashes.
+All four configurations ended SIGNOFF PASS with the release bars:
+
+::
+
+    SIGNOFF PASS cabac-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cabac-reduced: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cabac-eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS cabac-spares: 31 passed; not applicable: rebuilt, levels, faults
+    spares pins: PASS, 225 pins equal the revision's
+    spare distance: PASS, 1053 control registers within 200 um of a spare of each of 8 kinds
+    equivalence: PASS (spares)
+    correlation: PASS, every end within 20 ps
+    timing model check slow: PASS (410 items within 5 ps)     (each of the four outlines)
+    timing model check fast: PASS (410 items within 5 ps)     (each of the four outlines)
+
+The spares' figures equal those of the run with ``--record``: functional setup +0.1457 ns at the
+slow corner, hold +0.1084 ns at the fast corner, 650 cells added, 337 nets rerouted (bound 400),
+32.79 mW and 0.141% drop.

@@ -41,13 +41,25 @@ and spacing.
 
 ## Targets and results
 
-Figures of the base, the revision and the ECO are from the release run of release 1.1 (`make
-signoff SIGNOFF_ARGS=--release` on a clean clone of commit a761c47, all three SIGNOFF PASS), whose
-databases later builds give byte for byte (`runs/databases.sha256`). Figures of the spares stage
-(release 1.2) are from its sign-off run with `--record` on the stage's layout of commit b39e18a
-(`runs/spares.rst`): 29 checks passed and `goals` failed on the first bound of rerouted nets, since
-raised with its reason. The release run of release 1.2, which runs all four configurations with the
-release bars, has not yet ended, so release 1.2 is not yet signed off.
+Figures are from the release run of release 1.2: `make signoff SIGNOFF_ARGS=--release` on a clean
+clone of commit ef94048, 150 minutes on 8 cores (later commits change documents only). It built the
+base outline, the revision from the base's scan-inserted netlist, the patched copy of the RTL and
+its synthesis, the ECO on the revision's routed database and the spares stage on the ECO's, with
+the hand-off views of all four, found the databases of releases 1.0 and 1.1 byte for byte as
+recorded (`runs/databases.sha256`), then ran `signoff run signoff/cabac.toml`, `signoff run
+signoff/cabac_revision.toml -D variant=reduced`, `signoff run signoff/cabac_eco.toml` and `signoff
+run signoff/cabac_spares.toml` whole, with the release bars, and the own checks (`runs/signoff.rst`,
+`runs/eco.rst`, `runs/spares.rst`). All four end **SIGNOFF PASS** (30, 31, 32 and 31
+checks, `lock` and `record` included). The revision's `frozen` check compares it with the base's
+database right after stitching, the ECO's with the revision's routed database, and the spares'
+with the ECO's routed database (ports, pins, pin order, outline, clock tree, placement and logic
+unchanged but for the spares, 650 cells added, none removed, moved or resized, 337 nets
+rerouted). The own checks pass on all four routed designs: the reset-domain check, the scan shift
+simulation through all eight chains, the four-state reset simulation of the final netlist, the
+floorplan and pin comparison (for the ECO and the spares, pins against the revision's), the proof
+against the patched RTL and the stage's timing against sign-off's (ECO and spares), the distance of
+every control register to the spares, and the timing-model check of every outline's views at both
+corners.
 
 | target | specification | base (1.0, chip trial) | reduced (revision, 1.0) | revision with ECO (1.1) | with spares (1.2, tapeout) |
 |---|---|---|---|---|---|
@@ -74,11 +86,21 @@ release bars, has not yet ended, so release 1.2 is not yet signed off.
 
 ## Release
 
-Release 1.1 is commit b2bb3f7 (tagged `1.1`) and release 1.0 is commit 3adbbef (tagged `1.0`). The
-base outline of release 1.0 goes to the chip trial. The tapeout database is to be release 1.2 (ECO
-and spares) once its release run passes; until then it is release 1.1. Each outline's views come
-from `make views` (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF of each corner,
-SDC of each mode and corner, pin order); the integration notes describe them.
+Release 1.2 is the commit tagged `1.2`, the last of this README's: the base outline of release 1.0
+goes to the chip trial, and the revision of release 1.2 (the ECO of release 1.1 with spares and
+decap cells) goes to tapeout. Its layouts come from the release run above (commit ef94048, whose
+RTL, patches, constraints, flow and sign-off configurations equal the release commit's), in which
+`signoff run ... --release` passed for all four configurations, the run record included: the
+spares' figures in `runs/signoff.csv` were written by the stage's sign-off run with `--record`
+(the stage of commit b39e18a, the same database byte for byte), the others by earlier runs.
+Nothing stands in `signoff/pending` or `tb/pending`. Each outline's views come from `make views`
+(GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF of each corner, SDC of each mode and
+corner, pin order); the integration notes describe them.
+
+Release 1.1 is commit b2bb3f7 (tagged `1.1`) and release 1.0 is commit 3adbbef (tagged `1.0`).
+Their databases came out of the release run of 1.2 byte for byte as in the release run of 1.1
+(`make databases-rebuilt`; GDS files are left out, since their headers hold the date), and so did
+their sign-off figures.
 
 ## Open items
 
@@ -119,7 +141,7 @@ SDC of each mode and corner, pin order); the integration notes describe them.
   chain. The M1.b failure that kept decap cells out was not reproduced, so its cause is unknown
   (`runs/spares.rst`).
 - Mutants: four other draws (`--seed 1` to `4`) failed the bar over all modules twice (25 and 24 of
-  30). With new phases in `b_small` and `i_small` and new slices in the `b_small` case (commit
+  30) before release 1.2. With new phases in `b_small` and `i_small` and new slices in the `b_small` case (commit
   352f91a), all four pass both bars on the patched copy and on release 1.0's RTL. Seeds 3 and 4 stand
   at the bar of 26, and their other survivors are argued equivalent. The default draws still give 28
   of 30 and 17 of 20. Three control survivors are reachable and have no test, and a constant in the
@@ -138,8 +160,8 @@ equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, OpenR
 in `$FLOW_HOME`, KLayout, Verilator and the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every
 generated file and may be a link to a cache folder.
 
-A clean clone of commit 306996c (later commits change documents only) passed `.ci/run` with an
-empty HOME in 14 minutes 39 seconds with 8 cores.
+A clean clone of commit a78c99f (later commits change documents only) passed `.ci/run` with an
+empty HOME in 20 minutes 5 seconds with 8 cores, while another build shared the machine.
 
 | command | what it does |
 |---|---|
