@@ -11,6 +11,7 @@ SIGNOFF_OUT := build/signoff
 include tools/flow.mk
 include tools/eco.mk
 include tools/spares.mk
+include tools/metal.mk
 
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
