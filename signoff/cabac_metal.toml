@@ -19,8 +19,8 @@ gds = "build/$flow/results/ihp-sg13g2/cabac/metal/6_final.gds"
 [frozen]
 start = "build/$flow/results/ihp-sg13g2/cabac/spares/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = ["spare_18_flop", "spare_15_flop", "spare_00_flop"]
-reason = "the three spare registers that the change uses are clocked from the leaf nets of the registers beside them, so they become sinks of the clock tree; no cell of the tree is added, moved or resized"
+except = ["spare_18_flop", "spare_18_buf", "spare_15_flop", "spare_00_flop"]
+reason = "the three spare registers that the change uses become sinks of the clock tree: the two of clk on the leaf of the link synchronizer, the one of hclk on a spare buffer that becomes a leaf of its own, since every hclk leaf near the crossing drives eight registers (Liberty's fanout limit); no cell of the tree is added, moved or resized"
 
 [[mode]]
 name = "func"
@@ -98,10 +98,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# NETS_BOUND
+# The 35 nets whose pins change (make metal-plan, written before the stage's first run), and the routed nets
+# with a pin within 9 um of the 16 cells that gain or lose a connection (343): release 1.2's router moved only nets
+# within 9 um of a new cell, and its bound, which allowed 50 such neighbours, was missed at 187.
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 378
 
 # functional setup at the slow corner and hold at the fast corner: no worse than the sign-off figures of the
 # revision in release 1.0 (+0.149303 and +0.108421 ns) by more than 10 ps
