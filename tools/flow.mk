@@ -26,8 +26,9 @@ ifeq ($(variant),reduced)
   PLACE_INPUTS += $(REVISION_INPUTS) $(PROJECT_DIR)/flow/revision_place.tcl
 endif
 
-# the ECO of release 1.1 (tools/eco.mk) and the spares of release 1.2 (tools/spares.mk) run under the revision's settings with results of its own
-ORFS_VARIANT = $(if $(filter eco spares,$(variant)),variant=reduced FLOW_VARIANT=$(variant),variant=$(variant))
+# the ECO of release 1.1 (tools/eco.mk), the spares of release 1.2 (tools/spares.mk) and the metal change of release
+# 1.3 (tools/metal.mk) run under the revision's settings with results of their own
+ORFS_VARIANT = $(if $(filter eco spares metal,$(variant)),variant=reduced FLOW_VARIANT=$(variant),variant=$(variant))
 
 # the flow's own stages run in laypnr; the netlist comes from gatesyn, so make must not try to remake it
 ORFS = timeout $(STAGE_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -40,3 +40,78 @@ $(METAL_SYNTH_DIR)/cabac_top.v: $(STAMPS)/metal/metal_synth.sha
 
 metal-bench: metal-source
 	signoff run $(METAL_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/metal-bench
+
+# the change on release 1.2's routed database in laypnr, under the revision's flow settings, as variant metal
+METAL_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cabac/metal
+METAL_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/cabac/metal
+METAL_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/cabac/metal
+METAL_CHECKS = $(FLOW_BUILD)/checks/metal
+
+include $(PROJECT_DIR)/flow/metal.mk
+
+ORFS_METAL = timeout $(STAGE_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) variant=reduced FLOW_VARIANT=metal \
+             OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(NUM_CORES) ECO_ROUTE_TCL=$(ECO_ROUTE_TCL)
+
+INPUTS_metal_layout = $(addprefix $(PROJECT_DIR)/flow/,metal.tcl metal.mk config.mk revision.mk) \
+                      $(SPARES_RESULTS)/6_final.odb
+INPUTS_metal_timing = $(addprefix $(PROJECT_DIR)/flow/,eco_extract.tcl eco_timing.tcl metal.mk final.tcl) \
+                      $(PROJECT_DIR)/constraints/cabac.sdc
+
+.PHONY: metal metal-plan
+
+metal: $(METAL_RESULTS)/6_final.gds
+
+ifneq ($(variant),spares)
+$(SPARES_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) final variant=spares
+endif
+
+define metal_start
+	mkdir -p $(METAL_RESULTS) $(METAL_REPORTS) $(METAL_LOGS)
+	ln -f $(SPARES_RESULTS)/6_final.odb $(METAL_RESULTS)/6_0_start.odb
+	cp $(SPARES_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_0_start.sdc
+endef
+
+# the plan alone: spare cells, changed nets and their neighbours, without routing
+metal-plan: | $(SPARES_RESULTS)/6_final.odb
+	$(metal_start)
+	$(ORFS_METAL) run RUN_SCRIPT=$(PROJECT_DIR)/flow/metal.tcl RUN_LOG_NAME_STEM=6_0_metal_plan METAL_PLAN=1 > /dev/null
+	@grep -E "^metal:" $(METAL_LOGS)/6_0_metal_plan.log
+
+$(METAL_RESULTS)/6_1_metal.odb: $(STAMPS)/metal/metal_layout.sha | $(SPARES_RESULTS)/6_final.odb
+	rm -rf $(METAL_RESULTS) $(METAL_REPORTS) $(METAL_LOGS)
+	$(metal_start)
+	cp $(SPARES_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
+	cp $(SPARES_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_final.sdc
+	$(ORFS_METAL) run RUN_SCRIPT=$(PROJECT_DIR)/flow/metal.tcl RUN_LOG_NAME_STEM=6_0_metal > /dev/null
+	@grep -E "^metal: [0-9]+ (spare|routed)|^scan chain" $(METAL_LOGS)/6_0_metal.log
+	@test -s $@ || (tail -20 $(METAL_LOGS)/6_0_metal.log; exit 1)
+
+# the final report, the extraction as sign-off extracts it, and one timing session a mode and corner; nothing is
+# repaired, so a target missed here fails the stage
+METAL_TIMING_RUN = $(ORFS_METAL) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_timing.tcl CONSTRAINTS_SDC=$(PROJECT_DIR)/constraints/cabac.sdc
+
+$(METAL_RESULTS)/6_final.def: $(METAL_RESULTS)/6_1_metal.odb $(STAMPS)/metal/metal_timing.sha
+	cp $(METAL_RESULTS)/6_1_metal.odb $(METAL_RESULTS)/6_1_fill.odb
+	$(ORFS_METAL) do-6_report > /dev/null
+	env RESULTS_DIR=$(METAL_RESULTS) EXTRACT_LEFS="$(IMAGE_LEFS)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    timeout 30m openroad -no_init -threads 1 -exit $(PROJECT_DIR)/flow/eco_extract.tcl \
+	    > $(METAL_LOGS)/6_metal_extract.log 2>&1 || { tail -5 $(METAL_LOGS)/6_metal_extract.log; exit 1; }
+	@for step in func:slow:$(METAL_SETUP_TARGET) func:fast:$(METAL_HOLD_TARGET) shift:slow:0 shift:fast:0; do \
+	    IFS=: read mode corner target <<< "$$step"; \
+	    $(METAL_TIMING_RUN) RUN_LOG_NAME_STEM=6_metal_timing_$${mode}_$$corner SIGNOFF_MODE=$$mode \
+	        ECO_CORNER=$$corner ECO_TARGET=$$target ECO_REPAIR=0 \
+	        ECO_TIMING_OUT=$(METAL_REPORTS)/eco_timing_$${mode}_$$corner.tsv > /dev/null || exit 1; \
+	    grep "^eco timing" $(METAL_LOGS)/6_metal_timing_$${mode}_$$corner.log; \
+	done
+	cat $(METAL_REPORTS)/eco_timing_{func,shift}_{slow,fast}.tsv > $(METAL_REPORTS)/eco_timing.tsv
+	@awk -F'\t' '$$1 == "func" && $$2 == "slow" && $$5 < $(METAL_SETUP_TARGET) {bad++} \
+	              $$1 == "func" && $$2 == "fast" && $$5 < $(METAL_HOLD_TARGET) {bad++} \
+	              $$1 == "shift" && $$5 < 0 {bad++} \
+	              END {if (bad) {print "metal timing: FAIL, " bad " ends below the targets"; exit 1}}' \
+	    $(METAL_REPORTS)/eco_timing.tsv
+	test -s $@
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.def
+	$(ORFS_METAL) do-gds
