@@ -85,7 +85,7 @@ ci: model-check mutants reset-check
 	$(MAKE) ci-flow variant=base
 	$(MAKE) ci-flow variant=reduced
 	$(MAKE) check-floorplan-selftest
-	$(MAKE) eco-bench
+	$(MAKE) metal-bench
 
 ci-flow: place check-floorplan scan-check equivalence early
 
@@ -110,12 +110,13 @@ eco-picture:
 	env QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1000 IMAGE_DEF=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/eco/6_final.def \
 	    IMAGE_PNG=doc/layout_eco.png IMAGE_LEFS="$(PLATFORM_LEFS)" timeout 20m openroad -gui -no_init -exit flow/eco_picture.tcl
 
-# every level from a clean checkout to GDS and views, ECO and spares included, then the sign-off command on the
-# base outline, the revision, the ECO and the spares side by side, each with its own configuration, and the own
-# checks on the routed designs; the runs start a minute apart, so that no two write the run record at once, and
-# the spares' run waits for the base outline's, to keep memory within the machine's
+# every level from a clean checkout to GDS and views, ECO, spares and metal change included, then the sign-off
+# command on the base outline, the revision, the ECO, the spares and the metal change, each with its own
+# configuration, and the own checks on the routed designs; the runs start a minute apart, so that no two write the
+# run record at once, and no more than three run at a time, to keep memory within the machine's
 SIGNOFF_JOBS ?= 5
 SIGNOFF_ARGS ?=
+SIGNOFF_RUN = signoff run -D flow=$(notdir $(FLOW_BUILD)) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff:
 	$(MAKE) final views variant=base
@@ -123,22 +124,24 @@ signoff:
 	$(MAKE) eco-source eco-synth
 	$(MAKE) final views variant=eco
 	$(MAKE) final views variant=spares
-	$(MAKE) pictures eco-picture spares-picture
+	$(MAKE) metal-source metal-synth
+	$(MAKE) final views variant=metal
+	$(MAKE) pictures eco-picture spares-picture metal-picture
 	$(MAKE) databases-rebuilt databases-rebuilt-selftest
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run $(CONFIG) -D variant=base -D flow=$(notdir $(FLOW_BUILD)) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	    --out $(SIGNOFF_OUT)/base > $(SIGNOFF_OUT)/base.log 2>&1 & base=$$!; sleep 60; \
-	signoff run $(REVISION_CONFIG) -D variant=reduced -D flow=$(notdir $(FLOW_BUILD)) -j $(SIGNOFF_JOBS) \
-	    $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/reduced > $(SIGNOFF_OUT)/reduced.log 2>&1 & reduced=$$!; sleep 60; \
-	signoff run $(ECO_CONFIG) -D flow=$(notdir $(FLOW_BUILD)) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	    --out $(SIGNOFF_OUT)/eco > $(SIGNOFF_OUT)/eco.log 2>&1 & eco=$$!; \
+	$(SIGNOFF_RUN) $(CONFIG) -D variant=base --out $(SIGNOFF_OUT)/base > $(SIGNOFF_OUT)/base.log 2>&1 & base=$$!; \
+	sleep 60; \
+	$(SIGNOFF_RUN) $(REVISION_CONFIG) -D variant=reduced --out $(SIGNOFF_OUT)/reduced > $(SIGNOFF_OUT)/reduced.log 2>&1 & \
+	reduced=$$!; sleep 60; \
+	$(SIGNOFF_RUN) $(ECO_CONFIG) --out $(SIGNOFF_OUT)/eco > $(SIGNOFF_OUT)/eco.log 2>&1 & eco=$$!; \
 	wait $$base; base_status=$$?; \
-	signoff run $(SPARES_CONFIG) -D flow=$(notdir $(FLOW_BUILD)) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	    --out $(SIGNOFF_OUT)/spares > $(SIGNOFF_OUT)/spares.log 2>&1 & spares=$$!; \
-	wait $$reduced; reduced_status=$$?; wait $$eco; eco_status=$$?; wait $$spares; spares_status=$$?; \
+	$(SIGNOFF_RUN) $(SPARES_CONFIG) --out $(SIGNOFF_OUT)/spares > $(SIGNOFF_OUT)/spares.log 2>&1 & spares=$$!; \
+	wait $$reduced; reduced_status=$$?; \
+	$(SIGNOFF_RUN) $(METAL_CONFIG) --out $(SIGNOFF_OUT)/metal > $(SIGNOFF_OUT)/metal.log 2>&1 & metal=$$!; \
+	wait $$eco; eco_status=$$?; wait $$spares; spares_status=$$?; wait $$metal; metal_status=$$?; \
 	grep -E "^(FAIL|SIGNOFF)" -A2 $(SIGNOFF_OUT)/base.log $(SIGNOFF_OUT)/reduced.log $(SIGNOFF_OUT)/eco.log \
-	    $(SIGNOFF_OUT)/spares.log; \
-	exit $$((base_status || reduced_status || eco_status || spares_status))
+	    $(SIGNOFF_OUT)/spares.log $(SIGNOFF_OUT)/metal.log; \
+	exit $$((base_status || reduced_status || eco_status || spares_status || metal_status))
 	$(MAKE) reset-check
 	rm -f $(FLOW_BUILD)/positions_final.*
 	for outline in base reduced; do \
@@ -152,7 +155,8 @@ signoff:
 	done
 	$(MAKE) eco-checks eco-correlation eco-correlation-selftest
 	$(MAKE) spares-checks spares-correlation spares-correlation-selftest
-	status=0; for outline in base reduced eco spares; do $(MAKE) check-views variant=$$outline || status=1; done; \
+	$(MAKE) metal-checks metal-correlation metal-correlation-selftest
+	status=0; for outline in base reduced eco spares metal; do $(MAKE) check-views variant=$$outline || status=1; done; \
 	    exit $$status
 
 # clock arrivals of the registers, clock gates and SRAM clock pins of each routed outline at the slow corner
@@ -356,3 +360,74 @@ databases-rebuilt-selftest:
 	elif (cd $(FLOW_BUILD) && sha256sum --check --strict checks/selftest_databases.sha256) > /dev/null 2>&1; then \
 	    echo "selftest: FAIL, the comparison passed a changed hash"; exit 1; \
 	else echo "selftest: the comparison fails on a changed hash, as it must"; fi
+
+# the own checks on the metal change's routed design (release 1.3): the four-state reset run, the reset domains,
+# the scan flush through every chain at the lengths that the stage traced, the pin table against the revision's,
+# the proof against the twice-patched RTL, and the distance of each control register to the spares left free
+METAL_CHECKS_DIR = $(FLOW_BUILD)/checks/metal
+
+.PHONY: metal-checks metal-pins metal-spare-distance metal-equivalence metal-equivalence-selftest metal-correlation \
+        metal-correlation-selftest metal-picture
+
+metal-checks: metal-pins metal-spare-distance
+	@mkdir -p $(METAL_CHECKS_DIR)
+	cp $(METAL_RESULTS)/6_final.v $(METAL_CHECKS_DIR)/cabac_top.v
+	tools/reset_x.sh $(METAL_CHECKS_DIR)/cabac_top.v
+	$(MAKE) reset-domains RDC_NETLIST=$(METAL_RESULTS)/6_final.v RDC_LOG=$(FLOW_BUILD)/checks/reset_domains_metal.log
+	env NETLIST=$(METAL_RESULTS)/6_final.v STITCH_LOG=$(METAL_LOGS)/6_0_metal.log tools/scan_flush.sh metal
+	$(MAKE) metal-equivalence metal-equivalence-selftest
+
+metal-pins: metal
+	@mkdir -p $(METAL_CHECKS_DIR)
+	@for outline in reduced metal; do \
+	    $(PIN_ORDER) PIN_NETLIST=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/6_final.v \
+	        PIN_DEF=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/6_final.def PIN_TABLE=$(METAL_CHECKS_DIR)/pins_$$outline.csv \
+	        $(PIN_ORDER_RUN) > $(METAL_CHECKS_DIR)/pins_$$outline.log 2>&1 || { grep -E "^(FAIL|Error)" $(METAL_CHECKS_DIR)/pins_$$outline.log; exit 1; }; \
+	done
+	@if cmp -s $(METAL_CHECKS_DIR)/pins_reduced.csv $(METAL_CHECKS_DIR)/pins_metal.csv; then \
+	    echo "metal pins: PASS, $$(($$(wc -l < $(METAL_CHECKS_DIR)/pins_metal.csv) - 1)) pins equal the revision's"; \
+	else diff $(METAL_CHECKS_DIR)/pins_reduced.csv $(METAL_CHECKS_DIR)/pins_metal.csv | head; echo "metal pins: FAIL"; exit 1; fi
+
+# Figures, not a bar: the spares in use no longer count, and every control register that is now beyond the bound
+# from a free spare of some kind is listed. Any other failure of the script fails the target.
+metal-spare-distance: metal
+	@mkdir -p $(METAL_CHECKS_DIR)
+	@env SPARE_DEF=$(METAL_RESULTS)/6_final.def SPARE_LEFS="$(SPARE_LEFS)" $(SPARE_DISTANCE_RUN) \
+	    > $(METAL_CHECKS_DIR)/spare_distance.log 2>&1; status=$$?; \
+	    grep -E "^(spare distance|FAIL)" $(METAL_CHECKS_DIR)/spare_distance.log; \
+	    if [ $$status -ne 0 ] && ! grep -q "^spare distance: FAIL, [0-9]* register and kind pairs beyond" \
+	        $(METAL_CHECKS_DIR)/spare_distance.log; then echo "metal spare distance: FAIL, no verdict"; exit 1; fi
+
+# eqcheck proves the routed netlist equal to the twice-patched RTL; release 1.2's database must fail that proof
+metal-equivalence: metal-synth metal
+	env EQUIVALENCE_COPY=$(METAL_DIR) tools/eco_equivalence.sh $(METAL_RESULTS)/6_final.odb metal
+
+metal-equivalence-selftest: metal-synth
+	@mkdir -p $(METAL_CHECKS_DIR)
+	@if env EQUIVALENCE_COPY=$(METAL_DIR) tools/eco_equivalence.sh $(SPARES_RESULTS)/6_final.odb release_1_2 \
+	    > $(METAL_CHECKS_DIR)/equivalence_release_1_2.log 2>&1; then \
+	    echo "selftest: FAIL, release 1.2's database was proved equal to the twice-patched RTL"; exit 1; \
+	elif grep -q "eqcheck exit 1" $(METAL_CHECKS_DIR)/equivalence_release_1_2.log; then \
+	    echo "selftest: release 1.2's database fails the proof against the twice-patched RTL, as it must"; \
+	else tail -5 $(METAL_CHECKS_DIR)/equivalence_release_1_2.log; echo "selftest: FAIL, the proof ended without a verdict"; exit 1; fi
+
+# the stage's worst ends against sign-off's, within 20 ps, and the comparison's own failure on a shifted figure
+metal-correlation:
+	python3 scripts/eco_correlation.py $(METAL_REPORTS)/eco_timing.tsv $(SIGNOFF_OUT)/metal 20
+
+metal-correlation-selftest:
+	@mkdir -p $(METAL_CHECKS_DIR)
+	awk -F'\t' 'BEGIN {OFS = "\t"} NR == 1 {$$5 = $$5 + 0.030} {print}' $(METAL_REPORTS)/eco_timing.tsv \
+	    > $(METAL_CHECKS_DIR)/selftest_timing.tsv
+	@if python3 scripts/eco_correlation.py $(METAL_CHECKS_DIR)/selftest_timing.tsv $(SIGNOFF_OUT)/metal 20 \
+	    > $(METAL_CHECKS_DIR)/selftest_correlation.log 2>&1; then \
+	    echo "selftest: FAIL, the comparison passed a stage figure 30 ps off"; exit 1; \
+	elif grep -q "FAIL$$" $(METAL_CHECKS_DIR)/selftest_correlation.log; then \
+	    echo "selftest: the comparison fails on a stage figure 30 ps off, as it must"; \
+	else cat $(METAL_CHECKS_DIR)/selftest_correlation.log; echo "selftest: FAIL, no end was judged"; exit 1; fi
+
+# the rewired spares on the tapeout layout, with the wires of their nets
+metal-picture:
+	env QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1000 IMAGE_DEF=$(METAL_RESULTS)/6_final.def \
+	    IMAGE_PNG=$(PROJECT_DIR)/doc/layout_metal.png IMAGE_LEFS="$(PLATFORM_LEFS)" \
+	    timeout 20m openroad -gui -no_init -exit flow/metal_picture.tcl

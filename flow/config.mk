@@ -95,7 +95,8 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/antenna.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
 # detailed route
-# no decap cells, which break rule M1.b
+# fill only, as release 1.0 was built: decap cells were said to break rule M1.b, which release 1.2's trial did
+# not reproduce (release 1.2 places them in its own stage)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route.tcl

@@ -12,14 +12,29 @@ proc center {inst} {
                  [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# spares by kind, from their names (spare_NN_KIND or spare_NN_KIND_N)
+# free spares by kind, from their names (spare_NN_KIND or spare_NN_KIND_N); one with an input off the tie nets
+# is in use
 set kinds {}
+set used 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[regexp {^spare_\d+_([a-z0-9]+?)(_\d+)?$} $name -> kind] && ![string match tie* $kind]} {
+    if {![regexp {^spare_\d+_([a-z0-9]+?)(_\d+)?$} $name -> kind] || [string match tie* $kind]} {
+        continue
+    }
+    set free 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && ![string match spare_* [$net getName]]} {
+            set free 0
+        }
+    }
+    if {$free} {
         dict lappend kinds $kind [center $inst]
+    } else {
+        incr used
     }
 }
+puts "spare distance: $used spares in use, not counted"
 set expected {nand2 nor2 a21oi xor2 mux2 inv buf flop}
 foreach kind $expected {
     if {![dict exists $kinds $kind]} {
@@ -69,6 +84,7 @@ dict for {unit members} $units {
                 set worst_name $name
             }
             if {$nearest > $bound} {
+                puts [format "spare distance: beyond %s %s %.1f um" $name $kind $nearest]
                 incr failures
             }
         }
