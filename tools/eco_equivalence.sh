@@ -1,15 +1,17 @@
 #!/bin/bash
 # usage: tools/eco_equivalence.sh DATABASE NAME
-# proves the netlist of a routed database (laypnr's .odb) equal to the patched RTL of release 1.1 with eqcheck;
-# scan is held off. NAME names the work folder. Exit 0 only on a proof.
+# proves the netlist of a routed database (laypnr's .odb) equal to the patched RTL of release 1.1 with eqcheck, or
+# to the copy and synthesis in EQUIVALENCE_COPY (build/metal for release 1.3); scan is held off. NAME names the
+# work folder. Exit 0 only on a proof.
 set -euo pipefail
 database=$(realpath "$1")
 name=$2
 root=$(cd "$(dirname "$0")/.." && pwd)
 threads=${NUM_CORES:-8}
 flow=${FLOW_BUILD:-$root/build/flow}
-source_dir=$root/build/eco/source
-synth=$root/build/eco/synth
+copy=${EQUIVALENCE_COPY:-$root/build/eco}
+source_dir=$copy/source
+synth=$copy/synth
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 macros="RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist"
