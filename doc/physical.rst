@@ -400,8 +400,12 @@ The stages run in this order:
    overflow, and the overflow at these adjustments stays under ``GLOBAL_ROUTE_OVERFLOW_LIMIT``
    (10,000 tracks). Both outlines left about 8,000 tracks, all but a tenth upright in the two
    narrow channels, and routed with no violation (``runs/routing.rst``).
-#. Filler cells, ``sg13g2_fill_1`` to ``sg13g2_fill_8`` and no decap cells, because the decap
-   cells break rule M1.b. They are placed before detailed routing (``flow/detail_route.tcl``).
+#. Filler cells, ``sg13g2_fill_1`` to ``sg13g2_fill_8`` and no decap cells, placed before
+   detailed routing (``flow/detail_route.tcl``). Release 1.0 left decap cells out on a note that
+   they break rule M1.b. The trial of release 1.2 found no Metal1 violation with decap cells in
+   every gap, so the note was not reproduced and its cause is unknown (Spare cells of release
+   1.2). The fill setting is kept as it was so that release 1.0 rebuilds byte for byte, and
+   release 1.2 places decap cells in a stage of its own.
 #. Detailed routing on 8 threads, which also cures antenna violations.
 #. Repair on the routed and extracted design (``flow/route.tcl``): fillers out, setup to a margin
    of 0.7 ns and hold to the 0.1 ns of the tree stage with incremental routing, fillers in again. The margin covers
@@ -522,13 +526,18 @@ worst distance, control register  186.7 um (bound 200 um)
 ================================  =============================
 
 Decap cells fill every gap of four sites or more after the spares are placed and before their tie
-nets are routed, and the gaps that remain take plain fill as before. The kit's decap cells were
-not used until release 1.2 because the flow's settings said that they break rule M1.b; a trial
-with decap cells in every gap of the routed layout of release 1.1 found no Metal1 violation (run
-record "Spare cells and decap cells of release 1.2"). Their capacitance between VDD and VSS, from
-the kit's transistor models at 1.2 V and the typical corner, is 17.9 fF for ``sg13g2_decap_4`` and
-35.5 fF for ``sg13g2_decap_8``. All decap cells sit between VDD and VSS, the one supply pair of the
-standard cells:
+nets are routed, and the gaps that remain take plain fill as before. The flow of release 1.0 kept
+the kit's decap cells out of its fill on a note that they break rule M1.b, which no run had
+shown. A trial (``make decap-trial``) put decap cells into every gap of release 1.1's routed
+layout and ran the kit's Metal1 rules on its GDS in deep mode, and found no violation of M1.b or
+of any other Metal1 rule (run record "Spare cells and decap cells of release 1.2"). The M1.b
+failure was therefore not reproduced, and its cause is unknown. A run of the same rules in flat
+mode was stopped by its time-out and gave no result. The flow's fill setting stays as it was, so
+that release 1.0 rebuilds byte for byte, and decap cells enter the layout only in this stage,
+where sign-off's DRC of the final GDS checks them with the whole deck. Their capacitance between
+VDD and VSS, from the kit's transistor models at 1.2 V and the typical corner, is 17.9 fF for
+``sg13g2_decap_4`` and 35.5 fF for ``sg13g2_decap_8``. All decap cells sit between VDD and VSS,
+the one supply pair of the standard cells:
 
 =======================  =======  =========
 cell                     count    total
