@@ -163,7 +163,9 @@ Fabric registers
 =======  ============  ====  ===================================================
 address  name          type  content
 =======  ============  ====  ===================================================
-0x0000   ID            RO    0x43414201
+0x0000   ID            RO    0x43414202 in the tapeout outline from release 1.3,
+                             0x43414201 in the base outline and in releases 1.0
+                             to 1.2
 0x0004   FABRIC_STAT   RO    bit 0: core ready (core out of reset, crossing idle)
 0x0008   SCRATCH       RW    32 bits, cleared by hresetn only
 =======  ============  ====  ===================================================
@@ -177,8 +179,7 @@ address           name          type  content
 0x0100            IRQ_STATUS    W1C   bit t: slice done on thread t; bit 8 + t: error stop on thread t;
                                       bit 16: BAD_TID
 0x0104            IRQ_ENABLE    RW    same bits; ``ahb_irq`` is high while any enabled status bit is set
-0x0108            TABLE_VALID   RW    bit 0: the initialization table is loaded; cleared by ``rst_n``;
-                                      bits 31:1 read 0
+0x0108            TABLE_VALID   RW    bit 0: the initialization table is loaded; cleared by ``rst_n``
 0x0200 + 32 t     PARAM0        RW    1:0 slice_type (0 P, 1 B, 2 I); 3:2 cabac_init_idc;
                                       9:4 SliceQPY (0 to 51); 14:10 num_ref_idx_l0_active_minus1;
                                       19:15 num_ref_idx_l1_active_minus1; 20 transform_8x8_mode_flag;
@@ -190,13 +191,21 @@ address           name          type  content
 0x1000 to 0x1FFF  TABLE         RW    initialization table, below
 ================  ============  ====  ==================================================================
 
+Bits that no field lists read 0, and writes to them are ignored, in every register with two
+exceptions. ``IRQ_ENABLE`` stores bits 16:0 as written, so the bits of threads that do not exist
+(7:4 and 15:12 at four threads) read back as written. They enable nothing, because the matching
+status bits are never set. In the tapeout outline ``COMMAND`` refuses a value with any bit above
+bit 1 set, as follows.
+
 A write of ``COMMAND`` takes exactly one of the values 1 and 2 in the tapeout outline from release
 1.1. Any other value (0, 3, or any value with a bit above bit 1 set) is answered with ERROR and
 changes nothing in any thread. In the base outline of release 1.0 a value with bit 1 set is an
 abort answered with OKAY, one with bit 0 set and bit 1 clear is a start, answered as a start
 with the value 1 would be, and 0 does nothing and is answered with OKAY. In both, ``COMMAND``
-reads return 0 with OKAY, and only 32-bit word accesses reach it, as for every register. ``ID``
-reads the same in both outlines, so firmware that must run on both writes only 1 and 2.
+reads return 0 with OKAY, and only 32-bit word accesses reach it, as for every register.
+Releases 1.1 and 1.2 of the tapeout outline read the same ``ID`` as the base outline, so firmware
+that must run on them and on the base outline writes only 1 and 2. From release 1.3 the tapeout
+outline reads its own ``ID``, and firmware can tell it apart by that value.
 
 PARAM0 to PARAM2 may be written at any time. A start copies them into the thread, so the next
 slice's parameters can be written while a slice decodes.
@@ -266,9 +275,12 @@ fabric half is released two ``hclk`` edges after ``hresetn``. The reset of the o
 a half only as a level through a synchronizer and acts at its clock edges. After ``hresetn`` the
 fabric half holds its link low until the core half has seen it low and dropped any access in
 progress. After ``rst_n`` the fabric half sees the core half unarmed, drops its request and
-answers the AHB access in progress with ERROR. No register of one domain is cleared
-asynchronously by the reset of the other. In test mode (``test_mode`` high) the ``rst_n``
-synchronizer and that of the fabric half are bypassed and both resets follow their inputs.
+answers the AHB access in progress with ERROR. In the tapeout outline from release 1.3 the core
+half then arms again only after the fabric half has seen it unarmed, so it never takes a request
+that the fabric half started before that (Specification, Clocks, resets and test). No register
+of one domain is cleared asynchronously by the reset of the other. In test mode (``test_mode``
+high) the ``rst_n`` synchronizer and that of the fabric half are bypassed and both resets follow
+their inputs.
 
 =================  =====================================================  =====================================================
 reset              clears                                                 keeps
@@ -307,15 +319,58 @@ AHB core registers, table (``hclk``)    ERROR from the assertion; the first     
                                         7 or 8
 ======================================  ===========================================  ==========================================
 
+In the tapeout outline from release 1.3 the core half also waits after a short ``rst_n`` pulse
+until the fabric half has seen it unarmed. The first core address phase answered OKAY is then at
+the later of the count above and ``hclk`` edge 8 counted from the fall of ``rst_n`` (93.3 to
+106.7 ns after it), which is still edge 6, 7 or 8 counted from the rise. After a pulse of 40 ns
+or more the core half starts to sample again only after the fabric half has seen it unarmed, and
+only the count from the rise applies.
+
 ``FABRIC_STAT`` bit 0 reads 1 once a core access in the next address phase is forwarded, so
 firmware polls it before its first core access after either reset. ``ahb_irq`` is low during
 ``hresetn`` and follows the interrupt state of the core again from edge 3. After ``rst_n`` the
 core has no pending interrupt, and ``ahb_irq`` falls within three hclk edges.
 
-A core register or table access in progress when ``rst_n`` falls ends with ERROR, unless its
-answer had already reached the fabric side, in which case it ends with OKAY. A register write
-that ends with ERROR may have been performed just before the reset, and the reset has then
-cleared its effect. A table write that ends with ERROR may also have been performed, and the
-table keeps it, so firmware writes that table word again. An access in progress when ``hresetn`` falls is abandoned together with the AHB transfer.
-A write is then either performed once or not at all, and no answer of the abandoned access can
-reach a later one.
+Core accesses at a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core register or table access meets a core reset at one of four points. It is waiting in the
+AHB slave when the slave holds it and has not yet handed it to the crossing, requested when the
+fabric half holds its request high and the core half has not yet taken it, performed when the
+core half has taken it and its answer is not yet back, and answered when the answer has reached
+the fabric side. A pulse is short when the core half starts to sample again, at the third ``clk``
+edge after the rise, before the fabric half has seen it unarmed, which takes two to three ``hclk``
+periods (26.7 to 40 ns) from the fall, or one period more if a synchronizer resolves late. Any
+other pulse is long, and every pulse of 40 ns or more is. In the tapeout outline from release 1.3
+the outcome is:
+
+==========================  ======================================  ======================================
+point when ``rst_n`` falls  short pulse                             long pulse
+==========================  ======================================  ======================================
+waiting                     ERROR, not performed                    ERROR, not performed
+requested                   ERROR, not performed                    ERROR, not performed
+performed                   ERROR, performed before the reset or    ERROR, performed before the reset or
+                            not at all                              not at all
+answered                    as the core answered, OKAY for a        as the core answered, OKAY for a
+                            valid access, performed once            valid access, performed once
+==========================  ======================================  ======================================
+
+An address phase taken after the fall counts as waiting. Once the fabric half has seen the core
+half unarmed, every core access is answered with ERROR at once until ``FABRIC_STAT`` reads 1 again.
+
+An access answered with ERROR was therefore either performed before the reset, which cleared its
+effect, or not performed at all, and never after the reset. A table write is the one effect that
+the reset does not clear: the table keeps a word written before it, and firmware loads the whole
+table again after every core reset in any case. An access answered with OKAY was performed once.
+This holds in the tapeout outline from release 1.3 for a core reset of any length.
+
+The base outline and releases 1.1 and 1.2 of the tapeout outline give the same outcomes for a long
+pulse. After a short pulse their core half can arm again before the fabric half has seen it
+unarmed, and then take a request that the fabric half started after the fall of ``rst_n`` but
+before it saw the core half unarmed. A write queued in the AHB slave behind another core access
+can so be performed after the reset and still be answered with ERROR (design review, E-8).
+Firmware for those parts writes its registers again after every core reset.
+
+An access in progress when ``hresetn`` falls is abandoned together with the AHB transfer. A write
+is then either performed once or not at all, and no answer of the abandoned access can reach a
+later one.
