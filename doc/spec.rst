@@ -244,8 +244,10 @@ fabric half of the crossing. ``rst_n`` is released through a ``reset_sync`` in t
 a second ``reset_sync`` releases the fabric half of the crossing from it. In test mode each
 synchronizer passes the pin straight through, so that scan controls the reset.
 
-Every register is cleared asynchronously only by the reset of its own clock domain. The crossing
-passes the other domain's reset as levels through ``sync_cell``:
+Every register is cleared asynchronously only by the reset of its own clock domain. The reset-domain
+check (verification document, reset domains) holds the netlist to this rule. The crossing passes
+the other domain's reset as levels through ``sync_cell``, whose two flops are cleared by the
+reset of their own domain:
 
 =============  ===============  ========================================================================
 signal         from             meaning
@@ -255,12 +257,105 @@ signal         from             meaning
 ``armed``      core half        the core half is out of reset, linked and idle, and takes requests
 ``linked``     fabric half      low from ``hresetn`` until the core half has echoed the low link
 ``link_echo``  core half        the core half's view of ``linked``
+``unarmed``    fabric half      ``armed`` was seen low at the last ``hclk`` edge, so no request is held
+                                (tapeout outline from release 1.3)
 =============  ===============  ========================================================================
 
-A core half that sees ``linked`` low drops its access at a ``clk`` edge and unarms, and arms again
-only once the link is high and no request is seen. A fabric half that sees ``armed`` low drops its
-request, and the AHB slave ends the access with ERROR. The reset-domain check (verification
-document, reset domains) holds the netlist to the first rule.
+In the base protocol, which the base outline keeps and the tapeout outline keeps up to release
+1.2, a core half that sees ``linked`` low drops its access at a ``clk`` edge and unarms, and arms again once the link is
+high and no request is seen. A fabric half that sees ``armed`` low drops its request, and the AHB
+slave ends the access with ERROR.
+
+The tapeout outline from release 1.3 adds ``unarmed``. The fabric half loads it with the inverse
+of ``armed_seen`` at every ``hclk`` edge, so it rises at the edge at which the fabric half drops
+its request, and it reaches the core half through its own ``sync_cell`` (``u_unarmed_sync``),
+which the core reset clears. The core half arms again only when it sees ``linked`` high,
+``request`` low and ``unarmed`` high. After either reset it therefore stays unarmed until the
+fabric half has seen it unarmed and dropped every request started before, and the reset value 0
+of the synchronizer stands for "not yet seen". This closes design review E-8, in which the base
+protocol let the core half arm again after a short core reset and take a request that the fabric
+half had started after the reset on its old view of ``armed``.
+
+Crossing timing after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The argument uses the ``clk`` period Tc = 8.333 ns and the ``hclk`` period Th = 13.333 ns. A level
+change is seen at the output of a ``sync_cell`` at the second destination edge after it, between
+one and two destination periods after the source edge, and one period later if the first of those
+edges samples it inside the flop's aperture and resolves to the old value. ``rst_n`` falls at time
+R and rises at R + w.
+
+After a short core reset pulse, the tapeout outline from release 1.3 goes through these steps:
+
+====  ===============================================================  ==================================
+step  event                                                            time or ``hclk`` edge
+====  ===============================================================  ==================================
+1     ``armed``, ``ack``, ``busy`` and the core half's synchronizers   R
+      are cleared
+2     the fabric half sees ``armed`` low                               R + Th to R + 2 Th
+3     edge E: ``request`` and ``fabric_alive`` fall, ``unarmed``       third edge after R,
+      rises, and the AHB slave answers ERROR from E + 1                R + 2 Th to R + 3 Th
+4     the core half's synchronizers sample again                       third ``clk`` edge after R + w,
+                                                                       later than R + w + 2 Tc
+5     the core half sees ``unarmed`` high and ``request`` low          E + Tc to E + 2 Tc
+6     ``armed`` rises                                                  E + 2 Tc to E + 3 Tc
+7     the fabric half samples ``armed`` high (E + 2 Th is after        edge E + 2, seen after E + 3
+      E + 3 Tc)
+8     ``fabric_alive`` and ``fabric_ready`` rise                       edge E + 4
+9     first address phase taken as a core access                       edge E + 5, the eighth after R
+====  ===============================================================  ==================================
+
+Steps 5 and 6 apply when step 4 comes before E. When it comes after E, the core half sees
+``unarmed`` high together with ``linked`` at its first samples and arms at the fifth ``clk`` edge
+after the rise, as in the base protocol. Step 4 is after E for every pulse of 40 ns or more,
+since E is at most 3 Th, or 4 Th after a late resolution (53.3 ns), after the fall, and step 4 is
+more than w + 2 Tc after it.
+
+No request started before a core reset is performed after it, nor one that the fabric half
+started after the fall on its old view of ``armed``:
+
+* ``request`` and ``unarmed`` are loaded at the same ``hclk`` edge from the same ``armed_seen``, so
+  they are never high together. A request rises only at an edge at which ``armed_seen`` is high
+  and was high at the edge before, because ``fabric_ready`` registers ``link_up``.
+* ``armed`` is low from R until the core half arms again. From edge E on, ``armed_seen`` is low,
+  every request is low and ``unarmed`` is high, and no new request can rise before the fabric
+  half sees ``armed`` high again.
+* The core half arms only on a sample of ``unarmed`` high, which shows ``armed_seen`` low at the
+  last ``hclk`` edge before the sample. Every sample after the reset comes more than 2 Tc =
+  16.7 ns after R, so that edge is more than 2 Tc - Th = 3.3 ns after R, and every request was
+  low after it. A request that rises later needs ``armed`` sampled high at that edge or later, so
+  none rises before the core half has armed and the fabric half has seen it.
+* ``request`` falls and ``unarmed`` rises at E, and both are sampled at the same ``clk`` edges. If
+  a ``clk`` edge samples E inside its aperture, the two synchronizers can show the change in
+  different ``clk`` cycles. If ``unarmed`` is seen high first, ``request`` is still seen high; if
+  ``request`` is seen low first, ``unarmed`` is still seen low. The core half does not arm in
+  either cycle and arms one ``clk`` cycle later, which can delay step 7 by one ``hclk`` edge.
+* ``unarmed`` can still be high from an earlier reset if ``rst_n`` falls again before the fabric
+  half has seen the core half arm. If ``armed_seen`` rises at edge h, ``unarmed`` falls at h + 1
+  and a request can rise at h + 2 at the earliest, and only if ``armed`` was still high at edge h.
+  The reset that could strand such a request therefore falls after edge h, and the core half's
+  first sample, more than 2 Tc after the fall, finds ``unarmed`` already low. The margin is
+  2 Tc - Th = 3.3 ns in the crossing alone. The AHB slave forwards an access only after
+  ``fabric_alive`` has been high for one edge, which adds one ``hclk`` period.
+
+A request that the fabric half starts once it sees ``armed`` high is never lost. ``armed`` holds
+itself while ``linked`` is seen high, so it stays high until the next reset of either domain, and
+the fabric half keeps the request until it sees ``ack``. The core half sees the request Tc to 2 Tc
+after it rises (3 Tc after a late resolution) and takes it at the next ``clk`` edge, because it is
+armed, not busy and without ``ack``: the reset clears ``ack``, and otherwise a request starts only
+after ``ack`` has been seen low.
+
+``hresetn`` alone clears the AHB slave at once and the fabric half through its ``reset_sync``, so
+``request``, ``linked`` and ``unarmed`` fall with it and no request survives. The core half sees
+``linked`` low Tc to 2 Tc later and, at the next ``clk`` edge, drops its access, unarms and lowers
+``link_echo``, at most 4 Tc (33.3 ns) after the fall. The fabric half acts again at the third
+``hclk`` edge after ``hresetn`` rises, at least 3 Th (40 ns) after the fall, so its first samples
+already see the core half unarmed. At that edge ``unarmed`` rises from the reset value of
+``armed_seen``, which is correct here because the reset has cleared the request. ``linked`` rises
+two edges later, once ``link_echo`` is seen low, and the core half sees ``unarmed`` high at most
+3 Tc (25 ns) after it rises, before it can see ``linked`` high. The core half therefore arms when
+it sees ``linked`` high, as in the base protocol, and the first address phase after ``hresetn``
+is taken at the same edge as there.
 
 A core reset also clears ``TABLE_VALID``. The address and enable registers of the table SRAM are
 cleared by ``rst_n`` at any moment, possibly during a read, and an enabled SRAM whose inputs
