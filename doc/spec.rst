@@ -262,9 +262,9 @@ signal         from             meaning
 =============  ===============  ========================================================================
 
 In the base protocol, which the base outline keeps and the tapeout outline keeps up to release
-1.2, a core half that sees ``linked`` low drops its access at a ``clk`` edge and unarms, and arms again once the link is
-high and no request is seen. A fabric half that sees ``armed`` low drops its request, and the AHB
-slave ends the access with ERROR.
+1.2, a core half that sees ``linked`` low drops its access at a ``clk`` edge and unarms, and arms
+again once the link is high and no request is seen. A fabric half that sees ``armed`` low drops
+its request, and the AHB slave ends the access with ERROR.
 
 The tapeout outline from release 1.3 adds ``unarmed``. The fabric half loads it with the inverse
 of ``armed_seen`` at every ``hclk`` edge, so it rises at the edge at which the fabric half drops
