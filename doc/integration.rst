@@ -12,9 +12,9 @@ The base outline of release 1.0 goes into the chip trial. The tapeout outline is
 the late change of release 1.1 (variant ``eco``), whose pins, outline and pin table equal the
 revision's of release 1.0. Only its answer to ``COMMAND`` values other than 1 and 2 differs from
 the base outline's (Interface document, Core registers): the base outline starts or aborts a thread
-on some of them, the tapeout outline answers every one with ERROR. ``ID`` is the same in both, so
-firmware brought up on the base outline must write only 1 and 2 to ``COMMAND`` to run unchanged on
-the tapeout outline.
+on some of them, the tapeout outline answers every one with ERROR. Releases 1.1 and 1.2 read the
+same ``ID`` as the base outline, so firmware brought up on the base outline must write only 1 and
+2 to ``COMMAND`` to run unchanged on them.
 
 Release 1.2 is the tapeout database: release 1.1's layout with 650 spare and tie cells (names
 ``spare_*``) and 32,269 decap cells added in free sites, every other cell and every functional net
@@ -22,6 +22,11 @@ unchanged (variant ``spares``, Physical design, Spare cells of release 1.2). Its
 pin table and function equal release 1.1's. The spare registers have their clocks tied low and
 are in no scan chain, and the decap cells add 1.056 nF between VDD and VSS. A later metal-only
 change finds the spares by name.
+
+Release 1.3 is a metal-only revision of release 1.2's layout with two functional changes. The
+crossing recovers from a core reset as the Interface document states under Resets, and ``ID``
+reads 0x43414202, where the base outline and releases 1.0 to 1.2 read 0x43414201, so firmware can
+tell the parts apart.
 
 ``make views variant=base``, ``make views variant=reduced``, ``make views variant=eco`` and ``make
 views variant=spares`` write the views of each outline from its routed layout into
@@ -106,6 +111,12 @@ reset is given in the interface document. The AHB slave takes a transfer at the 
 after ``hresetn`` rises. Firmware polls ``FABRIC_STAT`` before its first core-register or table
 access after either reset. After every core reset it loads the whole initialization table again
 and writes 1 to ``TABLE_VALID``, because the block refuses starts until then.
+
+In the tapeout outline from release 1.3 a core register or table access that a core reset answers
+with ERROR was performed before the reset or not at all, for a pulse of any length. In the base
+outline and in releases 1.1 and 1.2 a write answered with ERROR after a short core reset pulse can
+have been performed after it (design review, E-8), so firmware for those parts writes its core
+registers again after every core reset.
 
 The DMA keeps the room-flag rule of the interface document: one burst of at most 16 words for
 each sample of a high flag, with ``s_axis_tlast`` only on the burst's last word. A DMA that keeps
