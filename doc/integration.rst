@@ -112,8 +112,8 @@ after ``hresetn`` rises. Firmware polls ``FABRIC_STAT`` before its first core-re
 access after either reset. After every core reset it loads the whole initialization table again
 and writes 1 to ``TABLE_VALID``, because the block refuses starts until then.
 
-In the tapeout outline from release 1.3 a core register or table access that a core reset answers
-with ERROR was performed before the reset or not at all, for a pulse of any length. In the base
+In the tapeout outline from release 1.3 a core register or table access that ends with ERROR at a
+core reset was performed before the reset or not at all, for a pulse of any length. In the base
 outline and in releases 1.1 and 1.2 a write answered with ERROR after a short core reset pulse can
 have been performed after it (design review, E-8), so firmware for those parts writes its core
 registers again after every core reset.

@@ -360,8 +360,8 @@ half unarmed, every core access is answered with ERROR at once until ``FABRIC_ST
 
 An access answered with ERROR was therefore either performed before the reset, which cleared its
 effect, or not performed at all, and never after the reset. A table write is the one effect that
-the reset does not clear: the table keeps a word written before it, and firmware loads the whole
-table again after every core reset in any case. An access answered with OKAY was performed once.
+the reset does not clear. The table keeps a word written before the reset, and firmware loads the
+whole table again after every core reset in any case. An access answered with OKAY was performed once.
 This holds in the tapeout outline from release 1.3 for a core reset of any length.
 
 The base outline and releases 1.1 and 1.2 of the tapeout outline give the same outcomes for a long

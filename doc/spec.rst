@@ -327,8 +327,8 @@ started after the fall on its old view of ``armed``:
   none rises before the core half has armed and the fabric half has seen it.
 * ``request`` falls and ``unarmed`` rises at E, and both are sampled at the same ``clk`` edges. If
   a ``clk`` edge samples E inside its aperture, the two synchronizers can show the change in
-  different ``clk`` cycles. If ``unarmed`` is seen high first, ``request`` is still seen high; if
-  ``request`` is seen low first, ``unarmed`` is still seen low. The core half does not arm in
+  different ``clk`` cycles. If ``unarmed`` is seen high first, ``request`` is still seen high, and
+  if ``request`` is seen low first, ``unarmed`` is still seen low. The core half does not arm in
   either cycle and arms one ``clk`` cycle later, which can delay step 7 by one ``hclk`` edge.
 * ``unarmed`` can still be high from an earlier reset if ``rst_n`` falls again before the fabric
   half has seen the core half arm. If ``armed_seen`` rises at edge h, ``unarmed`` falls at h + 1
@@ -342,7 +342,7 @@ A request that the fabric half starts once it sees ``armed`` high is never lost.
 itself while ``linked`` is seen high, so it stays high until the next reset of either domain, and
 the fabric half keeps the request until it sees ``ack``. The core half sees the request Tc to 2 Tc
 after it rises (3 Tc after a late resolution) and takes it at the next ``clk`` edge, because it is
-armed, not busy and without ``ack``: the reset clears ``ack``, and otherwise a request starts only
+armed, not busy and without ``ack``. The reset clears ``ack``, and otherwise a request starts only
 after ``ack`` has been seen low.
 
 ``hresetn`` alone clears the AHB slave at once and the fabric half through its ``reset_sync``, so
