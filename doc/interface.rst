@@ -321,10 +321,12 @@ AHB core registers, table (``hclk``)    ERROR from the assertion; the first     
 
 In the tapeout outline from release 1.3 the core half also waits after a short ``rst_n`` pulse
 until the fabric half has seen it unarmed. The first core address phase answered OKAY is then at
-the later of the count above and ``hclk`` edge 8 counted from the fall of ``rst_n`` (93.3 to
-106.7 ns after it), which is still edge 6, 7 or 8 counted from the rise. After a pulse of 40 ns
-or more the core half starts to sample again only after the fabric half has seen it unarmed, and
-only the count from the rise applies.
+the later of the count above and ``hclk`` edge 8 or 9 counted from the fall of ``rst_n`` (93.3 to
+120 ns after it), so it can be edge 9 counted from the rise. Edge 9 comes when the core half's
+``unarmed`` sample and the fabric half's ``armed`` sample together take more than the 1.67 ns
+that 2 Th - 3 Tc leaves, which these asynchronous paths do not bound. After a pulse of 40 ns or
+more the core half starts to sample again only after the fabric half has seen it unarmed, and
+only the count from the rise applies. Firmware polls ``FABRIC_STAT`` in any case.
 
 ``FABRIC_STAT`` bit 0 reads 1 once a core access in the next address phase is forwarded, so
 firmware polls it before its first core access after either reset. ``ahb_irq`` is low during

@@ -299,13 +299,18 @@ step  event                                                            time or `
                                                                        later than R + w + 2 Tc
 5     the core half sees ``unarmed`` high and ``request`` low          E + Tc to E + 2 Tc
 6     ``armed`` rises                                                  E + 2 Tc to E + 3 Tc
-7     the fabric half samples ``armed`` high (E + 2 Th is after        edge E + 2, seen after E + 3
-      E + 3 Tc)
-8     ``fabric_alive`` and ``fabric_ready`` rise                       edge E + 4
-9     first address phase taken as a core access                       edge E + 5, the eighth after R
+7     the fabric half samples ``armed`` high (E + 2 Th is after        edge E + 2 (or E + 3), seen after
+      E + 3 Tc)                                                        E + 3 (or E + 4)
+8     ``fabric_alive`` and ``fabric_ready`` rise                       edge E + 4 (or E + 5)
+9     first address phase taken as a core access                       edge E + 5, the eighth after R,
+                                                                       or the ninth
 ====  ===============================================================  ==================================
 
-Steps 5 and 6 apply when step 4 comes before E. When it comes after E, the core half sees
+Step 7 has 2 Th - 3 Tc = 1.67 ns to spare for the clock-to-output, wire and setup of both the
+``unarmed`` path into ``u_unarmed_sync`` and the ``armed`` path into ``u_armed_sync``. These paths
+cross clock domains and static timing gives them only the crossing bound of the constraints, so
+the fabric half can sample ``armed`` one edge later, and the first access answered OKAY is then
+the ninth ``hclk`` edge after R. Steps 5 and 6 apply when step 4 comes before E. When it comes after E, the core half sees
 ``unarmed`` high together with ``linked`` at its first samples and arms at the fifth ``clk`` edge
 after the rise, as in the base protocol. Step 4 is after E for every pulse of 40 ns or more,
 since E is at most 3 Th, or 4 Th after a late resolution (53.3 ns), after the fall, and step 4 is
@@ -356,6 +361,14 @@ two edges later, once ``link_echo`` is seen low, and the core half sees ``unarme
 3 Tc (25 ns) after it rises, before it can see ``linked`` high. The core half therefore arms when
 it sees ``linked`` high, as in the base protocol, and the first address phase after ``hresetn``
 is taken at the same edge as there.
+
+The answer registers of the core half (``resp_rdata`` and ``resp_error``) have no reset and are
+loaded only when the core answers an access that the core half took. The fabric half takes them
+when it sees ``ack``, two ``hclk`` edges after ``ack`` rose, which can be after a core reset that
+falls in between. They then still hold the core's answer, since no access is taken again before
+the core half has armed and the fabric half has seen it. An access counts as answered when the
+fabric half sees ``ack`` high while it still holds the request, that is before it has seen
+``armed`` low.
 
 A core reset also clears ``TABLE_VALID``. The address and enable registers of the table SRAM are
 cleared by ``rst_n`` at any moment, possibly during a read, and an enabled SRAM whose inputs

@@ -110,8 +110,13 @@ proc tree_root {net} {
 
 # A clock leaf, reset or scan enable for a spare register: the net that drives this pin of the nearest register
 # whose net has the same root as the reference register's and room for one more load under Liberty's fanout limit.
+# A clock must come straight from its port through buffers, never from behind a clock gate, or a synchronizer
+# stage would stop sampling whenever the gate is shut.
 proc neighbour_net {spare reference pin} {
     set root [tree_root [pin_net $reference $pin]]
+    if {$pin eq "CLK" && [$::block findBTerm $root] eq "NULL"} {
+        error "metal: the clock of [$reference getName] comes from $root, not from a clock port"
+    }
     set best ""
     foreach inst [$::block getInsts] {
         set iterm [$inst findITerm $pin]
@@ -200,6 +205,9 @@ connect $unarmed D $unarmed_next
 set unarmed_buffer [spare spare_18_buf]
 set unarmed_clock [new_net u_crossing.unarmed_clock]
 set leaf_buffer [driver [pin_net $armed_sync CLK]]
+if {[$block findBTerm [tree_root [pin_net $leaf_buffer A]]] eq "NULL"} {
+    error "metal: the armed synchronizer's clock does not come from a clock port"
+}
 connect $unarmed_buffer A [pin_net $leaf_buffer A]
 connect $unarmed_buffer X $unarmed_clock
 connect $unarmed CLK $unarmed_clock
