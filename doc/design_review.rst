@@ -302,8 +302,10 @@ flow.
      - medium
      - The Interface document states that ``ID`` is the same on both outlines and that only 1 and
        2 behave alike on both; the integration notes warn firmware written for the base outline.
-       ``ID`` itself is unchanged, because that would be a second change to the frozen design.
-     - Interface document, Core registers; integration notes, Hand-off
+       ``ID`` itself was left unchanged in release 1.1, because that would have been a second change
+       to the frozen design. Release 1.3 of the tapeout outline reads 0x43414202 (the base outline
+       keeps 0x43414201).
+     - Interface document, Core registers; integration notes, Hand-off; release 1.3 bench
    * - E-2
      - The stage's timing gate read only functional ends, so a shift hold miss on the new
        register-to-scan-input links would not have failed ``make eco``.
@@ -362,10 +364,12 @@ flow.
        the reset clears TABLE_VALID, which refuses it. Found while looking for a test of a mutant in
        ``ahb_slave.v`` (verification work on the review draws).
      - medium
-     - None: the design is frozen, and firmware that writes its registers again after every core
-       reset is not affected. The Interface document or the design owners should decide. Not
-       checked by the bench.
-     - run record "Mutants", Survivors left (open)
+     - Release 1.3 of the tapeout outline: the core half arms again only once the fabric half has
+       seen it unarmed (``unarmed`` through its own synchronizer), made in metal with spare cells.
+       The base outline and releases 1.1 and 1.2 keep the fault, and the Interface document tells
+       firmware for them to write its registers again after every core reset.
+     - ``reset_core`` of the release 1.3 bench (queued accesses across core resets); run record
+       "Metal-only change of release 1.3"
    * - E-9
      - The flow's settings kept the kit's decap cells out of the fill because they were said to
        break rule M1.b, which no run had shown, so the tapeout layout had no decap cells.
@@ -389,3 +393,51 @@ flow.
      - The bound is 400, set after that run with its reason in the configuration; the record keeps
        the miss.
      - ``signoff/cabac_spares.toml`` (goals); run record "Spare cells and decap cells of release 1.2"
+
+Metal change of release 1.3
+---------------------------
+
+The crossing's new protocol was reviewed once its gate-level plan existed, apart from the fix's
+writing and from the requirements, the Interface document's section on resets, the
+specification's section on clocks and resets and the plan alone. The review worked the E-8 case and
+the cases beside it by hand and with an event model of the protocol written from the
+specification (both clock periods, synchronizers that resolve either way in their aperture). The
+model reproduced E-8 on the base protocol (530 of 14,400 runs) and found no access performed
+after a core reset and answered ERROR with the change, nor in 1,500 runs each of back-to-back,
+overlapping and nested resets of both domains. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - The core takes a read, ``ack`` is caught by the fabric half's first synchronizer flop
+       before ``rst_n`` falls, and the fabric half ends the read with OKAY 18.8 ns after the fall.
+       The documents did not say whether the answer registers survive the core reset, so the read
+       could have returned reset values.
+     - medium
+     - The specification states that ``resp_rdata`` and ``resp_error`` have no reset and are loaded
+       only when the core answers, and when an access counts as answered. The RTL was already so.
+     - specification, Crossing timing after a reset; the sign-off ``crossings`` check (qualified
+       data registers)
+   * - M-2
+     - A short ``rst_n`` pulse and a late sample on the ``unarmed`` and ``armed`` paths, which share
+       2 Th - 3 Tc = 1.67 ns of slack that static timing does not bound, put the first core access
+       answered OKAY at ``hclk`` edge 9, where the Interface document said 8.
+     - low
+     - The Interface document and the specification give edge 8 or 9.
+     - Interface document, Resets; specification, Crossing timing after a reset
+   * - M-3
+     - The plan took each synchronizer stage's clock from the nearest leaf of the same tree with
+       room for a load. A leaf behind a clock gate (the firmware parameters' gate) would stop the
+       stage whenever the gate is shut, so the core half would never arm again after a reset.
+     - medium
+     - The stage script takes only a leaf that comes from a clock port through buffers, and stops
+       otherwise. Both stages sit on the link synchronizer's leaf, which does.
+     - ``flow/metal.tcl`` (seen to stop on the leaf of ``u_core_regs.thread[0].param0_value``);
+       sign-off ``crossings`` and ``equiv`` on the final layout
