@@ -297,18 +297,34 @@ connect $bit1 D $id_next1
 # the plan: cells used, nets changed, and the routed nets beside them
 set changed [lsort -unique $changed]
 
-# A tie net that lost every load goes, and its tie cell's output stays open like those of the other spares.
-set emptied {}
+# A tie cell whose net lost every load takes one input of a free spare of its group from the group's other
+# tie-low net, so that no tie cell is left without a connection.
 foreach net $changed {
-    if {[loads $net] == 0 && [string match spare_*_*_* [$net getName]]} {
-        lappend emptied $net
+    if {[loads $net] > 0 || ![regexp {^(spare_\d+)_low_\d+$} [$net getName] -> group]} {
+        continue
     }
+    set moved ""
+    foreach other [$block getNets] {
+        if {$other eq $net || ![string match ${group}_low_* [$other getName]] || [loads $other] < 2} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            if {[$iterm isInputSignal] && [lsearch -exact $used [$iterm getInst]] < 0} {
+                set moved $iterm
+                break
+            }
+        }
+        if {$moved ne ""} {
+            break
+        }
+    }
+    if {$moved eq ""} {
+        error "metal: no free spare input of $group to keep [$net getName] loaded"
+    }
+    puts "metal: [[$moved getInst] getName]/[[$moved getMTerm] getName] moves to [$net getName], which kept no load"
+    connect [$moved getInst] [[$moved getMTerm] getName] $net
 }
-foreach net $emptied {
-    set changed [lsearch -all -inline -not -exact $changed $net]
-    puts "metal: removes the tie net [$net getName], which no spare input reads any more"
-    odb::dbNet_destroy $net
-}
+set changed [lsort -unique $changed]
 
 foreach inst $used {
     lassign [place_of $inst] x y
