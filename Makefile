@@ -431,3 +431,26 @@ metal-picture:
 	env QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1000 IMAGE_DEF=$(METAL_RESULTS)/6_final.def \
 	    IMAGE_PNG=$(PROJECT_DIR)/doc/layout_metal.png IMAGE_LEFS="$(PLATFORM_LEFS)" \
 	    timeout 20m openroad -gui -no_init -exit flow/metal_picture.tcl
+
+# slew and arrival at slow corner of the new clock sinks of release 1.3 and of the registers on the same leaves,
+# before (release 1.2, where the spares have no clock) and after the change
+METAL_SINK_NEIGHBOURS = u_crossing.u_armed_sync.stage2$$_DFF_PP0_ u_crossing.request$$_DFF_PP0_ \
+                        u_crossing.u_linked_sync.stage2$$_DFF_PP0_ u_crossing.armed$$_DFF_PP0_ u_crossing.wdata\[18\]$$_DFFE_PP_
+METAL_SINK_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(foreach macro,$(SRAM_MACROS),$(SRAM_LIB_DIR)/RM_IHPSG13_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
+
+.PHONY: metal-clock-sinks
+
+metal-clock-sinks: metal
+	@mkdir -p $(METAL_CHECKS_DIR)
+	@for outline in spares metal; do \
+	    results=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline; \
+	    cells='$(METAL_SINK_NEIGHBOURS)'; \
+	    [ $$outline = metal ] && cells="spare_18_flop spare_15_flop spare_00_flop $$cells"; \
+	    env SINK_LEFS="$(PLATFORM_LEFS)" SINK_LIBS="$(METAL_SINK_LIBS)" SINK_DEF=$$results/6_final.def \
+	        SINK_SDC=$$results/6_final.sdc SINK_SPEF=$$results/6_final_slow.spef SINK_CELLS="$$cells" \
+	        timeout 20m openroad -no_init -threads 1 -exit scripts/clock_sinks.tcl \
+	        > $(METAL_CHECKS_DIR)/clock_sinks_$$outline.log 2>&1 || { tail -3 $(METAL_CHECKS_DIR)/clock_sinks_$$outline.log; exit 1; }; \
+	    grep -q "^FAIL" $(METAL_CHECKS_DIR)/clock_sinks_$$outline.log && { grep "^FAIL" $(METAL_CHECKS_DIR)/clock_sinks_$$outline.log; exit 1; }; \
+	    grep "^clock sink" $(METAL_CHECKS_DIR)/clock_sinks_$$outline.log | sed "s/^/$$outline: /"; \
+	done
