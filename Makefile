@@ -334,11 +334,11 @@ reset-domains-selftest: spares
 	    echo "selftest: the reset-domain check fails on a spare register on a functional reset, as it must"; \
 	else tail -3 $(SPARES_CHECKS)/selftest_reset_domains.log; echo "selftest: FAIL, no verdict on the spare register"; exit 1; fi
 
-# The databases of release 1.0 (both outlines) and of release 1.1 (the ECO), which every later build must give
-# byte for byte; the GDS files are left out, since their header holds the time of writing. runs/databases.sha256
-# is written by database-hashes from the release run named in its first line.
+# The databases of release 1.0 (both outlines), release 1.1 (the ECO) and release 1.2 (the spares), which every
+# later build must give byte for byte; the GDS files are left out, since their header holds the time of writing.
+# runs/databases.sha256 is written by database-hashes from the release run named in its first line.
 DATABASE_FILES = results/ihp-sg13g2/cabac/base/3_scan.v \
-                 $(foreach outline,base reduced eco,$(foreach kind,odb def v spef,results/ihp-sg13g2/cabac/$(outline)/6_final.$(kind)))
+                 $(foreach outline,base reduced eco spares,$(foreach kind,odb def v spef,results/ihp-sg13g2/cabac/$(outline)/6_final.$(kind)))
 DATABASE_RUN ?= unnamed run
 
 .PHONY: database-hashes databases-rebuilt databases-rebuilt-selftest
