@@ -561,6 +561,33 @@ south       55.0     79.1     111.6    70.1
 The run record "Spare cells and decap cells of release 1.2" has the plan, the trial and the
 figures.
 
+Metal change of release 1.3
+---------------------------
+
+Release 1.3 makes the crossing fix of design review E-8 and the tapeout outline's new ``ID`` in
+metal and via shapes alone, on release 1.2's routed layout (``flow/metal.tcl``). It uses 11 of
+the 500 spares: three registers, an inverter, a buffer and a mux from the groups at the crossing
+(``spare_18``, ``spare_15``, ``spare_00``) and two NOR, a NAND, the XOR and the mux of the group
+west of the AHB slave's read data (``spare_07``). The script takes each spare off its tie nets,
+connects it to functional nets that it finds by name or by the register they drive, and routes
+only the nets whose pins changed. A tie net that loses every load takes an input of a free spare
+of its group, so that no tie cell is left unconnected.
+
+A new register takes its clock, reset and scan enable from the nearest net of the same tree as the
+register beside it that has fewer than eight loads, the library's fanout limit, and its clock only
+from a leaf that comes straight from the clock port, never from behind a clock gate. Both
+synchronizer stages hang on the leaf of the link synchronizer (8 sinks after the change). Every
+hclk leaf near the crossing already drives eight registers, so ``unarmed`` is clocked through the
+group's spare buffer, which becomes a leaf of its own on the net that feeds the armed
+synchronizer's leaf buffer. Its clock arrives 10 ps before that leaf's at the slow corner. Each
+new register joins a scan chain by metal: ``unarmed`` after ``u_crossing.request`` in the hclk
+chain (188 registers), and the two stages after ``u_crossing.u_linked_sync.stage2`` in chain 4
+(895), the first stage driving both data and scan input of the second.
+
+The longest new connections run 130 to 160 um, from ``spare_07`` to the read-data registers and
+from the address decode to ``spare_07``. By the estimate above, 200 um adds about 0.47 ns to a
+path, and the read-data paths of ``hclk`` have more than 2.8 ns to spare.
+
 Constraints
 -----------
 
