@@ -454,3 +454,23 @@ metal-clock-sinks: metal
 	    grep -q "^FAIL" $(METAL_CHECKS_DIR)/clock_sinks_$$outline.log && { grep "^FAIL" $(METAL_CHECKS_DIR)/clock_sinks_$$outline.log; exit 1; }; \
 	    grep "^clock sink" $(METAL_CHECKS_DIR)/clock_sinks_$$outline.log | sed "s/^/$$outline: /"; \
 	done
+
+# slack at the data pins that the metal change rewired, at the slow corner, on the flow's constraints; sign-off's
+# slack check covers every end at every corner
+METAL_END_PINS = u_crossing.armed$$_DFF_PP0_/D spare_18_flop/D spare_15_flop/D spare_00_flop/D \
+                 u_ahb_slave.ahb_hrdata\[0\]$$_DFFE_PP_/D u_ahb_slave.ahb_hrdata\[1\]$$_DFFE_PP_/D \
+                 spare_18_flop/SCD spare_15_flop/SCD spare_00_flop/SCD \
+                 u_crossing.u_armed_sync.stage2$$_DFF_PP0_/SCD u_core_regs.thread\[3\].active0\[17\]$$_DFFE_PP0P_/SCD
+
+.PHONY: metal-end-slack
+
+metal-end-slack: metal
+	@mkdir -p $(METAL_CHECKS_DIR)
+	@for corner in slow; do \
+	    env SINK_LEFS="$(PLATFORM_LEFS)" SINK_LIBS="$(METAL_SINK_LIBS)" SINK_DEF=$(METAL_RESULTS)/6_final.def \
+	        SINK_SDC=$(METAL_RESULTS)/6_final.sdc SINK_SPEF=$(METAL_RESULTS)/6_final_$$corner.spef END_PINS='$(METAL_END_PINS)' \
+	        timeout 20m openroad -no_init -threads 1 -exit scripts/end_slack.tcl \
+	        > $(METAL_CHECKS_DIR)/end_slack_$$corner.log 2>&1 || { tail -3 $(METAL_CHECKS_DIR)/end_slack_$$corner.log; exit 1; }; \
+	    grep -q "^FAIL" $(METAL_CHECKS_DIR)/end_slack_$$corner.log && { grep "^FAIL" $(METAL_CHECKS_DIR)/end_slack_$$corner.log; exit 1; }; \
+	    grep "^end slack" $(METAL_CHECKS_DIR)/end_slack_$$corner.log | sed "s/^/$$corner: /"; \
+	done
