@@ -26,11 +26,12 @@ change finds the spares by name.
 Release 1.3 is a metal-only revision of release 1.2's layout with two functional changes. The
 crossing recovers from a core reset as the Interface document states under Resets, and ``ID``
 reads 0x43414202, where the base outline and releases 1.0 to 1.2 read 0x43414201, so firmware can
-tell the parts apart.
+tell the parts apart. Its pins, outline, pin table and placement equal release 1.2's, and only
+metal and via shapes differ (variant ``metal``, Physical design, Metal change of release 1.3). The
+release 1.3 views are the ones for tapeout.
 
-``make views variant=base``, ``make views variant=reduced``, ``make views variant=eco`` and ``make
-views variant=spares`` write the views of each outline from its routed layout into
-``build/flow/views/VARIANT``. The two outlines
+``make views variant=VARIANT`` (``base``, ``reduced``, ``eco``, ``spares`` or ``metal``) writes the
+views of each outline from its routed layout into ``build/flow/views/VARIANT``. The two outlines
 share every west, east and south pin position and differ only in the y of the north pins.
 
 ==============================  ==============================================================
