@@ -112,3 +112,42 @@ min = 0.139303
 [[goal]]
 figure = "hold_slack_func_fast_1p32V_m40C_ns"
 min = 0.098421
+
+# the bench of the twice-patched copy against release 1.2's crossing and against each term of the new
+# re-arming logic and of the ID
+[[fault]]
+name = "release_1_2_crossing"
+build = "patch -s -R -p1 -d build/metal/source < metal/rtl.patch && sed -i 's/32.h43414201;/32'\\''h43414202;/' build/metal/source/rtl/ahb_slave.v"
+fails = "bench"
+
+[[fault]]
+name = "unarmed_stuck_at_1"
+build = "sed -i 's/unarmed             <= .*;/unarmed             <= 1'\\''b1;/' build/metal/source/rtl/cdc_handshake.v"
+fails = "bench"
+
+[[fault]]
+name = "armed_without_unarmed_seen"
+build = "sed -i 's/(armed | (~request_seen & unarmed_seen))/(armed | ~request_seen)/' build/metal/source/rtl/cdc_handshake.v"
+fails = "bench"
+
+# request and unarmed are set at the same hclk edge from armed_seen and pass equal synchronizers, so in
+# simulation this term never decides anything; the bench passes with it dropped, a miss that stays listed
+[[fault]]
+name = "armed_without_request_seen_low"
+build = "sed -i 's/(armed | (~request_seen & unarmed_seen))/(armed | unarmed_seen)/' build/metal/source/rtl/cdc_handshake.v"
+fails = "bench"
+
+[[fault]]
+name = "id_of_release_1_2"
+build = "sed -i 's/32.h43414202;/32'\\''h43414201;/' build/metal/source/rtl/ahb_slave.v"
+fails = "bench"
+
+[[fault]]
+name = "id_low_byte_03"
+build = "sed -i 's/32.h43414202;/32'\\''h43414203;/' build/metal/source/rtl/ahb_slave.v"
+fails = "bench"
+
+[[fault]]
+name = "id_low_byte_00"
+build = "sed -i 's/32.h43414202;/32'\\''h43414200;/' build/metal/source/rtl/ahb_slave.v"
+fails = "bench"
