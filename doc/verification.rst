@@ -591,6 +591,206 @@ so that one thread's error stop falls on every cycle around the other's first bi
 slice's last word from 4 ``clk`` edges before to 5 after an abort takes effect on threads 1 and 3,
 each trial followed by the same slice decoded again.
 
+Release 1.3 bench
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 changes how the crossing's core half arms again after a reset (design review E-8) and
+sets ID to 0x43414202. Its bench is the bench of release 1.1 with ``metal/tb.patch`` applied after
+``eco/tb.patch``, and it runs on the twice-patched copy (``make metal-bench``). The phases below are
+added to existing runs, so the bench keeps twelve runs. The bench of releases 1.0 and 1.1 is
+unchanged.
+
+A core register or table access that meets a core reset is held to one rule. An access answered
+with ERROR was performed before the reset, which cleared its effect, or not at all, and an access
+answered with OKAY was performed once. A table write performed before the reset stays in the table.
+
+============  ================================================  ===========================================
+run           phase                                             seen to fail on
+============  ================================================  ===========================================
+every run     ID reads 0x43414202                               ID 0x43414201, 0x43414203 and 0x43414200
+reset_core    queued core accesses across a core reset          the crossing of release 1.2; the AHB slave
+                                                                keeping a lost access (argument G)
+i_small       starved slice end on thread 3                     ``~pending`` stuck at 1 in the buffer read
+                                                                of thread 3 (argument E)
+i_small       register bits outside the fields read 0           bit 28 of the PARAM0 read word set
+                                                                (argument J)
+reset_fabric  short fabric resets across a waiting table write  the fabric half linked one hclk edge early;
+                                                                not ``~echo_seen`` stuck at 1 (argument F)
+b_small       undefined COMMAND values in states 1 to 5 on      undefined values answered with OKAY
+              every thread while the others decode
+============  ================================================  ===========================================
+
+The arguments are those of the run record "Mutants", section Survivors of the review draws. The
+mutants and faults of the last column were applied by hand to scratch copies of the twice-patched
+RTL, except the ID values, which the faults check plants (below). The crossing of release 1.2 was
+tried both ways.
+
+Queued accesses across a core reset (``reset_core``). After the case has been decoded again, a
+STATUS read and a PARAM1 write of one thread are queued back to back on an idle bus. The read is
+driven at an hclk edge of each of the five clk phases in turn, since 8 clk periods last 5 hclk
+periods. ``rst_n`` is pulsed in three sweeps, each in steps of 0.5 ns. The first places the pulse
+0.5 to 13 ns before the address phase of the write, while the read is answered, and the second 0.5
+to 27 ns after it. The third repeats the second with a table write and a START queued behind the
+write while TABLE_VALID is 1. Every offset is tried with a pulse of 1 to 3 ns, one of one clk
+period and one of four hclk periods, 402 trials in all. The short pulses end before the crossing's
+synchronizers have passed the reset on. A reset edge that would fall within 0.05 ns of a clk edge
+is moved 0.1 ns later, so that it does not race the checks on the core outputs. After each trial:
+
+* once FABRIC_STAT has read 1, six more reads 2 hclk cycles apart must read 1, since no access is
+  in flight (argument G); the first two sweeps wait 24 hclk cycles before they poll, and the third
+  polls at once;
+* PARAM1 must read its reset value, because the reset clears a write performed before it;
+* after ERROR the table row must hold its old value or the written one, and after OKAY the written
+  one;
+* the thread must be idle and TABLE_VALID must read 0.
+
+The firmware then sets TABLE_VALID again without loading the table, as in ``reset_pulse``. On the
+twice-patched copy every write and START of the phase is answered with ERROR and every read with
+OKAY. On a copy with the crossing of release 1.2 (the RTL of release 1.1 with the ID of release 1.3)
+``reset_core`` fails at the first short pulse 13.5 ns after the address phase of the write, with
+every seed tried (default and 1 to 6)::
+
+    PARAM1 write of 00000551 answered ERROR across a 1.5 ns core reset 13.5 ns after the address
+    phase of the PARAM1 write (thread 0, hclk phase 1, 2 accesses), yet PARAM1 reads 00000551, so
+    the write was done after the reset
+
+With its checks made to report and go on (a scratch copy of the bench), the phase on that copy shows
+the late write after six pulses of the second sweep, all of 1 to 3 ns and 13.5 to 17 ns after the
+address phase, and after none of the first sweep. In the third sweep the table write queued behind
+the first such PARAM1 write is never answered ("access to 1e90 not answered in 6000 hclk cycles").
+A trace of the same failure in an earlier version of the phase shows why. The core half acknowledges
+the late write after the slave has answered it with ERROR, and the acknowledge reaches the fabric
+half in the cycle in which the slave hands over the table write. The slave counts the write as
+issued, while the crossing, which sees the acknowledge, does not start it, so the bus waits for
+ever. The twice-patched copy performs no write after the reset, so no acknowledge can arrive late.
+
+With ``core_wait`` kept after a lost access (argument G) the first sweep fails with "FABRIC_STAT
+never showed the core ready". A pulse up to one hclk period before the address phase of the write
+clears the core half's acknowledge and its armed flag together, so the slave sees the core lost
+while the write has not been handed over. It then hands the write over again and again, with
+FABRIC_STAT low most of the time. Pulses after the address phase never reach that state, because
+the acknowledge of the read has already fallen in the core, so the slave hands the write over
+before it sees the core lost. That is why the trial bench of the mutant record missed it.
+
+Starved slice end (``i_small``). Thread 3 decodes slice 0 (77 data words, 355 output words) alone,
+with ``se_ready`` high. A first run sends every data word but the last two and waits until the
+thread has stopped for data, after 347 output words. Eight trials then send the last two words back
+to back 0 to 3 clk edges after output word 346 or 345, so that the second last word arrives while
+the thread still decodes from its window and its read meets each slot of the thread. Every output
+word is compared and the slice must end with its done bit. With ``~pending`` stuck at 1 in thread 3
+the third trial (word 346, 2 edges) fails::
+
+    case i_small thread 3 slice 0 word 349 (word 2337 of the thread): got 71030003fffffff4,
+    expected 7103000300000004
+
+Register bits (``i_small``). PARAM0 to PARAM2 are read whole after random writes, and bits that no
+field lists must read 0. So must those of STATUS (bits 3, 15:8 and 31:30, also checked whenever the
+firmware polls a thread's state), FABRIC_STAT and IRQ_STATUS. IRQ_ENABLE keeps bits 7:4 and 15:12 as written in
+the RTL, so only its bits 31:17 are checked. With bit 28 of the PARAM0 read word set the run fails
+at its first PARAM0 read ("register 0200 reads 1034e521, expected 0034e521 under mask ffffffff").
+
+Short fabric resets (``reset_fabric``). At the end of the run thread 2 is started, and a table write
+waits behind its context initialization. ``hresetn`` falls 1 to 12 ns after an hclk edge and rises
+0.5 to 2 ns after the next one, so the pulses last 2.7 to 13.9 ns. Core register reads start at edge
+1 or 2 after the release, each of the 12 points once with each, and must follow the table of the
+Interface document, section Resets, with the first OKAY returning IRQ_ENABLE. The table write must
+be done once or not at all, and the thread is then aborted and closed with an empty record. The
+first OKAY came at edge 10 after every pulse, as after a long fabric reset, and the write was never
+done, since it was still waiting for the table. With the link set one hclk edge early
+(``fabric_settle_first`` in place of ``fabric_settle_done``) the run fails with 13 misses, the
+first "core register read at hclk edge 9 after the fabric reset answered OKAY, ERROR specified before
+edge 10". With ``~echo_seen`` stuck at 1 every run passes. The core half's echo falls at most three
+clk edges (25 ns) after the link falls, while the fabric half takes the echo into its synchronizer
+at its first edge out of reset, three hclk periods (40 ns) or more after the link fell. At the
+specified clocks the echo is therefore always low when it is read, and the term decides nothing
+that the ports show. Only a clk slower than hclk would expose it, and that was not tried.
+
+Undefined COMMAND values in every state (``b_small``). Each thread in turn takes the values 0, 0x3,
+0x80000002 and 0xFFFFFFFD while the other three decode their longest slices. Its shortest normal
+slice is started with half its words in the buffer. The values are written in state 1 between two
+STATUS reads that both show state 1, in state 2 once the thread has stopped for data and again right
+after four of its words while it decodes, in state 3 once the rest of the slice has been sent
+without its record, and in state 4 after an abort. A closing word then returns the thread to idle
+without a status bit. Last, the thread stops on its first error slice and takes the values in state
+5, a refused START and an abort. Every value must be answered with ERROR, STATUS must not change in
+states 3 to 5 or while the thread waits for data, and every output word is compared. With undefined
+values answered with OKAY the run fails at the first write ("undefined COMMAND write of 00000000 to
+thread 0 in state 1 answered OKAY, ERROR specified").
+
+Faults planted by the sign-off command's ``faults`` check (``signoff/cabac_metal.toml``), one for
+each term of the change, must each fail the bench. They were run once with ``signoff run
+signoff/cabac_metal.toml --only lock,design,bench,faults`` on the bench of commit a361455 and the
+faults of commit b92d843:
+
+==============================  ================================================  ====================================
+fault                           change to the twice-patched RTL                   result
+==============================  ================================================  ====================================
+release_1_2_crossing            the crossing of release 1.2 (``metal/rtl.patch``  FAIL, ``reset_core`` (late PARAM1
+                                reverted, ID kept)                                write, 13.5 ns)
+unarmed_stuck_at_1              ``unarmed`` always 1                              FAIL, ``reset_core``, the same
+armed_without_unarmed_seen      ``unarmed_seen`` dropped from ``armed``           FAIL, ``reset_core``, the same
+armed_without_request_seen_low  ``~request_seen`` dropped from ``armed``          passes, a miss (below)
+id_of_release_1_2               ID 0x43414201                                     FAIL, every run at its first ID read
+id_low_byte_03                  ID 0x43414203                                     FAIL, the same
+id_low_byte_00                  ID 0x43414200                                     FAIL, the same
+==============================  ================================================  ====================================
+
+The faults check fails on ``armed_without_request_seen_low`` alone ("no item of bench went from pass
+to fail"), and the other six fail the bench as they must.
+
+The mutant check on the same bench (``signoff run signoff/cabac_metal.toml --only
+lock,design,bench,coverage,mutants``, default draw) catches 26 of 30 mutants over all modules and 17
+of 20 in control logic, so both bars (26 and 14) are met, the first exactly. Lines are covered to
+99.6% and branches to 98.8%. The survivors:
+
+=================================================================  =======  =====================================
+mutant                                                             draw     answer
+=================================================================  =======  =====================================
+``rotation.v:88``, ``decode_thread`` never reset                   all      argued in the run record "Mutants"
+``cdc_handshake.v:174``, ``core_start`` inverted in the address    all      argued there
+capture
+``sync_cell.v:11``, ``u_crossing.u_linked_sync.stage1`` never      all      no test, see below
+reset
+``thread_state.v:277``, ``phase`` of thread 3 never reset          all      argued there
+``rotation.v:88``, ``read_start`` never reset                      control  argued there
+``thread_state.v:277``, ``words`` of thread 1 never reset          control  argued there
+``thread_state.v:349``, ``fetching`` of thread 1 never reset       control  argued there
+=================================================================  =======  =====================================
+
+The linked synchronizer's first stage is new among the survivors. Left unreset it lets the core half
+see the link one clk edge early after a core reset, but the core half arms only once
+``unarmed_seen`` is high too, and that synchronizer is reset, so arming, and with it the first OKAY,
+keeps its edge. Only the link echo rises one edge earlier, and it matters only after a fabric reset.
+This comes from reading the RTL, and no run or proof backs it.
+
+``make metal-bench`` at commit a361455 passes all twelve runs. The sign-off command noted 47 s for
+the runs together, over the 40 s that it asks for, on a machine that was also running a layout
+sign-off. Measured side by side on that machine, the new phases raise the CPU time of
+``reset_core`` from about 1.5 s to 3.1 s, of ``i_small`` from 1.7 s to 3.5 s, of ``b_small`` from
+2.1 s to 3.6 s and of ``reset_fabric`` from 1.5 s to 1.9 s, well under the 14 s at which the mutant
+check stops a run. ``errors`` has no new phase, but it took 12.7 to 16.0 s of CPU in runs alone on the
+loaded machine, so it can pass that limit. It stayed under it in the mutant run above.
+
+Not covered by the release 1.3 bench:
+
+* The ``~request_seen`` term of the re-arming is redundant in simulation. ``request`` and
+  ``unarmed`` are set at the same hclk edge from the same ``armed_seen``, so both are never high,
+  and they pass equal two-stage synchronizers, so ``request_seen`` and ``unarmed_seen`` are never
+  high together either. The term matters only when the two synchronizers resolve a clk edge apart,
+  which no RTL simulation shows, and its planted fault passes the bench.
+* ``~echo_seen`` stuck at 1 (argument F) passes, as explained above.
+* The starved slice end failed on its mutant at the third of eight trials, after two that passed,
+  and the later trials were not run on it. It rests on one slice of one case, so a change to the
+  case or to the thread's timing can move the window away from the trials.
+* The late write of release 1.2 shows only after pulses of 1 to 3 ns placed 13.5 to 17 ns after the
+  address phase of the write, so the phase relies on its 0.5 ns steps. A START performed after a core reset meets TABLE_VALID at
+  0 and is refused, so the START trials check only that the thread stays idle.
+* The hang of a queued access after a late acknowledge is seen only with the first failure of
+  release 1.2 taken out, and no check names it. The twice-patched copy cannot perform a write after
+  the reset, so the acknowledge cannot arrive late there.
+* Clock ratios other than those of the specification and of ``i_small`` were not run with the new
+  phases.
+
 A run that fails is listed with its reason in ``signoff/pending``. No run is listed there at
 present.
 
