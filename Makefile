@@ -85,7 +85,7 @@ ci: model-check mutants reset-check
 	$(MAKE) ci-flow variant=base
 	$(MAKE) ci-flow variant=reduced
 	$(MAKE) check-floorplan-selftest
-	$(MAKE) metal-bench
+	$(MAKE) metal-bench crossing-inject
 
 ci-flow: place check-floorplan scan-check equivalence early
 
@@ -369,7 +369,7 @@ METAL_CHECKS_DIR = $(FLOW_BUILD)/checks/metal
 .PHONY: metal-checks metal-pins metal-spare-distance metal-equivalence metal-equivalence-selftest metal-correlation \
         metal-correlation-selftest metal-picture
 
-metal-checks: metal-pins metal-spare-distance
+metal-checks: metal-pins metal-spare-distance crossing-inject
 	@mkdir -p $(METAL_CHECKS_DIR)
 	cp $(METAL_RESULTS)/6_final.v $(METAL_CHECKS_DIR)/cabac_top.v
 	tools/reset_x.sh $(METAL_CHECKS_DIR)/cabac_top.v
@@ -425,6 +425,19 @@ metal-correlation-selftest:
 	elif grep -q "FAIL$$" $(METAL_CHECKS_DIR)/selftest_correlation.log; then \
 	    echo "selftest: the comparison fails on a stage figure 30 ps off, as it must"; \
 	else cat $(METAL_CHECKS_DIR)/selftest_correlation.log; echo "selftest: FAIL, no end was judged"; exit 1; fi
+
+# The crossing of the twice-patched copy alone under short core resets, with late resolution of a synchronizer
+# injected; it must fail on release 1.2's crossing.
+.PHONY: crossing-inject crossing-inject-selftest
+
+crossing-inject: metal-source
+	tools/crossing_inject.sh build/metal/source/rtl
+	$(MAKE) --no-print-directory crossing-inject-selftest
+
+crossing-inject-selftest: eco-source
+	@if tools/crossing_inject.sh build/eco/source/rtl > /dev/null 2>&1; then \
+	    echo "selftest: FAIL, the crossing of release 1.2 passed the injection bench"; exit 1; \
+	else echo "selftest: the crossing of release 1.2 fails the injection bench, as it must"; fi
 
 # the rewired spares on the tapeout layout, with the wires of their nets
 metal-picture:

@@ -132,12 +132,13 @@ name = "armed_without_unarmed_seen"
 build = "sed -i 's/(armed | (~request_seen & unarmed_seen))/(armed | ~request_seen)/' build/metal/source/rtl/cdc_handshake.v"
 fails = "bench"
 
-# request and unarmed are set at the same hclk edge from armed_seen and pass equal synchronizers, so in
-# simulation this term never decides anything; the bench passes with it dropped, a miss that stays listed
+# request and unarmed change at the same hclk edge, so only a synchronizer that resolves late shows this term:
+# the crossing's own bench injects that
 [[fault]]
 name = "armed_without_request_seen_low"
 build = "sed -i 's/(armed | (~request_seen & unarmed_seen))/(armed | unarmed_seen)/' build/metal/source/rtl/cdc_handshake.v"
-fails = "bench"
+command = "tools/crossing_inject.sh"
+says = "crossing_inject: FAIL"
 
 [[fault]]
 name = "id_of_release_1_2"
