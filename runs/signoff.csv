@@ -39,6 +39,26 @@ cabac-eco,setup_slack_ns,0.149303
 cabac-eco,synth_cells,32561
 cabac-eco,timed_endpoints,34295
 cabac-eco,wire_length_um,3.46449e+06
+cabac-metal,bench_bin_slots_per_mille,972
+cabac-metal,bench_bins_per_kcycle,956
+cabac-metal,bench_cycles,239979
+cabac-metal,bench_skip_runs_bin_slots_per_mille,924
+cabac-metal,bench_skip_runs_bins_per_kcycle,739
+cabac-metal,bench_unequal_bin_slots_per_mille,972
+cabac-metal,bench_unequal_bins_per_kcycle,956
+cabac-metal,cell_area_um2,767936
+cabac-metal,core_area_um2,2.86525e+06
+cabac-metal,die_area_um2,2.87796e+06
+cabac-metal,excepted_endpoints,6970
+cabac-metal,exceptions,11
+cabac-metal,hold_slack_ns,0.108409
+cabac-metal,max_delays_ns,8.333
+cabac-metal,period_ns,8.333
+cabac-metal,power_mw,32.8132
+cabac-metal,setup_slack_ns,0.145741
+cabac-metal,synth_cells,32436
+cabac-metal,timed_endpoints,34313
+cabac-metal,wire_length_um,3.4722e+06
 cabac-reduced,bench_bin_slots_per_mille,972
 cabac-reduced,bench_bins_per_kcycle,956
 cabac-reduced,bench_cycles,239979
