@@ -729,14 +729,34 @@ release_1_2_crossing            the crossing of release 1.2 (``metal/rtl.patch``
                                 reverted, ID kept)                                write, 13.5 ns)
 unarmed_stuck_at_1              ``unarmed`` always 1                              FAIL, ``reset_core``, the same
 armed_without_unarmed_seen      ``unarmed_seen`` dropped from ``armed``           FAIL, ``reset_core``, the same
-armed_without_request_seen_low  ``~request_seen`` dropped from ``armed``          passes, a miss (below)
+armed_without_request_seen_low  ``~request_seen`` dropped from ``armed``          passes the bench; fails the
+                                                                                  crossing injection bench (below)
 id_of_release_1_2               ID 0x43414201                                     FAIL, every run at its first ID read
 id_low_byte_03                  ID 0x43414203                                     FAIL, the same
 id_low_byte_00                  ID 0x43414200                                     FAIL, the same
 ==============================  ================================================  ====================================
 
-The faults check fails on ``armed_without_request_seen_low`` alone ("no item of bench went from pass
-to fail"), and the other six fail the bench as they must.
+The faults check failed on ``armed_without_request_seen_low`` alone in that run ("no item of bench
+went from pass to fail"), and the other six failed the bench as they must. That fault now runs the
+crossing injection bench instead (``tools/crossing_inject.sh``, which must print "crossing_inject:
+FAIL"), because no block bench run can show the term.
+
+Crossing injection bench (``tests/crossing_inject_tb.sv``, ``make crossing-inject``). The crossing
+of the twice-patched copy runs alone, with the AHB slave's hand-over and the register block's answer
+modelled as the Interface document gives them. 600 trials queue an access behind another and pulse
+``rst_n`` for 0.3 to 12 ns, in half of them up to one hclk period before the queued request rises
+(where the fabric half starts it on its old view of ``armed``) and in the others anywhere in the
+first 40 ns of the wait. In every other trial the first flop of the request synchronizer keeps its
+old value for one more clk cycle after the request falls, as a flop that samples in its aperture
+can, so that ``request_seen`` and ``unarmed_seen`` differ for a cycle. The bench fails when an access
+answered with ERROR was taken by the core half after the reset, or when an access is not answered
+in 2,000 hclk cycles. It passes on the twice-patched copy (600 OKAY, 600 ERROR, 450 injections). It
+fails on release 1.2's crossing ("access 30 answered ERROR but taken by the core half 45.278 ns
+after the core reset", the self-test of ``make crossing-inject``), with ``unarmed`` stuck at 1 and
+with ``unarmed_seen`` dropped (the same), and with ``~request_seen`` dropped ("access 141 not
+answered in 2000 hclk cycles": the core half arms on the stale request and takes it, and the slave
+waits for ever). The bench models the slave and the register block, so it does not replace the
+block bench, and it injects late resolution on the request synchronizer alone.
 
 The mutant check on the same bench (``signoff run signoff/cabac_metal.toml --only
 lock,design,bench,coverage,mutants``, default draw) catches 26 of 30 mutants over all modules and 17
@@ -773,11 +793,11 @@ loaded machine, so it can pass that limit. It stayed under it in the mutant run 
 
 Not covered by the release 1.3 bench:
 
-* The ``~request_seen`` term of the re-arming is redundant in simulation. ``request`` and
-  ``unarmed`` are set at the same hclk edge from the same ``armed_seen``, so both are never high,
-  and they pass equal two-stage synchronizers, so ``request_seen`` and ``unarmed_seen`` are never
-  high together either. The term matters only when the two synchronizers resolve a clk edge apart,
-  which no RTL simulation shows, and its planted fault passes the bench.
+* The ``~request_seen`` term of the re-arming is redundant in the block bench. ``request`` and
+  ``unarmed`` are set at the same hclk edge from the same ``armed_seen``, and they pass equal
+  two-stage synchronizers, so ``request_seen`` and ``unarmed_seen`` are never high together in
+  zero-delay simulation. Only the crossing injection bench, which makes one synchronizer resolve
+  late, shows the term.
 * ``~echo_seen`` stuck at 1 (argument F) passes, as explained above.
 * The starved slice end failed on its mutant at the third of eight trials, after two that passed,
   and the later trials were not run on it. It rests on one slice of one case, so a change to the

@@ -522,3 +522,23 @@ Interface document says that a write answered ERROR there was done before the re
 it, or not at all. Only release 1.0's RTL and PARAM1 writes were tried; a START so queued is refused
 anyway, since the reset clears TABLE_VALID. FABRIC_STAT stayed 1 after the core was ready in every
 trial. This is listed as design review item E-8; the bench does not check it.
+
+The E-8 fault is fixed in release 1.3 of the tapeout outline, whose bench checks it (verification
+document, Release 1.3 bench).
+
+Draw of release 1.3
+-------------------
+
+The twice-patched RTL of release 1.3 gets its own default draw, which differs from release 1.2's
+because the RTL does. In the sign-off run with ``--record`` of the metal change (run record
+"Metal-only change of release 1.3") it caught 26 of 30 mutants over all modules, exactly the bar,
+and 17 of 20 in control logic. Six survivors are those of the draws above and keep their
+arguments: ``decode_thread``, ``read_start``, ``words`` and ``fetching`` never reset,
+``thread_state.v:277`` ``phase`` of thread 3 never reset, and ``core_start`` inverted in the address
+capture. The seventh is new, ``sync_cell.v:11``: the first stage of the crossing's link
+synchronizer never reset. It lets the core half see the link one clk edge early after a core reset,
+but the core half arms only once ``unarmed_seen`` is high as well, and that synchronizer is reset,
+so arming and the first OKAY keep their edge. Only the link echo rises one edge earlier, which
+matters only after a fabric reset. This argument comes from the RTL, with no run or proof, and no
+test catches the mutant. The draw fell on no new line of release 1.3; the planted faults of the
+configuration and the crossing injection bench stand in for those lines.
