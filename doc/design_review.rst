@@ -393,6 +393,19 @@ flow.
      - The bound is 400, set after that run with its reason in the configuration; the record keeps
        the miss.
      - ``signoff/cabac_spares.toml`` (goals); run record "Spare cells and decap cells of release 1.2"
+   * - E-12
+     - With a table write queued behind the PARAM1 write of E-8, the crossing of releases 1.0 to 1.2
+       hangs the bus: the core half acknowledges the late write after the slave has answered it with
+       ERROR, the acknowledge reaches the fabric half in the cycle in which the slave hands over the
+       table write, and the slave counts it as issued while the crossing never starts it ("access to
+       1e90 not answered in 6000 hclk cycles"). Found by the release 1.3 bench on release 1.2's
+       crossing, with the first failure of the phase taken out.
+     - high
+     - Release 1.3 of the tapeout outline performs no write after a core reset, so no acknowledge
+       arrives late. The base outline and releases 1.1 and 1.2 keep the fault; the Interface
+       document tells the chip to assert ``rst_n`` only while no core access is in flight, or to
+       assert ``hresetn`` with it, which clears the slave.
+     - ``reset_core`` of the release 1.3 bench (third sweep); crossing injection bench
 
 Metal change of release 1.3
 ---------------------------

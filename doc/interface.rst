@@ -371,7 +371,11 @@ pulse. After a short pulse their core half can arm again before the fabric half 
 unarmed, and then take a request that the fabric half started after the fall of ``rst_n`` but
 before it saw the core half unarmed. A write queued in the AHB slave behind another core access
 can so be performed after the reset and still be answered with ERROR (design review, E-8).
-Firmware for those parts writes its registers again after every core reset.
+Firmware for those parts writes its registers again after every core reset. On those parts a
+further access queued behind such a write can be handed over while the late answer of the write
+arrives and then never be answered, so the AHB bus stalls until ``hresetn`` (design review, E-12).
+The chip asserts ``rst_n`` on them only while no core access is in flight, or asserts ``hresetn``
+with it.
 
 An access in progress when ``hresetn`` falls is abandoned together with the AHB transfer. A write
 is then either performed once or not at all, and no answer of the abandoned access can reach a
