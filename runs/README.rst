@@ -285,6 +285,27 @@ overflow in tracks at the flow's layer adjustments. Area is standard-cell area w
      - 7,600, 8,034, incremental, incremental
      - 0
      - 764,058, 758,809, 759,317, 767,936
+   * - metal change of release 1.3, first run and its sign-off
+     - 1317ee2 (stage), configuration of fc91d7c
+     - metal
+     - GDS, whole sign-off: layout checks pass; ``goals`` fails on 2 cells removed (two tie cells
+       left unconnected), bench checks fail on the old ID expectation
+     - +0.146 (sign-off), +0.144 (stage)
+     - 0
+     - +0.108
+     - incremental (35 nets changed, 38 rerouted)
+     - 0
+     - 767,936
+   * - metal change of release 1.3 and its sign-off with ``--record``
+     - bcd906c (stage), bench of a361455
+     - metal
+     - GDS, whole sign-off: SIGNOFF PASS, 30 checks (before the planted faults were configured)
+     - +0.146 (sign-off), +0.144 (stage)
+     - 0
+     - +0.108
+     - incremental (37 nets changed, 38 rerouted)
+     - 0
+     - 767,936
 
 Records
 -------
@@ -301,6 +322,10 @@ Records
 * ``outline_revision.rst``: the reduced outline built from the base outline's scan-inserted
   netlist, every placement attempt judged at global routing.
 * ``timing_model.rst``: the hand-off timing models read back against flat timing.
+* ``metal.rst``: the metal-only change of release 1.3 on release 1.2's routed database, its plan,
+  review, stage, sign-off, clock sinks, correlation, own checks and the crossing injection bench.
 * ``eco.rst``: the late change of release 1.1 on the revision's routed database, its stage, its
   sign-off against the revision, the rebuild of release 1.0 and the bench in states 1 to 5, whose
   planted faults are in ``eco_state_faults.patch``.
+* ``spares.rst``: the spare cells and decap cells of release 1.2, the M1.b trial, the stage and its
+  sign-off.
