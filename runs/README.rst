@@ -306,6 +306,19 @@ overflow in tracks at the flow's layer adjustments. Area is standard-cell area w
      - incremental (37 nets changed, 38 rerouted)
      - 0
      - 767,936
+   * - release run of release 1.3
+     - 8eaf254 (clean clone, ``make signoff SIGNOFF_ARGS=--release``; spares and metal sign-off runs
+       started by hand in the clone)
+     - base, reduced, eco, spares, metal
+     - GDS and views of all five, whole sign-off with the release bars, SIGNOFF PASS each (faults of
+       the metal change included); databases of releases 1.0, 1.1 and 1.2 byte for byte as
+       recorded; every own check passes
+     - +0.054, +0.149, +0.149, +0.146, +0.146 (sign-off)
+     - 0
+     - +0.089, +0.108, +0.108, +0.108, +0.108
+     - 7,600, 8,034, incremental, incremental, incremental
+     - 0
+     - 764,058, 758,809, 759,317, 767,936, 767,936
 
 Records
 -------

@@ -248,3 +248,25 @@ Not checked or open
   argued from the RTL only (run record "Mutants", Draw of release 1.3).
 * The nets rerouted were counted by the sign-off command; which routed net beside the change the
   router moved was not looked up.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 8eaf254 on 8 cores rebuilt
+every level from the checkout. The metal stage gave the same database, DEF and netlist byte for
+byte as the stage run above (DEF SHA-256 4a2d5544), and the databases of releases 1.0, 1.1 and 1.2
+matched their hashes. To fit the session, the sign-off runs of the spares and of the metal change
+were started by hand in the clone, with the recipe's command and the release bars, about 40
+minutes before make reached them, and make's own runs of them were stopped as they started; the
+recipe's remaining lines were run by hand afterwards. All five configurations ended SIGNOFF PASS
+with the release bars:
+
+::
+
+    SIGNOFF PASS cabac-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cabac-reduced: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cabac-eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS cabac-spares: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cabac-metal: 32 passed; not applicable: rebuilt, levels
+    PASS  faults       7 of 7 items passed        (cabac-metal)
+    PASS  record       22 of 22 items passed      (cabac-metal)

@@ -19,7 +19,8 @@ in both outlines, and the north pins keep their order and x.
 |---|---|---|---|
 | 1.0 | `base` | the chip trial | the base outline as signed off in release 1.0 |
 | 1.1 | `reduced` with the ECO | (superseded by 1.2) | the revision's routed layout of release 1.0 with one late functional change: a write of a thread's COMMAND register with a value other than 1 (start) or 2 (abort) is answered with an AHB-Lite ERROR and changes nothing (Interface document, Core registers) |
-| 1.2 | `reduced` with the ECO and spares | tapeout | release 1.1's routed layout with 50 groups of spare cells (650 cells named `spare_*`) and 32,269 decap cells in free sites, for metal-only changes after the base layers; function, pins and every other cell as in release 1.1 |
+| 1.2 | `reduced` with the ECO and spares | (superseded by 1.3) | release 1.1's routed layout with 50 groups of spare cells (650 cells named `spare_*`) and 32,269 decap cells in free sites, for metal-only changes after the base layers; function, pins and every other cell as in release 1.1 |
+| 1.3 | `reduced`, metal revision of 1.2 | tapeout | release 1.2's base layers unchanged, with 11 spare cells rewired in metal: after a core reset the crossing arms again only once its fabric half has seen it unarmed (design review E-8), and `ID` reads 0x43414202 (Interface document, Resets and Fabric registers) |
 
 Release 1.1 leaves the frozen RTL, the scan-inserted netlist and every script of release 1.0 as
 they are, so that `make` rebuilds both databases of release 1.0 byte for byte. The change is a
@@ -39,71 +40,115 @@ and spacing.
 
 ![Spare groups on the tapeout layout: control groups in green, the others in blue](doc/layout_spares.png)
 
+Release 1.3 leaves releases 1.0 to 1.2 as they are and changes release 1.2's routed database in
+metal and via shapes alone (`flow/metal.tcl`, `make metal`): no cell is added, removed, moved or
+resized, and fill and decap cells stay. The RTL is a second pair of patches in `metal/`, applied
+after those of `eco/`. Three spare registers become the fabric half's `unarmed` register and a
+two-register synchronizer of it into the core half, each joined into a scan chain by metal, and a
+spare multiplexer holds the core half unarmed until the fabric half has seen it so; five spare
+gates beside the AHB slave's read data give the new `ID`. Only the 37 nets whose pins change and
+the nets that the router moves beside them are routed again. Its record is `runs/metal.rst`.
+
+![The release 1.3 change: the rewired spare cells and their nets on the tapeout layout](doc/layout_metal.png)
+
 ## Targets and results
 
-Figures are from the release run of release 1.2: `make signoff SIGNOFF_ARGS=--release` on a clean
-clone of commit ef94048, 150 minutes on 8 cores (later commits change documents only). It built the
-base outline, the revision from the base's scan-inserted netlist, the patched copy of the RTL and
-its synthesis, the ECO on the revision's routed database and the spares stage on the ECO's, with
-the hand-off views of all four, found the databases of releases 1.0 and 1.1 byte for byte as
-recorded (`runs/databases.sha256`), then ran `signoff run signoff/cabac.toml`, `signoff run
-signoff/cabac_revision.toml -D variant=reduced`, `signoff run signoff/cabac_eco.toml` and `signoff
-run signoff/cabac_spares.toml` whole, with the release bars, and the own checks (`runs/signoff.rst`,
-`runs/eco.rst`, `runs/spares.rst`). All four end **SIGNOFF PASS** (30, 31, 32 and 31
+Figures are from the release run of release 1.3: `make signoff SIGNOFF_ARGS=--release` on a clean
+clone of commit 8eaf254 on 8 cores, 190 minutes in all (later commits change documents only).
+To fit the session, the sign-off runs of the spares and of the metal change were started by hand in
+that clone, with the recipe's command and the release bars, about 40 minutes before make reached
+them; make's own two runs of them were stopped as they started, so make ended with an error after
+its other three runs had passed, and the recipe's remaining lines (the own checks and the
+timing-model checks) were then run by hand in the same clone. The run built the base outline, the revision from the base's scan-inserted netlist, the patched copy of the
+RTL and its synthesis, the ECO on the revision's routed database, the spares stage on the ECO's,
+the twice-patched copy and its synthesis and the metal change on the spares' database, with the
+hand-off views of all five, found the databases of releases 1.0, 1.1 and 1.2 byte for byte as
+recorded (`runs/databases.sha256`), then ran `signoff run` whole with the release bars on
+`signoff/cabac.toml`, `signoff/cabac_revision.toml -D variant=reduced`, `signoff/cabac_eco.toml`,
+`signoff/cabac_spares.toml` and `signoff/cabac_metal.toml`, and the own checks (`runs/signoff.rst`,
+`runs/eco.rst`, `runs/spares.rst`, `runs/metal.rst`). All five end **SIGNOFF PASS** (30, 31, 32, 31 and 32
 checks, `lock` and `record` included). The revision's `frozen` check compares it with the base's
-database right after stitching, the ECO's with the revision's routed database, and the spares'
-with the ECO's routed database (ports, pins, pin order, outline, clock tree, placement and logic
-unchanged but for the spares, 650 cells added, none removed, moved or resized, 337 nets
-rerouted). The own checks pass on all four routed designs: the reset-domain check, the scan shift
-simulation through all eight chains, the four-state reset simulation of the final netlist, the
-floorplan and pin comparison (for the ECO and the spares, pins against the revision's), the proof
-against the patched RTL and the stage's timing against sign-off's (ECO and spares), the distance of
-every control register to the spares, and the timing-model check of every outline's views at both
-corners.
+database right after stitching, the ECO's with the revision's routed database, the spares' with the
+ECO's, and the metal change's with the spares' routed database (ports, pins, pin order, outline,
+placement and base layers unchanged, the clock tree but for the change's three registers and one
+buffer, no cell added, removed, moved or resized, 38 nets rerouted). The own checks pass on all five
+routed designs: the reset-domain check, the scan shift simulation through all eight chains, the
+four-state reset simulation of the final netlist, the floorplan and pin comparison (for the ECO,
+the spares and the metal change, pins against the revision's), the proof against the patched or
+twice-patched RTL and the stage's timing against sign-off's (ECO, spares, metal change), the
+distance of every control register to the spares, the crossing injection bench, and the
+timing-model check of every outline's views at both corners.
 
-| target | specification | base (1.0, chip trial) | reduced (revision, 1.0) | revision with ECO (1.1) | with spares (1.2, tapeout) |
-|---|---|---|---|---|---|
-| core clock `clk` | 120 MHz (8.333 ns), setup uncertainty 0.25 ns, slow corner 1.08 V 125 C with 5% OCV | setup slack +0.054 ns | setup slack +0.149 ns | +0.149 ns | +0.146 ns |
-| fabric clock `hclk` | 75 MHz, asynchronous, setup uncertainty 0.4 ns | +2.96 ns | +2.75 ns | +2.82 ns | +2.82 ns |
-| hold | 0.05 ns uncertainty, at every corner | +0.089 ns (fast) | +0.108 ns (fast) | +0.108 ns (fast) | +0.108 ns (fast) |
-| modes | functional, and scan shift at 25 MHz | both timed at slow, typical and fast; shift setup +1.000 ns | both timed; shift setup +0.985 ns | both timed; shift setup +0.985 ns | both timed; shift setup +0.984 ns |
-| full scan and clock gating |  | 8 chains (7 x 893 flops on clk, 186 on hclk), shift simulation passes on the routed netlist; 66 clock gates | the same chains, from the base netlist; passes | the same chains with one new register each in chains 1 (894) and 7 (187); passes | the ECO's chains; passes (spare registers in no chain) |
-| port budgets | slice data 3.3 ns, syntax elements 2.9 ns, AHB-Lite 7.3 ns, `hresetn` 7.3 ns | met, port register skew 0.138 ns | met, 0.120 ns | met, 0.120 ns | met, 0.120 ns |
-| pin edges | slice data west, syntax elements north, AHB-Lite east, clocks, resets and scan south | floorplan check passes | passes | pins equal the revision's (225) | pins equal the revision's (225) |
-| outline | base 1.6:1 at 49% utilization, at most 3,062,000 um2; revision base width, 94% height, about 56%, at most 2,878,200 um2 | 2,211.84 x 1,384.32 um (3,061,894 um2), 49.7% | 2,211.84 x 1,301.16 um (2,877,958 um2), 56.0% | the revision's | the revision's |
-| frozen netlist | the revision from the base's scan-inserted netlist, RTL frozen | base writes it (`3_scan.v`, SHA-256 d28da75e) | `frozen` passes: ports, logic, pin order | `frozen` against the revision's routed database passes | `frozen` against the ECO's routed database passes: ports, pins, pin order, outline, clock tree, placement, logic (spares excepted) |
-| pins of the two outlines | differ only along the north edge | macros and west, east and south pins identical; north pins differ in y alone (floorplan check on the final DEFs) |  |  |  |
-| keep-out | 180 um square, south-west, all layers | nothing of the block in it | same | same | same |
-| layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1 | routing and grid checks pass | pass | pass | pass |
-| static IR drop | 2.5% per rail, shared with the chip grid | 0.112% (block's own, from the TopMetal1 straps); budget 0.5% block, 2.0% chip grid | 0.121% | 0.121% | 0.141% |
-| DRC and LVS | clean, no waiver | 0 and clean (extra rules left out above 10,000 cells) | 0 and clean | 0 and clean | 0 and clean, decap cells included |
-| routing |  | global-route overflow 7,600 tracks, worst area 111% of what detailed routing can fill; 0 router violations | 8,034 tracks, 110%; 0 | 135 nets rerouted; 0 router violations | 150 tie nets routed, 187 nets moved; 0 router violations |
-| throughput | 950 bins per 1,000 slots of busy threads | 972 (workload run) | 972 | 972 | 972 |
-| cells | about 30,000; ceiling 60,000 | 30,890 logic cells at four threads (`runs/sizing.rst`); 45,213 placed with tree, repair and ties | 45,719 placed | 45,755 placed (36 added) | 45,755 placed for the function, and 650 spare and tie cells apart (46,405 in all); 32,269 decap cells |
-| coverage | 90% of lines and branches | 99.6% and 98.8% | same | 99.6% and 98.8% (patched copy) | same as the ECO |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | same | 28 of 30, 17 of 20; the ten planted faults of the change caught | same as the ECO |
-| power | (recorded) | 33.2 mW on the workload | 32.8 mW | 32.8 mW | 32.8 mW (leakage 0.036 mW, 0.013 before the decap cells) |
+| target | specification | base (1.0, chip trial) | reduced (revision, 1.0) | revision with ECO (1.1) | with spares (1.2, tapeout) | metal change (1.3, tapeout) |
+|---|---|---|---|---|---|---|
+| core clock `clk` | 120 MHz (8.333 ns), setup uncertainty 0.25 ns, slow corner 1.08 V 125 C with 5% OCV | setup slack +0.054 ns | setup slack +0.149 ns | +0.149 ns | +0.146 ns | +0.146 ns |
+| fabric clock `hclk` | 75 MHz, asynchronous, setup uncertainty 0.4 ns | +2.96 ns | +2.75 ns | +2.82 ns | +2.82 ns | +2.39 ns (the new ID logic before `ahb_hrdata[0]`) |
+| hold | 0.05 ns uncertainty, at every corner | +0.089 ns (fast) | +0.108 ns (fast) | +0.108 ns (fast) | +0.108 ns (fast) | +0.108 ns (fast) |
+| modes | functional, and scan shift at 25 MHz | both timed at slow, typical and fast; shift setup +1.000 ns | both timed; shift setup +0.985 ns | both timed; shift setup +0.985 ns | both timed; shift setup +0.984 ns | both timed; shift setup +0.984 ns |
+| full scan and clock gating |  | 8 chains (7 x 893 flops on clk, 186 on hclk), shift simulation passes on the routed netlist; 66 clock gates | the same chains, from the base netlist; passes | the same chains with one new register each in chains 1 (894) and 7 (187); passes | the ECO's chains; passes (spare registers in no chain) | the three spare registers that the change uses join chains 4 (895) and 7 (188) by metal; passes |
+| port budgets | slice data 3.3 ns, syntax elements 2.9 ns, AHB-Lite 7.3 ns, `hresetn` 7.3 ns | met, port register skew 0.138 ns | met, 0.120 ns | met, 0.120 ns | met, 0.120 ns | met, 0.121 ns |
+| pin edges | slice data west, syntax elements north, AHB-Lite east, clocks, resets and scan south | floorplan check passes | passes | pins equal the revision's (225) | pins equal the revision's (225) | pins equal the revision's (225) |
+| outline | base 1.6:1 at 49% utilization, at most 3,062,000 um2; revision base width, 94% height, about 56%, at most 2,878,200 um2 | 2,211.84 x 1,384.32 um (3,061,894 um2), 49.7% | 2,211.84 x 1,301.16 um (2,877,958 um2), 56.0% | the revision's | the revision's | the revision's |
+| frozen netlist | the revision from the base's scan-inserted netlist, RTL frozen | base writes it (`3_scan.v`, SHA-256 d28da75e) | `frozen` passes: ports, logic, pin order | `frozen` against the revision's routed database passes | `frozen` against the ECO's routed database passes: ports, pins, pin order, outline, clock tree, placement, logic (spares excepted) | `frozen` against release 1.2's routed database passes: ports, pins, pin order, outline, placement, base layers, clock tree (the three registers and one buffer of the change excepted); 0 cells added, removed, moved or resized |
+| pins of the two outlines | differ only along the north edge | macros and west, east and south pins identical; north pins differ in y alone (floorplan check on the final DEFs) |  |  |  |  |
+| keep-out | 180 um square, south-west, all layers | nothing of the block in it | same | same | same | same |
+| layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1 | routing and grid checks pass | pass | pass | pass | pass |
+| static IR drop | 2.5% per rail, shared with the chip grid | 0.112% (block's own, from the TopMetal1 straps); budget 0.5% block, 2.0% chip grid | 0.121% | 0.121% | 0.141% | 0.141% |
+| DRC and LVS | clean, no waiver | 0 and clean (extra rules left out above 10,000 cells) | 0 and clean | 0 and clean | 0 and clean, decap cells included | 0 and clean |
+| routing |  | global-route overflow 7,600 tracks, worst area 111% of what detailed routing can fill; 0 router violations | 8,034 tracks, 110%; 0 | 135 nets rerouted; 0 router violations | 150 tie nets routed, 187 nets moved; 0 router violations | 37 nets changed, 38 rerouted (bound 378); 0 router violations |
+| throughput | 950 bins per 1,000 slots of busy threads | 972 (workload run) | 972 | 972 | 972 | 972 |
+| cells | about 30,000; ceiling 60,000 | 30,890 logic cells at four threads (`runs/sizing.rst`); 45,213 placed with tree, repair and ties | 45,719 placed | 45,755 placed (36 added) | 45,755 placed for the function, and 650 spare and tie cells apart (46,405 in all); 32,269 decap cells | 46,405 placed, as release 1.2; 11 spares in use |
+| coverage | 90% of lines and branches | 99.6% and 98.8% | same | 99.6% and 98.8% (patched copy) | same as the ECO | 99.6% and 98.8% (twice-patched copy) |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | same | 28 of 30, 17 of 20; the ten planted faults of the change caught | same as the ECO | 26 of 30, 17 of 20 (its own draw); seven planted faults of the change caught |
+| power | (recorded) | 33.2 mW on the workload | 32.8 mW | 32.8 mW | 32.8 mW (leakage 0.036 mW, 0.013 before the decap cells) | 32.8 mW (leakage 0.036 mW) |
 
 ## Release
 
-Release 1.2 is the commit tagged `1.2`, the last of this README's: the base outline of release 1.0
-goes to the chip trial, and the revision of release 1.2 (the ECO of release 1.1 with spares and
-decap cells) goes to tapeout. Its layouts come from the release run above (commit ef94048, whose
-RTL, patches, constraints, flow and sign-off configurations equal the release commit's), in which
-`signoff run ... --release` passed for all four configurations, the run record included: the
-spares' figures in `runs/signoff.csv` were written by the stage's sign-off run with `--record`
-(the stage of commit b39e18a, the same database byte for byte), the others by earlier runs.
-Nothing stands in `signoff/pending` or `tb/pending`. Each outline's views come from `make views`
-(GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF of each corner, SDC of each mode and
-corner, pin order); the integration notes describe them.
+Release 1.3 is the commit tagged `1.3`, the last of this README's. The base outline of release 1.0
+goes to the chip trial, and the metal revision of release 1.3 (release 1.2's base layers, with the
+change in metal and via shapes) goes to tapeout. Its layouts come from the release run above
+(commit 8eaf254, whose RTL, patches, benches, constraints, flow and sign-off configurations
+equal the release commit's), in which `signoff run ... --release` passed for all five
+configurations, the run record and the planted faults included. The metal change's figures in
+`runs/signoff.csv` were written by its sign-off run with `--record` at commit bcd906c (the same
+stage script, database and RTL; the bench then lacked the planted faults). Nothing stands in
+`signoff/pending` or `tb/pending`. Each outline's views come from `make views` (GDS, LEF, Liberty at
+the slow and fast corners, netlist, SPEF of each corner, SDC of each mode and corner, pin order);
+the integration notes describe them, and those of variant `metal` are the tapeout views.
 
-Release 1.1 is commit b2bb3f7 (tagged `1.1`) and release 1.0 is commit 3adbbef (tagged `1.0`).
-Their databases came out of the release run of 1.2 byte for byte as in the release run of 1.1
-(`make databases-rebuilt`; GDS files are left out, since their headers hold the date), and so did
-their sign-off figures.
+Release 1.2 is commit be3ec40 (tagged `1.2`), release 1.1 commit b2bb3f7 (tagged `1.1`) and
+release 1.0 commit 3adbbef (tagged `1.0`). Their databases came out of the release run of 1.3 byte
+for byte as recorded (`make databases-rebuilt`; GDS files are left out, since their headers hold
+the date), and so did their sign-off figures.
 
 ## Open items
 
+- Release 1.3: with the synchronizers resolving in the usual two clk edges, the core half's
+  `~request_seen` term of the new arming decides nothing, so the block bench cannot show it. Only
+  the crossing injection bench does (`make crossing-inject`), which runs the crossing alone with
+  models of the AHB slave and the register block and injects late resolution on the request
+  synchronizer alone (verification document, Release 1.3 bench).
+- Release 1.3: the first core access answered OKAY after a short core pulse can come at `hclk`
+  edge 9 where the base protocol gives 8, when the `unarmed` and `armed` crossing paths together
+  take more than 1.67 ns; these asynchronous paths are bounded only by the constraints' crossing
+  bound (design review M-2). `ID` reads now cost the `hclk` read-data path 0.43 ns: its worst
+  setup slack is +2.39 ns.
+- Release 1.3: eight control registers of the register block now lie 201 to 210 um from the
+  nearest free `mux2` spare, beyond the 200 um spacing, since the change used two of the nearby
+  `mux2` spares (`runs/metal.rst`). Spare registers other than the three in use are in no scan
+  chain.
+- Releases 1.0 to 1.2 (base outline included): a core register write queued behind another core
+  access can be done after a short core reset pulse and still be answered ERROR (design review
+  E-8), and a further access queued behind it can stall the AHB bus until `hresetn` (E-12). Both
+  are fixed in release 1.3 only; the Interface document tells firmware and the chip how to avoid
+  them on the other parts.
+- Mutants: release 1.3's own default draw catches 26 of 30 over all modules, exactly the bar (17
+  of 20 in control). Its new survivor, the link synchronizer's first stage never reset, is argued
+  from the RTL only. `~echo_seen` stuck at 1 (argument F) has no test: at the specified clocks the
+  echo is always low when the fabric half reads it. The release 1.3 bench's runs take 45 s in all,
+  over the 40 s that the sign-off command asks for, and `errors` took 12.7 to 16.0 s of CPU on a
+  loaded machine against the mutant check's 14 s limit, though it stayed under it in the mutant
+  runs.
 - The base outline's setup margin is small: +0.054 ns at sign-off on the initialization
   table's byte-mask pins, driven by one register (`u_core_regs.table_half`) through a long buffer
   chain, while the flow's own report reads +0.326 ns. The path came with the channel blockages
@@ -113,44 +158,30 @@ their sign-off figures.
 - Global routing still overflows by 7,600 (base) and 8,034 tracks (revision) at the flow's layer
   adjustments, in the two narrow upright channels that are free of cells. Detailed routing clears
   it with no violation (`runs/routing.rst`).
-- The timing models are now written by OpenROAD, sign-off's timer, because the router's writer
+- The timing models are written by OpenROAD, sign-off's timer, because the router's writer
   missed flat timing by up to 9.7 ps at the slow corner. They hold setup and hold as single values
   for an ideal input edge, so the chip's input transitions do not move them, and meet
   clock-to-output exactly at the constraints' loads only. `make check-views` passes at both
-  corners for every outline, but it now reads the model against the same timer that wrote it
+  corners for every outline, but it reads the model against the same timer that wrote it
   (`runs/timing_model.rst`).
 - The flow's final report and sign-off differ by up to 0.32 ns on the base's worst path; the
   repair after routing judges setup on one nominal extraction. The cause of the rest was not
-  measured. The ECO and spares stages do not use that repair: their timing agrees with sign-off's
-  within 2.4 ps.
-- ECO: the new register `u_crossing.undefined` has the block's worst clock slew, 85 ps against
-  the limit of 150 ps (67 ps before), and skew at registers rose from 0.300 to 0.312 ns; not
-  repaired. The stage's timing repair never ran, since no round missed its target, so that path of
-  the script is untried (`runs/eco.rst`).
-- ECO: the cell estimate (36) was written into the configuration after the stage's first run, not
-  before it. Sign-off's default mutant draw fell on no line of the change; ten planted faults, one
-  for each term of the new decode, stand in, and of the review draws only seed 4 mutated the
-  change (an address term of the decode, caught). Capture into the two new registers in test mode
-  is not simulated (nor for any register of release 1.0). Undefined COMMAND writes in states 1 to 5
-  and while a thread issues a bin in every slot are tried on thread 1 alone, with the other threads
-  idle (verification document, Release 1.1 bench).
-- Spares: the bound on rerouted nets (200) was written before the stage's first run and missed at
-  337; it was raised to 400 after that run, with its reason. 8 clock nets are among the 187 routed
-  nets that the router moved beside the new cells. The strips between the memories took no spare
-  group, so their capture registers have none within 200 um. The spare registers are in no scan
-  chain. The M1.b failure that kept decap cells out was not reproduced, so its cause is unknown
+  measured. The ECO, spares and metal stages do not use that repair: their timing agrees with
+  sign-off's within 2.4 ps.
+- ECO (release 1.1): the new register `u_crossing.undefined` has the block's worst clock slew, 85
+  ps against the limit of 150 ps (67 ps before), and skew at registers rose from 0.300 to 0.312 ns;
+  not repaired. The stage's timing repair never ran, since no round missed its target, so that path
+  of the script is untried (`runs/eco.rst`). The cell estimate (36) was written into the
+  configuration after the stage's first run, not before it. Capture into the new registers in test
+  mode is not simulated (nor for any register of release 1.0).
+- Spares (release 1.2): the bound on rerouted nets (200) was written before the stage's first run
+  and missed at 337; it was raised to 400 after that run, with its reason. The strips between the
+  memories took no spare group, so their capture registers have none within 200 um. The M1.b
+  failure that kept decap cells out was not reproduced, so its cause is unknown
   (`runs/spares.rst`).
-- Mutants: four other draws (`--seed 1` to `4`) failed the bar over all modules twice (25 and 24 of
-  30) before release 1.2. With new phases in `b_small` and `i_small` and new slices in the `b_small` case (commit
-  352f91a), all four pass both bars on the patched copy and on release 1.0's RTL. Seeds 3 and 4 stand
-  at the bar of 26, and their other survivors are argued equivalent. The default draws still give 28
-  of 30 and 17 of 20. Three control survivors are reachable and have no test, and a constant in the
-  PARAM0 read word needs the Interface document to define unlisted bits (run record "Mutants",
-  Survivors of the review draws). The run `errors` of the patched copy took 7.6 to 13.3 s of CPU in
-  the mutant checks of these draws (release 1.0's 7.2 to 9.1 s) as the machine's load varied, and the
-  check stops a run at 14 s.
-- Core reset: a core register write queued behind another core access can be done after a core
-  reset pulse and still be answered ERROR, against the Interface document (design review E-8).
+- Mutants of releases 1.0 to 1.2: four other draws (`--seed 1` to `4`) pass both bars on the
+  patched copy and on release 1.0's RTL, seeds 3 and 4 at the bar of 26 (run record "Mutants",
+  Survivors of the review draws).
 
 ## Using the repository
 
@@ -160,25 +191,31 @@ equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, OpenR
 in `$FLOW_HOME`, KLayout, Verilator and the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every
 generated file and may be a link to a cache folder.
 
-A clean clone of commit a78c99f (later commits change documents only) passed `.ci/run` with an
-empty HOME in 20 minutes 5 seconds with 8 cores, while another build shared the machine.
+A clean clone of commit 8eaf254 passed `.ci/run` with an empty HOME in 20 minutes 39 seconds with 8
+cores, while the release run shared the machine. Later commits change documents only.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration (`.ci/run` calls it): model check, bench with coverage and mutants, four-state reset check, reset-domain check, the base outline and then the revision through placement with the floorplan and scan checks, the scan shift simulation, equivalence of the placed netlists, the early sign-off checks with each outline's configuration, the floorplan check's self-test, and the lock, design and bench checks of the ECO's configuration on the patched copy |
-| `make signoff` | both outlines, the ECO and the spares from a clean checkout to GDS and hand-off views (base, revision, patched copy and its synthesis, ECO, spares), the pictures, the hashes of the databases of releases 1.0 and 1.1, the sign-off command on all four with their own configurations, side by side, the own checks on the routed designs and the timing-model check of every outline |
+| `make ci` | the test command of continuous integration (`.ci/run` calls it): model check, bench with coverage and mutants, four-state reset check, reset-domain check, the base outline and then the revision through placement with the floorplan and scan checks, the scan shift simulation, equivalence of the placed netlists, the early sign-off checks with each outline's configuration, the floorplan check's self-test, and the lock, design and bench checks of the metal change's configuration on the twice-patched copy (release 1.3's bench; the older benches run in `make signoff`) |
+| `make signoff` | both outlines, the ECO, the spares and the metal change from a clean checkout to GDS and hand-off views (base, revision, patched copy and its synthesis, ECO, spares, twice-patched copy and its synthesis, metal change), the pictures, the hashes of the databases of releases 1.0, 1.1 and 1.2, the sign-off command on all five with their own configurations, the own checks on the routed designs and the timing-model check of every outline |
+| `make metal` | the metal change of release 1.3 on release 1.2's routed database (`make final variant=metal` is the same), results in `build/flow/results/ihp-sg13g2/cabac/metal`; `make metal-plan` prints the spare cells, the changed nets and their neighbours without routing |
+| `make metal-source`, `make metal-synth`, `make metal-bench` | the twice-patched copy, its synthesis, and its bench through the sign-off command |
+| `make metal-checks` | the metal change's own checks: pin table against the revision's, distance of every control register to a free spare of each kind (figures), four-state reset simulation, reset-domain check, scan shift simulation at the new chain lengths, proof against the twice-patched RTL and its self-test on release 1.2 |
+| `make metal-correlation` | the metal stage's worst ends against sign-off's (after the sign-off run), with `metal-correlation-selftest` |
+| `make metal-clock-sinks` | slew and arrival of the new clock sinks and of the registers on their leaves, before and after the change |
+| `make metal-picture` | `doc/layout_metal.png` from the metal change's routed layout |
 | `make spares` | the spares stage of release 1.2 on the ECO's routed database (`make final variant=spares` is the same), results in `build/flow/results/ihp-sg13g2/cabac/spares`; `make spares-plan` prints the groups without writing |
 | `make spares-checks` | the spares' own checks: pin table against the revision's, distance of every control register to a spare of each kind, decap cells by kind and place, four-state reset simulation, reset-domain check, scan shift simulation, proof against the patched RTL, with self-tests |
 | `make spares-correlation` | the spares stage's worst ends against sign-off's (after the sign-off run), with `spares-correlation-selftest` |
 | `make spares-picture` | `doc/layout_spares.png` from the spares' routed layout |
 | `make decap-trial` | the kit's decap cells in every gap of release 1.1's layout and the kit's Metal1 rules on its GDS |
-| `make databases-rebuilt` | the databases of releases 1.0 and 1.1 in `build/` against `runs/databases.sha256`, with a self-test |
+| `make databases-rebuilt` | the databases of releases 1.0, 1.1 and 1.2 in `build/` against `runs/databases.sha256`, with a self-test |
 | `make eco` | the patched copy, its synthesis and the ECO stage on the revision's routed database (needs the revision; `make final variant=eco` is the same), results in `build/flow/results/ihp-sg13g2/cabac/eco` |
 | `make eco-checks` | the ECO's own checks: pin table against the revision's, four-state reset simulation, reset-domain check, scan shift simulation, proof against the patched RTL, each with its self-test |
 | `make eco-correlation` | the ECO stage's worst ends against sign-off's (after the sign-off run), with `eco-correlation-selftest` |
-| `make eco-bench` | the bench of the patched copy through the sign-off command (part of `make ci`) |
+| `make eco-bench` | the bench of the patched copy through the sign-off command (part of `make ci` up to release 1.2; its whole sign-off run includes it) |
 | `make eco-picture` | `doc/layout_eco.png` from the ECO's routed layout |
-| `make views variant=reduced` | one outline's hand-off views in `build/flow/views/reduced` (`variant=base`, `reduced`, `eco` or `spares`; GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC by mode and corner, pin order) |
+| `make views variant=reduced` | one outline's hand-off views in `build/flow/views/reduced` (`variant=base`, `reduced`, `eco`, `spares` or `metal`; GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC by mode and corner, pin order) |
 | `make check-views variant=reduced` | the timing models read back against flat timing of the routed layout |
 | `make clock-arrivals` | clock arrivals of registers, clock gates and SRAM clock pins of both routed outlines |
 | `make reset-domains` | the reset-domain check on the synthesized netlist (`RDC_NETLIST=` for another) |
