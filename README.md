@@ -54,7 +54,7 @@ the nets that the router moves beside them are routed again. Its record is `runs
 ## Targets and results
 
 Figures are from the release run of release 1.3: `make signoff SIGNOFF_ARGS=--release` on a clean
-clone of commit 8eaf254 on 8 cores, 190 minutes in all (later commits change documents only).
+clone of commit 8eaf254 on 8 cores, 184 minutes in all (later commits change documents only).
 To fit the session, the sign-off runs of the spares and of the metal change were started by hand in
 that clone, with the recipe's command and the release bars, about 40 minutes before make reached
 them; make's own two runs of them were stopped as they started, so make ended with an error after
