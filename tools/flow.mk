@@ -26,6 +26,13 @@ ifeq ($(variant),reduced)
   PLACE_INPUTS += $(REVISION_INPUTS) $(PROJECT_DIR)/flow/revision_place.tcl
 endif
 
+# the 133 MHz grade's own files (flow/grade133.mk); no other variant's stamps read them
+GRADE_INPUTS = $(PROJECT_DIR)/flow/grade133.mk $(PROJECT_DIR)/constraints/cabac_133.sdc
+ifeq ($(variant),grade133)
+  FLOORPLAN_INPUTS += $(GRADE_INPUTS) $(PROJECT_DIR)/flow/grade133_pins.tcl $(PROJECT_DIR)/flow/grade133_macros.tcl
+  PLACE_INPUTS += $(GRADE_INPUTS)
+endif
+
 # the ECO of release 1.1 (tools/eco.mk), the spares of release 1.2 (tools/spares.mk) and the metal change of release
 # 1.3 (tools/metal.mk) run under the revision's settings with results of their own
 ORFS_VARIANT = $(if $(filter eco spares metal,$(variant)),variant=reduced FLOW_VARIANT=$(variant),variant=$(variant))
@@ -70,6 +77,8 @@ NETLIST_SOURCE = $(BASE_RESULTS)/3_scan.v
 SEED_PLACES = $(BASE_RESULTS)/3_places_$(REVISION_SEED).txt
 $(BASE_RESULTS)/3_scan.v $(SEED_PLACES): FORCE
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) variant=base $@
+else ifeq ($(variant),grade133)
+NETLIST_SOURCE = $(PROJECT_DIR)/build/grade133/synth/cabac_top.v
 else
 NETLIST_SOURCE = $(SYNTH_DIR)/cabac_top.v
 endif
@@ -82,9 +91,18 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST_SOURCE)
 	@mkdir -p $(dir $@)
 	@cmp -s $< $@ || cp $< $@
 
-$(RESULTS)/1_2_yosys.sdc: $(PROJECT_DIR)/constraints/cabac.sdc
+$(RESULTS)/1_2_yosys.sdc: $(PROJECT_DIR)/constraints/$(if $(filter grade133,$(variant)),cabac_133,cabac).sdc
 	@mkdir -p $(dir $@)
 	@cmp -s $< $@ || cp $< $@
+
+# the grade's pins come from release 1.3's routed DEF, copied so that its time changes only with its content
+ifeq ($(variant),grade133)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/pins_source.def
+$(RESULTS)/pins_source.def: FORCE
+	@test -s $(FLOW_BUILD)/results/ihp-sg13g2/cabac/metal/6_final.def || $(MAKE) --no-print-directory -C $(PROJECT_DIR) metal
+	@mkdir -p $(dir $@)
+	@cmp -s $(FLOW_BUILD)/results/ihp-sg13g2/cabac/metal/6_final.def $@ || cp $(FLOW_BUILD)/results/ihp-sg13g2/cabac/metal/6_final.def $@
+endif
 
 $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	rm -f $@
@@ -126,7 +144,7 @@ $(REPORTS)/3_place.png: $(RESULTS)/3_place.odb
 	    timeout 20m openroad -no_init -exit $(PROJECT_DIR)/flow/image.tcl > $(REPORTS)/3_place_image.log 2>&1
 
 early: $(RESULTS)/3_place.odb
-	cd $(PROJECT_DIR) && signoff run signoff/$(if $(filter reduced,$(variant)),cabac_revision,cabac).toml -D variant=$(variant) -j $(NUM_CORES) \
+	cd $(PROJECT_DIR) && signoff run signoff/$(if $(filter reduced,$(variant)),cabac_revision,$(if $(filter grade133,$(variant)),cabac_133,cabac)).toml $(if $(filter grade133,$(variant)),,-D variant=$(variant)) -j $(NUM_CORES) \
 	    --early $(RESULTS)/3_place.def --out $(or $(SIGNOFF_OUT),build/signoff)/early-$(variant)
 
 CTS_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk cts.tcl report.tcl sram_clock.tcl corners.tcl) \
@@ -136,6 +154,10 @@ ROUTE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk global_route.tcl anten
 ifeq ($(variant),reduced)
   CTS_INPUTS += $(REVISION_INPUTS)
   ROUTE_INPUTS += $(REVISION_INPUTS)
+endif
+ifeq ($(variant),grade133)
+  CTS_INPUTS += $(GRADE_INPUTS) $(PROJECT_DIR)/flow/grade133_skew.tcl
+  ROUTE_INPUTS += $(GRADE_INPUTS)
 endif
 FINAL_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk final.tcl report.tcl sram_clock.tcl corners.tcl)
 VIEWS_INPUTS = $(PROJECT_DIR)/flow/views.tcl
@@ -184,7 +206,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/$(variant)/route.sha
 
 # the final DEF, which sign-off reads, and its GDS, for the two outlines; the ECO and the spares have their own
 # (tools/eco.mk, tools/spares.mk), and a variant without rules here is taken as its results stand
-ifneq ($(filter base reduced,$(variant)),)
+ifneq ($(filter base reduced grade133,$(variant)),)
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(STAMPS)/$(variant)/final.sha
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish

@@ -1,0 +1,50 @@
+# included by the top Makefile after metal.mk; the 133 MHz speed grade (release 2.0, variant grade133): a new
+# all-layer implementation of release 1.3's function in the tapeout part's outline and pins
+#
+# Releases 1.0 to 1.3 stay as they are. The grade's RTL is a third set of patches in grade133/, applied after those
+# of eco/ and metal/ to a copy in build/grade133/source, whose design file gives the core clock 7.5 ns, so that
+# the sign-off bench runs with +period_ns=7.5. The copy is synthesized at 7.5 ns with gatesyn.
+
+GRADE_DIR = $(PROJECT_DIR)/build/grade133
+GRADE_SOURCE = $(GRADE_DIR)/source
+GRADE_SYNTH_DIR = $(GRADE_DIR)/synth
+GRADE_PATCHES = $(METAL_PATCHES) $(sort $(wildcard $(PROJECT_DIR)/grade133/*.patch))
+GRADE_RTL_FILES = $(patsubst $(PROJECT_DIR)/rtl/%,$(GRADE_SOURCE)/rtl/%,$(RTL_FILES))
+GRADE_SDC = $(PROJECT_DIR)/constraints/cabac_133.sdc
+GRADE_CONFIG := signoff/cabac_133.toml
+
+INPUTS_grade_source = $(RTL_FILES) $(wildcard $(PROJECT_DIR)/tb/*) $(PROJECT_DIR)/design.json $(GRADE_PATCHES)
+INPUTS_grade_synth = $(PROJECT_DIR)/tools/synth.tcl $(GRADE_SDC) $(GRADE_RTL_FILES)
+
+.PHONY: grade133-source grade133-synth grade133-bench
+
+grade133-source: $(GRADE_SOURCE)/design.json
+grade133-synth: $(GRADE_SYNTH_DIR)/cabac_top.v
+
+# the thrice-patched copy; its design file names the copy's RTL and bench, the committed test data, and the
+# grade's core period
+$(GRADE_SOURCE)/design.json: $(STAMPS)/grade133/grade_source.sha
+	rm -rf $(GRADE_SOURCE) && mkdir -p $(GRADE_SOURCE)
+	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(PROJECT_DIR)/design.json $(GRADE_SOURCE)/
+	for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SOURCE) < $$patch || exit 1; done
+	python3 -c 'import json, sys; path, prefix = sys.argv[1:]; design = json.load(open(path)); \
+	    design["files"] = [prefix + name for name in design["files"]]; \
+	    design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	    core = [clock for clock in design["clocks"] if clock["port"] == "clk"]; \
+	    assert len(core) == 1 and design["clocks"][0] is core[0], "clk must be the first clock"; \
+	    core[0]["period_ns"] = core[0]["target_ns"] = 7.5; \
+	    open(path, "w").write(json.dumps(design, indent=2) + "\n")' $@ build/grade133/source/
+
+$(STAMPS)/grade133/grade_synth.sha: $(GRADE_SOURCE)/design.json
+
+$(GRADE_SYNTH_DIR)/cabac_top.v: $(STAMPS)/grade133/grade_synth.sha
+	rm -rf $(GRADE_SYNTH_DIR) && mkdir -p $(GRADE_SYNTH_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT_DIR=$(GRADE_SYNTH_DIR) NUM_CORES=$(NUM_CORES) DESIGN_NAME=cabac_top \
+	    SYNTH_RTL_FILES="$(GRADE_RTL_FILES)" SDC_FILE=$(GRADE_SDC) \
+	    timeout $(STAGE_TIMEOUT) gatesyn --run-record $(GRADE_SYNTH_DIR)/synth.run.json \
+	    $(PROJECT_DIR)/tools/synth.tcl > $(GRADE_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(GRADE_SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]" $(GRADE_SYNTH_DIR)/synth.log || true
+
+# the locked bench on the grade's copy, at the grade's core period
+grade133-bench: grade133-source
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/grade133-bench
