@@ -12,6 +12,7 @@ include tools/flow.mk
 include tools/eco.mk
 include tools/spares.mk
 include tools/metal.mk
+include tools/grade133.mk
 
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
