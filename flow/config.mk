@@ -4,7 +4,7 @@ export DESIGN_NAME = cabac_top
 export DESIGN_NICKNAME = cabac
 export PLATFORM = ihp-sg13g2
 
-# base or reduced outline
+# base or reduced outline, or the 133 MHz grade in the reduced one
 variant ?= base
 export FLOW_VARIANT = $(variant)
 
@@ -29,14 +29,14 @@ export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAMS),$(SRAM_DIR)/lib/$(macro)_t
 # outline
 # rows of 0.48 um sites and 3.78 um height on the die's grid; the core sits one row above the die's edge and
 # 0.96 um inside the others, so that the outer rails stay within the die (doc/physical.rst, Floorplan)
-ifeq ($(variant),reduced)
+ifneq ($(filter reduced grade133,$(variant)),)
   export DIE_AREA = 0 0 2211.84 1301.16
   export CORE_AREA = 0.96 3.78 2210.88 1300.32
 else ifeq ($(variant),base)
   export DIE_AREA = 0 0 2211.84 1384.32
   export CORE_AREA = 0.96 3.78 2210.88 1383.48
 else
-  $(error variant must be base or reduced)
+  $(error variant must be base, reduced or grade133)
 endif
 export KEEPOUT_SIZE = 180
 
@@ -110,6 +110,8 @@ export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl
 ifeq ($(variant),base)
   export SCAN_SWAP_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
   export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+else ifeq ($(variant),grade133)
+  include $(PROJECT_DIR)/flow/grade133.mk
 else
   include $(PROJECT_DIR)/flow/revision.mk
 endif

@@ -15,6 +15,13 @@ estimate_parasitics -placement
 report_stage_timing 4_tree
 report_sram_skew $::env(REPORTS_DIR)/4_tree_sram_skew.rpt
 
+# the 133 MHz grade sets a designed skew on each SRAM port ahead of the repair
+if {[info exists ::env(MACRO_SKEW_TCL)]} {
+    source $::env(MACRO_SKEW_TCL)
+    report_stage_timing 4_skew
+    report_sram_skew $::env(REPORTS_DIR)/4_skew_sram_skew.rpt
+}
+
 # setup at the slow corner and hold at the fast one
 repair_timing_helper
 detailed_placement

@@ -3,21 +3,29 @@
 # worst path has slack below RETIME_SLACK_MAX is written with its start, slack, data arrival and the clock
 # arrivals at launch and capture, one line each, for scripts/timing_classes.py.
 #   RETIME_LIBS  Liberty files of the corner        RETIME_DB    sign-off's database (layout/final.odb)
-#   RETIME_SPEF  sign-off's extraction of the corner RETIME_SDC   constraint files, read in order
+#   RETIME_SPEF  sign-off's extraction of the corner, or empty for wires estimated from placement
+#   RETIME_SDC   constraint files, read in order    PLATFORM_DIR the platform's folder (setRC.tcl)
 #   SIGNOFF_MODE func or shift                     RETIME_CHECK max (setup) or min (hold)
 #   RETIME_OUT   the table written                 RETIME_SLACK_MAX  in the SDC's unit, ns
 foreach lib $::env(RETIME_LIBS) {
     read_liberty $lib
 }
 read_db $::env(RETIME_DB)
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(RETIME_SPEF)] 1]
-read_spef $::env(RETIME_SPEF)
-sta::set_path_divider /
 set ::clock_tree_built 1
 foreach sdc $::env(RETIME_SDC) {
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+
+# a layout before routing is timed on wires estimated from placement with the platform's values
+if {$::env(RETIME_SPEF) eq ""} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(RETIME_SPEF)] 1]
+    read_spef $::env(RETIME_SPEF)
+    sta::set_path_divider /
+}
 
 set check $::env(RETIME_CHECK)
 set limit $::env(RETIME_SLACK_MAX)
