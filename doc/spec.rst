@@ -400,6 +400,284 @@ on the free clock.
 Scan is inserted after the floorplan, so the RTL ties ``scan_out`` low and leaves ``scan_in``
 unconnected.
 
+Speed grade 133 MHz
+-------------------
+
+The 133 MHz speed grade (release 2.0, configuration ``cabac-133``) is a new implementation on all
+layers of exactly the function of release 1.3, ``ID`` 0x43414202 included, in the outline and pins
+of the tapeout part. Its core clock ``clk`` runs at 7.5 ns, and every other target of the tapeout
+part stands:
+
+==============================  ================================================================
+target                          value
+==============================  ================================================================
+``clk``                         7.5 ns (133 MHz), uncertainty 0.25 ns setup and 0.05 ns hold
+``hclk``                        13.333 ns (75 MHz), uncertainty 0.4 ns setup and 0.05 ns hold
+on-chip variation               derate 0.95 early and 1.05 late on cell and net delays
+port budgets                    3.3 ns (``s_axis_*``), 2.9 ns (``se_*``), 7.3 ns (``ahb_*``)
+scan shift                      25 MHz
+crossing and ``rst_n`` bounds   7.5 ns in the functional and the shift mode
+==============================  ================================================================
+
+The bin loop keeps its four cycles at four threads. The RTL differs from release 1.3 only in where
+the sequencer's decode stage takes its thread's state, macroblock address and slice parameters
+from (below).
+
+SRAM budgets
+~~~~~~~~~~~~
+
+The budgets are for the slow corner (1.08 V, 125 C). Every figure is read from the slow-corner
+Liberty files of the kit by ``scripts/sram_budget.py`` with its default options, which interpolates
+the tables as static timing does. The files are those of the two-port 512x32 (bitstream buffers)
+and 512x16 (context stores), of the single-port 256x64 (line buffers) and 512x64 (initialization
+table), and the standard-cell library for ``sg13g2_sdfrbpq_1``, the scan register that captures the
+read data and launches the SRAM inputs. The tables are looked up at these conditions:
+
+* 0.05 ns transition at the SRAM and register clock pins
+* 5 fF on the SRAM read data and on the launch register's output
+* 0.1 ns transition at the SRAM inputs
+
+A transition is given as the index value of the library that holds the table. The SRAM files
+measure it from 30 to 70% with a slew derate of 0.5 and the cell library from 20 to 80%, so the
+read data's 0.069 ns enters the register's setup table as 0.052 ns, as static timing converts it.
+A read takes the worse of its rising and falling read data, each with the register's setup for the
+same edge, which is the rising edge for all four macros. An input takes the larger of the rise and
+fall constraints. Port B of the two-port macros has the same tables as port A.
+
+At these conditions the read access is 6.38 ns (512x16), 6.58 ns (512x32), 6.44 ns (512x64) and
+5.19 ns (256x64). These agree with the published figures of the macros at 0.05 ns and 5 fF (6.38,
+6.58, 6.44 and 5.18 ns), the 256x64 table giving 5.186 ns. A clock transition of 0.1 ns adds about
+0.02 ns to each access, and an input transition of 0.2 ns raises every setup below by about
+0.09 ns.
+
+The planned skew of a port is the clock arrival at its SRAM clock pin less the mean clock arrival
+at the registers that capture its read data or, for a write port, launch its address, at the slow
+corner. These skews are targets that the flow sets after the clock tree is built. The physical
+design document gives the built values.
+
+=================================  ==================  ============================================
+port                               planned skew (ns)   reason
+=================================  ==================  ============================================
+line buffers                       +0.50               inputs come from the sequencer's decode
+                                                       stage, and the read has time to spare
+context stores and bitstream       0.00                no earlier than the registers that launch
+buffers, port A (write)                                the write
+context stores and bitstream       -0.05 to -0.3       the tree's early arrival, on a leaf of its
+buffers, port B (read)                                 own
+initialization table               about -0.1          the tree's arrival
+=================================  ==================  ============================================
+
+A read is launched at one edge of the SRAM clock and captured at the next edge of its capture
+registers. What is left in the table below is the time that the wire from the read data pins to
+the capture registers may take, with its late derate. Where the skew is a range, the figure is
+given at each end. All figures are in ns, and what is left is computed before rounding.
+
+========================  ================  ======  =======  ===========  =====  ==============  ============
+read port                 use               access  derated  uncertainty  setup  planned skew    left
+========================  ================  ======  =======  ===========  =====  ==============  ============
+context store, port B     read (n+1)        6.38    6.70     0.25         0.32   -0.05 to -0.3   0.27 to 0.52
+bitstream buffer, port B  window refill     6.58    6.91     0.25         0.32   -0.05 to -0.3   0.07 to 0.32
+line buffer               neighbour reads   5.19    5.45     0.25         0.32   +0.50           0.98
+initialization table      table read        6.44    6.77     0.25         0.32   -0.10           0.26
+========================  ================  ======  =======  ===========  =====  ==============  ============
+
+The read of a bitstream buffer is the tightest. At -0.05 ns it keeps 0.07 ns for the wire, so its
+read port must be clocked at least 0.12 ns ahead of its capture registers before any wire is
+counted. At -0.3 ns it keeps 0.32 ns. The line buffer's read keeps 0.98 ns with its late clock, or
+1.49 ns before the uncertainty and the derate. The table leaves out the derate of the clock paths
+below their common point, which static timing applies too and which comes out of what is left. It
+is known only once the tree is built and is open until then.
+
+The SRAM inputs have these setup and hold times. ``BM`` has the tables of the data inputs in every
+macro.
+
+===================================  ==========  =========
+pin kind                             setup (ns)  hold (ns)
+===================================  ==========  =========
+address, all four macros             -0.55       0.80
+data in and ``BM``, 512x32           -0.79       0.97
+data in and ``BM``, 512x16           -0.57       0.75
+data in and ``BM``, 256x64, 512x64   -0.76       0.98
+``MEN``                              0.49        0.33
+``WEN``                              0.49        0.33
+``REN``                              0.17        0.37
+===================================  ==========  =========
+
+An input is launched by a register at the mean clock arrival and set up at the SRAM clock pin, which
+the planned skew moves. What is left in the table below is the time for wire and logic, with their
+late derate, after the launch register's clock-to-output (0.32 ns, or 0.34 ns derated). A range of
+skew counts at its early end. A tied pin has no path. All figures are in ns.
+
+========================  ==============  =====  =====  =====  =====  =====  =====  =====
+input side                stage           skew   ADDR   DIN    MEN    WEN    REN    BM
+========================  ==============  =====  =====  =====  =====  =====  =====  =====
+context store, port B     issue (n)       -0.3   7.16   tied   6.12   tied   6.45   tied
+context store, port A     select (n+3)    0.00   7.46   7.49   6.42   6.43   tied   tied
+bitstream buffer, port B  window refill   -0.3   7.16   tied   6.12   tied   6.45   tied
+bitstream buffer, port A  stream input    0.00   7.46   7.71   6.42   6.43   tied   tied
+line buffer               decode (n+2)    +0.50  7.96   8.17   6.92   6.93   7.25   tied
+initialization table      table access    -0.10  7.36   7.57   6.32   6.33   6.65   7.57
+========================  ==============  =====  =====  =====  =====  =====  =====  =====
+
+Port A of a context store is also written by context initialization, and the table is also reached
+by firmware, with the same budgets. The enables of a context store's read port come from the issue
+decision and keep 6.12 ns, the least of any input. The late clock of the line buffers also adds
+0.5 ns to the hold requirement of their inputs, so that their data inputs need about 1.5 ns of early
+delay (0.98 ns hold, 0.5 ns skew and 0.05 ns uncertainty), which hold repair must add.
+
+Sequencer state from the read stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 the sequencer's decode stage selects the 416-bit state, the macroblock address and
+the slice parameters of the thread in it through a multiplexer behind ``dec_thread``, which the
+rotation drives from ``sequencer_thread`` (``u_core.u_rotation.sequencer_thread``). At 7.5 ns the
+paths from that register are the worst class, with about 2.3 ns in the fan-out of the
+multiplexer's select (run record of the 133 MHz grade, Measurement).
+
+The grade loads these values into registers in the thread's read stage, selected by the rotation's
+``read_thread``, and the decode stage takes them from there. The registers are ``decode_state``,
+``decode_mb_addr`` and the seven slice parameters ``pre_slice_type``, ``pre_ref_l0``,
+``pre_ref_l1``, ``pre_t8_mode``, ``pre_direct``, ``pre_width`` and ``pre_size``. The thread's
+activity, column and line buffer words stay on the multiplexer behind ``dec_thread``, because an
+abort, the column search and the line buffer's reads change them at any edge.
+
+For a thread t that issues in cycle n, the stages of the bin loop see its values as follows:
+
+=====  ========  ===========================================================================
+cycle  stage     thread t's sequencer values
+=====  ========  ===========================================================================
+n-1    select    The select stage of t's previous slot (cycle n-2 at five slots). A bin taken
+                 there, or the start at the select of the engine initialization, writes t's
+                 state and address at the edge that ends the cycle.
+n+1    read      ``read_thread`` is t. The new registers load t's state, address and slice
+                 parameters at the edge that ends the cycle.
+n+2    decode    ``dec_thread`` is t. The multiplexer of release 1.3 would show t's values
+                 after the edge that ends cycle n+1.
+n+3    select    The sequencer takes the bin, and t's state and address can change at the edge
+                 that ends the cycle.
+=====  ========  ===========================================================================
+
+The registers therefore equal the multiplexed values in cycle n+2 whenever nothing writes t's
+values at the edge that ends cycle n+1. A thread's state and macroblock address are written only
+in its select stage, by a bin that the sequencer takes there, and at its start, which is given in
+the select cycle of the engine initialization. An abort, and the error stop of an element that ran
+out of bits, clear only the activity, the request kind and the context index, and the column search
+writes only the column. The rotation registers the thread of every stage in every cycle, whether
+the slot issued or not. The read stage holds the slot of the cycle before and the select stage the
+slot of three cycles before, so with four or five slots the thread in the read stage is never the
+one in the select stage. The edge that ends a thread's read cycle is never one at which its state
+or address is written, and the registered values equal the multiplexed ones in every decode
+cycle, also in those of slots that did not issue.
+
+The slice parameters change only when a start is accepted, which copies the parameter registers
+into a thread in state 0, whose sequencer is idle. The sequencer becomes active with ``seq_start``
+in the select cycle of the engine initialization, after the 463 cycles of context initialization,
+so in every decode cycle of an active thread its parameters have not changed for hundreds of
+cycles. A start accepted at the edge that ends an idle thread's read cycle leaves the old
+parameters in the registers for one decode cycle, in which nothing uses them, because the select
+stage takes a bin only from an active thread and the line buffer is written only for one.
+
+The new registers have no reset. A core reset lasts at least two ``clk`` edges through
+``reset_sync``, and during it the rotation names thread 0 in every stage, whose cleared state the
+registers load.
+
+Two assertions in ``syntax_sequencer``, after the per-thread logic and without labels, hold this
+in simulation. The first requires ``decode_state`` and ``decode_mb_addr`` to equal the state and
+address of the thread that ``dec_thread`` names, in every cycle in which it names a thread. The
+second requires the seven registered slice parameters to equal those of that thread in every cycle
+in which its sequencer is active. Each was seen to fail once on a changed copy of the grade's RTL
+that took its values from ``dec_thread`` instead (the state in the test ``i_small``, the picture
+width in ``multislice``, both at 7.5 ns). The bench at 7.5 ns (sign-off's lock, design and bench
+checks of ``cabac-133`` on commit 4fbe8ea) ran both in its twelve tests, and neither fired. That
+run failed in the test ``errors``, whose abort sweep placed no abort 472 ``clk`` edges after a
+START in 56 trials. Release 1.3's RTL fails it in the same way at 7.5 ns, so it is a limit of the
+bench at this period, which is open.
+
+The loop stays four cycles. The registers add no stage, and the decode stage ends at the same edge
+with the same values as in release 1.3, so nothing at the ports changes its cycle timing. Built as
+sign-off builds the bench, release 1.3's RTL and the grade's gave the same logs, times and cycle
+counts included, in all twelve tests at 7.5 ns with seed 1.
+
+Crossing timing at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.3's crossing unchanged. The argument of "Crossing timing after a reset"
+holds with Tc = 7.5 ns and Th = 13.333 ns, and after a short core reset pulse the steps take these
+times:
+
+====  ===============================================================  ==================================
+step  event                                                            time or ``hclk`` edge
+====  ===============================================================  ==================================
+1     ``armed``, ``ack``, ``busy`` and the core half's synchronizers   R
+      are cleared
+2     the fabric half sees ``armed`` low                               R + 13.3 ns to R + 26.7 ns
+3     edge E: ``request`` and ``fabric_alive`` fall, ``unarmed``       third edge after R,
+      rises, and the AHB slave answers ERROR from E + 1                R + 26.7 ns to R + 40 ns
+                                                                       (fourth, up to R + 53.3 ns,
+                                                                       after a late resolution)
+4     the core half's synchronizers sample again                       third ``clk`` edge after R + w,
+                                                                       later than R + w + 15 ns
+5     the core half sees ``unarmed`` high and ``request`` low          E + 7.5 ns to E + 15 ns
+6     ``armed`` rises                                                  E + 15 ns to E + 22.5 ns
+7     the fabric half samples ``armed`` high (E + 2 at E + 26.7 ns     edge E + 2 (or E + 3), seen after
+      is after E + 22.5 ns)                                            E + 3 (or E + 4)
+8     ``fabric_alive`` and ``fabric_ready`` rise                       edge E + 4 (or E + 5)
+9     first address phase taken as a core access                       edge E + 5, the eighth after R
+                                                                       (R + 93.3 ns to R + 106.7 ns),
+                                                                       or the ninth (up to R + 120 ns)
+====  ===============================================================  ==================================
+
+Step 7 has 2 Th - 3 Tc = 4.17 ns to spare, against 1.67 ns in release 1.3, for the
+clock-to-output, wire and setup of the ``unarmed`` path into ``u_unarmed_sync`` and the ``armed``
+path into ``u_armed_sync``. Static timing bounds each of these only by the crossing bound of
+7.5 ns, so the fabric half can still sample ``armed`` one edge later. The first core access
+answered OKAY after a short pulse is therefore the one whose address phase is at ``hclk`` edge
+E + 5, the eighth edge after R, or the ninth. This is the same edge as in release 1.3. The core
+half's part of the chain, from E to the rise of ``armed``, takes 2 Tc to 3 Tc (15 to 22.5 ns) and
+still lies between edge E + 1 at E + 13.3 ns and edge E + 2 at E + 26.7 ns. The sample could move to
+edge E + 1 only with 3 Tc shorter than Th, that is with a core period below 4.44 ns.
+
+Step 4 is after E for every pulse of 4 Th - 2 Tc = 38.3 ns or more (36.7 ns in release 1.3),
+since E is at most 53.3 ns after the fall and step 4 more than w + 15 ns after it. Every pulse of
+40 ns or more is therefore long on the grade too.
+
+The other figures of that section move as follows, and each keeps its sign:
+
+=======================================================  =====================  =====================
+figure                                                   Tc = 8.333 ns          Tc = 7.5 ns
+=======================================================  =====================  =====================
+spare of step 7 (2 Th - 3 Tc)                            1.67 ns                4.17 ns
+shortest pulse with step 4 after E (4 Th - 2 Tc)         36.7 ns                38.3 ns
+first sample of the core half after the fall (2 Tc)      16.7 ns                15 ns
+margin of the ``unarmed`` samples (2 Tc - Th)            3.3 ns                 1.67 ns
+request seen by the core half (Tc to 2 Tc, or 3 Tc)      8.3 to 16.7 (25) ns    7.5 to 15 (22.5) ns
+core half unarmed after ``hresetn`` falls (4 Tc)         33.3 ns                30 ns
+``unarmed`` seen after ``hresetn`` (3 Tc)                25 ns                  22.5 ns
+=======================================================  =====================  =====================
+
+The margin 2 Tc - Th halves but stays positive, so the core half's first sample after a reset
+still sees an ``unarmed`` that was loaded after the fall, and an ``unarmed`` left high by an earlier
+reset has fallen before that sample, with 1.67 ns in the crossing alone. The AHB slave's extra
+``hclk`` period comes on top as before, which gives 15 ns against the crossing bound of 7.5 ns. After ``hresetn`` the core half is unarmed 30 ns after the
+fall, before the fabric half acts again at least 40 ns after it, and it sees ``unarmed`` high
+within 22.5 ns of its rise, before ``linked`` rises 26.7 ns after it. The first address phase
+after ``hresetn`` stays at ``hclk`` edge 10.
+
+A review of the plan gave the first core access answered OKAY on this grade at ``hclk`` edge 6 or 7.
+That is right only for the count from the rise of ``rst_n`` after a long pulse, and it does not
+hold for a short pulse. After a long pulse the core half arms at the fifth ``clk`` edge after the
+rise, 30 to 37.5 ns after it (33.3 to 41.7 ns in release 1.3). The fabric half samples ``armed`` at
+the first ``hclk`` edge after that and takes the first core address phase three edges later, at
+edge 6 or 7 counted from the rise, where release 1.3 has 6, 7 or 8. After a short pulse the edge
+is set by the fabric half's steps after E and stays at the eighth ``hclk`` edge after the fall, or
+the ninth. For example, a pulse of 1 ns that has no ``hclk`` edge in it gives its first access
+answered OKAY at the eighth edge after both the fall and the rise, or the ninth, and never at edge
+6 or 7.
+
+These edges are derived from the protocol. The block bench at 7.5 ns checks the count from the rise
+only against release 1.3's bounds (edges 6 to 8), and the crossing injection bench runs at
+8.333 ns only, so no bench of the project checks them at 7.5 ns, which is open.
+
 RTL freeze
 ----------
 
