@@ -380,3 +380,27 @@ with it.
 An access in progress when ``hresetn`` falls is abandoned together with the AHB transfer. A write
 is then either performed once or not at all, and no answer of the abandoned access can reach a
 later one.
+
+Resets on the 133 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 133 MHz speed grade (release 2.0) runs ``clk`` at 7.5 ns and otherwise behaves as the tapeout
+outline from release 1.3. Counts in ``clk`` edges are unchanged and take 10% less time. Where both
+clocks take part, these outcomes differ (Specification, Speed grade 133 MHz):
+
+====================================================  ========================  ========================
+outcome                                               120 MHz parts             133 MHz grade
+====================================================  ========================  ========================
+first core address phase answered OKAY after          ``hclk`` edge 6, 7 or 8   ``hclk`` edge 6 or 7
+``rst_n`` alone, counted from the rise
+time that 2 Th - 3 Tc leaves the ``unarmed`` and      1.67 ns                   4.17 ns
+``armed`` samples after a short pulse
+shortest ``rst_n`` pulse that is always long          36.7 ns                   38.3 ns
+====================================================  ========================  ========================
+
+After a short pulse the first core address phase answered OKAY is still at the later of the count
+from the rise and ``hclk`` edge 8 or 9 counted from the fall (93.3 to 120 ns after it). Edge 9 now
+comes only when the two samples take more than 4.17 ns. Every pulse of 40 ns or more is long on
+both. After ``hresetn`` alone the first core address phase answered OKAY stays at edge 10, and a
+core access that meets a core reset has the outcomes of the table in "Core accesses at a core
+reset".
