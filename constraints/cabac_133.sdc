@@ -1,7 +1,6 @@
-# Constraints of the 133 MHz speed grade (variant grade133, configuration cabac-133). This is constraints/cabac.sdc
-# with the grade's core period of 7.5 ns in the functional mode and the flow, and with the crossing and rst_n
-# bounds of one core period (7.5 ns); every other line is that file's, which releases 1.0 to 1.3 keep unchanged.
-# The grade's own exceptions, each with its reason, follow at the end (doc/spec.rst, Speed grade 133 MHz).
+# Constraints of the 133 MHz speed grade (variant grade133, configuration cabac-133): those of releases 1.0 to 1.3
+# with the core period of 7.5 ns in the functional mode and the flow, and the crossing and rst_n bounds of one
+# core period (7.5 ns) in both modes. The grade adds no exception of its own.
 source /opt/signoff/sdc.tcl
 
 # sign-off names the mode; the flow reads this file without one

@@ -6,13 +6,28 @@
 
 export SDC_FILE = $(PROJECT_DIR)/constraints/cabac_133.sdc
 
-# pins from release 1.3's routed DEF, by query
+# pins from release 1.3's routed DEF, by query of its signal pins as committed in flow/grade133_pins.def
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/grade133_pins.tcl
-export PIN_SOURCE_DEF = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/grade133/pins_source.def
+export PIN_SOURCE_DEF = $(PROJECT_DIR)/flow/grade133_pins.def
 
-# the grade's floorplan: all four line buffers in the east column beside the sequencer
+# The macros stand where the outline revision placed them, but for line buffer 3, raised by 60 um so that the
+# channel to line buffer 2 opens wider into the band beside the column. With line buffer 0 moved into the east
+# column, global routing overflowed at the column's channels (runs/grade133.rst, Attempt 1); from the south-west
+# corner its inputs keep their slack once the decode stage's state is registered.
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/grade133_macros.tcl
+export REVISION_MACROS_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export LINE_3_RAISE_UM = 60
 export MACRO_PLACE_HALO = 0 0
+
+# Detailed routing starts with up to 16,000 tracks of global-route overflow against the adjusted capacity, where
+# the revision allows 10,000: the grade's layouts left 13,350 and 13,552 with no area beyond what detailed routing
+# can fill, and both routed with no violation (runs/grade133.rst, Attempts 3 and 5). The other two conditions of
+# the gate stand.
+export GLOBAL_ROUTE_OVERFLOW_LIMIT = 16000
+
+# release 1.2's spare groups, placed at the end of the placement stage, ahead of the clock tree
+include $(PROJECT_DIR)/flow/spares.mk
+export PLACE_SPARES_TCL = $(PROJECT_DIR)/flow/grade133_spares.tcl
 
 # scan as in the base outline, on the grade's netlist
 export SCAN_SWAP_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
@@ -28,3 +43,9 @@ export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # repair that rebuilt 479 cones read +0.199 ns inside and ended at -0.824 ns on candidate_ctx once the new cells
 # were placed (runs/grade133.rst, Attempt 1)
 export KEEP_LOGIC_TCL = $(PROJECT_DIR)/tools/keep_logic.tcl
+
+# Decap cells in every gap of four sites or more, with fill cells in the narrower ones. Every fill step places
+# them: ahead of detailed routing, so that the router sees their Metal1, and as the last fill after the repair
+# that follows routing and after each repair of the ECO stage, which take all fill out first. No repair ever finds
+# a site taken by them (design review SG-2).
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1

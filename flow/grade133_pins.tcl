@@ -1,7 +1,7 @@
-# Pins of the 133 MHz grade: every signal port of release 1.3's routed DEF (PIN_SOURCE_DEF) at the same place, on
-# the same layer, with the same shape, read from that DEF by query. The supply pins come with the grid. A port
-# that the DEF lacks, or a DEF port that the design lacks, stops the stage; make grade133-pins compares the pin
-# table of the finished layout with release 1.3's.
+# Pins of the 133 MHz grade: every signal port of release 1.3's routed DEF at the same place, on the same layer,
+# with the same shape, read by query from PIN_SOURCE_DEF, which holds that DEF's signal pins. The supply pins come
+# with the grid. A port that the DEF lacks, or a DEF port that the design lacks, stops the stage; make
+# grade133-pins compares the pin table of the finished layout with release 1.3's.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set source $::env(PIN_SOURCE_DEF)

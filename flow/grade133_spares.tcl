@@ -142,6 +142,20 @@ proc spare_cells::place_group {x y kind} {
                 continue
             }
             set insts [new_group $group $spot_x $spot_y]
+            # A spot inside a capture strip takes the group in as members, since the strip's region admits
+            # nothing else. Release 1.2 did not need this; the grade's strip rows hold the only free sites beside
+            # the rotation control between the context stores.
+            foreach fence [[ord::get_db_block] getGroups] {
+                set region [$fence getRegion]
+                if {$region eq "NULL"} continue
+                foreach box [$region getBoundaries] {
+                    if {$spot_x >= [$box xMin] && $spot_x < [$box xMax] && $spot_y >= [$box yMin] && $spot_y < [$box yMax]} {
+                        foreach inst $insts {
+                            $fence addInst $inst
+                        }
+                    }
+                }
+            }
             detailed_placement
             set spread 0
             foreach inst $insts {

@@ -14,6 +14,12 @@ check_placement
 estimate_parasitics -placement
 report_outline placement
 
+# the 133 MHz grade places its spare groups here, ahead of the clock tree
+if {[info exists ::env(PLACE_SPARES_TCL)]} {
+    source $::env(PLACE_SPARES_TCL)
+    estimate_parasitics -placement
+}
+
 # worst paths of each clock at the slow corner
 set report $::env(REPORTS_DIR)/3_worst_paths.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
