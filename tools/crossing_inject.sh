@@ -15,8 +15,21 @@ for file in cdc_handshake.v sync_cell.v; do
         exit 1
     fi
 done
-printf '%s\n' "$(realpath "$rtl/sync_cell.v")" "$(realpath "$rtl/cdc_handshake.v")" "$root/tests/crossing_inject_tb.sv" \
-    > "$out/files.f"
+# CROSSING_CLK_NS runs the bench at another core period: a copy of it in the run's folder, written with that one
+# line changed, since the bench itself keeps the 8.333 ns of releases 1.0 to 1.3
+bench=$root/tests/crossing_inject_tb.sv
+if [ -n "${CROSSING_CLK_NS:-}" ]; then
+    half=$(python3 -c "import sys; print(float(sys.argv[1]) / 2)" "$CROSSING_CLK_NS")
+    out=$out/clk_$CROSSING_CLK_NS
+    mkdir -p "$out"
+    sed "s/^\( *always #\)4\.1665\( clk = ~clk;\)\$/\1$half\2/" "$bench" > "$out/crossing_inject_tb.sv"
+    if [ "$(grep -c "always #$half clk = ~clk;" "$out/crossing_inject_tb.sv")" != 1 ]; then
+        echo "crossing_inject: FAIL (no core clock line to set to $CROSSING_CLK_NS ns)"
+        exit 1
+    fi
+    bench=$out/crossing_inject_tb.sv
+fi
+printf '%s\n' "$(realpath "$rtl/sync_cell.v")" "$(realpath "$rtl/cdc_handshake.v")" "$bench" > "$out/files.f"
 
 start=$(date +%s)
 timeout 900 poppy sim -f "$out/files.f" --top crossing_inject_tb --seed 1 --threads 1 --build-threads 4 \

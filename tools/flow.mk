@@ -29,8 +29,10 @@ endif
 # the 133 MHz grade's own files (flow/grade133.mk); no other variant's stamps read them
 GRADE_INPUTS = $(PROJECT_DIR)/flow/grade133.mk $(PROJECT_DIR)/constraints/cabac_133.sdc
 ifeq ($(variant),grade133)
-  FLOORPLAN_INPUTS += $(GRADE_INPUTS) $(PROJECT_DIR)/flow/grade133_pins.tcl $(PROJECT_DIR)/flow/grade133_macros.tcl
-  PLACE_INPUTS += $(GRADE_INPUTS)
+  FLOORPLAN_INPUTS += $(GRADE_INPUTS) $(PROJECT_DIR)/flow/grade133_pins.tcl $(PROJECT_DIR)/flow/grade133_pins.def \
+                      $(PROJECT_DIR)/flow/grade133_macros.tcl
+  PLACE_INPUTS += $(GRADE_INPUTS) $(PROJECT_DIR)/tools/keep_logic.tcl $(PROJECT_DIR)/flow/grade133_spares.tcl \
+                  $(PROJECT_DIR)/flow/spares.mk
 endif
 
 # the ECO of release 1.1 (tools/eco.mk), the spares of release 1.2 (tools/spares.mk) and the metal change of release
@@ -95,15 +97,6 @@ $(RESULTS)/1_2_yosys.sdc: $(PROJECT_DIR)/constraints/$(if $(filter grade133,$(va
 	@mkdir -p $(dir $@)
 	@cmp -s $< $@ || cp $< $@
 
-# the grade's pins come from release 1.3's routed DEF, copied so that its time changes only with its content
-ifeq ($(variant),grade133)
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/pins_source.def
-$(RESULTS)/pins_source.def: FORCE
-	@test -s $(FLOW_BUILD)/results/ihp-sg13g2/cabac/metal/6_final.def || $(MAKE) --no-print-directory -C $(PROJECT_DIR) metal
-	@mkdir -p $(dir $@)
-	@cmp -s $(FLOW_BUILD)/results/ihp-sg13g2/cabac/metal/6_final.def $@ || cp $(FLOW_BUILD)/results/ihp-sg13g2/cabac/metal/6_final.def $@
-endif
-
 $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	rm -f $@
 	$(ORFS) synth
@@ -156,10 +149,14 @@ ifeq ($(variant),reduced)
   ROUTE_INPUTS += $(REVISION_INPUTS)
 endif
 ifeq ($(variant),grade133)
-  CTS_INPUTS += $(GRADE_INPUTS) $(PROJECT_DIR)/flow/grade133_skew.tcl
+  CTS_INPUTS += $(GRADE_INPUTS) $(PROJECT_DIR)/flow/grade133_skew.tcl $(PROJECT_DIR)/tools/keep_logic.tcl
   ROUTE_INPUTS += $(GRADE_INPUTS)
 endif
 FINAL_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk final.tcl report.tcl sram_clock.tcl corners.tcl)
+ifeq ($(variant),grade133)
+  FINAL_INPUTS += $(GRADE_INPUTS) $(addprefix $(PROJECT_DIR)/flow/,eco_extract.tcl eco_timing.tcl eco_route.tcl) \
+                  $(PROJECT_DIR)/tools/grade133.mk
+endif
 VIEWS_INPUTS = $(PROJECT_DIR)/flow/views.tcl
 INPUTS_cts = $(CTS_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)
@@ -183,7 +180,8 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/$(variant)/cts.sha
 
 # the congestion picture marks the overfull gcells of the global route's report on the clock tree's DEF, drawn
 # by OpenROAD in a window on the offscreen platform
-GLOBAL_ROUTE_OVERFLOW_LIMIT ?= $(shell sed -n 's/^export GLOBAL_ROUTE_OVERFLOW_LIMIT = //p' $(PROJECT_DIR)/flow/config.mk)
+GLOBAL_ROUTE_OVERFLOW_LIMIT ?= $(shell sed -n 's/^export GLOBAL_ROUTE_OVERFLOW_LIMIT = //p' $(PROJECT_DIR)/flow/config.mk \
+                                  $(if $(filter grade133,$(variant)),$(PROJECT_DIR)/flow/grade133.mk) | tail -1)
 CONGESTION_IMAGE = env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/4_cts.def IMAGE_REPORT=$(REPORTS)/congestion.rpt \
                    IMAGE_PNG=$(REPORTS)/5_congestion.png IMAGE_LEFS="$(IMAGE_LEFS)" \
                    timeout 20m openroad -gui -no_init -exit $(PROJECT_DIR)/flow/congestion.tcl \
@@ -206,7 +204,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/$(variant)/route.sha
 
 # the final DEF, which sign-off reads, and its GDS, for the two outlines; the ECO and the spares have their own
 # (tools/eco.mk, tools/spares.mk), and a variant without rules here is taken as its results stand
-ifneq ($(filter base reduced grade133,$(variant)),)
+ifneq ($(filter base reduced,$(variant)),)
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(STAMPS)/$(variant)/final.sha
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish

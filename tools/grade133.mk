@@ -48,3 +48,51 @@ $(GRADE_SYNTH_DIR)/cabac_top.v: $(STAMPS)/grade133/grade_synth.sha
 # the locked bench on the grade's copy, at the grade's core period
 grade133-bench: grade133-source
 	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/grade133-bench
+
+# The grade's final layout: the flow's finish, then rounds of the final report, OpenROAD's extraction as sign-off
+# extracts it (flow/eco_extract.tcl) and a timing session a mode and corner (flow/eco_timing.tcl), which repairs
+# functional setup at the slow corner and hold at the fast one toward their targets in a session of edits on the
+# routed database; a repair writes the database again and starts another round. The stage fails when a target is
+# still missed after the last round, or when a shift end misses.
+GRADE_ECO_ROUNDS = 4
+GRADE_SETUP_TARGET = 0.02
+GRADE_HOLD_TARGET = 0.02
+GRADE_TIMING_RUN = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_timing.tcl CONSTRAINTS_SDC=$(GRADE_SDC) \
+                   ECO_ROUTE_TCL=$(PROJECT_DIR)/flow/eco_route.tcl
+
+ifeq ($(variant),grade133)
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(STAMPS)/$(variant)/final.sha
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish
+	@round=1; while true; do \
+	    echo "grade133 timing: round $$round"; \
+	    $(ORFS) do-6_report > /dev/null || exit 1; \
+	    env RESULTS_DIR=$(RESULTS) EXTRACT_LEFS="$(IMAGE_LEFS)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	        timeout 30m openroad -no_init -threads 1 -exit $(PROJECT_DIR)/flow/eco_extract.tcl \
+	        > $(LOGS)/6_eco_extract.log 2>&1 || { tail -5 $(LOGS)/6_eco_extract.log; exit 1; }; \
+	    repaired=0; \
+	    for step in func:slow:$(GRADE_SETUP_TARGET):1 func:fast:$(GRADE_HOLD_TARGET):1 shift:slow:0:0 shift:fast:0:0; do \
+	        IFS=: read mode corner target repair <<< "$$step"; \
+	        $(GRADE_TIMING_RUN) RUN_LOG_NAME_STEM=6_eco_timing_$${mode}_$$corner SIGNOFF_MODE=$$mode \
+	            ECO_CORNER=$$corner ECO_TARGET=$$target ECO_REPAIR=$$repair \
+	            ECO_TIMING_OUT=$(REPORTS)/eco_timing_$${mode}_$$corner.tsv > /dev/null || exit 1; \
+	        grep "^eco timing" $(LOGS)/6_eco_timing_$${mode}_$$corner.log; \
+	        if grep -q "^eco timing: repair added" $(LOGS)/6_eco_timing_$${mode}_$$corner.log; then \
+	            repaired=1; break; \
+	        fi; \
+	    done; \
+	    [ $$repaired = 0 ] && break; \
+	    round=$$((round + 1)); \
+	    [ $$round -le $(GRADE_ECO_ROUNDS) ] || { echo "grade133 timing: FAIL, still repairing after $(GRADE_ECO_ROUNDS) rounds"; exit 1; }; \
+	done
+	cat $(REPORTS)/eco_timing_{func,shift}_{slow,fast}.tsv > $(REPORTS)/eco_timing.tsv
+	@awk -F'\t' '$$1 == "func" && $$2 == "slow" && $$5 < $(GRADE_SETUP_TARGET) {bad++} \
+	              $$1 == "func" && $$2 == "fast" && $$5 < $(GRADE_HOLD_TARGET) {bad++} \
+	              $$1 == "shift" && $$5 < 0 {bad++} \
+	              END {if (bad) {print "grade133 timing: FAIL, " bad " ends below the targets"; exit 1}}' \
+	    $(REPORTS)/eco_timing.tsv
+	test -s $@
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+endif
