@@ -488,3 +488,61 @@ metal-end-slack: metal
 	    grep -q "^FAIL" $(METAL_CHECKS_DIR)/end_slack_$$corner.log && { grep "^FAIL" $(METAL_CHECKS_DIR)/end_slack_$$corner.log; exit 1; }; \
 	    grep "^end slack" $(METAL_CHECKS_DIR)/end_slack_$$corner.log | sed "s/^/$$corner: /"; \
 	done
+
+# the own checks on the 133 MHz grade's routed design (release 2.0): the pin table against release 1.3's, the
+# four-state reset run, the reset domains, the scan flush through every chain at the lengths that the stitch
+# step printed, the spare distance, and the crossing injection bench at the grade's core period with its self-test
+GRADE_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cabac/grade133
+GRADE_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/cabac/grade133
+GRADE_CHECKS = $(FLOW_BUILD)/checks/grade133
+
+.PHONY: grade133-checks grade133-pins grade133-spare-distance grade133-crossing-inject grade133-picture
+
+grade133-checks: grade133-pins grade133-spare-distance grade133-crossing-inject
+	@mkdir -p $(GRADE_CHECKS)
+	cp $(GRADE_RESULTS)/6_final.v $(GRADE_CHECKS)/cabac_top.v
+	tools/reset_x.sh $(GRADE_CHECKS)/cabac_top.v
+	$(MAKE) reset-domains RDC_NETLIST=$(GRADE_RESULTS)/6_final.v RDC_LOG=$(FLOW_BUILD)/checks/reset_domains_grade133.log
+	env NETLIST=$(GRADE_RESULTS)/6_final.v STITCH_LOG=$(GRADE_LOGS)/3_1_place_gp_skip_io.log tools/scan_flush.sh grade133
+
+grade133-pins:
+	@mkdir -p $(GRADE_CHECKS)
+	@for outline in metal grade133; do \
+	    $(PIN_ORDER) PIN_NETLIST=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/6_final.v \
+	        PIN_DEF=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/6_final.def PIN_TABLE=$(GRADE_CHECKS)/pins_$$outline.csv \
+	        $(PIN_ORDER_RUN) > $(GRADE_CHECKS)/pins_$$outline.log 2>&1 || { grep -E "^(FAIL|Error)" $(GRADE_CHECKS)/pins_$$outline.log; exit 1; }; \
+	done
+	@if cmp -s $(GRADE_CHECKS)/pins_metal.csv $(GRADE_CHECKS)/pins_grade133.csv; then \
+	    echo "grade133 pins: PASS, $$(($$(wc -l < $(GRADE_CHECKS)/pins_grade133.csv) - 1)) pins equal release 1.3's"; \
+	else diff $(GRADE_CHECKS)/pins_metal.csv $(GRADE_CHECKS)/pins_grade133.csv | head; echo "grade133 pins: FAIL"; exit 1; fi
+
+grade133-spare-distance:
+	@mkdir -p $(GRADE_CHECKS)
+	@env SPARE_DEF=$(GRADE_RESULTS)/6_final.def SPARE_LEFS="$(SPARE_LEFS)" $(SPARE_DISTANCE_RUN) \
+	    > $(GRADE_CHECKS)/spare_distance.log 2>&1; status=$$?; \
+	    grep -E "^(spare distance|FAIL)" $(GRADE_CHECKS)/spare_distance.log; exit $$status
+
+# the crossing of the grade's copy at 7.5 ns; release 1.2's crossing must fail it at that period too
+grade133-crossing-inject: grade133-source eco-source
+	env CROSSING_CLK_NS=7.5 tools/crossing_inject.sh build/grade133/source/rtl
+	@if env CROSSING_CLK_NS=7.5 tools/crossing_inject.sh build/eco/source/rtl > /dev/null 2>&1; then \
+	    echo "selftest: FAIL, the crossing of release 1.2 passed the injection bench at 7.5 ns"; exit 1; \
+	else echo "selftest: the crossing of release 1.2 fails the injection bench at 7.5 ns, as it must"; fi
+
+grade133-picture:
+	env QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1000 IMAGE_DEF=$(GRADE_RESULTS)/6_final.def \
+	    IMAGE_PNG=doc/layout_grade133.png IMAGE_LEFS="$(PLATFORM_LEFS)" \
+	    timeout 20m openroad -gui -no_init -exit flow/picture.tcl
+
+# the grade's pin source, written from release 1.3's routed DEF; the check fails where the committed copy differs
+.PHONY: grade133-pin-source grade133-pin-source-check
+
+grade133-pin-source: metal
+	python3 scripts/pin_source.py $(METAL_RESULTS)/6_final.def flow/grade133_pins.def
+
+grade133-pin-source-check: metal
+	@mkdir -p $(GRADE_CHECKS)
+	python3 scripts/pin_source.py $(METAL_RESULTS)/6_final.def $(GRADE_CHECKS)/grade133_pins.def
+	@if cmp -s flow/grade133_pins.def $(GRADE_CHECKS)/grade133_pins.def; then \
+	    echo "grade133 pin source: PASS, flow/grade133_pins.def equals release 1.3's signal pins"; \
+	else diff flow/grade133_pins.def $(GRADE_CHECKS)/grade133_pins.def | head; echo "grade133 pin source: FAIL"; exit 1; fi
