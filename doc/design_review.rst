@@ -454,3 +454,65 @@ overlapping and nested resets of both domains. Its findings:
        otherwise. Both stages sit on the link synchronizer's leaf, which does.
      - ``flow/metal.tcl`` (seen to stop on the leaf of ``u_core_regs.thread[0].param0_value``);
        sign-off ``crossings`` and ``equiv`` on the final layout
+
+Speed grade 133 MHz
+-------------------
+
+The grade's plan was reviewed once before any work on it, given the requirements, the plan, the
+specification's limits of the grade, the landed documents, constraints, run records and testbench,
+and the SRAM and cell Liberty. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - The plan paid for an early SRAM clock from the address and write paths. Release 1.3's five
+       worst setup ends at sign-off are on that side (line buffers 0 and 3 ``A_DIN``, ``A_MEN``,
+       ``A_WEN`` and ``candidate_ctx``, +0.146 to +0.251 ns at 8.333 ns), so -0.58 to -0.69 ns at
+       7.5 ns before any new skew. ``A_WEN`` and ``*_MEN`` need 0.49 ns of setup at the slow corner,
+       and both ports of a two-port SRAM share one clock pin arrival in release 1.3.
+     - blocks closure
+     - A skew for each SRAM port, set on the built tree ahead of its repair
+       (``flow/grade133_skew.tcl``): write ports no earlier than their launch registers, the read
+       ports of the bitstream buffers and context stores early on a branch of their own, each read
+       and input slack zero or more.
+     - physical design document, Speed grade 133 MHz (skew per port, built and at sign-off); run
+       record of the grade, Measurement and Attempts
+   * - SG-2
+     - Release 1.2 filled every gap of four sites or more with decap cells, leaving gaps of at most
+       three sites, where the smallest buffer takes four; the revision's tree added 1,197 buffers and
+       repair 163 more, and the repair after routing frees only the fill cells.
+     - blocks closure
+     - Spare groups at the end of placement, ahead of the tree; decap cells only in the fill steps,
+       which every repair takes out first, so the last fill after the last repair places them.
+     - the grade's flow logs (spares before the tree, decap count after the last repair), run
+       record of the grade
+   * - SG-3
+     - ``candidate_ctx`` already holds the step contexts of both bin values, and the class from
+       ``u_core.u_rotation.sequencer_thread`` to line buffers 0 and 3 and to ``candidate_ctx`` had
+       no remedy in the plan, which also named line buffers 0 and 1.
+     - wasted attempt
+     - The sequencer's state, macroblock address, slice parameters, activity and column of the
+       decode-stage thread are registered in its read stage (``grade133/rtl.patch``), with
+       assertions that they equal the multiplexed values.
+     - the class's slack before and after in the run record; the bench with the assertions
+   * - SG-4
+     - With ideal clocks a placement read release 1.3's worst input path at +0.83 ns against
+       +0.146 ns at sign-off, and ranked the read side worse than the input side.
+     - wasted attempt
+     - The classes come from release 1.3's routed database retimed at 7.5 ns with propagated clocks
+       and sign-off's extraction; layouts are judged from the tree on, with the designed skews in.
+     - run record of the grade, Measurement (``scripts/retime.tcl``, ``scripts/timing_classes.py``)
+   * - SG-5
+     - The plan said 22 Mbit/s per channel. At the locked 950 bins per 1,000 slots the sustained
+       rate at 133 MHz is 31.7 Mbin/s, against 33.3 Mbin/s at one bin per cycle.
+     - false claim
+     - The plan and the README give the peak and the sustained rate apart; the goal stays 950 per
+       1,000 slots.
+     - ``workload`` at ``+period_ns=7.5`` (972 per 1,000 slots, 32.4 Mbin/s sustained)
