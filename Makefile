@@ -78,15 +78,22 @@ check-floorplan-selftest: place
 	        echo "selftest: the floorplan check fails on a moved pin, as it must"; \
 	    else echo "selftest: FAIL, the floorplan check did not catch the moved pin"; exit 1; fi
 
-# the continuous-integration set: bench, mutants, both outlines placed and checked, equivalence, early checks;
-# the base outline goes first, because the outline revision starts from its scan-inserted netlist
+# the continuous-integration set: bench and mutants of the base, the base outline placed and checked with its
+# equivalence and early check, and the 133 MHz grade's bench, placement, scan flush, early check and crossing
+# injection bench. The outline revision and the releases after it are checked in make signoff.
 ci: model-check mutants reset-check
 	rm -f $(FLOW_BUILD)/positions_*
 	$(MAKE) reset-domains
 	$(MAKE) ci-flow variant=base
-	$(MAKE) ci-flow variant=reduced
-	$(MAKE) check-floorplan-selftest
-	$(MAKE) metal-bench crossing-inject
+	$(MAKE) grade133-ci
+
+.PHONY: grade133-ci
+grade133-ci: grade133-synth
+	$(MAKE) grade133-bench
+	$(MAKE) place variant=grade133
+	env STITCH_LOG=$(GRADE_LOGS)/3_1_place_gp_skip_io.log tools/scan_flush.sh grade133
+	$(MAKE) early variant=grade133
+	$(MAKE) grade133-crossing-inject
 
 ci-flow: place check-floorplan scan-check equivalence early
 
@@ -111,38 +118,44 @@ eco-picture:
 	env QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1000 IMAGE_DEF=$(FLOW_BUILD)/results/ihp-sg13g2/cabac/eco/6_final.def \
 	    IMAGE_PNG=doc/layout_eco.png IMAGE_LEFS="$(PLATFORM_LEFS)" timeout 20m openroad -gui -no_init -exit flow/eco_picture.tcl
 
-# every level from a clean checkout to GDS and views, ECO, spares and metal change included, then the sign-off
-# command on the base outline, the revision, the ECO, the spares and the metal change, each with its own
-# configuration, and the own checks on the routed designs; the runs start a minute apart, so that no two write the
-# run record at once, and no more than three run at a time, to keep memory within the machine's
+# every level from a clean checkout to GDS and views, ECO, spares, metal change and the 133 MHz grade included, then
+# the sign-off command on the six configurations, each with its own, and the own checks on the routed designs. The
+# grade depends on no other level, so its layout is built beside the chain of releases 1.0 to 1.3, on fewer cores.
+# The sign-off runs go three at a time, the grade's first, each on SIGNOFF_JOBS threads, to keep the cores and the
+# memory within the machine's; a run starts a minute after the one before, so that no two write at once.
 SIGNOFF_JOBS ?= 5
 SIGNOFF_ARGS ?=
 SIGNOFF_RUN = signoff run -D flow=$(notdir $(FLOW_BUILD)) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+SIGNOFF_CONFIGS = grade133:$(GRADE_CONFIG) base:$(CONFIG):-D:variant=base reduced:$(REVISION_CONFIG):-D:variant=reduced \
+                  eco:$(ECO_CONFIG) spares:$(SPARES_CONFIG) metal:$(METAL_CONFIG)
+GRADE_BUILD_CORES ?= 6
 
 signoff:
-	$(MAKE) final views variant=base
-	$(MAKE) final views variant=reduced
-	$(MAKE) eco-source eco-synth
-	$(MAKE) final views variant=eco
-	$(MAKE) final views variant=spares
-	$(MAKE) metal-source metal-synth
-	$(MAKE) final views variant=metal
-	$(MAKE) pictures eco-picture spares-picture metal-picture
+	@mkdir -p $(SIGNOFF_OUT) $(FLOW_BUILD)
+	$(MAKE) grade133-source eco-source metal-source
+	{ $(MAKE) grade133-synth NUM_CORES=$(GRADE_BUILD_CORES) && \
+	  $(MAKE) final views variant=grade133 NUM_CORES=$(GRADE_BUILD_CORES); } > $(FLOW_BUILD)/grade133_build.log 2>&1 & grade=$$!; \
+	$(MAKE) final views variant=base && \
+	$(MAKE) final views variant=reduced && \
+	$(MAKE) eco-synth && $(MAKE) final views variant=eco && \
+	$(MAKE) final views variant=spares && \
+	$(MAKE) metal-synth && $(MAKE) final views variant=metal; chain=$$?; \
+	wait $$grade; grade_status=$$?; \
+	[ $$grade_status = 0 ] || tail -20 $(FLOW_BUILD)/grade133_build.log; \
+	exit $$((chain || grade_status))
+	$(MAKE) pictures eco-picture spares-picture metal-picture grade133-picture
 	$(MAKE) databases-rebuilt databases-rebuilt-selftest
-	@mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF_RUN) $(CONFIG) -D variant=base --out $(SIGNOFF_OUT)/base > $(SIGNOFF_OUT)/base.log 2>&1 & base=$$!; \
-	sleep 60; \
-	$(SIGNOFF_RUN) $(REVISION_CONFIG) -D variant=reduced --out $(SIGNOFF_OUT)/reduced > $(SIGNOFF_OUT)/reduced.log 2>&1 & \
-	reduced=$$!; sleep 60; \
-	$(SIGNOFF_RUN) $(ECO_CONFIG) --out $(SIGNOFF_OUT)/eco > $(SIGNOFF_OUT)/eco.log 2>&1 & eco=$$!; \
-	wait $$base; base_status=$$?; \
-	$(SIGNOFF_RUN) $(SPARES_CONFIG) --out $(SIGNOFF_OUT)/spares > $(SIGNOFF_OUT)/spares.log 2>&1 & spares=$$!; \
-	wait $$reduced; reduced_status=$$?; \
-	$(SIGNOFF_RUN) $(METAL_CONFIG) --out $(SIGNOFF_OUT)/metal > $(SIGNOFF_OUT)/metal.log 2>&1 & metal=$$!; \
-	wait $$eco; eco_status=$$?; wait $$spares; spares_status=$$?; wait $$metal; metal_status=$$?; \
-	grep -E "^(FAIL|SIGNOFF)" -A2 $(SIGNOFF_OUT)/base.log $(SIGNOFF_OUT)/reduced.log $(SIGNOFF_OUT)/eco.log \
-	    $(SIGNOFF_OUT)/spares.log $(SIGNOFF_OUT)/metal.log; \
-	exit $$((base_status || reduced_status || eco_status || spares_status || metal_status))
+	@status=0; running=0; \
+	for entry in $(SIGNOFF_CONFIGS); do \
+	    IFS=: read -r name config args <<< "$$entry"; \
+	    if [ $$running -ge 3 ]; then wait -n || status=1; running=$$((running - 1)); fi; \
+	    echo "sign-off: $$name started at $$(date +%T)"; \
+	    $(SIGNOFF_RUN) $$config $${args//:/ } --out $(SIGNOFF_OUT)/$$name > $(SIGNOFF_OUT)/$$name.log 2>&1 & \
+	    running=$$((running + 1)); sleep 60; \
+	done; \
+	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
+	grep -E "^(FAIL|SIGNOFF)" -A2 $(foreach entry,$(SIGNOFF_CONFIGS),$(SIGNOFF_OUT)/$(firstword $(subst :, ,$(entry))).log); \
+	exit $$status
 	$(MAKE) reset-check
 	rm -f $(FLOW_BUILD)/positions_final.*
 	for outline in base reduced; do \
@@ -154,10 +167,13 @@ signoff:
 	    cp $(FLOW_BUILD)/results/ihp-sg13g2/cabac/$$outline/6_final.v $(FLOW_BUILD)/checks/reset_x_$$outline/cabac_top.v; \
 	    tools/reset_x.sh $(FLOW_BUILD)/checks/reset_x_$$outline/cabac_top.v || exit 1; \
 	done
+	$(MAKE) check-floorplan variant=base
+	$(MAKE) check-floorplan-selftest
 	$(MAKE) eco-checks eco-correlation eco-correlation-selftest
 	$(MAKE) spares-checks spares-correlation spares-correlation-selftest
 	$(MAKE) metal-checks metal-correlation metal-correlation-selftest
-	status=0; for outline in base reduced eco spares metal; do $(MAKE) check-views variant=$$outline || status=1; done; \
+	$(MAKE) grade133-checks grade133-pin-source-check grade133-correlation grade133-correlation-selftest
+	status=0; for outline in base reduced eco spares metal grade133; do $(MAKE) check-views variant=$$outline || status=1; done; \
 	    exit $$status
 
 # clock arrivals of the registers, clock gates and SRAM clock pins of each routed outline at the slow corner
@@ -335,11 +351,12 @@ reset-domains-selftest: spares
 	    echo "selftest: the reset-domain check fails on a spare register on a functional reset, as it must"; \
 	else tail -3 $(SPARES_CHECKS)/selftest_reset_domains.log; echo "selftest: FAIL, no verdict on the spare register"; exit 1; fi
 
-# The databases of release 1.0 (both outlines), release 1.1 (the ECO) and release 1.2 (the spares), which every
-# later build must give byte for byte; the GDS files are left out, since their header holds the time of writing.
-# runs/databases.sha256 is written by database-hashes from the release run named in its first line.
+# The databases of release 1.0 (both outlines), release 1.1 (the ECO), release 1.2 (the spares) and release 1.3 (the
+# metal change), which every later build must give byte for byte; the GDS files are left out, since their header
+# holds the time of writing. runs/databases.sha256 is written by database-hashes from the release run named in its
+# first line.
 DATABASE_FILES = results/ihp-sg13g2/cabac/base/3_scan.v \
-                 $(foreach outline,base reduced eco spares,$(foreach kind,odb def v spef,results/ihp-sg13g2/cabac/$(outline)/6_final.$(kind)))
+                 $(foreach outline,base reduced eco spares metal,$(foreach kind,odb def v spef,results/ihp-sg13g2/cabac/$(outline)/6_final.$(kind)))
 DATABASE_RUN ?= unnamed run
 
 .PHONY: database-hashes databases-rebuilt databases-rebuilt-selftest
@@ -496,7 +513,8 @@ GRADE_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cabac/grade133
 GRADE_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/cabac/grade133
 GRADE_CHECKS = $(FLOW_BUILD)/checks/grade133
 
-.PHONY: grade133-checks grade133-pins grade133-spare-distance grade133-crossing-inject grade133-picture
+.PHONY: grade133-checks grade133-pins grade133-spare-distance grade133-crossing-inject grade133-picture \
+        grade133-correlation grade133-correlation-selftest
 
 grade133-checks: grade133-pins grade133-spare-distance grade133-crossing-inject
 	@mkdir -p $(GRADE_CHECKS)
@@ -528,6 +546,21 @@ grade133-crossing-inject: grade133-source eco-source
 	@if env CROSSING_CLK_NS=7.5 tools/crossing_inject.sh build/eco/source/rtl > /dev/null 2>&1; then \
 	    echo "selftest: FAIL, the crossing of release 1.2 passed the injection bench at 7.5 ns"; exit 1; \
 	else echo "selftest: the crossing of release 1.2 fails the injection bench at 7.5 ns, as it must"; fi
+
+# the final report's worst ends against sign-off's, within 20 ps, and the comparison's own failure on a shifted figure
+grade133-correlation:
+	python3 scripts/eco_correlation.py $(FLOW_BUILD)/reports/ihp-sg13g2/cabac/grade133/eco_timing.tsv $(SIGNOFF_OUT)/grade133 20
+
+grade133-correlation-selftest:
+	@mkdir -p $(GRADE_CHECKS)
+	awk -F'\t' 'BEGIN {OFS = "\t"} NR == 1 {$$5 = $$5 + 0.030} {print}' \
+	    $(FLOW_BUILD)/reports/ihp-sg13g2/cabac/grade133/eco_timing.tsv > $(GRADE_CHECKS)/selftest_timing.tsv
+	@if python3 scripts/eco_correlation.py $(GRADE_CHECKS)/selftest_timing.tsv $(SIGNOFF_OUT)/grade133 20 \
+	    > $(GRADE_CHECKS)/selftest_correlation.log 2>&1; then \
+	    echo "selftest: FAIL, the comparison passed a figure 30 ps off"; exit 1; \
+	elif grep -q "FAIL$$" $(GRADE_CHECKS)/selftest_correlation.log; then \
+	    echo "selftest: the comparison fails on a figure 30 ps off, as it must"; \
+	else cat $(GRADE_CHECKS)/selftest_correlation.log; echo "selftest: FAIL, no end was judged"; exit 1; fi
 
 grade133-picture:
 	env QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1000 IMAGE_DEF=$(GRADE_RESULTS)/6_final.def \
