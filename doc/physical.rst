@@ -588,6 +588,102 @@ The longest new connections run 130 to 160 um, from ``spare_07`` to the read-dat
 from the address decode to ``spare_07``. By the estimate above, 200 um adds about 0.47 ns to a
 path, and the read-data paths of ``hclk`` have more than 2.8 ns to spare.
 
+Speed grade 133 MHz
+-------------------
+
+The grade is laid out anew in the tapeout part's outline, from its own netlist synthesized at 7.5 ns
+(variant ``grade133``, ``flow/grade133.mk``). Its 225 signal pins are read by query from release
+1.3's routed DEF, through a committed copy of that DEF's pin section (``flow/grade133_pins.def``,
+written by ``scripts/pin_source.py``), and stand at the same places, on the same layers and with
+the same shapes. The keep-out, the rows, the grid and its supply pins are those of the outline
+revision. The scan flops are swapped in after the floorplan and stitched after the first global
+placement, as in the base outline, into seven chains of 961 registers on ``clk`` and one of 188 on
+``hclk``.
+
+Floorplan
+~~~~~~~~~
+
+The loop's data flow puts the context stores and their capture strips beside the decoder and the
+thread state, the bitstream buffers beside the slice-data pins, and the table beside context
+initialization. The revision's macro places already do this, and the grade keeps them but for line
+buffer 3, which stands 60.48 um higher (16 rows), so that the channel between it and line buffer 2
+is 151 um wide and opens further into the band between the context stores and the east column.
+Global routing overflowed most at that channel's mouth, where line buffer 2's words meet the
+sequencer.
+
+The plan put all four line buffers beside the sequencer, in the east column. With line buffer 0
+moved there, above line buffer 3, global routing overflowed by 29,122 tracks and found 8% of the
+die asking for more than detailed routing can fill, at the mouths of the column's channels. The
+line buffers' inputs were the worst class only while the decode stage multiplexed the sequencer's
+state; with that state registered in the read stage (specification, Speed grade 133 MHz) they keep
+their slack from the south-west corner, so line buffer 0 stays there. The run record of the grade
+gives each attempt.
+
+Detailed routing starts with up to 16,000 tracks of global-route overflow against the adjusted
+capacity, where the revision allows 10,000. The grade's layouts left 13,350 to 13,659 tracks with
+no area beyond what detailed routing can fill, and each routed with no violation.
+
+Clock skew per SRAM port
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM port gets a designed skew on the built tree, ahead of the tree stage's repair
+(``flow/grade133_skew.tcl``). Skew is the clock arrival at the port's clock pin less the mean
+arrival at the registers that capture its read data or, for a write port, launch its address, at
+the slow corner. A port clocked earlier than its range gets buffers in front of its clock pin; a
+port clocked later moves up the tree to the input net of the buffer that drives it. The write
+ports are held near zero, since their address and data come from registers at the same arrival,
+and the read ports of the bitstream buffers and context stores run early on a branch of their own,
+because their 6.58 and 6.38 ns accesses leave almost nothing at 7.5 ns. The line buffers, whose
+read keeps about a nanosecond, stay near zero: clocked 0.2 to 0.5 ns late, their inputs needed
+hold buffers, and one on an address behind a long wire cost 1.6 ns of setup at global route.
+
+=====================================  ==============  ================================
+port                                   range (ns)      after the tree's repair (ns)
+=====================================  ==============  ================================
+bitstream buffers, A (write)           -0.05 to +0.05  -0.07 to +0.27 (slow), -0.03 to +0.12 (fast)
+bitstream buffers, B (read)            -1.00 to -0.45  -0.71 to -0.59 (slow), -0.29 to -0.22 (fast)
+context stores, A (write)              -0.05 to +0.05  -0.07 to +0.07 (slow), -0.03 to +0.02 (fast)
+context stores, B (read)               -1.00 to -0.20  -0.75 to -0.23 (slow), -0.33 to -0.10 (fast)
+line buffers                           -0.05 to +0.05  -0.04 to +0.26 (slow), -0.02 to +0.13 (fast)
+initialization table                   tree            -0.52 (slow), -0.22 (fast)
+=====================================  ==============  ================================
+
+The figures come from ``4_sram_skew.rpt`` of the grade's flow run (commit given in the run
+record). Ports outside their range after the repair (bitstream buffer 0's write port and line
+buffer 0) were inside it when the buffers were placed; the repair's legalization moved the clock
+buffers and the leaf loads. The table's read data reaches context initialization through its
+capture strip and passes at the early arrival that the tree gave it.
+
+The context step that ``u_sequencer.candidate_ctx`` captures runs 6.3 ns of logic from the
+read-stage registers, with no wire left to gain, so those 18 registers are clocked about 0.3 ns
+late by buffers on their clock pins. Their loads in the select stage are a multiplexer into the
+thread's ``ctx_q``.
+
+Spares and decap cells
+~~~~~~~~~~~~~~~~~~~~~~
+
+Spare groups are placed at the end of the placement stage, ahead of the clock tree
+(``flow/grade133_spares.tcl``), with release 1.2's mix, plan and bound: 69 groups of 13 cells
+(897 cells), and every one of the 1,056 control registers within 200 um of a spare of each kind.
+Where a group's only room lies inside a capture strip, it joins the strip's region, since the strip
+admits nothing else; the rotation control between the context stores has no other free sites.
+
+Decap cells take every gap of four sites or more in each fill step, with fill cells in the narrower
+gaps (``FILL_CELLS``). The fill ahead of detailed routing lets the router see their Metal1, and
+every repair after routing takes all fill out first, so no repair finds its sites taken and the
+last fill after the last repair places the decap cells (design review SG-2). The routed layout
+holds 24,824 ``sg13g2_decap_8`` and 4,514 ``sg13g2_decap_4``.
+
+Repair and the final stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the repair after placement on, repair sizes, buffers and clones, but rebuilds no logic
+(``tools/keep_logic.tcl``): a tree stage's repair that rebuilt 479 cones ended 1 ns worse once the
+new cells were placed. The final stage takes OpenROAD's extraction as sign-off extracts it and
+times each mode and corner on it (``flow/eco_extract.tcl``, ``flow/eco_timing.tcl``); where
+functional setup at the slow corner or hold at the fast one is below +0.02 ns, it repairs on the
+routed database and starts another round, up to four.
+
 Constraints
 -----------
 
