@@ -283,7 +283,8 @@ $(VIEWS)/cabac_top.lef: $(VIEWS)/cabac_top.gds
 $(VIEWS)/cabac_top_%.sdc: $(VIEWS)/cabac_top.gds
 	env VIEW_CORNER=$(word 2,$(subst _, ,$*)) SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) \
 	    SLOW_LIB_FILES="$(VIEW_LIBS_slow)" FAST_LIB_FILES="$(VIEW_LIBS_fast)" \
-	    CONSTRAINTS_SDC=$(PROJECT_DIR)/constraints/cabac.sdc $(VIEW_ROUTER) $(PROJECT_DIR)/flow/views_sdc.tcl \
+	    CONSTRAINTS_SDC=$(PROJECT_DIR)/constraints/$(if $(filter grade133,$(variant)),cabac_133,cabac).sdc \
+	    $(VIEW_ROUTER) $(PROJECT_DIR)/flow/views_sdc.tcl \
 	    > $(VIEWS_WORK)/views_sdc_$*.log 2>&1 || (tail -5 $(VIEWS_WORK)/views_sdc_$*.log; exit 1)
 	test -s $@
 
