@@ -244,3 +244,40 @@ parasitics,slack,clocks,electrical``) read -0.487 ns at the slow corner, 45 ends
 
 Hold was +0.020 ns at the fast corner. The two worst classes still pass the thread multiplexer,
 now for the line buffer words, the activity and the column, which stayed behind ``dec_thread``.
+
+**4. Activity and column registered, line buffers' capture registers free, a band of half density.**
+The decode-stage thread's activity and column were registered too, from the values its registers
+load at the edge that ends the read stage, so that the line buffer's address no longer passes the
+thread multiplexer. With the line buffers' capture registers out of their strips, so that the
+placer could take them toward the sequencer, global routing demand rose from 492,000 to 550,000
+tracks and the overflow to 15,296. A placement band of half density beside the east column then
+left five rotation-control registers beyond 200 um of a spare, and the placement stage stopped. Both
+placement changes were taken back.
+
+**5. Line buffer 3 raised by 60 um.** The channel between line buffers 2 and 3, whose mouth held
+the worst overflow, was widened from 90.72 to 151.2 um, with spares at the end of placement,
+decap cells in every fill step and the registered activity and column. The tree stage read
++0.203 ns and +0.100 ns, global routing 13,552 tracks with no area beyond what detailed routing can
+fill, and detailed routing ended with no violation. On sign-off's extraction the final stage found
+the context step into ``candidate_ctx`` from the read-stage registers at -0.12 ns and repaired for
+four rounds without converging (-0.007, -0.055, -0.115 ns): each round's new wires took back what
+its buffers won. That path is 6.3 ns of logic with no wire to gain, and the tree clocked
+``candidate_ctx`` 0.41 ns before its launch registers.
+
+**6. ``candidate_ctx`` clocked late.** The same layout with the 18 ``candidate_ctx`` registers
+clocked 0.33 ns later by design (``flow/grade133_skew.tcl``). The tree stage read +0.129 ns and
++0.100 ns, global routing 13,659 tracks of overflow and -0.187 ns, and detailed routing ended with
+no violation. The final stage's first round needed no repair:
+
+==========================  ==========  ==============================================
+mode, corner, check         worst (ns)  end
+==========================  ==========  ==============================================
+func, slow, setup           +0.1934     ``u_sequencer.candidate_ctx[0][1]``
+func, fast, hold            +0.0806     ``se_data[15]``
+shift, slow, setup          +0.6626     ``u_sequencer.thread[3].state_q[304]`` reset pin
+shift, fast, hold           +0.1032     ``se_data[15]``
+==========================  ==========  ==============================================
+
+The layout holds 69 spare groups (897 cells) with every control register within 200 um of a spare
+of each kind, 24,824 ``sg13g2_decap_8`` and 4,514 ``sg13g2_decap_4`` placed in the last fill, and
+735,645 um2 of cells at placement (54.3% of the core's free area).
