@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """SRAM budgets of the 133 MHz speed grade (Specification, Speed grade 133 MHz), looked up in the slow-corner
-Liberty files of the kit.
+Liberty files of the kit, and the hold that the SRAM inputs need at the slow and the fast corner.
 
-    sram_budget.py [--period NS] [--uncertainty NS] [--derate FACTOR] [--clock-slew NS] [--input-slew NS]
-                   [--load PF]
+    sram_budget.py [--period NS] [--uncertainty NS] [--derate FACTOR] [--early-derate FACTOR]
+                   [--hold-uncertainty NS] [--clock-slew NS] [--input-slew NS] [--load PF]
 
 Slews are given in the index units of each table, and every table is interpolated bilinearly, as static timing
 does. A table or arc that is not found is an error."""
@@ -22,21 +22,30 @@ TWO_PORT_32 = os.path.join(PDK_SRAM, "RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V
 ONE_PORT_256 = os.path.join(PLATFORM_LIB, "RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib")
 ONE_PORT_512 = os.path.join(PLATFORM_LIB, "RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib")
 
-# planned skew of each port, SRAM clock pin less the mean arrival at its capture or launch registers; a read
-# is given at both ends of a range, and an input at its early end
-READS = [("context store", TWO_PORT_16, "B", "read (n+1)", [-0.05, -0.30]),
-         ("bitstream buffer", TWO_PORT_32, "B", "window refill", [-0.05, -0.30]),
-         ("line buffer", ONE_PORT_256, "A", "neighbour reads", [0.50]),
-         ("initialization table", ONE_PORT_512, "A", "table read", [-0.10])]
+# the kit's fast SRAM files are at -55 C and its fast cells at -40 C
+FAST_SRAM = ("slow_1p08V_125C", "fast_1p32V_m55C")
+FAST_CELL_LIB = os.path.join(PLATFORM_LIB, "sg13g2_stdcell_fast_1p32V_m40C.lib")
 
-# pins that logic drives; the others are tied and have no path
-INPUTS = [("context store", TWO_PORT_16, "B", "issue (n)", -0.30, ["ADDR", "MEN", "REN"]),
-          ("context store", TWO_PORT_16, "A", "select (n+3)", 0.00, ["ADDR", "DIN", "MEN", "WEN"]),
-          ("bitstream buffer", TWO_PORT_32, "B", "window refill", -0.30, ["ADDR", "MEN", "REN"]),
-          ("bitstream buffer", TWO_PORT_32, "A", "stream input", 0.00, ["ADDR", "DIN", "MEN", "WEN"]),
-          ("line buffer", ONE_PORT_256, "A", "decode (n+2)", 0.50, ["ADDR", "DIN", "MEN", "WEN", "REN"]),
-          ("initialization table", ONE_PORT_512, "A", "table access", -0.10,
-           ["ADDR", "DIN", "MEN", "WEN", "REN", "BM"])]
+# skew of each port, SRAM clock pin less the mean arrival at the registers that capture its read data or, for a
+# write port, launch its address: the flow's range at the slow corner (flow/grade133_skew.tcl; none where the port
+# keeps the tree's arrival) and the earliest and latest built value at each corner after the tree's repair
+# (4_sram_skew.rpt of the grade's flow run of 2026-12-21)
+PORTS = [
+    {"name": "context store", "path": TWO_PORT_16, "port": "B", "read": "read (n+1)", "input": "issue (n)",
+     "driven": ["ADDR", "MEN", "REN"], "range": (-1.00, -0.20), "slow": (-0.75, -0.23), "fast": (-0.33, -0.10)},
+    {"name": "context store", "path": TWO_PORT_16, "port": "A", "read": None, "input": "select (n+3)",
+     "driven": ["ADDR", "DIN", "MEN", "WEN"], "range": (-0.05, 0.05), "slow": (-0.07, 0.07), "fast": (-0.03, 0.02)},
+    {"name": "bitstream buffer", "path": TWO_PORT_32, "port": "B", "read": "window refill", "input": "window refill",
+     "driven": ["ADDR", "MEN", "REN"], "range": (-1.00, -0.45), "slow": (-0.71, -0.59), "fast": (-0.29, -0.22)},
+    {"name": "bitstream buffer", "path": TWO_PORT_32, "port": "A", "read": None, "input": "stream input",
+     "driven": ["ADDR", "DIN", "MEN", "WEN"], "range": (-0.05, 0.05), "slow": (-0.07, 0.27), "fast": (-0.03, 0.12)},
+    {"name": "line buffer", "path": ONE_PORT_256, "port": "A", "read": "neighbour reads", "input": "decode (n+2)",
+     "driven": ["ADDR", "DIN", "MEN", "WEN", "REN"], "range": (-0.05, 0.05), "slow": (-0.04, 0.26),
+     "fast": (-0.02, 0.13)},
+    {"name": "initialization table", "path": ONE_PORT_512, "port": "A", "read": "table read", "input": "table access",
+     "driven": ["ADDR", "DIN", "MEN", "WEN", "REN", "BM"], "range": None, "slow": (-0.52, -0.52),
+     "fast": (-0.22, -0.22)},
+]
 
 PIN_KINDS = ["ADDR", "DIN", "MEN", "WEN", "REN", "BM"]
 
@@ -180,7 +189,7 @@ def arcs(cell, pin_pattern, timing_type, related):
     return result
 
 
-def worst(timings, templates, names, **axes):
+def lookups(timings, templates, names, **axes):
     values = []
     for timing in timings:
         for name in names:
@@ -188,7 +197,15 @@ def worst(timings, templates, names, **axes):
                 values.append(Table(group, templates).lookup(**axes))
     if not values:
         raise SystemExit("no %s table found" % "/".join(names))
-    return max(values)
+    return values
+
+
+def worst(timings, templates, names, **axes):
+    return max(lookups(timings, templates, names, **axes))
+
+
+def least(timings, templates, names, **axes):
+    return min(lookups(timings, templates, names, **axes))
 
 
 def sram_figures(path, port, clock_slew, input_slew, load_pf, edges=("rise", "fall")):
@@ -220,39 +237,76 @@ def to_cell_slew(slew, thresholds, cell_thresholds):
     return full * (cell_high - cell_low) / 100.0 / cell_derate
 
 
+def register_cell(path):
+    library, templates = load(path)
+    cell = library.find("cell", CAPTURE_CELL)
+    if not cell:
+        raise SystemExit("no cell %s in %s" % (CAPTURE_CELL, path))
+    thresholds = (float(library.attributes["slew_lower_threshold_pct_rise"]),
+                  float(library.attributes["slew_upper_threshold_pct_rise"]),
+                  float(library.attributes.get("slew_derate_from_library", 1.0)))
+    return cell[0], templates, thresholds
+
+
+def fast_file(path):
+    fast = path.replace(*FAST_SRAM)
+    if fast == path:
+        raise SystemExit("no fast-corner name for " + path)
+    return fast
+
+
+def skew_points(port, corner):
+    points = []
+    if corner == "slow" and port["range"] is not None:
+        points += [("range", s) for s in port["range"]]
+    points += [("built", s) for s in port[corner]]
+    unique = []
+    for point in points:
+        if point not in unique:
+            unique.append(point)
+    return unique
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--period", type=float, default=7.5)
     parser.add_argument("--uncertainty", type=float, default=0.25)
     parser.add_argument("--derate", type=float, default=1.05)
+    parser.add_argument("--early-derate", type=float, default=0.95)
+    parser.add_argument("--hold-uncertainty", type=float, default=0.05)
     parser.add_argument("--clock-slew", type=float, default=0.05)
     parser.add_argument("--input-slew", type=float, default=0.1)
     parser.add_argument("--load", type=float, default=0.005)
     options = parser.parse_args()
 
-    library, templates = load(CELL_LIB)
-    cell = library.find("cell", CAPTURE_CELL)
-    if not cell:
-        raise SystemExit("no cell %s in %s" % (CAPTURE_CELL, CELL_LIB))
-    cell = cell[0]
-    cell_thresholds = (float(library.attributes["slew_lower_threshold_pct_rise"]),
-                       float(library.attributes["slew_upper_threshold_pct_rise"]),
-                       float(library.attributes.get("slew_derate_from_library", 1.0)))
+    cell, templates, cell_thresholds = register_cell(CELL_LIB)
+    fast_cell, fast_templates, _ = register_cell(FAST_CELL_LIB)
     clock_to_q = worst(arcs(cell, "Q", "rising_edge", "CLK"), templates, ["cell_rise", "cell_fall"],
                        input_net_transition=options.clock_slew, total_output_net_capacitance=options.load)
     launch = clock_to_q * options.derate
+    shortest = {"slow": least(arcs(cell, "Q", "rising_edge", "CLK"), templates, ["cell_rise", "cell_fall"],
+                              input_net_transition=options.clock_slew, total_output_net_capacitance=options.load),
+                "fast": least(arcs(fast_cell, "Q", "rising_edge", "CLK"), fast_templates, ["cell_rise", "cell_fall"],
+                              input_net_transition=options.clock_slew, total_output_net_capacitance=options.load)}
 
-    print("# clock slew %.3f ns, SRAM input slew %.3f ns, load %.1f fF, period %.3f ns, uncertainty %.2f ns, "
-          "late derate %.2f" % (options.clock_slew, options.input_slew, options.load * 1000, options.period,
-                                options.uncertainty, options.derate))
-    print("# %s clock to Q %.3f ns, %.3f ns derated" % (CAPTURE_CELL, clock_to_q, launch))
+    print("# clock slew %.3f ns, SRAM input slew %.3f ns, load %.1f fF, period %.3f ns, uncertainty %.2f ns "
+          "(hold %.2f ns), derate %.2f late and %.2f early" %
+          (options.clock_slew, options.input_slew, options.load * 1000, options.period, options.uncertainty,
+           options.hold_uncertainty, options.derate, options.early_derate))
+    print("# %s clock to Q %.3f ns, %.3f ns derated; shortest %.3f ns slow and %.3f ns fast, %.3f and %.3f ns "
+          "derated" % (CAPTURE_CELL, clock_to_q, launch, shortest["slow"], shortest["fast"],
+                       shortest["slow"] * options.early_derate, shortest["fast"] * options.early_derate))
 
-    print("\nread\tport\tstage\tedge\taccess\taccess_derated\tdout_slew\tslew_at_register\tregister_setup\tskew\tleft")
-    for name, path, port, stage, skews in READS:
-        for skew in skews:
+    print("\nread\tport\tstage\tedge\taccess\taccess_derated\tdout_slew\tslew_at_register\tregister_setup"
+          "\tskew_from\tskew\tleft")
+    for port in PORTS:
+        if port["read"] is None:
+            continue
+        for origin, skew in skew_points(port, "slow"):
             rows = []
             for edge in ("rise", "fall"):
-                figures = sram_figures(path, port, options.clock_slew, options.input_slew, options.load, (edge,))
+                figures = sram_figures(port["path"], port["port"], options.clock_slew, options.input_slew,
+                                       options.load, (edge,))
                 register_slew = to_cell_slew(figures["slew"], figures["thresholds"], cell_thresholds)
                 register_setup = worst(arcs(cell, "D", "setup_rising", "CLK"), templates, [edge + "_constraint"],
                                        constrained_pin_transition=register_slew,
@@ -261,22 +315,49 @@ def main():
                     - register_setup - skew
                 rows.append((left, edge, figures["access"], figures["slew"], register_slew, register_setup))
             left, edge, access, slew, register_slew, register_setup = min(rows)
-            print("\t".join([name, port, stage, edge] + ["%.3f" % v for v in
-                                                          [access, access * options.derate, slew, register_slew,
-                                                           register_setup, skew, left]]))
+            print("\t".join([port["name"], port["port"], port["read"], edge] +
+                            ["%.3f" % v for v in [access, access * options.derate, slew, register_slew,
+                                                  register_setup]] + [origin, "%+.2f" % skew, "%.3f" % left]))
 
-    print("\nsetup\tport\t" + "\t".join(PIN_KINDS) + "\t" + "\t".join("hold_" + k for k in PIN_KINDS))
-    for name, path, port, stage, skew, driven in INPUTS:
-        figures = sram_figures(path, port, options.clock_slew, options.input_slew, options.load)
-        print("\t".join([name, port] + ["%.3f" % figures["setup"][k] for k in PIN_KINDS] +
-                        ["%.3f" % figures["hold"][k] for k in PIN_KINDS]))
+    corners = {}
+    for port in PORTS:
+        key = (port["name"], port["port"])
+        corners[key] = {"slow": sram_figures(port["path"], port["port"], options.clock_slew, options.input_slew,
+                                             options.load),
+                        "fast": sram_figures(fast_file(port["path"]), port["port"], options.clock_slew,
+                                             options.input_slew, options.load)}
 
-    print("\ninputs\tport\tstage\tskew\t" + "\t".join("left_" + k for k in PIN_KINDS))
-    for name, path, port, stage, skew, driven in INPUTS:
-        setups = sram_figures(path, port, options.clock_slew, options.input_slew, options.load)["setup"]
-        lefts = [("%.3f" % (options.period - options.uncertainty - launch - setups[k] + skew))
-                 if k in driven else "tied" for k in PIN_KINDS]
-        print("\t".join([name, port, stage, "%+.2f" % skew] + lefts))
+    print("\nsetup\tport\t" + "\t".join(PIN_KINDS) + "\t" + "\t".join("hold_" + k for k in PIN_KINDS) + "\t" +
+          "\t".join("fast_hold_" + k for k in PIN_KINDS))
+    for port in PORTS:
+        figures = corners[(port["name"], port["port"])]
+        print("\t".join([port["name"], port["port"]] + ["%.3f" % figures["slow"]["setup"][k] for k in PIN_KINDS] +
+                        ["%.3f" % figures["slow"]["hold"][k] for k in PIN_KINDS] +
+                        ["%.3f" % figures["fast"]["hold"][k] for k in PIN_KINDS]))
+
+    # setup of an input is worst at the early end of its skew
+    print("\ninputs\tport\tstage\tskew_from\tskew\t" + "\t".join("left_" + k for k in PIN_KINDS))
+    for port in PORTS:
+        setups = corners[(port["name"], port["port"])]["slow"]["setup"]
+        for origin, skew in skew_points(port, "slow"):
+            if skew != min(s for o, s in skew_points(port, "slow") if o == origin):
+                continue
+            lefts = [("%.3f" % (options.period - options.uncertainty - launch - setups[k] + skew))
+                     if k in port["driven"] else "tied" for k in PIN_KINDS]
+            print("\t".join([port["name"], port["port"], port["input"], origin, "%+.2f" % skew] + lefts))
+
+    # hold of an input is worst at the late end; need is the early delay after the launch register's clock to Q
+    print("\nhold\tport\tcorner\tskew_from\tskew\t" + "\t".join("need_" + k for k in PIN_KINDS))
+    for port in PORTS:
+        for corner in ("slow", "fast"):
+            holds = corners[(port["name"], port["port"])][corner]["hold"]
+            for origin, skew in skew_points(port, corner):
+                if skew != max(s for o, s in skew_points(port, corner) if o == origin):
+                    continue
+                needs = [("%.3f" % (skew + holds[k] + options.hold_uncertainty
+                                    - shortest[corner] * options.early_derate))
+                         if k in port["driven"] else "tied" for k in PIN_KINDS]
+                print("\t".join([port["name"], port["port"], corner, origin, "%+.2f" % skew] + needs))
 
 
 if __name__ == "__main__":
