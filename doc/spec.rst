@@ -420,18 +420,19 @@ crossing and ``rst_n`` bounds   7.5 ns in the functional and the shift mode
 ==============================  ================================================================
 
 The bin loop keeps its four cycles at four threads. The RTL differs from release 1.3 only in where
-the sequencer's decode stage takes its thread's state, macroblock address and slice parameters
-from (below).
+the sequencer's decode stage takes its thread's state, macroblock address, slice parameters,
+activity and column from (below).
 
 SRAM budgets
 ~~~~~~~~~~~~
 
-The budgets are for the slow corner (1.08 V, 125 C). Every figure is read from the slow-corner
-Liberty files of the kit by ``scripts/sram_budget.py`` with its default options, which interpolates
-the tables as static timing does. The files are those of the two-port 512x32 (bitstream buffers)
-and 512x16 (context stores), of the single-port 256x64 (line buffers) and 512x64 (initialization
-table), and the standard-cell library for ``sg13g2_sdfrbpq_1``, the scan register that captures the
-read data and launches the SRAM inputs. The tables are looked up at these conditions:
+The budgets are for the slow corner (1.08 V, 125 C), and the hold of the SRAM inputs is also given
+for the fast corner. ``scripts/sram_budget.py`` gives every figure of the read, pin, input and hold
+tables below with its default options. It reads the Liberty files of the kit and interpolates the
+tables as static timing does. The files are those of the two-port 512x32 (bitstream buffers) and
+512x16 (context stores), of the single-port 256x64 (line buffers) and 512x64 (initialization table),
+and the standard-cell library for ``sg13g2_sdfrbpq_1``, the scan register that captures the read
+data and launches the SRAM inputs. The tables are looked up at these conditions:
 
 * 0.05 ns transition at the SRAM and register clock pins
 * 5 fF on the SRAM read data and on the launch register's output
@@ -450,80 +451,139 @@ At these conditions the read access is 6.38 ns (512x16), 6.58 ns (512x32), 6.44 
 0.02 ns to each access, and an input transition of 0.2 ns raises every setup below by about
 0.09 ns.
 
-The planned skew of a port is the clock arrival at its SRAM clock pin less the mean clock arrival
-at the registers that capture its read data or, for a write port, launch its address, at the slow
-corner. These skews are targets that the flow sets after the clock tree is built. The physical
-design document gives the built values.
+The skew of a port is the clock arrival at its SRAM clock pin less the mean clock arrival at the
+registers that capture its read data or, for a write port, at those that launch its address, at the
+slow corner. The single port of a line buffer has capture registers, so its skew is taken against
+them. The flow holds each port inside a range on the built tree, ahead of the tree's repair, and a
+port without a range keeps the tree's arrival. The table gives the ranges and the built values of
+the grade's flow run of 2026-12-21 (``4_sram_skew.rpt``), and the physical design document gives
+the built values at the fast corner.
 
-=================================  ==================  ============================================
-port                               planned skew (ns)   reason
-=================================  ==================  ============================================
-line buffers                       +0.50               inputs come from the sequencer's decode
-                                                       stage, and the read has time to spare
-context stores and bitstream       0.00                no earlier than the registers that launch
-buffers, port A (write)                                the write
-context stores and bitstream       -0.05 to -0.3       the tree's early arrival, on a leaf of its
-buffers, port B (read)                                 own
-initialization table               about -0.1          the tree's arrival
-=================================  ==================  ============================================
+=================================  ===============  ===============  ======================================
+port                               range (ns)       built (ns)       reason
+=================================  ===============  ===============  ======================================
+line buffers                       -0.05 to +0.05   -0.04 to +0.26   a late clock gives the inputs from
+                                                                     the sequencer's decode stage a hold
+                                                                     requirement, and hold buffers behind
+                                                                     long wires cost setup
+context stores, port A (write)     -0.05 to +0.05   -0.07 to +0.07   near the registers that launch the
+                                                                     write
+bitstream buffers, port A (write)  -0.05 to +0.05   -0.07 to +0.27   the same
+context stores, port B (read)      -1.00 to -0.20   -0.75 to -0.23   the 6.38 ns access, on a branch of
+                                                                     its own
+bitstream buffers, port B (read)   -1.00 to -0.45   -0.71 to -0.59   the 6.58 ns access, on a branch of
+                                                                     its own
+initialization table               none             -0.52            the read passes at the tree's early
+                                                                     arrival
+=================================  ===============  ===============  ======================================
+
+Two ports left their range in the repair that follows the skew step (physical design document,
+Speed grade 133 MHz). The flow also clocks the 18 registers of ``u_sequencer.candidate_ctx`` about
+0.3 ns late, because the context step that they capture runs 6.3 ns of logic from the read-stage
+registers. Their loads are a multiplexer into the thread's ``ctx_q`` in the select stage, which
+gives up those 0.3 ns.
 
 A read is launched at one edge of the SRAM clock and captured at the next edge of its capture
 registers. What is left in the table below is the time that the wire from the read data pins to
-the capture registers may take, with its late derate. Where the skew is a range, the figure is
-given at each end. All figures are in ns, and what is left is computed before rounding.
+the capture registers may take, with its late derate, after the uncertainty of 0.25 ns. It is given
+at both ends of the range and of the built values, with the earlier skew first. All figures are in
+ns, and what is left is computed before rounding.
 
-========================  ================  ======  =======  ===========  =====  ==============  ============
-read port                 use               access  derated  uncertainty  setup  planned skew    left
-========================  ================  ======  =======  ===========  =====  ==============  ============
-context store, port B     read (n+1)        6.38    6.70     0.25         0.32   -0.05 to -0.3   0.27 to 0.52
-bitstream buffer, port B  window refill     6.58    6.91     0.25         0.32   -0.05 to -0.3   0.07 to 0.32
-line buffer               neighbour reads   5.19    5.45     0.25         0.32   +0.50           0.98
-initialization table      table read        6.44    6.77     0.25         0.32   -0.10           0.26
-========================  ================  ======  =======  ===========  =====  ==============  ============
+========================  ================  ======  =======  =====  ==============  ============  ==============  ============
+read port                 use               access  derated  setup  range           left          built           left
+========================  ================  ======  =======  =====  ==============  ============  ==============  ============
+context store, port B     read (n+1)        6.38    6.70     0.32   -1.00 to -0.20  1.22 to 0.42  -0.75 to -0.23  0.97 to 0.45
+bitstream buffer, port B  window refill     6.58    6.91     0.32   -1.00 to -0.45  1.02 to 0.47  -0.71 to -0.59  0.73 to 0.61
+line buffer               neighbour reads   5.19    5.45     0.32   -0.05 to +0.05  1.53 to 1.43  -0.04 to +0.26  1.52 to 1.22
+initialization table      table read        6.44    6.77     0.32   none                          -0.52           0.68
+========================  ================  ======  =======  =====  ==============  ============  ==============  ============
 
-The read of a bitstream buffer is the tightest. At -0.05 ns it keeps 0.07 ns for the wire, so its
-read port must be clocked at least 0.12 ns ahead of its capture registers before any wire is
-counted. At -0.3 ns it keeps 0.32 ns. The line buffer's read keeps 0.98 ns with its late clock, or
-1.49 ns before the uncertainty and the derate. The table leaves out the derate of the clock paths
-below their common point, which static timing applies too and which comes out of what is left. It
-is known only once the tree is built and is open until then.
+At a skew s the read of a bitstream buffer leaves 0.016 - s, that of a context store 0.223 - s,
+that of a line buffer 1.482 - s and that of the table 0.162 - s. The read of a bitstream buffer is
+the tightest. Before any wire is counted its port may be clocked up to 0.016 ns after its capture
+registers, and every nanosecond of wire, with its derate, needs the port clocked that much earlier.
+Its range keeps 0.47 to 1.02 ns for the wire, and the built ports 0.61 to 0.73 ns. The table leaves
+out the derate of the clock paths below their common point, which static timing applies too and
+which comes out of what is left.
 
 The SRAM inputs have these setup and hold times. ``BM`` has the tables of the data inputs in every
-macro.
+macro. The fast corner's hold comes from the kit's fast Liberty files at the same conditions, which
+are at -55 C for the SRAMs and -40 C for the cells.
 
-===================================  ==========  =========
-pin kind                             setup (ns)  hold (ns)
-===================================  ==========  =========
-address, all four macros             -0.55       0.80
-data in and ``BM``, 512x32           -0.79       0.97
-data in and ``BM``, 512x16           -0.57       0.75
-data in and ``BM``, 256x64, 512x64   -0.76       0.98
-``MEN``                              0.49        0.33
-``WEN``                              0.49        0.33
-``REN``                              0.17        0.37
-===================================  ==========  =========
+===================================  ==========  ================  ================
+pin kind                             setup (ns)  hold, slow (ns)   hold, fast (ns)
+===================================  ==========  ================  ================
+address, all four macros             -0.55       0.80              0.30
+data in and ``BM``, 512x32           -0.79       0.97              0.33
+data in and ``BM``, 512x16           -0.57       0.75              0.25
+data in and ``BM``, 256x64, 512x64   -0.76       0.98              0.34
+``MEN``                              0.49        0.33              0.13
+``WEN``                              0.49        0.33              0.13
+``REN``                              0.17        0.37              0.14
+===================================  ==========  ================  ================
 
 An input is launched by a register at the mean clock arrival and set up at the SRAM clock pin, which
-the planned skew moves. What is left in the table below is the time for wire and logic, with their
-late derate, after the launch register's clock-to-output (0.32 ns, or 0.34 ns derated). A range of
-skew counts at its early end. A tied pin has no path. All figures are in ns.
+the skew moves. What is left in the table below is the time for wire and logic, with their late
+derate, after the launch register's clock-to-output (0.32 ns, or 0.34 ns derated). Setup is worst
+at the early end of the skew, so the table takes the early end of each range, and the built -0.52 ns
+for the table. A tied pin has no path. All figures are in ns.
 
 ========================  ==============  =====  =====  =====  =====  =====  =====  =====
 input side                stage           skew   ADDR   DIN    MEN    WEN    REN    BM
 ========================  ==============  =====  =====  =====  =====  =====  =====  =====
-context store, port B     issue (n)       -0.3   7.16   tied   6.12   tied   6.45   tied
-context store, port A     select (n+3)    0.00   7.46   7.49   6.42   6.43   tied   tied
-bitstream buffer, port B  window refill   -0.3   7.16   tied   6.12   tied   6.45   tied
-bitstream buffer, port A  stream input    0.00   7.46   7.71   6.42   6.43   tied   tied
-line buffer               decode (n+2)    +0.50  7.96   8.17   6.92   6.93   7.25   tied
-initialization table      table access    -0.10  7.36   7.57   6.32   6.33   6.65   7.57
+context store, port B     issue (n)       -1.00  6.46   tied   5.42   tied   5.75   tied
+context store, port A     select (n+3)    -0.05  7.41   7.44   6.37   6.38   tied   tied
+bitstream buffer, port B  window refill   -1.00  6.46   tied   5.42   tied   5.75   tied
+bitstream buffer, port A  stream input    -0.05  7.41   7.65   6.37   6.38   tied   tied
+line buffer               decode (n+2)    -0.05  7.41   7.62   6.37   6.38   6.70   tied
+initialization table      table access    -0.52  6.94   7.15   5.90   5.91   6.23   7.15
 ========================  ==============  =====  =====  =====  =====  =====  =====  =====
 
 Port A of a context store is also written by context initialization, and the table is also reached
-by firmware, with the same budgets. The enables of a context store's read port come from the issue
-decision and keep 6.12 ns, the least of any input. The late clock of the line buffers also adds
-0.5 ns to the hold requirement of their inputs, so that their data inputs need about 1.5 ns of early
-delay (0.98 ns hold, 0.5 ns skew and 0.05 ns uncertainty), which hold repair must add.
+by firmware, with the same budgets. The address and enables of a context store's read port come from
+the issue decision. At the early end of its range, -1.00 ns, ``MEN`` keeps 5.42 ns, the least of any
+input, ``REN`` 5.75 ns and ``ADDR`` 6.46 ns. The inputs of a bitstream buffer's read port come from
+the thread's read pointer and keep the same. The inputs of a read port and of the line buffers are
+launched by registers other than those that the skew is taken against, and these budgets take them
+at the same mean arrival. The built write ports, at -0.07 ns, keep 0.02 ns less than the table
+gives.
+
+For hold, an input must not change until the SRAM's hold time after the SRAM clock pin. Its path
+therefore needs an early delay, with the early derate of 0.95, of the skew plus the SRAM hold and
+the hold uncertainty of 0.05 ns, less the launch register's shortest clock-to-output (0.311 ns slow
+and 0.139 ns fast, before the derate). Hold is worst at the late end of the skew. The table below
+takes the later of the range's end and the built value at the slow corner, and the built value at
+the fast corner. A need of zero or less is given as none. All figures are in ns.
+
+========================  ======  =====  =====  =====  =====  =====  =====  =====
+input side                corner  skew   ADDR   DIN    MEN    WEN    REN    BM
+========================  ======  =====  =====  =====  =====  =====  =====  =====
+context store, port B     slow    -0.20  0.35   tied   none   tied   none   tied
+context store, port B     fast    -0.10  0.11   tied   none   tied   none   tied
+context store, port A     slow    +0.07  0.62   0.57   0.16   0.15   tied   tied
+context store, port A     fast    +0.02  0.23   0.19   0.07   0.07   tied   tied
+bitstream buffer, port B  slow    -0.45  0.10   tied   none   tied   none   tied
+bitstream buffer, port B  fast    -0.22  none   tied   none   tied   none   tied
+bitstream buffer, port A  slow    +0.27  0.82   0.99   0.36   0.35   tied   tied
+bitstream buffer, port A  fast    +0.12  0.33   0.36   0.17   0.17   tied   tied
+line buffer               slow    +0.26  0.81   0.99   0.35   0.34   0.38   tied
+line buffer               fast    +0.13  0.34   0.39   0.18   0.18   0.19   tied
+initialization table      slow    -0.52  0.03   0.21   none   none   none   0.21
+initialization table      fast    -0.22  none   0.04   none   none   none   0.04
+========================  ======  =====  =====  =====  =====  =====  =====  =====
+
+The address and data inputs need most of this because the SRAM hold is long. At a skew of zero the
+address still needs 0.55 ns at the slow corner and 0.21 ns at the fast one, and the data inputs 0.50
+to 0.73 ns and 0.17 to 0.26 ns, more than a register and a short wire give. Hold repair must
+therefore add delay to the short paths into ``ADDR`` and ``DIN`` of every write port and line buffer
+whatever the skew, and every 0.1 ns of late skew adds 0.1 ns to what it must add. The read ports,
+clocked early, need delay only on their address, that of a context store at both corners and that of
+a bitstream buffer at the slow corner. Take a path of cells whose delay scales from the fast to the
+slow corner as the launch register's clock-to-output does (2.2 times). The slow corner then asks for
+more on every address and data input of the table, and the fast corner on the enables of the write
+ports and line buffers, so repair must meet both corners. The derate of the clock paths below their
+common point comes on top, as for setup. These needs were derived from the Liberty files and were
+not compared with the hold repair of the built layout.
 
 Sequencer state from the read stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -535,11 +595,28 @@ paths from that register are the worst class, with about 2.3 ns in the fan-out o
 multiplexer's select (run record of the 133 MHz grade, Measurement).
 
 The grade loads these values into registers in the thread's read stage, selected by the rotation's
-``read_thread``, and the decode stage takes them from there. The registers are ``decode_state``,
-``decode_mb_addr`` and the seven slice parameters ``pre_slice_type``, ``pre_ref_l0``,
-``pre_ref_l1``, ``pre_t8_mode``, ``pre_direct``, ``pre_width`` and ``pre_size``. The thread's
-activity, column and line buffer words stay on the multiplexer behind ``dec_thread``, because an
-abort, the column search and the line buffer's reads change them at any edge.
+``read_thread``, and the decode stage takes them from there:
+
+=======================================  ===================================================
+registers                                loaded at the edge that ends the read stage with
+=======================================  ===================================================
+``decode_state``, ``decode_mb_addr``     the thread's sequencer state and macroblock address
+``pre_slice_type``, ``pre_ref_l0``,      the thread's slice parameters
+``pre_ref_l1``, ``pre_t8_mode``,
+``pre_direct``, ``pre_width``,
+``pre_size``
+``decode_active``                        the activity that the thread's own register loads at
+                                         that edge (``active_d``), low for a slot without a
+                                         thread
+``decode_mb_x``                          the column that the thread's own register loads at
+                                         that edge (``mb_x_d``)
+=======================================  ===================================================
+
+A slot without a thread (``read_thread`` of ``NUM_THREADS`` or more) loads thread 0's values and an
+inactive ``decode_active``. The activity and column are taken from the values being loaded, because
+an abort and the column search change them at any edge. The line buffer words (``top_word0``,
+``top_word1`` and ``next_word0``) and the request kind stay on the multiplexer behind
+``dec_thread``.
 
 For a thread t that issues in cycle n, the stages of the bin loop see its values as follows:
 
@@ -550,24 +627,29 @@ n-1    select    The select stage of t's previous slot (cycle n-2 at five slots)
                  there, or the start at the select of the engine initialization, writes t's
                  state and address at the edge that ends the cycle.
 n+1    read      ``read_thread`` is t. The new registers load t's state, address and slice
-                 parameters at the edge that ends the cycle.
+                 parameters, and the activity and column that t's registers load, at the
+                 edge that ends the cycle.
 n+2    decode    ``dec_thread`` is t. The multiplexer of release 1.3 would show t's values
                  after the edge that ends cycle n+1.
 n+3    select    The sequencer takes the bin, and t's state and address can change at the edge
                  that ends the cycle.
 =====  ========  ===========================================================================
 
-The registers therefore equal the multiplexed values in cycle n+2 whenever nothing writes t's
-values at the edge that ends cycle n+1. A thread's state and macroblock address are written only
-in its select stage, by a bin that the sequencer takes there, and at its start, which is given in
-the select cycle of the engine initialization. An abort, and the error stop of an element that ran
-out of bits, clear only the activity, the request kind and the context index, and the column search
-writes only the column. The rotation registers the thread of every stage in every cycle, whether
-the slot issued or not. The read stage holds the slot of the cycle before and the select stage the
-slot of three cycles before, so with four or five slots the thread in the read stage is never the
-one in the select stage. The edge that ends a thread's read cycle is never one at which its state
-or address is written, and the registered values equal the multiplexed ones in every decode
-cycle, also in those of slots that did not issue.
+``decode_active`` and ``decode_mb_x`` hold in cycle n+2 what t's registers hold then, whatever
+changes them at the edge that ends cycle n+1. The other registers equal the multiplexed values in
+cycle n+2 whenever nothing writes t's values at that edge. A thread's state and macroblock address
+are written only in its select stage, by a bin that the sequencer takes there, and at its start,
+which is given in the select cycle of the engine initialization. An abort, and the error stop of an
+element that ran out of bits, clear only the activity, the request kind and the context index, and
+the column search writes only the column. The rotation registers the thread of every stage in every
+cycle, whether the slot issued or not. The read stage holds the slot of the cycle before and the
+select stage the slot of three cycles before, so with four or five slots the thread in the read
+stage is not the one in the select stage. The exception is the two cycles after a core reset is
+released, in which both still name thread 0 from the reset. No thread is active then and no slot
+has reached the select stage, so nothing writes thread 0's state or address at those edges. The
+edge that ends a thread's read cycle is therefore never one at which its state or address is
+written, and the registered values equal the multiplexed ones in every decode cycle, also in those
+of slots that did not issue.
 
 The slice parameters change only when a start is accepted, which copies the parameter registers
 into a thread in state 0, whose sequencer is idle. The sequencer becomes active with ``seq_start``
@@ -577,77 +659,136 @@ cycles. A start accepted at the edge that ends an idle thread's read cycle leave
 parameters in the registers for one decode cycle, in which nothing uses them, because the select
 stage takes a bin only from an active thread and the line buffer is written only for one.
 
-The new registers have no reset. A core reset lasts at least two ``clk`` edges through
-``reset_sync``, and during it the rotation names thread 0 in every stage, whose cleared state the
-registers load.
+``decode_active`` and ``decode_mb_x`` are cleared asynchronously by the core reset, as the thread's
+own registers are, so that no line buffer write starts during a reset. The other new registers have
+no reset. A core reset lasts at least two ``clk`` edges through ``reset_sync``, and during it the
+rotation names thread 0 in every stage, whose cleared state those registers load.
 
-Two assertions in ``syntax_sequencer``, after the per-thread logic and without labels, hold this
-in simulation. The first requires ``decode_state`` and ``decode_mb_addr`` to equal the state and
-address of the thread that ``dec_thread`` names, in every cycle in which it names a thread. The
-second requires the seven registered slice parameters to equal those of that thread in every cycle
-in which its sequencer is active. Each was seen to fail once on a changed copy of the grade's RTL
-that took its values from ``dec_thread`` instead (the state in the test ``i_small``, the picture
-width in ``multislice``, both at 7.5 ns). The bench at 7.5 ns (sign-off's lock, design and bench
-checks of ``cabac-133`` on commit 4fbe8ea) ran both in its twelve tests, and neither fired. That
-run failed in the test ``errors``, whose abort sweep placed no abort 472 ``clk`` edges after a
-START in 56 trials. Release 1.3's RTL fails it in the same way at 7.5 ns, so it is a limit of the
-bench at this period, which is open.
+Three assertions in ``syntax_sequencer``, after the per-thread logic and without labels, hold this
+in simulation:
+
+* In every cycle in which ``dec_thread`` names a thread, ``decode_state`` and ``decode_mb_addr``
+  equal the state and address of that thread.
+* In every cycle, ``decode_active`` equals the activity of the thread that ``dec_thread`` names
+  (low for a slot without a thread), and ``decode_mb_x`` equals its column.
+* In every cycle in which ``decode_active`` is high, the seven registered slice parameters equal
+  those of that thread.
+
+Each was seen to fail on a changed copy of the grade's RTL that took its values from ``dec_thread``
+instead. The first failed on the state in the test ``i_small`` and the third on the picture width in
+``multislice``, both at 7.5 ns on the RTL of commit 1e7ff26. The second failed on the column in
+``i_small`` with seed 1 at 7.5 ns in the simulator (RTL of commit d57e468 with that one line
+changed). The second fired at 335,441 ns, ahead of the first wrong output word at 354,814 ns, and
+the unchanged copy passed the same run.
+
+The locked bench at 7.5 ns (sign-off's lock, design and bench checks of ``cabac-133`` with the RTL
+of commit d57e468, run of 2026-12-21) passed 15 of its 16 runs with the three assertions. The run
+``errors`` failed on its abort sweep, which places aborts at ``hclk`` edges and at the ratio of
+13.333 to 7.5 ns never reaches some of the offsets that it needs. Release 1.3's RTL fails it in the
+same way at 7.5 ns, and seeds 3, 5 and 6 passed the whole test on the grade's RTL before activity
+and column were registered (commit 1e7ff26), so it is a limit of the bench at this period, which is
+open.
 
 The loop stays four cycles. The registers add no stage, and the decode stage ends at the same edge
 with the same values as in release 1.3, so nothing at the ports changes its cycle timing. Built as
-sign-off builds the bench, release 1.3's RTL and the grade's gave the same logs, times and cycle
-counts included, in all twelve tests at 7.5 ns with seed 1.
+sign-off builds the bench, release 1.3's RTL and the grade's RTL of commit 1e7ff26 gave the same
+logs, times and cycle counts included, in all twelve tests at 7.5 ns with seed 1. That comparison
+has not been repeated since the activity and column were registered.
 
 Crossing timing at 7.5 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade keeps release 1.3's crossing unchanged. The argument of "Crossing timing after a reset"
-holds with Tc = 7.5 ns and Th = 13.333 ns, and after a short core reset pulse the steps take these
-times:
+takes Tc = 7.5 ns and Th = 13.333 ns, but it also takes ``armed`` to clear at R and the crossing
+paths to take no time. These delays were measured on the grade's routed layout at the slow corner,
+with OpenROAD's extraction as sign-off extracts it:
+
+=========================================================  =======  ==================================
+path                                                       delay    static timing bound
+=========================================================  =======  ==================================
+``rst_n`` to the reset pin of ``u_core_reset.stage2``      0.31 ns  ``rst_n`` bound, 7.5 ns
+output of ``u_core_reset.stage2`` to the reset pin of      3.02 ns  the recovery check of its release
+``u_crossing.armed`` (core reset tree)
+``armed`` to the first stage of ``u_armed_sync``, from     0.50 ns  crossing bound, 7.5 ns
+its clock pin
+``unarmed`` to the first stage of ``u_unarmed_sync``,      0.35 ns  crossing bound, 7.5 ns
+from its clock pin
+=========================================================  =======  ==================================
+
+With the reset-to-output of the two flops, ``armed`` clears Da = 4.1 ns after R, and not at R. The
+crossing bound applies to the crossing paths with ``-ignore_clock_latency``, from the launching
+register's clock pin, and the ``rst_n`` bound to the reset pins that ``rst_n`` reaches. Static
+timing therefore bounds each crossing path by 7.5 ns, but not their sum against the spare times
+below, and the core reset tree only as a release within about one ``clk`` period. The counts below
+hold with the measured delays, and each names the condition that it needs.
+
+After a short core reset pulse the steps take these times:
 
 ====  ===============================================================  ==================================
 step  event                                                            time or ``hclk`` edge
 ====  ===============================================================  ==================================
-1     ``armed``, ``ack``, ``busy`` and the core half's synchronizers   R
+1     ``armed``, ``ack``, ``busy`` and the core half's synchronizers   R + Da, with Da about 4.1 ns
       are cleared
-2     the fabric half sees ``armed`` low                               R + 13.3 ns to R + 26.7 ns
-3     edge E: ``request`` and ``fabric_alive`` fall, ``unarmed``       third edge after R,
-      rises, and the AHB slave answers ERROR from E + 1                R + 26.7 ns to R + 40 ns
-                                                                       (fourth, up to R + 53.3 ns,
-                                                                       after a late resolution)
-4     the core half's synchronizers sample again                       third ``clk`` edge after R + w,
-                                                                       later than R + w + 15 ns
-5     the core half sees ``unarmed`` high and ``request`` low          E + 7.5 ns to E + 15 ns
-6     ``armed`` rises                                                  E + 15 ns to E + 22.5 ns
-7     the fabric half samples ``armed`` high (E + 2 at E + 26.7 ns     edge E + 2 (or E + 3), seen after
-      is after E + 22.5 ns)                                            E + 3 (or E + 4)
-8     ``fabric_alive`` and ``fabric_ready`` rise                       edge E + 4 (or E + 5)
-9     first address phase taken as a core access                       edge E + 5, the eighth after R
-                                                                       (R + 93.3 ns to R + 106.7 ns),
-                                                                       or the ninth (up to R + 120 ns)
+2     the fabric half sees ``armed`` low                               R + Da + 13.3 ns to
+                                                                       R + Da + 26.7 ns
+3     edge E: ``request`` and ``fabric_alive`` fall, ``unarmed``       third edge after R, or the fourth,
+      rises, and the AHB slave answers ERROR from E + 1                R + Da + 26.7 ns to
+                                                                       R + Da + 40 ns
+4     the core half's synchronizers sample again                       third ``clk`` edge after
+                                                                       R + w + 0.31 ns, later than
+                                                                       R + w + 15.3 ns
+5     the core half sees ``unarmed`` high and ``request`` low          E + 7.85 ns to E + 15.35 ns
+6     ``armed`` rises                                                  E + 15.35 ns to E + 22.85 ns
+7     the fabric half samples ``armed`` high (``armed`` reaches        edge E + 2, seen after E + 3
+      ``u_armed_sync`` by E + 23.35 ns, before edge E + 2 at
+      E + 26.7 ns)
+8     ``fabric_alive`` and ``fabric_ready`` rise                       edge E + 4
+9     first address phase taken as a core access                       edge E + 5, the eighth after R or
+                                                                       the ninth (R + Da + 93.3 ns to
+                                                                       R + Da + 106.7 ns)
 ====  ===============================================================  ==================================
 
-Step 7 has 2 Th - 3 Tc = 4.17 ns to spare, against 1.67 ns in release 1.3, for the
-clock-to-output, wire and setup of the ``unarmed`` path into ``u_unarmed_sync`` and the ``armed``
-path into ``u_armed_sync``. Static timing bounds each of these only by the crossing bound of
-7.5 ns, so the fabric half can still sample ``armed`` one edge later. The first core access
-answered OKAY after a short pulse is therefore the one whose address phase is at ``hclk`` edge
-E + 5, the eighth edge after R, or the ninth. This is the same edge as in release 1.3. The core
-half's part of the chain, from E to the rise of ``armed``, takes 2 Tc to 3 Tc (15 to 22.5 ns) and
-still lies between edge E + 1 at E + 13.3 ns and edge E + 2 at E + 26.7 ns. The sample could move to
-edge E + 1 only with 3 Tc shorter than Th, that is with a core period below 4.44 ns.
+E is the third ``hclk`` edge after the cleared ``armed`` reaches ``u_armed_sync``. An ``hclk`` edge
+less than Da after R, plus the wire into ``u_armed_sync`` and its setup, still samples ``armed``
+high. When the first edge after R does, E is the fourth edge after R. A late resolution needs an
+``hclk`` edge inside the aperture at that time, and E is then three periods after that edge. E is
+therefore at most R + 3 Th + Da plus the wire, the setup and the aperture, about R + 44.5 ns, and
+never later than the fourth edge after R while that sum stays below Th.
 
-Step 4 is after E for every pulse of 4 Th - 2 Tc = 38.3 ns or more (36.7 ns in release 1.3),
-since E is at most 53.3 ns after the fall and step 4 more than w + 15 ns after it. Every pulse of
-40 ns or more is therefore long on the grade too.
+Step 7 has 2 Th - 3 Tc = 4.17 ns, against 1.67 ns in release 1.3, for the slower of the ``unarmed``
+and ``request`` paths into the core half and the ``armed`` path into ``u_armed_sync``, each with its
+setup. The ``unarmed`` and ``armed`` paths take 0.35 and 0.50 ns, and the ``request`` path was not
+measured. A late resolution at the core half's first sample after E, or a split of ``request`` and
+``unarmed`` between two ``clk`` cycles (the fourth bullet of that section's list), needs a ``clk``
+edge at E plus the path, and the core half then arms by E + 3 Tc plus the slower path, inside the
+same bound. While the sum stays below 4.17 ns, the first core access answered OKAY after a short
+pulse has its address phase at ``hclk`` edge E + 5, the eighth edge after R or the ninth, as in
+release 1.3. The ninth comes only when the first ``hclk`` edge after R falls within Da and the path
+into ``u_armed_sync``. If the paths took more than 4.17 ns together, the fabric half would sample
+``armed`` one edge later and the first OKAY could come at the tenth edge after R. Static timing
+bounds each path only by 7.5 ns and does not exclude this, so edge 9 as the latest rests on the
+measured delays.
 
-The other figures of that section move as follows, and each keeps its sign:
+The core half's part of the chain, from E to the rise of ``armed``, takes 2 Tc to 3 Tc (15 to
+22.5 ns) after the ``unarmed`` path and lies between edge E + 1 at E + 13.3 ns and edge E + 2 at
+E + 26.7 ns. Edge E + 1 can sample ``armed`` high for some phases once 2 Tc and the two paths take
+less than Th, that is with a core period below 6.67 ns less half of the paths (about 6.2 ns with
+the measured ones).
+
+Step 4 is after E, and its first samples see ``unarmed`` high, for every pulse longer than
+3 Th - 2 Tc + Da plus the wires and setups of the two paths less the 0.31 ns of the ``rst_n`` path,
+about 30 ns with the measured delays. E is at most R + 3 Th + Da plus the path into
+``u_armed_sync``, and step 4 is later than R + w + 0.31 ns + 2 Tc. Every pulse of 40 ns or more is
+therefore long on the grade while Da and the two paths take less than 15.3 ns together.
+
+The figures of that section, before path delays, move as follows:
 
 =======================================================  =====================  =====================
 figure                                                   Tc = 8.333 ns          Tc = 7.5 ns
 =======================================================  =====================  =====================
 spare of step 7 (2 Th - 3 Tc)                            1.67 ns                4.17 ns
-shortest pulse with step 4 after E (4 Th - 2 Tc)         36.7 ns                38.3 ns
+spare of the count from the rise after a long pulse      -1.67 ns               2.5 ns
+(3 Th - 5 Tc)
 first sample of the core half after the fall (2 Tc)      16.7 ns                15 ns
 margin of the ``unarmed`` samples (2 Tc - Th)            3.3 ns                 1.67 ns
 request seen by the core half (Tc to 2 Tc, or 3 Tc)      8.3 to 16.7 (25) ns    7.5 to 15 (22.5) ns
@@ -655,28 +796,40 @@ core half unarmed after ``hresetn`` falls (4 Tc)         33.3 ns                
 ``unarmed`` seen after ``hresetn`` (3 Tc)                25 ns                  22.5 ns
 =======================================================  =====================  =====================
 
-The margin 2 Tc - Th halves but stays positive, so the core half's first sample after a reset
-still sees an ``unarmed`` that was loaded after the fall, and an ``unarmed`` left high by an earlier
-reset has fallen before that sample, with 1.67 ns in the crossing alone. The AHB slave's extra
-``hclk`` period comes on top as before, which gives 15 ns against the crossing bound of 7.5 ns. After ``hresetn`` the core half is unarmed 30 ns after the
-fall, before the fabric half acts again at least 40 ns after it, and it sees ``unarmed`` high
-within 22.5 ns of its rise, before ``linked`` rises 26.7 ns after it. The first address phase
-after ``hresetn`` stays at ``hclk`` edge 10.
+The margin 2 Tc - Th is 1.67 ns at 7.5 ns and 3.33 ns at 8.333 ns. The bullet "The core half arms
+only on a sample of ``unarmed`` high ..." and the last bullet of that list count it from R, so their
+argument assumes that ``armed`` clears at R. In the grade's layout ``armed`` clears about 4.1 ns
+after R and ``unarmed`` needs another 0.35 ns into ``u_unarmed_sync``, which is more than the margin
+at either period. A core write may then be performed after a short core reset and still be answered
+with ERROR at 7.5 ns, when ``armed`` clears late and the fabric half's request rises at the second
+``hclk`` edge after ``armed_seen`` rises (design review, G-1). A timed model with the measured
+delays reached this case at both 7.5 and 8.333 ns, and an RTL bench with an explicit delay in the
+core reset tree is being written to settle it. G-1 is an open finding. The crossing has not been
+changed for it, and neither the case nor its absence is proven.
+
+After ``hresetn`` the core half is unarmed 30 ns after the fall, before the fabric half acts again
+at least 40 ns after it, and it sees ``unarmed`` high within 22.5 ns of its rise, before ``linked``
+rises 26.7 ns after it. The first address phase after ``hresetn`` stays at ``hclk`` edge 10. These
+figures leave out the path delays after ``hresetn``, which were not measured.
 
 A review of the plan gave the first core access answered OKAY on this grade at ``hclk`` edge 6 or 7.
-That is right only for the count from the rise of ``rst_n`` after a long pulse, and it does not
-hold for a short pulse. After a long pulse the core half arms at the fifth ``clk`` edge after the
-rise, 30 to 37.5 ns after it (33.3 to 41.7 ns in release 1.3). The fabric half samples ``armed`` at
-the first ``hclk`` edge after that and takes the first core address phase three edges later, at
-edge 6 or 7 counted from the rise, where release 1.3 has 6, 7 or 8. After a short pulse the edge
-is set by the fabric half's steps after E and stays at the eighth ``hclk`` edge after the fall, or
-the ninth. For example, a pulse of 1 ns that has no ``hclk`` edge in it gives its first access
-answered OKAY at the eighth edge after both the fall and the rise, or the ninth, and never at edge
-6 or 7.
+That holds only for the count from the rise of ``rst_n`` after a long pulse. The core half then arms
+at the fifth ``clk`` edge after the rise has passed the 0.31 ns to ``u_core_reset``, 30.3 to
+37.8 ns after the rise. The fabric half samples ``armed`` at the first ``hclk`` edge after it
+reaches ``u_armed_sync`` and takes the first core address phase three edges later. That is edge 6
+or 7 counted from the rise whenever the ``rst_n`` path and the ``armed`` path with its setup take
+less than 3 Th - 5 Tc = 2.5 ns together, which the measured 0.31 and 0.50 ns do. Release 1.3 has
+6, 7 or 8. Static timing bounds each of the two paths only by 7.5 ns, so it does not exclude edge 8.
+After a short pulse the edge is set by the fabric half's steps after E and is the eighth ``hclk``
+edge after the fall, or the ninth. For example, a pulse of 1 ns that has no ``hclk`` edge in it
+gives its first access answered OKAY at the eighth edge after both the fall and the rise, or at the
+ninth when the first ``hclk`` edge comes within about 4.1 ns of the fall, and never at edge 6 or 7.
 
-These edges are derived from the protocol. The block bench at 7.5 ns checks the count from the rise
-only against release 1.3's bounds (edges 6 to 8), and the crossing injection bench runs at
-8.333 ns only, so no bench of the project checks them at 7.5 ns, which is open.
+These edges are derived from the protocol and the measured delays. The block bench at 7.5 ns checks
+the count from the rise only against release 1.3's bounds (edges 6 to 8). The crossing injection
+bench also runs at 7.5 ns (``make grade133-crossing-inject``), but it counts no edges and clears
+``armed`` at the fall of ``rst_n``, as every RTL bench of the project does. No bench checks these
+counts at 7.5 ns or any outcome with the delay of the core reset tree, which is open.
 
 RTL freeze
 ----------
