@@ -386,21 +386,42 @@ Resets on the 133 MHz grade
 
 The 133 MHz speed grade (release 2.0) runs ``clk`` at 7.5 ns and otherwise behaves as the tapeout
 outline from release 1.3. Counts in ``clk`` edges are unchanged and take 10% less time. Where both
-clocks take part, these outcomes differ (Specification, Speed grade 133 MHz):
+clocks take part, these outcomes differ (Specification, Speed grade 133 MHz). The grade's counts
+include the delays of its routed layout. The core reset clears the core half of the crossing about
+4.1 ns after ``rst_n`` falls, and the crossing paths take 0.35 to 0.5 ns.
 
 ====================================================  ========================  ========================
 outcome                                               120 MHz parts             133 MHz grade
 ====================================================  ========================  ========================
-first core address phase answered OKAY after          ``hclk`` edge 6, 7 or 8   ``hclk`` edge 6 or 7
-``rst_n`` alone, counted from the rise
+first core address phase answered OKAY after a long   ``hclk`` edge 6, 7 or 8   ``hclk`` edge 6 or 7
+``rst_n`` pulse, counted from the rise
+first core address phase answered OKAY after a short  ``hclk`` edge 8 or 9      ``hclk`` edge 8 or 9
+``rst_n`` pulse, counted from the fall
 time that 2 Th - 3 Tc leaves the ``unarmed`` and      1.67 ns                   4.17 ns
-``armed`` samples after a short pulse
-shortest ``rst_n`` pulse that is always long          36.7 ns                   38.3 ns
+``armed`` paths after a short pulse
+time that 3 Th - 5 Tc leaves the ``rst_n`` and        none                      2.5 ns
+``armed`` paths after a long pulse
+shortest ``rst_n`` pulse that is always long          36.7 ns                   about 30 ns
 ====================================================  ========================  ========================
 
-After a short pulse the first core address phase answered OKAY is still at the later of the count
-from the rise and ``hclk`` edge 8 or 9 counted from the fall (93.3 to 120 ns after it). Edge 9 now
-comes only when the two samples take more than 4.17 ns. Every pulse of 40 ns or more is long on
-both. After ``hresetn`` alone the first core address phase answered OKAY stays at edge 10, and a
-core access that meets a core reset has the outcomes of the table in "Core accesses at a core
-reset".
+After a long pulse only the count from the rise applies. On the grade it is edge 6 or 7 while the
+``rst_n`` path into the core reset synchronizer and the ``armed`` path take less than 2.5 ns
+together, which the measured 0.31 and 0.50 ns do.
+
+After a short pulse the first core address phase answered OKAY is at the later of the count from the
+rise and ``hclk`` edge 8 or 9 counted from the fall of ``rst_n`` (about 97 to 111 ns after it). Edge
+9 comes when the first ``hclk`` edge after the fall comes before the fabric half can see the core
+half cleared, within about 4.1 ns of the fall plus the synchronizer's wire and setup. These counts
+hold while the ``unarmed`` and ``armed`` paths take less than 4.17 ns together.
+
+Static timing bounds each crossing path and the ``rst_n`` path only by 7.5 ns. It therefore does not
+exclude edge 8 from the rise after a long pulse, nor edge 10 or later from the fall after a short
+one, and the counts above rest on the measured delays. With these delays every pulse of 40 ns or
+more is long on both parts. After ``hresetn`` alone the first core address phase answered OKAY stays
+at edge 10. Firmware polls ``FABRIC_STAT`` in any case.
+
+A core access that meets a core reset has the outcomes of the table in "Core accesses at a core
+reset", with one open exception. The design review found that a core write may be performed after
+a short core reset and still be answered with ERROR when the core half of the crossing is cleared
+late, as it is on the grade (design review, G-1). This has not been settled, and the crossing has
+not been changed for it (Specification, Speed grade 133 MHz).
