@@ -93,7 +93,7 @@ grade133-ci: grade133-synth
 	$(MAKE) place variant=grade133
 	env STITCH_LOG=$(GRADE_LOGS)/3_1_place_gp_skip_io.log tools/scan_flush.sh grade133
 	$(MAKE) early variant=grade133
-	$(MAKE) grade133-crossing-inject
+	$(MAKE) grade133-crossing-inject grade133-reset-delay
 
 ci-flow: place check-floorplan scan-check equivalence early
 
@@ -516,7 +516,7 @@ GRADE_CHECKS = $(FLOW_BUILD)/checks/grade133
 .PHONY: grade133-checks grade133-pins grade133-spare-distance grade133-crossing-inject grade133-picture \
         grade133-correlation grade133-correlation-selftest
 
-grade133-checks: grade133-pins grade133-spare-distance grade133-crossing-inject
+grade133-checks: grade133-pins grade133-spare-distance grade133-crossing-inject grade133-reset-delay
 	@mkdir -p $(GRADE_CHECKS)
 	cp $(GRADE_RESULTS)/6_final.v $(GRADE_CHECKS)/cabac_top.v
 	tools/reset_x.sh $(GRADE_CHECKS)/cabac_top.v
@@ -561,6 +561,15 @@ grade133-correlation-selftest:
 	elif grep -q "FAIL$$" $(GRADE_CHECKS)/selftest_correlation.log; then \
 	    echo "selftest: the comparison fails on a figure 30 ps off, as it must"; \
 	else cat $(GRADE_CHECKS)/selftest_correlation.log; echo "selftest: FAIL, no end was judged"; exit 1; fi
+
+# the crossing with the core reset's delay to the core half at nearly a core period, armed and unarmed at their
+# 2 ns bounds, behind the RTL's AHB slave (design review G-1); release 1.2's crossing must fail it
+.PHONY: grade133-reset-delay
+grade133-reset-delay: grade133-source eco-source
+	tools/crossing_reset_delay.sh build/grade133/source/rtl 7.5 7.0 2.4 +slave=rtl +offset_max_ns=26 +d_armed_ns=2.0
+	@if tools/crossing_reset_delay.sh build/eco/source/rtl 7.5 0 0.7 +slave=rtl +offset_max_ns=26 > /dev/null 2>&1; then \
+	    echo "selftest: FAIL, the crossing of release 1.2 passed the reset-delay bench"; exit 1; \
+	else echo "selftest: the crossing of release 1.2 fails the reset-delay bench, as it must"; fi
 
 grade133-picture:
 	env QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1000 IMAGE_DEF=$(GRADE_RESULTS)/6_final.def \

@@ -516,3 +516,79 @@ and the SRAM and cell Liberty. Its findings:
      - The plan and the README give the peak and the sustained rate apart; the goal stays 950 per
        1,000 slots.
      - ``workload`` at ``+period_ns=7.5`` (972 per 1,000 slots, 32.4 Mbin/s sustained)
+
+The grade's sections of the specification and the Interface document, its skew rules and the
+limits were then reviewed once more, apart from the work, given only the requirements, those
+sections and the limits. The review worked the loop and the crossing cycle by cycle at 7.5 ns, with
+the kit's Liberty and an event model of the crossing. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The core half's ``armed`` clears after the core reset's distribution, about 4.1 ns after
+       ``rst_n`` falls in the grade's layout (0.31 ns to the reset synchronizer, 3.02 ns of reset
+       tree), not at the fall. With ``unarmed`` still high from an earlier reset and
+       ``armed_seen`` rising at hclk edge h just after a short pulse falls, the fabric half keeps
+       ``armed_seen`` high, the core half arms on the stale ``unarmed``, a request that rises at
+       h+2 is performed, and the fabric half answers it ERROR: design review E-8 again. The margin
+       is 2 Tc - Th, 1.67 ns at 7.5 ns and 3.33 ns at 8.333 ns. A timed model with the layout's
+       delays finds the case at both periods, if the request can rise at h+2.
+     - high
+     - Open. A crossing that samples ``unarmed`` first at the fourth ``clk`` edge after the core
+       reset's release, or a fabric request no earlier than h+3, with the crossing's paths bounded
+       to their measured delays. The specification and the Interface document state the margin
+       and the assumption.
+     - a crossing bench with the reset tree's delay (run record of the grade, Verification)
+   * - G-2
+     - The first-OKAY counts after a core reset assumed no path delay: edge 9 also comes when the
+       first hclk edge after the fall lies within the armed-clear delay, and edge 10 when the
+       crossing paths take over 4.17 ns together.
+     - medium
+     - The counts are given with the layout's delays and the conditions under which they hold.
+     - Interface document, Resets on the 133 MHz grade
+   * - G-3
+     - With the read port early and the write port on time, a context written through port A at
+       one edge and read through port B at the next are 7.5 ns less about 0.8 ns apart; the
+       Liberty has no rule across the two ports.
+     - medium
+     - Open: the spacing is within one clock period less the skew, and the macro's own write-to-read
+       rule across ports is not in its views.
+     - none yet
+   * - G-4, G-5, G-6
+     - The specification's skew table, read budgets and hold text did not match the skew rules as
+       built; one sign was wrong; hold was derived at one corner only.
+     - medium
+     - Tables redone at both ends of each range and at the built values, at both corners, from
+       ``scripts/sram_budget.py``.
+     - specification, Speed grade 133 MHz; sign-off hold at both corners
+   * - G-7
+     - At three threads the idle slot's read stage names no thread.
+     - medium
+     - None needed: the new registers load through ``read_in_range``, so an idle slot loads no
+       activity. Three and five threads were not simulated.
+     - the RTL; open for a bench at three and five threads
+   * - G-8
+     - The registered activity and column add a multiplexer behind the select stage's next-state
+       terms.
+     - medium
+     - Left to static timing.
+     - sign-off ``slack``
+   * - G-9
+     - The bench evidence predates the registered activity and column, and ``errors`` fails.
+     - high
+     - The bench was run again after the change: 15 of 16 runs pass with the three assertions, and
+       the second assertion was seen to fire on a copy with the column taken from ``dec_thread``.
+       Directed aborts at each slot offset and a proof of the assertions are open.
+     - ``workload`` and the other runs at 7.5 ns; ``errors`` stays a listed miss
+   * - G-10, G-11, G-12
+     - Stale and wrong statements in the specification's grade section.
+     - low
+     - Corrected.
+     - specification, Speed grade 133 MHz

@@ -1063,3 +1063,68 @@ data input is not followed, and the design has none. A loop on a reset path fail
 intended. The name cross-check of ``RESET_B`` and ``SET_B`` has not been seen to fail, because
 every such pin of the cells in these netlists has its arc. The final netlist of the ``reduced``
 outline of the current RTL did not yet exist and was not checked.
+
+Speed grade 133 MHz
+-------------------
+
+The grade is judged by the bench that judged release 1.3: ``tb/cabac_tb.sv`` with the patches of
+``eco/`` and ``metal/``, unchanged, on the thrice-patched copy (``make grade133-source``), whose
+design file gives the core clock 7.5 ns, so that every run gets ``+period_ns=7.5``. ``make
+grade133-bench`` runs it through the sign-off command.
+
+Bench at 7.5 ns
+~~~~~~~~~~~~~~~
+
+15 of the 16 runs pass, with the grade's three assertions on the read-stage registers in force
+(sign-off runs of 2026-12-21 on the copy with activity and column registered). The workload gives
+972 bins per 1,000 slots of busy threads, as at 120 MHz, so each thread decodes 32.4 Mbin/s
+sustained against a peak of 33.3 Mbin/s at one bin per slot.
+
+The run ``errors`` fails, in the same way on release 1.3's RTL at 7.5 ns: its abort sweep places
+each abort at an ``hclk`` edge and needs every offset of 14 ``clk`` edges after a START in each
+slot group within 56 trials. At 13.333 against 7.5 ns, nine ``hclk`` periods fall 3 ps short of
+sixteen ``clk`` periods, so the phase barely moves from trial to trial and some offsets are never
+reached (the line "abort sweep: no abort placed 472 clk edges after a START in slot group 0 in 56
+trials"); at 8.333 ns the ratio is 8 to 5. The bench stops at that line, so the sweep's later
+checks do not run with the default seed. Seeds 3, 5 and 6 pass the whole run on the grade's copy,
+and seeds 1, 2 and 4 stop at the same kind of line for another offset. The item stands in
+``tb/pending``, for the bench and for the gate-level runs of the same test.
+
+Each of the new assertions was seen to fire on a copy with one line broken: the state assertion
+in ``i_small`` with the state taken one cycle late, and the activity and column assertion in
+``i_small`` with the column taken from ``dec_thread``, before the first wrong output word.
+
+Crossing benches
+~~~~~~~~~~~~~~~~
+
+The crossing injection bench runs at 7.5 ns through a copy of it written with its core clock line
+changed (``CROSSING_CLK_NS=7.5 tools/crossing_inject.sh``, ``make grade133-crossing-inject``): 600
+trials pass on the grade's copy, and release 1.2's crossing fails it at that period too.
+
+The reset-delay bench (``tests/crossing_reset_delay_tb.sv``, ``tools/crossing_reset_delay.sh``)
+covers design review G-1. It runs the crossing with the core reset's assertion reaching the core
+half ``D_RST`` late and ``unarmed`` reaching its synchronizer ``D_U`` late, sweeping the fall of
+``rst_n`` around the ``hclk`` edge at which ``armed_seen`` rises, the pulse width and the clock
+phase, and checks that no access performed after a reset is answered ERROR and that no access
+answered OKAY is lost. With a slave model that takes a waiting access at the first edge after the
+fabric half is ready, the crossing alone fails once ``D_RST + D_A + D_U`` exceeds
+``2 Tc - Th`` plus the pulse width (165 to 670 failures in 23,400 trials at 7.5 ns for ``D_RST``
+3.5 to 5 ns; 10 to 165 in 26,520 at 8.333 ns). Behind the RTL's AHB slave, which takes a core
+access only with ``fabric_alive`` high at the edge before, the request rises one ``hclk`` edge later
+and the budget is two core periods: every run passes up to ``D_RST`` 7 ns with the crossing levels
+at their measured delays, and fails with both at the crossing bound of 7.5 ns. The grade's
+constraints therefore bound ``armed`` and ``unarmed`` to 2 ns each, and ``make
+grade133-reset-delay`` runs the grade's crossing behind the RTL's slave with ``D_RST`` 7.0 ns,
+``armed`` 2.0 ns and ``unarmed`` 2.4 ns late (the bounds and the synchronizer's setup): 49,320
+trials pass, and release 1.2's crossing fails the same bench at ``D_RST`` 0 (E-8).
+
+Own checks on the routed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade133-checks`` runs on the grade's routed design: the pin table against release 1.3's
+(225 pins equal), the four-state reset simulation of the final netlist, the reset-domain check, the
+scan shift simulation through the eight chains at the stitch step's lengths (seven of 961 and one
+of 188), the distance of every control register to the spares (1,056 within 200 um of each kind),
+and the crossing injection bench at 7.5 ns with its self-test. ``make grade133-pin-source-check``
+compares the committed pin source with release 1.3's routed DEF. ``make check-views
+variant=grade133`` reads the grade's timing models back against flat timing at both corners.
