@@ -538,14 +538,20 @@ the kit's Liberty and an event model of the crossing. Its findings:
        ``armed_seen`` rising at hclk edge h just after a short pulse falls, the fabric half keeps
        ``armed_seen`` high, the core half arms on the stale ``unarmed``, a request that rises at
        h+2 is performed, and the fabric half answers it ERROR: design review E-8 again. The margin
-       is 2 Tc - Th, 1.67 ns at 7.5 ns and 3.33 ns at 8.333 ns. A timed model with the layout's
-       delays finds the case at both periods, if the request can rise at h+2.
+       is 2 Tc - Th, 1.67 ns at 7.5 ns and 3.33 ns at 8.333 ns, if the request can rise at h+2.
+       The reset-delay bench shows the case for the crossing alone with a slave model that takes a
+       waiting access at h+1. Behind the RTL's AHB slave the request rises at h+3 at the earliest,
+       and the budget is two core periods (15 ns) for the reset's delay and both levels' paths
+       together; the layouts have about 5 ns, but the crossing bound of 7.5 ns allowed more.
      - high
-     - Open. A crossing that samples ``unarmed`` first at the fourth ``clk`` edge after the core
-       reset's release, or a fabric request no earlier than h+3, with the crossing's paths bounded
-       to their measured delays. The specification and the Interface document state the margin
-       and the assumption.
-     - a crossing bench with the reset tree's delay (run record of the grade, Verification)
+     - Grade: ``armed`` and ``unarmed`` are bounded to 2 ns each in its constraints, and the reset's
+       delay to ``armed`` is bounded by its recovery check within a core period, so the sum stays
+       under 11.5 ns. Release 1.3 is not changed: its budget is 16.7 ns, and its layout meets it by
+       its routed delays alone, not by a constraint (about 5.8 ns at the slow corner: 3.5 ns of
+       reset tree to ``armed``, 0.43 ns from ``armed``, 0.37 ns from ``unarmed``, release run of
+       8eaf254). Releases 1.0 to 1.2 have the base protocol, which E-8 covers.
+     - ``make grade133-reset-delay`` (49,320 trials at the bounds pass; release 1.2's crossing
+       fails); sign-off ``slack`` on the two bounds
    * - G-2
      - The first-OKAY counts after a core reset assumed no path delay: edge 9 also comes when the
        first hclk edge after the fall lies within the armed-clear delay, and edge 10 when the
