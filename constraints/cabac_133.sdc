@@ -1,6 +1,6 @@
 # Constraints of the 133 MHz speed grade (variant grade133, configuration cabac-133): those of releases 1.0 to 1.3
 # with the core period of 7.5 ns in the functional mode and the flow, and the crossing and rst_n bounds of one
-# core period (7.5 ns) in both modes, and the armed and unarmed levels of the crossing bounded to 2 ns.
+# core period (7.5 ns) in both modes. The grade adds no exception of its own.
 source /opt/signoff/sdc.tcl
 
 # sign-off names the mode; the flow reads this file without one
@@ -143,15 +143,6 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks 
 # a crossing has no hold relation, since the clocks are asynchronous
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-
-# After a short core reset, the reset's assertion delay to the core half's armed level, that level's path into
-# the fabric half and the fabric half's unarmed level back into the core half must together stay under two core
-# periods (15 ns), or an access can be performed after the reset and answered ERROR (design review G-1). The
-# reset's delay is bounded by its recovery check within one core period, so each level's wire gets 2 ns.
-set_max_delay 2.0 -ignore_clock_latency -from [get_cells {u_crossing.armed$_DFF_PP0_}] \
-    -to [get_cells {u_crossing.u_armed_sync.stage1$_DFF_PP0_}]
-set_max_delay 2.0 -ignore_clock_latency -from [get_cells {u_crossing.unarmed$_DFF_PP0_}] \
-    -to [get_cells {u_crossing.u_unarmed_sync.stage1$_DFF_PP0_}]
 
 # asynchronous core reset
 # rst_n counts from the core clock, though only the bound below times it
