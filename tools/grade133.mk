@@ -21,8 +21,8 @@ INPUTS_grade_synth = $(PROJECT_DIR)/tools/synth.tcl $(GRADE_SDC) $(GRADE_RTL_FIL
 grade133-source: $(GRADE_SOURCE)/design.json
 grade133-synth: $(GRADE_SYNTH_DIR)/cabac_top.v
 
-# the thrice-patched copy; its design file names the copy's RTL and bench, the committed test data, and the
-# grade's core period
+# the thrice-patched copy; its design file names the copy's RTL and bench, the committed test data, the grade's
+# core period and its constraints
 $(GRADE_SOURCE)/design.json: $(STAMPS)/grade133/grade_source.sha
 	rm -rf $(GRADE_SOURCE) && mkdir -p $(GRADE_SOURCE)
 	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(PROJECT_DIR)/design.json $(GRADE_SOURCE)/
@@ -33,6 +33,7 @@ $(GRADE_SOURCE)/design.json: $(STAMPS)/grade133/grade_source.sha
 	    core = [clock for clock in design["clocks"] if clock["port"] == "clk"]; \
 	    assert len(core) == 1 and design["clocks"][0] is core[0], "clk must be the first clock"; \
 	    core[0]["period_ns"] = core[0]["target_ns"] = 7.5; \
+	    design["flow"]["sdc"] = ["constraints/cabac_133.sdc"]; \
 	    open(path, "w").write(json.dumps(design, indent=2) + "\n")' $@ build/grade133/source/
 
 $(STAMPS)/grade133/grade_synth.sha: $(GRADE_SOURCE)/design.json
