@@ -544,14 +544,18 @@ the kit's Liberty and an event model of the crossing. Its findings:
        and the budget is two core periods (15 ns) for the reset's delay and both levels' paths
        together; the layouts have about 5 ns, but the crossing bound of 7.5 ns allowed more.
      - high
-     - Grade: ``armed`` and ``unarmed`` are bounded to 2 ns each in its constraints, and the reset's
-       delay to ``armed`` is bounded by its recovery check within a core period, so the sum stays
-       under 11.5 ns. Release 1.3 is not changed: its budget is 16.7 ns, and its layout meets it by
+     - Open for the grade in its constraints: bounds of 2 ns each on ``armed`` and ``unarmed``
+       changed the grade's layout so that its final stage no longer converged (run record of the
+       grade, Attempt 7), and were taken back. The grade's layout meets the budget by its routed
+       delays, about 5.3 ns at the slow corner (3.02 ns of reset tree to ``armed``, 0.50 ns from
+       ``armed``, 0.35 ns from ``unarmed``, with the synchronizer's clear and setup), and the
+       reset-delay bench passes behind the RTL's slave with the reset at 7.0 ns and both levels at
+       2 ns. Release 1.3 is not changed: its budget is 16.7 ns, and its layout meets it by
        its routed delays alone, not by a constraint (about 5.8 ns at the slow corner: 3.5 ns of
        reset tree to ``armed``, 0.43 ns from ``armed``, 0.37 ns from ``unarmed``, release run of
        8eaf254). Releases 1.0 to 1.2 have the base protocol, which E-8 covers.
-     - ``make grade133-reset-delay`` (49,320 trials at the bounds pass; release 1.2's crossing
-       fails); sign-off ``slack`` on the two bounds
+     - ``make grade133-reset-delay`` (49,320 trials pass; release 1.2's crossing fails); the
+       layout's delays in the run record of the grade
    * - G-2
      - The first-OKAY counts after a core reset assumed no path delay: edge 9 also comes when the
        first hclk edge after the fall lies within the armed-clear delay, and edge 10 when the

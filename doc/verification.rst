@@ -1112,11 +1112,11 @@ fabric half is ready, the crossing alone fails once ``D_RST + D_A + D_U`` exceed
 3.5 to 5 ns; 10 to 165 in 26,520 at 8.333 ns). Behind the RTL's AHB slave, which takes a core
 access only with ``fabric_alive`` high at the edge before, the request rises one ``hclk`` edge later
 and the budget is two core periods: every run passes up to ``D_RST`` 7 ns with the crossing levels
-at their measured delays, and fails with both at the crossing bound of 7.5 ns. The grade's
-constraints therefore bound ``armed`` and ``unarmed`` to 2 ns each, and ``make
+at their measured delays, and fails with both at the crossing bound of 7.5 ns. ``make
 grade133-reset-delay`` runs the grade's crossing behind the RTL's slave with ``D_RST`` 7.0 ns,
-``armed`` 2.0 ns and ``unarmed`` 2.4 ns late (the bounds and the synchronizer's setup): 49,320
-trials pass, and release 1.2's crossing fails the same bench at ``D_RST`` 0 (E-8).
+``armed`` 2.0 ns and ``unarmed`` 2.4 ns late: 49,320 trials pass, and release 1.2's crossing fails
+the same bench at ``D_RST`` 0 (E-8). The grade's layout has about 3.5, 0.5 and 0.7 ns there; the
+constraints do not bound the two levels below the crossing bound (design review G-1).
 
 Own checks on the routed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -281,3 +281,15 @@ shift, fast, hold           +0.1032     ``se_data[15]``
 The layout holds 69 spare groups (897 cells) with every control register within 200 um of a spare
 of each kind, 24,824 ``sg13g2_decap_8`` and 4,514 ``sg13g2_decap_4`` placed in the last fill, and
 735,645 um2 of cells at placement (54.3% of the core's free area).
+
+**7. Crossing levels bounded to 2 ns** (commit 67b3344, taken back in the commit after). After the
+grade's review (design review G-1), ``armed`` and ``unarmed`` were bounded to 2 ns each, to keep
+the core reset's delay to ``armed`` and both levels' paths under two core periods by constraint.
+The constraint changed the synthesized netlist and the placement, and the new layout's final stage
+found the output FIFO's entries (``u_se_out.entry[*].value[38]``) at -0.10 ns; its repair made
+the next round worse (-1.46 ns into ``u_core.thread[0].u_state.word_high[1]``, from a context
+store's capture register through a weakly driven long wire), and the run was stopped. The
+constraint was taken back, and the grade was built again from the netlist of attempt 6, which the
+synthesis gave again byte for byte. The layout's own delays meet the budget (design review G-1).
+The final stage's repair is therefore untried on a converging case: every round that repaired in
+attempts 5 and 7 left the layout worse.

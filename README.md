@@ -196,8 +196,12 @@ cores, while the release run shared the machine. Later commits change documents 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration (`.ci/run` calls it): model check, bench with coverage and mutants, four-state reset check, reset-domain check, the base outline and then the revision through placement with the floorplan and scan checks, the scan shift simulation, equivalence of the placed netlists, the early sign-off checks with each outline's configuration, the floorplan check's self-test, and the lock, design and bench checks of the metal change's configuration on the twice-patched copy (release 1.3's bench; the older benches run in `make signoff`) |
-| `make signoff` | both outlines, the ECO, the spares and the metal change from a clean checkout to GDS and hand-off views (base, revision, patched copy and its synthesis, ECO, spares, twice-patched copy and its synthesis, metal change), the pictures, the hashes of the databases of releases 1.0, 1.1 and 1.2, the sign-off command on all five with their own configurations, the own checks on the routed designs and the timing-model check of every outline |
+| `make ci` | the test command of continuous integration (`.ci/run` calls it): model check, bench with coverage and mutants of the base, four-state reset check, reset-domain check, the base outline through placement with the floorplan and scan checks, the scan shift simulation, equivalence of the placed netlist and the early sign-off checks, then the 133 MHz grade: its synthesis, its bench through the sign-off command, its placement, scan shift simulation and early checks, and its crossing injection and reset-delay benches with their self-tests (the outline revision and the releases after it are checked in `make signoff`) |
+| `make signoff` | both outlines, the ECO, the spares, the metal change and the 133 MHz grade from a clean checkout to GDS and hand-off views (the grade's layout beside the chain of the others), the pictures, the hashes of the databases of releases 1.0 to 1.3, the sign-off command on all six with their own configurations, three at a time, the own checks on the routed designs and the timing-model check of every outline |
+| `make final variant=grade133` | the 133 MHz grade from its synthesis to GDS, with the final stage's rounds on sign-off's extraction, results in `build/flow/results/ihp-sg13g2/cabac/grade133`; `make place variant=grade133` and `make early variant=grade133` stop at placement |
+| `make grade133-source`, `make grade133-synth`, `make grade133-bench` | the thrice-patched copy (patches of `eco/`, `metal/` and `grade133/`, core clock 7.5 ns), its synthesis at 7.5 ns, and its bench through the sign-off command |
+| `make grade133-checks` | the grade's own checks: pin table against release 1.3's, spare distance, four-state reset simulation, reset-domain check, scan shift simulation, crossing injection bench at 7.5 ns and the reset-delay bench, each with its self-test; `grade133-pin-source-check` compares `flow/grade133_pins.def` with release 1.3's routed DEF, `grade133-correlation` the final stage's worst ends with sign-off's |
+| `make grade133-picture` | `doc/layout_grade133.png` from the grade's routed layout |
 | `make metal` | the metal change of release 1.3 on release 1.2's routed database (`make final variant=metal` is the same), results in `build/flow/results/ihp-sg13g2/cabac/metal`; `make metal-plan` prints the spare cells, the changed nets and their neighbours without routing |
 | `make metal-source`, `make metal-synth`, `make metal-bench` | the twice-patched copy, its synthesis, and its bench through the sign-off command |
 | `make metal-checks` | the metal change's own checks: pin table against the revision's, distance of every control register to a free spare of each kind (figures), four-state reset simulation, reset-domain check, scan shift simulation at the new chain lengths, proof against the twice-patched RTL and its self-test on release 1.2 |
@@ -209,13 +213,13 @@ cores, while the release run shared the machine. Later commits change documents 
 | `make spares-correlation` | the spares stage's worst ends against sign-off's (after the sign-off run), with `spares-correlation-selftest` |
 | `make spares-picture` | `doc/layout_spares.png` from the spares' routed layout |
 | `make decap-trial` | the kit's decap cells in every gap of release 1.1's layout and the kit's Metal1 rules on its GDS |
-| `make databases-rebuilt` | the databases of releases 1.0, 1.1 and 1.2 in `build/` against `runs/databases.sha256`, with a self-test |
+| `make databases-rebuilt` | the databases of releases 1.0 to 1.3 in `build/` against `runs/databases.sha256`, with a self-test |
 | `make eco` | the patched copy, its synthesis and the ECO stage on the revision's routed database (needs the revision; `make final variant=eco` is the same), results in `build/flow/results/ihp-sg13g2/cabac/eco` |
 | `make eco-checks` | the ECO's own checks: pin table against the revision's, four-state reset simulation, reset-domain check, scan shift simulation, proof against the patched RTL, each with its self-test |
 | `make eco-correlation` | the ECO stage's worst ends against sign-off's (after the sign-off run), with `eco-correlation-selftest` |
 | `make eco-bench` | the bench of the patched copy through the sign-off command (part of `make ci` up to release 1.2; its whole sign-off run includes it) |
 | `make eco-picture` | `doc/layout_eco.png` from the ECO's routed layout |
-| `make views variant=reduced` | one outline's hand-off views in `build/flow/views/reduced` (`variant=base`, `reduced`, `eco`, `spares` or `metal`; GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC by mode and corner, pin order) |
+| `make views variant=reduced` | one outline's hand-off views in `build/flow/views/reduced` (`variant=base`, `reduced`, `eco`, `spares`, `metal` or `grade133`; GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC by mode and corner, pin order) |
 | `make check-views variant=reduced` | the timing models read back against flat timing of the routed layout |
 | `make clock-arrivals` | clock arrivals of registers, clock gates and SRAM clock pins of both routed outlines |
 | `make reset-domains` | the reset-domain check on the synthesized netlist (`RDC_NETLIST=` for another) |
