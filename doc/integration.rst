@@ -205,3 +205,32 @@ of the 66 north pins alone. The revision is built from the base outline's
 scan-inserted netlist unchanged, so both outlines have the same registers, the same scan chains
 and the same ports; their clock trees, repair buffers and routing are their own.
 
+
+133 MHz grade
+-------------
+
+Release 2.0 is the 133 MHz speed grade for the faster model of the recorder. It takes the tapeout
+part's slot unchanged: the same outline (2,211.84 x 1,301.16 um), the 225 signal pins at the same
+coordinates on the same layers, the same keep-out, the same TopMetal1 supply straps, and the same
+function and registers, ``ID`` 0x43414202 included, so firmware cannot tell the two parts apart by
+``ID`` and needs none of its own. Its hand-off views come from ``make views variant=grade133``.
+
+The chip must clock ``clk`` at 7.5 ns (133.3 MHz), with the same 0.25 ns setup and 0.05 ns hold
+uncertainty, ``hclk`` at 75 MHz as before, and scan shift at 25 MHz. The port budgets stand (3.3,
+2.9 and 7.3 ns from the mean clock arrival at the registers). Its own clock tree gives these
+latencies from each clock port to the block's clock pins (timing models of the grade's layout):
+
+=======  ======================  ======================
+corner   clk (ns)                hclk (ns)
+=======  ======================  ======================
+slow     1.23 to 2.27            0.69 to 0.70
+fast     0.51 to 0.95            0.30
+=======  ======================  ======================
+
+The SRAMs' clock pins are not at the registers' arrival by design (physical design document,
+Speed grade 133 MHz): the read ports of the bitstream buffers and context stores run up to 0.75 ns
+ahead, which the models carry. A chip tree balanced to the tapeout part's models must be balanced
+again to these.
+
+After a core reset the first core access answered OKAY comes at the ``hclk`` edges that the
+Interface document gives for the grade, which differ from the tapeout part's.

@@ -319,6 +319,66 @@ overflow in tracks at the flow's layer adjustments. Area is standard-cell area w
      - 7,600, 8,034, incremental, incremental, incremental
      - 0
      - 764,058, 758,809, 759,317, 767,936, 767,936
+   * - grade 133 MHz, release 1.3 retimed at 7.5 ns
+     - 8eaf254 (sign-off's database and extraction of the release run)
+     - metal, at 7.5 ns
+     - measurement (no change)
+     - -0.687 (sign-off's timer)
+     - -38.79 (190 ends)
+     - +0.108
+     - not routed again
+     - not run
+     - 767,936
+   * - grade attempt 1, line buffers in the east column
+     - 20b6c17
+     - grade133
+     - global route, stopped
+     - +0.211 (flow, tree stage)
+     - not read
+     - not read
+     - 29,122
+     - not routed
+     - not read
+   * - grade attempts 2 and 3, revision's macro places
+     - 20b6c17 and later, uncommitted settings (run record)
+     - grade133
+     - GDS (attempt 3), sign-off ``slack``
+     - -0.487 (sign-off, attempt 3)
+     - -7.68 (45 ends)
+     - +0.020 (sign-off)
+     - 12,076 to 13,350
+     - 0
+     - not read
+   * - grade attempts 4 and 5, capture strips and band; line buffer 3 raised
+     - uncommitted settings (run record)
+     - grade133
+     - placement stopped (4); GDS, final stage not converged (5)
+     - -0.12 to -0.005 (final stage, attempt 5)
+     - not read
+     - not read
+     - 15,296 (4), 13,552 (5)
+     - 0 (5)
+     - not read
+   * - grade attempt 6, ``candidate_ctx`` clocked late
+     - 65202bb (flow), rebuilt unchanged at 336edeb
+     - grade133
+     - GDS, whole sign-off
+     - +0.193 (final stage), sign-off below
+     - 0
+     - +0.081 (final stage)
+     - 13,659
+     - 0
+     - 735,645 at placement
+   * - grade attempt 7, crossing levels bounded to 2 ns
+     - 42af89a
+     - grade133
+     - GDS, final stage stopped after round 2
+     - -0.10, then -1.46 (final stage)
+     - not read
+     - not read
+     - 14,136
+     - 0
+     - not read
 
 Records
 -------
@@ -342,3 +402,5 @@ Records
   planted faults are in ``eco_state_faults.patch``.
 * ``spares.rst``: the spare cells and decap cells of release 1.2, the M1.b trial, the stage and its
   sign-off.
+* ``grade133.rst``: the 133 MHz speed grade: release 1.3 timed at 7.5 ns, the plan, seven attempts,
+  the final stage's figures and sign-off.

@@ -282,7 +282,7 @@ The layout holds 69 spare groups (897 cells) with every control register within 
 of each kind, 24,824 ``sg13g2_decap_8`` and 4,514 ``sg13g2_decap_4`` placed in the last fill, and
 735,645 um2 of cells at placement (54.3% of the core's free area).
 
-**7. Crossing levels bounded to 2 ns** (commit 67b3344, taken back in the commit after). After the
+**7. Crossing levels bounded to 2 ns** (commit 42af89a, taken back in 336edeb). After the
 grade's review (design review G-1), ``armed`` and ``unarmed`` were bounded to 2 ns each, to keep
 the core reset's delay to ``armed`` and both levels' paths under two core periods by constraint.
 The constraint changed the synthesized netlist and the placement, and the new layout's final stage

@@ -21,6 +21,7 @@ in both outlines, and the north pins keep their order and x.
 | 1.1 | `reduced` with the ECO | (superseded by 1.2) | the revision's routed layout of release 1.0 with one late functional change: a write of a thread's COMMAND register with a value other than 1 (start) or 2 (abort) is answered with an AHB-Lite ERROR and changes nothing (Interface document, Core registers) |
 | 1.2 | `reduced` with the ECO and spares | (superseded by 1.3) | release 1.1's routed layout with 50 groups of spare cells (650 cells named `spare_*`) and 32,269 decap cells in free sites, for metal-only changes after the base layers; function, pins and every other cell as in release 1.1 |
 | 1.3 | `reduced`, metal revision of 1.2 | tapeout | release 1.2's base layers unchanged, with 11 spare cells rewired in metal: after a core reset the crossing arms again only once its fabric half has seen it unarmed (design review E-8), and `ID` reads 0x43414202 (Interface document, Resets and Fabric registers) |
+| 2.0 | `grade133`, the tapeout part's outline and pins | the faster model (not yet released) | release 1.3's function, `ID` included, laid out anew at a core clock of 133 MHz (7.5 ns); see below and Open items |
 
 Release 1.1 leaves the frozen RTL, the scan-inserted netlist and every script of release 1.0 as
 they are, so that `make` rebuilds both databases of release 1.0 byte for byte. The change is a
@@ -50,6 +51,21 @@ gates beside the AHB slave's read data give the new `ID`. Only the 37 nets whose
 the nets that the router moves beside them are routed again. Its record is `runs/metal.rst`.
 
 ![The release 1.3 change: the rewired spare cells and their nets on the tapeout layout](doc/layout_metal.png)
+
+Release 2.0, the 133 MHz speed grade (variant `grade133`, configuration `signoff/cabac_133.toml`),
+is release 1.3's function in the tapeout part's outline with its 225 pins at the same places,
+synthesized and laid out anew at a core clock of 7.5 ns. Its RTL is a third patch in `grade133/`,
+applied after those of `eco/` and `metal/`: the sequencer's decode stage takes the thread's state,
+macroblock address, slice parameters, activity and column from registers loaded in the read stage,
+in place of a multiplexer behind the thread number, which was the worst class when release 1.3's
+routed layout was timed at 7.5 ns. The layout keeps the revision's macro places but for line
+buffer 3, raised 60 um, gives each SRAM port a designed clock skew, clocks `candidate_ctx` 0.3 ns
+late, places spare groups before the clock tree and decap cells in every fill step, and ends with a
+final stage on sign-off's extraction (`flow/grade133.mk`, physical design document, Speed grade 133
+MHz). Releases 1.0 to 1.3 stay as they are and rebuild byte for byte. The measurement, plan, seven
+attempts and the figures are in `runs/grade133.rst`; the grade is not yet released (Open items).
+
+![The 133 MHz grade's routed layout](doc/layout_grade133.png)
 
 ## Targets and results
 
