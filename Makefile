@@ -547,14 +547,34 @@ grade133-crossing-inject: grade133-source eco-source
 	    echo "selftest: FAIL, the crossing of release 1.2 passed the injection bench at 7.5 ns"; exit 1; \
 	else echo "selftest: the crossing of release 1.2 fails the injection bench at 7.5 ns, as it must"; fi
 
+# the final report: the grade's final database timed by OpenROAD on the final stage's extraction, each mode and
+# corner in a session of its own (flow/final_report.tcl)
+GRADE_REPORT = $(FLOW_BUILD)/reports/ihp-sg13g2/cabac/grade133/final_report.tsv
+.PHONY: grade133-final-report
+grade133-final-report:
+	@mkdir -p $(GRADE_CHECKS)
+	rm -f $(GRADE_REPORT)
+	for step in func:slow shift:slow func:fast shift:fast; do \
+	    IFS=: read mode corner <<< "$$step"; \
+	    libs=$$([ $$corner = slow ] && echo "$(VIEW_LIBS_slow)" || echo "$(VIEW_LIBS_fast)"); \
+	    env REPORT_LEFS="$(PLATFORM_LEFS)" REPORT_LIBS="$$libs" REPORT_DEF=$(GRADE_RESULTS)/6_final.def \
+	        REPORT_SPEF=$(GRADE_RESULTS)/eco_$$corner.spef REPORT_SDC=$(GRADE_SDC) REPORT_CORNER=$$corner \
+	        SIGNOFF_MODE=$$mode REPORT_OUT=$(GRADE_CHECKS)/final_report_$${mode}_$$corner.tsv \
+	        timeout 20m openroad -no_init -threads 1 -exit flow/final_report.tcl \
+	        > $(GRADE_CHECKS)/final_report_$${mode}_$$corner.log 2>&1 \
+	        || { tail -5 $(GRADE_CHECKS)/final_report_$${mode}_$$corner.log; exit 1; }; \
+	    grep "^final report" $(GRADE_CHECKS)/final_report_$${mode}_$$corner.log; \
+	    cat $(GRADE_CHECKS)/final_report_$${mode}_$$corner.tsv >> $(GRADE_REPORT); \
+	done
+
 # the final report's worst ends against sign-off's, within 20 ps, and the comparison's own failure on a shifted figure
-grade133-correlation:
-	python3 scripts/eco_correlation.py $(FLOW_BUILD)/reports/ihp-sg13g2/cabac/grade133/eco_timing.tsv $(SIGNOFF_OUT)/grade133 20
+grade133-correlation: grade133-final-report
+	python3 scripts/eco_correlation.py $(GRADE_REPORT) $(SIGNOFF_OUT)/grade133 20
 
 grade133-correlation-selftest:
 	@mkdir -p $(GRADE_CHECKS)
 	awk -F'\t' 'BEGIN {OFS = "\t"} NR == 1 {$$5 = $$5 + 0.030} {print}' \
-	    $(FLOW_BUILD)/reports/ihp-sg13g2/cabac/grade133/eco_timing.tsv > $(GRADE_CHECKS)/selftest_timing.tsv
+	    $(GRADE_REPORT) > $(GRADE_CHECKS)/selftest_timing.tsv
 	@if python3 scripts/eco_correlation.py $(GRADE_CHECKS)/selftest_timing.tsv $(SIGNOFF_OUT)/grade133 20 \
 	    > $(GRADE_CHECKS)/selftest_correlation.log 2>&1; then \
 	    echo "selftest: FAIL, the comparison passed a figure 30 ps off"; exit 1; \
