@@ -17,7 +17,7 @@ gds = "build/$flow/results/ihp-sg13g2/cabac/grade133/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/cabac_133.sdc"]
+sdc = ["constraints/cabac_133.sdc", "constraints/cabac_133_signoff.sdc"]
 
 [[mode]]
 name = "shift"
