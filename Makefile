@@ -172,7 +172,7 @@ signoff:
 	$(MAKE) eco-checks eco-correlation eco-correlation-selftest
 	$(MAKE) spares-checks spares-correlation spares-correlation-selftest
 	$(MAKE) metal-checks metal-correlation metal-correlation-selftest
-	$(MAKE) grade133-checks grade133-pin-source-check grade133-correlation grade133-correlation-selftest
+	$(MAKE) grade133-checks grade133-pin-source-check grade133-correlation grade133-correlation-selftest grade133-sram-ports
 	status=0; for outline in base reduced eco spares metal grade133; do $(MAKE) check-views variant=$$outline || status=1; done; \
 	    exit $$status
 
@@ -547,6 +547,31 @@ grade133-crossing-inject: grade133-source eco-source
 	    echo "selftest: FAIL, the crossing of release 1.2 passed the injection bench at 7.5 ns"; exit 1; \
 	else echo "selftest: the crossing of release 1.2 fails the injection bench at 7.5 ns, as it must"; fi
 
+# each SRAM port's clock skew, read slack and input slack on sign-off's database and extraction, at the slow
+# corner (setup) and the fast one (hold), each corner in a session of its own; every slack must be zero or more
+# (design review SG-1), and the judgement must fail on a table with one slack made negative
+GRADE_PORT_ENV = env PORT_DB=$(SIGNOFF_OUT)/grade133/layout/final.odb SIGNOFF_MODE=func \
+                 PORT_SDC="constraints/cabac_133.sdc constraints/cabac_133_signoff.sdc" PORT_HELPERS=flow/sram_clock.tcl
+GRADE_PORT_RUN = timeout 20m openroad -no_init -threads 1 -exit scripts/sram_port_slack.tcl
+.PHONY: grade133-sram-ports
+grade133-sram-ports:
+	@mkdir -p $(GRADE_CHECKS)
+	$(GRADE_PORT_ENV) PORT_CORNER=slow PORT_LIBS="$(VIEW_LIBS_slow)" \
+	    PORT_SPEF=$(SIGNOFF_OUT)/grade133/parasitics/slow_1p08V_125C.spef PORT_OUT=$(GRADE_CHECKS)/sram_ports_slow.tsv \
+	    $(GRADE_PORT_RUN) > $(GRADE_CHECKS)/sram_ports_slow.log 2>&1 || { tail -5 $(GRADE_CHECKS)/sram_ports_slow.log; exit 1; }
+	$(GRADE_PORT_ENV) PORT_CORNER=fast PORT_LIBS="$(VIEW_LIBS_fast)" \
+	    PORT_SPEF=$(SIGNOFF_OUT)/grade133/parasitics/fast_1p32V_m40C.spef PORT_OUT=$(GRADE_CHECKS)/sram_ports_fast.tsv \
+	    $(GRADE_PORT_RUN) > $(GRADE_CHECKS)/sram_ports_fast.log 2>&1 || { tail -5 $(GRADE_CHECKS)/sram_ports_fast.log; exit 1; }
+	python3 scripts/sram_port_check.py $(GRADE_CHECKS)/sram_ports_slow.tsv $(GRADE_CHECKS)/sram_ports_fast.tsv
+	awk -F'\t' 'BEGIN {OFS = "\t"} NR == 2 {$$7 = "-0.010"} {print}' $(GRADE_CHECKS)/sram_ports_slow.tsv \
+	    > $(GRADE_CHECKS)/selftest_sram_ports_slow.tsv
+	@if python3 scripts/sram_port_check.py $(GRADE_CHECKS)/selftest_sram_ports_slow.tsv $(GRADE_CHECKS)/sram_ports_fast.tsv \
+	    > $(GRADE_CHECKS)/selftest_sram_ports.log 2>&1; then \
+	    echo "selftest: FAIL, the port check passed a negative input slack"; exit 1; \
+	elif grep -q "FAIL input_slack_ns slow" $(GRADE_CHECKS)/selftest_sram_ports.log; then \
+	    echo "selftest: the port check fails on a negative input slack, as it must"; \
+	else cat $(GRADE_CHECKS)/selftest_sram_ports.log; echo "selftest: FAIL, the port was not judged"; exit 1; fi
+
 # the final report: the grade's final database timed by OpenROAD on the final stage's extraction, each mode and
 # corner in a session of its own (flow/final_report.tcl)
 GRADE_REPORT = $(FLOW_BUILD)/reports/ihp-sg13g2/cabac/grade133/final_report.tsv
@@ -582,11 +607,11 @@ grade133-correlation-selftest:
 	    echo "selftest: the comparison fails on a figure 30 ps off, as it must"; \
 	else cat $(GRADE_CHECKS)/selftest_correlation.log; echo "selftest: FAIL, no end was judged"; exit 1; fi
 
-# the crossing with the core reset's delay to the core half at nearly a core period, armed and unarmed at their
-# 2 ns bounds, behind the RTL's AHB slave (design review G-1); release 1.2's crossing must fail it
+# the crossing with the core reset's delay to the core half at one core period, armed at its 2 ns bound of sign-off
+# and unarmed beyond its bound, behind the RTL's AHB slave (design review G-1); release 1.2's crossing must fail it
 .PHONY: grade133-reset-delay
 grade133-reset-delay: grade133-source eco-source
-	tools/crossing_reset_delay.sh build/grade133/source/rtl 7.5 7.0 2.4 +slave=rtl +offset_max_ns=26 +d_armed_ns=2.0
+	tools/crossing_reset_delay.sh build/grade133/source/rtl 7.5 7.5 2.4 +slave=rtl +offset_max_ns=26 +d_armed_ns=2.0
 	@if tools/crossing_reset_delay.sh build/eco/source/rtl 7.5 0 0.7 +slave=rtl +offset_max_ns=26 > /dev/null 2>&1; then \
 	    echo "selftest: FAIL, the crossing of release 1.2 passed the reset-delay bench"; exit 1; \
 	else echo "selftest: the crossing of release 1.2 fails the reset-delay bench, as it must"; fi

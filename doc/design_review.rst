@@ -544,18 +544,21 @@ the kit's Liberty and an event model of the crossing. Its findings:
        and the budget is two core periods (15 ns) for the reset's delay and both levels' paths
        together; the layouts have about 5 ns, but the crossing bound of 7.5 ns allowed more.
      - high
-     - Open for the grade in its constraints: bounds of 2 ns each on ``armed`` and ``unarmed``
-       changed the grade's layout so that its final stage no longer converged (run record of the
-       grade, Attempt 7), and were taken back. The grade's layout meets the budget by its routed
-       delays, about 5.3 ns at the slow corner (3.02 ns of reset tree to ``armed``, 0.50 ns from
-       ``armed``, 0.35 ns from ``unarmed``, with the synchronizer's clear and setup), and the
-       reset-delay bench passes behind the RTL's slave with the reset at 7.0 ns and both levels at
-       2 ns. Release 1.3 is not changed: its budget is 16.7 ns, and its layout meets it by
-       its routed delays alone, not by a constraint (about 5.8 ns at the slow corner: 3.5 ns of
-       reset tree to ``armed``, 0.43 ns from ``armed``, 0.37 ns from ``unarmed``, release run of
-       8eaf254). Releases 1.0 to 1.2 have the base protocol, which E-8 covers.
-     - ``make grade133-reset-delay`` (49,320 trials pass; release 1.2's crossing fails); the
-       layout's delays in the run record of the grade
+     - Closed for the grade by sign-off constraints (``constraints/cabac_133_signoff.sdc``, read
+       by sign-off in the functional mode and not by the flow): rst_n to the reset synchronizer
+       3.0 ns from the mean clock arrival, the synchronizer through the reset tree to ``armed``
+       4.0 ns, ``armed`` and ``unarmed`` to their synchronizers 2.0 ns each, which fits the case
+       that the reset-delay bench passes (reset 7.5 ns, levels 2.0 and 2.4 ns). The same bounds
+       in the flow's constraints changed the grade's layout so that its final stage no longer
+       converged (run record of the grade, Attempt 7), so the flow does not see them; the layout
+       built without them meets them at the slow corner with +0.215, +0.413, +1.114 and +1.313 ns
+       (2.54 ns, of which 2.23 ns is the port's reference, 3.35, 0.50 and 0.35 ns). Release 1.3 is
+       not changed: its budget is 16.7 ns, and its layout meets it by its routed delays alone, not
+       by a constraint (about 5.8 ns at the slow corner: 3.5 ns of reset tree to ``armed``, 0.43 ns
+       from ``armed``, 0.37 ns from ``unarmed``, release run of 8eaf254). Releases 1.0 to 1.2 have
+       the base protocol, which E-8 covers.
+     - ``make grade133-reset-delay`` (49,320 trials pass at a reset of 7.5 ns; release 1.2's
+       crossing fails); the grade's sign-off ``slack`` on the four bounds
    * - G-2
      - The first-OKAY counts after a core reset assumed no path delay: edge 9 also comes when the
        first hclk edge after the fall lies within the armed-clear delay, and edge 10 when the

@@ -1111,12 +1111,17 @@ fabric half is ready, the crossing alone fails once ``D_RST + D_A + D_U`` exceed
 ``2 Tc - Th`` plus the pulse width (165 to 670 failures in 23,400 trials at 7.5 ns for ``D_RST``
 3.5 to 5 ns; 10 to 165 in 26,520 at 8.333 ns). Behind the RTL's AHB slave, which takes a core
 access only with ``fabric_alive`` high at the edge before, the request rises one ``hclk`` edge later
-and the budget is two core periods: every run passes up to ``D_RST`` 7 ns with the crossing levels
-at their measured delays, and fails with both at the crossing bound of 7.5 ns. ``make
-grade133-reset-delay`` runs the grade's crossing behind the RTL's slave with ``D_RST`` 7.0 ns,
-``armed`` 2.0 ns and ``unarmed`` 2.4 ns late: 49,320 trials pass, and release 1.2's crossing fails
-the same bench at ``D_RST`` 0 (E-8). The grade's layout has about 3.5, 0.5 and 0.7 ns there; the
-constraints do not bound the two levels below the crossing bound (design review G-1).
+and the budget is two core periods: every run passes up to ``D_RST`` 7.5 ns with the crossing
+levels at their measured delays, and fails with both at the crossing bound of 7.5 ns. Beyond
+``D_RST`` 7.5 ns the bench stops with a bench error of its own (the core reset's release would come
+before its delayed assertion), so 7.5 ns is the most it shows. ``make grade133-reset-delay`` runs
+the grade's crossing behind the RTL's slave with ``D_RST`` 7.5 ns, ``armed`` 2.0 ns and ``unarmed``
+2.4 ns late: 49,320 trials pass, and release 1.2's crossing fails the same bench at ``D_RST`` 0
+(E-8). The grade's sign-off constraints (``constraints/cabac_133_signoff.sdc``, functional mode)
+hold the layout inside that case: rst_n to the reset synchronizer 3.0 ns, counted from the mean
+clock arrival, and the synchronizer through the reset tree to ``armed`` 4.0 ns (7.0 ns for the
+reset), ``armed`` and ``unarmed`` 2.0 ns each. The grade's layout has 2.54 ns (2.23 ns of it the
+port's reference), 3.35, 0.50 and 0.35 ns there at the slow corner (design review G-1).
 
 Own checks on the routed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
