@@ -93,7 +93,7 @@ grade133-ci: grade133-synth
 	$(MAKE) place variant=grade133
 	env STITCH_LOG=$(GRADE_LOGS)/3_1_place_gp_skip_io.log tools/scan_flush.sh grade133
 	$(MAKE) early variant=grade133
-	$(MAKE) grade133-crossing-inject grade133-reset-delay
+	$(MAKE) grade133-crossing-inject grade133-reset-delay grade133-hclk-bench
 
 ci-flow: place check-floorplan scan-check equivalence early
 
@@ -172,7 +172,8 @@ signoff:
 	$(MAKE) eco-checks eco-correlation eco-correlation-selftest
 	$(MAKE) spares-checks spares-correlation spares-correlation-selftest
 	$(MAKE) metal-checks metal-correlation metal-correlation-selftest
-	$(MAKE) grade133-checks grade133-pin-source-check grade133-correlation grade133-correlation-selftest grade133-sram-ports
+	$(MAKE) grade133-checks grade133-pin-source-check grade133-correlation grade133-correlation-selftest grade133-sram-ports \
+	    grade133-equivalence grade133-equivalence-selftest
 	status=0; for outline in base reduced eco spares metal grade133; do $(MAKE) check-views variant=$$outline || status=1; done; \
 	    exit $$status
 
@@ -547,11 +548,26 @@ grade133-crossing-inject: grade133-source eco-source
 	    echo "selftest: FAIL, the crossing of release 1.2 passed the injection bench at 7.5 ns"; exit 1; \
 	else echo "selftest: the crossing of release 1.2 fails the injection bench at 7.5 ns, as it must"; fi
 
+# the grade's routed netlist proved equal to its thrice-patched RTL, scan held off; release 1.2's database must fail
+# the same proof (its ID and crossing differ)
+.PHONY: grade133-equivalence grade133-equivalence-selftest
+grade133-equivalence: grade133-synth
+	env EQUIVALENCE_COPY=$(GRADE_DIR) tools/eco_equivalence.sh $(GRADE_RESULTS)/6_final.odb grade133
+
+grade133-equivalence-selftest: grade133-synth
+	@mkdir -p $(GRADE_CHECKS)
+	@if env EQUIVALENCE_COPY=$(GRADE_DIR) tools/eco_equivalence.sh $(SPARES_RESULTS)/6_final.odb grade133_release_1_2 \
+	    > $(GRADE_CHECKS)/equivalence_release_1_2.log 2>&1; then \
+	    echo "selftest: FAIL, release 1.2's database was proved equal to the grade's RTL"; exit 1; \
+	elif grep -q "eqcheck exit 1" $(GRADE_CHECKS)/equivalence_release_1_2.log; then \
+	    echo "selftest: release 1.2's database fails the proof against the grade's RTL, as it must"; \
+	else tail -5 $(GRADE_CHECKS)/equivalence_release_1_2.log; echo "selftest: FAIL, the proof ended without a verdict"; exit 1; fi
+
 # each SRAM port's clock skew, read slack and input slack on sign-off's database and extraction, at the slow
 # corner (setup) and the fast one (hold), each corner in a session of its own; every slack must be zero or more
 # (design review SG-1), and the judgement must fail on a table with one slack made negative
 GRADE_PORT_ENV = env PORT_DB=$(SIGNOFF_OUT)/grade133/layout/final.odb SIGNOFF_MODE=func \
-                 PORT_SDC="constraints/cabac_133.sdc constraints/cabac_133_signoff.sdc" PORT_HELPERS=flow/sram_clock.tcl
+                 PORT_SDC="$(GRADE_SDC) $(GRADE_SIGNOFF_SDC)" PORT_HELPERS=flow/sram_clock.tcl
 GRADE_PORT_RUN = timeout 20m openroad -no_init -threads 1 -exit scripts/sram_port_slack.tcl
 .PHONY: grade133-sram-ports
 grade133-sram-ports:
@@ -573,7 +589,8 @@ grade133-sram-ports:
 	else cat $(GRADE_CHECKS)/selftest_sram_ports.log; echo "selftest: FAIL, the port was not judged"; exit 1; fi
 
 # the final report: the grade's final database timed by OpenROAD on the final stage's extraction, each mode and
-# corner in a session of its own (flow/final_report.tcl)
+# corner in a session of its own (flow/final_report.tcl), with sign-off's constraints of each mode
+GRADE_SIGNOFF_SDC = $(PROJECT_DIR)/constraints/cabac_133_signoff.sdc
 GRADE_REPORT = $(FLOW_BUILD)/reports/ihp-sg13g2/cabac/grade133/final_report.tsv
 .PHONY: grade133-final-report
 grade133-final-report:
@@ -582,8 +599,9 @@ grade133-final-report:
 	for step in func:slow shift:slow func:fast shift:fast; do \
 	    IFS=: read mode corner <<< "$$step"; \
 	    libs=$$([ $$corner = slow ] && echo "$(VIEW_LIBS_slow)" || echo "$(VIEW_LIBS_fast)"); \
+	    sdc="$(GRADE_SDC) $$([ $$mode = func ] && echo $(GRADE_SIGNOFF_SDC))"; \
 	    env REPORT_LEFS="$(PLATFORM_LEFS)" REPORT_LIBS="$$libs" REPORT_DEF=$(GRADE_RESULTS)/6_final.def \
-	        REPORT_SPEF=$(GRADE_RESULTS)/eco_$$corner.spef REPORT_SDC=$(GRADE_SDC) REPORT_CORNER=$$corner \
+	        REPORT_SPEF=$(GRADE_RESULTS)/eco_$$corner.spef REPORT_SDC="$$sdc" REPORT_CORNER=$$corner \
 	        SIGNOFF_MODE=$$mode REPORT_OUT=$(GRADE_CHECKS)/final_report_$${mode}_$$corner.tsv \
 	        timeout 20m openroad -no_init -threads 1 -exit flow/final_report.tcl \
 	        > $(GRADE_CHECKS)/final_report_$${mode}_$$corner.log 2>&1 \
@@ -606,6 +624,21 @@ grade133-correlation-selftest:
 	elif grep -q "FAIL$$" $(GRADE_CHECKS)/selftest_correlation.log; then \
 	    echo "selftest: the comparison fails on a figure 30 ps off, as it must"; \
 	else cat $(GRADE_CHECKS)/selftest_correlation.log; echo "selftest: FAIL, no end was judged"; exit 1; fi
+
+# the locked bench's run errors at 7.5 ns with the fabric clock at 13.5 ns (74 MHz) in a generated copy, so that its
+# abort sweep, which plans each abort at an hclk edge, reaches every offset (at 13.333 against 7.5 ns the phase
+# barely moves and the sweep stops); three seeds on the grade's copy, one on release 1.3's, and the unchanged bench
+# must fail on the grade's copy as it does at sign-off
+.PHONY: grade133-hclk-bench
+grade133-hclk-bench: grade133-source metal-source
+	status=0; \
+	tools/hclk_bench.sh build/grade133/source 13.333 errors 1 +period_ns=7.5 > /dev/null 2>&1 & selftest=$$!; \
+	for seed in 1 2 3; do tools/hclk_bench.sh build/grade133/source 13.5 errors $$seed +period_ns=7.5 & done; \
+	tools/hclk_bench.sh build/metal/source 13.5 errors 1 +period_ns=7.5 & \
+	for job in $$(jobs -p); do [ $$job = $$selftest ] || wait $$job || status=1; done; \
+	if wait $$selftest; then echo "selftest: FAIL, the unchanged bench passed the run errors at 7.5 ns"; status=1; \
+	else echo "selftest: the unchanged bench fails the run errors at 7.5 ns, as at sign-off"; fi; \
+	exit $$status
 
 # the crossing with the core reset's delay to the core half at one core period, armed at its 2 ns bound of sign-off
 # and unarmed beyond its bound, behind the RTL's AHB slave (design review G-1); release 1.2's crossing must fail it

@@ -7,7 +7,7 @@
 # and sign-off take the early arrival (runs/grade133.rst, Sign-off).
 #   REPORT_LEFS  technology, cell and macro LEFs     REPORT_DEF   the final DEF
 #   REPORT_LIBS  Liberty files of the corner         REPORT_SPEF  the extraction of the corner
-#   REPORT_SDC   the constraints                     REPORT_CORNER slow or fast
+#   REPORT_SDC   the constraint files, read in order REPORT_CORNER slow or fast
 #   SIGNOFF_MODE func or shift                      REPORT_OUT   the table written
 foreach lef $::env(REPORT_LEFS) {
     read_lef $lef
@@ -20,7 +20,9 @@ sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(REPORT_SPEF)] 1]
 read_spef $::env(REPORT_SPEF)
 sta::set_path_divider /
 set ::clock_tree_built 1
-read_sdc $::env(REPORT_SDC)
+foreach sdc $::env(REPORT_SDC) {
+    read_sdc $sdc
+}
 
 set corner $::env(REPORT_CORNER)
 set mode $::env(SIGNOFF_MODE)

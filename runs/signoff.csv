@@ -1,4 +1,24 @@
 name,figure,value
+cabac-133,bench_bin_slots_per_mille,972
+cabac-133,bench_bins_per_kcycle,955
+cabac-133,bench_cycles,241630
+cabac-133,bench_skip_runs_bin_slots_per_mille,924
+cabac-133,bench_skip_runs_bins_per_kcycle,738
+cabac-133,bench_unequal_bin_slots_per_mille,972
+cabac-133,bench_unequal_bins_per_kcycle,955
+cabac-133,cell_area_um2,804186
+cabac-133,core_area_um2,2.86525e+06
+cabac-133,die_area_um2,2.87796e+06
+cabac-133,excepted_endpoints,6991
+cabac-133,exceptions,15
+cabac-133,hold_slack_ns,0.10464
+cabac-133,max_delays_ns,16.5
+cabac-133,period_ns,7.5
+cabac-133,power_mw,41.0196
+cabac-133,setup_slack_ns,0.193479
+cabac-133,synth_cells,32875
+cabac-133,timed_endpoints,36221
+cabac-133,wire_length_um,3.7661e+06
 cabac-base,bench_bin_slots_per_mille,972
 cabac-base,bench_bins_per_kcycle,956
 cabac-base,bench_cycles,239979
