@@ -654,6 +654,32 @@ buffer 0) were inside it when the buffers were placed; the repair's legalization
 buffers and the leaf loads. The table's read data reaches context initialization through its
 capture strip and passes at the early arrival that the tree gave it.
 
+At sign-off the skews and both slacks of each port were measured again on sign-off's database and
+extraction (``make grade133-sram-ports``, ``scripts/sram_port_slack.tcl``; the sign-off run of
+commit 58391e1, whose layout equals that of the run record's attempt 6). Skew is taken as above at
+each corner; the read slack is the worst path from the port's clock pin through its read data, the
+input slack the worst at its address, data, enable and mask pins; setup at the slow corner, hold
+at the fast one. Every read and input slack is zero or more:
+
+=====================================  ================  ================  ============  ============
+port                                   skew slow (ns)    skew fast (ns)    setup (ns)    hold (ns)
+=====================================  ================  ================  ============  ============
+bitstream buffers, A (write)           -0.153 to +0.029  -0.117 to -0.019  in +0.636     in +0.105
+bitstream buffers, B (read)            -0.763 to -0.649  -0.305 to -0.259  read +0.240,  read +1.962,
+                                                                           in +0.672     in +0.157
+context stores, A (write)              -0.023 to +0.072  -0.003 to +0.041  in +1.757     in +0.136
+context stores, B (read)               -0.569 to -0.201  -0.237 to -0.089  read +0.206,  read +1.955,
+                                                                           in +0.990     in +0.282
+line buffers                           -0.133 to +0.145  -0.099 to +0.090  read +0.422,  read +1.634,
+                                                                           in +0.356     in +0.140
+initialization table                   -0.562            -0.236            read +0.636,  read +1.979,
+                                                                           in +1.662     in +0.116
+=====================================  ================  ================  ============  ============
+
+Each slack is the worst of the row's ports. Line buffer 0 is clocked 0.145 ns late at the slow
+corner, beyond its range, and still keeps +0.356 ns at its inputs and +0.179 ns of hold; the tightest
+read is context store 3's (+0.206 ns), whose port the tree left at -0.201 ns.
+
 The context step that ``u_sequencer.candidate_ctx`` captures runs 6.3 ns of logic from the
 read-stage registers, with no wire left to gain, so those 18 registers are clocked about 0.3 ns
 late by buffers on their clock pins. Their loads in the select stage are a multiplexer into the
@@ -682,7 +708,25 @@ From the repair after placement on, repair sizes, buffers and clones, but rebuil
 new cells were placed. The final stage takes OpenROAD's extraction as sign-off extracts it and
 times each mode and corner on it (``flow/eco_extract.tcl``, ``flow/eco_timing.tcl``); where
 functional setup at the slow corner or hold at the fast one is below +0.02 ns, it repairs on the
-routed database and starts another round, up to four.
+routed database and starts another round, up to four. The stage's rounds time on the router's own
+timer, which takes the late clock arrival, with reconvergence credit, at the reference pin of an
+output's hold check, where OpenROAD and sign-off take the early one: the ``se_data`` ends read
+60.7 ps worse there than at sign-off, on the safe side. The final report is therefore OpenROAD's
+(``make grade133-final-report``, ``flow/final_report.tcl``), on the stage's extraction, each mode and
+corner in a session of its own, with sign-off's constraints of each mode; it equals sign-off's
+slack on the five worst ends of each mode.
+
+Sign-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off reads ``constraints/cabac_133_signoff.sdc`` after the grade's constraints in the
+functional mode; the flow does not. It bounds the core reset's path to the crossing's ``armed``
+level and both levels of the crossing (design review G-1): rst_n to the reset synchronizer 3.0 ns
+from the mean clock arrival, the synchronizer through the reset tree to ``armed`` 4.0 ns, ``armed``
+and ``unarmed`` to their synchronizers 2.0 ns each. With the two level bounds in the flow, the
+grade's synthesis and placement changed and the final stage diverged (run record of the grade,
+attempt 7); the layout built without them meets all four at the slow corner by +0.215, +0.413,
++1.114 and +1.313 ns.
 
 Constraints
 -----------

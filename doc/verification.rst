@@ -1090,6 +1090,17 @@ checks do not run with the default seed. Seeds 3, 5 and 6 pass the whole run on 
 and seeds 1, 2 and 4 stop at the same kind of line for another offset. The item stands in
 ``tb/pending``, for the bench and for the gate-level runs of the same test.
 
+The sweep itself was run to its end at 7.5 ns with the fabric clock at 13.5 ns (74 MHz, within
+the specification's 75 MHz), in a copy of the locked bench generated with that one line changed
+(``tools/hclk_bench.sh``, ``make grade133-hclk-bench``): at 13.5 ns the phase between the clocks
+moves from trial to trial and every offset of every slot group is reached. The whole run ``errors``
+passes on the grade's copy with seeds 1, 2 and 3 and on release 1.3's twice-patched copy with seed
+1, each in about 160 s in the simulator, and the unchanged bench fails on the grade's copy as at
+sign-off, which is the target's own self-test. At 13.7 ns the run passes too; at 14.0 ns (28 to 15
+against 7.5 ns) the sweep again misses an offset. This shows that the open item is the locked
+bench's ratio of clocks and not the design, for the aborts that the sweep places; it is not the
+locked bench's verdict, which stays open.
+
 Each of the new assertions was seen to fire on a copy with one line broken: the state assertion
 in ``i_small`` with the state taken one cycle late, and the activity and column assertion in
 ``i_small`` with the column taken from ``dec_thread``, before the first wrong output word.

@@ -293,3 +293,195 @@ constraint was taken back, and the grade was built again from the netlist of att
 synthesis gave again byte for byte. The layout's own delays meet the budget (design review G-1).
 The final stage's repair is therefore untried on a converging case: every round that repaired in
 attempts 5 and 7 left the layout worse.
+
+Sign-off
+--------
+
+The layout of attempt 6, built again from a clean build folder at commit 58391e1 on 8 threads
+(``make grade133-synth`` and ``make final views variant=grade133``, the same netlist and the same
+final-stage figures to 0.1 ps), was signed off with ``signoff run signoff/cabac_133.toml --record -j 8``
+at that commit, with the sign-off constraints of design review G-1
+(``constraints/cabac_133_signoff.sdc``) in the functional mode. The verdict is **SIGNOFF OPEN**:
+every check passes but ``bench``, ``gatesim``, ``coverage`` and ``mutants``, whose open items all
+come from the one run ``errors`` at 7.5 ns (``tb/pending``; verification document, Speed grade 133
+MHz). Its figures went to ``runs/signoff.csv`` (``cabac-133``).
+
+.. list-table:: The grade at sign-off against release 1.3 (release run of 8eaf254)
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 at 8.333 ns
+     - grade at 7.5 ns
+   * - setup, ``func``, slow corner
+     - +0.146 ns
+     - +0.193 ns (``candidate_ctx[0][1]`` from line buffer 3's capture register)
+   * - hold, fast corner
+     - +0.108 ns
+     - +0.105 ns (bitstream buffer 2 ``A_DIN[14]``); output hold +0.141 ns (``se_data[15]``)
+   * - shift mode, setup and recovery at the slow corner
+     - +0.984 ns
+     - +0.663 ns (``rst_n`` recovery, bound 7.5 ns); setup +5.41 ns
+   * - port register skew, ``clk``, slow corner
+     - 0.121 ns
+     - 0.166 ns (of 0.5 ns)
+   * - clock pin slew, typical corner
+     - within 150 ps
+     - 140.8 ps (of 150 ps)
+   * - IR drop, VDD and VSS
+     - 0.141%
+     - 0.159% and 0.117%
+   * - power on the workload, typical corner
+     - 32.8 mW
+     - 41.0 mW (clock 9.65 mW, macros 3.15 mW, leakage 0.035 mW)
+   * - cell area, wire length
+     - not compared here
+     - 804,190 um2; 3,766,103 um
+   * - cells (buffers and ties aside)
+     - not compared here
+     - 31,331 (synthesis 32,875 with them)
+   * - DRC, LVS, antenna, routing
+     - 0, clean, 0, 0
+     - 0, clean (89,379 instances, 47,814 nets), 0, 0 violations and 0 opens of 47,162 nets
+   * - final netlist against the synthesized netlist (``equiv``)
+     - proved
+     - proved: 6,915 registers, 105 outputs, 3,396 macro inputs
+   * - final netlist against the RTL (``rtl``)
+     - passes
+     - passes, but 7 of 24,246 compare points (``u_core.u_context_init.write_context[*]``) rest on
+       20,000 random cycles, not on a proof; eqcheck proves the routed netlist equal to the RTL
+       (``make grade133-equivalence``: EQUIVALENT, exit 0, registers free, scan held off), and
+       release 1.2's database fails the same proof (its self-test)
+   * - workload
+     - 972 bins per 1,000 slots
+     - 972 (32.4 Mbin/s sustained per thread)
+
+The classes of the measurement, on the grade's sign-off database and extraction
+(``scripts/retime.tcl`` with the grade's constraints, ``scripts/timing_classes.py``; every end below
++0.5 ns of setup in ``func`` at the slow corner):
+
+.. list-table:: Setup ends of ``func`` at the slow corner by class, before (release 1.3 at 7.5 ns) and after (the grade)
+   :header-rows: 1
+
+   * - class
+     - failing before
+     - worst before (ns)
+     - failing after
+     - worst after (ns)
+     - ends below +0.5 ns after
+   * - line buffer inputs
+     - 28
+     - -0.687
+     - 0
+     - +0.356
+     - 2
+   * - ``candidate_ctx``
+     - 17
+     - -0.619
+     - 0
+     - +0.194
+     - 11
+   * - ports
+     - 2
+     - -0.437
+     - 0
+     - +0.301
+     - 1
+   * - decode
+     - 8
+     - -0.417
+     - 0
+     - +0.218
+     - 6
+   * - register access
+     - 87
+     - -0.416
+     - 0
+     - +0.360
+     - 4
+   * - select
+     - 21
+     - -0.388
+     - 0
+     - +0.403
+     - 5
+   * - bitstream buffer read cycle
+     - 9
+     - -0.235
+     - 0
+     - +0.240
+     - 15
+   * - sequencer decode stage (``sequencer_thread``)
+     - 13
+     - -0.161
+     - 0
+     - above +0.5
+     - 0
+   * - context store read cycle
+     - 5
+     - -0.080
+     - 0
+     - +0.206
+     - 16
+   * - table read cycle
+     - 0
+     - +0.072
+     - 0
+     - above +0.5
+     - 0
+   * - line buffer read cycle
+     - 0
+     - above +0.5
+     - 0
+     - +0.422
+     - 1
+   * - context store inputs
+     - 0
+     - +0.178
+     - 0
+     - above +0.5
+     - 0
+   * - bitstream buffer inputs
+     - 0
+     - +0.215
+     - 0
+     - above +0.5
+     - 0
+   * - in all
+     - 190 (-38.79 ns)
+     - -0.687
+     - 0
+     - +0.194
+     - 61
+
+The sign-off constraints of G-1 hold at the slow corner with +0.215 ns (``rst_n`` to the reset
+synchronizer, 3.0 ns from the mean clock arrival), +0.413 ns (the synchronizer through the reset
+tree to ``armed``, 4.0 ns), +1.114 ns (``armed``, 2.0 ns) and +1.313 ns (``unarmed``, 2.0 ns).
+Each SRAM port's skew and slacks were measured on the same database (``make grade133-sram-ports``;
+physical design document, Speed grade 133 MHz): every read and input slack is zero or more at
+both corners.
+
+Data-net slews are not limited below the Liberty's own limits: 4,740 pins have a slew above 0.7 ns
+at the slow corner in ``func``, the worst 2.42 ns (``rebuffer10214/A``, within its limit of
+2.51 ns), read with a 0.7 ns limit set in a session of OpenROAD on sign-off's database. The
+timers agree on them all the same (below).
+
+Correlation
+~~~~~~~~~~~
+
+The final stage's own rounds time on the router's timer. Against sign-off, its setup ends agree
+within 1.5 ps and its register hold ends within 0.2 ps, but every output port's hold end reads
+60.7 to 60.8 ps worse (``se_data[15]`` +0.0806 against +0.1413 ns). The cause was read from both
+timers' path reports on the same database and extraction: for the hold check of an output port
+against its ``-reference_pin``, the router's timer takes the reference pin's late clock arrival
+(0.9942 ns) with 0.0339 ns of reconvergence credit, where OpenROAD, sign-off's timer, takes its
+early arrival (0.8996 ns) with none; 0.0946 - 0.0339 = 0.0607 ns. Both choose a reference register
+of the same arrival (``irq_enable[11]`` and ``irq_enable[2]``), and both compute the same mean
+clock arrival (0.9468 and 0.9469 ns at the fast corner). The router's timer errs on the safe side
+for the stage's repair decision.
+
+The grade's final report is therefore OpenROAD's, on the final stage's extraction, one session
+each mode and corner, with sign-off's constraints of each mode, the G-1 bounds in ``func``
+included (``make grade133-final-report``, ``flow/final_report.tcl``). ``make
+grade133-correlation`` finds it equal to sign-off's slack on the five worst ends of each mode
+and corner, and on the two further ends that sign-off ranks among its five, to 0.1 ps (22 ends,
+limit 20 ps); its self-test fails on a figure moved by 30 ps.

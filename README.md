@@ -118,26 +118,103 @@ timing-model check of every outline's views at both corners.
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | same | 28 of 30, 17 of 20; the ten planted faults of the change caught | same as the ECO | 26 of 30, 17 of 20 (its own draw); seven planted faults of the change caught |
 | power | (recorded) | 33.2 mW on the workload | 32.8 mW | 32.8 mW | 32.8 mW (leakage 0.036 mW, 0.013 before the decap cells) | 32.8 mW (leakage 0.036 mW) |
 
+### The 133 MHz grade (release 2.0, not yet released)
+
+Figures are from `signoff run signoff/cabac_133.toml --record -j 8` at commit 58391e1 on a build
+folder made from scratch at that commit (`make grade133-synth`, `make final views variant=grade133`,
+8 threads), whose layout equals that of the run record's attempt 6. The verdict is **SIGNOFF OPEN**:
+every check passes but `bench`, `gatesim`, `coverage` and `mutants`, whose four open items in
+`tb/pending` all come from the locked bench's run `errors` at 7.5 ns (Open items). The own checks
+below were run on the same build folder in the same session (`make grade133-checks
+grade133-pin-source-check grade133-correlation grade133-correlation-selftest grade133-sram-ports
+grade133-equivalence grade133-equivalence-selftest grade133-hclk-bench`, `make check-views
+variant=grade133`).
+
+| target | specification (grade) | grade at 7.5 ns | release 1.3 at 8.333 ns |
+|---|---|---|---|
+| core clock `clk` | 133 MHz (7.5 ns), setup uncertainty 0.25 ns, slow corner with 5% OCV | setup slack +0.193 ns (`candidate_ctx`), 0 of 36,221 timed ends failing | +0.146 ns |
+| hold | 0.05 ns uncertainty, at every corner | +0.105 ns (fast), output ports +0.141 ns | +0.108 ns |
+| modes | functional, and scan shift at 25 MHz | both timed at slow, typical and fast; shift recovery +0.663 ns (`rst_n`), shift setup +5.41 ns | both timed |
+| crossings and `rst_n` | bounds of one core period (7.5 ns) in both modes; design review G-1 | met; sign-off bounds of G-1 met with +0.215, +0.413, +1.114, +1.313 ns | met |
+| SRAM ports | read and input slack zero or more with the designed skews (SG-1) | 21 ports, read setup from +0.206 ns, input setup from +0.356 ns, input hold from +0.105 ns (`make grade133-sram-ports`) |  |
+| port budgets | 3.3, 2.9 and 7.3 ns | met, port register skew 0.166 ns (of 0.5) | 0.121 ns |
+| pins, outline, keep-out | the tapeout part's | 225 pins equal release 1.3's (`make grade133-pins`), same outline and keep-out | |
+| full scan and clock gating | | 8 chains (7 x 961 on `clk`, 188 on `hclk`), shift simulation passes on the routed netlist | 7 x 893-895, 186-188 |
+| static IR drop | 2.5% per rail | 0.159% (VDD), 0.117% (VSS) | 0.141% |
+| DRC and LVS | clean | 0 and clean | 0 and clean |
+| routing | Metal1 to Metal5 for signals | global-route overflow 13,659 tracks (flow's limit for the grade 16,000), 0 router violations | 8,034; 0 |
+| equivalence | final netlist equal to the grade's RTL | proved by eqcheck (`make grade133-equivalence`, EQUIVALENT, exit 0; release 1.2's database fails it); sign-off `equiv` proves it equal to the synthesized netlist, and `rtl` passes with 7 of 24,246 points on random cycles | proved |
+| throughput | 950 bins per 1,000 slots | 972 (workload run): 32.4 Mbin/s sustained per thread, 33.3 peak | 972 (29.2 Mbin/s) |
+| cells | ceiling 60,000 | 31,331 (buffers and ties aside); 46,983 standard cells in the final layout besides fill, decap, tap and antenna cells, spare cells included | 46,405 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | not measured: blocked by the run `errors` (Open items) | 99.6%/98.8%; 26 of 30 |
+| power | (recorded) | 41.0 mW on the workload (clock 9.65 mW, leakage 0.035 mW) | 32.8 mW |
+
+The correlation that the issue asks for: the grade's final report (OpenROAD, on the final stage's
+extraction) equals sign-off's slack on the five worst ends of each mode and corner to 0.1 ps. The
+final stage's own rounds, on the router's timer, agree within 1.5 ps on setup and 0.2 ps on register
+hold, and read every output port's hold 60.8 ps worse than sign-off, because that timer takes the
+late clock arrival at an output's reference pin (run record, Sign-off).
+
 ## Release
 
-Release 1.3 is the commit tagged `1.3`, the last of this README's. The base outline of release 1.0
+Release 1.3 is the commit tagged `1.3` (b86e6a0). The base outline of release 1.0
 goes to the chip trial, and the metal revision of release 1.3 (release 1.2's base layers, with the
 change in metal and via shapes) goes to tapeout. Its layouts come from the release run above
 (commit 8eaf254, whose RTL, patches, benches, constraints, flow and sign-off configurations
 equal the release commit's), in which `signoff run ... --release` passed for all five
 configurations, the run record and the planted faults included. The metal change's figures in
 `runs/signoff.csv` were written by its sign-off run with `--record` at commit bcd906c (the same
-stage script, database and RTL; the bench then lacked the planted faults). Nothing stands in
-`signoff/pending` or `tb/pending`. Each outline's views come from `make views` (GDS, LEF, Liberty at
+stage script, database and RTL; the bench then lacked the planted faults). At release 1.3
+nothing stood in `signoff/pending` or `tb/pending`; the four items that `tb/pending` holds now all
+name the 133 MHz grade (`cabac-133`) and touch no configuration of releases 1.0 to 1.3. Each outline's views come from `make views` (GDS, LEF, Liberty at
 the slow and fast corners, netlist, SPEF of each corner, SDC of each mode and corner, pin order);
 the integration notes describe them, and those of variant `metal` are the tapeout views.
 
 Release 1.2 is commit be3ec40 (tagged `1.2`), release 1.1 commit b2bb3f7 (tagged `1.1`) and
 release 1.0 commit 3adbbef (tagged `1.0`). Their databases came out of the release run of 1.3 byte
 for byte as recorded (`make databases-rebuilt`; GDS files are left out, since their headers hold
-the date), and so did their sign-off figures.
+the date), and so did their sign-off figures. On 2026-12-21 a build folder made from scratch at
+commit b39a65f (8 threads) gave all 21 recorded files of releases 1.0 to 1.3 byte for byte again
+(`make databases-rebuilt`), after the grade's changes to the shared make files.
+
+Release 2.0, the 133 MHz grade, is not released: `signoff run signoff/cabac_133.toml --release`
+cannot pass while the run `errors` of the locked bench fails at 7.5 ns (Open items), and no tag
+`2.0` was made. Its layout and figures are those of the section above.
 
 ## Open items
+
+- Release 2.0 (133 MHz grade), bench: the locked bench's run `errors` fails at 7.5 ns at its abort
+  sweep ("abort sweep: no abort placed 472 clk edges after a START in slot group 0 in 56 trials"):
+  it plans each abort at an `hclk` edge, and at 13.333 against 7.5 ns nine `hclk` periods fall 3 ps
+  short of sixteen `clk` periods, so some offsets are never reached; release 1.3's RTL fails the
+  same way at 7.5 ns, and seeds 3, 5 and 6 pass the whole run. The bench is locked and unchanged.
+  The same run fails in the gate-level runs of the synthesized and final netlists; every other of
+  the 16 runs and 22 gate-level runs passes. With the fabric clock at 13.5 ns (74 MHz) in a
+  generated copy of the bench, the sweep reaches every offset and the whole run passes on the
+  grade's RTL with three seeds and on release 1.3's (`make grade133-hclk-bench`); that run is the
+  project's own and at RTL only, not the sign-off's verdict.
+- Release 2.0: coverage and the mutant draws are not measured, since the sign-off command measures
+  them only over a bench whose every run passes; release 1.3's figures (99.6% and 98.8%; 26 of 30
+  and 17 of 20) are of the twice-patched copy at 8.333 ns, not of the grade.
+- Release 2.0: the bounds of design review G-1 (`constraints/cabac_133_signoff.sdc`) are read by
+  sign-off alone; with them in the flow, attempt 7's final stage diverged. A later layout of the
+  grade meets them only if sign-off is run on it.
+- Release 2.0: data-net slews are bounded only by the Liberty's limits: 4,740 pins are above
+  0.7 ns at the slow corner, the worst 2.42 ns (of 2.51). Timing agrees between the timers on the
+  worst ends all the same (run record, Sign-off), but no slew limit was tried in the flow.
+- Release 2.0: the final stage's repair is untried on a converging case; it was not needed on the
+  released layout, and every round that repaired in attempts 5 and 7 left the layout worse. Global
+  routing is allowed 16,000 tracks of overflow (13,659 left), above the revision's 10,000.
+- Release 2.0: a context written through port A and read through port B of a context store one
+  edge later has 7.5 ns less about 0.8 ns of skew between the ports, and the SRAM's views give no
+  rule across ports (design review G-3). Line buffer 0 is clocked 0.145 ns late, beyond its
+  designed range, with its slacks still positive. Three and five threads were not simulated
+  (design review G-7), and the three assertions of the grade's RTL are checked in simulation only.
+- Release 2.0: sign-off's `rtl` check passes with 7 of 24,246 compare points
+  (`u_core.u_context_init.write_context[*]`) resting on 20,000 random cycles rather than a proof;
+  the project's own proof with eqcheck (`make grade133-equivalence`) covers them.
+- Release 2.0: `make signoff` builds the grade on 6 threads beside the chain of the other outlines;
+  the figures above come from a build on 8 threads.
 
 - Release 1.3: with the synchronizers resolving in the usual two clk edges, the core half's
   `~request_seen` term of the new arming decides nothing, so the block bench cannot show it. Only
@@ -217,6 +294,8 @@ cores, while the release run shared the machine. Later commits change documents 
 | `make final variant=grade133` | the 133 MHz grade from its synthesis to GDS, with the final stage's rounds on sign-off's extraction, results in `build/flow/results/ihp-sg13g2/cabac/grade133`; `make place variant=grade133` and `make early variant=grade133` stop at placement |
 | `make grade133-source`, `make grade133-synth`, `make grade133-bench` | the thrice-patched copy (patches of `eco/`, `metal/` and `grade133/`, core clock 7.5 ns), its synthesis at 7.5 ns, and its bench through the sign-off command |
 | `make grade133-checks` | the grade's own checks: pin table against release 1.3's, spare distance, four-state reset simulation, reset-domain check, scan shift simulation, crossing injection bench at 7.5 ns and the reset-delay bench, each with its self-test; `grade133-pin-source-check` compares `flow/grade133_pins.def` with release 1.3's routed DEF, `grade133-correlation` the final stage's worst ends with sign-off's |
+| `make grade133-final-report`, `make grade133-sram-ports`, `make grade133-equivalence` | the grade's final report by OpenROAD on the final stage's extraction with sign-off's constraints; each SRAM port's skew, read slack and input slack on sign-off's database at both corners, judged at zero or more, with a self-test; the routed netlist proved equal to the grade's RTL (self-test `grade133-equivalence-selftest`) |
+| `make grade133-hclk-bench` | the locked bench's run `errors` at 7.5 ns with the fabric clock at 13.5 ns in a generated copy, three seeds on the grade's copy and one on release 1.3's, and the unchanged bench seen failing |
 | `make grade133-picture` | `doc/layout_grade133.png` from the grade's routed layout |
 | `make metal` | the metal change of release 1.3 on release 1.2's routed database (`make final variant=metal` is the same), results in `build/flow/results/ihp-sg13g2/cabac/metal`; `make metal-plan` prints the spare cells, the changed nets and their neighbours without routing |
 | `make metal-source`, `make metal-synth`, `make metal-bench` | the twice-patched copy, its synthesis, and its bench through the sign-off command |
