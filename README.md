@@ -122,7 +122,9 @@ timing-model check of every outline's views at both corners.
 
 Figures are from `signoff run signoff/cabac_133.toml --record -j 8` at commit 58391e1 on a build
 folder made from scratch at that commit (`make grade133-synth`, `make final views variant=grade133`,
-8 threads), whose layout equals that of the run record's attempt 6. The verdict is **SIGNOFF OPEN**:
+8 threads), whose layout equals that of the run record's attempt 6. A second build from scratch
+on 6 threads, as `make signoff` builds the grade, gave the same netlist, final DEF and final
+netlist byte for byte. The verdict is **SIGNOFF OPEN**:
 every check passes but `bench`, `gatesim`, `coverage` and `mutants`, whose four open items in
 `tb/pending` all come from the locked bench's run `errors` at 7.5 ns (Open items). The own checks
 below were run on the same build folder in the same session (`make grade133-checks
@@ -213,8 +215,6 @@ cannot pass while the run `errors` of the locked bench fails at 7.5 ns (Open ite
 - Release 2.0: sign-off's `rtl` check passes with 7 of 24,246 compare points
   (`u_core.u_context_init.write_context[*]`) resting on 20,000 random cycles rather than a proof;
   the project's own proof with eqcheck (`make grade133-equivalence`) covers them.
-- Release 2.0: `make signoff` builds the grade on 6 threads beside the chain of the other outlines;
-  the figures above come from a build on 8 threads.
 
 - Release 1.3: with the synchronizers resolving in the usual two clk edges, the core half's
   `~request_seen` term of the new arming decides nothing, so the block bench cannot show it. Only
@@ -289,7 +289,7 @@ cores, while the release run shared the machine. Later commits change documents 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration (`.ci/run` calls it): model check, bench with coverage and mutants of the base, four-state reset check, reset-domain check, the base outline through placement with the floorplan and scan checks, the scan shift simulation, equivalence of the placed netlist and the early sign-off checks, then the 133 MHz grade: its synthesis, its bench through the sign-off command, its placement, scan shift simulation and early checks, and its crossing injection and reset-delay benches with their self-tests (the outline revision and the releases after it are checked in `make signoff`) |
+| `make ci` | the test command of continuous integration (`.ci/run` calls it): model check, bench with coverage and mutants of the base, four-state reset check, reset-domain check, the base outline through placement with the floorplan and scan checks, the scan shift simulation, equivalence of the placed netlist and the early sign-off checks, then the 133 MHz grade: its synthesis, its bench through the sign-off command, its placement, scan shift simulation and early checks, and its crossing injection and reset-delay benches with their self-tests, and the run `errors` with the fabric clock at 13.5 ns (the outline revision and the releases after it are checked in `make signoff`) |
 | `make signoff` | both outlines, the ECO, the spares, the metal change and the 133 MHz grade from a clean checkout to GDS and hand-off views (the grade's layout beside the chain of the others), the pictures, the hashes of the databases of releases 1.0 to 1.3, the sign-off command on all six with their own configurations, three at a time, the own checks on the routed designs and the timing-model check of every outline |
 | `make final variant=grade133` | the 133 MHz grade from its synthesis to GDS, with the final stage's rounds on sign-off's extraction, results in `build/flow/results/ihp-sg13g2/cabac/grade133`; `make place variant=grade133` and `make early variant=grade133` stop at placement |
 | `make grade133-source`, `make grade133-synth`, `make grade133-bench` | the thrice-patched copy (patches of `eco/`, `metal/` and `grade133/`, core clock 7.5 ns), its synthesis at 7.5 ns, and its bench through the sign-off command |
