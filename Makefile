@@ -173,7 +173,7 @@ signoff:
 	$(MAKE) spares-checks spares-correlation spares-correlation-selftest
 	$(MAKE) metal-checks metal-correlation metal-correlation-selftest
 	$(MAKE) grade133-checks grade133-pin-source-check grade133-correlation grade133-correlation-selftest grade133-sram-ports \
-	    grade133-equivalence grade133-equivalence-selftest
+	    grade133-equivalence grade133-equivalence-selftest grade133-hclk-gates
 	status=0; for outline in base reduced eco spares metal grade133; do $(MAKE) check-views variant=$$outline || status=1; done; \
 	    exit $$status
 
@@ -639,6 +639,14 @@ grade133-hclk-bench: grade133-source metal-source
 	if wait $$selftest; then echo "selftest: FAIL, the unchanged bench passed the run errors at 7.5 ns"; status=1; \
 	else echo "selftest: the unchanged bench fails the run errors at 7.5 ns, as at sign-off"; fi; \
 	exit $$status
+
+# the same run at gate level, on the grade's synthesized and final netlists with the kit's cell models
+.PHONY: grade133-hclk-gates
+grade133-hclk-gates: grade133-source
+	status=0; \
+	env NETLIST=$(GRADE_SYNTH_DIR)/cabac_top.v tools/hclk_bench.sh build/grade133/source 13.5 errors 1 +period_ns=7.5 & \
+	env NETLIST=$(GRADE_RESULTS)/6_final.v tools/hclk_bench.sh build/grade133/source 13.5 errors 1 +period_ns=7.5 & \
+	for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
 
 # the crossing with the core reset's delay to the core half at one core period, armed at its 2 ns bound of sign-off
 # and unarmed beyond its bound, behind the RTL's AHB slave (design review G-1); release 1.2's crossing must fail it

@@ -1096,7 +1096,9 @@ the specification's 75 MHz), in a copy of the locked bench generated with that o
 moves from trial to trial and every offset of every slot group is reached. The whole run ``errors``
 passes on the grade's copy with seeds 1, 2 and 3 and on release 1.3's twice-patched copy with seed
 1, each in about 160 s in the simulator, and the unchanged bench fails on the grade's copy as at
-sign-off, which is the target's own self-test. At 13.7 ns the run passes too; at 14.0 ns (28 to 15
+sign-off, which is the target's own self-test. At gate level (``make grade133-hclk-gates``) the
+same run passes on the grade's synthesized netlist and on its final routed netlist with the kit's
+cell models, seed 1, about 205 s each. At 13.7 ns the RTL run passes too; at 14.0 ns (28 to 15
 against 7.5 ns) the sweep again misses an offset. This shows that the open item is the locked
 bench's ratio of clocks and not the design, for the aborts that the sweep places; it is not the
 locked bench's verdict, which stays open.

@@ -129,8 +129,8 @@ every check passes but `bench`, `gatesim`, `coverage` and `mutants`, whose four 
 `tb/pending` all come from the locked bench's run `errors` at 7.5 ns (Open items). The own checks
 below were run on the same build folder in the same session (`make grade133-checks
 grade133-pin-source-check grade133-correlation grade133-correlation-selftest grade133-sram-ports
-grade133-equivalence grade133-equivalence-selftest grade133-hclk-bench`, `make check-views
-variant=grade133`).
+grade133-equivalence grade133-equivalence-selftest grade133-hclk-bench grade133-hclk-gates`,
+`make check-views variant=grade133`).
 
 | target | specification (grade) | grade at 7.5 ns | release 1.3 at 8.333 ns |
 |---|---|---|---|
@@ -193,8 +193,9 @@ cannot pass while the run `errors` of the locked bench fails at 7.5 ns (Open ite
   The same run fails in the gate-level runs of the synthesized and final netlists; every other of
   the 16 runs and 22 gate-level runs passes. With the fabric clock at 13.5 ns (74 MHz) in a
   generated copy of the bench, the sweep reaches every offset and the whole run passes on the
-  grade's RTL with three seeds and on release 1.3's (`make grade133-hclk-bench`); that run is the
-  project's own and at RTL only, not the sign-off's verdict.
+  grade's RTL with three seeds and on release 1.3's (`make grade133-hclk-bench`), and on the
+  grade's synthesized and final netlists (`make grade133-hclk-gates`); these runs are the
+  project's own, in one simulator and one seed at gate level, not the sign-off's verdict.
 - Release 2.0: coverage and the mutant draws are not measured, since the sign-off command measures
   them only over a bench whose every run passes; release 1.3's figures (99.6% and 98.8%; 26 of 30
   and 17 of 20) are of the twice-patched copy at 8.333 ns, not of the grade.
@@ -295,7 +296,7 @@ cores, while the release run shared the machine. Later commits change documents 
 | `make grade133-source`, `make grade133-synth`, `make grade133-bench` | the thrice-patched copy (patches of `eco/`, `metal/` and `grade133/`, core clock 7.5 ns), its synthesis at 7.5 ns, and its bench through the sign-off command |
 | `make grade133-checks` | the grade's own checks: pin table against release 1.3's, spare distance, four-state reset simulation, reset-domain check, scan shift simulation, crossing injection bench at 7.5 ns and the reset-delay bench, each with its self-test; `grade133-pin-source-check` compares `flow/grade133_pins.def` with release 1.3's routed DEF, `grade133-correlation` the final stage's worst ends with sign-off's |
 | `make grade133-final-report`, `make grade133-sram-ports`, `make grade133-equivalence` | the grade's final report by OpenROAD on the final stage's extraction with sign-off's constraints; each SRAM port's skew, read slack and input slack on sign-off's database at both corners, judged at zero or more, with a self-test; the routed netlist proved equal to the grade's RTL (self-test `grade133-equivalence-selftest`) |
-| `make grade133-hclk-bench` | the locked bench's run `errors` at 7.5 ns with the fabric clock at 13.5 ns in a generated copy, three seeds on the grade's copy and one on release 1.3's, and the unchanged bench seen failing |
+| `make grade133-hclk-bench`, `make grade133-hclk-gates` | the locked bench's run `errors` at 7.5 ns with the fabric clock at 13.5 ns in a generated copy, three seeds on the grade's copy and one on release 1.3's, and the unchanged bench seen failing; the same run on the grade's synthesized and final netlists |
 | `make grade133-picture` | `doc/layout_grade133.png` from the grade's routed layout |
 | `make metal` | the metal change of release 1.3 on release 1.2's routed database (`make final variant=metal` is the same), results in `build/flow/results/ihp-sg13g2/cabac/metal`; `make metal-plan` prints the spare cells, the changed nets and their neighbours without routing |
 | `make metal-source`, `make metal-synth`, `make metal-bench` | the twice-patched copy, its synthesis, and its bench through the sign-off command |
