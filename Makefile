@@ -625,16 +625,18 @@ grade133-correlation-selftest:
 	    echo "selftest: the comparison fails on a figure 30 ps off, as it must"; \
 	else cat $(GRADE_CHECKS)/selftest_correlation.log; echo "selftest: FAIL, no end was judged"; exit 1; fi
 
-# the locked bench's run errors at 7.5 ns with the fabric clock at 13.5 ns (74 MHz) in a generated copy, so that its
-# abort sweep, which plans each abort at an hclk edge, reaches every offset (at 13.333 against 7.5 ns the phase
-# barely moves and the sweep stops); three seeds on the grade's copy, one on release 1.3's, and the unchanged bench
-# must fail on the grade's copy as it does at sign-off
+GRADE_HCLK_NS = 13.5
+# the locked bench's run errors at 7.5 ns with the fabric clock at GRADE_HCLK_NS in a generated copy, so that its
+# abort sweep, which plans each abort at an hclk edge, reaches every offset for these seeds (at 13.333 against 7.5 ns
+# the phase barely moves and the sweep stops; sign-off's own seed misses an offset at 13.5 ns too, so the seeds are
+# fixed here); three seeds on the grade's copy, one on release 1.3's, and the unchanged bench must fail on the
+# grade's copy as it does at sign-off
 .PHONY: grade133-hclk-bench
 grade133-hclk-bench: grade133-source metal-source
 	status=0; \
 	tools/hclk_bench.sh build/grade133/source 13.333 errors 1 +period_ns=7.5 > /dev/null 2>&1 & selftest=$$!; \
-	for seed in 1 2 3; do tools/hclk_bench.sh build/grade133/source 13.5 errors $$seed +period_ns=7.5 & done; \
-	tools/hclk_bench.sh build/metal/source 13.5 errors 1 +period_ns=7.5 & \
+	for seed in 1 2 3; do tools/hclk_bench.sh build/grade133/source $(GRADE_HCLK_NS) errors $$seed +period_ns=7.5 & done; \
+	tools/hclk_bench.sh build/metal/source $(GRADE_HCLK_NS) errors 1 +period_ns=7.5 & \
 	for job in $$(jobs -p); do [ $$job = $$selftest ] || wait $$job || status=1; done; \
 	if wait $$selftest; then echo "selftest: FAIL, the unchanged bench passed the run errors at 7.5 ns"; status=1; \
 	else echo "selftest: the unchanged bench fails the run errors at 7.5 ns, as at sign-off"; fi; \
@@ -644,8 +646,8 @@ grade133-hclk-bench: grade133-source metal-source
 .PHONY: grade133-hclk-gates
 grade133-hclk-gates: grade133-source
 	status=0; \
-	env NETLIST=$(GRADE_SYNTH_DIR)/cabac_top.v tools/hclk_bench.sh build/grade133/source 13.5 errors 1 +period_ns=7.5 & \
-	env NETLIST=$(GRADE_RESULTS)/6_final.v tools/hclk_bench.sh build/grade133/source 13.5 errors 1 +period_ns=7.5 & \
+	env NETLIST=$(GRADE_SYNTH_DIR)/cabac_top.v tools/hclk_bench.sh build/grade133/source $(GRADE_HCLK_NS) errors 1 +period_ns=7.5 & \
+	env NETLIST=$(GRADE_RESULTS)/6_final.v tools/hclk_bench.sh build/grade133/source $(GRADE_HCLK_NS) errors 1 +period_ns=7.5 & \
 	for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
 
 # the crossing with the core reset's delay to the core half at one core period, armed at its 2 ns bound of sign-off

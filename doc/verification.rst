@@ -1092,16 +1092,18 @@ and seeds 1, 2 and 4 stop at the same kind of line for another offset. The item 
 
 The sweep itself was run to its end at 7.5 ns with the fabric clock at 13.5 ns (74 MHz, within
 the specification's 75 MHz), in a copy of the locked bench generated with that one line changed
-(``tools/hclk_bench.sh``, ``make grade133-hclk-bench``): at 13.5 ns the phase between the clocks
-moves from trial to trial and every offset of every slot group is reached. The whole run ``errors``
-passes on the grade's copy with seeds 1, 2 and 3 and on release 1.3's twice-patched copy with seed
-1, each in about 160 s in the simulator, and the unchanged bench fails on the grade's copy as at
-sign-off, which is the target's own self-test. At gate level (``make grade133-hclk-gates``) the
-same run passes on the grade's synthesized netlist and on its final routed netlist with the kit's
-cell models, seed 1, about 205 s each. At 13.7 ns the RTL run passes too; at 14.0 ns (28 to 15
-against 7.5 ns) the sweep again misses an offset. This shows that the open item is the locked
-bench's ratio of clocks and not the design, for the aborts that the sweep places; it is not the
-locked bench's verdict, which stays open.
+(``tools/hclk_bench.sh``, ``make grade133-hclk-bench``). In the project's simulator, with seeds 1,
+2 and 3 on the grade's copy and seed 1 on release 1.3's twice-patched copy, every offset of every
+slot group is reached and the whole run ``errors`` passes, each in about 160 s; at gate level
+(``make grade133-hclk-gates``) the same run with seed 1 passes on the grade's synthesized netlist
+and on its final routed netlist with the kit's cell models, about 205 s each. The unchanged bench
+fails on the grade's copy as at sign-off, which is the target's self-test. A slower fabric clock
+does not cure the sweep in general: the sign-off command's own run of such a copy, in Verilator with
+its seed 3000332139, missed offset 471 in slot group 1 at 13.5 ns and offset 465 in slot group 2 at
+13.7 ns, so with 56 trials the sweep depends on the seed at any of these periods, and the sign-off
+command's coverage and mutant draws could not be measured through such a copy either (tried on
+2026-12-21, taken back). The passing runs show that the aborts the sweep places behave at 7.5 ns
+for those seeds; they are not the locked bench's verdict, which stays open.
 
 Each of the new assertions was seen to fire on a copy with one line broken: the state assertion
 in ``i_small`` with the state taken one cycle late, and the activity and column assertion in

@@ -193,9 +193,11 @@ cannot pass while the run `errors` of the locked bench fails at 7.5 ns (Open ite
   The same run fails in the gate-level runs of the synthesized and final netlists; every other of
   the 16 runs and 22 gate-level runs passes. With the fabric clock at 13.5 ns (74 MHz) in a
   generated copy of the bench, the sweep reaches every offset and the whole run passes on the
-  grade's RTL with three seeds and on release 1.3's (`make grade133-hclk-bench`), and on the
-  grade's synthesized and final netlists (`make grade133-hclk-gates`); these runs are the
-  project's own, in one simulator and one seed at gate level, not the sign-off's verdict.
+  grade's RTL with seeds 1 to 3 and on release 1.3's (`make grade133-hclk-bench`), and on the
+  grade's synthesized and final netlists with seed 1 (`make grade133-hclk-gates`). These runs are
+  the project's own and depend on the seed: the sign-off command's run of such a copy with its own
+  seed missed an offset at 13.5 and at 13.7 ns, so coverage and mutants could not be measured
+  through it either.
 - Release 2.0: coverage and the mutant draws are not measured, since the sign-off command measures
   them only over a bench whose every run passes; release 1.3's figures (99.6% and 98.8%; 26 of 30
   and 17 of 20) are of the twice-patched copy at 8.333 ns, not of the grade.
