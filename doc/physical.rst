@@ -689,8 +689,10 @@ Spares and decap cells
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Spare groups are placed at the end of the placement stage, ahead of the clock tree
-(``flow/grade133_spares.tcl``), with release 1.2's mix, plan and bound: 69 groups of 13 cells
-(897 cells), and every one of the 1,056 control registers within 200 um of a spare of each kind.
+(``flow/grade133_spares.tcl``), with release 1.2's mix, plan and bound: 65 groups of 13 cells
+(845 cells; 30 over control registers, 35 on the other registers, 3 spots without room), and every
+one of the 1,056 control registers within 200 um of a spare of each kind (``make
+grade133-spare-distance``).
 Where a group's only room lies inside a capture strip, it joins the strip's region, since the strip
 admits nothing else; the rotation control between the context stores has no other free sites.
 

@@ -278,7 +278,7 @@ shift, slow, setup          +0.6626     ``u_sequencer.thread[3].state_q[304]`` r
 shift, fast, hold           +0.1032     ``se_data[15]``
 ==========================  ==========  ==============================================
 
-The layout holds 69 spare groups (897 cells) with every control register within 200 um of a spare
+The layout holds 65 spare groups (845 cells) with every control register within 200 um of a spare
 of each kind, 24,824 ``sg13g2_decap_8`` and 4,514 ``sg13g2_decap_4`` placed in the last fill, and
 735,645 um2 of cells at placement (54.3% of the core's free area).
 
