@@ -598,8 +598,12 @@ the kit's Liberty and an event model of the crossing. Its findings:
      - high
      - The bench was run again after the change: 15 of 16 runs pass with the three assertions, and
        the second assertion was seen to fire on a copy with the column taken from ``dec_thread``.
-       Directed aborts at each slot offset and a proof of the assertions are open.
-     - ``workload`` and the other runs at 7.5 ns; ``errors`` stays a listed miss
+       With the fabric clock at 13.5 ns in a generated copy of the bench, ``errors`` passes whole
+       with seeds 1 to 3 at RTL and seed 1 on the synthesized and final netlists, though the
+       sign-off command's own seed still misses an offset there. Directed aborts at each slot
+       offset in a bench of its own and a proof of the assertions are open.
+     - ``workload`` and the other runs at 7.5 ns; ``make grade133-hclk-bench`` and
+       ``grade133-hclk-gates``; ``errors`` stays a listed miss
    * - G-10, G-11, G-12
      - Stale and wrong statements in the specification's grade section.
      - low

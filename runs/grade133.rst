@@ -355,6 +355,47 @@ MHz). Its figures went to ``runs/signoff.csv`` (``cabac-133``).
      - 972 bins per 1,000 slots
      - 972 (32.4 Mbin/s sustained per thread)
 
+The verdict lines of that run (check times left out):
+
+.. code-block:: text
+
+   signoff 1.6d: cabac-133 (block, ihp-sg13g2)
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  corners      12 of 12 items passed
+   PASS  slack        42 of 42 items passed
+   OPEN  bench        15 of 16 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          23 of 23 items passed
+   OPEN  coverage     1 of 2 items passed
+   PASS  power        4 of 4 items passed
+   PASS  routing      6 of 6 items passed
+   OPEN  mutants      0 of 1 items passed
+   PASS  macros       19 of 19 items passed
+   OPEN  gatesim      22 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          13 of 13 items passed
+   PASS  rtl          7 of 7 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN cabac-133 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults, record
+
 The classes of the measurement, on the grade's sign-off database and extraction
 (``scripts/retime.tcl`` with the grade's constraints, ``scripts/timing_classes.py``; every end below
 +0.5 ns of setup in ``func`` at the slow corner):
