@@ -1096,7 +1096,7 @@ the specification's 75 MHz), in a copy of the locked bench generated with that o
 2 and 3 on the grade's copy and seed 1 on release 1.3's twice-patched copy, every offset of every
 slot group is reached and the whole run ``errors`` passes, each in about 160 s; at gate level
 (``make grade133-hclk-gates``) the same run with seed 1 passes on the grade's synthesized netlist
-and on its final routed netlist with the kit's cell models, about 205 s each. The unchanged bench
+and on its final routed netlist with the kit's cell models, in 205 to 245 s. The unchanged bench
 fails on the grade's copy as at sign-off, which is the target's self-test. A slower fabric clock
 does not cure the sweep in general: the sign-off command's own run of such a copy, in Verilator with
 its seed 3000332139, missed offset 471 in slot group 1 at 13.5 ns and offset 465 in slot group 2 at

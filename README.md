@@ -151,7 +151,7 @@ grade133-equivalence grade133-equivalence-selftest grade133-hclk-bench grade133-
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | not measured: blocked by the run `errors` (Open items) | 99.6%/98.8%; 26 of 30 |
 | power | (recorded) | 41.0 mW on the workload (clock 9.65 mW, leakage 0.035 mW) | 32.8 mW |
 
-The correlation that the issue asks for: the grade's final report (OpenROAD, on the final stage's
+Timing correlation: the grade's final report (OpenROAD, on the final stage's
 extraction) equals sign-off's slack on the five worst ends of each mode and corner to 0.1 ps. The
 final stage's own rounds, on the router's timer, agree within 1.5 ps on setup and 0.2 ps on register
 hold, and read every output port's hold 60.8 ps worse than sign-off, because that timer takes the
