@@ -417,6 +417,8 @@ on-chip variation               derate 0.95 early and 1.05 late on cell and net 
 port budgets                    3.3 ns (``s_axis_*``), 2.9 ns (``se_*``), 7.3 ns (``ahb_*``)
 scan shift                      25 MHz
 crossing and ``rst_n`` bounds   7.5 ns in the functional and the shift mode
+core reset to ``armed``, and    7.0 ns and 2.0 ns each, at sign-off in the functional mode
+``armed`` and ``unarmed``       (design review G-1; Crossing timing at 7.5 ns)
 ==============================  ================================================================
 
 The bin loop keeps its four cycles at four threads. The RTL differs from release 1.3 only in where
@@ -706,21 +708,22 @@ with OpenROAD's extraction as sign-off extracts it:
 =========================================================  =======  ==================================
 path                                                       delay    static timing bound
 =========================================================  =======  ==================================
-``rst_n`` to the reset pin of ``u_core_reset.stage2``      0.31 ns  ``rst_n`` bound, 7.5 ns
-output of ``u_core_reset.stage2`` to the reset pin of      3.02 ns  the recovery check of its release
-``u_crossing.armed`` (core reset tree)
-``armed`` to the first stage of ``u_armed_sync``, from     0.50 ns  crossing bound, 7.5 ns
+``rst_n`` to the reset pin of ``u_core_reset.stage2``      0.31 ns  sign-off, 3.0 ns from the mean
+                                                                    clock arrival (2.23 ns)
+output of ``u_core_reset.stage2`` to the reset pin of      3.02 ns  sign-off, 4.0 ns from its clock
+``u_crossing.armed`` (core reset tree)                              pin, clock-to-output included
+``armed`` to the first stage of ``u_armed_sync``, from     0.50 ns  sign-off, 2.0 ns
 its clock pin
-``unarmed`` to the first stage of ``u_unarmed_sync``,      0.35 ns  crossing bound, 7.5 ns
+``unarmed`` to the first stage of ``u_unarmed_sync``,      0.35 ns  sign-off, 2.0 ns
 from its clock pin
 =========================================================  =======  ==================================
 
 With the reset-to-output of the two flops, ``armed`` clears Da = 4.1 ns after R, and not at R. The
-crossing bound applies to the crossing paths with ``-ignore_clock_latency``, from the launching
-register's clock pin, and the ``rst_n`` bound to the reset pins that ``rst_n`` reaches. Static
-timing therefore bounds each crossing path by 7.5 ns, but not their sum against the spare times
-below, and the core reset tree only as a release within about one ``clk`` period. The counts below
-hold with the measured delays, and each names the condition that it needs.
+flow's constraints bound each crossing path and the ``rst_n`` path by 7.5 ns only. Sign-off also
+reads the bounds of the last column in the functional mode (``constraints/cabac_133_signoff.sdc``,
+design review G-1), each with ``-ignore_clock_latency``: 7.0 ns for the reset to ``armed`` and 2.0 ns
+for each level, which is the case that the reset-delay bench passes (verification document). The
+counts below hold with the measured delays, and each names the condition that it needs.
 
 After a short core reset pulse the steps take these times:
 
