@@ -379,6 +379,17 @@ overflow in tracks at the flow's layer adjustments. Area is standard-cell area w
      - 14,136
      - 0
      - not read
+   * - grade sign-off, attempt 6's layout built again from scratch
+     - 58391e1 (8 threads; a 6-thread build equal byte for byte)
+     - grade133
+     - GDS and views, whole sign-off with ``--record``: SIGNOFF OPEN (25 pass; bench, gatesim,
+       coverage and mutants open through the run ``errors``); own checks pass
+     - +0.193 (sign-off; the final report equal to 0.1 ps)
+     - 0
+     - +0.105
+     - 13,659
+     - 0
+     - 804,186 (sign-off)
 
 Records
 -------
