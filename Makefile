@@ -173,7 +173,7 @@ signoff:
 	$(MAKE) spares-checks spares-correlation spares-correlation-selftest
 	$(MAKE) metal-checks metal-correlation metal-correlation-selftest
 	$(MAKE) grade133-checks grade133-pin-source-check grade133-correlation grade133-correlation-selftest grade133-sram-ports \
-	    grade133-equivalence grade133-equivalence-selftest grade133-hclk-gates
+	    grade133-equivalence grade133-equivalence-selftest grade133-hclk-gates grade133-coverage
 	status=0; for outline in base reduced eco spares metal grade133; do $(MAKE) check-views variant=$$outline || status=1; done; \
 	    exit $$status
 
@@ -641,6 +641,12 @@ grade133-hclk-bench: grade133-source metal-source
 	if wait $$selftest; then echo "selftest: FAIL, the unchanged bench passed the run errors at 7.5 ns"; status=1; \
 	else echo "selftest: the unchanged bench fails the run errors at 7.5 ns, as at sign-off"; fi; \
 	exit $$status
+
+# the project's own coverage of the grade's RTL at 7.5 ns over every run of the locked bench but errors (the sign-off
+# command measures none while errors fails), bar 90% of lines and branches, with its self-test on one run
+.PHONY: grade133-coverage
+grade133-coverage: grade133-source
+	tools/grade133_coverage.sh build/grade133/source
 
 # the same run at gate level, on the grade's synthesized and final netlists with the kit's cell models
 .PHONY: grade133-hclk-gates

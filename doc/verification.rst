@@ -1105,6 +1105,17 @@ command's coverage and mutant draws could not be measured through such a copy ei
 2026-12-21, taken back). The passing runs show that the aborts the sweep places behave at 7.5 ns
 for those seeds; they are not the locked bench's verdict, which stays open.
 
+The sign-off command measures coverage and draws mutants only over a bench whose every run passes,
+so neither is measured for the grade. In their place, ``make grade133-coverage``
+(``tools/grade133_coverage.sh``, ``scripts/coverage_info.py``) builds the locked bench and the
+grade's RTL with Verilator's line coverage and the kit's SRAM and cell models, runs the other 11
+runs at 7.5 ns (each must end in BENCH PASS) and merges their counts: 2,119 of 2,130 line points
+(99.5%) and 741 of 754 branch points (98.3%) of the RTL are reached, against the bar of 90%. Four
+files have no points in Verilator's count (``bitstream_buffer.v``, ``cabac_core.v``,
+``cabac_top.v``, ``clock_gate.v``: instances and wiring only) and are not counted; the command's
+own measure would hold such files to toggles. The run ``reset_table`` alone reaches 40.5% and
+32.2%, and the self-test fails on it. No mutant was drawn on the grade.
+
 Each of the new assertions was seen to fire on a copy with one line broken: the state assertion
 in ``i_small`` with the state taken one cycle late, and the activity and column assertion in
 ``i_small`` with the column taken from ``dec_thread``, before the first wrong output word.

@@ -129,8 +129,8 @@ every check passes but `bench`, `gatesim`, `coverage` and `mutants`, whose four 
 `tb/pending` all come from the locked bench's run `errors` at 7.5 ns (Open items). The own checks
 below were run on the same build folder in the same session (`make grade133-checks
 grade133-pin-source-check grade133-correlation grade133-correlation-selftest grade133-sram-ports
-grade133-equivalence grade133-equivalence-selftest grade133-hclk-bench grade133-hclk-gates`,
-`make check-views variant=grade133`).
+grade133-equivalence grade133-equivalence-selftest grade133-hclk-bench grade133-hclk-gates
+grade133-coverage`, `make check-views variant=grade133`).
 
 | target | specification (grade) | grade at 7.5 ns | release 1.3 at 8.333 ns |
 |---|---|---|---|
@@ -148,7 +148,7 @@ grade133-equivalence grade133-equivalence-selftest grade133-hclk-bench grade133-
 | equivalence | final netlist equal to the grade's RTL | proved by eqcheck (`make grade133-equivalence`, EQUIVALENT, exit 0; release 1.2's database fails it); sign-off `equiv` proves it equal to the synthesized netlist, and `rtl` passes with 7 of 24,246 points on random cycles | proved |
 | throughput | 950 bins per 1,000 slots | 972 (workload run): 32.4 Mbin/s sustained per thread, 33.3 peak | 972 (29.2 Mbin/s) |
 | cells | ceiling 60,000 | 31,331 (buffers and ties aside); 46,983 standard cells in the final layout besides fill, decap, tap and antenna cells, spare cells included | 46,405 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | not measured: blocked by the run `errors` (Open items) | 99.6%/98.8%; 26 of 30 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | not measured by sign-off: blocked by the run `errors` (Open items); the project's own count by Verilator over the other 11 runs at 7.5 ns: 99.5% of lines, 98.3% of branches (`make grade133-coverage`); mutants not drawn | 99.6%/98.8%; 26 of 30 |
 | power | (recorded) | 41.0 mW on the workload (clock 9.65 mW, leakage 0.035 mW) | 32.8 mW |
 
 Timing correlation: the grade's final report (OpenROAD, on the final stage's
@@ -198,9 +198,12 @@ cannot pass while the run `errors` of the locked bench fails at 7.5 ns (Open ite
   the project's own and depend on the seed: the sign-off command's run of such a copy with its own
   seed missed an offset at 13.5 and at 13.7 ns, so coverage and mutants could not be measured
   through it either.
-- Release 2.0: coverage and the mutant draws are not measured, since the sign-off command measures
-  them only over a bench whose every run passes; release 1.3's figures (99.6% and 98.8%; 26 of 30
-  and 17 of 20) are of the twice-patched copy at 8.333 ns, not of the grade.
+- Release 2.0: coverage and the mutant draws are not measured by the sign-off command, which
+  measures them only over a bench whose every run passes. The project's own count, by Verilator
+  with line coverage over the 11 runs that pass at 7.5 ns (`make grade133-coverage`), reaches
+  99.5% of the RTL's lines and 98.3% of its branches; it is not the command's measure (Verilator's
+  points, four files without points left out). No mutant was drawn on the grade; release 1.3's
+  draw (26 of 30 and 17 of 20) is of the twice-patched copy at 8.333 ns.
 - Release 2.0: the bounds of design review G-1 (`constraints/cabac_133_signoff.sdc`) are read by
   sign-off alone; with them in the flow, attempt 7's final stage diverged. A later layout of the
   grade meets them only if sign-off is run on it.
@@ -299,6 +302,7 @@ commits change documents only.
 | `make grade133-source`, `make grade133-synth`, `make grade133-bench` | the thrice-patched copy (patches of `eco/`, `metal/` and `grade133/`, core clock 7.5 ns), its synthesis at 7.5 ns, and its bench through the sign-off command |
 | `make grade133-checks` | the grade's own checks: pin table against release 1.3's, spare distance, four-state reset simulation, reset-domain check, scan shift simulation, crossing injection bench at 7.5 ns and the reset-delay bench, each with its self-test; `grade133-pin-source-check` compares `flow/grade133_pins.def` with release 1.3's routed DEF, `grade133-correlation` the final stage's worst ends with sign-off's |
 | `make grade133-final-report`, `make grade133-sram-ports`, `make grade133-equivalence` | the grade's final report by OpenROAD on the final stage's extraction with sign-off's constraints; each SRAM port's skew, read slack and input slack on sign-off's database at both corners, judged at zero or more, with a self-test; the routed netlist proved equal to the grade's RTL (self-test `grade133-equivalence-selftest`) |
+| `make grade133-coverage` | the project's own line and branch coverage of the grade's RTL at 7.5 ns over every run of the locked bench but `errors`, by Verilator, bar 90%, with a self-test on one run |
 | `make grade133-hclk-bench`, `make grade133-hclk-gates` | the locked bench's run `errors` at 7.5 ns with the fabric clock at 13.5 ns in a generated copy, three seeds on the grade's copy and one on release 1.3's, and the unchanged bench seen failing; the same run on the grade's synthesized and final netlists |
 | `make grade133-picture` | `doc/layout_grade133.png` from the grade's routed layout |
 | `make metal` | the metal change of release 1.3 on release 1.2's routed database (`make final variant=metal` is the same), results in `build/flow/results/ihp-sg13g2/cabac/metal`; `make metal-plan` prints the spare cells, the changed nets and their neighbours without routing |
