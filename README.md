@@ -211,7 +211,7 @@ cannot pass while the run `errors` of the locked bench fails at 7.5 ns (Open ite
   0.7 ns at the slow corner, the worst 2.42 ns (of 2.51). Timing agrees between the timers on the
   worst ends all the same (run record, Sign-off), but no slew limit was tried in the flow.
 - Release 2.0: the final stage's repair is untried on a converging case; it was not needed on the
-  released layout, and every round that repaired in attempts 5 and 7 left the layout worse. Global
+  signed-off layout, and every round that repaired in attempts 5 and 7 left the layout worse. Global
   routing is allowed 16,000 tracks of overflow (13,659 left), above the revision's 10,000.
 - Release 2.0: a context written through port A and read through port B of a context store one
   edge later has 7.5 ns less about 0.8 ns of skew between the ports, and the SRAM's views give no
@@ -221,7 +221,6 @@ cannot pass while the run `errors` of the locked bench fails at 7.5 ns (Open ite
 - Release 2.0: sign-off's `rtl` check passes with 7 of 24,246 compare points
   (`u_core.u_context_init.write_context[*]`) resting on 20,000 random cycles rather than a proof;
   the project's own proof with eqcheck (`make grade133-equivalence`) covers them.
-
 - Release 1.3: with the synchronizers resolving in the usual two clk edges, the core half's
   `~request_seen` term of the new arming decides nothing, so the block bench cannot show it. Only
   the crossing injection bench does (`make crossing-inject`), which runs the crossing alone with
