@@ -289,7 +289,7 @@ equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, OpenR
 in `$FLOW_HOME`, KLayout, Verilator and the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every
 generated file and may be a link to a cache folder.
 
-A clean clone of commit 7de0b8b passed `.ci/run` with an empty HOME in 21 minutes 9 seconds with 8
+A clean clone of commit 66eb2ce passed `.ci/run` with an empty HOME in 21 minutes 40 seconds with 8
 cores, on 2026-12-21 (the grade's run `errors` with the fabric clock at 13.5 ns included). Later
 commits change documents only.
 
