@@ -13,6 +13,7 @@ include tools/eco.mk
 include tools/spares.mk
 include tools/metal.mk
 include tools/grade133.mk
+include tools/abort_offsets.mk
 
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
@@ -173,7 +174,8 @@ signoff:
 	$(MAKE) spares-checks spares-correlation spares-correlation-selftest
 	$(MAKE) metal-checks metal-correlation metal-correlation-selftest
 	$(MAKE) grade133-checks grade133-pin-source-check grade133-correlation grade133-correlation-selftest grade133-sram-ports \
-	    grade133-equivalence grade133-equivalence-selftest grade133-hclk-gates grade133-coverage
+	    grade133-equivalence grade133-equivalence-selftest grade133-hclk-gates grade133-coverage \
+	    grade133-abort-offsets grade133-abort-offsets-selftest
 	status=0; for outline in base reduced eco spares metal grade133; do $(MAKE) check-views variant=$$outline || status=1; done; \
 	    exit $$status
 
