@@ -14,6 +14,7 @@ include tools/spares.mk
 include tools/metal.mk
 include tools/grade133.mk
 include tools/abort_offsets.mk
+include tools/threads_bench.mk
 
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
@@ -175,7 +176,7 @@ signoff:
 	$(MAKE) metal-checks metal-correlation metal-correlation-selftest
 	$(MAKE) grade133-checks grade133-pin-source-check grade133-correlation grade133-correlation-selftest grade133-sram-ports \
 	    grade133-equivalence grade133-equivalence-selftest grade133-hclk-gates grade133-coverage \
-	    grade133-abort-offsets grade133-abort-offsets-selftest
+	    grade133-abort-offsets grade133-abort-offsets-selftest grade133-threads grade133-threads-selftest
 	status=0; for outline in base reduced eco spares metal grade133; do $(MAKE) check-views variant=$$outline || status=1; done; \
 	    exit $$status
 
