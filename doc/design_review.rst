@@ -585,8 +585,11 @@ the kit's Liberty and an event model of the crossing. Its findings:
      - At three threads the idle slot's read stage names no thread.
      - medium
      - None needed: the new registers load through ``read_in_range``, so an idle slot loads no
-       activity. Three and five threads were not simulated.
-     - the RTL; open for a bench at three and five threads
+       activity. The locked bench, in copies for three and five threads, passes 11 runs at each
+       count on the grade at 7.5 ns and on release 1.3 at 8.333 ns. A copy whose idle slot loads
+       thread 0's activity decodes every word right and fails only on the activity assertion,
+       which is therefore what guards the idle slot.
+     - ``make grade133-threads`` and its self-test (``errors`` not run at these counts)
    * - G-8
      - The registered activity and column add a multiplexer behind the select stage's next-state
        terms.
@@ -600,10 +603,15 @@ the kit's Liberty and an event model of the crossing. Its findings:
        the second assertion was seen to fire on a copy with the column taken from ``dec_thread``.
        With the fabric clock at 13.5 ns in a generated copy of the bench, ``errors`` passes whole
        with seeds 1 to 3 at RTL and seed 1 on the synthesized and final netlists, though the
-       sign-off command's own seed still misses an offset there. Directed aborts at each slot
-       offset in a bench of its own and a proof of the assertions are open.
-     - ``workload`` and the other runs at 7.5 ns; ``make grade133-hclk-bench`` and
-       ``grade133-hclk-gates``; ``errors`` stays a listed miss
+       sign-off command's own seed still misses an offset there. A bench of its own places an
+       abort at every offset of the sweep's windows by moving the fabric clock's phase, and all 70
+       pass at 7.5 ns on the grade and on release 1.3, so ``errors`` fails on the sweep's
+       placement and not on the design. The three assertions are proved by k-induction for every
+       reachable state, with reset taken once a cycle as the core's synchronizer gives it in
+       functional mode.
+     - ``workload`` and the other runs at 7.5 ns; ``make grade133-hclk-bench``,
+       ``grade133-hclk-gates``, ``grade133-abort-offsets`` and ``grade133-assertion-proof``, each
+       with its self-test; ``errors`` stays a listed miss
    * - G-10, G-11, G-12
      - Stale and wrong statements in the specification's grade section.
      - low

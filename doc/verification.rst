@@ -1120,6 +1120,107 @@ Each of the new assertions was seen to fire on a copy with one line broken: the 
 in ``i_small`` with the state taken one cycle late, and the activity and column assertion in
 ``i_small`` with the column taken from ``dec_thread``, before the first wrong output word.
 
+Directed aborts
+~~~~~~~~~~~~~~~
+
+``tests/abort_offsets_tb.sv`` (module ``abort_offsets_tb``, ``make grade133-abort-offsets``) aborts
+thread 0 at every ``clk`` offset of the sweep's windows, 461 to 474 edges after its START in each
+slot group and 1,061 to 1,074 in one, while threads 1 to 3 decode their longest slices. ``hclk``
+keeps its 13.333 ns period. Before each trial the bench lengthens one low phase of ``hclk`` while
+the bus and the crossing are idle, so that the request edges of the START and of the abort fall at
+least 0.3 ns before the planned ``clk`` edges. A trial counts only when the measured request edges
+and the cycles in which the thread took both commands confirm the plan. Each trial is then held to
+the sweep's checks (OKAY answers, state 4 then idle, IRQ_STATUS, STATUS and CurrMbAddr, no word
+taken after state 4, a later abort never leaving the slice less far on), and the thread's next
+slice is decoded against the case's expected words.
+
+=================================  ===========  =============================================
+copy and core clock                seeds        result
+=================================  ===========  =============================================
+grade, 7.5 ns                      1, 2         70 of 70 offsets placed, pass (40 s a run)
+release 1.3, 8.333 ns              1            70 of 70 placed, pass
+release 1.3, 7.5 ns                1            70 of 70 placed, pass
+=================================  ===========  =============================================
+
+These runs were made at commit 54da15f. The abort 464 edges after the START meets the last cycle
+of context initialization in each slot group. A copy of the grade's RTL that ignores an abort in
+that cycle fails the bench, and so does the unchanged copy with every START put half a ``clk``
+period off its plan (``make grade133-abort-offsets-selftest``). The locked run ``errors`` thus fails
+at 7.5 ns on the placement of its aborts, not on the design, and it stays a listed miss. The bench
+runs on RTL only, since it reads the thread's start and abort strobes by name, and it aborts
+thread 0 alone.
+
+Three and five threads
+~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench also runs at three and five threads, in copies that ``scripts/threads_bench.py``
+writes with only the values tied to the thread count changed: the thread and slot counts, the
+interrupt masks, one worker per thread, the first missing register address and the last thread's
+register in ``reset_core``. Thread 4 decodes the stream of thread 2 under its own number, since a
+slot without a thread falls back to thread 0's values and a mix-up of threads 0 and 4 would leave
+the data unchanged. ``make grade133-threads`` runs ``workload``, ``unequal``, ``i_small``,
+``p_small``, ``b_small``, ``multislice``, ``skip_runs`` and the four reset runs at both counts on
+the grade's copy at 7.5 ns and on release 1.3's at 8.333 ns, with the grade's assertions in force.
+``errors`` is not run, because its directed actions name threads 0 to 3.
+
+=======================  ==========================  ===========================
+copy                     3 threads (4 slots)         5 threads (5 slots)
+=======================  ==========================  ===========================
+grade, 7.5 ns            11 runs pass                11 runs pass
+release 1.3, 8.333 ns    11 runs pass                11 runs pass
+workload, bins           973 per 1,000 slots,        976 per 1,000 slots,
+                         724 per 1,000 cycles        961 per 1,000 cycles
+=======================  ==========================  ===========================
+
+These runs were made at commit 14e6e80, in ten minutes with the four pairs side by side. At
+7.5 ns the bench output of both copies is the same at both counts. A copy of the grade's RTL
+whose idle slot loads thread 0's activity decodes every word right at three threads and fails
+only on the assertion on ``decode_active``, so that assertion is what guards the idle slot. A copy
+that reads slot 4 as thread 0 fails the assertions and the compare at five threads, and a wrong
+expected word of thread 4 fails the compare (``make grade133-threads-selftest``).
+
+Proof of the decode-stage assertions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three assertions on the registers that the grade loads in the read stage (state and
+macroblock address, activity and column, slice parameters of the thread in the decode stage) are
+proved for every reachable state by k-induction on the thrice-patched copy
+(``formal/grade133_assertions.sby``, ``make grade133-assertion-proof``), with SymbiYosys, Yosys
+and Yices, since the project's synthesis passes over concurrent assertions (Tools, Steps).
+Yosys does not read the implication operator, so ``formal/lower_assertions.py`` writes each
+assertion in immediate form under the same reset condition and stops on any other form. The model cuts the blocks outside the
+assertions' cone at their module boundaries (AHB slave, crossing, stream input, bitstream
+buffers, syntax-element output, arithmetic decoder, context stores and initialization, table,
+neighbour store, column search and the SRAM macros), so that their outputs are free in every
+cycle, and unknown values from selects out of range become free values too. The clock gate cell
+is modelled as a wire, which holds because each run also proves that every gated group keeps its
+value while its enable is low. ``rst_n`` is low in the first cycle and then free.
+
+The slice-parameter assertion needs eight invariants, proved in the same run: each pipeline stage
+holds the slot of one, two or three cycles ago, an engine start in flight belongs to a thread in
+the decode or error state, and so does an active sequencer, so that no start loads new slice
+parameters under it. It also takes as given that a step that ends a slice stops the sequencer, a
+lemma proved from any state with the real step logic in a task of its own.
+
+=====================================  =============================  ==============
+task                                   result                         run time
+=====================================  =============================  ==============
+state, macroblock address, activity,   proved, induction at step 4    317 s
+column
+step lemma and gate hold assertions    proved, induction at step 1    191 s
+slice parameters                       proved, induction at step 6    115 s
+=====================================  =============================  ==============
+
+These runs were made at commit afa95ce, one task after another on one core, and the self-test
+took 124 s and 489 s. The self-test finds a counterexample to the column assertion on a copy that loads the column from
+the registered value in place of the next one (cycle 2), and to the parameter assertion on a copy
+that takes the slice width from the decode stage's thread a cycle late (cycle 13, by a bounded
+search of 20 cycles, since the solver was seen to crash while writing the trace of a failed
+induction that deep). The proof takes reset once a cycle, as the core's reset synchronizer gives
+it in functional mode; a reset pulse shorter than a cycle with ``test_mode`` high is not modelled.
+The other assertions of the sequencer, rotation, thread state and register block are checked in
+simulation only.
+
 Crossing benches
 ~~~~~~~~~~~~~~~~
 

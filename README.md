@@ -197,7 +197,10 @@ cannot pass while the run `errors` of the locked bench fails at 7.5 ns (Open ite
   grade's synthesized and final netlists with seed 1 (`make grade133-hclk-gates`). These runs are
   the project's own and depend on the seed: the sign-off command's run of such a copy with its own
   seed missed an offset at 13.5 and at 13.7 ns, so coverage and mutants could not be measured
-  through it either.
+  through it either. A bench of its own (`tests/abort_offsets_tb.sv`, `make
+  grade133-abort-offsets`) keeps `hclk` at 13.333 ns and moves its phase between trials: it places
+  an abort at every one of the sweep's 70 offsets and passes at 7.5 ns on the grade's RTL (seeds 1
+  and 2) and on release 1.3's, so the run fails on the sweep's placement, not on the design.
 - Release 2.0: coverage and the mutant draws are not measured by the sign-off command, which
   measures them only over a bench whose every run passes. The project's own count, by Verilator
   with line coverage over the 11 runs that pass at 7.5 ns (`make grade133-coverage`), reaches
@@ -216,8 +219,11 @@ cannot pass while the run `errors` of the locked bench fails at 7.5 ns (Open ite
 - Release 2.0: a context written through port A and read through port B of a context store one
   edge later has 7.5 ns less about 0.8 ns of skew between the ports, and the SRAM's views give no
   rule across ports (design review G-3). Line buffer 0 is clocked 0.145 ns late, beyond its
-  designed range, with its slacks still positive. Three and five threads were not simulated
-  (design review G-7), and the three assertions of the grade's RTL are checked in simulation only.
+  designed range, with its slacks still positive. At three and five threads the locked bench runs
+  in generated copies without `errors` (`make grade133-threads`, 44 runs pass). The proof of the
+  grade's three decode-stage assertions (`make grade133-assertion-proof`) takes reset once a cycle
+  and cuts the blocks outside their cone; the design's other assertions are checked in simulation
+  only.
 - Release 2.0: sign-off's `rtl` check passes with 7 of 24,246 compare points
   (`u_core.u_context_init.write_context[*]`) resting on 20,000 random cycles rather than a proof;
   the project's own proof with eqcheck (`make grade133-equivalence`) covers them.
@@ -302,6 +308,9 @@ commits change documents only.
 | `make grade133-checks` | the grade's own checks: pin table against release 1.3's, spare distance, four-state reset simulation, reset-domain check, scan shift simulation, crossing injection bench at 7.5 ns and the reset-delay bench, each with its self-test; `grade133-pin-source-check` compares `flow/grade133_pins.def` with release 1.3's routed DEF, `grade133-correlation` the final stage's worst ends with sign-off's |
 | `make grade133-final-report`, `make grade133-sram-ports`, `make grade133-equivalence` | the grade's final report by OpenROAD on the final stage's extraction with sign-off's constraints; each SRAM port's skew, read slack and input slack on sign-off's database at both corners, judged at zero or more, with a self-test; the routed netlist proved equal to the grade's RTL (self-test `grade133-equivalence-selftest`) |
 | `make grade133-coverage` | the project's own line and branch coverage of the grade's RTL at 7.5 ns over every run of the locked bench but `errors`, by Verilator, bar 90%, with a self-test on one run |
+| `make grade133-abort-offsets` | the directed abort bench: an abort at every clk offset of the locked sweep's windows, placed by moving the fabric clock's phase, on the grade's copy at 7.5 ns and release 1.3's at 8.333 and 7.5 ns, with a self-test |
+| `make grade133-threads` | the locked bench at three and five threads in generated copies, 11 runs each on the grade at 7.5 ns and release 1.3 at 8.333 ns, with a self-test |
+| `make grade133-assertion-proof` | proof by k-induction of the grade's three decode-stage assertions, with a self-test on two faulty copies |
 | `make grade133-hclk-bench`, `make grade133-hclk-gates` | the locked bench's run `errors` at 7.5 ns with the fabric clock at 13.5 ns in a generated copy, three seeds on the grade's copy and one on release 1.3's, and the unchanged bench seen failing; the same run on the grade's synthesized and final netlists |
 | `make grade133-picture` | `doc/layout_grade133.png` from the grade's routed layout |
 | `make metal` | the metal change of release 1.3 on release 1.2's routed database (`make final variant=metal` is the same), results in `build/flow/results/ihp-sg13g2/cabac/metal`; `make metal-plan` prints the spare cells, the changed nets and their neighbours without routing |
