@@ -323,7 +323,7 @@ MHz). Its figures went to ``runs/signoff.csv`` (``cabac-133``).
      - +0.663 ns (``rst_n`` recovery, bound 7.5 ns); setup +5.41 ns
    * - port register skew, ``clk``, slow corner
      - 0.121 ns
-     - 0.166 ns (of 0.5 ns)
+     - 0.169 ns (of 0.5 ns)
    * - clock pin slew, typical corner
      - within 150 ps
      - 140.8 ps (of 150 ps)

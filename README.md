@@ -139,7 +139,7 @@ grade133-coverage`, `make check-views variant=grade133`).
 | modes | functional, and scan shift at 25 MHz | both timed at slow, typical and fast; shift recovery +0.663 ns (`rst_n`), shift setup +5.41 ns | both timed |
 | crossings and `rst_n` | bounds of one core period (7.5 ns) in both modes; design review G-1 | met; sign-off bounds of G-1 met with +0.215, +0.413, +1.114, +1.313 ns | met |
 | SRAM ports | read and input slack zero or more with the designed skews (SG-1) | 21 ports, read setup from +0.206 ns, input setup from +0.356 ns, input hold from +0.105 ns (`make grade133-sram-ports`) |  |
-| port budgets | 3.3, 2.9 and 7.3 ns | met, port register skew 0.166 ns (of 0.5) | 0.121 ns |
+| port budgets | 3.3, 2.9 and 7.3 ns | met, port register skew 0.169 ns (of 0.5) | 0.121 ns |
 | pins, outline, keep-out | the tapeout part's | 225 pins equal release 1.3's (`make grade133-pins`), same outline and keep-out | |
 | full scan and clock gating | | 8 chains (7 x 961 on `clk`, 188 on `hclk`), shift simulation passes on the routed netlist | 7 x 893-895, 186-188 |
 | static IR drop | 2.5% per rail | 0.159% (VDD), 0.117% (VSS) | 0.141% |
