@@ -390,6 +390,17 @@ overflow in tracks at the flow's layer adjustments. Area is standard-cell area w
      - 13,659
      - 0
      - 804,186 (sign-off)
+   * - release recipe, ``make signoff`` on a clean clone, 246 minutes
+     - 482d037
+     - all six
+     - GDS, views and whole sign-off of six configurations: five SIGNOFF PASS, the grade SIGNOFF
+       OPEN as at 58391e1; 21 database files byte for byte; own checks pass
+     - the grade +0.193, the others as at release 1.3 (sign-off)
+     - 0
+     - +0.105 (grade)
+     - as before
+     - 0
+     - as before
 
 Records
 -------
@@ -400,7 +411,7 @@ Records
   the first routes of the base outline.
 * ``mutants.rst``: the mutant draw, the netlist mismatch behind the first failed run, and the
   survivors.
-* ``signoff.rst``: the whole sign-off runs of both outlines.
+* ``signoff.rst``: the whole sign-off runs of both outlines, and the release recipe with the grade.
 * ``second_review.rst``: the cases of the second review, each run on the design before and after
   its fix.
 * ``outline_revision.rst``: the reduced outline built from the base outline's scan-inserted

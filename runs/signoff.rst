@@ -1,6 +1,46 @@
 Whole sign-off of both outlines
 ===============================
 
+Release recipe with the 133 MHz grade
+-------------------------------------
+
+``make signoff`` ran once whole on a clean clone of commit 482d037, started by hand and left to
+itself from 15:55 to 20:01 on 2026-12-21 (246 minutes on the machine's 15 cores, with other work
+beside it: simulations and proofs on up to four cores, and a continuous-integration run on 8 cores
+from 19:14 to 19:34). It built the base outline, the revision, the ECO, the spares and the
+metal change in a chain on 8 threads, and the grade beside them on 6, with every outline's views
+and pictures (the pictures came out byte for byte as committed), found the 21 recorded database
+files of releases 1.0 to 1.3 byte for byte (``make databases-rebuilt``), ran the sign-off
+command on the six configurations three at a time on 5 threads each, and then the own checks. The
+runs had no release bars, and the clone had no locked copies beside it, so ``lock`` was not
+applicable there; ``signoff lock`` in the working tree passes (50 files). Time line and verdicts::
+
+    15:55  build of all six layouts and views
+    16:45  pictures, databases-rebuilt: 21 files OK, self-test fails on a changed hash
+    16:45  grade133  SIGNOFF OPEN cabac-133 (not signed off): 25 passed; open: bench, coverage,
+                     mutants, gatesim                                          ends 17:53
+    16:46  base      SIGNOFF PASS cabac-base: 29 passed                        ends 17:43
+    16:47  reduced   SIGNOFF PASS cabac-reduced: 30 passed                     ends 17:45
+    17:43  eco       SIGNOFF PASS cabac-eco: 31 passed                         ends 19:05
+    17:45  spares    SIGNOFF PASS cabac-spares: 30 passed                      ends 18:53
+    17:53  metal     SIGNOFF PASS cabac-metal: 31 passed                       ends 19:19
+    19:19  own checks, all passing:
+           reset_x, reset domain check, scan_flush and floorplan check of base and revision
+           eco, spares and metal pins: 225 equal the revision's; equivalence: PASS (eco, spares,
+           metal, grade133), each with its self-test; correlation: PASS, every end within 20 ps (4)
+           spare distance: PASS (spares, 1,056 registers); metal: 8 pairs beyond 200 um (a figure)
+           grade133 pins: PASS, 225 equal release 1.3's; pin source: PASS; sram ports: PASS, 21
+           crossing_reset_delay: PASS at D_RST 7.5 ns; coverage: 99.5% lines, 98.3% branches
+           hclk_bench on the synthesized and final netlists: PASS
+           timing model check slow and fast: PASS (410 items within 5 ps) for all six outlines
+    20:01  make ends with status 0
+
+The grade's figures equal those of its record run at 58391e1 (setup +0.193479 ns, hold +0.10464
+ns, port register skew 0.1687 ns, clock slew 140.764 ps, 41.02 mW, IR drop 0.1585%), and its
+four open checks are the items of ``tb/pending``. The directed abort bench, the runs at three and
+five threads and the proof of the decode-stage assertions joined the recipe after this commit and
+were run on their own (verification document, Speed grade 133 MHz).
+
 Release run of release 1.1
 --------------------------
 

@@ -183,6 +183,17 @@ Release 2.0, the 133 MHz grade, is not released: `signoff run signoff/cabac_133.
 cannot pass while the run `errors` of the locked bench fails at 7.5 ns (Open items), and no tag
 `2.0` was made. Its layout and figures are those of the section above.
 
+The whole release recipe ran once on a clean clone of commit 482d037 on 2026-12-21: `make
+signoff`, with no step run by hand, ended with status 0 after 246 minutes. It built all six
+layouts and views from scratch, found the 21 recorded database files of releases 1.0 to 1.3 byte
+for byte, and ran the sign-off command on the six configurations without the release bars. The
+base, the revision, the ECO, the spares and the metal change ended **SIGNOFF PASS** (29, 30, 31, 30
+and 31 checks), and the grade SIGNOFF OPEN with the figures above and only the four items of
+`tb/pending` open. Every own check of the recipe passed, the timing-model check of all six
+outlines included (`runs/signoff.rst`, Release recipe with the 133 MHz grade). The directed abort
+bench, the runs at three and five threads and the assertion proof joined the recipe after that
+commit and were run on their own.
+
 ## Open items
 
 - Release 2.0 (133 MHz grade), bench: the locked bench's run `errors` fails at 7.5 ns at its abort
@@ -295,9 +306,9 @@ equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, OpenR
 in `$FLOW_HOME`, KLayout, Verilator and the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every
 generated file and may be a link to a cache folder.
 
-A clean clone of commit 66eb2ce passed `.ci/run` with an empty HOME in 21 minutes 40 seconds with 8
-cores, on 2026-12-21 (the grade's run `errors` with the fabric clock at 13.5 ns included). Later
-commits change documents only.
+A clean clone of commit d9057be passed `.ci/run` with an empty HOME in 19 minutes 59 seconds with 8
+cores, on 2026-12-21 (the grade's run `errors` with the fabric clock at 13.5 ns included), beside
+the end of the release recipe's run.
 
 | command | what it does |
 |---|---|
