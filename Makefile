@@ -16,6 +16,7 @@ include tools/grade133.mk
 include tools/abort_offsets.mk
 include tools/threads_bench.mk
 include formal/proof.mk
+include tools/grade133_mutants.mk
 
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
@@ -178,7 +179,7 @@ signoff:
 	$(MAKE) grade133-checks grade133-pin-source-check grade133-correlation grade133-correlation-selftest grade133-sram-ports \
 	    grade133-equivalence grade133-equivalence-selftest grade133-hclk-gates grade133-coverage \
 	    grade133-abort-offsets grade133-abort-offsets-selftest grade133-threads grade133-threads-selftest \
-	    grade133-assertion-proof grade133-assertion-proof-selftest
+	    grade133-assertion-proof grade133-assertion-proof-selftest grade133-mutants grade133-mutants-selftest
 	status=0; for outline in base reduced eco spares metal grade133; do $(MAKE) check-views variant=$$outline || status=1; done; \
 	    exit $$status
 
