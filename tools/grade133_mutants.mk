@@ -25,3 +25,16 @@ grade133-mutants-selftest: grade133-source
 	@if [ ! -f $(MUTANTS_SOURCE)/design.json ]; then \
 	    echo "mutants: FAIL, no $(MUTANTS_SOURCE)/design.json (make grade133-source writes it)"; exit 2; fi
 	scripts/mutants_selftest.sh $(MUTANTS_SOURCE) $(MUTANTS_DIR)/selftest $(MUTANT_JOBS)
+
+# runs written for the draw's survivors: they pass on the grade's copy at 7.5 ns and on release 1.3's at 8.333 ns,
+# and each fails on the mutant it was written for (self-test, on the draw's netlists)
+.PHONY: grade133-survivors grade133-survivors-selftest
+
+grade133-survivors: grade133-source metal-source
+	@status=0; \
+	python3 tools/grade133_survivors.py --source build/grade133/source --period 7.5 || status=1; \
+	python3 tools/grade133_survivors.py --source build/metal/source --period 8.333 || status=1; \
+	exit $$status
+
+grade133-survivors-selftest: grade133-mutants-draw
+	python3 tools/grade133_survivors.py --selftest --draw $(MUTANTS_DIR)/draw --period 7.5

@@ -20,7 +20,7 @@ MODELS += [os.path.join(KIT, "sg13g2_stdcell", "verilog", name) for name in ("sg
 
 # cheapest first, from the unmutated design's run times at 7.5 ns
 ORDER = ["skip_runs", "reset_table", "p_small", "reset_fabric", "reset_pulse", "reset_core", "multislice",
-         "i_small", "abort_offsets", "b_small", "unequal", "workload"]
+         "i_small", "abort_offsets", "b_small", "unequal", "workload", "capture_gates"]
 LEFT_OUT = ["errors"]
 BARS = {"all": (26, 30), "control": (14, 20)}
 TIMEOUT_FACTOR = 3
@@ -31,22 +31,51 @@ class CannotRun(Exception):
     pass
 
 
-def bench_of(run, locked_bench):
+# runs written for survivors of the draw, beside the locked bench's runs, each with the mutant it was written for
+SURVIVOR_RUNS = {
+    "capture_gates": {"test": "p_small", "target": "c17", "check": "capture_gate_check",
+                      "passes": ["CAPTURE GATE PASS"], "fails": ["CAPTURE GATE FAIL"],
+                      "netlist_defines": ["CAPTURE_NETLIST"]},
+}
+
+
+def bench_of(run, locked_bench, netlist=True):
     if run == "abort_offsets":
-        return ("abort_offsets_tb", os.path.join(ROOT, "tests", "abort_offsets_tb.sv"),
-                ["+seed=1"], "ABORT OFFSETS PASS", "ABORT OFFSETS FAIL")
-    return ("cabac_tb", locked_bench, [f"+test={run}"], "BENCH PASS", "BENCH FAIL")
+        return {"tops": ["abort_offsets_tb"], "files": [os.path.join(ROOT, "tests", "abort_offsets_tb.sv")],
+                "plusargs": ["+seed=1"], "defines": [], "passes": ["ABORT OFFSETS PASS"],
+                "fails": ["ABORT OFFSETS FAIL"]}
+    bench = {"tops": ["cabac_tb"], "files": [locked_bench], "plusargs": [f"+test={run}"], "defines": [],
+             "passes": ["BENCH PASS"], "fails": ["BENCH FAIL"]}
+    survivor = SURVIVOR_RUNS.get(run)
+    if survivor:
+        bench["plusargs"] = [f"+test={survivor['test']}"]
+        if "case" in survivor:
+            bench["plusargs"] += ["+cases=tests/grade133_cases", f"+case={survivor['case']}"]
+        if "check" in survivor:
+            bench["tops"].append(survivor["check"])
+            bench["files"].append(os.path.join(ROOT, "tests", f"{survivor['check']}.sv"))
+        bench["passes"] += survivor.get("passes", [])
+        bench["fails"] += survivor.get("fails", [])
+        if netlist:
+            bench["defines"] += survivor.get("netlist_defines", [])
+    return bench
 
 
-def simulate(design, run, folder, args, timeout):
-    top, bench, plusargs, pass_line, fail_line = bench_of(run, args.locked_bench)
-    files = os.path.join(folder, f"{top}.f")
+def simulate(design, run, folder, args, timeout, netlist=True):
+    bench = bench_of(run, args.locked_bench, netlist)
+    top = bench["tops"][0]
+    files = os.path.join(folder, f"{run}.f")
+    sources = design if isinstance(design, list) else [design]
     with open(files, "w") as handle:
-        handle.write("\n".join([design] + MODELS + [bench]) + "\n")
+        handle.write("\n".join(sources + MODELS + bench["files"]) + "\n")
     log = os.path.join(folder, f"{run}.log")
-    command = ["poppy", "sim", "-f", files, "--top", top, "--seed", "1", "--threads", "1",
-               "--build-threads", str(args.build_threads), "--cache", os.path.join(folder, f"cache_{top}")]
-    command += plusargs + [f"+period_ns={args.period}"]
+    command = ["poppy", "sim", "-f", files, "--seed", "1", "--threads", "1",
+               "--build-threads", str(args.build_threads), "--cache", os.path.join(folder, f"cache_{run}")]
+    for name in bench["tops"]:
+        command += ["--top", name]
+    for name in bench["defines"]:
+        command += ["-D", name]
+    command += bench["plusargs"] + [f"+period_ns={args.period}"]
     start = time.time()
     with open(log, "w") as handle:
         process = subprocess.Popen(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
@@ -63,7 +92,8 @@ def simulate(design, run, folder, args, timeout):
     if status is None:
         return "time-out", seconds
     lines = [line.rstrip("\n") for line in open(log, errors="replace")]
-    passed = (status == 0 and lines.count(pass_line) == 1 and not any(fail_line in line for line in lines))
+    passed = (status == 0 and all(lines.count(line) == 1 for line in bench["passes"])
+              and not any(fail in line for line in lines for fail in bench["fails"]))
     return ("pass" if passed else "fail"), seconds
 
 
@@ -121,7 +151,7 @@ def main():
         design = json.load(open(os.path.join(args.source, "design.json")))
         args.locked_bench = os.path.join(ROOT, design["bench"]["files"][0])
         listed = [plusarg.split("=", 1)[1] for plusarg in design["bench"]["plusargs"]]
-        known = [run for run in ORDER if run != "abort_offsets"]
+        known = [run for run in ORDER if run != "abort_offsets" and run not in SURVIVOR_RUNS]
         if sorted(listed) != sorted(known + LEFT_OUT):
             raise CannotRun(f"the design file's runs {listed} are not the runs of the fixed order")
         runs = args.runs or ORDER
