@@ -1,9 +1,9 @@
 // Second top beside the bench: every SRAM wrapper's capture clock must pulse at exactly the edges
 // that follow a read (or every edge in scan shift), as the clock-gating table of the specification
 // says. The netlists written by Yosys keep the generate names as escaped identifiers, so
-// CAPTURE_NETLIST selects those paths.
+// DRAW_NETLIST selects those paths.
 
-`ifdef CAPTURE_NETLIST
+`ifdef DRAW_NETLIST
   `define BUFFER0 cabac_tb.dut.\buffer[0].u_buffer .u_sram
   `define BUFFER1 cabac_tb.dut.\buffer[1].u_buffer .u_sram
   `define BUFFER2 cabac_tb.dut.\buffer[2].u_buffer .u_sram
