@@ -20,7 +20,8 @@ MODELS += [os.path.join(KIT, "sg13g2_stdcell", "verilog", name) for name in ("sg
 
 # cheapest first, from the unmutated design's run times at 7.5 ns
 ORDER = ["skip_runs", "reset_table", "p_small", "reset_fabric", "reset_pulse", "reset_core", "multislice",
-         "i_small", "abort_offsets", "b_small", "unequal", "workload", "capture_gates"]
+         "i_small", "abort_offsets", "b_small", "unequal", "workload", "partition_b8x8_l1", "sequencer_left_mvd",
+         "capture_gates", "sequencer_state"]
 LEFT_OUT = ["errors"]
 BARS = {"all": (26, 30), "control": (14, 20)}
 TIMEOUT_FACTOR = 3
@@ -33,9 +34,14 @@ class CannotRun(Exception):
 
 # runs written for survivors of the draw, beside the locked bench's runs, each with the mutant it was written for
 SURVIVOR_RUNS = {
+    "partition_b8x8_l1": {"test": "skip_runs", "case": "partition_b8x8_l1", "target": "a15"},
+    "sequencer_left_mvd": {"test": "skip_runs", "case": "sequencer_left_mvd", "target": "a33"},
     "capture_gates": {"test": "p_small", "target": "c17", "check": "capture_gate_check",
                       "passes": ["CAPTURE GATE PASS"], "fails": ["CAPTURE GATE FAIL"],
-                      "netlist_defines": ["CAPTURE_NETLIST"]},
+                      "netlist_defines": ["DRAW_NETLIST"]},
+    "sequencer_state": {"test": "p_small", "target": "c10", "check": "sequencer_state_check",
+                        "passes": ["SEQUENCER STATE PASS"], "fails": ["SEQUENCER STATE FAIL"],
+                        "netlist_defines": ["DRAW_NETLIST"]},
 }
 
 
