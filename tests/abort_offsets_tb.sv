@@ -35,8 +35,6 @@ module abort_offsets_tb;
   localparam int HCLK_LOW_PS = 6666;
   localparam int HCLK_PERIOD_PS = HCLK_HIGH_PS + HCLK_LOW_PS;
 
-  localparam int ABORTED_THREAD = 0;
-
   // design under test
 
   logic clk = 1'b0;
@@ -111,6 +109,8 @@ module abort_offsets_tb;
   int unsigned seed = 1;
   // moves every START off its planned phase, so that the placement check can be seen to fail
   int phase_error_ps = 0;
+  string aborted_text = "0";
+  int aborted_thread = 0;
 
   bit checks_on = 1'b0;
   bit failed = 1'b0;
@@ -334,8 +334,8 @@ module abort_offsets_tb;
     clk_edge++;
     if (clk_edge == 1) clk_first_ps = now_ps();
     else if (now_ps() != clk_time_ps(clk_edge)) fail($sformatf("clk edge %0d off its grid", clk_edge));
-    if (dut.thread_start[ABORTED_THREAD] === 1'b1) start_taken_edge = clk_edge;
-    if (dut.thread_abort[ABORTED_THREAD] === 1'b1) abort_taken_edge = clk_edge;
+    if (dut.thread_start[aborted_thread] === 1'b1) start_taken_edge = clk_edge;
+    if (dut.thread_abort[aborted_thread] === 1'b1) abort_taken_edge = clk_edge;
   end
 
   always @(posedge hclk) begin
@@ -660,7 +660,7 @@ module abort_offsets_tb;
     logic [31:0] status_after;
     logic [31:0] value;
 
-    t = ABORTED_THREAD;
+    t = aborted_thread;
     offset = WINDOW_FIRST[window] + index;
     trials++;
     trial_name = $sformatf("offset %0d, %s window, slot group %0d", offset, window == 0 ? "first" : "middle", group);
@@ -693,7 +693,9 @@ module abort_offsets_tb;
     for (int k = 0; k < 9; k++) begin
       base_ps = hclk_rise_ps + longint'(4 + k) * HCLK_PERIOD_PS;
       candidate_edge = (base_ps + lead_ps - clk_first_ps + clk_period_ps - 1) / clk_period_ps + 1;
-      while (candidate_edge % GROUPS != group) candidate_edge++;
+      // thread t owns the rotation slot t edges after thread 0's, so its groups are moved by t to keep each
+      // group at the same distance from the aborted thread's own slot
+      while (candidate_edge % GROUPS != (group + t) % GROUPS) candidate_edge++;
       candidate_ps = clk_time_ps(candidate_edge) - lead_ps - base_ps;
       if (stretch_ps < 0 || candidate_ps < stretch_ps) begin
         stretch_ps = int'(candidate_ps);
@@ -809,25 +811,30 @@ module abort_offsets_tb;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("phase_error_ps=%d", phase_error_ps));
+    void'($value$plusargs("aborted_thread=%s", aborted_text));
     random_state = random_state ^ {32'(seed), ~32'(seed)};
     repeat (8) void'(random32());
     clk_period_ps = int'(period_ns * 1000.0);
     clk_high_ps = (clk_period_ps + 1) / 2;
     if (clk_period_ps < 2000) fail($sformatf("clk period %0d ps", clk_period_ps));
-    $display("abort offsets: case %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", case_name, seed, clk_period_ps / 1000.0,
-             HCLK_PERIOD_PS / 1000.0);
+    aborted_thread = aborted_text.atoi();
+    if (aborted_text != $sformatf("%0d", aborted_thread) || aborted_thread < 0 || aborted_thread >= THREADS)
+      fail($sformatf("+aborted_thread=%s, a thread from 0 to %0d needed", aborted_text, THREADS - 1));
+    // thread 0's header stays as it was, so that its runs compare line for line with earlier logs
+    $display("abort offsets: case %s, seed %0d, clk %0.3f ns, hclk %0.3f ns%s", case_name, seed, clk_period_ps / 1000.0,
+             HCLK_PERIOD_PS / 1000.0, aborted_thread == 0 ? "" : $sformatf(", thread %0d aborted", aborted_thread));
 
     load_case();
-    a = normal_slice(ABORTED_THREAD, 1'b1);
-    b = normal_slice(ABORTED_THREAD, 1'b0);
-    if (a < 0 || b < 0 || a == b || data_words(ABORTED_THREAD, a) < 2)
-      fail($sformatf("case %s has no two normal slices on thread %0d", case_name, ABORTED_THREAD));
+    a = normal_slice(aborted_thread, 1'b1);
+    b = normal_slice(aborted_thread, 1'b0);
+    if (a < 0 || b < 0 || a == b || data_words(aborted_thread, a) < 2)
+      fail($sformatf("case %s has no two normal slices on thread %0d", case_name, aborted_thread));
     for (int t = 0; t < THREADS; t++) begin
       compare_slice[t] = -1;
       compare_index[t] = 0;
       words_seen[t] = 0;
-      background_slice[t] = t == ABORTED_THREAD ? -1 : normal_slice(t, 1'b1);
-      if (t != ABORTED_THREAD && background_slice[t] < 0)
+      background_slice[t] = t == aborted_thread ? -1 : normal_slice(t, 1'b1);
+      if (t != aborted_thread && background_slice[t] < 0)
         fail($sformatf("case %s has no normal slice on thread %0d", case_name, t));
     end
 
@@ -867,15 +874,15 @@ module abort_offsets_tb;
     register_write(ADDR_TABLE_VALID, 32'd1);
 
     // background threads, then one whole slice of the aborted thread
-    for (int t = 0; t < THREADS; t++) if (t != ABORTED_THREAD) start_background(t);
-    start_slice(ABORTED_THREAD, b);
-    finish_slice(ABORTED_THREAD, b);
+    for (int t = 0; t < THREADS; t++) if (t != aborted_thread) start_background(t);
+    start_slice(aborted_thread, b);
+    finish_slice(aborted_thread, b);
 
     for (int window = 0; window < WINDOWS; window++)
       for (int group = 0; group < WINDOW_GROUPS[window]; group++)
         for (int index = 0; index < WIDTH; index++) abort_trial(window, group, index, a, b);
 
-    for (int t = 0; t < THREADS; t++) if (t != ABORTED_THREAD) finish_slice(t, background_slice[t]);
+    for (int t = 0; t < THREADS; t++) if (t != aborted_thread) finish_slice(t, background_slice[t]);
     for (int t = 0; t < THREADS; t++) begin
       register_read(thread_register(t, STATUS), value);
       if (value[2:0] != 3'(STATE_IDLE)) fail($sformatf("thread %0d in state %0d at the end", t, value[2:0]));
