@@ -1,6 +1,6 @@
 # included by the top Makefile after grade133.mk; directed aborts at every offset of the locked bench's abort sweep
-# (tests/abort_offsets_tb.sv), each placed by moving the fabric clock's phase between trials, on the grade's copy and
-# release 1.3's
+# (tests/abort_offsets_tb.sv), each placed by moving the fabric clock's phase between trials, for each of the four
+# threads, on the grade's copy and release 1.3's
 
 ABORT_OFFSETS_DIR = build/checks/abort_offsets
 ABORT_OFFSETS_FAULT = $(ABORT_OFFSETS_DIR)/selftest/source
@@ -14,11 +14,18 @@ grade133-abort-offsets-inputs: grade133-source metal-source
 	    fi; \
 	done
 
-# one run after the other, so that the runs take at most two cores
+# one run after the other, so that the runs take at most two cores; thread 3 aborts in the case b_small, since the
+# case errors holds one normal slice on thread 3 and the bench needs two
+ABORT_THREAD_ARGS = +aborted_thread=1 +aborted_thread=2 +aborted_thread=3:+case=b_small
+
 grade133-abort-offsets: grade133-abort-offsets-inputs
 	@status=0; \
 	for seed in 1 2; do tools/abort_offsets.sh build/grade133/source $$seed +period_ns=7.5 || status=1; done; \
+	for args in $(ABORT_THREAD_ARGS); do \
+	    tools/abort_offsets.sh build/grade133/source 1 +period_ns=7.5 $${args//:/ } || status=1; done; \
 	tools/abort_offsets.sh build/metal/source 1 +period_ns=8.333 || status=1; \
+	for args in $(ABORT_THREAD_ARGS); do \
+	    tools/abort_offsets.sh build/metal/source 1 +period_ns=8.333 $${args//:/ } || status=1; done; \
 	tools/abort_offsets.sh build/metal/source 1 +period_ns=7.5 || status=1; \
 	exit $$status
 
@@ -36,13 +43,23 @@ grade133-abort-offsets-selftest: grade133-abort-offsets-inputs
 	    design["files"] = [name.replace(old, new, 1) for name in design["files"]]; \
 	    open(target, "w").write(json.dumps(design, indent=2) + "\n")' \
 	    build/grade133/source/design.json $(ABORT_OFFSETS_FAULT)/design.json build/grade133/source/ $(ABORT_OFFSETS_FAULT)/
-	@if tools/abort_offsets.sh $(ABORT_OFFSETS_FAULT) 1 +period_ns=7.5 > $(ABORT_OFFSETS_DIR)/selftest/fault.log 2>&1; then \
-	    cat $(ABORT_OFFSETS_DIR)/selftest/fault.log; \
-	    echo "selftest: FAIL, the bench passed an abort ignored in the last cycle of context initialization"; exit 1; \
-	elif grep -q 'waited for state 4' $(ABORT_OFFSETS_DIR)/selftest/fault.log; then \
-	    grep 'waited for state 4' $(ABORT_OFFSETS_DIR)/selftest/fault.log | head -1; \
-	    echo "selftest: the bench fails on an abort ignored in the last cycle of context initialization, as it must"; \
-	else cat $(ABORT_OFFSETS_DIR)/selftest/fault.log; echo "selftest: FAIL, the bench failed for another reason"; exit 1; fi
+	@for thread in 0 2; do \
+	    if tools/abort_offsets.sh $(ABORT_OFFSETS_FAULT) 1 +period_ns=7.5 +aborted_thread=$$thread \
+	        > $(ABORT_OFFSETS_DIR)/selftest/fault_$$thread.log 2>&1; then \
+	        cat $(ABORT_OFFSETS_DIR)/selftest/fault_$$thread.log; \
+	        echo "selftest: FAIL, the bench passed an abort of thread $$thread ignored in the last cycle of context initialization"; \
+	        exit 1; \
+	    elif grep -q "thread $$thread: STATUS .*waited for state 4" $(ABORT_OFFSETS_DIR)/selftest/fault_$$thread.log; then \
+	        grep 'waited for state 4' $(ABORT_OFFSETS_DIR)/selftest/fault_$$thread.log | head -1; \
+	        echo "selftest: the bench fails on an abort of thread $$thread ignored in the last cycle of context initialization, as it must"; \
+	    else cat $(ABORT_OFFSETS_DIR)/selftest/fault_$$thread.log; echo "selftest: FAIL, the bench failed for another reason"; exit 1; fi; \
+	done
+	@if tools/abort_offsets.sh build/grade133/source 1 +period_ns=7.5 +aborted_thread=4 \
+	    > $(ABORT_OFFSETS_DIR)/selftest/thread_range.log 2>&1; then \
+	    echo "selftest: FAIL, the bench took +aborted_thread=4"; exit 1; \
+	elif grep -q 'a thread from 0 to 3 needed' $(ABORT_OFFSETS_DIR)/selftest/thread_range.log; then \
+	    echo "selftest: the bench refuses +aborted_thread=4, as it must"; \
+	else cat $(ABORT_OFFSETS_DIR)/selftest/thread_range.log; echo "selftest: FAIL, the bench failed for another reason"; exit 1; fi
 	@if tools/abort_offsets.sh build/grade133/source 1 +period_ns=7.5 +phase_error_ps=3750 \
 	    > $(ABORT_OFFSETS_DIR)/selftest/placement.log 2>&1; then \
 	    cat $(ABORT_OFFSETS_DIR)/selftest/placement.log; \
