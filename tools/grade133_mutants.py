@@ -21,7 +21,7 @@ MODELS += [os.path.join(KIT, "sg13g2_stdcell", "verilog", name) for name in ("sg
 # cheapest first, from the unmutated design's run times at 7.5 ns
 ORDER = ["skip_runs", "reset_table", "p_small", "reset_fabric", "reset_pulse", "reset_core", "multislice",
          "i_small", "abort_offsets", "b_small", "unequal", "workload", "partition_b8x8_l1", "sequencer_left_mvd",
-         "capture_gates", "sequencer_state"]
+         "capture_gates", "sequencer_state", "discard_drop"]
 LEFT_OUT = ["errors"]
 BARS = {"all": (26, 30), "control": (14, 20)}
 TIMEOUT_FACTOR = 3
@@ -42,6 +42,8 @@ SURVIVOR_RUNS = {
     "sequencer_state": {"test": "p_small", "target": "c10", "check": "sequencer_state_check",
                         "passes": ["SEQUENCER STATE PASS"], "fails": ["SEQUENCER STATE FAIL"],
                         "netlist_defines": ["DRAW_NETLIST"]},
+    "discard_drop": {"bench": "discard_drop_tb", "target": "c09", "passes": ["DISCARD DROP PASS"],
+                     "fails": ["DISCARD DROP FAIL"], "netlist_defines": ["DRAW_NETLIST"]},
 }
 
 
@@ -53,7 +55,12 @@ def bench_of(run, locked_bench, netlist=True):
     bench = {"tops": ["cabac_tb"], "files": [locked_bench], "plusargs": [f"+test={run}"], "defines": [],
              "passes": ["BENCH PASS"], "fails": ["BENCH FAIL"]}
     survivor = SURVIVOR_RUNS.get(run)
-    if survivor:
+    if survivor and "bench" in survivor:
+        bench = {"tops": [survivor["bench"]], "files": [os.path.join(ROOT, "tests", f"{survivor['bench']}.sv")],
+                 "plusargs": ["+seed=1"], "defines": [], "passes": survivor["passes"], "fails": survivor["fails"]}
+        if netlist:
+            bench["defines"] += survivor.get("netlist_defines", [])
+    elif survivor:
         bench["plusargs"] = [f"+test={survivor['test']}"]
         if "case" in survivor:
             bench["plusargs"] += ["+cases=tests/grade133_cases", f"+case={survivor['case']}"]
