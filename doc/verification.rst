@@ -1114,7 +1114,8 @@ runs at 7.5 ns (each must end in BENCH PASS) and merges their counts: 2,119 of 2
 files have no points in Verilator's count (``bitstream_buffer.v``, ``cabac_core.v``,
 ``cabac_top.v``, ``clock_gate.v``: instances and wiring only) and are not counted; the command's
 own measure would hold such files to toggles. The run ``reset_table`` alone reaches 40.5% and
-32.2%, and the self-test fails on it. No mutant was drawn on the grade.
+32.2%, and the self-test fails on it. The project's own mutant draw stands in for the command's
+draw (section Own mutant draw).
 
 Each of the new assertions was seen to fire on a copy with one line broken: the state assertion
 in ``i_small`` with the state taken one cycle late, and the activity and column assertion in
@@ -1124,31 +1125,38 @@ Directed aborts
 ~~~~~~~~~~~~~~~
 
 ``tests/abort_offsets_tb.sv`` (module ``abort_offsets_tb``, ``make grade133-abort-offsets``) aborts
-thread 0 at every ``clk`` offset of the sweep's windows, 461 to 474 edges after its START in each
-slot group and 1,061 to 1,074 in one, while threads 1 to 3 decode their longest slices. ``hclk``
-keeps its 13.333 ns period. Before each trial the bench lengthens one low phase of ``hclk`` while
-the bus and the crossing are idle, so that the request edges of the START and of the abort fall at
-least 0.3 ns before the planned ``clk`` edges. A trial counts only when the measured request edges
-and the cycles in which the thread took both commands confirm the plan. Each trial is then held to
-the sweep's checks (OKAY answers, state 4 then idle, IRQ_STATUS, STATUS and CurrMbAddr, no word
-taken after state 4, a later abort never leaving the slice less far on), and the thread's next
-slice is decoded against the case's expected words.
+one thread (``+aborted_thread``, thread 0 by default) at every ``clk`` offset of the sweep's
+windows, 461 to 474 edges after its START in each slot group and 1,061 to 1,074 in one, while the
+other three threads decode their longest slices. The slot groups of thread N are those of thread 0
+moved by N edges, since thread N owns the rotation's slot N. ``hclk`` keeps its 13.333 ns period.
+Before each trial the bench lengthens one low phase of ``hclk`` while the bus and the crossing are
+idle, so that the request edges of the START and of the abort fall at least 0.3 ns before the
+planned ``clk`` edges. A trial counts only when the measured request edges and the cycles in which
+the thread took both commands confirm the plan. Each trial is then held to the sweep's checks (OKAY
+answers, state 4 then idle, IRQ_STATUS, STATUS and CurrMbAddr, no word taken after state 4, a later
+abort never leaving the slice less far on), and the thread's next slice is decoded against the
+case's expected words.
 
-=================================  ===========  =============================================
-copy and core clock                seeds        result
-=================================  ===========  =============================================
-grade, 7.5 ns                      1, 2         70 of 70 offsets placed, pass (40 s a run)
-release 1.3, 8.333 ns              1            70 of 70 placed, pass
-release 1.3, 7.5 ns                1            70 of 70 placed, pass
-=================================  ===========  =============================================
+=================================  ===========  ===========  =======================================
+copy and core clock                aborted      seeds        result
+=================================  ===========  ===========  =======================================
+grade, 7.5 ns                      thread 0     1, 2         70 of 70 offsets placed, pass (13 s)
+grade, 7.5 ns                      threads 1-3  1            70 of 70 placed, pass (15 to 34 s)
+release 1.3, 8.333 ns              threads 0-3  1            70 of 70 placed, pass
+release 1.3, 7.5 ns                thread 0     1            70 of 70 placed, pass
+=================================  ===========  ===========  =======================================
 
-These runs were made at commit 54da15f. The abort 464 edges after the START meets the last cycle
-of context initialization in each slot group. A copy of the grade's RTL that ignores an abort in
-that cycle fails the bench, and so does the unchanged copy with every START put half a ``clk``
-period off its plan (``make grade133-abort-offsets-selftest``). The locked run ``errors`` thus fails
-at 7.5 ns on the placement of its aborts, not on the design, and it stays a listed miss. The bench
-runs on RTL only, since it reads the thread's start and abort strobes by name, and it aborts
-thread 0 alone.
+The runs of thread 0 were first made at commit 54da15f and those of every thread at commit
+322585f. Thread 3 aborts in the case ``b_small``, because the case ``errors`` holds only one
+normal slice on thread 3 and the bench needs two. With seed 2, threads 1 to 3 pass as well. The
+abort 464 edges after the START meets the last cycle of context initialization in each slot group.
+A copy of the grade's RTL that ignores an abort in that cycle fails the bench for thread 0 and for
+thread 2, and so does the unchanged copy with every START put half a ``clk`` period off its plan
+(``make grade133-abort-offsets-selftest``, which also sees ``+aborted_thread=4`` refused). The
+locked run ``errors`` thus fails at 7.5 ns on the placement of its aborts, not on the design, and it
+stays a listed miss. The bench runs on RTL only, since it reads the thread's start and abort
+strobes by name. The self-test stops at the first offset that catches the fault (464, slot group
+0), so the other groups are not shown to catch it.
 
 Three and five threads
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1220,6 +1228,97 @@ induction that deep). The proof takes reset once a cycle, as the core's reset sy
 it in functional mode; a reset pulse shorter than a cycle with ``test_mode`` high is not modelled.
 The other assertions of the sequencer, rotation, thread state and register block are checked in
 simulation only.
+
+Own mutant draw
+~~~~~~~~~~~~~~~
+
+The sign-off command draws no mutant on the grade, so the project draws its own
+(``scripts/mutant_draw.py``, ``make grade133-mutants``). Yosys reads the grade's RTL with the
+assertions taken out, and its ``mutate`` command picks, with seed 1, 30 mutants over all modules
+and 20 in control logic (registers of up to 8 bits, one-bit results and one-bit multiplexers),
+each one bit of a cell's port inverted or stuck at 0 or 1, and ten spares for each group. Every
+mutant is written as a netlist of its own and run with the kit's SRAM and cell models at 7.5 ns,
+cheapest run first, through the 11 runs of the locked bench that pass, the directed abort bench
+and the five runs written for survivors (below). The first run that fails, or that takes more than
+three times the unmutated netlist's time, catches the mutant. A mutant that survives every run
+goes to an equivalence proof by Yosys (``scripts/mutant_equivalence.py``, 300 s, the kit's
+macros and clock gate cell cut out at their pins), and one proved equivalent is replaced by the
+next spare of its group. The bars are those of the specification's limits, 26 of 30 and 14 of 20.
+
+======================================================  ===============  ===============
+runs                                                    all modules      control
+======================================================  ===============  ===============
+locked bench (11 runs) and abort bench, commit 16a76fb  28 of 30         16 of 20
+with the five survivor runs, commit 7aa77eb             30 of 30         19 of 20
+======================================================  ===============  ===============
+
+Before the survivor runs were written, six mutants survived, and none of them is caught by the
+run ``errors`` at 8.333 ns either. Five got a run of their own, written from the specification and
+the RTL in new files, and c08 got a proof. Each of those runs fails on its mutant and passes on the
+unmutated netlist, on the grade's RTL at 7.5 ns and on release 1.3's at 8.333 ns (``make
+grade133-survivors``, self-test ``make grade133-survivors-selftest``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - mutant
+     - fault
+     - answer
+   * - a15
+     - ``seq_step.v:445``, the quadrant of partition 2 read for the list 1 flag in lane 1, bit 0 stuck at 1, so a B_8x8 macroblock takes sub-macroblock 3's list 1 use for sub-macroblock 2
+     - case ``partition_b8x8_l1``: B_8x8 macroblocks whose ``sub_mb_type`` list ends on a bin of 1 and whose sub-macroblocks 2 and 3 differ in list 1 use, with no ``ref_idx`` coded before
+   * - a33
+     - ``syntax_sequencer.v:297``, bit 324 of thread 1's state (bit 4 of a stored left \|mvd_x\|) stuck at 0
+     - case ``sequencer_left_mvd``: a left list 0 horizontal \|mvd\| of 16 to 31 into partitions in row 1, which moves the context of the first mvd bin (clause 9.3.3.1.1.7); no existing stream holds such values
+   * - c08
+     - ``seq_step.v:1554``, the compare ``c < level_from`` for c = 54 always true
+     - equivalent on every reachable state, proved (``formal/level_scan_proof.sh``, below); no test
+   * - c09
+     - ``thread_state.v:305``, bit 3 of thread 3's discard compare inverted, so a stopped thread keeps 8 unread words instead of dropping them
+     - ``tests/discard_drop_tb.sv``: every thread stopped by an error, a slice end or an abort with 0 to 9 unread words and with words in flight; the drop within one cycle is checked by name
+   * - c10
+     - ``syntax_sequencer.v:307``, thread 3's sequencer stays active after its slice ends or stops on an error
+     - ``tests/sequencer_state_check.sv``: the design's assertion that an active sequencer thread holds a kind of bin, restated for netlists
+   * - c17
+     - ``sram_2p_512x32.v:55``, ``read_done`` of bitstream buffer 3 stuck at 1, so its capture registers are clocked in every cycle
+     - ``tests/capture_gate_check.sv``: every SRAM's capture clock pulses at exactly the edges after a read
+
+Three of the six cannot be seen at the block's ports. For c09, a stopped thread holds 8 unread
+words until the next word arrives, and neither the room flag nor the buffer-full limit moves at 8
+or 9 words, while the release after the slice-end record sets the read pointer from the record
+alone. For c10, a thread whose sequencer stays active issues no bin until its next START, which
+restarts the sequencer; its line buffer writes in the meantime repeat the last one or fall on
+words that the next slice masks or rewrites before reading. For c17, the macro's read port holds
+its output between reads, so capturing it in every cycle changes the power, not the data. These
+arguments were made by reading the RTL and, for c09, by a directed probe whose port trace was
+equal on the mutant and the design; they are not proofs. The tests for these three therefore
+check the rules by name, as the design's own assertions do in RTL simulation: the draw's netlists
+carry no assertions, so the assertion that c10 breaks is restated beside the bench.
+
+For c08, levels are decoded from the last significant coefficient down, and each level's sign
+clears its own significance bit before the next is sought, so no significance bit above the
+current coefficient is ever set and the compare decides nothing. ``make
+grade133-level-scan-proof`` cuts the sequencer step out of the unmutated and the mutated netlist
+and proves with Yosys's SAT solver that their outputs are equal wherever that invariant holds, and
+that every step of the unmutated step keeps it (the state after reset and START is all zero, which
+meets it). Without the invariant the same proof finds a difference, so it is not vacuous. The proof
+takes the slice parameters as constant between two steps of one slice, as the register block holds
+them from the START, and covers the step module, not the whole sequencer.
+
+Limits of the draw: it is the project's, not the sign-off command's (other operators, netlists
+written by Yosys, the simulator in place of Verilator), and it is judged on the runs that pass at
+7.5 ns, so the run ``errors`` is not among them. Its equivalence proof runs for 300 s where the
+command allows about a minute. Its self-test runs the draw through ``reset_table`` alone, which
+misses the bars, and checks only the first three mutants that run catches against a false proof
+of equivalence. The eleven mutants replaced as equivalent (a02, a04, a09, a16, a19, a20, a22, a35,
+a36, c07, c20) were replaced on the strength of that proof alone.
+
+The runs in the table took 24 and 20 minutes with six mutants at a time on the idle machine, both
+at seed 1 and with the same draw. Eleven mutants were proved equivalent and replaced in each (a02,
+a04, a09, a16, a19, a20, a22, a35 and a36 over all modules, c07 and c20 in control). c08 is the one
+survivor of the second run; its proof took 16 s and the survivor runs with their self-test a few
+minutes, at commit 7aa77eb.
 
 Crossing benches
 ~~~~~~~~~~~~~~~~

@@ -304,7 +304,11 @@ at that commit, with the sign-off constraints of design review G-1
 (``constraints/cabac_133_signoff.sdc``) in the functional mode. The verdict is **SIGNOFF OPEN**:
 every check passes but ``bench``, ``gatesim``, ``coverage`` and ``mutants``, whose open items all
 come from the one run ``errors`` at 7.5 ns (``tb/pending``; verification document, Speed grade 133
-MHz). Its figures went to ``runs/signoff.csv`` (``cabac-133``).
+MHz). Its figures went to ``runs/signoff.csv`` (``cabac-133``). In place of the command's
+coverage and mutant draw, the project's own count reaches 99.5% of lines and 98.3% of branches
+over the 11 runs that pass, and its own draw catches 30 of 30 and 19 of 20 at commit 7aa77eb, with
+five runs written for its survivors and a proof for the sixth (verification document, Own mutant
+draw); neither closes the command's items.
 
 .. list-table:: The grade at sign-off against release 1.3 (release run of 8eaf254)
    :header-rows: 1

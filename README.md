@@ -148,7 +148,7 @@ grade133-coverage`, `make check-views variant=grade133`).
 | equivalence | final netlist equal to the grade's RTL | proved by eqcheck (`make grade133-equivalence`, EQUIVALENT, exit 0; release 1.2's database fails it); sign-off `equiv` proves it equal to the synthesized netlist, and `rtl` passes with 7 of 24,246 points on random cycles | proved |
 | throughput | 950 bins per 1,000 slots | 972 (workload run): 32.4 Mbin/s sustained per thread, 33.3 peak | 972 (29.2 Mbin/s) |
 | cells | ceiling 60,000 | 31,331 (buffers and ties aside); 46,983 standard cells in the final layout besides fill, decap, tap and antenna cells, spare cells included | 46,405 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | not measured by sign-off: blocked by the run `errors` (Open items); the project's own count by Verilator over the other 11 runs at 7.5 ns: 99.5% of lines, 98.3% of branches (`make grade133-coverage`); mutants not drawn | 99.6%/98.8%; 26 of 30 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | not measured by sign-off: blocked by the run `errors` (Open items); the project's own count by Verilator over the other 11 runs at 7.5 ns: 99.5% of lines, 98.3% of branches (`make grade133-coverage`); the project's own mutant draw (seed 1, Yosys mutants, 16 runs at 7.5 ns): 30 of 30 and 19 of 20, the one survivor proved equivalent (`make grade133-mutants`, commit 7aa77eb) | 99.6%/98.8%; 26 of 30 |
 | power | (recorded) | 41.0 mW on the workload (clock 9.65 mW, leakage 0.035 mW) | 32.8 mW |
 
 Timing correlation: the grade's final report (OpenROAD, on the final stage's
@@ -210,14 +210,21 @@ commit and were run on their own.
   seed missed an offset at 13.5 and at 13.7 ns, so coverage and mutants could not be measured
   through it either. A bench of its own (`tests/abort_offsets_tb.sv`, `make
   grade133-abort-offsets`) keeps `hclk` at 13.333 ns and moves its phase between trials: it places
-  an abort at every one of the sweep's 70 offsets and passes at 7.5 ns on the grade's RTL (seeds 1
-  and 2) and on release 1.3's, so the run fails on the sweep's placement, not on the design.
+  an abort at every one of the sweep's 70 offsets for each of the four threads and passes at 7.5 ns
+  on the grade's RTL and at 8.333 ns on release 1.3's (thread 3 in the case `b_small`, since
+  `errors` holds one normal slice on thread 3), so the run fails on the sweep's placement, not on
+  the design. That bench runs on RTL only.
 - Release 2.0: coverage and the mutant draws are not measured by the sign-off command, which
   measures them only over a bench whose every run passes. The project's own count, by Verilator
   with line coverage over the 11 runs that pass at 7.5 ns (`make grade133-coverage`), reaches
   99.5% of the RTL's lines and 98.3% of its branches; it is not the command's measure (Verilator's
-  points, four files without points left out). No mutant was drawn on the grade; release 1.3's
-  draw (26 of 30 and 17 of 20) is of the twice-patched copy at 8.333 ns.
+  points, four files without points left out). In place of the command's mutant draw, the
+  project's own (`make grade133-mutants`, verification document, Own mutant draw) catches 30 of 30
+  and 19 of 20 at commit 7aa77eb, through the 11 passing runs, the abort bench and five runs
+  written for its survivors; the one survivor, c08, is proved equivalent on every reachable state
+  of the sequencer step. Three of the survivor tests (for c09, c10 and c17, which no port can see)
+  check rules by name inside the design, and their equivalence at the ports is argued, not proved.
+  The draw is not the command's: other operators, netlists written by Yosys, and no run `errors`.
 - Release 2.0: the bounds of design review G-1 (`constraints/cabac_133_signoff.sdc`) are read by
   sign-off alone; with them in the flow, attempt 7's final stage diverged. A later layout of the
   grade meets them only if sign-off is run on it.
@@ -303,7 +310,8 @@ commit and were run on their own.
 Required tools, all installed on the build machine: the sign-off command `signoff` (the project's
 sign-off; only SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, OpenROAD-flow-scripts
-in `$FLOW_HOME`, KLayout, Verilator and the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every
+in `$FLOW_HOME`, KLayout, Verilator, Yosys with SymbiYosys and Yices (proofs and the own mutant
+draw) and the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every
 generated file and may be a link to a cache folder.
 
 A clean clone of commit d9057be passed `.ci/run` with an empty HOME in 19 minutes 59 seconds with 8
@@ -312,14 +320,16 @@ the end of the release recipe's run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration (`.ci/run` calls it): model check, bench with coverage and mutants of the base, four-state reset check, reset-domain check, the base outline through placement with the floorplan and scan checks, the scan shift simulation, equivalence of the placed netlist and the early sign-off checks, then the 133 MHz grade: its synthesis, its bench through the sign-off command, its placement, scan shift simulation and early checks, and its crossing injection and reset-delay benches with their self-tests, and the run `errors` with the fabric clock at 13.5 ns (the outline revision and the releases after it are checked in `make signoff`) |
+| `make ci` | the test command of continuous integration (`.ci/run` calls it): model check, bench with coverage and mutants of the base, four-state reset check, reset-domain check, the base outline through placement with the floorplan and scan checks, the scan shift simulation, equivalence of the placed netlist and the early sign-off checks, then the 133 MHz grade: its synthesis, its bench through the sign-off command, its placement, scan shift simulation and early checks, and its crossing injection and reset-delay benches with their self-tests, the run `errors` with the fabric clock at 13.5 ns, and the five tests written for survivors of the grade's own mutant draw (the outline revision and the releases after it are checked in `make signoff`) |
 | `make signoff` | both outlines, the ECO, the spares, the metal change and the 133 MHz grade from a clean checkout to GDS and hand-off views (the grade's layout beside the chain of the others), the pictures, the hashes of the databases of releases 1.0 to 1.3, the sign-off command on all six with their own configurations, three at a time, the own checks on the routed designs and the timing-model check of every outline |
 | `make final variant=grade133` | the 133 MHz grade from its synthesis to GDS, with the final stage's rounds on sign-off's extraction, results in `build/flow/results/ihp-sg13g2/cabac/grade133`; `make place variant=grade133` and `make early variant=grade133` stop at placement |
 | `make grade133-source`, `make grade133-synth`, `make grade133-bench` | the thrice-patched copy (patches of `eco/`, `metal/` and `grade133/`, core clock 7.5 ns), its synthesis at 7.5 ns, and its bench through the sign-off command |
 | `make grade133-checks` | the grade's own checks: pin table against release 1.3's, spare distance, four-state reset simulation, reset-domain check, scan shift simulation, crossing injection bench at 7.5 ns and the reset-delay bench, each with its self-test; `grade133-pin-source-check` compares `flow/grade133_pins.def` with release 1.3's routed DEF, `grade133-correlation` the final stage's worst ends with sign-off's |
 | `make grade133-final-report`, `make grade133-sram-ports`, `make grade133-equivalence` | the grade's final report by OpenROAD on the final stage's extraction with sign-off's constraints; each SRAM port's skew, read slack and input slack on sign-off's database at both corners, judged at zero or more, with a self-test; the routed netlist proved equal to the grade's RTL (self-test `grade133-equivalence-selftest`) |
 | `make grade133-coverage` | the project's own line and branch coverage of the grade's RTL at 7.5 ns over every run of the locked bench but `errors`, by Verilator, bar 90%, with a self-test on one run |
-| `make grade133-abort-offsets` | the directed abort bench: an abort at every clk offset of the locked sweep's windows, placed by moving the fabric clock's phase, on the grade's copy at 7.5 ns and release 1.3's at 8.333 and 7.5 ns, with a self-test |
+| `make grade133-abort-offsets` | the directed abort bench: an abort of each thread in turn at every clk offset of the locked sweep's windows, placed by moving the fabric clock's phase, on the grade's copy at 7.5 ns and release 1.3's at 8.333 ns (thread 0 also at 7.5 ns), with a self-test |
+| `make grade133-mutants` | the project's own mutant draw on the grade's RTL (seed 1, 30 and 20 mutants), judged through the 11 passing runs of the locked bench, the abort bench and the five survivor runs at 7.5 ns, with an equivalence proof for survivors, bars 26 and 14, with a self-test (`grade133-mutants-selftest`) |
+| `make grade133-survivors` | the five runs written for the draw's survivors (two generated cases, the capture-gate and sequencer-state checks, the discard-drop bench) on the grade at 7.5 ns and release 1.3 at 8.333 ns; `grade133-survivors-selftest` sees each fail on its mutant; `grade133-level-scan-proof` proves the survivor c08 equivalent |
 | `make grade133-threads` | the locked bench at three and five threads in generated copies, 11 runs each on the grade at 7.5 ns and release 1.3 at 8.333 ns, with a self-test |
 | `make grade133-assertion-proof` | proof by k-induction of the grade's three decode-stage assertions, with a self-test on two faulty copies |
 | `make grade133-hclk-bench`, `make grade133-hclk-gates` | the locked bench's run `errors` at 7.5 ns with the fabric clock at 13.5 ns in a generated copy, three seeds on the grade's copy and one on release 1.3's, and the unchanged bench seen failing; the same run on the grade's synthesized and final netlists |
