@@ -425,19 +425,6 @@ metal-spare-distance: metal
 	    if [ $$status -ne 0 ] && ! grep -q "^spare distance: FAIL, [0-9]* register and kind pairs beyond" \
 	        $(METAL_CHECKS_DIR)/spare_distance.log; then echo "metal spare distance: FAIL, no verdict"; exit 1; fi
 
-# eqcheck proves the routed netlist equal to the twice-patched RTL; release 1.2's database must fail that proof
-metal-equivalence: metal-synth metal
-	env EQUIVALENCE_COPY=$(METAL_DIR) tools/eco_equivalence.sh $(METAL_RESULTS)/6_final.odb metal
-
-metal-equivalence-selftest: metal-synth
-	@mkdir -p $(METAL_CHECKS_DIR)
-	@if env EQUIVALENCE_COPY=$(METAL_DIR) tools/eco_equivalence.sh $(SPARES_RESULTS)/6_final.odb release_1_2 \
-	    > $(METAL_CHECKS_DIR)/equivalence_release_1_2.log 2>&1; then \
-	    echo "selftest: FAIL, release 1.2's database was proved equal to the twice-patched RTL"; exit 1; \
-	elif grep -q "eqcheck exit 1" $(METAL_CHECKS_DIR)/equivalence_release_1_2.log; then \
-	    echo "selftest: release 1.2's database fails the proof against the twice-patched RTL, as it must"; \
-	else tail -5 $(METAL_CHECKS_DIR)/equivalence_release_1_2.log; echo "selftest: FAIL, the proof ended without a verdict"; exit 1; fi
-
 # the stage's worst ends against sign-off's, within 20 ps, and the comparison's own failure on a shifted figure
 metal-correlation:
 	python3 scripts/eco_correlation.py $(METAL_REPORTS)/eco_timing.tsv $(SIGNOFF_OUT)/metal 20
@@ -555,21 +542,6 @@ grade133-crossing-inject: grade133-source eco-source
 	@if env CROSSING_CLK_NS=7.5 tools/crossing_inject.sh build/eco/source/rtl > /dev/null 2>&1; then \
 	    echo "selftest: FAIL, the crossing of release 1.2 passed the injection bench at 7.5 ns"; exit 1; \
 	else echo "selftest: the crossing of release 1.2 fails the injection bench at 7.5 ns, as it must"; fi
-
-# the grade's routed netlist proved equal to its thrice-patched RTL, scan held off; release 1.2's database must fail
-# the same proof (its ID and crossing differ)
-.PHONY: grade133-equivalence grade133-equivalence-selftest
-grade133-equivalence: grade133-synth
-	env EQUIVALENCE_COPY=$(GRADE_DIR) tools/eco_equivalence.sh $(GRADE_RESULTS)/6_final.odb grade133
-
-grade133-equivalence-selftest: grade133-synth
-	@mkdir -p $(GRADE_CHECKS)
-	@if env EQUIVALENCE_COPY=$(GRADE_DIR) tools/eco_equivalence.sh $(SPARES_RESULTS)/6_final.odb grade133_release_1_2 \
-	    > $(GRADE_CHECKS)/equivalence_release_1_2.log 2>&1; then \
-	    echo "selftest: FAIL, release 1.2's database was proved equal to the grade's RTL"; exit 1; \
-	elif grep -q "eqcheck exit 1" $(GRADE_CHECKS)/equivalence_release_1_2.log; then \
-	    echo "selftest: release 1.2's database fails the proof against the grade's RTL, as it must"; \
-	else tail -5 $(GRADE_CHECKS)/equivalence_release_1_2.log; echo "selftest: FAIL, the proof ended without a verdict"; exit 1; fi
 
 # each SRAM port's clock skew, read slack and input slack on sign-off's database and extraction, at the slow
 # corner (setup) and the fast one (hold), each corner in a session of its own; every slack must be zero or more

@@ -97,3 +97,18 @@ $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(STAMPS)/$(variant)/final.sha
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(ORFS) do-gds
 endif
+
+# the grade's routed netlist proved equal to its thrice-patched RTL, scan held off; release 1.2's database must fail
+# the same proof (its ID and crossing differ)
+.PHONY: grade133-equivalence grade133-equivalence-selftest
+grade133-equivalence: grade133-synth
+	env EQUIVALENCE_COPY=$(GRADE_DIR) tools/eco_equivalence.sh $(GRADE_RESULTS)/6_final.odb grade133
+
+grade133-equivalence-selftest: grade133-synth
+	@mkdir -p $(GRADE_CHECKS)
+	@if env EQUIVALENCE_COPY=$(GRADE_DIR) tools/eco_equivalence.sh $(SPARES_RESULTS)/6_final.odb grade133_release_1_2 \
+	    > $(GRADE_CHECKS)/equivalence_release_1_2.log 2>&1; then \
+	    echo "selftest: FAIL, release 1.2's database was proved equal to the grade's RTL"; exit 1; \
+	elif grep -q "eqcheck exit 1" $(GRADE_CHECKS)/equivalence_release_1_2.log; then \
+	    echo "selftest: release 1.2's database fails the proof against the grade's RTL, as it must"; \
+	else tail -5 $(GRADE_CHECKS)/equivalence_release_1_2.log; echo "selftest: FAIL, the proof ended without a verdict"; exit 1; fi

@@ -115,3 +115,16 @@ $(METAL_RESULTS)/6_final.def: $(METAL_RESULTS)/6_1_metal.odb $(STAMPS)/metal/met
 
 $(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.def
 	$(ORFS_METAL) do-gds
+
+# eqcheck proves the routed netlist equal to the twice-patched RTL; release 1.2's database must fail that proof
+metal-equivalence: metal-synth metal
+	env EQUIVALENCE_COPY=$(METAL_DIR) tools/eco_equivalence.sh $(METAL_RESULTS)/6_final.odb metal
+
+metal-equivalence-selftest: metal-synth
+	@mkdir -p $(METAL_CHECKS_DIR)
+	@if env EQUIVALENCE_COPY=$(METAL_DIR) tools/eco_equivalence.sh $(SPARES_RESULTS)/6_final.odb release_1_2 \
+	    > $(METAL_CHECKS_DIR)/equivalence_release_1_2.log 2>&1; then \
+	    echo "selftest: FAIL, release 1.2's database was proved equal to the twice-patched RTL"; exit 1; \
+	elif grep -q "eqcheck exit 1" $(METAL_CHECKS_DIR)/equivalence_release_1_2.log; then \
+	    echo "selftest: release 1.2's database fails the proof against the twice-patched RTL, as it must"; \
+	else tail -5 $(METAL_CHECKS_DIR)/equivalence_release_1_2.log; echo "selftest: FAIL, the proof ended without a verdict"; exit 1; fi
