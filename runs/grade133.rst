@@ -352,8 +352,8 @@ draw); neither closes the command's items.
    * - final netlist against the RTL (``rtl``)
      - passes
      - passes, but 7 of 24,246 compare points (``u_core.u_context_init.write_context[*]``) rest on
-       20,000 random cycles, not on a proof; eqcheck proves the routed netlist equal to the RTL
-       (``make grade133-equivalence``: EQUIVALENT, exit 0, registers free, scan held off), and
+       20,000 random cycles, not on a proof; the equivalence tool proves the routed netlist equal to
+       the RTL (``make grade133-equivalence``: equivalent, registers free, scan held off), and
        release 1.2's database fails the same proof (its self-test)
    * - workload
      - 972 bins per 1,000 slots

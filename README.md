@@ -145,7 +145,7 @@ grade133-coverage`, `make check-views variant=grade133`).
 | static IR drop | 2.5% per rail | 0.159% (VDD), 0.117% (VSS) | 0.141% |
 | DRC and LVS | clean | 0 and clean | 0 and clean |
 | routing | Metal1 to Metal5 for signals | global-route overflow 13,659 tracks (flow's limit for the grade 16,000), 0 router violations | 8,034; 0 |
-| equivalence | final netlist equal to the grade's RTL | proved by eqcheck (`make grade133-equivalence`, EQUIVALENT, exit 0; release 1.2's database fails it); sign-off `equiv` proves it equal to the synthesized netlist, and `rtl` passes with 7 of 24,246 points on random cycles | proved |
+| equivalence | final netlist equal to the grade's RTL | proved by the equivalence tool (`make grade133-equivalence`, equivalent; release 1.2's database fails it); sign-off `equiv` proves it equal to the synthesized netlist, and `rtl` passes with 7 of 24,246 points on random cycles | proved |
 | throughput | 950 bins per 1,000 slots | 972 (workload run): 32.4 Mbin/s sustained per thread, 33.3 peak | 972 (29.2 Mbin/s) |
 | cells | ceiling 60,000 | 31,331 (buffers and ties aside); 46,983 standard cells in the final layout besides fill, decap, tap and antenna cells, spare cells included | 46,405 |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | not measured by sign-off: blocked by the run `errors` (Open items); the project's own count by Verilator over the other 11 runs at 7.5 ns: 99.5% of lines, 98.3% of branches (`make grade133-coverage`); the project's own mutant draw (seed 1, Yosys mutants, 16 runs at 7.5 ns): 30 of 30 and 19 of 20, the one survivor proved equivalent (`make grade133-mutants`, commit 7aa77eb) | 99.6%/98.8%; 26 of 30 |
@@ -244,7 +244,7 @@ commit and were run on their own.
   only.
 - Release 2.0: sign-off's `rtl` check passes with 7 of 24,246 compare points
   (`u_core.u_context_init.write_context[*]`) resting on 20,000 random cycles rather than a proof;
-  the project's own proof with eqcheck (`make grade133-equivalence`) covers them.
+  the project's own proof with the equivalence tool (`make grade133-equivalence`) covers them.
 - Release 1.3: with the synchronizers resolving in the usual two clk edges, the core half's
   `~request_seen` term of the new arming decides nothing, so the block bench cannot show it. Only
   the crossing injection bench does (`make crossing-inject`), which runs the crossing alone with
