@@ -134,6 +134,8 @@ SIGNOFF_RUN = signoff run -D flow=$(notdir $(FLOW_BUILD)) -j $(SIGNOFF_JOBS) $(S
 SIGNOFF_CONFIGS = grade133:$(GRADE_CONFIG) base:$(CONFIG):-D:variant=base reduced:$(REVISION_CONFIG):-D:variant=reduced \
                   eco:$(ECO_CONFIG) spares:$(SPARES_CONFIG) metal:$(METAL_CONFIG)
 GRADE_BUILD_CORES ?= 6
+# the own checks run alone after sign-off, so the mutant draw takes eight cores there
+SIGNOFF_MUTANT_JOBS ?= 8
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) $(FLOW_BUILD)
@@ -181,7 +183,7 @@ signoff:
 	    grade133-equivalence grade133-equivalence-selftest grade133-hclk-gates grade133-coverage \
 	    grade133-abort-offsets grade133-abort-offsets-selftest grade133-threads grade133-threads-selftest \
 	    grade133-assertion-proof grade133-assertion-proof-selftest grade133-mutants grade133-mutants-selftest \
-	    grade133-survivors grade133-survivors-selftest grade133-level-scan-proof
+	    grade133-survivors grade133-survivors-selftest grade133-level-scan-proof MUTANT_JOBS=$(SIGNOFF_MUTANT_JOBS)
 	status=0; for outline in base reduced eco spares metal grade133; do $(MAKE) check-views variant=$$outline || status=1; done; \
 	    exit $$status
 
