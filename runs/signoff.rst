@@ -38,8 +38,11 @@ applicable there; ``signoff lock`` in the working tree passes (50 files). Time l
 The grade's figures equal those of its record run at 58391e1 (setup +0.193479 ns, hold +0.10464
 ns, port register skew 0.1687 ns, clock slew 140.764 ps, 41.02 mW, IR drop 0.1585%), and its
 four open checks are the items of ``tb/pending``. The directed abort bench, the runs at three and
-five threads and the proof of the decode-stage assertions joined the recipe after this commit and
-were run on their own (verification document, Speed grade 133 MHz).
+five threads, the proof of the decode-stage assertions, the own mutant draw with its survivor runs
+and the proof for its survivor c08 joined the recipe after this commit and were run on their own
+(verification document, Speed grade 133 MHz). From their run times they would add about 75
+minutes to the own checks, which took 42 minutes here, so the recipe with them is estimated at
+about 5 hours 20 minutes, over its five-hour aim; it was not run again.
 
 Release run of release 1.1
 --------------------------

@@ -191,8 +191,12 @@ base, the revision, the ECO, the spares and the metal change ended **SIGNOFF PAS
 and 31 checks), and the grade SIGNOFF OPEN with the figures above and only the four items of
 `tb/pending` open. Every own check of the recipe passed, the timing-model check of all six
 outlines included (`runs/signoff.rst`, Release recipe with the 133 MHz grade). The directed abort
-bench, the runs at three and five threads and the assertion proof joined the recipe after that
-commit and were run on their own.
+bench (now for every thread), the runs at three and five threads, the assertion proof, the own
+mutant draw with its survivor runs and the proof for c08 joined the recipe after that commit and
+were run on their own (verification document); the recipe has not been run again end to end with
+them. From their own run times they add about 75 minutes to its 246, half of it the mutant draw
+and its self-test on eight cores, so the recipe would take about 5 hours 20 minutes, over its
+five-hour aim; this is an estimate, not a measured run (Open items).
 
 ## Open items
 
@@ -242,6 +246,10 @@ commit and were run on their own.
   grade's three decode-stage assertions (`make grade133-assertion-proof`) takes reset once a cycle
   and cuts the blocks outside their cone; the design's other assertions are checked in simulation
   only.
+- Release 2.0: the release recipe (`make signoff`) was last run end to end at commit 482d037, in
+  246 minutes. The own checks added since (abort bench for every thread, three and five threads,
+  assertion proof, own mutant draw, survivor runs and the proof for c08) were run on their own;
+  with them the recipe is estimated at about 5 hours 20 minutes, over the five-hour aim.
 - Release 2.0: sign-off's `rtl` check passes with 7 of 24,246 compare points
   (`u_core.u_context_init.write_context[*]`) resting on 20,000 random cycles rather than a proof;
   the project's own proof with the equivalence tool (`make grade133-equivalence`) covers them.
@@ -314,9 +322,11 @@ in `$FLOW_HOME`, KLayout, Verilator, Yosys with SymbiYosys and Yices (proofs and
 draw) and the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every
 generated file and may be a link to a cache folder.
 
-A clean clone of commit d9057be passed `.ci/run` with an empty HOME in 19 minutes 59 seconds with 8
-cores, on 2026-12-21 (the grade's run `errors` with the fabric clock at 13.5 ns included), beside
-the end of the release recipe's run.
+A clean clone of commit 3c602b5 passed `.ci/run` with an empty HOME in 9 minutes 35 seconds with 8
+cores on an otherwise idle machine, on 2026-12-21 (the grade's run `errors` with the fabric clock
+at 13.5 ns and the five survivor tests included); the commits after it change only `make
+signoff`'s recipe and documents. Earlier, d9057be passed in 19 minutes 59 seconds beside the end of
+the release recipe's run.
 
 | command | what it does |
 |---|---|
