@@ -1318,7 +1318,8 @@ The runs in the table took 24 and 20 minutes with six mutants at a time on the i
 at seed 1 and with the same draw. Eleven mutants were proved equivalent and replaced in each (a02,
 a04, a09, a16, a19, a20, a22, a35 and a36 over all modules, c07 and c20 in control). c08 is the one
 survivor of the second run; its proof took 16 s and the survivor runs with their self-test a few
-minutes, at commit 7aa77eb.
+minutes, at commit 7aa77eb. At commit 4559435 the draw, its self-test, the survivor runs and the
+proof ran again on eight cores in the recipe's order, with the same results.
 
 Crossing benches
 ~~~~~~~~~~~~~~~~

@@ -40,9 +40,10 @@ ns, port register skew 0.1687 ns, clock slew 140.764 ps, 41.02 mW, IR drop 0.158
 four open checks are the items of ``tb/pending``. The directed abort bench, the runs at three and
 five threads, the proof of the decode-stage assertions, the own mutant draw with its survivor runs
 and the proof for its survivor c08 joined the recipe after this commit and were run on their own
-(verification document, Speed grade 133 MHz). From their run times they would add about 75
-minutes to the own checks, which took 42 minutes here, so the recipe with them is estimated at
-about 5 hours 20 minutes, over its five-hour aim; it was not run again.
+(verification document, Speed grade 133 MHz). Run as the recipe runs them, one after another
+with the mutant draw on eight cores (``SIGNOFF_MUTANT_JOBS``), they all passed at commit 4559435 in
+48.5 minutes on an idle machine, so the recipe with them comes to about 4 hours 55 minutes by that
+sum; it was not run whole again.
 
 Release run of release 1.1
 --------------------------

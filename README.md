@@ -194,9 +194,10 @@ outlines included (`runs/signoff.rst`, Release recipe with the 133 MHz grade). T
 bench (now for every thread), the runs at three and five threads, the assertion proof, the own
 mutant draw with its survivor runs and the proof for c08 joined the recipe after that commit and
 were run on their own (verification document); the recipe has not been run again end to end with
-them. From their own run times they add about 75 minutes to its 246, half of it the mutant draw
-and its self-test on eight cores, so the recipe would take about 5 hours 20 minutes, over its
-five-hour aim; this is an estimate, not a measured run (Open items).
+them. Run as the recipe runs them, one after another with the mutant draw on eight cores, they
+all passed at commit 4559435 in 48.5 minutes on an idle machine (the draw again 30 of 30 and 19 of
+20), so the recipe comes to about 4 hours 55 minutes, within its five-hour aim, by adding the two
+runs rather than by one whole run (Open items).
 
 ## Open items
 
@@ -248,8 +249,9 @@ five-hour aim; this is an estimate, not a measured run (Open items).
   only.
 - Release 2.0: the release recipe (`make signoff`) was last run end to end at commit 482d037, in
   246 minutes. The own checks added since (abort bench for every thread, three and five threads,
-  assertion proof, own mutant draw, survivor runs and the proof for c08) were run on their own;
-  with them the recipe is estimated at about 5 hours 20 minutes, over the five-hour aim.
+  assertion proof, own mutant draw, survivor runs and the proof for c08) ran on their own in 48.5
+  minutes at 4559435, so the whole recipe's time of about 4 hours 55 minutes is a sum, not a
+  measured run, and lies close to the five-hour aim.
 - Release 2.0: sign-off's `rtl` check passes with 7 of 24,246 compare points
   (`u_core.u_context_init.write_context[*]`) resting on 20,000 random cycles rather than a proof;
   the project's own proof with the equivalence tool (`make grade133-equivalence`) covers them.
@@ -322,10 +324,10 @@ in `$FLOW_HOME`, KLayout, Verilator, Yosys with SymbiYosys and Yices (proofs and
 draw) and the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every
 generated file and may be a link to a cache folder.
 
-A clean clone of commit 3c602b5 passed `.ci/run` with an empty HOME in 9 minutes 35 seconds with 8
+A clean clone of commit 7839370 passed `.ci/run` with an empty HOME in 9 minutes 24 seconds with 8
 cores on an otherwise idle machine, on 2026-12-21 (the grade's run `errors` with the fabric clock
-at 13.5 ns and the five survivor tests included); the commits after it change only `make
-signoff`'s recipe and documents. Earlier, d9057be passed in 19 minutes 59 seconds beside the end of
+at 13.5 ns and the five survivor tests included), and so did 3c602b5 in 9 minutes 35 seconds; the
+commits after 7839370 change documents only. Earlier, d9057be passed in 19 minutes 59 seconds beside the end of
 the release recipe's run.
 
 | command | what it does |
