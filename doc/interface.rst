@@ -166,7 +166,7 @@ address  name          type  content
 0x0000   ID            RO    0x43414202 in the tapeout outline from release 1.3,
                              0x43414201 in the base outline and in releases 1.0
                              to 1.2
-0x0004   FABRIC_STAT   RO    bit 0: core ready (core out of reset, crossing idle)
+0x0004   FABRIC_STAT   RO    bit 0: core ready, a core access would be forwarded
 0x0008   SCRATCH       RW    32 bits, cleared by hresetn only
 =======  ============  ====  ===================================================
 
@@ -177,8 +177,13 @@ Core registers
 address           name          type  content
 ================  ============  ====  ==================================================================
 0x0100            IRQ_STATUS    W1C   bit t: slice done on thread t; bit 8 + t: error stop on thread t;
-                                      bit 16: BAD_TID
-0x0104            IRQ_ENABLE    RW    same bits; ``ahb_irq`` is high while any enabled status bit is set
+                                      bit 16: BAD_TID; a write clears the bits written 1 and leaves the
+                                      others; an event in the ``clk`` cycle of the write sets its bit
+                                      again and wins, so seen from the bus either order can result
+0x0104            IRQ_ENABLE    RW    same bits; ``ahb_irq`` is high while any enabled status bit is set,
+                                      and follows a change of either register at the third ``hclk``
+                                      edge after the next ``clk`` edge (the fourth after a late
+                                      resolution)
 0x0108            TABLE_VALID   RW    bit 0: the initialization table is loaded; cleared by ``rst_n``
 0x0200 + 32 t     PARAM0        RW    1:0 slice_type (0 P, 1 B, 2 I); 3:2 cabac_init_idc;
                                       9:4 SliceQPY (0 to 51); 14:10 num_ref_idx_l0_active_minus1;
@@ -187,9 +192,18 @@ address           name          type  content
 0x0204 + 32 t     PARAM1        RW    13:0 first_mb_in_slice
 0x0208 + 32 t     PARAM2        RW    7:0 PicWidthInMbs (1 to 128); 29:16 PicSizeInMbs
 0x020C + 32 t     COMMAND       WO    1: start; 2: abort; other values below; reads return 0
-0x0210 + 32 t     STATUS        RO    2:0 state; 7:4 error code; 29:16 CurrMbAddr
+0x0210 + 32 t     STATUS        RO    2:0 state; 7:4 error code; 29:16 CurrMbAddr, the sequencer's
+                                      macroblock address: loaded with first_mb_in_slice at the end of
+                                      the select cycle of the engine initialization in state 2, then
+                                      with the macroblock decoded, and held otherwise (0 after
+                                      ``rst_n``), so in state 1 and in state 2 up to that cycle it
+                                      shows the previous slice's; in state 5 the index of the
+                                      error-stop word
 0x1000 to 0x1FFF  TABLE         RW    initialization table, below
 ================  ============  ====  ==================================================================
+
+The thread blocks at 0x0200 + 32 t exist for t from 0 to ``NUM_THREADS`` - 1; an address in a
+higher block is answered with ERROR, as an unlisted address is.
 
 Bits that no field lists read 0, and writes to them are ignored, in every register with two
 exceptions. ``IRQ_ENABLE`` stores bits 16:0 as written, so the bits of threads that do not exist
@@ -223,11 +237,12 @@ with ERROR and changes nothing. Firmware loads the table, then writes 1 to ``TAB
 reset clears the flag, because a reset that falls while the table is read can disturb a stored
 word, so firmware loads the whole table again after every core reset.
 
-An abort in states 1 to 3 or 5 discards the thread's buffered data up to and including the word
-of the slice-end record of the slice in progress (state 4) and returns to idle without setting a
-status bit. An abort in state 0 or 4 is ignored. The slice-end record of a slice stays in the
-queue until the thread leaves state 3 or 4, so an error stop keeps it and the abort after it
-removes exactly that slice, and an abort that follows the return to idle removes nothing.
+An abort in states 1 to 3 or 5 discards the thread's buffered data up to and including the word of
+the slice-end record of the slice in progress (state 4) and returns to idle without setting a
+status bit. An abort in state 0 or 4 is ignored and answered with OKAY. The slice-end record of a
+slice stays in the queue until the thread leaves state 3 or 4, so an error stop keeps it and the
+abort after it removes exactly that slice, and an abort that follows the return to idle removes
+nothing.
 
 In states 3 and 4 the thread reads away the words of its slice as they arrive, up to and
 including the word of the slice-end record, so the rest of a slice that is longer than the buffer
@@ -235,11 +250,17 @@ can still be sent. The thread stays in state 3 or 4 until that record has arrive
 idle after it. Words sent after the record belong to the next slice and are kept. In state 5 the
 thread reads nothing, and its buffer may fill until the abort.
 
+An abort in the cycle in which the slice-end record arrives in state 3 wins: the thread goes to
+state 4, removes the slice there and sets no done bit. A start in state 3 is answered with ERROR.
+Seen from the bus, an abort and the record may meet in either order; the slice is removed exactly
+once, and its done bit is set only if the record came first.
+
 Error codes: 1, a bit was consumed beyond the slice's last valid byte; 2, the macroblock address
 would pass PicSizeInMbs. On an error the thread sends one error-stop word, sets its error bit and
-stops in state 5 until an abort. A start in state 5 is answered with ERROR. For code 1 the element whose bin needed the missing bit sends no
-word. For code 2 the error-stop word takes the place of the ``end_of_slice_flag`` word (value 0)
-of macroblock PicSizeInMbs - 1.
+stops in state 5 until an abort. The code stays in STATUS until the next start, after an abort too.
+A start in state 5 is answered with ERROR. For code 1 the element whose bin needed the missing bit
+sends no word. For code 2 the error-stop word takes the place of the ``end_of_slice_flag`` word
+(value 0) of macroblock PicSizeInMbs - 1.
 
 Initialization table
 ~~~~~~~~~~~~~~~~~~~~
@@ -287,9 +308,10 @@ reset              clears                                                 keeps
 =================  =====================================================  =====================================================
 ``rst_n`` alone    every thread (state, window, buffer pointers,          the fabric registers (``SCRATCH`` included); the
                    slice-end queues), the stream input register, the      initialization table keeps its contents, but
-                   output FIFO, every core register (reset value,         ``TABLE_VALID`` is cleared and the table must be
-                   ``TABLE_VALID`` 0) and the core half of the crossing;  loaded again
-                   the fabric half drops its request at an ``hclk`` edge
+                   output FIFO, every core register (each set to 0,       ``TABLE_VALID`` is cleared and the table must be
+                   ``TABLE_VALID`` included) and the core half of the     loaded again
+                   crossing; the fabric half drops its request at an
+                   ``hclk`` edge
 ``hresetn`` alone  the AHB slave (``SCRATCH``, transfer state, interrupt  every thread and its buffered slice data, the output
                    synchronizer) and the fabric half of the crossing;     FIFO, every core register and the initialization
                    the core half drops its access at a ``clk`` edge       table
@@ -299,6 +321,7 @@ The table below gives, for each port, the first rising edge of its own clock, co
 rise of the reset input, at which the port takes a transfer. The counts hold when the input rises
 outside the recovery and removal window of a clock edge; otherwise the count can be one higher.
 Where both clocks take part, the count depends on their phase and the table gives its range.
+The counts are those of functional mode; in test mode they do not apply and are not specified.
 
 ======================================  ===========================================  ==========================================
 port                                    after ``rst_n`` alone                        after ``hresetn`` alone
@@ -328,10 +351,13 @@ that 2 Th - 3 Tc leaves, which these asynchronous paths do not bound. After a pu
 more the core half starts to sample again only after the fabric half has seen it unarmed, and
 only the count from the rise applies. Firmware polls ``FABRIC_STAT`` in any case.
 
-``FABRIC_STAT`` bit 0 reads 1 once a core access in the next address phase is forwarded, so
-firmware polls it before its first core access after either reset. ``ahb_irq`` is low during
-``hresetn`` and follows the interrupt state of the core again from edge 3. After ``rst_n`` the
-core has no pending interrupt, and ``ahb_irq`` falls within three hclk edges.
+``FABRIC_STAT`` bit 0 reads 1 in an address phase in which a core access would be forwarded and
+the crossing is idle, so firmware polls it before its first core access after either reset. After
+the fall of ``rst_n`` it still reads 1 up to the third ``hclk`` edge (the fourth after a late
+resolution), although every core access after the fall is answered with ERROR. ``ahb_irq`` is low
+during ``hresetn`` and up to edge 2, and follows the interrupt state of the core again from edge
+3. After ``rst_n`` the core has no pending interrupt, and ``ahb_irq`` falls within three ``hclk``
+edges of the fall of ``rst_n``.
 
 Core accesses at a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

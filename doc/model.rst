@@ -71,9 +71,10 @@ ctxIdx 31 when bin 1 is 1 and ctxIdx 32 when bin 1 is 0 (clause 9.3.3.1.2).
 
 The rules below are the block's own, since the standard does not define them:
 
-* Error code 1 is raised by the first bin (or initialization, or I_PCM byte) that needs a bit
-  beyond the slice's last valid byte. The element of that bin produces no word. The error-stop
-  word follows the last complete element and carries the current ``CurrMbAddr``.
+* Error code 1 is raised by the first bin (or initialization, or I_PCM byte) that consumes a bit
+  beyond the slice's last valid byte: 9 bits at an initialization, one per renormalization shift
+  and per bypass bin, and the alignment and 8 bits for an I_PCM byte. The element of that bin
+  produces no word. The error-stop word follows the last complete element and carries the current ``CurrMbAddr``.
 * Error code 2 is raised when ``end_of_slice_flag`` is 0 on macroblock PicSizeInMbs - 1. The
   error-stop word, with index PicSizeInMbs - 1, takes the place of that ``end_of_slice_flag``
   word, so the bin still yields one word.

@@ -177,13 +177,14 @@ state  name                event                                next state
 5      error stop          abort                                4
 =====  ==================  ===================================  ==========
 
-A start clears the window and the error code. In state 2 the first issued slot is the engine
-initialization, and ``seq_start`` is given in its select cycle. States 3 and 4 release every
-buffer word up to and including the head record's word (``rd_count`` moves past it unless the word
-was already read), pop the record and clear the window. While the head record has not arrived,
-they move ``rd_count`` up to ``wr_count`` in every cycle in which a word has been written, so a
-stopped slice never fills the buffer and always reaches its record. State 5 holds the buffer. A slice therefore starts at the word after
-the previous slice's last word, and bits of a queued later slice are never taken.
+A start clears the window and the error code; an abort keeps the code. In state 2 the first issued
+slot is the engine initialization, and ``seq_start`` is given in its select cycle. States 3 and 4
+release every buffer word up to and including the head record's word (``rd_count`` moves past it
+unless the word was already read), pop the record and clear the window. While the head record has
+not arrived, they move ``rd_count`` up to ``wr_count`` in every cycle in which a word has been
+written, so a stopped slice never fills the buffer and always reaches its record. State 5 holds the
+buffer. A slice therefore starts at the word after the previous slice's last word, and bits of a
+queued later slice are never taken.
 
 Context initialization
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -191,8 +192,9 @@ Context initialization
 ``context_init`` serves the threads in state 1 in turn, starting after the thread it served last.
 It reads table words 0 to 459, one per cycle, picks lane 0 for I slices and lane
 ``cabac_init_idc + 1`` otherwise, and writes the thread's contexts through port A of its context
-store three cycles after each read. A thread takes 463 cycles, and the next thread starts when the
-previous one has drained. A thread that leaves state 1 is dropped at once.
+store three cycles after each read. A thread takes 463 cycles, 460 reads and three to drain, and
+the next thread is picked in the cycle after, so its first table read comes 464 cycles after the
+previous thread's, on every thread count. A thread that leaves state 1 is dropped at once.
 
 Memories
 --------
