@@ -107,7 +107,7 @@ case, worked through against the plan, before the change.
      - Line buffer 1 moves to the foot of the east column, below the table, so every east channel
        opens west into the logic region; the column stands 48 um off the east edge, so the
        channels open east as well; line buffer 3 faces north; the clock, reset and scan pins move
-       to the south edge between line buffer 0 and the east column.
+       to the south edge, east of line buffer 0, the last two under line buffer 1.
      - ``runs/congestion.rst`` (global route of the reduced outline before and after)
    * - DR-11
      - A core reset pulse that arrives after a table write has reached the core but before its

@@ -16,19 +16,20 @@ on some of them, the tapeout outline answers every one with ERROR. Releases 1.1 
 same ``ID`` as the base outline, so firmware brought up on the base outline must write only 1 and
 2 to ``COMMAND`` to run unchanged on them.
 
-Release 1.2 is the tapeout database: release 1.1's layout with 650 spare and tie cells (names
-``spare_*``) and 32,269 decap cells added in free sites, every other cell and every functional net
-unchanged (variant ``spares``, Physical design, Spare cells of release 1.2). Its pins, outline,
-pin table and function equal release 1.1's. The spare registers have their clocks tied low and
-are in no scan chain, and the decap cells add 1.056 nF between VDD and VSS. A later metal-only
-change finds the spares by name.
+Release 1.2 is release 1.1's layout with 650 spare and tie cells (names ``spare_*``) and 32,269
+decap cells added in free sites, every other cell and every functional net unchanged (variant
+``spares``, Physical design, Spare cells of release 1.2). Its pins, outline, pin table and function
+equal release 1.1's, and the decap cells add 1.056 nF between VDD and VSS.
 
-Release 1.3 is a metal-only revision of release 1.2's layout with two functional changes. The
-crossing recovers from a core reset as the Interface document states under Resets, and ``ID``
-reads 0x43414202, where the base outline and releases 1.0 to 1.2 read 0x43414201, so firmware can
-tell the parts apart. Its pins, outline, pin table and placement equal release 1.2's, and only
-metal and via shapes differ (variant ``metal``, Physical design, Metal change of release 1.3). The
-release 1.3 views are the ones for tapeout.
+Release 1.3 is the tapeout part: a metal-only revision of release 1.2's layout with two functional
+changes. The crossing recovers from a core reset as the Interface document states under Resets, and
+``ID`` reads 0x43414202, where the base outline and releases 1.0 to 1.2 read 0x43414201, so
+firmware can tell the parts apart. Its pins, outline, pin table and placement equal release 1.2's,
+and only metal and via shapes differ (variant ``metal``, Physical design, Metal change of release
+1.3). The change uses 11 of the 500 spares, three registers among them, which are clocked and sit
+in scan chains 4 and 7 (Scan and test). The other 489 keep their inputs tied, the registers among
+them with their clocks tied low and in no chain, and a later metal-only change finds them by name.
+The release 1.3 views are the ones for tapeout.
 
 ``make views variant=VARIANT`` (``base``, ``reduced``, ``eco``, ``spares`` or ``metal``) writes the
 views of each outline from its routed layout into ``build/flow/views/VARIANT``. The two outlines
@@ -152,7 +153,9 @@ Scan and test
 Both outlines have the same chains, because the revision keeps the base outline's scan-inserted
 netlist. Scan is full scan with muxed flip-flops in eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]``
 on clk and ``scan_in[7]`` to ``scan_out[7]`` on hclk, 893 flops each on clk and 186 on hclk. The
-change of release 1.1 adds one register to chain 1 (894 flops) and one to chain 7 (187).
+change of release 1.1 adds one register to chain 1 (894 flops) and one to chain 7 (187), and that
+of release 1.3 two to chain 4 (895) and one to chain 7 (188). Release 1.3 therefore has 893 flops
+on chains 0, 2, 3, 5 and 6, 894 on chain 1, 895 on chain 4 and 188 on chain 7.
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz from the tester.
 ``test_mode`` bypasses the reset synchronizers, so the reset pins control the registers directly.
 Each ``scan_out`` is gated with ``scan_en`` and stays low in functional operation. The SRAMs are in

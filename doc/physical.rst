@@ -158,18 +158,23 @@ south      scan_in, scan_en, test_mode, rst_n, clk, hclk,        22      x 990 t
 north      se_data, se_valid, se_ready                           66      x 1,160 to 1,416.40
 =========  ====================================================  ======  =========================
 
-West pins lie in the channel between the bitstream buffer tiers (643.66 to 733.32 um), south pins
-between line buffer 0 and the east column, and east pins reach at most 83.1% of the base height. Only the north pins move between the outlines, and
-only in y. In the placement runs the 225 signal pins and the 13 macros of the two DEF files were
-compared: the 66 north pins differ in y alone, and no other signal pin or macro differs. The
-supply pins, which are the TopMetal1 straps, are shorter in the reduced outline.
+West pins lie in the channel between the bitstream buffer tiers (643.66 to 733.32 um), and east
+pins reach at most 83.1% of the base height. South pins stand from x 999.36 to 1,398.72 um, east of
+line buffer 0 (east edge 975.52 um); ``scan_out[6]`` (x 1,379.52 um) and ``scan_out[7]`` (x
+1,398.72 um) lie under line buffer 1 (x from 1,378.40 um, south edge at y 3.78 um), and their nets
+leave along the strip below it. Only the north pins move between the outlines, and only in y. In
+the placement runs the 225 signal pins and the 13 macros of the two DEF files were compared: the 66
+north pins differ in y alone, and no other signal pin or macro differs. The supply pins, which are
+the TopMetal1 straps, are shorter in the reduced outline.
 
 Routing layers and tracks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Signals route on Metal2 to Metal5. Tracks on Metal1 to Metal5 follow the cell grid, 0.48 um in x
-and 0.42 um in y, because the platform's tracks miss it. The global router's capacity adjustment
-is 0.3 on every signal layer. Over a macro only Metal5 is free, and it runs horizontally, so
+and 0.42 um in y, because the platform's tracks miss it. The global route stage's capacity
+adjustment is 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5
+(``flow/global_route.tcl``); the floorplan stage sets 0.3 on every signal layer
+(``flow/fastroute.tcl``). Over a macro only Metal5 is free, and it runs horizontally, so
 vertical wiring crosses a tier only through the channels.
 
 Scan chains
@@ -323,10 +328,12 @@ each port delay counts from the mean clock arrival at the registers, as in sign-
 path reaches the hook as ``CONSTRAINTS_SDC``, because the stage clears ``SDC_FILE``. The hook
 then repairs setup and hold at the slow and fast corners in one pass and legalizes the placement.
 
-The hold margin (``HOLD_SLACK_MARGIN``) is 0.1 ns at every endpoint, because the SRAM inputs
-need it. Wire resistance and capacitance are 11% above the platform's nominal values at the slow
-corner and 11% below at the fast one (``flow/corners.tcl``), as sign-off extracts them. The same
-values hold at global route.
+The hold margin (``HOLD_SLACK_MARGIN``) is 0.1 ns at every endpoint, because the SRAM inputs need
+it. From this repair through global route to the final report and the views' corner parasitics, the
+flow scales wire resistance and capacitance alike, 11% above the platform's nominal values at the
+slow corner and 11% below at the fast one (``WIRE_FACTORS``, ``flow/corners.tcl``). This differs
+from sign-off's extraction, on which the stages of the late change and the metal change and the
+grade's final stage time (Late change of release 1.1).
 
 The scan enable tree that repair builds after global placement must survive. The hook stops if
 ``scan_en`` reaches its loads with no buffer or through a net with more than 8 loads. That check

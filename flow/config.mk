@@ -72,7 +72,9 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 export REPORT_TCL = $(PROJECT_DIR)/flow/report.tcl
 export SRAM_CLOCK_TCL = $(PROJECT_DIR)/flow/sram_clock.tcl
 export CORNERS_TCL = $(PROJECT_DIR)/flow/corners.tcl
-# wire values of each corner against the platform's nominal ones, as sign-off extracts them
+# wire resistance and capacitance of each corner against the platform's nominal ones, both scaled alike; sign-off's
+# extraction differs (12% capacitance on nominal resistance); the late change, the metal change and the grade's
+# final stage time on that instead
 export WIRE_FACTORS = slow 1.11 fast 0.89
 # the stage clears SDC_FILE before its hook runs
 export CONSTRAINTS_SDC = $(SDC_FILE)

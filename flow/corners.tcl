@@ -1,4 +1,5 @@
-# wire values of each corner as sign-off extracts them, maximum RC at the slow corner and minimum at the fast one.
+# wire values of each corner, resistance and capacitance scaled alike by WIRE_FACTORS, maximum at the slow corner and
+# minimum at the fast one; sign-off's extraction scales capacitance alone (12%).
 # Long nets here carry slews near 1 ns, so their paths follow the extraction corner closely.
 set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
 set lines [split [read $channel] \n]

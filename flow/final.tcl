@@ -2,7 +2,7 @@ source $::env(REPORT_TCL)
 source $::env(SRAM_CLOCK_TCL)
 source $::env(CORNERS_TCL)
 
-# the nominal extraction, scaled for each corner, as sign-off reads it
+# the nominal extraction, its resistance and capacitance scaled by each corner's wire factor, read for that corner
 foreach {corner factor} $::env(WIRE_FACTORS) {
     scale_spef $::env(RESULTS_DIR)/6_final.spef $::env(RESULTS_DIR)/6_final_$corner.spef $factor
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef

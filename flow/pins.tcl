@@ -45,7 +45,7 @@ place_edge {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hr
             ahb_hrdata ahb_hreadyout ahb_hresp ahb_irq} \
     east Metal3 800 1150
 
-# clocks, resets and scan, between line buffer 0 and the east column
+# clocks, resets and scan, east of line buffer 0; the last two scan outputs lie under line buffer 1
 place_edge {scan_in scan_en test_mode rst_n clk hclk hresetn scan_out} \
     south Metal2 990 1410
 
