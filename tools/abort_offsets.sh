@@ -3,6 +3,8 @@
 # the directed abort bench (tests/abort_offsets_tb.sv) on the RTL that the design.json of SOURCE_DIR names, with
 # the kit's SRAM and cell models, in Poppy; further plusargs go to the bench (+period_ns=7.5 and the like).
 # Exit 0 only on the bench's PASS line with the simulator's exit 0.
+# With NETLIST set, that flat gate-level netlist stands in for the RTL (kit cell models, no specify blocks), and the
+# bench takes the commands' clk edges from the thread state registers (FLAT_NETLIST).
 set -u
 
 if [ $# -lt 2 ]; then
@@ -17,6 +19,12 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 # one folder per run
 name=$(echo "$source_dir" | tr '/' '_')_seed${seed}
+netlist=${NETLIST:-}
+netlist_options=()
+if [ -n "$netlist" ]; then
+    name=${name}_$(basename "$(dirname "$netlist")")_$(basename "$netlist" .v)
+    netlist_options=(-nospecify -D FLAT_NETLIST)
+fi
 for extra in "$@"; do
     name=${name}_$(echo "$extra" | tr -d '+' | tr '=/' '__')
 done
@@ -28,7 +36,13 @@ if [ ! -f "$design" ]; then
     echo "abort_offsets: FAIL (no $design)"
     exit 1
 fi
-if ! python3 -c "import json, os, sys; d = json.load(open(sys.argv[1])); \
+if [ -n "$netlist" ]; then
+    if [ ! -f "$netlist" ]; then
+        echo "abort_offsets: FAIL (no $netlist)"
+        exit 1
+    fi
+    realpath "$netlist" > "$out/files.f"
+elif ! python3 -c "import json, os, sys; d = json.load(open(sys.argv[1])); \
     missing = [f for f in d['files'] if not os.path.isfile(os.path.join(sys.argv[2], f))]; \
     print('\n'.join(os.path.join(sys.argv[2], f) for f in d['files'])); sys.exit(1 if missing or not d['files'] else 0)" \
     "$design" "$root" > "$out/files.f"; then
@@ -52,8 +66,8 @@ done < "$out/files.f"
 # the bench reads its cases from tests/cases below the working folder
 cd "$root"
 start=$(date +%s)
-timeout 3600 poppy sim -f "$out/files.f" --top abort_offsets_tb --seed "$seed" --threads 1 --build-threads 2 \
-    --cache "$out/cache" +seed="$seed" "$@" > "$out/run.log" 2>&1
+timeout 3600 poppy sim -f "$out/files.f" --top abort_offsets_tb "${netlist_options[@]}" --seed "$seed" --threads 1 \
+    --build-threads 2 --cache "$out/cache" +seed="$seed" "$@" > "$out/run.log" 2>&1
 status=$?
 echo "run time $(( $(date +%s) - start )) s, simulator exit $status" >> "$out/run.log"
 
@@ -61,10 +75,10 @@ grep -E '^abort offsets' "$out/run.log"
 grep -E 'NOT PLACED|miss:' "$out/run.log" | head -4
 if [ $status -eq 0 ] && [ "$(grep -cx 'ABORT OFFSETS PASS' "$out/run.log")" = 1 ] && \
    ! grep -q 'ABORT OFFSETS FAIL' "$out/run.log"; then
-    echo "abort_offsets: PASS ($source_dir, seed $seed, $*, $(tail -1 "$out/run.log"))"
+    echo "abort_offsets: PASS ($source_dir${netlist:+ as $netlist}, seed $seed, $*, $(tail -1 "$out/run.log"))"
     exit 0
 fi
 grep -E 'ABORT OFFSETS FAIL' -B2 "$out/run.log" | head -4
 tail -1 "$out/run.log"
-echo "abort_offsets: FAIL ($source_dir, seed $seed, $*, log $out/run.log)"
+echo "abort_offsets: FAIL ($source_dir${netlist:+ as $netlist}, seed $seed, $*, log $out/run.log)"
 exit 1
