@@ -84,8 +84,8 @@ check-floorplan-selftest: place
 
 # the continuous-integration set: bench and mutants of the base, the base outline placed and checked with its
 # equivalence and early check, and the 133 MHz grade's bench, placement, scan flush, early check and crossing
-# injection bench, and the tests written for survivors of its own mutant draw. The outline revision and the releases
-# after it are checked in make signoff.
+# injection bench, the tests written for survivors of its own mutant draw and the directed aborts on its synthesized
+# netlist. The outline revision and the releases after it are checked in make signoff.
 ci: model-check mutants reset-check
 	rm -f $(FLOW_BUILD)/positions_*
 	$(MAKE) reset-domains
@@ -98,7 +98,7 @@ grade133-ci: grade133-synth
 	$(MAKE) place variant=grade133
 	env STITCH_LOG=$(GRADE_LOGS)/3_1_place_gp_skip_io.log tools/scan_flush.sh grade133
 	$(MAKE) early variant=grade133
-	$(MAKE) grade133-crossing-inject grade133-reset-delay grade133-hclk-bench grade133-survivors
+	$(MAKE) grade133-crossing-inject grade133-reset-delay grade133-hclk-bench grade133-survivors grade133-abort-gates-synth
 
 ci-flow: place check-floorplan scan-check equivalence early
 
@@ -181,7 +181,8 @@ signoff:
 	$(MAKE) metal-checks metal-correlation metal-correlation-selftest
 	$(MAKE) grade133-checks grade133-pin-source-check grade133-correlation grade133-correlation-selftest grade133-sram-ports \
 	    grade133-equivalence grade133-equivalence-selftest grade133-hclk-gates grade133-coverage \
-	    grade133-abort-offsets grade133-abort-offsets-selftest grade133-threads grade133-threads-selftest \
+	    grade133-abort-offsets grade133-abort-offsets-selftest grade133-abort-gates grade133-abort-gates-selftest \
+    grade133-threads grade133-threads-selftest \
 	    grade133-assertion-proof grade133-assertion-proof-selftest grade133-mutants grade133-mutants-selftest \
 	    grade133-survivors grade133-survivors-selftest grade133-level-scan-proof MUTANT_JOBS=$(SIGNOFF_MUTANT_JOBS)
 	status=0; for outline in base reduced eco spares metal grade133; do $(MAKE) check-views variant=$$outline || status=1; done; \

@@ -334,9 +334,39 @@ module abort_offsets_tb;
     clk_edge++;
     if (clk_edge == 1) clk_first_ps = now_ps();
     else if (now_ps() != clk_time_ps(clk_edge)) fail($sformatf("clk edge %0d off its grid", clk_edge));
+`ifndef FLAT_NETLIST
     if (dut.thread_start[aborted_thread] === 1'b1) start_taken_edge = clk_edge;
     if (dut.thread_abort[aborted_thread] === 1'b1) abort_taken_edge = clk_edge;
+`endif
   end
+
+`ifdef FLAT_NETLIST
+  // A flat netlist keeps no strobe nets but the state registers under their escaped names. A START is taken at
+  // the clk edge at which the aborted thread's state goes from 0 to 1, an abort at the edge at which it goes from
+  // 1, 2, 3 or 5 to 4, the edges of the register block's strobes; sampled at the falling edge, after the flops.
+  function automatic logic [2:0] flat_thread_state(int t);
+    case (t)
+      0: return {dut.\u_core.thread[0].u_state.state[2] , dut.\u_core.thread[0].u_state.state[1] ,
+                 dut.\u_core.thread[0].u_state.state[0] };
+      1: return {dut.\u_core.thread[1].u_state.state[2] , dut.\u_core.thread[1].u_state.state[1] ,
+                 dut.\u_core.thread[1].u_state.state[0] };
+      2: return {dut.\u_core.thread[2].u_state.state[2] , dut.\u_core.thread[2].u_state.state[1] ,
+                 dut.\u_core.thread[2].u_state.state[0] };
+      default: return {dut.\u_core.thread[3].u_state.state[2] , dut.\u_core.thread[3].u_state.state[1] ,
+                       dut.\u_core.thread[3].u_state.state[0] };
+    endcase
+  endfunction
+
+  logic [2:0] flat_state_before = 3'd0;
+
+  always @(negedge clk) begin
+    logic [2:0] state_now;
+    state_now = flat_thread_state(aborted_thread);
+    if (flat_state_before == 3'd0 && state_now == 3'd1) start_taken_edge = clk_edge;
+    if (flat_state_before inside {3'd1, 3'd2, 3'd3, 3'd5} && state_now == 3'd4) abort_taken_edge = clk_edge;
+    flat_state_before = state_now;
+  end
+`endif
 
   always @(posedge hclk) begin
     hclk_edge++;
