@@ -605,13 +605,14 @@ the kit's Liberty and an event model of the crossing. Its findings:
        with seeds 1 to 3 at RTL and seed 1 on the synthesized and final netlists, though the
        sign-off command's own seed still misses an offset there. A bench of its own places an
        abort at every offset of the sweep's windows by moving the fabric clock's phase, and all 70
-       pass for each of the four threads at 7.5 ns on the grade and at 8.333 ns on release 1.3
-       (thread 0 also at 7.5 ns), so ``errors`` fails on the sweep's placement and not on the
+       pass for each of the four threads at 7.5 ns on the grade, on its RTL and its final netlist,
+       and at 8.333 ns on release 1.3 (thread 0 also at 7.5 ns), so ``errors`` fails on the sweep's placement and not on the
        design. The three assertions are proved by k-induction for every
        reachable state, with reset taken once a cycle as the core's synchronizer gives it in
        functional mode.
      - ``workload`` and the other runs at 7.5 ns; ``make grade133-hclk-bench``,
-       ``grade133-hclk-gates``, ``grade133-abort-offsets`` and ``grade133-assertion-proof``, each
+       ``grade133-hclk-gates``, ``grade133-abort-offsets``, ``grade133-abort-gates`` and
+       ``grade133-assertion-proof``, each
        with its self-test; ``errors`` stays a listed miss
    * - G-10, G-11, G-12
      - Stale and wrong statements in the specification's grade section.

@@ -1144,19 +1144,38 @@ grade, 7.5 ns                      thread 0     1, 2         70 of 70 offsets pl
 grade, 7.5 ns                      threads 1-3  1            70 of 70 placed, pass (15 to 34 s)
 release 1.3, 8.333 ns              threads 0-3  1            70 of 70 placed, pass
 release 1.3, 7.5 ns                thread 0     1            70 of 70 placed, pass
+grade's synthesized netlist,       thread 0     1, 2         70 of 70 placed, pass (13, 19 s)
+7.5 ns
+grade's final netlist, 7.5 ns      threads 0-3  1 (thread 0  70 of 70 placed, pass (23 to 70 s)
+                                                also 2)
+release 1.3's final netlist,       thread 0     1            70 of 70 placed, pass (19 s)
+8.333 ns
 =================================  ===========  ===========  =======================================
 
-The runs of thread 0 were first made at commit 54da15f and those of every thread at commit
-322585f. Thread 3 aborts in the case ``b_small``, because the case ``errors`` holds only one
-normal slice on thread 3 and the bench needs two. With seed 2, threads 1 to 3 pass as well. The
-abort 464 edges after the START meets the last cycle of context initialization in each slot group.
-A copy of the grade's RTL that ignores an abort in that cycle fails the bench for thread 0 and for
-thread 2, and so does the unchanged copy with every START put half a ``clk`` period off its plan
-(``make grade133-abort-offsets-selftest``, which also sees ``+aborted_thread=4`` refused). The
-locked run ``errors`` thus fails at 7.5 ns on the placement of its aborts, not on the design, and it
-stays a listed miss. The bench runs on RTL only, since it reads the thread's start and abort
-strobes by name. The self-test stops at the first offset that catches the fault (464, slot group
-0), so the other groups are not shown to catch it.
+The runs of thread 0 were first made at commit 54da15f and those of every thread at commit 322585f.
+Thread 3 aborts in the case ``b_small``, because the case ``errors`` holds only one normal slice on
+thread 3 and the bench needs two. With seed 2, threads 1 to 3 pass as well. The abort 464 edges
+after the START meets the last cycle of context initialization in each slot group. A copy of the
+grade's RTL that ignores an abort in that cycle fails the bench for thread 0 and for thread 2, and
+so does the unchanged copy with every START put half a ``clk`` period off its plan (``make
+grade133-abort-offsets-selftest``, which also sees ``+aborted_thread=4`` refused). The locked run
+``errors`` thus fails at 7.5 ns on the placement of its aborts, not on the design, and it stays a
+listed miss. The self-test stops at the first offset that catches the fault (464, slot group 0), so
+the other groups are not shown to catch it.
+
+On a flat netlist (``make grade133-abort-gates``, with ``FLAT_NETLIST`` defined) the kit's cell
+models run without specify blocks, and the bench takes the edges at which the thread took its
+commands from the thread's state register, which keeps its name in the netlist: a START at the edge
+at which the state goes from 0 to 1, an abort at the edge at which it goes to 4, sampled at the
+falling ``clk`` edge. These are the edges of the register block's strobes. The netlist runs of the
+table were made with the bench of commit b12220f on the netlists that the whole sign-off run of
+commit f41237e built, and each printed the same lines as the RTL run with the same case, seed and
+thread, but for the simulator's warnings and run time. The eight runs took 3 min 50 s. The
+synthesized netlist's two runs are part of continuous integration. A copy of the grade's final
+netlist whose thread 0 state register bit 2 takes a constant 0 fails the bench on thread 0 ("waited
+for state 4"), and the unchanged final netlist fails with every START half a ``clk`` period off its
+plan, 0 of 70 placed (``make grade133-abort-gates-selftest``, 28 s). No self-test shows the
+state-register reading fail alone.
 
 Three and five threads
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -218,7 +218,9 @@ runs rather than by one whole run (Open items).
   an abort at every one of the sweep's 70 offsets for each of the four threads and passes at 7.5 ns
   on the grade's RTL and at 8.333 ns on release 1.3's (thread 3 in the case `b_small`, since
   `errors` holds one normal slice on thread 3), so the run fails on the sweep's placement, not on
-  the design. That bench runs on RTL only.
+  the design. It passes as well on the grade's synthesized and final netlists and on release 1.3's
+  final netlist (`make grade133-abort-gates`, bench of commit b12220f on the netlists of the whole
+  sign-off run of f41237e), each run printing the same lines as its RTL run.
 - Release 2.0: coverage and the mutant draws are not measured by the sign-off command, which
   measures them only over a bench whose every run passes. The project's own count, by Verilator
   with line coverage over the 11 runs that pass at 7.5 ns (`make grade133-coverage`), reaches
@@ -340,6 +342,7 @@ the release recipe's run.
 | `make grade133-final-report`, `make grade133-sram-ports`, `make grade133-equivalence` | the grade's final report by OpenROAD on the final stage's extraction with sign-off's constraints; each SRAM port's skew, read slack and input slack on sign-off's database at both corners, judged at zero or more, with a self-test; the routed netlist proved equal to the grade's RTL (self-test `grade133-equivalence-selftest`) |
 | `make grade133-coverage` | the project's own line and branch coverage of the grade's RTL at 7.5 ns over every run of the locked bench but `errors`, by Verilator, bar 90%, with a self-test on one run |
 | `make grade133-abort-offsets` | the directed abort bench: an abort of each thread in turn at every clk offset of the locked sweep's windows, placed by moving the fabric clock's phase, on the grade's copy at 7.5 ns and release 1.3's at 8.333 ns (thread 0 also at 7.5 ns), with a self-test |
+| `make grade133-abort-gates` | the same bench on flat netlists: the grade's synthesized (thread 0, seeds 1 and 2; `grade133-abort-gates-synth`, in CI) and final netlists (threads 0 to 3) at 7.5 ns and release 1.3's final netlist at 8.333 ns, with a self-test on a faulty netlist copy (`grade133-abort-gates-selftest`) |
 | `make grade133-mutants` | the project's own mutant draw on the grade's RTL (seed 1, 30 and 20 mutants), judged through the 11 passing runs of the locked bench, the abort bench and the five survivor runs at 7.5 ns, with an equivalence proof for survivors, bars 26 and 14, with a self-test (`grade133-mutants-selftest`) |
 | `make grade133-survivors` | the five runs written for the draw's survivors (two generated cases, the capture-gate and sequencer-state checks, the discard-drop bench) on the grade at 7.5 ns and release 1.3 at 8.333 ns; `grade133-survivors-selftest` sees each fail on its mutant; `grade133-level-scan-proof` proves the survivor c08 equivalent |
 | `make grade133-threads` | the locked bench at three and five threads in generated copies, 11 runs each on the grade at 7.5 ns and release 1.3 at 8.333 ns, with a self-test |
