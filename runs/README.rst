@@ -401,6 +401,18 @@ overflow in tracks at the flow's layer adjustments. Area is standard-cell area w
      - as before
      - 0
      - as before
+   * - release recipe, ``make signoff`` on a clean clone, 155 minutes
+     - f41237e
+     - all six
+     - GDS, views and whole sign-off of six configurations: five SIGNOFF PASS, the grade SIGNOFF
+       OPEN as at 58391e1; pictures and 21 database files byte for byte; own checks pass, those
+       added since 482d037 included
+     - the grade +0.193, the others as at release 1.3 (sign-off)
+     - 0
+     - +0.105 (grade)
+     - as before
+     - 0
+     - as before
 
 Records
 -------

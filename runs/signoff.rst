@@ -1,6 +1,51 @@
 Whole sign-off of both outlines
 ===============================
 
+Release recipe at f41237e
+-------------------------
+
+``make signoff`` ran whole on a clean clone of commit f41237e (the recipe with every own check
+added since 482d037), started by hand and left to itself from 08:37:51 to 11:13:00 on 2026-12-22:
+155 minutes on the machine's 15 cores, exit 0. Beside it ran, from about 09:00 to 09:08, the
+directed abort bench on the new netlists and on RTL (up to four simulations of one core each). The
+clone's working tree was clean after the run, so the pictures came out byte for byte as committed.
+Time line and verdicts::
+
+    08:38  build of all six layouts and views
+    09:00  pictures; databases-rebuilt: 21 files OK, self-test fails on a changed hash
+    09:00  grade133  SIGNOFF OPEN cabac-133 (not signed off): 25 passed; open: bench, coverage,
+                     mutants, gatesim                                          ends 09:27
+    09:01  base      SIGNOFF PASS cabac-base: 29 passed                        ends 09:21
+    09:02  reduced   SIGNOFF PASS cabac-reduced: 30 passed                     ends 09:23
+    09:21  eco       SIGNOFF PASS cabac-eco: 31 passed                         ends 09:56
+    09:23  spares    SIGNOFF PASS cabac-spares: 30 passed                      ends 09:49
+    09:27  metal     SIGNOFF PASS cabac-metal: 31 passed                       ends 10:03
+    10:03  own checks, all passing; end times from their output folders:
+    10:10  those of 482d037's recipe up to the grade's (listed below for that run)
+    10:13  grade's errors run with hclk at 13.5 ns on its synthesized and final netlists
+    10:17  grade's own coverage: 99.5% lines, 98.3% branches
+    10:20  directed abort bench, every thread, and its self-test
+    10:23  three and five threads: 44 runs pass, self-test passes
+    10:27  assertion proof: state 110 s, step 80 s, parameters 50 s; self-test passes
+    10:50  own mutant draw, 8 jobs: 30 of 30 (bar 26), 19 of 20 in control (bar 14); self-test:
+           reset_table alone misses the bars, three caught mutants not proved equivalent
+    11:08  survivor runs 5 of 5 on each copy, self-test 10 of 10; c08 proved equivalent
+    11:13  check-views of all six outlines: timing model check slow and fast PASS (410 items
+           within 5 ps)
+    11:13  make ends with status 0
+
+The grade's figures equal those of its record run (setup +0.19348 ns, hold +0.10464 ns,
+41.02 mW). The sign-off runs took 20 to 36 minutes each, against 57 to 86 minutes at 482d037,
+whose run had more work beside it (simulations and proofs on up to four cores and a
+continuous-integration run on 8); the cause of the rest of the difference was not looked for. The
+21 database files of releases 1.0 to 1.3 came out byte for byte after the comment changes of
+f41237e in the flow's configuration, corner, final and pin scripts.
+
+The directed abort bench on flat netlists (``grade133-abort-gates`` and its self-test) joined the
+recipe after this commit, at b12220f, and was run on its own on this run's netlists: 8 runs pass
+in 3 min 50 s, the self-test in 28 s. The recipe at the present commit is therefore about 160
+minutes by that sum.
+
 Release recipe with the 133 MHz grade
 -------------------------------------
 
@@ -42,8 +87,8 @@ five threads, the proof of the decode-stage assertions, the own mutant draw with
 and the proof for its survivor c08 joined the recipe after this commit and were run on their own
 (verification document, Speed grade 133 MHz). Run as the recipe runs them, one after another
 with the mutant draw on eight cores (``SIGNOFF_MUTANT_JOBS``), they all passed at commit 4559435 in
-48.5 minutes on an idle machine, so the recipe with them comes to about 4 hours 55 minutes by that
-sum; it was not run whole again.
+48.5 minutes on an idle machine, so the recipe with them came to about 4 hours 55 minutes by that
+sum; it ran whole at f41237e (above).
 
 Release run of release 1.1
 --------------------------

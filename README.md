@@ -183,21 +183,20 @@ Release 2.0, the 133 MHz grade, is not released: `signoff run signoff/cabac_133.
 cannot pass while the run `errors` of the locked bench fails at 7.5 ns (Open items), and no tag
 `2.0` was made. Its layout and figures are those of the section above.
 
-The whole release recipe ran once on a clean clone of commit 482d037 on 2026-12-21: `make
-signoff`, with no step run by hand, ended with status 0 after 246 minutes. It built all six
-layouts and views from scratch, found the 21 recorded database files of releases 1.0 to 1.3 byte
-for byte, and ran the sign-off command on the six configurations without the release bars. The
-base, the revision, the ECO, the spares and the metal change ended **SIGNOFF PASS** (29, 30, 31, 30
-and 31 checks), and the grade SIGNOFF OPEN with the figures above and only the four items of
-`tb/pending` open. Every own check of the recipe passed, the timing-model check of all six
-outlines included (`runs/signoff.rst`, Release recipe with the 133 MHz grade). The directed abort
-bench (now for every thread), the runs at three and five threads, the assertion proof, the own
-mutant draw with its survivor runs and the proof for c08 joined the recipe after that commit and
-were run on their own (verification document); the recipe has not been run again end to end with
-them. Run as the recipe runs them, one after another with the mutant draw on eight cores, they
-all passed at commit 4559435 in 48.5 minutes on an idle machine (the draw again 30 of 30 and 19 of
-20), so the recipe comes to about 4 hours 55 minutes, within its five-hour aim, by adding the two
-runs rather than by one whole run (Open items).
+The whole release recipe ran on a clean clone of commit f41237e on 2026-12-22: `make signoff`,
+with no step run by hand, ended with status 0 after 155 minutes. It built all six layouts and
+views from scratch, found the 21 recorded database files of releases 1.0 to 1.3 byte for byte, and
+ran the sign-off command on the six configurations without the release bars. The base, the
+revision, the ECO, the spares and the metal change ended **SIGNOFF PASS** (29, 30, 31, 30 and 31
+checks), and the grade SIGNOFF OPEN with the figures above and only the four items of `tb/pending`
+open. Every own check of the recipe passed, among them the directed abort bench for every thread,
+the runs at three and five threads, the assertion proof, the own mutant draw (30 of 30 and 19 of
+20 on eight cores), the survivor runs, the proof for c08 and the timing-model check of all six
+outlines (`runs/signoff.rst`, Release recipe at f41237e). The abort bench on flat netlists
+(`make grade133-abort-gates`) joined the recipe after that commit and was run on its own on that
+run's netlists in 4 minutes with its self-test, so the recipe at the present commit is about 160
+minutes by that sum. The run before, at 482d037, took 246 minutes with fewer checks and more work
+beside it.
 
 ## Open items
 
@@ -249,11 +248,9 @@ runs rather than by one whole run (Open items).
   grade's three decode-stage assertions (`make grade133-assertion-proof`) takes reset once a cycle
   and cuts the blocks outside their cone; the design's other assertions are checked in simulation
   only.
-- Release 2.0: the release recipe (`make signoff`) was last run end to end at commit 482d037, in
-  246 minutes. The own checks added since (abort bench for every thread, three and five threads,
-  assertion proof, own mutant draw, survivor runs and the proof for c08) ran on their own in 48.5
-  minutes at 4559435, so the whole recipe's time of about 4 hours 55 minutes is a sum, not a
-  measured run, and lies close to the five-hour aim.
+- Release 2.0: the release recipe (`make signoff`) was last run end to end at commit f41237e, in
+  155 minutes; the abort bench on flat netlists, added since, was run on its own (4 minutes), so
+  the recipe's present time of about 160 minutes is a sum, not one measured run.
 - Release 2.0: sign-off's `rtl` check passes with 7 of 24,246 compare points
   (`u_core.u_context_init.write_context[*]`) resting on 20,000 random cycles rather than a proof;
   the project's own proof with the equivalence tool (`make grade133-equivalence`) covers them.
