@@ -1339,7 +1339,7 @@ a04, a09, a16, a19, a20, a22, a35 and a36 over all modules, c07 and c20 in contr
 survivor of the second run; its proof took 16 s and the survivor runs with their self-test a few
 minutes, at commit 7aa77eb. At commit 4559435 the draw, its self-test, the survivor runs and the
 proof ran again on eight cores in the recipe's order, with the same results, and so they did in the
-whole recipe run at commit f41237e (draw 23 minutes).
+whole recipe run at commit f41237e (draw and self-test 23 minutes).
 
 Crossing benches
 ~~~~~~~~~~~~~~~~
