@@ -323,10 +323,10 @@ in `$FLOW_HOME`, KLayout, Verilator, Yosys with SymbiYosys and Yices (proofs and
 draw) and the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every
 generated file and may be a link to a cache folder.
 
-A clean clone of commit 7839370 passed `.ci/run` with an empty HOME in 9 minutes 24 seconds with 8
-cores on an otherwise idle machine, on 2026-12-21 (the grade's run `errors` with the fabric clock
-at 13.5 ns and the five survivor tests included), and so did 3c602b5 in 9 minutes 35 seconds; the
-commits after 7839370 change documents only. Earlier, d9057be passed in 19 minutes 59 seconds beside the end of
+A clean clone of commit 67dff52 passed `.ci/run` with an empty HOME in 10 minutes 46 seconds with
+8 cores on an otherwise idle machine, on 2026-12-22 (the grade's run `errors` with the fabric clock
+at 13.5 ns, the five survivor tests and the abort bench on the grade's synthesized netlist
+included); 7839370 passed in 9 minutes 24 seconds on 2026-12-21. Earlier, d9057be passed in 19 minutes 59 seconds beside the end of
 the release recipe's run.
 
 | command | what it does |
