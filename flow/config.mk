@@ -102,6 +102,9 @@ export SKIP_ANTENNA_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route.tcl
+# the upper SRAM of each pair whose top edges meet moves up by this on the routed database (flow/macro_space.tcl)
+export MACRO_SPACE_TCL = $(PROJECT_DIR)/flow/macro_space.tcl
+export MACRO_SPACE_UM = 0.72
 
 # final report
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl

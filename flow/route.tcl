@@ -12,5 +12,10 @@ repair_routed_timing -setup_margin 0.7 -hold_margin $::env(ROUTE_HOLD_MARGIN) \
 filler_placement $::env(FILL_CELLS)
 check_placement
 
+# SRAMs whose top edges meet move apart after the repair, so that only the nets on their pins change, and with the
+# fillers in place, so that the router sees their rails
+source $::env(MACRO_SPACE_TCL)
+space_macros
+
 report_wire_length -detailed_route -summary > $::env(REPORTS_DIR)/5_route_wire_length.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/5_route_antennas.rpt
