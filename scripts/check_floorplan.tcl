@@ -123,7 +123,10 @@ foreach net [$block getNets] {
 }
 pass "keep-out checked"
 
-# macros: 13, upright, inside the core, apart
+# macros: 13, upright, inside the core, apart; in the final layout two macros stand at least 0.62 um apart (NW.b),
+# since the kit's SRAM layouts draw NWell up to their edges (the pairs meet until flow/macro_space.tcl moves them
+# on the routed database)
+set macro_space [expr {$stage eq "final" ? 0.62 : 0.0}]
 set expected_macros {RM_IHPSG13_2P_512x32_c2_bm_bist 4 RM_IHPSG13_2P_512x16_c2_bm_bist 4
                      RM_IHPSG13_1P_256x64_c2_bm_bist 4 RM_IHPSG13_1P_512x64_c2_bm_bist 1}
 set counted {}
@@ -144,6 +147,13 @@ foreach inst $macros {
         set second [$other getBBox]
         if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
             fail "macros [$inst getName] and [$other getName] overlap"
+        } else {
+            set dx [expr {max([$second xMin] - [$box xMax], [$box xMin] - [$second xMax])}]
+            set dy [expr {max([$second yMin] - [$box yMax], [$box yMin] - [$second yMax])}]
+            set space [um [expr {max($dx, $dy)}]]
+            if {$space < $macro_space} {
+                fail "macros [$inst getName] and [$other getName] stand [format %.3f $space] um apart, under $macro_space um"
+            }
         }
     }
 }
