@@ -143,7 +143,7 @@ early: $(RESULTS)/3_place.odb
 CTS_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk cts.tcl report.tcl sram_clock.tcl corners.tcl) \
              $(PROJECT_DIR)/constraints/cabac.sdc
 ROUTE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk global_route.tcl antenna.tcl detail_route.tcl route.tcl \
-                 report.tcl corners.tcl congestion.tcl)
+                 macro_space.tcl report.tcl corners.tcl congestion.tcl)
 ifeq ($(variant),reduced)
   CTS_INPUTS += $(REVISION_INPUTS)
   ROUTE_INPUTS += $(REVISION_INPUTS)
