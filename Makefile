@@ -82,10 +82,30 @@ check-floorplan-selftest: place
 	        echo "selftest: the floorplan check fails on a moved pin, as it must"; \
 	    else echo "selftest: FAIL, the floorplan check did not catch the moved pin"; exit 1; fi
 
+# the final floorplan check must fail on two SRAMs that meet: bitstream buffer 1 of the final base layout moved back
+# down onto bitstream buffer 0
+.PHONY: check-floorplan-space-selftest
+check-floorplan-space-selftest:
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1)); \
+	    pattern = r"(- buffer\\\[1\\\]\.u_buffer\.u_sram\.u_macro RM_IHPSG13_\w+ \+ (?:FIRM|FIXED|PLACED) \( )(\d+) (\d+)"; \
+	    moved, count = re.subn(pattern, lambda m: m.group(1) + m.group(2) + " " + str(int(m.group(3)) - round(0.72 * units)), \
+	                           text, count=1); \
+	    sys.exit("selftest: no SRAM to move") if count != 1 else open(sys.argv[2], "w").write(moved)' \
+	    $(FLOW_BUILD)/results/ihp-sg13g2/cabac/base/6_final.def $(FLOW_BUILD)/selftest_macro_space.def
+	env CHECK_DEF=$(FLOW_BUILD)/selftest_macro_space.def CHECK_STAGE=final CHECK_VARIANT=base CHECK_CONFIG=flow/config.mk \
+	    CHECK_LEFS="$(PLATFORM_LEFS)" timeout 20m openroad -no_init -exit scripts/check_floorplan.tcl \
+	    > $(FLOW_BUILD)/selftest_macro_space.log 2>&1; \
+	    status=$$?; grep -E "^FAIL macros" $(FLOW_BUILD)/selftest_macro_space.log; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL macros buffer.*1.*stand 0.000 um apart" $(FLOW_BUILD)/selftest_macro_space.log; then \
+	        echo "selftest: the final floorplan check fails on two SRAMs that meet, as it must"; \
+	    else echo "selftest: FAIL, the final floorplan check did not catch two SRAMs that meet"; exit 1; fi
+
 # the continuous-integration set: bench and mutants of the base, the base outline placed and checked with its
 # equivalence and early check, and the 133 MHz grade's bench, placement, scan flush, early check and crossing
 # injection bench, the tests written for survivors of its own mutant draw and the directed aborts on its synthesized
-# netlist. The outline revision and the releases after it are checked in make signoff.
+# netlist, and the self-test of the SRAM cut-out check with the kit's main deck. The outline revision and the releases
+# after it are checked in make signoff.
 ci: model-check mutants reset-check
 	rm -f $(FLOW_BUILD)/positions_*
 	$(MAKE) reset-domains
@@ -99,6 +119,7 @@ grade133-ci: grade133-synth
 	env STITCH_LOG=$(GRADE_LOGS)/3_1_place_gp_skip_io.log tools/scan_flush.sh grade133
 	$(MAKE) early variant=grade133
 	$(MAKE) grade133-crossing-inject grade133-reset-delay grade133-hclk-bench grade133-survivors grade133-abort-gates-synth
+	$(MAKE) macro-drc-selftest MACRO_DRC_DECKS=main MACRO_DRC_JOBS=4
 
 ci-flow: place check-floorplan scan-check equivalence early
 
@@ -134,8 +155,10 @@ SIGNOFF_RUN = signoff run -D flow=$(notdir $(FLOW_BUILD)) -j $(SIGNOFF_JOBS) $(S
 SIGNOFF_CONFIGS = grade133:$(GRADE_CONFIG) base:$(CONFIG):-D:variant=base reduced:$(REVISION_CONFIG):-D:variant=reduced \
                   eco:$(ECO_CONFIG) spares:$(SPARES_CONFIG) metal:$(METAL_CONFIG)
 GRADE_BUILD_CORES ?= 6
-# the own checks run alone after sign-off, so the mutant draw takes eight cores there
+# the own checks run alone after sign-off, so the mutant draw takes eight cores there, and the SRAM cut-out check
+# twelve
 SIGNOFF_MUTANT_JOBS ?= 8
+MACRO_DRC_SIGNOFF_JOBS ?= 12
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) $(FLOW_BUILD)
@@ -163,6 +186,7 @@ signoff:
 	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
 	grep -E "^(FAIL|SIGNOFF)" -A2 $(foreach entry,$(SIGNOFF_CONFIGS),$(SIGNOFF_OUT)/$(firstword $(subst :, ,$(entry))).log); \
 	exit $$status
+	$(MAKE) macro-drc-all macro-drc-selftest check-floorplan-space-selftest MACRO_DRC_JOBS=$(MACRO_DRC_SIGNOFF_JOBS)
 	$(MAKE) reset-check
 	rm -f $(FLOW_BUILD)/positions_final.*
 	for outline in base reduced; do \
@@ -362,6 +386,50 @@ reset-domains-selftest: spares
 	elif grep -q "^FAIL flop spare_00_flop has its clock tied off but a clear" $(SPARES_CHECKS)/selftest_reset_domains.log; then \
 	    echo "selftest: the reset-domain check fails on a spare register on a functional reset, as it must"; \
 	else tail -3 $(SPARES_CHECKS)/selftest_reset_domains.log; echo "selftest: FAIL, no verdict on the spare register"; exit 1; fi
+
+# The kit's main and maximal DRC decks on cut-outs of a final GDS around each of its 13 SRAMs (scripts/macro_drc.py).
+# Sign-off takes the kit's SRAMs as black boxes and leaves the maximal deck's extra rules out over 10,000 cells, so
+# that it does not see two SRAMs that stand too close. make signoff runs it on all six layouts. The self-test runs
+# it on two pairs of the kit's SRAMs that abut back to back: it must fail on NW.b and M2.b, and must count the
+# Metal1 pin shapes that the kit's single-port SRAMs draw off grid as the kit's own while still failing on M2.b.
+MACRO_DRC_DIR = $(FLOW_BUILD)/checks/macro_drc
+MACRO_DRC_JOBS ?= 8
+MACRO_DRC_DECKS ?= main,maximal
+MACRO_DRC = python3 scripts/macro_drc.py --jobs $(MACRO_DRC_JOBS) --threads 1 --decks $(MACRO_DRC_DECKS)
+
+.PHONY: macro-drc macro-drc-all macro-drc-selftest
+
+macro-drc:
+	@mkdir -p $(MACRO_DRC_DIR)
+	test -s $(RESULTS)/6_final.gds
+	$(MACRO_DRC) --gds $(RESULTS)/6_final.gds --top cabac_top --macros 13 --out $(MACRO_DRC_DIR)/$(variant) \
+	    --alone $(MACRO_DRC_DIR)/alone > $(MACRO_DRC_DIR)/$(variant).log 2>&1; \
+	    status=$$?; grep -E "^macro_drc" $(MACRO_DRC_DIR)/$(variant).log; exit $$status
+
+macro-drc-all:
+	status=0; for outline in base reduced eco spares metal grade133; do \
+	    $(MAKE) macro-drc variant=$$outline || status=1; done; exit $$status
+
+macro-drc-selftest:
+	@mkdir -p $(MACRO_DRC_DIR)/selftest
+	python3 scripts/macro_pair.py 2P_512x16 2P_512x16 0 $(MACRO_DRC_DIR)/selftest/context_pair.gds
+	python3 scripts/macro_pair.py 1P_512x64 1P_256x64 0 $(MACRO_DRC_DIR)/selftest/table_pair.gds
+	@for pair in context_pair table_pair; do \
+	    $(MACRO_DRC) --gds $(MACRO_DRC_DIR)/selftest/$$pair.gds --top PAIR --macros 2 \
+	        --out $(MACRO_DRC_DIR)/selftest/$$pair > $(MACRO_DRC_DIR)/selftest/$$pair.log 2>&1 & \
+	done; wait; \
+	log=$(MACRO_DRC_DIR)/selftest; \
+	grep -E "^macro_drc: (judged|markers of the kit|PASS|FAIL)" $$log/context_pair.log $$log/table_pair.log; \
+	if grep -q "^macro_drc: PASS" $$log/context_pair.log $$log/table_pair.log; then \
+	    echo "selftest: FAIL, the SRAM cut-out check passed two abutting SRAMs"; exit 1; \
+	elif ! grep -q "^macro_drc: judged markers by deck and rule: .*main 'NW.b' [1-9]" $$log/context_pair.log || \
+	     ! grep -q "^macro_drc: judged markers by deck and rule: .*main 'M2.b' [1-9]" $$log/context_pair.log; then \
+	    echo "selftest: FAIL, the SRAM cut-out check did not report NW.b and M2.b on the abutting context stores"; exit 1; \
+	elif ! grep -q "^macro_drc: judged markers by deck and rule: .*main 'M2.b' [1-9]" $$log/table_pair.log || \
+	     ! grep -q "^macro_drc: markers of the kit's SRAMs alone.*main metal1_pin_Offgrid [1-9]" $$log/table_pair.log; then \
+	    echo "selftest: FAIL, the SRAM cut-out check did not report M2.b beside the kit's own markers on the table pair"; \
+	    exit 1; \
+	else echo "selftest: the SRAM cut-out check fails on abutting SRAMs, as it must"; fi
 
 # The databases of release 1.0 (both outlines), release 1.1 (the ECO), release 1.2 (the spares) and release 1.3 (the
 # metal change), which every later build must give byte for byte; the GDS files are left out, since their header
