@@ -13,8 +13,8 @@ that lies wholly outside that box is in the logic area, which sign-off's run of 
 covers, or at the window's cut line, where clipped shapes give false markers; such markers are
 listed apart and do not fail the check. The decks run flat, so that every marker stands at its place.
 
-The decks also run on each SRAM of the kit alone, placed at the origin. A judged marker that the
-SRAM alone gives too (same deck, rule and place, moved with the instance) is the kit's own; it is
+The decks also run on each SRAM of the kit alone, placed at the origin. A marker that an SRAM in
+the window gives alone too (same deck, rule and place, moved with the instance) is the kit's own; it is
 counted and listed as the kit's on every run, and does not fail the check. A run that ends with an
 error, times out or leaves no report fails the check, as does a window count other than --macros.
 With --alone, the runs on the SRAMs alone go to a folder of their own, and a later call reuses a
@@ -60,10 +60,10 @@ def windows(layout, top, margin, out):
         if not master.startswith(SRAM_PREFIX):
             continue
         box = inst.dbbox()
-        found.append((box.left, box.bottom, master, box))
-    found.sort()
+        found.append((box.left, box.bottom, master, box, inst.dcplx_trans))
+    found.sort(key=lambda entry: entry[:3])
     cuts = []
-    for index, (_, _, master, box) in enumerate(found):
+    for index, (_, _, master, box, trans) in enumerate(found):
         window = box.enlarged(margin, margin)
         clip = layout.clip(top.cell_index(), window)
         name = f"window_{index:02d}"
@@ -73,7 +73,10 @@ def windows(layout, top, margin, out):
         options.select_cell(clip)
         layout.write(path, options)
         cuts.append({"name": name, "master": master, "box": box, "window": window, "gds": path,
-                     "trans": inst.dcplx_trans})
+                     "trans": trans})
+    # every SRAM that reaches into a window, for the SRAMs' own markers
+    for cut in cuts:
+        cut["srams"] = [(master, trans) for _, _, master, box, trans in found if box.overlaps(cut["window"])]
     return cuts
 
 
@@ -255,9 +258,9 @@ def main():
             failed = True
             continue
         judged = box.enlarged(args.judged, args.judged)
-        # the SRAM's own markers, moved with the instance
-        kits = collections.Counter(key(deck, rule, cut["trans"] * marker)
-                                   for own_deck, rule, cell, marker in own[cut["master"]] if own_deck == deck)
+        # the own markers of each SRAM in the window, moved with its instance
+        kits = collections.Counter(key(deck, rule, trans * marker) for master, trans in cut["srams"]
+                                   for own_deck, rule, cell, marker in own[master] if own_deck == deck)
         inside = collections.Counter()
         outside = collections.Counter()
         kit = collections.Counter()
@@ -275,9 +278,6 @@ def main():
                 first.setdefault(rule, marker)
             else:
                 outside[rule] += 1
-        missing = sum(count for count in kits.values() if count > 0)
-        if missing:
-            lines.append(f"    {missing} markers of the SRAM alone are not found here")
         judged_total.update({(deck, rule): count for rule, count in inside.items()})
         outside_total.update({(deck, rule): count for rule, count in outside.items()})
         kit_total.update({(deck, rule): count for rule, count in kit.items()})
