@@ -31,6 +31,16 @@ in scan chains 4 and 7 (Scan and test). The other 489 keep their inputs tied, th
 them with their clocks tied low and in no chain, and a later metal-only change finds them by name.
 The release 1.3 views are the ones for tapeout.
 
+In every layout that the present commit builds, five SRAMs stand 0.72 um higher than in the
+layouts of the tagged releases: the upper bitstream buffer and context store of each tier and line
+buffer 2, which the route stage's last step moves apart from the SRAM below them, since the kit's
+SRAM layouts break NW.b and M2.b where two of them meet back to back (Physical design, SRAM
+spacing). Pins, outline, placement, clock tree and every cell stay as they were (the final
+netlists of the five layouts equal those built at commit 2a24de6 byte for byte); the nets on the
+moved SRAMs' pins are routed again. Take the views of the present commit's build, not those of a
+tagged release's commit. Figures below that name the release run come from the layouts before
+the move; the recipe run of a166e1f gives those of the present layouts (``runs/signoff.rst``).
+
 ``make views variant=VARIANT`` (``base``, ``reduced``, ``eco``, ``spares`` or ``metal``) writes the
 views of each outline from its routed layout into ``build/flow/views/VARIANT``. The two outlines
 share every west, east and south pin position and differ only in the y of the north pins.

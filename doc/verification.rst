@@ -818,8 +818,9 @@ Own checks
 ----------
 
 Short checks of the project's own stand beside the testbench, because the sign-off command makes
-none of them: the two simulations below, the reset-domain check, the floorplan check and the checks
-of the hand-off views. The simulations' benches are in ``tests/``, and ``tools/reset_x.sh`` and ``tools/scan_flush.sh`` run them in
+none of them: the two simulations below, the reset-domain check, the floorplan check, the kit's DRC
+decks on cut-outs around the SRAMs, which sign-off takes as black boxes, and the checks of the
+hand-off views. The simulations' benches are in ``tests/``, and ``tools/reset_x.sh`` and ``tools/scan_flush.sh`` run them in
 the simulator. Each script prints ``PASS`` or ``FAIL`` and exits non-zero on a failure, and also
 when the simulator cannot run, crashes or passes its time limit. Outputs and logs go to
 ``build/checks``.
@@ -835,7 +836,15 @@ when the simulator cannot run, crashes or passes its time limit. Outputs and log
      - outline, keep-out, macros, pin sides, chain balance and layers; every pin's side, x, y,
        size and layer and every macro's place against the other outline, north pins in x alone
      - one east pin moved by 0.84 um in a copy of the reduced placement
-       (``make check-floorplan-selftest``)
+       (``make check-floorplan-selftest``); at the final stage, any two SRAMs at least 0.62 um
+       apart: bitstream buffer 1 moved back onto bitstream buffer 0 in a copy of the final base
+       layout (``make check-floorplan-space-selftest``)
+   * - SRAM cut-outs (``make macro-drc``, ``scripts/macro_drc.py``)
+     - the kit's main and maximal DRC decks, run flat on each SRAM with 20 um around it, leave no
+       marker within 2 um of the SRAM but those that the SRAM gives alone (the kit's own, listed)
+     - two context stores, and the table and line buffer 2, back to back with no gap, written
+       from the kit's SRAM layouts by ``scripts/macro_pair.py`` (``make macro-drc-selftest``,
+       main deck in CI): NW.b and M2.b
    * - pin order (``make views``)
      - every signal port on one edge, its place along it, layer and centre, read from the final
        DEF
