@@ -102,9 +102,11 @@ export SKIP_ANTENNA_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route.tcl
-# the upper SRAM of each pair whose top edges meet moves up by this on the routed database (flow/macro_space.tcl)
+# the upper SRAM of each pair whose top edges meet moves up by this on the routed database (flow/macro_space.tcl):
+# at least 1.8 um, since sign-off sees the two SRAMs' NWell as different nets (NW.b1), and at most 1.975 um, so that
+# the NWell that the moved SRAM draws 0.225 um beyond its pin edge stays 1.8 um from the rows, cut 4 um away
 export MACRO_SPACE_TCL = $(PROJECT_DIR)/flow/macro_space.tcl
-export MACRO_SPACE_UM = 0.72
+export MACRO_SPACE_UM = 1.89
 
 # final report
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl

@@ -1,6 +1,7 @@
 # Two SRAMs whose top edges meet (the bitstream buffers and context stores of each tier, the table and line buffer
 # 2) break the kit's rules NW.b (0.62 um) and M2.b (0.21 um): the kit's SRAM layouts draw NWell up to that edge and
-# Metal2 within 0.03 um of it. On the routed database the upper SRAM of each such pair moves up by MACRO_SPACE_UM
+# Metal2 within 0.03 um of it; sign-off, which takes the SRAMs as black boxes, reads their NWell as different nets
+# and asks 1.8 um (NW.b1). On the routed database the upper SRAM of each such pair moves up by MACRO_SPACE_UM
 # into its 4 um halo, where no row lies, and the nets on its pins are routed again; the detailed router also
 # moves any other wire that the moved SRAM now meets. Every cell and the rest of the wiring keep their places, so
 # that the placement and the tree that met timing stand. The stage fails if two SRAMs stay closer than the space
