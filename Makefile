@@ -89,7 +89,7 @@ check-floorplan-space-selftest:
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1)); \
 	    pattern = r"(- buffer\\\[1\\\]\.u_buffer\.u_sram\.u_macro RM_IHPSG13_\w+ \+ (?:FIRM|FIXED|PLACED) \( )(\d+) (\d+)"; \
-	    moved, count = re.subn(pattern, lambda m: m.group(1) + m.group(2) + " " + str(int(m.group(3)) - round(0.72 * units)), \
+	    moved, count = re.subn(pattern, lambda m: m.group(1) + m.group(2) + " " + str(int(m.group(3)) - round(1.89 * units)), \
 	                           text, count=1); \
 	    sys.exit("selftest: no SRAM to move") if count != 1 else open(sys.argv[2], "w").write(moved)' \
 	    $(FLOW_BUILD)/results/ihp-sg13g2/cabac/base/6_final.def $(FLOW_BUILD)/selftest_macro_space.def

@@ -123,10 +123,10 @@ foreach net [$block getNets] {
 }
 pass "keep-out checked"
 
-# macros: 13, upright, inside the core, apart; in the final layout two macros stand at least 0.62 um apart (NW.b),
-# since the kit's SRAM layouts draw NWell up to their edges (the pairs meet until flow/macro_space.tcl moves them
-# on the routed database)
-set macro_space [expr {$stage eq "final" ? 0.62 : 0.0}]
+# macros: 13, upright, inside the core, apart; in the final layout two macros stand at least 1.8 um apart (NW.b1,
+# as sign-off reads the NWell that the kit's SRAM layouts draw up to their edges; the pairs meet until
+# flow/macro_space.tcl moves them on the routed database)
+set macro_space [expr {$stage eq "final" ? 1.8 : 0.0}]
 set expected_macros {RM_IHPSG13_2P_512x32_c2_bm_bist 4 RM_IHPSG13_2P_512x16_c2_bm_bist 4
                      RM_IHPSG13_1P_256x64_c2_bm_bist 4 RM_IHPSG13_1P_512x64_c2_bm_bist 1}
 set counted {}
