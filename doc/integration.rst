@@ -31,10 +31,11 @@ in scan chains 4 and 7 (Scan and test). The other 489 keep their inputs tied, th
 them with their clocks tied low and in no chain, and a later metal-only change finds them by name.
 The release 1.3 views are the ones for tapeout.
 
-In every layout that the present commit builds, five SRAMs stand 0.72 um higher than in the
+In every layout that the present commit builds, five SRAMs stand 1.89 um higher than in the
 layouts of the tagged releases: the upper bitstream buffer and context store of each tier and line
 buffer 2, which the route stage's last step moves apart from the SRAM below them, since the kit's
-SRAM layouts break NW.b and M2.b where two of them meet back to back (Physical design, SRAM
+SRAM layouts break NW.b and M2.b where two of them meet back to back, and sign-off asks 1.8 um
+between them (NW.b1) (Physical design, SRAM
 spacing). Pins, outline, placement, clock tree and every cell stay as they were (the final
 netlists of the five layouts equal those built at commit 2a24de6 byte for byte); the nets on the
 moved SRAMs' pins are routed again. Take the views of the present commit's build, not those of a

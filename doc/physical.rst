@@ -73,27 +73,27 @@ its supply pins run upright on Metal4. Every macro therefore stands upright, R0 
 facing down or MX with its pins facing up, and each pin edge faces a logic channel. The macro
 hook finds the instances of each SRAM type and orders them by name, which gives thread order.
 Coordinates below are the macro's lower left corner in the final die; the floorplan stage places
-the five SRAMs marked (moved) 0.72 um lower, where their backs meet (SRAM spacing, below).
+the five SRAMs marked (moved) 1.89 um lower, where their backs meet (SRAM spacing, below).
 
 =======================  ==========  ==========  ======  ==================================
 macro                    x (um)      y (um)      orient  pins face
 =======================  ==========  ==========  ======  ==================================
 line buffer 0            191.04      3.78        MX      south channel, 81.6 um
 bitstream buffer 0       0.96        204.12      R0      south channel
-bitstream buffer 1       0.96        424.61      MX      slice-data channel, 88.9 um (moved)
+bitstream buffer 1       0.96        425.78      MX      slice-data channel, 87.8 um (moved)
 bitstream buffer 2       0.96        733.32      R0      slice-data channel
-bitstream buffer 3       0.96        953.81      MX      north logic area (moved)
+bitstream buffer 3       0.96        954.98      MX      north logic area (moved)
 context store 0          747.36      204.12      R0      south channel
-context store 1          747.36      424.61      MX      slice-data channel (moved)
+context store 1          747.36      425.78      MX      slice-data channel (moved)
 context store 2          747.36      733.32      R0      slice-data channel
-context store 3          747.36      953.81      MX      north logic area (moved)
+context store 3          747.36      954.98      MX      north logic area (moved)
 line buffer 1            1,378.40    3.78        MX      east channel 1, 81.6 um
 initialization table     1,378.40    204.12      R0      east channel 1
-line buffer 2            1,378.40    396.18      MX      east channel 2, 90.0 um (moved)
+line buffer 2            1,378.40    397.35      MX      east channel 2, 88.8 um (moved)
 line buffer 3            1,378.40    604.96      MX      logic area above the east column
 =======================  ==========  ==========  ======  ==================================
 
-The bitstream buffers and context stores form two tiers of back-to-back pairs, 0.72 um apart,
+The bitstream buffers and context stores form two tiers of back-to-back pairs, 1.89 um apart,
 with a 60.9 um channel between the two columns. Bitstream buffer 0 stands 24 um above the keep-out, because
 about 100 of its pins lie at x below 180 um and need that strip to leave. The east column holds
 line buffer 1, the table, line buffer 2 and line buffer 3 from the south edge up. Each of its
@@ -101,8 +101,8 @@ channels opens west into the logic region, which runs the full height between th
 (east edge 1,149.97 um) and the east column (west edge 1,378.40 um), is 228 um wide, and widens
 south of context store 0 (east of line buffer 0) and above the east column at 723.74 um. The east
 column stands 48 um off the east edge, so that each of its channels also opens east into a strip
-that runs north and south. The top tier ends at 1,173.58 um, which leaves 211 um of logic area in
-the base outline and 128 um in the reduced one.
+that runs north and south. The top tier ends at 1,174.75 um, which leaves 210 um of logic area in
+the base outline and 126 um in the reduced one.
 
 The plan had line buffers 0 and 1 side by side on the south edge and line buffer 3 facing line
 buffer 2. Global routing of that arrangement in the reduced outline needed up to 188% of the
@@ -118,15 +118,18 @@ SRAM spacing
 The kit's SRAM layouts draw NWell up to their top edge (the edge opposite the pins) and Metal2
 within 0.03 um of it. Two SRAMs whose top edges meet, as the two SRAMs of each back-to-back pair
 and the table and line buffer 2 do in the floorplan, break the kit's rules NW.b (NWell space or
-notch, 0.62 um) and M2.b (Metal2 space, 0.21 um) along the whole shared edge. The floorplan
-places them so, and a stage at the end of the route stage (``flow/macro_space.tcl``, after the
-timing repair and the fill cells) moves the upper SRAM of each such pair up by 0.72 um
-(``MACRO_SPACE_UM``) into its own 4 um halo, where no row lies, and routes the nets on its pins
-again; the detailed router also moves any other wire that the moved SRAM now meets. Every cell, the
-clock tree and the rest of the wiring keep the places that met timing. The stage fails if two
-SRAMs remain closer than the gap or the router leaves a violation, and the floorplan check of the
-final layouts requires 0.62 um between any two SRAMs. The gap also clears NW.b1 (1.8 um between
-NWell of different nets) on a pair of the kit's SRAMs alone, with the kit's main deck.
+notch, 0.62 um) and M2.b (Metal2 space, 0.21 um) along the whole shared edge. Sign-off, which
+takes the SRAMs as black boxes, reads the NWell of two SRAMs as different nets and asks 1.8 um
+between them (NW.b1). The floorplan places the pairs back to back, and a stage at the end of the
+route stage (``flow/macro_space.tcl``, after the timing repair and the fill cells) moves the upper
+SRAM of each such pair up by 1.89 um (``MACRO_SPACE_UM``) into its own 4 um halo, where no row
+lies, and routes the nets on its pins again; the detailed router also moves any other wire that the
+moved SRAM now meets. The gap lies between 1.8 um and 1.975 um: above, the NWell that a moved SRAM
+draws 0.225 um beyond its pin edge would come within 1.8 um of the rows, which are cut 4 um from
+the SRAM's place in the floorplan. Every cell, the clock tree and the rest of the wiring keep the
+places that met timing. The stage fails if two SRAMs remain closer than the gap or the router
+leaves a violation, and the floorplan check of the final layouts requires 1.8 um between any two
+SRAMs.
 
 Sign-off takes the kit's SRAMs as black boxes: it checks spacing and shorts to their metal, not the
 shapes inside them against each other, and it leaves the maximal deck's extra rules out above
@@ -183,7 +186,8 @@ south      scan_in, scan_en, test_mode, rst_n, clk, hclk,        22      x 990 t
 north      se_data, se_valid, se_ready                           66      x 1,160 to 1,416.40
 =========  ====================================================  ======  =========================
 
-West pins lie in the channel between the bitstream buffer tiers (644.38 to 733.32 um), and east
+West pins lie in the channel between the bitstream buffer tiers (645.55 to 733.32 um; the lowest pin's centre is at 645.54 um, beside bitstream buffer 1's
+corner), and east
 pins reach at most 83.1% of the base height. South pins stand from x 999.36 to 1,398.72 um, east of
 line buffer 0 (east edge 975.52 um); ``scan_out[6]`` (x 1,379.52 um) and ``scan_out[7]`` (x
 1,398.72 um) lie under line buffer 1 (x from 1,378.40 um, south edge at y 3.78 um), and their nets
@@ -639,7 +643,7 @@ The loop's data flow puts the context stores and their capture strips beside the
 thread state, the bitstream buffers beside the slice-data pins, and the table beside context
 initialization. The revision's macro places already do this, and the grade keeps them but for line
 buffer 3, which stands 60.48 um higher (16 rows), so that the channel between it and line buffer 2
-is 150.5 um wide in the final layout and opens further into the band between the context stores and the east column.
+is 149.3 um wide in the final layout and opens further into the band between the context stores and the east column.
 Global routing overflowed most at that channel's mouth, where line buffer 2's words meet the
 sequencer.
 

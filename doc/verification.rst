@@ -836,7 +836,7 @@ when the simulator cannot run, crashes or passes its time limit. Outputs and log
      - outline, keep-out, macros, pin sides, chain balance and layers; every pin's side, x, y,
        size and layer and every macro's place against the other outline, north pins in x alone
      - one east pin moved by 0.84 um in a copy of the reduced placement
-       (``make check-floorplan-selftest``); at the final stage, any two SRAMs at least 0.62 um
+       (``make check-floorplan-selftest``); at the final stage, any two SRAMs at least 1.8 um
        apart: bitstream buffer 1 moved back onto bitstream buffer 0 in a copy of the final base
        layout (``make check-floorplan-space-selftest``)
    * - SRAM cut-outs (``make macro-drc``, ``scripts/macro_drc.py``)
