@@ -154,7 +154,8 @@ ifeq ($(variant),grade133)
 endif
 FINAL_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk final.tcl report.tcl sram_clock.tcl corners.tcl)
 ifeq ($(variant),grade133)
-  FINAL_INPUTS += $(GRADE_INPUTS) $(addprefix $(PROJECT_DIR)/flow/,eco_extract.tcl eco_timing.tcl eco_route.tcl) \
+  FINAL_INPUTS += $(GRADE_INPUTS) $(addprefix $(PROJECT_DIR)/flow/,eco_extract.tcl eco_timing.tcl eco_route.tcl \
+                  grade133_clock_leaves.tcl) \
                   $(PROJECT_DIR)/tools/grade133.mk
 endif
 VIEWS_INPUTS = $(PROJECT_DIR)/flow/views.tcl

@@ -60,11 +60,18 @@ GRADE_SETUP_TARGET = 0.02
 GRADE_HOLD_TARGET = 0.02
 GRADE_TIMING_RUN = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_timing.tcl CONSTRAINTS_SDC=$(GRADE_SDC) \
                    ECO_ROUTE_TCL=$(PROJECT_DIR)/flow/eco_route.tcl
+# before the rounds, a clock leaf with sinks beyond this reach of its driver gets a second buffer at them
+# (flow/grade133_clock_leaves.tcl)
+GRADE_CLOCK_LEAF_REACH_UM = 600
 
 ifeq ($(variant),grade133)
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(STAMPS)/$(variant)/final.sha
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/grade133_clock_leaves.tcl RUN_LOG_NAME_STEM=6_clock_leaves \
+	    CONSTRAINTS_SDC=$(GRADE_SDC) ECO_ROUTE_TCL=$(PROJECT_DIR)/flow/eco_route.tcl \
+	    CLOCK_LEAF_REACH_UM=$(GRADE_CLOCK_LEAF_REACH_UM) > /dev/null
+	@grep "^clock leaves" $(LOGS)/6_clock_leaves.log
 	@round=1; while true; do \
 	    echo "grade133 timing: round $$round"; \
 	    $(ORFS) do-6_report > /dev/null || exit 1; \
