@@ -413,6 +413,29 @@ overflow in tracks at the flow's layer adjustments. Area is standard-cell area w
      - as before
      - 0
      - as before
+   * - SRAM spacing of 0.72 um, ``make signoff`` on a clean clone, stopped after three sign-off runs
+     - a166e1f
+     - all six
+     - GDS and views; 21 database files equal to the local build's; sign-off of base, revision and
+       grade fails drc (NW.b1, 660 markers each, in the 0.72 um gaps)
+     - base +0.044, revision +0.147, grade +0.194 (sign-off)
+     - 0
+     - +0.090 (base)
+     - as before
+     - NW.b1 660
+     - as before
+   * - SRAM spacing of 1.89 um, local build, sign-off by hand with the recipe's command
+     - 26d4bb8, grade 36cdb28
+     - all six
+     - GDS, views, sign-off: base, revision, ECO, spares and metal change SIGNOFF PASS (30, 31, 32,
+       31, 32), the grade SIGNOFF OPEN (26 passed, the four items of ``tb/pending`` open); SRAM
+       cut-out check with both decks (``runs/signoff.rst``, SRAM spacing)
+     - base +0.036, revision and ECO +0.148, spares and metal +0.144, grade +0.191 (sign-off)
+     - 0
+     - +0.090 (base), +0.105 (grade)
+     - 7,600, 8,034, 13,659 (as before)
+     - 0
+     - as before
 
 Records
 -------

@@ -1,6 +1,84 @@
 Whole sign-off of both outlines
 ===============================
 
+SRAM spacing
+------------
+
+The SRAM cut-out check (``scripts/macro_drc.py``, kit's main deck only, flat) on the base layout
+as commit 2a24de6 builds it (a build folder of its own from scratch, whose five database files
+equal the hashes recorded then): it fails, with NW.b 32 and M2.b 8,800 markers within 2 um of the
+SRAMs, along the shared edges of the five back-to-back pairs (among them (400.510, 953.090) and
+(891.860, 423.890) um, places that the report which found them names), beside 5,120 of the kit's
+own off-grid Metal1 pin markers of the five single-port SRAMs.
+
+Stage and sign-off, 0.72 um (commit a166e1f): ``make signoff`` on a clean clone, started at
+13:17:21 on 2026-12-23, built all six layouts; the spacing stage moved 5 SRAMs in each outline and
+routed 1,519 to 1,522 nets again with no router violation, and the 21 database files equalled the
+local build's hashes. Sign-off then failed drc on the base, the revision and the grade: NW.b1,
+660 markers each (1.8 um between NWell of different nets, as sign-off reads two black-box SRAMs),
+in the 0.72 um gaps. The run was stopped at 14:10, before its other three sign-off runs ended.
+
+Stage and sign-off, 1.89 um (commits 25be6c7 and 26d4bb8; the grade's clock-leaf step 03370e7 and
+36cdb28): a local build of the six layouts on 8 threads (the grade on 6, then 4), its 21 database
+files written to ``runs/databases.sha256``; the five final netlists equal those of the tagged
+releases. Each route stage moved 5 SRAMs and routed about 1,520 nets again with 0 router
+violations. The final stages needed no repair round: the ECO read +0.146 ns setup and +0.109 ns
+hold at its first round, the spares +0.142 ns, the grade +0.191 ns and +0.081 ns. The sign-off runs
+were started by hand with the recipe's command, three at a time, on 2026-12-23::
+
+    14:23  grade133  (layout without the clock-leaf step) SIGNOFF FAIL: clocks, 157.65 ps of
+                     clock slew at the typical corner (limit 150) on three registers of u_stream_in
+    14:24  base      SIGNOFF PASS cabac-base: 30 passed         setup +0.036, hold +0.090 ns
+    14:25  reduced   SIGNOFF PASS cabac-reduced: 31 passed      setup +0.148, hold +0.108 ns
+    14:43  eco       SIGNOFF PASS cabac-eco: 32 passed          setup +0.148, hold +0.108 ns
+    14:44  spares    SIGNOFF PASS cabac-spares: 31 passed       setup +0.144, hold +0.108 ns
+    14:46  metal     SIGNOFF PASS cabac-metal: 32 passed        setup +0.144, hold +0.108 ns
+    15:08  grade133  (with the clock-leaf step) SIGNOFF OPEN cabac-133: 26 passed; open: bench,
+                     coverage, mutants, gatesim; setup +0.191, hold +0.105 ns, clock slew 129.57 ps
+
+Excerpts of the six sign-off logs (``build/signoff/NAME.log``), in the order base, reduced, ECO,
+spares, metal change and grade::
+
+    PASS  clocks       16 of 16 items passed, 555 s
+    PASS  lvs          13 of 13 items passed, 677 s
+    PASS  drc          3 of 3 items passed, 829 s
+    SIGNOFF PASS cabac-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  clocks       16 of 16 items passed, 275 s
+    PASS  lvs          13 of 13 items passed, 716 s
+    PASS  drc          3 of 3 items passed, 804 s
+    SIGNOFF PASS cabac-reduced: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  lvs          13 of 13 items passed, 922 s
+    PASS  drc          3 of 3 items passed, 925 s
+    PASS  clocks       16 of 16 items passed, 970 s
+    SIGNOFF PASS cabac-eco: 32 passed; not applicable: rebuilt, levels
+    PASS  lvs          13 of 13 items passed, 770 s
+    PASS  drc          3 of 3 items passed, 993 s
+    PASS  clocks       16 of 16 items passed, 998 s
+    SIGNOFF PASS cabac-spares: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  clocks       16 of 16 items passed, 916 s
+    PASS  drc          3 of 3 items passed, 1237 s
+    PASS  lvs          13 of 13 items passed, 1332 s
+    SIGNOFF PASS cabac-metal: 32 passed; not applicable: rebuilt, levels
+    PASS  clocks       16 of 16 items passed, 640 s
+    PASS  lvs          13 of 13 items passed, 770 s
+    PASS  drc          3 of 3 items passed, 1048 s
+    SIGNOFF OPEN cabac-133 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults
+
+The base's setup slack fell from +0.054 to +0.036 ns on the nets that the stage routed again; the
+other outlines are within 3 ps of release 1.3's figures. The grade's far leaf
+(``clknet_leaf_3__00747_``, 818 um, one sink 480 um from its driver) read 140.02 ps with the 0.72
+um gap; the clock-leaf step gives its three far sinks a buffer of their own, after which the
+worst clock slew is 129.57 ps. The new buffer clocks three slice-data port registers later, and the
+port register skew rose from 0.169 to 0.426 ns, within the 0.5 ns of the port budgets.
+
+The SRAM cut-out check with both decks on the six layouts (``make macro-drc``, metal 14:35 to
+about 15:30 on 6 jobs, the other five together 15:27 to 16:36 on 3 jobs each): PASS on all six, no
+judged marker, the kit's own off-grid Metal1 pin markers 5,120 in each. Then, on the same build:
+final floorplan checks of base and reduced PASS, ``check-floorplan-space-selftest`` fails as it
+must, pin tables of ECO, spares, metal and grade PASS, correlations of ECO, spares, metal and grade
+PASS (every end within 20 ps), grade SRAM ports PASS, ``check-views`` of all six PASS (410 items
+within 5 ps).
+
 Release recipe at f41237e
 -------------------------
 

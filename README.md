@@ -69,6 +69,40 @@ attempts and the figures are in `runs/grade133.rst`; the grade is not yet releas
 
 ## Targets and results
 
+### Layouts of the present commit (SRAM spacing)
+
+The kit's SRAM layouts break NW.b and M2.b where two SRAMs meet back to back, as the floorplan's
+pairs did, and sign-off, which takes the SRAMs as black boxes, reads their NWell as different nets
+(NW.b1, 1.8 um). Since commit 25be6c7 the route stage ends by moving the upper SRAM of each such
+pair up 1.89 um and routing the nets on its pins again (physical design document, SRAM spacing);
+the grade's final stage also splits one long clock leaf (`flow/grade133_clock_leaves.tcl`). The
+five final netlists of releases 1.0 to 1.3 and the base's scan-inserted netlist are those of the
+tagged releases byte for byte; placement, tree and pins are unchanged. Figures in this table come
+from the sign-off runs of the local build of commit 26d4bb8 (grade: 36cdb28), started by hand with
+the recipe's command (`signoff run -D flow=flow -j 5 ...`, three at a time) on 2026-12-23, and
+from `make macro-drc` on the same layouts (`runs/signoff.rst`, SRAM spacing). The recipe as a whole
+(`make signoff`) was not run end to end on these commits (Open items).
+
+| figure | base (1.0) | reduced (1.0) | ECO (1.1) | spares (1.2) | metal (1.3, tapeout) | grade (2.0, not released) |
+|---|---|---|---|---|---|---|
+| verdict | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 | **SIGNOFF PASS**, 32 | **SIGNOFF PASS**, 31 | **SIGNOFF PASS**, 32 | SIGNOFF OPEN, 26 passed; open: bench, coverage, mutants, gatesim (`tb/pending`) |
+| setup, func, slow | +0.036 ns | +0.148 ns | +0.148 ns | +0.144 ns | +0.144 ns | +0.191 ns (7.5 ns) |
+| hold, func, fast | +0.090 ns | +0.108 ns | +0.108 ns | +0.108 ns | +0.108 ns | +0.105 ns |
+| shift setup, slow | +1.000 ns | +0.985 ns | +0.985 ns | +0.985 ns | +0.985 ns | +0.665 ns |
+| port register skew | 0.138 ns | 0.121 ns | 0.120 ns | 0.120 ns | 0.121 ns | 0.426 ns (of 0.5; the clock-leaf buffer) |
+| static IR drop | 0.112% | 0.121% | 0.121% | 0.141% | 0.141% | 0.159% |
+| DRC and LVS (sign-off) | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass |
+| router violations | 0 | 0 | 0 | 0 | 0 | 0 |
+| placed cells | 45,213 | 45,719 | 45,755 | 46,405 | 46,405 | 47,022 |
+| power on the workload | 33.2 mW | 32.8 mW | 32.8 mW | 32.8 mW | 32.8 mW | 41.0 mW |
+| SRAM cut-outs, both decks (`make macro-drc`) | PASS: no judged marker; the kit's own off-grid markers 5,120 | PASS: no judged marker; the kit's own off-grid markers 5,120 | PASS: no judged marker; the kit's own off-grid markers 5,120 | PASS: no judged marker; the kit's own off-grid markers 5,120 | PASS: no judged marker; the kit's own off-grid markers 5,120 | PASS: no judged marker; the kit's own off-grid markers 5,120 |
+
+### Release run of release 1.3 (layouts before the SRAM spacing stage)
+
+The rest of this section gives the layouts of the tagged releases, before the SRAM spacing stage.
+Figures that the layout does not touch (throughput, coverage, mutants, scan chains) hold for the
+present layouts too, whose netlists are the same.
+
 Figures are from the release run of release 1.3: `make signoff SIGNOFF_ARGS=--release` on a clean
 clone of commit 8eaf254 on 8 cores, 184 minutes in all (later commits change documents only).
 To fit the session, the sign-off runs of the spares and of the metal change were started by hand in
@@ -120,6 +154,9 @@ timing-model check of every outline's views at both corners.
 
 ### The 133 MHz grade (release 2.0, not yet released)
 
+The figures below are those of the grade's layout before the SRAM spacing stage and the clock-leaf
+step; the present layout's sign-off figures are in the first table of this section.
+
 Figures are from `signoff run signoff/cabac_133.toml --record -j 8` at commit 58391e1 on a build
 folder made from scratch at that commit (`make grade133-synth`, `make final views variant=grade133`,
 8 threads), whose layout equals that of the run record's attempt 6. A second build from scratch
@@ -158,6 +195,13 @@ hold, and read every output port's hold 60.8 ps worse than sign-off, because tha
 late clock arrival at an output's reference pin (run record, Sign-off).
 
 ## Release
+
+The layouts that the present commit builds for releases 1.0 to 1.3 are those of the tagged
+commits with five SRAMs moved 1.89 um by the SRAM spacing stage and the nets on their pins routed
+again; their netlists, placement, tree and pins are unchanged, and each ends **SIGNOFF PASS**
+(first table of Targets and results). The chip team takes the views of the present build
+(integration notes, Hand-off). No new release tag was made. The paragraphs below describe the
+tagged releases as they were signed off.
 
 Release 1.3 is the commit tagged `1.3` (b86e6a0). The base outline of release 1.0
 goes to the chip trial, and the metal revision of release 1.3 (release 1.2's base layers, with the
@@ -200,6 +244,35 @@ beside it.
 
 ## Open items
 
+- SRAM spacing: the kit's single-port SRAMs (line buffers and table) draw Metal1 pin shapes 1 nm
+  off the 5 nm grid, which the kit's main deck reports as `metal1_pin_Offgrid` on each of them
+  alone (1,024 markers each in a flat run). They are the kit's layout, not the block's, and are
+  not changed: the SRAM cut-out check lists them as the kit's own on every run (5,120 in each layout) and passes
+  on them; sign-off, which takes the SRAMs as black boxes, does not see them.
+- SRAM spacing: the kit's maximal deck runs only on the SRAM cut-outs (each SRAM with 20 um around
+  it); over the rest of the die only sign-off's run of the main deck stands, which leaves the
+  extra rules out above 10,000 cells. In each cut-out, markers farther than 2 um from the SRAM are
+  listed but not judged, since clipped cells at the cut line give false markers there.
+- SRAM spacing: in each cut-out the kit's maximal deck also reports markers in the logic area away
+  from the SRAMs (the metal change's windows: Act.c 3,823, Gat.c 3,651, M1.d 4,648, M2.c 5,554,
+  LU.a 748, and others), which the check lists and does not judge. Some lie at the cut line;
+  whether the rest are the kit's standard cells' own or the layout's was not examined, and
+  sign-off runs no extra rules above 10,000 cells.
+- SRAM spacing: the recipe (`make signoff`) was not run end to end on the present commits. What
+  ran: a clean clone of a166e1f (0.72 um gap) through its builds and three sign-off runs; the
+  local build of 26d4bb8 and 36cdb28 with the six sign-off runs, `make macro-drc` on all six, the
+  final floorplan checks and their self-test, the pin tables and correlations of the ECO, spares
+  and metal change, and CI on a clean clone of 36cdb28. Not run on these layouts: the own checks
+  after sign-off that read the final netlists (reset, reset domains, scan flush, proofs, the
+  grade's benches), whose netlists are byte for byte those of the runs that passed them, and
+  the grade's other own layout checks (spare distance, crossing benches). `check-views` of all six, the grade's pins, correlation and SRAM ports did run and pass.
+- Release 2.0: the clock-leaf step's buffer clocks three slice-data port registers about 0.26 ns
+  later, and the port register skew is 0.426 ns of the budgets' 0.5 ns (0.169 ns before).
+- SRAM spacing: the stage moves five SRAMs after the route stage's timing repair, so timing after
+  the move is read by the final stage and sign-off only, and the layouts of releases 1.0 to 1.3
+  that the present commit builds differ from those of their tagged commits in the five SRAMs'
+  places and the routing of about 1,520 nets; no new release tag was made for them. The floorplan
+  stage still places the pairs back to back, and placement sees them so.
 - Release 2.0 (133 MHz grade), bench: the locked bench's run `errors` fails at 7.5 ns at its abort
   sweep ("abort sweep: no abort placed 472 clk edges after a START in slot group 0 in 56 trials"):
   it plans each abort at an `hclk` edge, and at 13.333 against 7.5 ns nine `hclk` periods fall 3 ps
@@ -323,16 +396,20 @@ in `$FLOW_HOME`, KLayout, Verilator, Yosys with SymbiYosys and Yices (proofs and
 draw) and the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every
 generated file and may be a link to a cache folder.
 
-A clean clone of commit 67dff52 passed `.ci/run` with an empty HOME in 10 minutes 46 seconds with
-8 cores on an otherwise idle machine, on 2026-12-22 (the grade's run `errors` with the fabric clock
+A clean clone of commit 36cdb28 passed `.ci/run` with an empty HOME in 15 minutes 52 seconds with
+8 cores on 2026-12-23, beside sign-off runs of the local build (the SRAM cut-out check's self-test
+with the kit's main deck included; later commits change documents only). A clean clone of commit
+67dff52 passed in 10 minutes 46 seconds on an otherwise idle machine, on 2026-12-22 (the grade's run `errors` with the fabric clock
 at 13.5 ns, the five survivor tests and the abort bench on the grade's synthesized netlist
 included); 7839370 passed in 9 minutes 24 seconds on 2026-12-21. Earlier, d9057be passed in 19 minutes 59 seconds beside the end of
 the release recipe's run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration (`.ci/run` calls it): model check, bench with coverage and mutants of the base, four-state reset check, reset-domain check, the base outline through placement with the floorplan and scan checks, the scan shift simulation, equivalence of the placed netlist and the early sign-off checks, then the 133 MHz grade: its synthesis, its bench through the sign-off command, its placement, scan shift simulation and early checks, and its crossing injection and reset-delay benches with their self-tests, the run `errors` with the fabric clock at 13.5 ns, and the five tests written for survivors of the grade's own mutant draw (the outline revision and the releases after it are checked in `make signoff`) |
-| `make signoff` | both outlines, the ECO, the spares, the metal change and the 133 MHz grade from a clean checkout to GDS and hand-off views (the grade's layout beside the chain of the others), the pictures, the hashes of the databases of releases 1.0 to 1.3, the sign-off command on all six with their own configurations, three at a time, the own checks on the routed designs and the timing-model check of every outline |
+| `make ci` | the test command of continuous integration (`.ci/run` calls it): model check, bench with coverage and mutants of the base, four-state reset check, reset-domain check, the base outline through placement with the floorplan and scan checks, the scan shift simulation, equivalence of the placed netlist and the early sign-off checks, then the 133 MHz grade: its synthesis, its bench through the sign-off command, its placement, scan shift simulation and early checks, and its crossing injection and reset-delay benches with their self-tests, the run `errors` with the fabric clock at 13.5 ns, and the five tests written for survivors of the grade's own mutant draw, and the self-test of the SRAM cut-out check with the kit's main deck (the outline revision and the releases after it are checked in `make signoff`) |
+| `make signoff` | both outlines, the ECO, the spares, the metal change and the 133 MHz grade from a clean checkout to GDS and hand-off views (the grade's layout beside the chain of the others), the pictures, the hashes of the databases of releases 1.0 to 1.3, the sign-off command on all six with their own configurations, three at a time, the kit's two DRC decks on cut-outs around the SRAMs of all six, the own checks on the routed designs and the timing-model check of every outline |
+| `make macro-drc variant=VARIANT` | the kit's main and maximal DRC decks on a cut-out of the final GDS around each of the 13 SRAMs, failing on any marker within 2 um of an SRAM but the kit's own (`macro-drc-all` for all six layouts; `macro-drc-selftest` on abutting pairs of the kit's SRAMs, `MACRO_DRC_DECKS=main` for the main deck alone) |
+| `make check-floorplan-space-selftest` | the final floorplan check seen failing on a copy of the final base layout with bitstream buffer 1 moved back onto bitstream buffer 0 |
 | `make final variant=grade133` | the 133 MHz grade from its synthesis to GDS, with the final stage's rounds on sign-off's extraction, results in `build/flow/results/ihp-sg13g2/cabac/grade133`; `make place variant=grade133` and `make early variant=grade133` stop at placement |
 | `make grade133-source`, `make grade133-synth`, `make grade133-bench` | the thrice-patched copy (patches of `eco/`, `metal/` and `grade133/`, core clock 7.5 ns), its synthesis at 7.5 ns, and its bench through the sign-off command |
 | `make grade133-checks` | the grade's own checks: pin table against release 1.3's, spare distance, four-state reset simulation, reset-domain check, scan shift simulation, crossing injection bench at 7.5 ns and the reset-delay bench, each with its self-test; `grade133-pin-source-check` compares `flow/grade133_pins.def` with release 1.3's routed DEF, `grade133-correlation` the final stage's worst ends with sign-off's |
