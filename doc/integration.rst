@@ -40,7 +40,7 @@ spacing). Pins, outline, placement, clock tree and every cell stay as they were 
 netlists of the five layouts equal those built at commit 2a24de6 byte for byte); the nets on the
 moved SRAMs' pins are routed again. Take the views of the present commit's build, not those of a
 tagged release's commit. Figures below that name the release run come from the layouts before
-the move; the recipe run of a166e1f gives those of the present layouts (``runs/signoff.rst``).
+the move and were not measured again on the present ones.
 
 ``make views variant=VARIANT`` (``base``, ``reduced``, ``eco``, ``spares`` or ``metal``) writes the
 views of each outline from its routed layout into ``build/flow/views/VARIANT``. The two outlines
