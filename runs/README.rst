@@ -436,6 +436,20 @@ overflow in tracks at the flow's layer adjustments. Area is standard-cell area w
      - 7,600, 8,034, 13,659 (as before)
      - 0
      - as before
+   * - SRAM spacing of 1.89 um, ``make signoff`` on a clean clone, finished by hand from its SRAM
+       cut-out check on
+     - 1d6518a
+     - all six
+     - GDS, views, pictures and 21 database files byte for byte as the local build's; sign-off:
+       five SIGNOFF PASS (29, 30, 31, 30, 31, ``lock`` not applicable in the clone), the grade
+       SIGNOFF OPEN (25 passed); SRAM cut-out check PASS on all six and every own check of the
+       recipe passes, the cut-out check and the lines after it run by hand
+     - as the local build of 26d4bb8 (sign-off)
+     - 0
+     - +0.090 (base), +0.105 (grade)
+     - 7,600, 8,034, 13,659 (as before)
+     - 0
+     - as before
 
 Records
 -------

@@ -79,6 +79,87 @@ must, pin tables of ECO, spares, metal and grade PASS, correlations of ECO, spar
 PASS (every end within 20 ps), grade SRAM ports PASS, ``check-views`` of all six PASS (410 items
 within 5 ps).
 
+Recipe at 1d6518a (SRAM spacing of 1.89 um)
+-------------------------------------------
+
+``make signoff`` on a clean clone of commit 1d6518a, started by hand at 20:36:16 on 2026-12-23,
+with ``build/`` a link to a cache folder of its own; the clone's working tree was clean after the
+run, so the pictures came out byte for byte as committed. The clone has no locked copies beside
+it, so ``lock`` was not applicable in its sign-off runs; ``signoff lock`` in the working tree
+passes (50 files). Beside it ran, from 22:37 to 22:53, a continuous-integration run on 8 cores
+(clean clone of a7a87f8). Time line and verdicts::
+
+    20:36  build of all six layouts and views; route stages moved 5 SRAMs each, 0 router
+           violations
+    21:00  pictures; databases-rebuilt: 21 files OK, self-test fails on a changed hash
+    21:01  grade133  SIGNOFF OPEN cabac-133 (not signed off): 25 passed; open: bench, coverage,
+                     mutants, gatesim; setup +0.191, hold +0.105 ns                 ends 21:28
+    21:02  base      SIGNOFF PASS cabac-base: 29 passed; setup +0.036, hold +0.090  ends 21:23
+    21:03  reduced   SIGNOFF PASS cabac-reduced: 30 passed; +0.148, +0.108          ends 21:24
+    21:23  eco       SIGNOFF PASS cabac-eco: 31 passed; +0.148, +0.108              ends 21:59
+    21:24  spares    SIGNOFF PASS cabac-spares: 30 passed; +0.144, +0.108           ends 21:50
+    21:28  metal     SIGNOFF PASS cabac-metal: 31 passed; +0.144, +0.108            ends 22:08
+    22:08  SRAM cut-out check of the six layouts, one after another on 12 jobs (the recipe's
+           ``make macro-drc-all``)
+    22:47  make stopped by hand, with the base's check still running (see below)
+    22:47  the recipe's lines after the SRAM cut-out check started by hand (below); they ended
+           at 00:13 with status 0: reset, reset-domain, scan-flush and final floorplan checks of
+           base and revision, the floorplan self-tests, the ECO's, spares' and metal change's
+           pins, equivalence, spare distance (spares: PASS, 1,056 registers; metal: 8 pairs
+           beyond 200 um, a figure), crossing benches, correlations and self-tests, the grade's
+           pins, correlation, SRAM ports, equivalence, errors run with hclk at 13.5 ns, own
+           coverage (99.5% lines, 98.3% branches), abort bench on RTL and flat netlists, three
+           and five threads (44 runs), assertion proof, own mutant draw (30 of 30, 19 of 20 in
+           control), survivor runs and the proof for c08, each with its self-test, and
+           check-views of all six outlines (12 timing model checks PASS, 410 items within 5 ps)
+    22:48  SRAM cut-out check of the five other layouts started again by hand, 2 jobs each;
+           PASS on all five by 00:56
+    23:01  SRAM cut-out check of the base started again by hand, 4 jobs; PASS at 00:12
+    00:17  the recipe's self-tests of the SRAM checks, by hand: the cut-out check fails on the
+           abutting context stores (main NW.b 8, M2.b 1,044) and the table pair (M2.b 2,576),
+           the final floorplan check on two SRAMs that meet; ended 00:39
+
+Sign-off's slacks, drc and lvs equal those of the local build of 26d4bb8 and 36cdb28 (SRAM spacing
+above), and so do the 21 database files.
+
+The recipe's SRAM cut-out check runs the six layouts one after another, each on 12 jobs. Each
+layout's 26 deck runs (13 windows, two decks) took 13,246 s in sum on the base, and the last of
+them is one maximal-deck run of up to 25 minutes (a line buffer's window), so that the six would
+have taken about four hours. At 22:47 the make was stopped, and the remaining lines of the recipe
+were run by hand in the same clone: the check of the five other layouts with the recipe's command,
+side by side on 2 jobs each, with ``MACRO_DRC_DIR`` set to a folder of each layout's own, and the
+recipe's lines after the check (reset checks to ``check-views``) from a make file that includes the
+project's and holds those lines unchanged. The first start of the five, at 22:47, shared the recipe's folder of SRAM-alone reports
+(``--alone``) with each other and with the base's call: within a minute one of them ended with a
+Python error on a copy of an SRAM's GDS that another had already moved, and the 1P_256x64 reports
+in the folder were deleted as stale. The base's call, which had read the folder at its start,
+failed at its end on the missing report (``macro_drc: FAIL: RM_IHPSG13_1P_256x64_c2_bm_bist alone,
+main: deck run ended with 0, report missing``), not on a marker. The five were stopped and started
+again at 22:48, and the base at 23:01, each with a copy of the folder of its own
+(``MACRO_DRC_DIR`` set to ``build/flow/checks/macro_drc_VARIANT``). The check takes no lock on
+that folder, so calls that share it at once can fail; a missing or unreadable report fails the
+check, and by reasoning, not by test, the race cannot make it pass, since it can only take the
+kit's own markers away.
+
+The SRAM cut-out check of the six layouts (``make macro-drc``, both decks, reports in
+``build/flow/checks/macro_drc_VARIANT``): PASS on each, no judged marker, and 5,120 of the kit's own
+off-grid Metal1 pin markers in each. The markers outside the judged areas were then read from the
+same reports, each marker's box against its window (the SRAM's box grown by 20 um), by a reading
+run by hand that is not part of the project; its count of such markers equals the check's own in
+every layout::
+
+    layout     outside the judged areas   within 1 um of the window's edge   farthest from it
+    base                        58,862                             58,862          0.260 um
+    reduced                     59,943                             59,943          0.260 um
+    eco                         59,943                             59,943          0.260 um
+    spares                      69,229                             69,229          0.260 um
+    metal                       69,229                             69,229          0.260 um
+    grade133                    70,430                             70,430          0.275 um
+
+Every such marker of both decks, in all six layouts, reaches within 0.275 um of its window's edge,
+where the cut clips shapes; none lies in the logic area away from it. The same reading with
+a bound of 0.1 um puts 77 of the base's markers farther in, so it does tell the two apart.
+
 Release recipe at f41237e
 -------------------------
 
@@ -121,8 +202,8 @@ f41237e in the flow's configuration, corner, final and pin scripts.
 
 The directed abort bench on flat netlists (``grade133-abort-gates`` and its self-test) joined the
 recipe after this commit, at b12220f, and was run on its own on this run's netlists: 8 runs pass
-in 3 min 50 s, the self-test in 28 s. The recipe at the present commit is therefore about 160
-minutes by that sum.
+in 3 min 50 s, the self-test in 28 s. The SRAM cut-out check joined the recipe later still (Recipe at
+1d6518a).
 
 Release recipe with the 133 MHz grade
 -------------------------------------

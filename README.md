@@ -80,8 +80,11 @@ five final netlists of releases 1.0 to 1.3 and the base's scan-inserted netlist 
 tagged releases byte for byte; placement, tree and pins are unchanged. Figures in this table come
 from the sign-off runs of the local build of commit 26d4bb8 (grade: 36cdb28), started by hand with
 the recipe's command (`signoff run -D flow=flow -j 5 ...`, three at a time) on 2026-12-23, and
-from `make macro-drc` on the same layouts (`runs/signoff.rst`, SRAM spacing). The recipe as a whole
-(`make signoff`) was not run end to end on these commits (Open items).
+from `make macro-drc` on the same layouts (`runs/signoff.rst`, SRAM spacing). `make signoff` on a
+clean clone of commit 1d6518a rebuilt the same 21 database files and gave the same six verdicts and
+slacks (`lock` not applicable in the clone, which has no locked copies beside it; `signoff lock`
+passes in the working tree); its SRAM cut-out check and the lines after it were finished by hand
+(`runs/signoff.rst`, Recipe at 1d6518a; Open items).
 
 | figure | base (1.0) | reduced (1.0) | ECO (1.1) | spares (1.2) | metal (1.3, tapeout) | grade (2.0, not released) |
 |---|---|---|---|---|---|---|
@@ -238,8 +241,8 @@ the runs at three and five threads, the assertion proof, the own mutant draw (30
 20 on eight cores), the survivor runs, the proof for c08 and the timing-model check of all six
 outlines (`runs/signoff.rst`, Release recipe at f41237e). The abort bench on flat netlists
 (`make grade133-abort-gates`) joined the recipe after that commit and was run on its own on that
-run's netlists in 4 minutes with its self-test, so the recipe at the present commit is about 160
-minutes by that sum. The run before, at 482d037, took 246 minutes with fewer checks and more work
+run's netlists in 4 minutes with its self-test. The SRAM cut-out check joined later, and with it the
+recipe takes far longer (Open items). The run before, at 482d037, took 246 minutes with fewer checks and more work
 beside it.
 
 ## Open items
@@ -252,20 +255,19 @@ beside it.
 - SRAM spacing: the kit's maximal deck runs only on the SRAM cut-outs (each SRAM with 20 um around
   it); over the rest of the die only sign-off's run of the main deck stands, which leaves the
   extra rules out above 10,000 cells. In each cut-out, markers farther than 2 um from the SRAM are
-  listed but not judged, since clipped cells at the cut line give false markers there.
-- SRAM spacing: in each cut-out the kit's maximal deck also reports markers in the logic area away
-  from the SRAMs (the metal change's windows: Act.c 3,823, Gat.c 3,651, M1.d 4,648, M2.c 5,554,
-  LU.a 748, and others), which the check lists and does not judge. Some lie at the cut line;
-  whether the rest are the kit's standard cells' own or the layout's was not examined, and
-  sign-off runs no extra rules above 10,000 cells.
-- SRAM spacing: the recipe (`make signoff`) was not run end to end on the present commits. What
-  ran: a clean clone of a166e1f (0.72 um gap) through its builds and three sign-off runs; the
-  local build of 26d4bb8 and 36cdb28 with the six sign-off runs, `make macro-drc` on all six, the
-  final floorplan checks and their self-test, the pin tables and correlations of the ECO, spares
-  and metal change, and CI on a clean clone of 36cdb28. Not run on these layouts: the own checks
-  after sign-off that read the final netlists (reset, reset domains, scan flush, proofs, the
-  grade's benches), whose netlists are byte for byte those of the runs that passed them, and
-  the grade's other own layout checks (spare distance, crossing benches). `check-views` of all six, the grade's pins, correlation and SRAM ports did run and pass.
+  listed but not judged; in the reports of the recipe run of 1d6518a, every such marker of both
+  decks lies within 0.275 um of its window's edge, where the cut clips shapes, in each of the six
+  layouts (`runs/signoff.rst`, Recipe at 1d6518a).
+- SRAM spacing: the recipe (`make signoff`) ran unattended on a clean clone of 1d6518a up to its
+  SRAM cut-out check; the rest was run by hand in the same clone (`runs/signoff.rst`, Recipe at
+  1d6518a). All of it passed: the same 21 database files, the six verdicts and slacks as before,
+  the SRAM cut-out check on all six and its self-tests, and every own check. The check runs the six layouts one after another, and the base's 26 deck runs alone
+  summed 13,246 s with a tail of one 25-minute maximal-deck run, so that the six would take about
+  four hours and the recipe more than six; it was stopped after 131 minutes, and the five other
+  layouts ran side by side. The check's folder of SRAM-alone reports (`--alone`) takes no lock:
+  calls that share it at once failed there (a Python error in one, and the base's call on a report
+  that another deleted). Neither is fixed: `make macro-drc-all` is still serial and the folder
+  still unlocked.
 - Release 2.0: the clock-leaf step's buffer clocks three slice-data port registers about 0.26 ns
   later, and the port register skew is 0.426 ns of the budgets' 0.5 ns (0.169 ns before).
 - SRAM spacing: the stage moves five SRAMs after the route stage's timing repair, so timing after
@@ -321,9 +323,9 @@ beside it.
   grade's three decode-stage assertions (`make grade133-assertion-proof`) takes reset once a cycle
   and cuts the blocks outside their cone; the design's other assertions are checked in simulation
   only.
-- Release 2.0: the release recipe (`make signoff`) was last run end to end at commit f41237e, in
-  155 minutes; the abort bench on flat netlists, added since, was run on its own (4 minutes), so
-  the recipe's present time of about 160 minutes is a sum, not one measured run.
+- Release 2.0: the release recipe (`make signoff`) last ran whole and unattended at commit f41237e,
+  in 155 minutes, before the SRAM cut-out check joined it; at 1d6518a it was finished by hand (the
+  SRAM spacing item above).
 - Release 2.0: sign-off's `rtl` check passes with 7 of 24,246 compare points
   (`u_core.u_context_init.write_context[*]`) resting on 20,000 random cycles rather than a proof;
   the project's own proof with the equivalence tool (`make grade133-equivalence`) covers them.
@@ -396,9 +398,9 @@ in `$FLOW_HOME`, KLayout, Verilator, Yosys with SymbiYosys and Yices (proofs and
 draw) and the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every
 generated file and may be a link to a cache folder.
 
-A clean clone of commit 36cdb28 passed `.ci/run` with an empty HOME in 15 minutes 52 seconds with
-8 cores on 2026-12-23, beside sign-off runs of the local build (the SRAM cut-out check's self-test
-with the kit's main deck included; later commits change documents only). A clean clone of commit
+A clean clone of commit a7a87f8 passed `.ci/run` with an empty HOME in 15 minutes 59 seconds with
+8 cores on 2026-12-23, beside the SRAM cut-out checks of a recipe run (the check's self-test with
+the kit's main deck included; later commits change documents only). A clean clone of commit
 67dff52 passed in 10 minutes 46 seconds on an otherwise idle machine, on 2026-12-22 (the grade's run `errors` with the fabric clock
 at 13.5 ns, the five survivor tests and the abort bench on the grade's synthesized netlist
 included); 7839370 passed in 9 minutes 24 seconds on 2026-12-21. Earlier, d9057be passed in 19 minutes 59 seconds beside the end of
