@@ -18,11 +18,14 @@ the window gives alone too (same deck, rule and place, moved with the instance) 
 counted and listed as the kit's on every run, and does not fail the check. A run that ends with an
 error, times out or leaves no report fails the check, as does a window count other than --macros.
 With --alone, the runs on the SRAMs alone go to a folder of their own, and a later call reuses a
-finished report there as long as the SRAM's GDS written for it is the same byte for byte.
+finished report there as long as the SRAM's GDS written for it is the same byte for byte. Those runs and the
+reading of their reports hold an exclusive lock on that folder (alone.lock), so that calls which share it wait
+for each other.
 """
 import argparse
 import collections
 import concurrent.futures
+import fcntl
 import os
 import subprocess
 import sys
@@ -190,50 +193,58 @@ def main():
 
     alone_dir = args.alone or args.out
     os.makedirs(alone_dir, exist_ok=True)
-    alone = lone_macros(layout, {cut["master"] for cut in cuts}, alone_dir)
+    # The runs on the SRAMs alone, and the reading of their reports, hold an exclusive lock on their folder, so
+    # that calls which share it wait for each other rather than rewrite or delete each other's files.
     results = []
-    runs = []
-    for cut in alone:
-        for deck, path in deck_paths.items():
-            stem = os.path.join(alone_dir, f"{cut['name']}.{deck}")
-            if cut["kept"] and os.path.isfile(f"{stem}.lyrdb") and os.path.isfile(f"{stem}.done"):
-                print(f"macro_drc: {cut['master']} alone, {deck}: report of an earlier call on the same GDS")
-                results.append((cut["name"], deck, 0, f"{stem}.lyrdb", 0.0))
-            else:
-                runs.append((cut, deck, path, alone_dir))
-    runs += [(cut, deck, path, args.out) for cut in cuts for deck, path in deck_paths.items()]
+    own = collections.defaultdict(list)
+    with open(os.path.join(alone_dir, "alone.lock"), "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        alone = lone_macros(layout, {cut["master"] for cut in cuts}, alone_dir)
+        runs = []
+        for cut in alone:
+            for deck, path in deck_paths.items():
+                stem = os.path.join(alone_dir, f"{cut['name']}.{deck}")
+                if cut["kept"] and os.path.isfile(f"{stem}.lyrdb") and os.path.isfile(f"{stem}.done"):
+                    print(f"macro_drc: {cut['master']} alone, {deck}: report of an earlier call on the same GDS")
+                    results.append((cut["name"], deck, 0, f"{stem}.lyrdb", 0.0))
+                else:
+                    runs.append((cut, deck, path, alone_dir))
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            futures = [pool.submit(run_deck, cut, deck, path, folder, args.threads, args.timeout)
+                       for cut, deck, path, folder in runs]
+            for future in concurrent.futures.as_completed(futures):
+                results.append(future.result())
+
+        # the kit's SRAMs alone: their markers in the SRAM's own coordinates
+        alone_names = {cut["name"]: cut for cut in alone}
+        for name, deck, code, report, seconds in sorted(results):
+            master = alone_names[name]["master"]
+            if code != 0 or not os.path.isfile(report):
+                print(f"macro_drc: FAIL: {master} alone, {deck}: deck run ended with {code}, report "
+                      f"{'present' if os.path.isfile(report) else 'missing'} ({report[:-6]}.out)")
+                failed = True
+                continue
+            try:
+                found = markers(report)
+            except (RuntimeError, OSError) as error:
+                print(f"macro_drc: FAIL: {master} alone, {deck}: report not read: {error}")
+                failed = True
+                continue
+            for rule, cell, marker in found:
+                if cell != name:
+                    print(f"macro_drc: FAIL: {master} alone, {deck}: a marker of {rule} lies in cell {cell}")
+                    failed = True
+            own[master].extend((deck, rule, cell, marker) for rule, cell, marker in found)
+            rules = collections.Counter(rule for rule, _, _ in found)
+            print(f"macro_drc: {master} alone, {deck}: {len(found)} markers, {seconds:.0f} s"
+                  + "".join(f"; {rule} {count}" for rule, count in sorted(rules.items())))
+
+    runs = [(cut, deck, path, args.out) for cut in cuts for deck, path in deck_paths.items()]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run_deck, cut, deck, path, folder, args.threads, args.timeout)
                    for cut, deck, path, folder in runs]
         for future in concurrent.futures.as_completed(futures):
             results.append(future.result())
-
-    # the kit's SRAMs alone: their markers in the SRAM's own coordinates
-    own = collections.defaultdict(list)
-    alone_names = {cut["name"]: cut for cut in alone}
-    for name, deck, code, report, seconds in sorted(results):
-        if name not in alone_names:
-            continue
-        master = alone_names[name]["master"]
-        if code != 0 or not os.path.isfile(report):
-            print(f"macro_drc: FAIL: {master} alone, {deck}: deck run ended with {code}, report "
-                  f"{'present' if os.path.isfile(report) else 'missing'} ({report[:-6]}.out)")
-            failed = True
-            continue
-        try:
-            found = markers(report)
-        except (RuntimeError, OSError) as error:
-            print(f"macro_drc: FAIL: {master} alone, {deck}: report not read: {error}")
-            failed = True
-            continue
-        for rule, cell, marker in found:
-            if cell != name:
-                print(f"macro_drc: FAIL: {master} alone, {deck}: a marker of {rule} lies in cell {cell}")
-                failed = True
-        own[master].extend((deck, rule, cell, marker) for rule, cell, marker in found)
-        rules = collections.Counter(rule for rule, _, _ in found)
-        print(f"macro_drc: {master} alone, {deck}: {len(found)} markers, {seconds:.0f} s"
-              + "".join(f"; {rule} {count}" for rule, count in sorted(rules.items())))
 
     by_name = {cut["name"]: cut for cut in cuts}
     kit_total = collections.Counter()
