@@ -136,10 +136,14 @@ in the folder were deleted as stale. The base's call, which had read the folder 
 failed at its end on the missing report (``macro_drc: FAIL: RM_IHPSG13_1P_256x64_c2_bm_bist alone,
 main: deck run ended with 0, report missing``), not on a marker. The five were stopped and started
 again at 22:48, and the base at 23:01, each with a copy of the folder of its own
-(``MACRO_DRC_DIR`` set to ``build/flow/checks/macro_drc_VARIANT``). The check takes no lock on
-that folder, so calls that share it at once can fail; a missing or unreadable report fails the
-check, and by reasoning, not by test, the race cannot make it pass, since it can only take the
-kit's own markers away.
+(``MACRO_DRC_DIR`` set to ``build/flow/checks/macro_drc_VARIANT``). At 1d6518a the check took no
+lock on that folder, so calls that shared it at once could fail; a missing or unreadable report
+fails the check, and by reasoning, not by test, the race could not make it pass, since it could
+only take the kit's own markers away. Commit db1fb9a runs and reads the SRAM-alone reports under an
+exclusive lock on the folder, before the window runs: three calls started at once on the abutting
+table pair with one shared folder (main deck, by hand, 00:57 to 01:02 on 2026-12-24) each failed
+with M2.b 2,576 judged and 2,048 of the kit's own markers, one of them running the SRAM-alone decks
+and the other two waiting for it and reading its reports.
 
 The SRAM cut-out check of the six layouts (``make macro-drc``, both decks, reports in
 ``build/flow/checks/macro_drc_VARIANT``): PASS on each, no judged marker, and 5,120 of the kit's own

@@ -264,10 +264,12 @@ beside it.
   the SRAM cut-out check on all six and its self-tests, and every own check. The check runs the six layouts one after another, and the base's 26 deck runs alone
   summed 13,246 s with a tail of one 25-minute maximal-deck run, so that the six would take about
   four hours and the recipe more than six; it was stopped after 131 minutes, and the five other
-  layouts ran side by side. The check's folder of SRAM-alone reports (`--alone`) takes no lock:
-  calls that share it at once failed there (a Python error in one, and the base's call on a report
-  that another deleted). Neither is fixed: `make macro-drc-all` is still serial and the folder
-  still unlocked.
+  layouts ran side by side. The check's folder of SRAM-alone reports (`--alone`) took no lock then:
+  calls that shared it at once failed there (a Python error in one, and the base's call on a report
+  that another deleted). Since commit db1fb9a the check runs and reads those reports under an
+  exclusive lock on the folder (three calls at once on one folder gave equal results, by hand);
+  `make macro-drc-all` is still serial, so the recipe's length stands, and the recipe has not run
+  with the lock.
 - Release 2.0: the clock-leaf step's buffer clocks three slice-data port registers about 0.26 ns
   later, and the port register skew is 0.426 ns of the budgets' 0.5 ns (0.169 ns before).
 - SRAM spacing: the stage moves five SRAMs after the route stage's timing repair, so timing after
