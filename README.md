@@ -400,9 +400,10 @@ in `$FLOW_HOME`, KLayout, Verilator, Yosys with SymbiYosys and Yices (proofs and
 draw) and the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every
 generated file and may be a link to a cache folder.
 
-A clean clone of commit a7a87f8 passed `.ci/run` with an empty HOME in 15 minutes 59 seconds with
-8 cores on 2026-12-23, beside the SRAM cut-out checks of a recipe run (the check's self-test with
-the kit's main deck included; later commits change documents only). A clean clone of commit
+A clean clone of commit 94c380b passed `.ci/run` with an empty HOME in 17 minutes 28 seconds with
+8 cores on 2026-12-24 (the SRAM cut-out check's self-test with the kit's main deck, on the locked
+SRAM-alone folder, included; later commits change documents only); a7a87f8 passed in 15 minutes 59
+seconds on 2026-12-23, beside the SRAM cut-out checks of a recipe run. A clean clone of commit
 67dff52 passed in 10 minutes 46 seconds on an otherwise idle machine, on 2026-12-22 (the grade's run `errors` with the fabric clock
 at 13.5 ns, the five survivor tests and the abort bench on the grade's synthesized netlist
 included); 7839370 passed in 9 minutes 24 seconds on 2026-12-21. Earlier, d9057be passed in 19 minutes 59 seconds beside the end of
